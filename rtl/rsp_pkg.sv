@@ -6,7 +6,7 @@ package rsp_pkg;
   localparam int NUM_SLOTS = 256;
   localparam int ROWS = 64;
   localparam int RING_ENTRIES = 1024;
-  localparam int BANK_DEPTH = 8;
+  localparam int BANK_DEPTH = 12;
   localparam int SCAN_CHAINS_PART = 4;
   localparam int SCAN_CHAINS_TOP_CORE = 3;
   localparam int SCAN_CHAINS_TOP_FAB = 1;

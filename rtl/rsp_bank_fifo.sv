@@ -1,0 +1,96 @@
+// Output FIFO of the tracker bank. The first entry is the output register that
+// drives the port, and the others form a ring behind it. A push goes straight to
+// the output register when nothing waits in the ring, so an empty FIFO adds no
+// cycle. Entries are reserved at issue, so a push always finds room.
+module rsp_bank_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             pop,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int RING = DEPTH - 1;
+  localparam int COUNT_W = $clog2(RING + 1);
+
+  logic [WIDTH-1:0]   entries [RING];
+  logic [RING-1:0]    read_place;
+  logic [RING-1:0]    write_place;
+  logic [COUNT_W-1:0] count;
+  logic [WIDTH-1:0]   ring_head;
+  logic               ring_empty;
+  logic               direct;
+  logic               store;
+  logic               refill;
+
+  function automatic logic [RING-1:0] next_place(input logic [RING-1:0] place);
+    return {place[RING-2:0], place[RING-1]};
+  endfunction
+
+  assign pop = out_valid && out_ready;
+  assign ring_empty = count == '0;
+  assign direct = push && ring_empty && (!out_valid || pop);
+  assign store = push && !direct;
+  assign refill = pop && !ring_empty;
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (direct || refill) begin
+      out_valid <= 1'b1;
+    end else if (pop) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct) begin
+      out_data <= push_data;
+    end else if (refill) begin
+      out_data <= ring_head;
+    end
+  end
+
+  // ring, with one-hot places
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RING; entry++) begin
+      if (store && write_place[entry]) begin
+        entries[entry] <= push_data;
+      end
+    end
+  end
+
+  always_comb begin
+    ring_head = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      ring_head = ring_head | (entries[entry] & {WIDTH{read_place[entry]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_place <= RING'(1);
+      write_place <= RING'(1);
+      count <= '0;
+    end else begin
+      if (store) begin
+        write_place <= next_place(write_place);
+      end
+      if (refill) begin
+        read_place <= next_place(read_place);
+      end
+      count <= count + COUNT_W'(store) - COUNT_W'(refill);
+    end
+  end
+
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(store && !refill && count == COUNT_W'(RING)));
+
+endmodule

@@ -1,0 +1,71 @@
+// Completion port: released records from the sequencer, one a beat on cpl_*.
+// Every beat the port takes gives one CSN back to the ingress.
+module rsp_cpl_out
+  import rsp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             rel_valid,
+  output logic             rel_ready,
+  input  logic [REC_W-1:0] rel_data,
+  output logic             cpl_tvalid,
+  input  logic             cpl_tready,
+  output logic [REC_W-1:0] cpl_tdata,
+  output logic             cpl_tlast,
+  output logic             csn_return,
+  output logic             event_completion
+);
+
+  // local copy of the core reset
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  logic             held_valid;
+  logic             held_ready;
+  logic [REC_W-1:0] held_data;
+
+  // receiver side of the sequencer port
+  rsp_skid #(
+    .WIDTH(REC_W)
+  ) u_rel_skid (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .in_valid(rel_valid),
+    .in_ready(rel_ready),
+    .in_data(rel_data),
+    .out_valid(held_valid),
+    .out_ready(held_ready),
+    .out_data(held_data)
+  );
+
+  // port registers
+  rsp_skid #(
+    .WIDTH(REC_W)
+  ) u_out_skid (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .in_valid(held_valid),
+    .in_ready(held_ready),
+    .in_data(held_data),
+    .out_valid(cpl_tvalid),
+    .out_ready(cpl_tready),
+    .out_data(cpl_tdata)
+  );
+
+  // every record is a packet of one beat
+  assign cpl_tlast = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      csn_return <= 1'b0;
+    end else begin
+      csn_return <= cpl_tvalid && cpl_tready;
+    end
+  end
+
+  assign event_completion = csn_return;
+
+endmodule

@@ -1,0 +1,453 @@
+// Ingress: steers descriptors and message posts into one op stream per bank.
+// A descriptor goes straight to its bank's op register when the bank has a
+// credit. A post is checked against the open-slot vector and its count, takes
+// a CSN, and then waits in its bank's post register for a cycle in which no
+// descriptor goes to that bank, or for its sixteenth cycle of waiting.
+module rsp_ingress
+  import rsp_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  rxd_valid,
+  output logic                  rxd_ready,
+  input  logic [57:0]           rxd_data,
+
+  input  logic                  post_valid,
+  output logic                  post_ready,
+  input  logic [48:0]           post_data,
+
+  output logic [3:0]            op_valid,
+  output logic [3:0][OP_W-1:0]  op_data,
+  input  logic [3:0]            op_credit,
+
+  input  logic                  slot_clear_valid,
+  input  logic [7:0]            slot_clear_slot,
+  input  logic                  csn_return,
+
+  output logic [8:0]            open_slots,
+  output logic [10:0]           outstanding_csns,
+  output logic                  event_descriptor,
+  output logic                  event_post_accept,
+  output logic                  event_post_reject
+);
+
+  localparam int AGE_LIMIT = 16;
+  localparam int CREDIT_W = $clog2(BANK_DEPTH + 1);
+
+  function automatic logic count_ok(logic [8:0] count);
+    return (count != 9'd0) && (!count[8] || (count[7:0] == 8'd0));
+  endfunction
+
+  // Local copy of the core reset, which keeps the synchronizer's own net
+  // light for the port gating in the top.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // descriptor input
+  logic                 desc_beat;
+  logic                 desc_valid;
+  logic [57:0]          desc_head;
+  logic                 desc_take;
+
+  // verilator lint_off PINCONNECTEMPTY
+  rsp_ingress_input #(
+    .WIDTH(58)
+  ) u_rxd_input (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .pin_valid(rxd_valid),
+    .pin_ready(rxd_ready),
+    .pin_data(rxd_data),
+    .ready_allow(1'b1),
+    .beat(desc_beat),
+    .head_valid(desc_valid),
+    .head_data(desc_head),
+    .head_take(desc_take),
+    .held_valid(),
+    .held_data()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // post input
+  logic                 post_beat;
+  logic                 post_head_valid;
+  logic [48:0]          post_head;
+  logic                 post_take;
+  logic                 post_allow;
+  logic [2:0]           post_held_valid;
+  logic [2:0][48:0]     post_held_data;
+
+  rsp_ingress_input #(
+    .WIDTH(49)
+  ) u_post_input (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .pin_valid(post_valid),
+    .pin_ready(post_ready),
+    .pin_data(post_data),
+    .ready_allow(post_allow),
+    .beat(post_beat),
+    .head_valid(post_head_valid),
+    .head_data(post_head),
+    .head_take(post_take),
+    .held_valid(post_held_valid),
+    .held_data(post_held_data)
+  );
+
+  // registered inputs from the east side and from the banks
+  logic       clear_valid;
+  logic [7:0] clear_slot;
+  logic       csn_returned;
+  logic [3:0] credit_returned;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      clear_valid <= 1'b0;
+      csn_returned <= 1'b0;
+      credit_returned <= '0;
+    end else begin
+      clear_valid <= slot_clear_valid;
+      csn_returned <= csn_return;
+      credit_returned <= op_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot <= slot_clear_slot;
+  end
+
+  // descriptor fields
+  logic [7:0]      desc_slot;
+  logic [1:0]      desc_bank;
+  logic [OP_W-1:0] desc_op;
+
+  assign desc_slot = desc_head[RXD_SLOT_LO +: 8];
+  assign desc_bank = desc_slot[1:0];
+
+  always_comb begin
+    desc_op = '0;
+    desc_op[OP_ROW_LO +: 6] = desc_slot[7:2];
+    desc_op[OP_GEN_LO +: 16] = desc_head[RXD_GEN_LO +: 16];
+    desc_op[OP_PSN_LO +: 8] = desc_head[RXD_PSN_LO +: 8];
+    desc_op[OP_ECN_LO +: 2] = desc_head[RXD_ECN_LO +: 2];
+    desc_op[OP_TAG_LO +: 24] = desc_head[RXD_TAG_LO +: 24];
+  end
+
+  // post check stage
+  logic        check_valid;
+  logic [7:0]  check_slot;
+  logic [15:0] check_gen;
+  logic [8:0]  check_count;
+  logic [15:0] check_ctag;
+  logic        check_open;
+  logic        check_count_ok;
+  logic        check_accept;
+  logic [1:0]  check_bank;
+  logic        check_move;
+  logic        check_load;
+  logic        post_set;
+
+  logic [7:0]  head_slot;
+  logic [8:0]  head_count;
+  logic        head_open;
+  logic        head_count_ok;
+
+  logic [NUM_SLOTS-1:0] open_vector;
+  logic                 set_valid;
+  logic [7:0]           set_slot;
+
+  assign head_slot = post_head[POST_SLOT_LO +: 8];
+  assign head_count = post_head[POST_COUNT_LO +: 9];
+
+  // The open bit is read one edge before the decision. An accepted post
+  // reaches the vector one edge late, so the lookup forwards both that set and
+  // the one of this cycle, and drops a clear of the same edge. Both head
+  // candidates are looked up, so the 256-way select does not wait for the
+  // head choice.
+  logic pin_open;
+  logic buffered_open;
+
+  assign pin_open = open_vector[post_held_data[0][POST_SLOT_LO +: 8]];
+  assign buffered_open = open_vector[post_held_data[1][POST_SLOT_LO +: 8]];
+
+  assign head_open = ((post_held_valid[1] ? buffered_open : pin_open) && !(clear_valid && (clear_slot == head_slot)))
+                   || (set_valid && (set_slot == head_slot))
+                   || (post_set && (check_slot == head_slot));
+  assign head_count_ok = count_ok(head_count);
+
+  assign check_accept = !check_open && check_count_ok;
+  assign check_bank = check_slot[1:0];
+  assign check_load = !check_valid || check_move;
+  assign post_take = post_head_valid && check_load;
+  assign post_set = check_move && check_accept;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      check_valid <= 1'b0;
+    end else if (check_load) begin
+      check_valid <= post_head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_load) begin
+      check_slot <= head_slot;
+      check_gen <= post_head[POST_GEN_LO +: 16];
+      check_count <= head_count;
+      check_ctag <= post_head[POST_CTAG_LO +: 16];
+      check_open <= head_open;
+      check_count_ok <= head_count_ok;
+    end
+  end
+
+  // CSN allocation
+  logic [9:0]  next_csn;
+  logic [10:0] reserved;
+  logic [10:0] reserved_next;
+  logic        reserved_low;
+  logic        reserved_at_limit;
+  logic        reserved_near_limit;
+  logic        reserved_full;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      next_csn <= '0;
+    end else if (post_set) begin
+      next_csn <= next_csn + 10'd1;
+    end
+  end
+
+  // accepted posts, one edge late
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      set_valid <= 1'b0;
+    end else begin
+      set_valid <= post_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_slot <= check_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      outstanding_csns <= '0;
+    end else if (set_valid != csn_returned) begin
+      outstanding_csns <= set_valid ? outstanding_csns + 11'd1 : outstanding_csns - 11'd1;
+    end
+  end
+
+  // Every post holds a ring credit from its handshake until it is rejected or
+  // its completion is delivered, so a checked post never waits for a CSN. A
+  // rejected post gives its credit back one edge late, from the event
+  // register, which keeps the check decision out of this sum.
+  logic post_rejected;
+
+  assign post_rejected = check_move && !check_accept;
+  assign reserved_next = reserved + {10'd0, post_beat} - {10'd0, csn_returned} - {10'd0, event_post_reject};
+
+  // Ready allows for a beat that may sit at the pin, and it leaves out the
+  // credit that a rejected post gives back this cycle. The bound is taken from
+  // compares of the register, so no adder lies on the ready path.
+  assign reserved_low = reserved < 11'(RING_ENTRIES - 2);
+  assign reserved_near_limit = reserved == 11'(RING_ENTRIES - 2);
+  assign reserved_at_limit = reserved == 11'(RING_ENTRIES - 1);
+  assign reserved_full = reserved == 11'(RING_ENTRIES);
+
+  always_comb begin
+    case ({post_beat, csn_returned})
+      2'b10: post_allow = reserved_low || (reserved_near_limit && !post_ready);
+      2'b01: post_allow = !reserved_full || !post_ready;
+      default: post_allow = reserved_low || reserved_near_limit || (reserved_at_limit && !post_ready);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_next;
+    end
+  end
+
+  // open slots
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (!local_rst_n) begin
+        open_vector[s] <= 1'b0;
+      end else if (set_valid && (set_slot == 8'(s))) begin
+        open_vector[s] <= 1'b1;
+      end else if (clear_valid && (clear_slot == 8'(s))) begin
+        open_vector[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      open_slots <= '0;
+    end else if (set_valid != clear_valid) begin
+      open_slots <= set_valid ? open_slots + 9'd1 : open_slots - 9'd1;
+    end
+  end
+
+  // post as a bank op
+  logic [OP_W-1:0] post_op;
+
+  always_comb begin
+    post_op = '0;
+    post_op[OP_POST_BIT] = 1'b1;
+    post_op[OP_ROW_LO +: 6] = check_slot[7:2];
+    post_op[OP_GEN_LO +: 16] = check_gen;
+    post_op[OP_COUNT_LO +: 9] = check_count;
+    post_op[OP_CTAG_LO +: 16] = check_ctag;
+    post_op[OP_CSN_LO +: 10] = next_csn;
+  end
+
+  // bank credits
+  logic [3:0][CREDIT_W-1:0] credit;
+  logic [3:0]               credit_ok;
+  logic [3:0]               send;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
+    assign credit_ok[b] = credit[b] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        credit[b] <= CREDIT_W'(BANK_DEPTH);
+      end else if (send[b] != credit_returned[b]) begin
+        credit[b] <= send[b] ? credit[b] - 1'b1 : credit[b] + 1'b1;
+      end
+    end
+  end
+
+  // parked posts, one per bank
+  logic [3:0]           park_valid;
+  logic [3:0][OP_W-1:0] park_op;
+  logic [3:0][3:0]      park_age;
+  logic [3:0]           park_old;
+  logic [3:0]           park_room;
+  logic [3:0]           park_load;
+  logic [3:0]           park_go;
+  logic [3:0]           desc_wants;
+  logic [3:0]           desc_to;
+
+  // A post moves into a bank's register only when that register is empty or
+  // sure to leave. Checking for any descriptor of the bank, blocked or not,
+  // keeps the long descriptor decision off this path.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_park
+    assign desc_wants[b] = desc_valid && (desc_bank == 2'(b));
+    assign park_room[b] = !park_valid[b] || (credit_ok[b] && !desc_wants[b]);
+    assign park_load[b] = post_set && (check_bank == 2'(b));
+    assign park_go[b] = park_valid[b] && credit_ok[b] && !desc_to[b];
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        park_valid[b] <= 1'b0;
+      end else begin
+        park_valid[b] <= park_load[b] || (park_valid[b] && !park_go[b]);
+      end
+    end
+
+    // Loaded whenever it may take a post, because park_valid tells whether
+    // the word is one. This keeps the late accept off 58 enables.
+    always_ff @(posedge clk) begin
+      if (park_room[b]) begin
+        park_op[b] <= post_op;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        park_age[b] <= '0;
+        park_old[b] <= 1'b0;
+      end else if (park_load[b]) begin
+        park_age[b] <= '0;
+        park_old[b] <= 1'b0;
+      end else if (park_valid[b] && !park_go[b]) begin
+        park_age[b] <= park_age[b] + 4'd1;
+        park_old[b] <= park_old[b] || (park_age[b] == 4'(AGE_LIMIT - 1));
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!local_rst_n) !(park_load[b] && park_valid[b] && !park_go[b]));
+  end
+
+  assign check_move = check_valid && (!check_accept || park_room[check_bank]);
+
+  // A descriptor waits while a post of its slot that can be accepted is still
+  // in the ingress, so a descriptor taken in the same cycle as its post or
+  // later always follows it. Posts that the check will reject block nothing,
+  // so a stream of them to an open slot cannot stall the descriptors. The
+  // open bits of the input entries lag a clear by two edges.
+  logic [3:0] park_match;
+  logic [2:0] input_match;
+  logic [2:0] input_live;
+  logic       check_match;
+  logic       desc_block;
+
+  assign input_live[0] = count_ok(post_held_data[0][POST_COUNT_LO +: 9]) && !pin_open;
+  assign input_live[1] = count_ok(post_held_data[1][POST_COUNT_LO +: 9]) && !buffered_open;
+  assign input_live[2] = 1'b1;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_match
+    assign park_match[b] = park_valid[b] && (desc_bank == 2'(b))
+                        && (park_old[b] || (park_op[b][OP_ROW_LO +: 6] == desc_slot[7:2]));
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_input_match
+    assign input_match[i] = post_held_valid[i] && input_live[i]
+                         && (post_held_data[i][POST_SLOT_LO +: 8] == desc_slot);
+  end
+
+  assign check_match = check_valid && check_accept && (check_slot == desc_slot);
+  assign desc_block = (|park_match) || (|input_match) || check_match;
+
+  assign desc_take = desc_valid && credit_ok[desc_bank] && !desc_block;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_desc_to
+    assign desc_to[b] = desc_take && (desc_bank == 2'(b));
+  end
+
+  // op registers
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_op
+    assign send[b] = desc_to[b] || park_go[b];
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        op_valid[b] <= 1'b0;
+      end else begin
+        op_valid[b] <= send[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send[b]) begin
+        op_data[b] <= desc_to[b] ? desc_op : park_op[b];
+      end
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      event_descriptor <= 1'b0;
+      event_post_accept <= 1'b0;
+      event_post_reject <= 1'b0;
+    end else begin
+      event_descriptor <= desc_beat;
+      event_post_accept <= post_set;
+      event_post_reject <= post_rejected;
+    end
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (!local_rst_n) reserved <= 11'(RING_ENTRIES));
+  assert property (@(posedge clk) disable iff (!local_rst_n) outstanding_csns <= 11'(RING_ENTRIES));
+
+endmodule
