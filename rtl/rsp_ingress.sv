@@ -391,8 +391,15 @@ module rsp_ingress
   logic       check_match;
   logic       desc_block;
 
-  assign input_live[0] = count_ok(post_held_data[0][POST_COUNT_LO +: 9]) && !pin_open;
-  assign input_live[1] = count_ok(post_held_data[1][POST_COUNT_LO +: 9]) && !buffered_open;
+  // A clear of this edge already counts in the check's lookup, so it must
+  // count here too, or a post of a slot that is just closing looks dead and
+  // its descriptor overtakes it.
+  logic [1:0] input_closing;
+
+  assign input_closing[0] = clear_valid && (clear_slot == post_held_data[0][POST_SLOT_LO +: 8]);
+  assign input_closing[1] = clear_valid && (clear_slot == post_held_data[1][POST_SLOT_LO +: 8]);
+  assign input_live[0] = count_ok(post_held_data[0][POST_COUNT_LO +: 9]) && (!pin_open || input_closing[0]);
+  assign input_live[1] = count_ok(post_held_data[1][POST_COUNT_LO +: 9]) && (!buffered_open || input_closing[1]);
   assign input_live[2] = 1'b1;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_match

@@ -32,9 +32,10 @@ module rsp_regs_fabric (
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
   // An access that meets the core-reset flag waits this many cycles before it
-  // ends in ERROR, so that one made right after the core reset is released
-  // sees the flag fall and is carried out.
-  localparam logic [2:0] DOWN_WAIT_CYCLES = 3'd4;
+  // ends in ERROR. The flag stays visible for up to five edges after even a
+  // short reset pulse, so an access made right after the release still sees
+  // it fall and is carried out.
+  localparam logic [2:0] DOWN_WAIT_CYCLES = 3'd7;
 
   typedef enum logic [1:0] {
     SETTLE,
@@ -101,7 +102,7 @@ module rsp_regs_fabric (
   // data phase
   assign access_error = access_pending && (access_size != 3'd2 || (core_down && (access_sent || down_wait == DOWN_WAIT_CYCLES)));
   assign access_done = access_pending && access_sent && state == REQUEST && ack_sync && !core_down;
-  assign access_start = access_pending && !access_sent && !access_error && state == IDLE;
+  assign access_start = access_pending && !access_sent && !access_error && state == IDLE && !core_down;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
