@@ -1,0 +1,167 @@
+Scallop-RSP design review
+=========================
+
+Before design work started, the plan was given with the requirements to
+reviewers who had no part in it. Their job was to break it. They worked
+concrete cases through it step by step (ordinary traffic, limits, errors and
+mode changes, and the area, routing, timing and power budgets), recomputed its
+budgets, and reported only faults that they could show with a failing case.
+Each finding was checked against the plan and the plan was changed. Later
+changes to the architecture get the same review.
+
+The table keeps one row per finding. The last column names the test or run
+that covers the finding. Results are kept in the runs table, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Forwarding took data from ops that write nothing. With slot 4 open at
+       generation 5, a stale descriptor (generation 4, PSN 9) set bit 9 in R
+       and wrote nothing in M, but the next descriptor of the slot (PSN 1, same
+       row and lane) forwarded that word and wrote bits 1 and 9. The real PSN 9
+       was later flagged as a duplicate, the count stopped one short, the
+       message never completed and in-order release blocked the ring. The same
+       leak broke the second revision's rule that an out-of-range packet sets
+       no bit.
+     - high
+     - One write qualifier per op (row valid, slot open, generation matching)
+       is registered into the write enable of every bitmap lane and of the
+       context lane, and the forwarding match uses that write enable. In the
+       second revision the in-range term joins the bitmap lanes' qualifier,
+       while the context is still written so that the errored bit is stored.
+       Stale ACKs carry a zero window.
+     - Murphi pipeline model with stale and duplicate ops. Testbench run
+       ``stale_mix``, with stale and late duplicate descriptors back to back
+       with live ones on the same row.
+   * - DR-2
+     - One central channel could not carry the ACK and report buses of four
+       banks: about 744 signals at its east end against about 530 usable
+       horizontal tracks on M2, M4 and M6 in 12 um.
+     - high
+     - No mirrored banks. All banks face south, banks 0 and 1 use channel A
+       and banks 2 and 3 channel B, with op pins at the west end of each
+       bank's pin edge and ACK and report pins at its east end. The count at
+       every cut is in the specification, section Floorplan.
+     - Top global route with no overflow in either channel. The floorplan
+       check holds pin sides and channel widths.
+   * - DR-3
+     - Choosing ``DEPTH`` to come nearest the cell estimate could pick 4, and
+       one message then ran at about 0.8 to 0.96 Gpps, below 1.19. An entry
+       costs only about 150 cells, so the range moves the count little.
+     - high
+     - ``DEPTH`` is set within 8 to 12. The credit and handshake loops are
+       derived in the specification. A planned size that is still off is
+       corrected, never padded. The first synthesis gave about 6,800 cells
+       per bank at 8 and 7,000 at 12, against 20,000, so ``DEPTH`` is 12,
+       which covers the five-edge credit loop and two added register pairs,
+       and the planned sizes were corrected to the synthesized counts.
+     - Testbench run ``one_message``, every packet on one message at full
+       rate, with ``bench_min_rx_mpps`` and ``bench_min_ack_mpps`` at least
+       1,190.
+   * - DR-4
+     - A post and a descriptor for the same bank in one cycle cost a
+       descriptor slot at the port. With 4-packet messages on random slots
+       about 6% of cycles were lost (1.125 Gpps), and with posts a multiple
+       of 4 slots ahead up to 20%.
+     - high
+     - The descriptor goes and the post waits in a one-entry register per
+       bank, taking the bank's next free cycle. A descriptor for the waiting
+       post's slot goes after it. A post that has waited 16 cycles takes the
+       next cycle.
+     - Testbench run ``workload``, short messages with posts colliding with
+       descriptors on the same bank, at full rate.
+   * - DR-5
+     - Report credits were taken per op but returned only with reports. On a
+       256-packet message the bank issued as many descriptors as it had
+       credits and then stalled for good.
+     - high
+     - The output FIFOs sit inside the bank. An op reserves an ACK entry and,
+       for a descriptor, a report entry at issue. The report entry is given
+       back at M when the descriptor does not complete. Posts reserve none.
+     - Testbench runs ``long_message`` (256-packet messages) and
+       ``completion_burst`` (one-packet messages completing in one bank on
+       consecutive cycles, under ACK and completion backpressure).
+   * - DR-6
+     - The AHB-Lite slave left reset two edges after its master, through a
+       2-flop synchronizer, so an access in the first cycle after
+       ``fab_rst_n`` rose was lost. Forcing ``ahb_hreadyout`` low in reset also
+       broke AHB-Lite.
+     - high
+     - ``fab_rst_n`` is the bus reset and resets the slave directly.
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY during the reset. The
+       forced-low rule stays for the core valid and ready ports.
+     - Testbench run ``reset_first_access``, a write and a read in the first
+       cycle after each reset ends.
+   * - DR-7
+     - The register handshake did not survive a reset of one half. After a
+       core reset the core half repeated a pending write, which the fabric
+       side then answered with ERROR. After a fabric reset the first access
+       completed on the old acknowledge and every later access was one behind.
+       A short core reset pulse could be missed by the fabric side.
+     - medium
+     - Each half, after its own reset, waits for the other half's handshake
+       signal to return to idle. The core reset reaches the fabric side
+       through a flag that it sets asynchronously.
+     - Testbench run ``reset_pending``, each reset alone during a pending
+       register access, followed by accesses that check data.
+   * - DR-8
+     - The second revision needed more than write enables and the counter. An
+       out-of-range bit leaked through forwarding, and an errored bit held at
+       zero in the base would have been removed by synthesis together with its
+       forwarding registers.
+     - medium
+     - The errored bit is written back from the value read, so its paths
+       exist in the base. One write qualifier drives write enables and
+       forwarding, and the change adds its term there. The bank keeps room
+       for new cells in the lanes, the context lane and the output FIFOs. The
+       ECO is tried on the first routed base database.
+     - ECO script run on the first routed bank. Equivalence of the ECO netlist
+       to the patched RTL. Testbench run ``out_of_range`` on the patched RTL,
+       out-of-range descriptors interleaved on one row.
+   * - DR-9
+     - An 8-bit generation wrapped after 256 reuses of a slot (about 55 us
+       with one-packet messages at full rate, 4 us with immediate reuse), so a
+       late packet could match a new message and complete it without its own
+       packet.
+     - medium
+     - The generation is 16 bits (path tag 24 bits, completion tag 16 bits).
+       The interface specification states the host's reuse rule and the
+       bound.
+     - Testbench run ``generation_reuse``, which reuses a slot with a new
+       generation and sends late packets of the old one.
+   * - DR-10
+     - The top as drawn did not fit. A 95 um tall sequencer beside 80 um
+       banks with a 12 um channel needed 187 um against 176 um.
+     - medium
+     - At first the sequencer was given the bank's height (about 113 x 80 um
+       in a top of about 330 x 195 um). Since the first synthesis each row of
+       the top is as tall as its tallest partition and stands on its
+       channel, and the top's outline is derived from the partition outlines
+       at 1.7:1. The sequencer is now taller than the banks (74 against
+       59 um), and the top is about 285 x 167 um.
+     - Floorplan check of outlines, aspect ratio and channel widths.
+   * - DR-11
+     - The IR-drop split was the wrong way round. About 2 to 4% is expected
+       at the top, from bumps 50 um apart at about 2 W/mm² over the banks,
+       against about 0.2% inside a partition fed over all its pins.
+     - medium
+     - 2.5% for the top and 0.5% for each partition. Bumps go to sign-off as
+       points over their pad footprints, and the bump pitch is set from the
+       first IR run.
+     - Sign-off ``ir`` check at every level.
+   * - DR-12
+     - The latency count stopped at the ACK output register, one edge before
+       the earliest ACK handshake, so there was room for two added registers,
+       not three.
+     - low
+     - Latency is counted handshake to handshake (8 cycles), and at most two
+       registers may be added on that path.
+     - Testbench run ``latency``, with ``bench_max_ack_latency_cycles`` at
+       most 10.

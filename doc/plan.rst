@@ -1,0 +1,755 @@
+Scallop-RSP specification
+=========================
+
+Scallop-RSP is the receive responder of one 800 GbE port of an AI-cluster NIC.
+The packets of a message are sprayed over many paths and arrive in any order.
+For every packet the receive parser hands us a descriptor. We set the packet's
+bit in its message's received bitmap, flag duplicates, and return a selective
+ACK that echoes the packet's path tag and ECN, so that the transmit scheduler
+can time each path by its ACK return. When a message has all its packets, its
+completion goes to the host, and completions leave in the order in which the
+host posted the messages. The NIC carries one responder per port and has two
+ports.
+
+The block runs at 1.2 GHz in ASAP7. It takes one descriptor and returns one
+ACK every cycle, which is 1.2 Gpps against the 1.19 Gpps of minimum-size
+800 GbE frames (84 bytes on the wire), also when every packet belongs to one
+message. The ports, field layouts, ordering rules and registers are specified
+in the interface specification, which is what verification works from. This
+document explains how the block is built and derives its sizes and margins.
+Where the two documents and the requirements differ, the requirements hold.
+
+Function
+--------
+
+A message holds one of 256 slots while it is open. The host opens it with a
+post that names the slot, a 16-bit generation, the expected packet count (1 to
+256) and a completion tag. The low two bits of the slot select one of four
+tracker banks and the upper six bits the row within it, so all packets of a
+message meet in one bank and one row. Each accepted post takes the next
+completion sequence number (CSN) of a ring of 1,024, and completions are
+released in CSN order.
+
+A descriptor names slot, generation and PSN (0 to 255) and carries ECN and
+path tag. The bank compares the generation and state stored for the slot,
+sets bit PSN of the 256-bit bitmap, counts the packet if the bit was new, and
+answers with one ACK. The ACK's 64-bit SACK window is the aligned quarter of
+the bitmap that holds the packet's bit (bits 64q to 64q+63, with q = PSN[7:6]).
+A descriptor whose generation does not match, or whose slot is idle, is stale
+and changes nothing. When the received count reaches the expected count, the
+slot is done and the bank sends a completion report to the sequencer, which
+holds the record until every earlier CSN has been released.
+
+Levels and units
+----------------
+
+The partitions are hardened once and placed as macros. The bank is placed four
+times without parameter overrides, so it holds no bank number. The top puts
+the bank number back into the slot fields of ACKs and reports.
+
+============================== =========== ========================= ==================== ======================
+Level                          Module      Instances                 Own cells (estimate) Macros
+============================== =========== ========================= ==================== ======================
+Top                            rsp_top     1                         14,000               none of its own
+Tracker bank partition         rsp_bank    u_bank0 to u_bank3        20,000 each          5 x fakeregfile_64x64
+Completion sequencer partition rsp_cseq    u_cseq                    19,000               4 x fakeram_256x64
+============================== =========== ========================= ==================== ======================
+
+The cell counts in the table are the requirements' estimates. The first
+synthesis found the partitions at about a third of them and the top somewhat
+smaller, and the corrected sizes are given in Size.
+
+The top's own logic consists of these units:
+
+* ``u_ingress`` (``rsp_ingress``). Each of the two input ports has a pin
+  register with no logic in front of it and a two-entry buffer behind it
+  (``rsp_ingress_input``). Descriptors go straight to their bank's op
+  register while the bank holds a credit. Posts pass a check stage that
+  rejects a post to an open slot or with a count outside 1 to 256, take a
+  CSN, and wait in a one-entry post register of their bank until the bank has
+  a cycle without a descriptor. The unit also holds the 256-bit open-slot
+  vector, the CSN allocator and the ring credit count. Every post holds a
+  ring credit from its handshake until it is rejected or its completion is
+  delivered, so a post that passes the check never waits for a CSN.
+* ``u_ack_merge`` (``rsp_ack_merge``). A two-entry skid buffer per bank, a
+  round-robin choice, and an output skid buffer on ``ack_*``. The bank number
+  is restored as slot[1:0] here.
+* ``u_cpr_merge`` (``rsp_cpr_merge``). The same merge for completion reports,
+  towards the sequencer. Each report that wins the merge clears its slot's
+  open bit in the ingress.
+* ``u_cpl_out`` (``rsp_cpl_out``). Takes released records from the sequencer
+  and drives ``cpl_*``, one record a beat with ``cpl_tlast`` high. Each beat
+  that the port takes gives one ring credit back to the ingress.
+* ``u_regs`` (``rsp_regs``). The AHB-Lite slave on ``fab_clk``, the
+  core-side register block with the event counters and status, and one
+  request and acknowledge handshake between the two clock domains. Every
+  word access, also to ID and to unmapped addresses, is carried out by the
+  core half, so the fabric half holds no register contents.
+* ``u_core_rst_sync`` (``rsp_reset_sync``) and the synchronizers that give
+  each domain its view of the other's reset.
+
+The bank (``rsp_bank``) contains the op queue (``u_queue``), the issue control
+(``u_issue``), four bitmap lanes (``u_lane0`` to ``u_lane3``), the context
+lane (``u_ctx``), the check stage (``u_check``) and the ACK and report output
+FIFOs. Lane q holds bits 64q to 64q+63 of every message of the bank in one
+64x64 two-port SRAM, one row per slot. The context lane holds the context
+words in the fifth SRAM. A 64-bit row-valid register marks every row idle
+after reset, because the SRAMs are not cleared.
+
+The sequencer (``rsp_cseq``) keeps the ring of 1,024 records in four 256x64
+single-port SRAMs. SRAM s holds the CSNs with CSN[1:0] = s at row CSN[9:2], so
+consecutive releases read different SRAMs. Beside them are 1,024 filled flags
+in registers, a write holding register per SRAM, the release pointer and a
+release output buffer. Each SRAM serves, in this order, the release read,
+the write waiting in its holding register, and a direct write of the report
+at the head of the input. A report that finds its SRAM busy waits in the
+holding register. A flag is set only once its record is in the SRAM, and it
+is cleared when the record is read for release. The release pointer keeps a
+window of the flags of its own row and of the next row, kept current from
+the set requests, and fetches the row after next from the flag array as it
+enters a new row, so the 1,024 flags are never searched in one cycle. The
+output buffer has four entries (the output register and three behind it),
+which covers the three edges from the release decision to the record's
+transfer, so the sequencer releases one record per cycle. A report whose CSN
+is the next to go leaves as a record on ``rel_*`` six edges after its
+handshake at the sequencer input.
+
+Every partition output comes from a register, and every input goes into one
+next to its pin, except that a sender uses the receiver's ready in a few gates
+before its own registers. The op interface from the top to a bank is credit
+based, and the other partition interfaces are valid and ready with a two-entry
+skid buffer at the receiver, so that ready always comes from a register. The
+partition ports are listed in the interface specification, section Partition
+interfaces.
+
+Fields
+------
+
+The port fields are given bit by bit in the interface specification, section
+Fields. The context word lives only inside the bank.
+
+========= ============================= =============================================================
+Bits      Field                         Use
+========= ============================= =============================================================
+8:0       expected count                1 to 256, from the post
+17:9      received count                new bits counted so far
+33:18     generation                    from the post, compared with every descriptor
+43:34     CSN                           from the post, carried into the completion report
+45:44     state                         0 idle, 1 open, 2 done (3 is never written)
+46        errored                       written zero by a post, otherwise written back as read
+62:47     completion tag                from the post
+63        spare                         written zero by a post
+========= ============================= =============================================================
+
+The errored bit is always zero in the base revision, but because it is written
+back from the value read rather than tied, synthesis keeps its path through
+the context forwarding and into the report. The second revision only has to
+set it (see Second revision).
+
+Bank pipeline
+-------------
+
+An op passes six stages. The table counts edges from the edge at which the op
+issues, that is, the edge at which the SRAMs sample its read address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Ends at edge
+     - Work
+   * - I
+     - issue - 1
+     - Input register. It captures every op from the top and has no ready.
+   * - Q
+     - (waits)
+     - Op queue of ``DEPTH`` entries, bypassed while empty.
+   * - S
+     - issue
+     - The head issues if the output FIFOs have room. Its row goes to the read
+       ports of the context SRAM and of the lane that PSN[7:6] selects.
+   * - R
+     - issue + 1
+     - Read data arrives. Each lane replaces it with the newest in-flight write
+       of the same row and sets the packet's bit. The context lane derives the
+       op's write qualifier and reads the row-valid bit. Results are
+       registered in M.
+   * - M
+     - issue + 2
+     - Duplicate, stale and done checks, received count, completion test, next
+       context word, ACK and report. The lane writes its word back, and the ACK
+       and report are pushed into the output FIFOs at the end of M.
+   * - W
+     - issue + 3
+     - The context word is written.
+
+A post reads nothing and writes a zero word to all four lanes and a fresh
+context word. It also sets its row's bit in the row-valid register at the end
+of its R cycle, and every later op of the row reads that bit in its own R
+cycle.
+
+Forwarding. A read must see every earlier write of its row, but the SRAMs
+return an op's write only from the edge after it is written, and a read of a
+row at the edge that writes it returns undefined data. A lane writes at the
+end of M, so when an op reads at edge e, the op ahead of it writes at e + 1
+and the one before that at e itself. Each lane therefore forwards from two
+places, its M register and its W register, which keeps the word written at the
+last edge. The context is written one stage later, at the end of W, so the
+context lane forwards from three: the next word being built in M, the W
+register, and a register that keeps the word written at the last edge. The
+newest match wins. The match signals are registered in S by comparing the
+head's row with the rows of the three ops ahead, so only the final multiplexer
+waits on read data.
+
+Write qualifier. An op writes, and can be forwarded from, only if it changes
+the row. A post always does. A descriptor does only if the row is valid, the
+generation matches and the slot is open. A stale descriptor, or any descriptor
+of a done slot, writes nothing and is never a forwarding source. The context
+lane derives this qualifier in R from the forwarded context word, and it is
+registered into the M write enable of every lane and of the context lane.
+The forwarding match of each lane uses that same write enable, so a write and
+its forwarding cannot disagree (see the design review, DR-1). The write
+enables come from M registers, which settle early in the cycle, ahead of the
+read data.
+
+Duplicates. A descriptor of an open slot whose bit is already set is a
+duplicate, and it writes back the word it read, which changes nothing. A
+descriptor of a done slot writes nothing, and its ACK carries the stored word
+as it was read, without the packet's bit if that bit was never set.
+
+Issue and output FIFOs. The pipeline never stalls after S. The head issues only
+when an ACK FIFO entry and, for a descriptor, a report FIFO entry are free for
+it. Both are reserved at issue. A descriptor that does not complete its
+message gives its report entry back at the end of M. Posts reserve neither.
+Each FIFO has four entries, and the first of them is the register that drives
+the partition pin, which a push into an empty FIFO reaches directly. An entry
+is reserved at the issue edge, written two edges later at the end of M, and
+popped at the third edge at the earliest. Its free count is seen by the issue
+at the fourth edge, so four entries keep one issue per cycle. A report entry
+given back at the end of M serves the issue three edges after its own.
+
+The hard path. Consecutive packets of one message hit the same row every
+cycle, so the same-row path runs in R from the SRAM clock pin through the read
+data, the forwarding multiplexer and the bit set into the M register. The
+context lane's path is longer: read data, forwarding multiplexer, 16-bit
+generation compare, the qualifier, and the wire to the write-enable registers
+of the four lanes. The budget is worked out in Timing budgets below.
+
+Loops and latency
+-----------------
+
+Descriptor to ACK. The table counts edges from the descriptor's handshake at
+the receive port. Without contention the ACK handshake comes at edge 8.
+
+==== =========================================================================
+Edge Register that takes the descriptor or its ACK
+==== =========================================================================
+0    receive port pin register (the handshake)
+1    the bank's op register in the ingress
+2    bank input register (I)
+3    issue, SRAM read (S)
+4    M
+5    bank ACK FIFO output register
+6    the bank's skid buffer in the ACK merge
+7    ACK output register, ``ack_valid`` rises
+8    earliest ACK handshake
+==== =========================================================================
+
+The requirement is 10 cycles handshake to handshake, so at most two registers
+may be added on this path, for a channel or for timing (see the design review,
+DR-12). The testbench measures the latency in the same way.
+
+Op credits. The ingress starts with ``DEPTH`` credits per bank and sends an op
+only while it holds one. The bank returns a credit when the op issues. With an
+empty queue a credit comes back to the ingress in five edges:
+
+==== =================================================================
+Edge Event
+==== =================================================================
+t    the op register in the ingress takes the op (credit spent)
+t+1  bank input register
+t+2  issue, and the bank's ``op_credit`` register
+t+3  the ingress registers ``op_credit``
+t+4  the credit count is incremented
+t+5  the next op can be sent on the same credit
+==== =================================================================
+
+One op per cycle therefore needs five credits. Every register added to the
+channel costs one edge on the op wires and one on the credit wire, so each
+added register pair costs two more credits. ``DEPTH`` is 12, which covers the
+five-edge loop and two added register pairs (9 credits) and leaves three
+entries for posts and for bursts behind a stalled output. At 4, the lower end
+of what the requirements accept, one message would run at four ops in five
+cycles, which is 0.96 Gpps and below 1.19 (see the design review, DR-3), so
+``DEPTH`` is never set below 8. How 12 was chosen is given in Size.
+
+Posts. A post costs its bank one op cycle. It takes the first cycle in which
+no descriptor goes to its bank. If no such cycle comes within 16 cycles, the
+descriptors of that bank are held for one cycle and the post goes. Posts to a
+bank that receives no descriptor at that moment cost the port nothing (see the
+design review, DR-4). Without waiting, a post is in the pin register at its
+handshake edge (0), in the check stage at edge 1, in its bank's post register
+at edge 2 and in the bank's op register at edge 3.
+
+Order of posts and descriptors. A descriptor waits in the ingress while a post
+of its slot that the check can accept sits in the post input, in the check
+stage or in its bank's post register. So a descriptor taken at the port in
+the same cycle as its slot's post, or later, always reaches the bank after the
+post. A descriptor taken before its post may reach the bank first and is then
+stale. Posts that the check will reject block nothing, so a stream of them
+cannot stall the descriptors.
+
+Ring credits. A post takes a ring credit at its handshake, one of 1,024, and
+holds it until the check rejects it or its completion is delivered on
+``cpl_*``. ``post_ready`` is a register and allows for a post that may already
+sit in the pin register, so it is low whenever 1,024 credits are held. A
+rejected post gives its credit back two edges after the check decides, through
+the event register, which keeps the check decision off the ready path, so
+``post_ready`` can be low for a cycle while a post that will be rejected still
+holds a credit. The open bit of a slot is cleared when the slot's completion
+report passes the report merge, well before the completion reaches ``cpl_*``.
+
+Valid and ready. A receiver's ready comes from a register, and the sender may
+use it in a few gates before its own registers. Because ready is registered,
+it cannot fall in the cycle in which the receiver's output stalls, so one more
+beat may be taken in that cycle. The second entry of the two-entry skid buffer
+at every receiver holds it. Each register pair added to a channel puts two
+more beats in flight and needs two more entries. The receive and post ports
+work the same way from the outside. The pin register takes a beat whenever
+ready was high, and the two-entry buffer behind it keeps ready high only while
+it can hold every beat still in flight.
+
+Clocks, modes and resets
+------------------------
+
+=========== ============= =================== ======================================== ==========================
+Clock       Period (func) Period (shift)      Domain                                   Setup uncertainty
+=========== ============= =================== ======================================== ==========================
+core_clk    833.3 ps      5 ns                everything except the AHB slave          25 ps
+fab_clk     1666.6 ps     5 ns                AHB slave, fabric half of the handshake  50 ps
+=========== ============= =================== ======================================== ==========================
+
+The two clocks are asynchronous. Hold uncertainty is 8 ps on both, and timing
+takes 5% on-chip variation. The SRAMs have a typical view only, so their
+arcs are derated by a further 10% and every figure that rests on them is an
+estimate. The partitions have ``core_clk`` only. Targets are met at the slow
+corner (SS, 0.63 V, 100 C), and hold also at the fast corner.
+
+There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and
+``scan_mode`` are low. In ``shift`` the tester drives both clock ports at
+200 MHz with ``scan_en`` and ``scan_mode`` high. Crossings between the clocks
+are 2-flop synchronizers (``rsp_sync2``) with qualified data words, and they
+exist only in the register handshake and in the flag by which a core reset
+reaches the fabric half. The handshake needs ``core_clk`` to run at least as
+fast as ``fab_clk``, which holds in both modes (see the interface
+specification, section Registers).
+
+``core_rst_n`` asserts asynchronously and is released by ``u_core_rst_sync``
+two ``core_clk`` edges after it rises. The logic uses the synchronized reset
+synchronously, because the kit's scan flops have no asynchronous reset. The
+ingress, the two merges, the completion port and each partition register it
+once more, so all of them leave reset at the third edge, and the core half of
+the register block takes it directly. Every core valid and ready output of
+the top is the AND of its register with the synchronizer's output, which
+clears at once, so these ports fall at the first instant of a core reset and
+no transfer is accepted by logic in reset. ``rxd_ready`` and ``post_ready``
+rise at the fourth edge after ``core_rst_n`` rises, one edge after the
+ingress has left reset.
+
+The skid buffers inside the merges and at the partition inputs show ready
+while in reset. This is safe because every unit that sends into them leaves
+reset at the same edge as the buffer, so no sender can offer a beat to a
+buffer that is still in reset. The raw ``core_rst_n`` also sets the fabric
+half's core-reset flag asynchronously, so that the fabric half sees a reset
+pulse of any length.
+
+``fab_rst_n`` is the AHB bus reset, released synchronously to ``fab_clk`` by
+the system. It resets the slave and the request of the handshake
+asynchronously, so ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
+first instant of the reset, and the slave leaves reset on the same edge as its
+master. What a reset of each domain alone does is specified in the interface
+specification, section Resets.
+
+Test
+----
+
+Scan is mux-D. The flops are swapped for scan flops after the floorplan, and
+the chains are stitched by location after global placement. There are 24
+chains, each with its own ``scan_in`` and ``scan_out`` port.
+
+========================= ======== ===============================
+Owner                     Chains   Ports
+========================= ======== ===============================
+bank b (b = 0 to 3)       4 each   ``scan_in[4b+3:4b]``
+sequencer                 4        ``scan_in[19:16]``
+top, ``core_clk`` flops   3        ``scan_in[22:20]``
+top, ``fab_clk`` flops    1        ``scan_in[23]``
+========================= ======== ===============================
+
+``scan_out`` uses the same indices. No chain mixes ``core_clk`` and
+``fab_clk`` flops, and no chain ends on a synchronizer's first stage, whose
+value may not have settled. The slave's flops that ``fab_rst_n`` resets
+asynchronously, and the core-reset flag, have no scan version in the kit and
+stay off the chains, so chain 23 holds the other ``fab_clk`` flops. Each
+partition's chains reach top ports directly, with no top flop between.
+``scan_mode`` makes the reset synchronizers pass their pin straight through
+and turns on the test enables of the clock gates. Clock gates are the kit's
+ICG behind a wrapper.
+
+Floorplan
+---------
+
+Outlines
+~~~~~~~~
+
+We size each partition from its synthesized cell area at its starting
+utilization, where utilization is cells and macros over the core, as the
+floorplan script computes it. The figures below come from the first trial
+synthesis of each unit (see Size) and are estimates until the flow's own
+netlists replace them. The SRAM hold buffers and the scan swap come later and
+are not in them.
+
+========== ============ ============= ============= =========== ======================
+Level      Cells        Macros        Utilization   Core area   Outline
+========== ============ ============= ============= =========== ======================
+bank       1,106 um²    1,170 um²     52%           4,378 um²   73.8 x 59.3 um
+sequencer  906 um²      2,809 um²     54%           6,879 um²   92.9 x 74.1 um
+========== ============ ============= ============= =========== ======================
+
+The macro areas are 5 x 8.36 x 28 um and 4 x 16.72 x 42 um. The SRAMs of a
+partition stand in one row along its north edge, each behind a 6 um
+pin-access strip, and the floorplan keeps 1 um free at each end of the row.
+That sets a minimum core width of 5 x (8.36 + 6) + 2 = 73.8 um for the bank
+and 4 x (16.72 + 6) + 2 = 92.9 um for the sequencer. At their utilizations
+the two would be squares of 66.2 um and 82.9 um, narrower than their SRAM
+rows, so in both partitions the SRAM row sets the width and the area sets
+the height. Below the SRAMs and beside their strips the logic then fills
+about 47% of the bank and 30% of the sequencer. Each 1,000 cells more in a
+bank (about 160 um²) adds about 4 um to its height, and the width stays.
+
+Top
+~~~
+
+The data flows west to east. The banks stand in two rows, with the sequencer
+at the east end of the north row and the ACK merge, report merge and
+completion port below it. The drawing is not to scale.
+
+::
+
+       x  0      20.1        93.9  105.9       179.7  191.7         284.6
+   167.4  +--------+-----------+------+-----------+------+-------------+
+          |        |  u_bank0  |      |  u_bank1  |      |   u_cseq    |
+          |        |  pins S   |      |  pins S   |      |   pins S    |
+    93.3  |        +-----------+------+-----------+------+-------------+
+          |ingress |  channel A: ops of banks 0 and 1, their ACKs      |
+    81.3  |        +-----------+------+-----------+------+ ACK merge,  |
+          | W pins |  u_bank2  |      |  u_bank3  |      | report      |
+          |        |  pins S   |      |  pins S   |      | merge,      |
+          |        |           |      |           |      | cpl out,    |
+      22  |        +-----------+------+-----------+------+ E pins      |
+          |        |  channel B: the same for banks 2 and 3            |
+      10  +--------+---------------------------------------------------+
+          |  south strip: registers, handshake, reset sync, scan       |
+       0  +------------------------------------------------------------+
+
+Each row of partitions is as tall as its tallest partition, and each row
+stands right on its channel, so both channels are exactly 12 um wide. The
+north row takes the sequencer's 74.1 um, and banks 0 and 1 leave about 15 um
+free above them. Height: 10 (south strip) + 12 (channel B) + 59.3 (south
+row) + 12 (channel A) + 74.1 (north row) = 167.4 um. At 1.7:1 the width is
+284.6 um. The partitions and the vertical channels take 73.8 + 12 + 73.8 +
+12 + 92.9 = 264.5 um of it, and the ingress column gets the remaining
+20.1 um. The die adds a margin of 0.54 um on every side. The partitions and
+channels leave about 16,000 um² for the top's own logic, which is about
+1,740 um² in the trial synthesis, so the top's outline is set by the
+partitions, the channels and the aspect ratio, not by its own logic. The
+floorplan script derives the outline the same way from the partitions'
+abstracts. The first plan had a taller sequencer than the banks beside a
+channel that was drawn for the banks alone, which did not fit (see the design
+review, DR-10).
+
+All four banks have the same orientation, with their pins on the south edge.
+Op pins are at the west end of that edge and ACK and report pins at its east
+end. At 0.192 um (four M5 tracks) a pin, the 186 east-bound pins take about
+36 um of the edge and the 60 op pins about 12 um. The sequencer has its pins
+on its south edge too, facing the merges across the east end of channel A.
+
+Top pins:
+
+====== ============================================= ===== ================ ============
+Edge   Interfaces                                    Pins  Length available Pitch
+====== ============================================= ===== ================ ============
+west   descriptors, posts                            164   157 um           0.96 um
+east   ACKs, completions                             197   83 um            0.42 um
+south  AHB-Lite, clocks, resets, scan                140   285 um           2.0 um
+====== ============================================= ===== ================ ============
+
+The west pins run from the south strip to the top edge. The east pins sit
+below the sequencer, between the south strip and the north row.
+
+Channels
+~~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7, so signals that run
+east and west between partitions use the horizontal layers M2, M4 and M6 of
+channels A and B. M7 is vertical and may cross the partitions. The channels
+hold no logic of the top, only the repeaters that timing repair puts there.
+
+Horizontal tracks in a 12 um channel, at the kit's track pitches:
+
+===== ======================== ========
+Layer Pitch                    Tracks
+===== ======================== ========
+M2    7 tracks per 0.27 um row 311
+M4    48 nm                    250
+M6    64 nm                    187
+Total                          748
+===== ======================== ========
+
+We count 70% of them as usable, 524 tracks. The global router holds back 25%
+of every layer in the kit's set-up, and the top's M6 straps and the M2 rails
+take a little more.
+
+Each bank sends 186 signals east (ACK 124 bits, report 58 bits, and
+``ack_valid``, ``ack_ready``, ``cpr_valid``, ``cpr_ready``) and receives 60
+from the west (``op_valid``, ``op_data`` of 58 bits and ``op_credit``). In
+channel A the count grows from west to east:
+
+============================================ ========================== ===== ======
+Cut in channel A                             Signals                    Count Of 524
+============================================ ========================== ===== ======
+west end, at bank 0's op pins                ops of banks 0 and 1       120   23%
+between bank 0's east end and bank 1         bank 0 east, bank 1 ops    246   47%
+east end, past bank 1's ACK and report pins  banks 0 and 1 east         372   71%
+============================================ ========================== ===== ======
+
+Channel B has the same counts for banks 2 and 3. The slot clears and ring
+credits that the merges and the completion port send back to the ingress
+(ten signals) can take channel B or the south strip. Counted in channel B
+they raise its east end to 382 (73%). A single channel for all four banks
+would have needed 744 signals at its east end (see the design review, DR-2).
+
+The 12 um vertical channels between the partitions carry the clocks, resets
+and scan of the partitions, 12 signals each, and the M7 tracks over the
+partitions are free for the same use.
+
+SRAM pin access and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM has all its pins on its west edge, on M4. The 64x64 register file
+has 208 signal pins in 25.7 um at 0.096 um, every second M4 track. The 6 um
+strip in front of the pins holds 125 M5 tracks and 166 M3 tracks, so every pin
+can turn onto its own vertical track inside the strip. The strip is a soft
+blockage, which keeps general logic out of it while the lane's input and hold
+buffers can still be legalized into it. Each lane's forwarding datapath sits
+just east of the strip, which keeps the read-data wires of the hard path
+short. The queue and the output FIFOs sit along the south edge next to the
+pins.
+
+The SRAM view asks for 50 ps hold on every input at every corner. At the fast
+corner a flop's clock to output is about 35 ps and a BUFx2 adds about 14 ps.
+With the 8 ps hold uncertainty and some clock skew between the flop and the
+SRAM clock pin, each input needs about 40 ps more, which is two or three
+buffers. A register file has 78 inputs that switch (write data 64, two
+addresses of 6, two enables). The 64 write-mask pins are tied and need none.
+A bank's five SRAMs therefore need about 1,200 buffers, or 17 um² in each
+168 um² strip. That is about one cell in seven of a placed bank, far more than
+the 6% we expected when the bank was planned at 20,000 cells. The sequencer's
+SRAMs have 74 switching inputs each and need about 900. These counts are
+estimates, and they are not in the synthesized counts of Size.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+Every top port is registered in the top's own logic next to its pin. Data and
+valid inputs pass no logic before their first register. Port drivers are
+``BUFx2_ASAP7_75t_R`` and loads 5 fF. The budget is both the input and the
+output delay, and the time left inside is the period less the budget and the
+setup uncertainty.
+
+================================== ===== =========== ========== ==============
+Interface                          Edge  Clock       Budget     Left inside
+================================== ===== =========== ========== ==============
+receive descriptors (``rxd_*``)    west  core_clk    540 ps     268 ps
+message posts (``post_*``)         west  core_clk    335 ps     473 ps
+ACKs (``ack_*``)                   east  core_clk    375 ps     433 ps
+completions (``cpl_*``)            east  core_clk    415 ps     393 ps
+registers (``ahb_*``)              south fab_clk     750 ps     866.6 ps
+================================== ===== =========== ========== ==============
+
+There are two exceptions to the rule that an input meets no logic before its
+register. ``ack_ready`` and ``cpl_tready`` each pass one gate into the load
+enable of their output register (the main entry of the output skid buffer).
+A beat can leave every cycle only if that register reloads at the edge at
+which ready is seen high, so ready must reach its enable in the same cycle.
+With a registered ready the output register would learn a cycle late that
+its beat had left, and it could then send only every second cycle.
+The ACK and completion budgets leave about 430 ps and 390 ps inside for that
+gate and its wire. The AHB-Lite address-phase inputs are loaded under the
+transfer decode (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``), which
+the 866.6 ps left inside allows easily.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock insertion delay is not part of them, but a port register that the clock
+reaches later than the mean loses the difference. The receive port is the
+tight one, because the parser resolves headers late in its cycle. Its 268 ps
+must hold about 100 ps of clock to output at the slow corner, the reset gate
+on ``rxd_ready``, the output buffer and the wire to the pin, which leaves
+about 100 ps for skew and wire (an estimate). The input side needs only a
+buffer and the setup time of the pin register.
+
+In ``shift`` the top's scan ports have 2,000 ps input and output delay.
+``core_rst_n`` is asynchronous and goes only to the reset synchronizer, the
+port gates and the fabric half's core-reset flag. ``fab_rst_n`` is released
+synchronously to ``fab_clk``, and its release is timed like the AHB-Lite
+inputs, as recovery and removal at the slave's flops.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every data port of a partition has 500 ps input and output delay, 60% of the
+833.3 ps period, because every partition port is registered next to its pin (a
+ready input reaches its registers through a few gates). The partition keeps
+833.3 - 500 - 25 = 308 ps on its side, and a register at the pin uses about
+130 ps of it for an output (clock to output and a buffer) and about 60 ps for
+an input. The partition's ``core_rst_n`` input has the same budget. In
+``shift`` every partition port has 3,000 ps, the same 60% of the 5 ns period,
+which leaves 1,000 ps for the top's wire between a partition scan port and its
+top pin.
+
+The top's side of a channel then has 500 ps. The longest channel wire runs
+from the ACK and report pins of bank 0 or 2 to the merges, about 180 um in
+the outline of Floorplan.
+Estimated at the slow corner:
+
+================================================= ==========
+Top's side of a bank-to-merge path                 Time
+================================================= ==========
+180 um of repeated M4 or M6 wire                  about 130 ps
+setup of the skid buffer register                 about 30 ps
+clock skew between the partition and the top      about 30 ps
+Total, of 500 ps                                   about 190 ps
+================================================= ==========
+
+In the other direction the top's op register spends about 100 ps of clock to
+output before a wire of at most 100 um (the ingress to bank 1 or 3), so the
+channel has more than 200 ps to spare either way. A channel register is not
+needed for timing, which keeps the two registers that the latency allows in
+reserve.
+
+The bank's R stage
+~~~~~~~~~~~~~~~~~~
+
+============================================== ========
+R stage, slow corner                            Time
+============================================== ========
+period                                          833.3 ps
+setup uncertainty                               -25 ps
+SRAM read, 218 ps from the typical view + 10%   -240 ps
+setup of the M register                         -30 ps
+left for wire and logic, before 5% derate       about 540 ps
+============================================== ========
+
+That is room for the read-data wire, the forwarding multiplexer, the 16-bit
+generation compare and the wire to the lane write enables, about six gates at
+the slow corner with the SRAM figure an estimate. Note that the context lane
+forwards the next word from M, which is built by M's count and completion
+logic in the same cycle, so that path is the sum of M's logic and R's compare.
+
+Power
+-----
+
+The partitions carry rails on M1 and M2 and straps on M5 and M6, with their
+power pins on M6. The top adds M7 to M9 and is fed from bumps on M9 about
+50 um apart per rail, which sign-off gets as points spread over each pad's
+footprint.
+
+The 3% static IR-drop limit per rail is shared between the levels, because
+their drops add. The top gets 2.5% (about 16 mV at 0.63 V) and each
+partition 0.5% (about 3 mV), see the design review, DR-11. Inside a
+partition the current runs at most half a strap pitch on the rails, and the
+partition is fed at every crossing of the top's M7 straps with its M6 pins.
+The densest load is an SRAM, 1.5 mW in 234 um² (about 6 W/mm²), which draws
+2.4 mA at 0.63 V through the one or two M5 straps that cross it. We estimate
+about 1 mV there. The top carries the current of the whole block from bumps
+50 um apart down through M9 to M7, and that is where most of the drop arises.
+The bump pitch is set from the first IR run with the SRAM power in, closer
+than 50 um over the banks if the drop needs it.
+
+The SRAM power that sign-off takes is 1.5 mW per 64x64 register file and
+1.8 mW per 256x64 RAM, which is 7.5 mW per bank, 7.2 mW for the sequencer and
+37.2 mW for the block.
+
+SLVT cells may be at most 28% of the cells at each level. LVT cells are not
+limited.
+
+Size
+----
+
+We expected the bank's size to follow ``DEPTH`` most, at about 150 cells an
+entry, and planned to set ``DEPTH`` within 8 to 12 (see Loops and latency) to
+come nearest 20,000 placed cells per bank. The first synthesis found the
+bank far smaller. An entry costs 59 flops (58 op bits and a filled bit), and
+the bank came to about 6,800 cells at ``DEPTH`` = 8 (2,207 flops) and 7,022
+at ``DEPTH`` = 12 (2,443 flops), so the whole range moves the bank by about
+3%. ``DEPTH`` is set to 12, the top of the range, which comes nearest the
+estimate (see the design review, DR-3). The remaining difference is not
+padded. The planned sizes are corrected to the synthesized counts instead,
+and the outlines in Floorplan follow them.
+
+The counts below come from a trial synthesis of each unit at the slow corner
+with LVT and RVT cells, before scan and layout. The top was synthesized with
+the partitions as black boxes, and its count includes the register block.
+These counts are estimates until the flow's own netlists and placed counts
+replace them. The corrected planned size adds the SRAM hold buffers, about
+1,200 per bank and 900 in the sequencer.
+
+=================== ============ ================= ========= =================
+Level               Estimate     First synthesis   Registers Planned, corrected
+=================== ============ ================= ========= =================
+bank (each of four) 20,000       7,022             2,443     about 8,200
+sequencer           19,000       6,884             1,805     about 7,800
+top, own logic      14,000       about 11,800      3,723     about 11,800
+block (24 SRAMs)    113,000      about 46,800                about 52,500
+=================== ============ ================= ========= =================
+
+The sign-off limits hold planned sizes of 40,000 cells for the bank, 38,000
+for the sequencer and 28,000 for the top, twice the estimates above and about
+five times the synthesized bank. These limits are locked, and the project
+does not change them. The difference between them and the corrected sizes
+stays listed as an open item.
+
+Second revision (ECO)
+---------------------
+
+In the next transport revision a descriptor whose PSN is at or beyond its
+message's expected count sets no bit and does not count. It is ACKed with the
+out-of-range flag and sets the errored bit, which marks the completion record.
+Both revisions ship. Only the bank changes, by about 60 gates and 3 flops
+around the bitmap write enables and the received counter.
+
+The base design carries everything else from its first netlist: the
+out-of-range flag in the ACK path, and the errored bit through the context
+forwarding, the report, the sequencer and the record. In the bank the in-range
+term (``r_in_range`` in the context lane) joins the write qualifier of the
+bitmap lanes, which gates both their SRAM writes and their forwarding, so an
+out-of-range descriptor that sets no bit also forwards none. The same term gates the count
+enable and sets the errored bit in the check stage (``out_of_range``). The
+context write of an out-of-range descriptor on an open slot still happens, so
+that the errored bit is stored. The out-of-range flag is constant zero in the
+base bank, so synthesis must keep its four registers in the ACK FIFO. If they
+were removed, the ECO would need four new flops there, more than the change
+allows.
+
+The ECO is a script on the routed base database, with the RTL change as a
+patch that make applies to a copy. Macros, pins, outlines and the clock tree
+stay frozen. At most 200 cells per partition are added or moved, and new flops
+join existing clock leaves and scan chains. The bank keeps room for new cells
+in the three places the change touches: the lanes, the context lane and the
+output FIFOs. The ECO has its own sign-off configuration with the same limits
+and a table of what stays frozen, and its netlist is proved equivalent to the
+patched RTL. It is first tried on the first routed base database.
