@@ -1,0 +1,191 @@
+# Scallop-RSP implementation flow
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+BUILD ?= build
+THREADS := 4
+PARTITIONS := rsp_bank rsp_cseq
+LEVELS := $(PARTITIONS) rsp_top
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+vt_tag = $(patsubst %VT,%,$(1))
+ss_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+cell_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Cells kept out of synthesis. The sub-0.5x sizes crowd pin access, scan
+# flops and clock gates come in later or by hand, and DFFHQx4, the falling
+# edge flops and the latches have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# In layout the flops are scan flops, which repair may size but never turn
+# back into plain ones.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFH* DFFL* DHL* DLL*
+
+# levels
+RTL_rsp_bank := $(addprefix rtl/,rsp_pkg.sv rsp_rf64x64.sv rsp_bank_queue.sv rsp_bank_issue.sv \
+	rsp_bank_ctx.sv rsp_bank_lane.sv rsp_bank_check.sv rsp_bank_fifo.sv rsp_bank.sv)
+RTL_rsp_cseq := $(addprefix rtl/,rsp_pkg.sv rsp_skid.sv rsp_ram256x64.sv rsp_cseq_lane.sv \
+	rsp_cseq_flags.sv rsp_cseq_release.sv rsp_cseq_outbuf.sv rsp_cseq.sv)
+RTL_rsp_top := rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+VT_rsp_bank := LVT RVT
+VT_rsp_cseq := LVT RVT
+VT_rsp_top := LVT RVT
+
+MACROS_rsp_bank := fakeregfile_64x64
+MACROS_rsp_cseq := fakeram_256x64
+MACROS_rsp_top :=
+BOXES_rsp_top := rsp_bank rsp_cseq
+
+CLOCKS_rsp_bank := core_clk
+CLOCKS_rsp_cseq := core_clk
+CLOCKS_rsp_top := core_clk fab_clk
+
+SLVT_SHARE_MAX := 0.28
+EQUIV_BUDGET := 900
+
+macro_libs = $(foreach m,$(MACROS_$*),$(LIB_DIR)/$(m).lib)
+
+# Settings of one level, given to the tools in the environment
+level_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	RTL_FILES="$(RTL_$(1))" BLACK_BOXES="$(BOXES_$(1))" DONT_USE="$(DONT_USE)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+	CELL_LIBS="$(call ss_libs,$(VT_$(1)))" \
+	MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call cell_lefs,$(VT_$(1)))" \
+	MACRO_LEFS="$(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef)" \
+	SDC=constraints/$(1).func.sdc
+
+# Stage keys. A key holds the hash of its stage's inputs and settings, and is
+# rewritten only when that hash changes, so make redoes a stage when the
+# content of an input changes, whatever the file dates say.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+stage_inputs = $(FLOW_LIB) flow/stages/$(1).tcl flow/$(2)/setup.tcl $(wildcard flow/$(2)/$(1).tcl) \
+	constraints/$(2).func.sdc
+
+.PHONY: all synth floorplan place ci-flow equiv check-floorplan vt-share images \
+	test-checks signoff-early tool-versions clean FORCE
+FORCE:
+
+all: place
+
+synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
+floorplan: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/floorplan.odb)
+place: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/detail_place.odb)
+
+# synthesis
+$(BUILD)/%/synth.key: $$(RTL_$$*) constraints/$$*.func.sdc tools/synth.tcl FORCE
+	$(call write_key,$(VT_$*) $(MACROS_$*) $(BOXES_$*) $(DONT_USE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	@echo "synthesis of $*"
+	@rm -rf $(BUILD)/$*/synth && mkdir -p $(BUILD)/$*/synth
+	@$(call level_env,$*) $(call run_synthesis,$(BUILD)/$*/synth)
+	@$(call synthesis_summary,$(BUILD)/$*/synth)
+	@python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) $(BUILD)/$*/synth/$*.v > $(BUILD)/$*/synth/vt_share.txt \
+		|| { cat $(BUILD)/$*/synth/vt_share.txt; exit 1; }
+	@tail -1 $(BUILD)/$*/synth/vt_share.txt
+	@cp $(BUILD)/$*/synth/$*.v $@
+
+# layout stages
+layout_stage = @mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports; echo "$(1) of $*"; \
+	$(call level_env,$*) $(call run_stage,flow/stages/$(1).tcl,$(BUILD)/$*/logs/$(1).log)
+layout_key = $(call write_key,$(THREADS) $(VT_$*) $(LAYOUT_DONT_USE))
+
+$(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v $$(call stage_inputs,floorplan,$$*) FORCE
+	$(layout_key)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
+	$(call layout_stage,floorplan)
+
+$(BUILD)/%/global_place.key: $(BUILD)/%/floorplan.odb $$(call stage_inputs,global_place,$$*) FORCE
+	$(layout_key)
+$(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.key
+	$(call layout_stage,global_place)
+
+$(BUILD)/%/detail_place.key: $(BUILD)/%/global_place.odb $$(call stage_inputs,detail_place,$$*) FORCE
+	$(layout_key)
+$(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.key
+	$(call layout_stage,detail_place)
+
+# Continuous integration: the bank through global placement, whose stages
+# stop on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an open supply pin, then equivalence of that netlist with
+# the RTL and its threshold shares. The floorplan and scan targets are held
+# after detailed placement, since what stands in a keep-out shows only once
+# cells are legal.
+ci-flow: equiv-rsp_bank check-floorplan-rsp_bank
+	@python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) $(BUILD)/rsp_bank/global_place.v | tail -1
+
+equiv: $(foreach l,$(PARTITIONS),equiv-$(l))
+
+equiv-%: $(BUILD)/%/global_place.odb
+	@echo "equivalence of $* after global placement"
+	@rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/in
+	@$(call write_reference,$*,$(macro_libs),scan_out,$(BUILD)/$*/equiv/in,$(RTL_$*))
+	@cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/equiv/in/stages
+	@python3 tools/drop_ports.py $(BUILD)/$*/global_place.v $(BUILD)/$*/equiv/in/net.v scan_out
+	@$(call write_equiv_job,$(BUILD)/$*/equiv,$*,$(call ss_libs,$(VT_$*)) $(macro_libs),$(CLOCKS_$*),scan_en)
+	@$(call run_equivalence,$(BUILD)/$*/equiv)
+
+# floorplan and scan targets held against the placed design
+check-floorplan: $(foreach l,$(PARTITIONS),check-floorplan-$(l))
+
+check-floorplan-%: $(BUILD)/%/detail_place.odb
+	@$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$*/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/$*/reports/check_floorplan.txt; exit $$status
+
+vt-share: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
+	@for net in $^; do python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) $$net || exit 1; done
+
+# The project's own checks must fail on the bad inputs in tests/cases: exit
+# 1 for a failed check, 2 for an input that cannot be read.
+expect_exit = ( $(2) ); status=$$?; [ $$status -eq $(1) ] || { echo "exit $$status, expected $(1)"; exit 1; }
+
+test-checks: $(BUILD)/rsp_bank/synth.v
+	@mkdir -p $(BUILD)/tests/rsp_bank && cp $(BUILD)/rsp_bank/synth.v $(BUILD)/tests/rsp_bank/
+	@$(call expect_exit,1,$(call level_env,rsp_bank) RESULTS_DIR=$(BUILD)/tests/rsp_bank \
+		SDC=tests/cases/sdc_unmatched.sdc $(call run_stage,flow/stages/floorplan.tcl,$(BUILD)/tests/floorplan.log))
+	@$(call expect_exit,1,python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) tests/cases/vt_share_over.v)
+	@$(call expect_exit,2,python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) tests/cases/vt_share_unread.v)
+	@$(call expect_exit,1,$(call level_env,rsp_bank) DEF=tests/cases/floorplan_bad.def \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@echo "test-checks: every check failed on its bad input, as it must"
+
+# pictures of the placed partitions
+images: $(foreach l,$(PARTITIONS),runs/$(l)_place.png)
+
+runs/%_place.png: $(BUILD)/%/detail_place.odb flow/stages/image.tcl
+	@echo "picture of $*"
+	@$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/stages/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+# constraints and taps of the placed partitions, judged by sign-off
+signoff-early: $(foreach l,$(PARTITIONS),signoff-early-$(l))
+
+signoff-early-%: $(BUILD)/%/detail_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/detail_place.def
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/tests

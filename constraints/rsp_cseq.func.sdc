@@ -1,0 +1,52 @@
+# rsp_cseq, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# core_clk, 1.2 GHz
+create_clock -name core_clk -period 833.3 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan is off in functional mode: scan_en selects D in every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode off, as the top drives it in functional operation.
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so its delays carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port budgets. Every port is registered next to its pin, so the partition
+# keeps 40% of the period for its side and leaves 500 ps (60%) to the
+# channel and the far end.
+set core_mean [at_mean_arrival core_clk]
+
+# completion reports from the top's merge
+set_input_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]
+set_input_delay {*}$core_mean -min 0 [get_ports {cpr_valid cpr_data[*]}]
+set_output_delay {*}$core_mean -max 500 [get_ports cpr_ready]
+set_output_delay {*}$core_mean -min 0 [get_ports cpr_ready]
+
+# released records
+set_output_delay {*}$core_mean -max 500 [get_ports {rel_valid rel_data[*]}]
+set_output_delay {*}$core_mean -min 0 [get_ports {rel_valid rel_data[*]}]
+set_input_delay {*}$core_mean -max 500 [get_ports rel_ready]
+set_input_delay {*}$core_mean -min 0 [get_ports rel_ready]
+
+# reset, synchronized in the top and registered again here
+set_input_delay {*}$core_mean -max 500 [get_ports core_rst_n]
+set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
+
+# scan chains, which pass data only in shift
+set_input_delay {*}$core_mean -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_mean -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_mean -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]

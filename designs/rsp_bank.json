@@ -1,0 +1,78 @@
+{
+  "top": "rsp_bank",
+  "files": [
+    "rtl/rsp_pkg.sv",
+    "rtl/rsp_rf64x64.sv",
+    "rtl/rsp_bank_queue.sv",
+    "rtl/rsp_bank_issue.sv",
+    "rtl/rsp_bank_ctx.sv",
+    "rtl/rsp_bank_lane.sv",
+    "rtl/rsp_bank_check.sv",
+    "rtl/rsp_bank_fifo.sv",
+    "rtl/rsp_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rsp_tb",
+    "files": [
+      "rtl/rsp_ack_merge.sv",
+      "rtl/rsp_cpl_out.sv",
+      "rtl/rsp_cpr_merge.sv",
+      "rtl/rsp_cseq.sv",
+      "rtl/rsp_cseq_flags.sv",
+      "rtl/rsp_cseq_lane.sv",
+      "rtl/rsp_cseq_outbuf.sv",
+      "rtl/rsp_cseq_release.sv",
+      "rtl/rsp_ingress.sv",
+      "rtl/rsp_ingress_input.sv",
+      "rtl/rsp_ram256x64.sv",
+      "rtl/rsp_regs.sv",
+      "rtl/rsp_regs_core.sv",
+      "rtl/rsp_regs_fabric.sv",
+      "rtl/rsp_reset_sync.sv",
+      "rtl/rsp_skid.sv",
+      "rtl/rsp_sync2.sv",
+      "rtl/rsp_top.sv",
+      "rtl/rsp_top_merge.sv",
+      "tb/rsp_ref_model.sv",
+      "tb/rsp_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rsp_bank/setup.tcl",
+    "sdc": [
+      "constraints/rsp_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,214 @@
+# Mux-D scan: flop swap, chain stitching and the scan enable tree
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    return [$bterm getNet]
+}
+
+# Every DFFHQNx<n> becomes the scan flop SDFHx<n> of the same flavour, under
+# the same name, so registers still pair with the RTL. ASAP7 has no scan
+# flop with Q or with an asynchronous reset, so both scan and plain flops
+# work from QN, and flops with a reset stay out of the chains. SI is left
+# open until the chains are stitched after global placement.
+proc swap_scan_flops {enable} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable_net [port_net $enable]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+            set scan [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+            set name [$inst getName]
+            set nets [dict create]
+            foreach pin {CLK D QN} {
+                dict set nets $pin [net_of $inst $pin]
+            }
+            odb::dbInst_destroy $inst
+            set inst [odb::dbInst_create $block $scan $name]
+            dict for {pin net} $nets {
+                if {$net ne "NULL"} {
+                    [$inst findITerm $pin] connect $net
+                }
+            }
+            [$inst findITerm SE] connect $enable_net
+            incr swapped
+        } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
+            lappend kept "[$inst getName] ($master)"
+        }
+    }
+    puts "scan: $swapped flops swapped, [llength $kept] registers left out"
+    foreach entry $kept {
+        puts "  not scanned: $entry"
+    }
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Removes a cell that drives nothing any more, and then the cells that only
+# fed it, such as the tie and buffer that held a scan output at 0.
+proc remove_dead_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        if {[$net getBTermCount] == 0 && [$net getITermCount] == 1} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            remove_dead_driver $driver
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Chains are stitched by place. The flops are split west to east into bands
+# of equal count, one per chain, and each band is walked up its west half
+# and down its east half, so that both ends of a chain lie at the south
+# edge, where the scan pins are. A chain never ends on the first stage of a
+# synchronizer (patterns in no_end), because its output would then reach the
+# scan port with no second stage behind it.
+proc stitch_scan_chains {chains inputs outputs buffer no_end} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [scan_flops] {
+        lappend flops [list $inst {*}[centre $inst]]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set buffer_master [[ord::get_db] findMaster $buffer]
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set order [concat \
+            [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+        set order [lmap entry $order {lindex $entry 0}]
+        set order [move_end_off_synchronizers $order $no_end]
+
+        set previous [port_net [lindex $inputs $chain]]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [net_of $inst QN]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        set out_net [port_net [lindex $outputs $chain]]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set old [$iterm getInst]
+                $iterm disconnect
+                remove_dead_driver $old
+            }
+        }
+        set last [lindex $order end]
+        set cell [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $out_net
+        lassign [centre $last] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [$last getName]"
+    }
+}
+
+proc move_end_off_synchronizers {order no_end} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index] getName]
+        set first_stage 0
+        foreach pattern $no_end {
+            if {[string match $pattern $name]} {
+                set first_stage 1
+            }
+        }
+        if {!$first_stage} break
+    }
+    if {$index < 0} {
+        error "every flop of a chain is a synchronizer's first stage"
+    }
+    set last [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# The scan enable reaches every SE pin through a tree of buffers, each
+# placed at the middle of at most fanout loads that lie close together.
+# Loads are grouped in columns from west to east and cut up each column.
+proc buffer_scan_enable {port fanout buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set net [port_net $port]
+    set level 0
+    while {[$net getITermCount] > $fanout} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend loads [list $iterm {*}[centre $inst]]
+        }
+        set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+        set columns [expr {int(ceil(sqrt($groups)))}]
+        set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
+        set loads [lsort -integer -index 1 $loads]
+        set count 0
+        for {set start 0} {$start < [llength $loads]} {incr start $per_column} {
+            set column [lsort -integer -index 2 [lrange $loads $start [expr {$start + $per_column - 1}]]]
+            for {set first 0} {$first < [llength $column]} {incr first $fanout} {
+                set group [lrange $column $first [expr {$first + $fanout - 1}]]
+                set name "scan_enable_buffer_${level}_$count"
+                set cell [odb::dbInst_create $block $master $name]
+                set branch [odb::dbNet_create $block "scan_enable_${level}_$count"]
+                set x 0
+                set y 0
+                foreach load $group {
+                    lassign $load iterm load_x load_y
+                    $iterm disconnect
+                    $iterm connect $branch
+                    incr x $load_x
+                    incr y $load_y
+                }
+                [$cell findITerm A] connect $net
+                [$cell findITerm Y] connect $branch
+                $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+                $cell setPlacementStatus PLACED
+                incr count
+            }
+        }
+        puts "scan enable: level $level, $count buffers"
+        incr level
+    }
+}

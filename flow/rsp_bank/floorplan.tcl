@@ -1,0 +1,13 @@
+# rsp_bank: outline, SRAM row, keep-outs and pins
+
+# The core holds the cells at the starting utilization and is at least as
+# wide as the SRAM row with room at its ends.
+set row [macro_row_width $sram_master [llength $sram_order] $pin_strip]
+size_core $site $core_utilization [expr {$row + 2 * $row_clearance}] $core_margin
+
+place_macro_row $sram_master $sram_order $pin_strip
+
+# All pins on the south edge. Ops come in at the west end and ACKs and
+# reports leave at the east end, as data crosses the bank west to east.
+# Clock, reset and scan sit between them.
+place_edge_pins $pin_edge $pin_layers $pin_groups $pin_corner $pin_spacing

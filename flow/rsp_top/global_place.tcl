@@ -1,0 +1,178 @@
+# rsp_top global placement, with the scan chains stitched after a first pass
+foreach file [lsort [glob $::env(FLOW_DIR)/lib/*.tcl]] {
+    source $file
+}
+open_stage floorplan
+set block [ord::get_db_block]
+
+# The top's own units stand where the data flows: the ingress in the west
+# column, the merges and the completion port east, below the sequencer, and
+# the registers and the reset synchronizer in the south strip. Synthesis
+# keeps the unit's name on registers only, so each gate joins the unit that
+# reaches it first through nets of few pins. Global placement holds every
+# unit in its box, and the boxes are dropped before repair, whose new cells
+# could not join them.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set bank0_x [[[$block findInst u_bank0] getBBox] xMin]
+set north_y [[[$block findInst u_bank0] getBBox] yMin]
+set sequencer_x [[[$block findInst u_cseq] getBBox] xMin]
+set halo [dbu $partition_halo]
+set strip_top [expr {$core_y0 + [snap [dbu $south_strip] [dbu 0.27]]}]
+set unit_boxes [dict create \
+    ingress [list $core_x0 $core_y0 [expr {$bank0_x - $halo}] $core_y1] \
+    east [list $sequencer_x $strip_top $core_x1 [expr {$north_y - $halo}]] \
+    south [list $bank0_x $core_y0 $core_x1 $strip_top]]
+
+proc spread_units {cells} {
+    set front {}
+    foreach {inst unit} $cells {
+        lappend front $inst
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            set group [$inst getGroup]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $::unit_fanout_limit} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {[$neighbour getGroup] ne "NULL" || [[$neighbour getMaster] isBlock]
+                        || [$neighbour getPlacementStatus] in {FIRM LOCKED}} continue
+                    $group addInst $neighbour
+                    lappend next $neighbour
+                }
+            }
+        }
+        set front $next
+    }
+}
+
+set seeds {}
+dict for {unit box} $unit_boxes {
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $unit]
+    foreach inst [$block getInsts] {
+        foreach pattern [dict get $unit_registers $unit] {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                lappend seeds $inst $unit
+                break
+            }
+        }
+    }
+}
+spread_units $seeds
+
+proc report_units {} {
+    foreach group [[ord::get_db_block] getGroups] {
+        puts "unit [$group getName]: [llength [$group getInsts]] cells"
+    }
+    set free 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr free
+        }
+    }
+    puts "cells in no unit: $free"
+}
+report_units
+
+global_placement -density $place_density
+
+# The chains of each clock are stitched apart, so that no chain mixes
+# core_clk and fab_clk flops. The flops of a clock are split west to east
+# into bands, one per chain, and each band is walked up its west half and
+# down its east half, so that both ends lie at the south edge.
+proc stitch_clock_chains {clock inputs outputs} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach register [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $register]]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lappend flops [list $inst {*}[centre $inst]]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set chains [llength $inputs]
+    set buffer_master [[ord::get_db] findMaster $::scan_out_buffer]
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set order [concat \
+            [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+        set order [move_end_off_synchronizers [lmap entry $order {lindex $entry 0}] $::synchronizer_first_stages]
+
+        set previous [port_net [lindex $inputs $chain]]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [net_of $inst QN]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        set out_net [port_net [lindex $outputs $chain]]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set old [$iterm getInst]
+                $iterm disconnect
+                remove_dead_driver $old
+            }
+        }
+        set last [lindex $order end]
+        regexp {\[([0-9]+)\]} [lindex $outputs $chain] -> index
+        set cell [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $out_net
+        lassign [centre $last] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        puts "scan chain [lindex $inputs $chain] ($clock): [llength $order] flops, [[lindex $order 0] getName] to [$last getName]"
+    }
+}
+
+stitch_clock_chains core_clk $core_chain_inputs $core_chain_outputs
+stitch_clock_chains fab_clk $fabric_chain_inputs $fabric_chain_outputs
+buffer_scan_enable $scan_enable $scan_enable_fanout $scan_enable_buffer
+connect_supplies
+
+# The new scan cells join the unit of their neighbours.
+set joined {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        lappend joined $inst [$group getName]
+    }
+}
+spread_units $joined
+report_units
+
+estimate_parasitics -placement
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Repair may put repeaters into the channels from here on.
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
+estimate_parasitics -placement
+repair_design
+
+check_macros $macro_orientations
+check_supplies 0
+check_constraints global_place
+finish_checks global_place
+
+report_stage global_place
+save_stage global_place
+write_verilog -remove_cells $netlist_removed_cells $::results/global_place.v

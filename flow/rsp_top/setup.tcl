@@ -1,0 +1,54 @@
+# rsp_top layout settings
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 0.54
+set aspect_ratio 1.7
+set channel_width 12.0
+set south_strip 10.0
+set signal_layers M2-M7
+set clock_layers M2-M7
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_high TIEHIx1_ASAP7_75t_R/H
+set tie_low TIELOx1_ASAP7_75t_R/L
+
+# partitions, all turned alike with their pins to the south
+set bank_master rsp_bank
+set sequencer_master rsp_cseq
+set macro_orientations R0
+set partition_halo 1.0
+
+# pins
+set pin_layers {M4 M5}
+set pin_corner 2.0
+
+# power grid and bumps
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set top_strap_pitch 8.0
+set bump_pitch 50.0
+set bump_pad 16.0
+set typical_supply 0.7
+
+# scan: three core_clk chains and one fab_clk chain of the top's own flops
+set scan_enable scan_en
+set core_chain_inputs {scan_in[20] scan_in[21] scan_in[22]}
+set core_chain_outputs {scan_out[20] scan_out[21] scan_out[22]}
+set fabric_chain_inputs {scan_in[23]}
+set fabric_chain_outputs {scan_out[23]}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+set synchronizer_first_stages {u_regs.*_sync.stage1*}
+
+# placement, with the registers of each unit of the top's own logic held
+# in its part of the die through global placement
+set place_density 0.65
+set unit_registers {
+    ingress {u_ingress.*}
+    east {u_ack_merge.* u_cpr_merge.* u_cpl_out.*}
+    south {u_regs.* u_core_rst_sync.*}
+}
+set unit_fanout_limit 32
+set netlist_removed_cells {TAPCELL_ASAP7_75t_R}

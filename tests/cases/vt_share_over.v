@@ -1,0 +1,15 @@
+// Bad input for scripts/vt_share.py: three of five cells are SLVT.
+module vt_share_over (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  NAND2x1_ASAP7_75t_SL g1 (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL g2 (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_R g3 (.A(n2), .Y(n3));
+  NOR2x1_ASAP7_75t_L g4 (.A(n3), .B(a), .Y(n4));
+  BUFx2_ASAP7_75t_SL g5 (.A(n4), .Y(y));
+endmodule
