@@ -1,0 +1,169 @@
+# The project's own checks beside sign-off: scan shift, a four-state start,
+# flat timing across the levels and the targets that sign-off leaves out
+
+include tools/checks_tools.mk
+
+OWN = $(BUILD)/own-checks
+CHECK_THREADS = $(THREADS)
+CHECK_TIME_LIMIT := 1200
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv
+BENCH_FILES := tb/rsp_ref_model.sv tb/rsp_tb.sv
+
+# Netlist of a level: NETLIST_<level> if given, else the final one once the
+# level is routed, else that of the latest stage that writes one. Sign-off's
+# copy counts only beside a final layout, because a run on an earlier
+# layout leaves one too.
+NETLIST_STAGES := clock detail_place global_place
+level_netlist = $(or $(NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/final.v) \
+	$(if $(wildcard $(BUILD)/$(1)/final.def),$(wildcard $(BUILD)/signoff/$(1)/layout/final.v)) \
+	$(wildcard $(foreach stage,$(NETLIST_STAGES),$(BUILD)/$(1)/$(stage).v))))
+top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/detail_place.def \
+	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
+
+.PHONY: own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
+	bench-figures targets test-own-checks
+
+own-checks: scan-shift xcheck flat-timing targets
+
+# scan shift
+# $(call scan_shift,LEVEL,OUT,NETLIST,PARTITIONS), PARTITIONS as MODULE=NETLIST
+scan_shift = rm -rf $(2) && mkdir -p $(2) && \
+	python3 scripts/scan_shift.py prepare --level $(1) --netlist "$(3)" $(addprefix --partition ,$(4)) \
+		$(addprefix --macro ,$(SRAM_MODELS)) --cell-models $(KIT_MODELS) --out $(2) && \
+	{ $(call run_four_state,$(2)/sim.f,scan_shift_tb,$(2)/sim.log,1); \
+	python3 scripts/scan_shift.py judge --level $(1) --out $(2) --log $(2)/sim.log --status $$?; }
+
+scan_partitions_rsp_top = $(foreach p,$(PARTITIONS),$(p)=$(call level_netlist,$(p)))
+
+scan-shift: $(foreach l,$(LEVELS),scan-shift-$(l))
+
+scan-shift-%:
+	@echo "scan shift of $*"
+	@$(call scan_shift,$*,$(OWN)/scan/$*,$(call level_netlist,$*),$(scan_partitions_$*))
+
+# four-state start: the RTL, the synthesized top with the partitions' RTL,
+# and every level's layout netlist
+# $(call xcheck,VARIANT,OUT,RTL,NETLISTS), NETLISTS as LEVEL=NETLIST
+xcheck = rm -rf $(2) && mkdir -p $(2) && \
+	python3 scripts/xcheck.py prepare --variant $(1) --out $(2) --rtl $(3) \
+		$(addprefix --netlist ,$(4)) $(addprefix --macro ,$(SRAM_MODELS)) --cell-models $(KIT_MODELS) && \
+	{ $(call run_four_state,$(2)/sim.f,xcheck_tb,$(2)/sim.log,1); \
+	python3 scripts/xcheck.py judge --variant $(1) --log $(2)/sim.log --status $$?; }
+
+PARTITION_RTL = rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(RTL_rsp_bank) $(RTL_rsp_cseq))
+
+xcheck: xcheck-rtl xcheck-synth xcheck-layout
+
+xcheck-rtl:
+	@$(call xcheck,rtl,$(OWN)/xcheck/rtl,$(RTL_rsp_top))
+
+xcheck-synth:
+	@$(call xcheck,synth,$(OWN)/xcheck/synth,$(PARTITION_RTL),rsp_top=$(BUILD)/rsp_top/synth.v)
+
+xcheck-layout:
+	@$(call xcheck,layout,$(OWN)/xcheck/layout,rtl/rsp_pkg.sv,$(foreach l,$(LEVELS),$(l)=$(call level_netlist,$(l))))
+
+# flat timing
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_PARTITIONS := u_bank0=rsp_bank u_bank1=rsp_bank u_bank2=rsp_bank u_bank3=rsp_bank u_cseq=rsp_cseq
+TYPICAL_ONLY := fakeregfile_64x64 fakeram_256x64
+
+# Cell libraries of every flavour at one corner, and the SRAMs' only view
+check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TYPICAL_ONLY)))
+
+# $(call flat_timing,SOURCE,OUT,CLOCKS,LABEL): every mode at every corner
+# from the netlists and parasitics under SOURCE/LEVEL, laid out as sign-off
+# leaves them
+define flat_timing
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/flat_timing.py inputs --source $(1) --levels $(LEVELS) --corners $(FLAT_CORNERS) \
+		--sdc $(foreach m,$(FLAT_MODES),constraints/rsp_top.$(m).sdc)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		echo "flat timing, $$mode at $$corner"; \
+		STEP=time OUT=$(2) MODE=$$mode CORNER=$$corner CLOCKS=$(3) TOP=rsp_top \
+		LIBS="$(call check_libs,$${corner})" \
+		NETLISTS="$(foreach l,$(LEVELS),$(1)/$(l)/layout/final.v)" \
+		TOP_SPEF=$(1)/rsp_top/parasitics/$${corner}.spef \
+		INSTANCE_SPEFS="$(foreach p,$(FLAT_PARTITIONS),$(word 1,$(subst =, ,$(p))) $(1)/$(word 2,$(subst =, ,$(p)))/parasitics/$${corner}.spef)" \
+		SDC=constraints/rsp_top.$$mode.sdc TYPICAL_ONLY="$(TYPICAL_ONLY)" \
+		$(call run_timing_session,scripts/flat_timing.tcl,$(2)/$$mode.$$corner.log) \
+			|| echo "flat timing, $$mode at $$corner: session failed, see $(2)/$$mode.$$corner.log"; \
+	done; done
+	@python3 scripts/flat_timing.py judge --out $(2) --label "$(4)" --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+endef
+
+flat-timing:
+	$(call flat_timing,$(BUILD)/signoff,$(OWN)/flat/signoff,propagated,the signed-off layouts)
+
+# A look before routing: each level's detailed placement with the
+# parasitics that placement estimates, and ideal clocks, since the top has
+# no clock tree yet. It is no sign-off result.
+PLACED_STAGE ?= detail_place
+
+flat-timing-placed:
+	@for level in $(LEVELS); do \
+		STEP=estimate OUT=$(OWN)/flat/placed/$$level LEVEL=$$level DATABASE=$(BUILD)/$$level/$(PLACED_STAGE).odb \
+		LIBS="$(call check_libs,SS)" REMOVED_CELLS=TAPCELL_ASAP7_75t_R RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+		$(call run_timing_session,scripts/flat_timing.tcl,$(OWN)/flat/placed/$$level.log) \
+			|| { echo "placed stand-in of $$level: failed, see $(OWN)/flat/placed/$$level.log"; exit 2; }; \
+	done
+	$(call flat_timing,$(OWN)/flat/placed,$(OWN)/flat/placed-timing,ideal,the placed layouts with estimated parasitics)
+
+# targets
+BENCH_FIGURE_TESTS := workload one_message latency
+TARGETS_TABLE ?= $(OWN)/targets.rst
+
+bench-figures:
+	@rm -rf $(OWN)/bench && mkdir -p $(OWN)/bench
+	@printf '%s\n' $(SRAM_MODELS) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/bench/files.f
+	@for test in $(BENCH_FIGURE_TESTS); do \
+		$(call run_four_state,$(OWN)/bench/files.f,rsp_tb,$(OWN)/bench/$$test.log,1,+test=$$test); \
+		echo "testbench run $$test: $$(tail -n 1 $(OWN)/bench/$$test.log)"; \
+	done
+
+targets: bench-figures
+	@python3 scripts/targets.py $(foreach l,$(LEVELS),--netlist $(l)=$(call level_netlist,$(l))) \
+		$(foreach l,$(PARTITIONS),--synth $(l)=$(BUILD)/$(l)/synth.v --floorplan $(l)=$(BUILD)/$(l)/floorplan.def) \
+		$(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(LEF_DIR)/fakeregfile_64x64.lef \
+			$(LEF_DIR)/fakeram_256x64.lef $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/$(l).lef)) \
+		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
+		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE)
+
+# Each check must fail on its bad input in tests/cases: exit 1 for a failed
+# check, 2 for one that cannot run.
+TEST_OWN = $(OWN)/tests
+expect_status = ( $(2) ); status=$$?; [ $$status -eq $(1) ] || { echo "exit $$status, expected $(1)"; exit 1; }
+
+test-own-checks:
+	@rm -rf $(TEST_OWN) && mkdir -p $(TEST_OWN)
+	@echo "scan shift, a chain cut after its first flop"
+	@$(call expect_status,1,$(call scan_shift,scan_case,$(TEST_OWN)/scan_cut,tests/cases/scan_broken_chain.v))
+	@echo "scan shift, a flop whose clock scan_mode stops"
+	@$(call expect_status,1,$(call scan_shift,scan_case,$(TEST_OWN)/scan_gated,tests/cases/scan_gated_clock.v))
+	@echo "scan shift, no netlist"
+	@$(call expect_status,2,$(call scan_shift,scan_case,$(TEST_OWN)/scan_none,tests/cases/no_such_netlist.v))
+	@echo "four-state start, a ready from a register that no reset reaches"
+	@$(call expect_status,1,$(call xcheck,bad,$(TEST_OWN)/xcheck,rtl/rsp_pkg.sv tests/cases/xcheck_unknown_ready.sv))
+	@echo "flat timing, a clock far too fast for a path through a partition"
+	@mkdir -p $(TEST_OWN)/flat && STEP=time OUT=$(TEST_OWN)/flat MODE=func CORNER=SS CLOCKS=propagated TOP=flat_top \
+		LIBS="$(call check_libs,SS)" NETLISTS="tests/cases/flat_part.v tests/cases/flat_top.v" \
+		TOP_SPEF=tests/cases/flat_top.spef INSTANCE_SPEFS="u_part tests/cases/flat_part.spef" \
+		SDC=tests/cases/flat_too_fast.sdc TYPICAL_ONLY="" \
+		$(call run_timing_session,scripts/flat_timing.tcl,$(TEST_OWN)/flat/session.log)
+	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat --label "the bad case" \
+		--modes func --corners SS)
+	@echo "flat timing, no layouts"
+	@$(call expect_status,2,python3 scripts/flat_timing.py inputs --source $(TEST_OWN)/no_layouts --levels $(LEVELS) \
+		--corners $(FLAT_CORNERS))
+	@echo "targets, a channel of 20 um, an aspect ratio of 1.2 and too many SLVT cells"
+	@$(call expect_status,1,python3 scripts/targets.py --lef tests/cases/targets_partitions.lef \
+		--top-def tests/cases/targets_wide_channel.def --netlist rsp_bank=tests/cases/vt_share_over.v \
+		> $(TEST_OWN)/targets.txt)
+	@for target in "channel width" "aspect ratio" "SLVT share"; do \
+		grep -E "^$$target .*FAIL$$" $(TEST_OWN)/targets.txt || { echo "targets: no failed $$target row"; exit 1; }; \
+	done
+	@echo "test-own-checks: every check failed on its bad input, as it must"

@@ -1,0 +1,176 @@
+# Flat timing of the responder, the top linked with every partition's netlist and parasitics
+
+proc stop {message} {
+    puts "FAIL $message"
+    puts "flat_timing: could not run"
+    exit 2
+}
+
+foreach name {STEP OUT} {
+    if {![info exists ::env($name)]} {
+        stop "$name is not set"
+    }
+}
+set out $::env(OUT)
+file mkdir $out
+
+# Placed stand-in of one level, for a look before routing: its netlist and
+# the parasitics that placement estimates, laid out as sign-off leaves them.
+if {$::env(STEP) eq "estimate"} {
+    foreach name {LEVEL DATABASE LIBS REMOVED_CELLS RC_SCRIPT} {
+        if {![info exists ::env($name)]} {
+            stop "$name is not set"
+        }
+    }
+    if {![file readable $::env(DATABASE)]} {
+        stop "cannot read $::env(DATABASE)"
+    }
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(DATABASE)
+    source $::env(RC_SCRIPT)
+    file mkdir $out/layout $out/parasitics
+    estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+    file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef
+    write_verilog -remove_cells $::env(REMOVED_CELLS) $out/layout/final.v
+    puts "flat_timing: placed stand-in of $::env(LEVEL) in $out"
+    exit 0
+}
+
+foreach name {MODE CORNER TOP LIBS NETLISTS TOP_SPEF INSTANCE_SPEFS SDC TYPICAL_ONLY CLOCKS} {
+    if {![info exists ::env($name)]} {
+        stop "$name is not set"
+    }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+foreach file [concat $::env(LIBS) $::env(NETLISTS) $::env(TOP_SPEF) $::env(SDC)] {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+}
+foreach {instance spef} $::env(INSTANCE_SPEFS) {
+    if {![file readable $spef]} {
+        stop "cannot read $spef for $instance"
+    }
+}
+
+# design
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(TOP)
+
+proc read_parasitics {} {
+    read_spef $::env(TOP_SPEF)
+    foreach {instance spef} $::env(INSTANCE_SPEFS) {
+        read_spef -path $instance $spef
+    }
+}
+read_parasitics
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as when the top is timed alone with the partitions' views. The
+# sign-off helper would count the partitions' registers into the mean here,
+# and they sit deeper in the tree, so its list of registers is narrowed as
+# soon as the SDC has sourced it.
+set partitions [lmap {instance spef} $::env(INSTANCE_SPEFS) {set instance}]
+proc own_registers_only {command code result operation} {
+    if {![string match *sdc.tcl [lindex $command end]] || [info commands ::clock_arrival::sinks] eq ""
+        || [info commands ::clock_arrival::all_sinks] ne ""} {
+        return
+    }
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+        set found {}
+        dict for {scene pins} [::clock_arrival::all_sinks $clock] {
+            dict for {pin latency} $pins {
+                set name [get_full_name $pin]
+                if {[lsearch -exact $::partitions [lindex [split $name /] 0]] < 0} {
+                    dict set found $scene $pin $latency
+                }
+            }
+        }
+        return $found
+    }
+}
+trace add execution source leave own_registers_only
+
+# Only the top's SDC is read. The partitions' own constraints add nothing
+# but the scan case analysis, which the top sets at its ports. Placed
+# stand-ins have no clock tree yet, so their clocks stay ideal.
+set propagated [expr {$::env(CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $::env(SDC)
+if {$propagated && [info commands ::clock_arrival::all_sinks] eq ""} {
+    stop "$::env(SDC) did not source the sign-off helper, so its port budgets have no reference"
+}
+
+# The SRAMs have only a typical view, so their arcs carry 10% more, as in
+# the partitions' own constraints.
+foreach cell $::env(TYPICAL_ONLY) {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$cell]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$cell]
+}
+
+# Loads set by the SDC count only once the parasitics are read again.
+read_parasitics
+
+# slack, in a file that is complete only once the session ends
+set results [open $out/$mode.$corner.part w]
+puts $results "mode $mode"
+puts $results "corner $corner"
+foreach {kind side} {setup max hold min} {
+    with_output_to_variable worst {report_worst_slack -$side -digits 1}
+    with_output_to_variable total {report_tns -$side -digits 1}
+    if {![regexp {worst slack \S+ (-?[0-9.]+)} $worst -> worst] || ![regexp {tns \S+ (-?[0-9.]+)} $total -> total]} {
+        stop "no $kind slack in the timer's report"
+    }
+    puts $results "$kind $worst $total"
+}
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/$mode.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$mode.$corner.hold.rpt
+
+# Clock arrival at the registers of each level, from the top's clock port:
+# the insertion delay, and the spread that is the level's skew bound. The
+# SRAMs are no sinks of the tree and are left out, as by sign-off.
+proc arrival {pin} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {[regexp {\((\S+) \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        return [list $clock [expr {($early + $late) / 2.0}]]
+    }
+    return {}
+}
+set arrivals [dict create]
+set clock_pins {}
+if {$propagated} {
+    set clock_pins [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins]
+}
+foreach pin $clock_pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(TYPICAL_ONLY)} {
+        continue
+    }
+    set name [get_full_name $pin]
+    set level [lindex [split $name /] 0]
+    if {$level ni $partitions} {
+        set level top
+    }
+    set found [arrival $pin]
+    if {[llength $found]} {
+        dict lappend arrivals "$level [lindex $found 0]" [lindex $found 1]
+    }
+}
+dict for {key times} $arrivals {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $results [format "clock %s %s %d %.1f %.1f %.1f" {*}$key [llength $times] $low $high $mean]
+}
+close $results
+file rename -force $out/$mode.$corner.part $out/$mode.$corner.txt
+puts "flat_timing: $mode at $corner written to $out/$mode.$corner.txt"
+exit 0
