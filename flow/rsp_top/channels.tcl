@@ -2,47 +2,49 @@
 foreach file [lsort [glob $::env(FLOW_DIR)/lib/*.tcl]] {
     source $file
 }
-load_libraries
-read_db $::results/detail_place.odb
+open_stage detail_place
 set block [ord::get_db_block]
+global_route -allow_congestion
 
-proc inst_box {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "no instance $name"
-    }
-    set box [$inst getBBox]
+proc box_of {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc pin_centre {iterm_or_bterm} {
-    set box [$iterm_or_bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc centre_x {object} {
+    set box [$object getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Each signal net as its pins' x and y extent and the partitions it touches
-set nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
-    set xs {}
-    set ys {}
-    set partitions {}
-    foreach iterm [$net getITerms] {
-        lassign [pin_centre $iterm] x y
-        lappend xs $x
-        lappend ys $y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend partitions [[$iterm getInst] getName]
+# Far ends of a partition pin's signal, through the repeaters that repair
+# put on it
+proc far_ends {iterm} {
+    set ends {}
+    set visited [list [$iterm getInst]]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            lappend ends [centre_x $bterm]
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst in $visited} continue
+            lappend visited $inst
+            if {[string match BUFx* [[$inst getMaster] getName]]} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal] || [$pin isInputSignal]} {
+                        lappend nets [$pin getNet]
+                    }
+                }
+            } else {
+                lappend ends [centre_x $other]
+            }
         }
     }
-    foreach bterm [$net getBTerms] {
-        lassign [pin_centre $bterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    lappend nets [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
-        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [lsort -unique $partitions]]
+    return $ends
 }
 
 proc horizontal_tracks {layer y0 y1} {
@@ -56,55 +58,70 @@ proc horizontal_tracks {layer y0 y1} {
     return $count
 }
 
-# A cut is a vertical line across a channel. Nets of the channel's banks
-# whose pins lie on both sides cross it, and so may other nets whose pins
-# span it and whose extent covers the channel's height.
-set report [open $::reports/channels.txt w]
-puts $report [format "%-8s %-34s %9s %6s %6s %6s %6s %6s %6s" \
-    channel cut x_um banks other M2 M4 M6 tracks used]
-lassign [inst_box u_bank0] north_x north_y
-lassign [inst_box u_bank2] south_x south_y south_x1 south_top
-set width [expr {$north_y - $south_top}]
-set cseq_x [lindex [inst_box u_cseq] 0]
-foreach {channel west east y0} [list A u_bank0 u_bank1 $south_top B u_bank2 u_bank3 [expr {$south_y - $width}]] {
-    set y1 [expr {$y0 + $width}]
-    lassign [inst_box $west] west_x0 west_y0 west_x1
-    lassign [inst_box $east] east_x0 east_y0 east_x1
-
-    # the west bank's op pins end where its first east-bound pin begins
-    set op_east $west_x0
-    foreach iterm [[$block findInst $west] getITerms] {
-        if {[string match op_* [[$iterm getMTerm] getName]]} {
-            set op_east [expr {max($op_east, [lindex [pin_centre $iterm] 0])}]
+# Nets whose global route crosses a cut on a horizontal layer
+proc routed_across {x y0 y1} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[[$guide getLayer] getDirection] ne "HORIZONTAL"} continue
+            if {[$box xMin] < $x && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                incr count
+                break
+            }
         }
     }
-    set cuts [list \
-        "past $west op pins" [expr {$op_east + [dbu 0.5]}] \
-        "between $west and $east" [expr {($west_x1 + $east_x0) / 2}] \
-        "past $east pins" [expr {$east_x1}] \
-        "mouth at u_cseq" [expr {$cseq_x - [dbu 0.5]}]]
+    return $count
+}
 
+# Cuts: the west end of the channel, between the banks, past the east
+# bank's pins and at the mouth by the sequencer. An op, ACK or report
+# signal of a bank crosses a cut when its pin and one of its far ends lie
+# on either side. The routed count takes every net whose global route
+# crosses the cut on a horizontal layer inside the channel.
+lassign [box_of u_bank0] bank0_x0 north_y
+lassign [box_of u_bank2] bank2_x0 south_y bank2_x1 south_top
+set width [expr {$north_y - $south_top}]
+set sequencer_x [lindex [box_of u_cseq] 0]
+
+set report [open $::reports/channels.txt w]
+puts $report [format "%-3s %-26s %8s %7s %7s %5s %5s %5s %6s" \
+    channel cut x_um signals routed M2 M4 M6 tracks]
+foreach {channel west east y0} [list A u_bank0 u_bank1 $south_top B u_bank2 u_bank3 [expr {$south_y - $width}]] {
+    set y1 [expr {$y0 + $width}]
+    lassign [box_of $west] west_x0 west_y0 west_x1
+    lassign [box_of $east] east_x0 east_y0 east_x1
+    set pins {}
+    foreach bank [list $west $east] {
+        foreach iterm [[$block findInst $bank] getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![string match op_* $name] && ![string match ack_* $name] && ![string match cpr_* $name]} continue
+            lappend pins [list [centre_x $iterm] [far_ends $iterm]]
+        }
+    }
     set tracks {}
     foreach layer {M2 M4 M6} {
         lappend tracks [horizontal_tracks $layer $y0 $y1]
     }
     set total [tcl::mathop::+ {*}$tracks]
-    foreach {name x} $cuts {
-        set banks 0
-        set other 0
-        foreach entry $nets {
-            lassign $entry net_x0 net_x1 net_y0 net_y1 partitions
-            if {$net_x0 >= $x || $net_x1 <= $x} continue
-            if {$west in $partitions || $east in $partitions} {
-                incr banks
-            } elseif {$net_y0 <= $y1 && $net_y1 >= $y0} {
-                incr other
+    foreach {name x} [list \
+        "west end" [expr {$west_x0 + [dbu 0.5]}] \
+        "between the banks" [expr {($west_x1 + $east_x0) / 2}] \
+        "past $east" [expr {$east_x1 + [dbu 0.5]}] \
+        "mouth at u_cseq" [expr {$sequencer_x - [dbu 0.5]}]] {
+        set signals 0
+        foreach pin $pins {
+            lassign $pin pin_x ends
+            foreach end $ends {
+                if {($pin_x - $x) * ($end - $x) < 0} {
+                    incr signals
+                    break
+                }
             }
         }
-        puts $report [format "%-8s %-34s %9.3f %6d %6d %6d %6d %6d %6d %5.0f%%" \
-            $channel $name [microns $x] $banks $other {*}$tracks $total \
-            [expr {100.0 * ($banks + $other) / $total}]]
+        puts $report [format "%-7s %-26s %8.3f %7d %7d %5d %5d %5d %6d" \
+            $channel $name [microns $x] $signals [routed_across $x $y0 $y1] {*}$tracks $total]
     }
-    puts $report [format "%-8s y %.3f to %.3f um" $channel [microns $y0] [microns $y1]]
 }
 close $report

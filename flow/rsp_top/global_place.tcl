@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 # column, the merges and the completion port east, below the sequencer, and
 # the registers and the reset synchronizer in the south strip. Synthesis
 # keeps the unit's name on registers only, so each gate joins the unit that
-# reaches it first through nets of few pins. Global placement holds every
-# unit in its box, and the boxes are dropped before repair, whose new cells
-# could not join them.
+# reaches it first through nets of few pins, and then through the select
+# and enable nets of a few hundred pins, which still leaves out the clocks,
+# the reset and the scan enable. The first pass of global placement holds
+# every unit in its box.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set bank0_x [[[$block findInst u_bank0] getBBox] xMin]
 set north_y [[[$block findInst u_bank0] getBBox] yMin]
@@ -23,18 +24,14 @@ set unit_boxes [dict create \
     east [list $sequencer_x $strip_top $core_x1 [expr {$north_y - $halo}]] \
     south [list $bank0_x $core_y0 $core_x1 $strip_top]]
 
-proc spread_units {cells} {
-    set front {}
-    foreach {inst unit} $cells {
-        lappend front $inst
-    }
+proc spread_units {front limit} {
     while {[llength $front]} {
         set next {}
         foreach inst $front {
             set group [$inst getGroup]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $::unit_fanout_limit} continue
+                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $limit} continue
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     if {[$neighbour getGroup] ne "NULL" || [[$neighbour getMaster] isBlock]
@@ -48,7 +45,6 @@ proc spread_units {cells} {
     }
 }
 
-set seeds {}
 dict for {unit box} $unit_boxes {
     set region [odb::dbRegion_create $block $unit]
     odb::dbBox_create $region {*}$box
@@ -57,27 +53,21 @@ dict for {unit box} $unit_boxes {
         foreach pattern [dict get $unit_registers $unit] {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst
-                lappend seeds $inst $unit
                 break
             }
         }
     }
 }
-spread_units $seeds
-
-proc report_units {} {
-    foreach group [[ord::get_db_block] getGroups] {
-        puts "unit [$group getName]: [llength [$group getInsts]] cells"
+foreach limit $unit_net_limits {
+    set members {}
+    foreach group [$block getGroups] {
+        lappend members {*}[$group getInsts]
     }
-    set free 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
-            incr free
-        }
-    }
-    puts "cells in no unit: $free"
+    spread_units $members $limit
 }
-report_units
+foreach group [$block getGroups] {
+    puts "unit [$group getName]: [llength [$group getInsts]] cells"
+}
 
 global_placement -density $place_density
 
@@ -141,25 +131,16 @@ stitch_clock_chains fab_clk $fabric_chain_inputs $fabric_chain_outputs
 buffer_scan_enable $scan_enable $scan_enable_fanout $scan_enable_buffer
 connect_supplies
 
-# The new scan cells join the unit of their neighbours.
-set joined {}
-foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-        lappend joined $inst [$group getName]
-    }
-}
-spread_units $joined
-report_units
-
-estimate_parasitics -placement
-global_placement -density $place_density -timing_driven -routability_driven -incremental
-
+# The timing-driven pass goes on from there without the boxes, because the
+# buffers that it adds could join no unit and would be pushed out of them.
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+estimate_parasitics -placement
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 # Repair may put repeaters into the channels from here on.
 foreach blockage [$block getBlockages] {

@@ -60,33 +60,38 @@ for {set column 0} {$column < $columns} {incr column} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set x [expr {$x0 + $column * $step}]
         set y [expr {$y0 + $row * $step}]
-        set count 0
+        set points {}
         foreach strap [dict get $straps $net] {
             if {abs($strap - $x) > $pad / 2 - [dbu 0.8]} continue
             foreach offset {-3 -1 1 3} {
-                dict lappend sources $net [list $strap [expr {$y + $offset * $pad / 8}]]
-                incr count
+                lappend points [list $strap [expr {$y + $offset * $pad / 8}]]
             }
         }
-        if {!$count} {
+        if {![llength $points]} {
             flow_failure "bump at ([microns $x], [microns $y]) covers no M9 strap of $net"
         }
-        puts $bumps [format "%s %.3f %.3f %d" $net [microns $x] [microns $y] $count]
+        dict lappend sources $net $points
+        puts $bumps [format "%s %.3f %.3f %d" $net [microns $x] [microns $y] [llength $points]]
     }
 }
 close $bumps
 
-# The same points for sign-off's configuration and for the grid analysis
+# The same points for sign-off's configuration, a bump a line, and for the
+# grid analysis
 set fragment [open $::results/power_sources.toml w]
 puts $fragment "\[power\]"
-dict for {net points} $sources {
-    set entries [lmap point $points {
-        format {["M9", %.3f, %.3f]} [microns [lindex $point 0]] [microns [lindex $point 1]]
-    }]
-    puts $fragment "sources.$net = \[\n    [join $entries ",\n    "],\n\]"
+dict for {net bump_points} $sources {
+    puts $fragment "sources.$net = \["
+    foreach points $bump_points {
+        set entries [lmap point $points {
+            format {["M9", %.3f, %.3f]} [microns [lindex $point 0]] [microns [lindex $point 1]]
+        }]
+        puts $fragment "    [join $entries {, }],"
+    }
+    puts $fragment "\]"
     set volts [expr {$net eq "VDD" ? $typical_supply : 0.0}]
     set vsrc [open $::results/bumps_$net.vsrc w]
-    foreach point $points {
+    foreach point [concat {*}$bump_points] {
         puts $vsrc [format "%.3f, %.3f, 1.6, %.2f" [microns [lindex $point 0]] [microns [lindex $point 1]] $volts]
     }
     close $vsrc

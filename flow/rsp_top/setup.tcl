@@ -19,6 +19,10 @@ set sequencer_master rsp_cseq
 set macro_orientations R0
 set partition_halo 1.0
 
+# The stage reports list the paths to and from the banks where a partition
+# lists those of its SRAMs.
+set sram_master $bank_master
+
 # pins
 set pin_layers {M4 M5}
 set pin_corner 2.0
@@ -50,5 +54,5 @@ set unit_registers {
     east {u_ack_merge.* u_cpr_merge.* u_cpl_out.*}
     south {u_regs.* u_core_rst_sync.*}
 }
-set unit_fanout_limit 32
+set unit_net_limits {32 300}
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}

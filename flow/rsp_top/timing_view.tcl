@@ -6,9 +6,9 @@ set corner $::env(CORNER)
 load_libraries
 read_db $::results/$::env(VIEW_SOURCE).odb
 
-# The port drivers stay out of the view. The timing model would count the
-# driving cell into every arc, and at the top the real driver is a cell of
-# the top's own.
+# The SDC is read with set_driving_cell turned off, because the timing model
+# would count the port driver into every arc, and at the top the real driver
+# is one of the top's own cells.
 proc set_driving_cell {args} {}
 read_constraints $::env(SDC)
 estimate_parasitics -placement
