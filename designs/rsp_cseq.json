@@ -52,7 +52,18 @@
     "inc": [],
     "instance": "dut.u_cseq",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_message",
+      "+test=latency",
+      "+test=long_message",
+      "+test=completion_burst",
+      "+test=stale_mix",
+      "+test=generation_reuse",
+      "+test=post_collide",
+      "+test=post_limits",
+      "+test=reset_first_access",
+      "+test=reset_pending",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

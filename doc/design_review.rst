@@ -75,8 +75,10 @@ that covers the finding. Results are kept in the runs table, not here.
        bank, taking the bank's next free cycle. A descriptor for the waiting
        post's slot goes after it. A post that has waited 16 cycles takes the
        next cycle.
-     - Testbench run ``workload``, short messages with posts colliding with
-       descriptors on the same bank, at full rate.
+     - Testbench run ``post_collide``: posts into a bank busy at full rate,
+       a descriptor in the same cycle as its post or while the post waits,
+       and the 16-cycle rule. Run ``workload`` mixes such collisions into
+       sustained traffic.
    * - DR-5
      - Report credits were taken per op but returned only with reports. On a
        256-packet message the bank issued as many descriptors as it had
@@ -123,8 +125,10 @@ that covers the finding. Results are kept in the runs table, not here.
        for new cells in the lanes, the context lane and the output FIFOs. The
        ECO is tried on the first routed base database.
      - ECO script run on the first routed bank. Equivalence of the ECO netlist
-       to the patched RTL. Testbench run ``out_of_range`` on the patched RTL,
-       out-of-range descriptors interleaved on one row.
+       to the patched RTL. Testbench run ``out_of_range`` with the
+       second-revision reference model (plusarg ``+eco``) on the patched RTL,
+       out-of-range descriptors interleaved on one row. The ECO has not been
+       made yet.
    * - DR-9
      - An 8-bit generation wrapped after 256 reuses of a slot (about 55 us
        with one-packet messages at full rate, 4 us with immediate reuse), so a

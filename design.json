@@ -1,0 +1,105 @@
+{
+  "top": "rsp_top",
+  "files": [
+    "rtl/rsp_pkg.sv",
+    "rtl/rsp_ack_merge.sv",
+    "rtl/rsp_bank.sv",
+    "rtl/rsp_bank_check.sv",
+    "rtl/rsp_bank_ctx.sv",
+    "rtl/rsp_bank_fifo.sv",
+    "rtl/rsp_bank_issue.sv",
+    "rtl/rsp_bank_lane.sv",
+    "rtl/rsp_bank_queue.sv",
+    "rtl/rsp_cpl_out.sv",
+    "rtl/rsp_cpr_merge.sv",
+    "rtl/rsp_cseq.sv",
+    "rtl/rsp_cseq_flags.sv",
+    "rtl/rsp_cseq_lane.sv",
+    "rtl/rsp_cseq_outbuf.sv",
+    "rtl/rsp_cseq_release.sv",
+    "rtl/rsp_ingress.sv",
+    "rtl/rsp_ingress_input.sv",
+    "rtl/rsp_ram256x64.sv",
+    "rtl/rsp_regs.sv",
+    "rtl/rsp_regs_core.sv",
+    "rtl/rsp_regs_fabric.sv",
+    "rtl/rsp_reset_sync.sv",
+    "rtl/rsp_rf64x64.sv",
+    "rtl/rsp_skid.sv",
+    "rtl/rsp_sync2.sv",
+    "rtl/rsp_top.sv",
+    "rtl/rsp_top_merge.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.6666,
+      "target_ns": 1.6666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rsp_tb",
+    "files": [
+      "tb/rsp_ref_model.sv",
+      "tb/rsp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_message",
+      "+test=latency",
+      "+test=long_message",
+      "+test=completion_burst",
+      "+test=stale_mix",
+      "+test=generation_reuse",
+      "+test=post_collide",
+      "+test=post_limits",
+      "+test=reset_first_access",
+      "+test=reset_pending",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rsp_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "rsp_bank",
+    "rsp_cseq"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rsp_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
