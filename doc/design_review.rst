@@ -169,3 +169,14 @@ that covers the finding. Results are kept in the runs table, not here.
        registers may be added on that path.
      - Testbench run ``latency``, with ``bench_max_ack_latency_cycles`` at
        most 10.
+
+Model findings
+--------------
+
+The two Murphi models of the models document found no fault in the plan as
+amended by DR-1 and DR-5. Their broken variants reproduce DR-1 and DR-5 and
+show four rules that the bank depends on: the context hold register, row
+valid set by the end of a post's R cycle, posts forwarding to every lane, and
+the lateness bound that the 16-bit generation gives. The models document
+lists each counterexample, in its section Counterexamples, with the
+testbench case that covers it.

@@ -272,7 +272,11 @@ resource. Where no rule is given below, the order is free.
   descriptor the new message. A descriptor accepted before its post may be
   carried out before it, and it is then stale.
 * A post to an open slot, or with a count outside 1 to 256, is rejected as
-  above, whatever traffic surrounds it.
+  above, whatever traffic surrounds it. While a post with a legal count is
+  still in the post input, descriptors of its slot wait, because the open
+  check is made one stage later. A re-post to an open slot, which hosts never
+  send, therefore holds its slot's descriptors for up to two cycles until it
+  is rejected. Descriptors of other slots are not held.
 * Completions of different messages are delivered in CSN order, whichever
   bank reports first.
 * An event in the same ``core_clk`` cycle as the clear of its counter is
@@ -286,6 +290,8 @@ delivers one ACK per cycle, 1.2 Gpps, also when every packet belongs to one
 message, as long as ``ack_ready`` stays high. A post costs its bank one
 cycle. It is taken from a cycle in which its bank receives no descriptor, and
 only a post that has waited 16 cycles pauses the descriptors, for one cycle.
+Re-posts to open slots, which hosts never send, are the exception given in
+Where requests meet.
 The completion port delivers one completion per cycle when the completions
 are ready in CSN order.
 
