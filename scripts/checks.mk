@@ -8,6 +8,8 @@ CHECK_THREADS = $(THREADS)
 CHECK_TIME_LIMIT := 1200
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv
+# The reset synchronizer instantiates a kit cell for its scan bypass.
+KIT_CELLS_IN_RTL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 BENCH_FILES := tb/rsp_ref_model.sv tb/rsp_tb.sv
 
 # Netlist of a level: NETLIST_<level> if given, else the final one once the
@@ -119,7 +121,7 @@ TARGETS_TABLE ?= $(OWN)/targets.rst
 
 bench-figures:
 	@rm -rf $(OWN)/bench && mkdir -p $(OWN)/bench
-	@printf '%s\n' $(SRAM_MODELS) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/bench/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/bench/files.f
 	@for test in $(BENCH_FIGURE_TESTS); do \
 		$(call run_four_state,$(OWN)/bench/files.f,rsp_tb,$(OWN)/bench/$$test.log,1,+test=$$test); \
 		echo "testbench run $$test: $$(tail -n 1 $(OWN)/bench/$$test.log)"; \

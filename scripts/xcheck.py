@@ -24,10 +24,11 @@ def prepare(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     models = []
-    if args.netlist:
-        flavours = set()
-        for entry in args.netlist:
-            flavours |= set(FLAVOUR.findall(Path(entry.partition("=")[2]).read_text()))
+    flavours = set()
+    for path in [entry.partition("=")[2] for entry in args.netlist] + args.rtl:
+        flavours |= set(FLAVOUR.findall(Path(path).read_text()))
+    # kit cells come from the netlists, and the RTL also instantiates one
+    if flavours:
         models = write_cell_models(flavours, args.cell_models, out / "cells")
     with open(out / "sim.f", "w") as listing:
         for path in models + args.macro + args.rtl + [entry.partition("=")[2] for entry in args.netlist] + [args.bench]:
