@@ -79,6 +79,7 @@ module rsp_bank #(
   ) u_queue (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .port_rst_n (core_rst_n),
     .op_valid   (op_valid),
     .op_data    (op_data),
     .issue      (issue),
@@ -234,6 +235,7 @@ module rsp_bank #(
   ) u_ack_fifo (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .port_rst_n(core_rst_n),
     .push      (ack_push),
     .push_data (ack_push_data),
     .pop       (ack_pop),
@@ -248,6 +250,7 @@ module rsp_bank #(
   ) u_report_fifo (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .port_rst_n(core_rst_n),
     .push      (report_push),
     .push_data (report_push_data),
     .pop       (report_pop),

@@ -8,6 +8,7 @@ module rsp_bank_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             pop,
@@ -90,7 +91,9 @@ module rsp_bank_fifo #(
     end
   end
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The check also waits for the partition's reset pin, because the
+  // registered reset holds no value yet at the first edge after power-up.
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(store && !refill && count == COUNT_W'(RING)));
 
 endmodule

@@ -8,6 +8,7 @@ module rsp_bank_queue #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     op_valid,
   input  logic [rsp_pkg::OP_W-1:0] op_data,
   input  logic                     issue,
@@ -94,7 +95,9 @@ module rsp_bank_queue #(
   end
 
   // The top holds one credit per entry, so a full queue never sees a push.
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The check also waits for the partition's reset pin, because the
+  // registered reset holds no value yet at the first edge after power-up.
+  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(push && !pop && filled[DEPTH-1]));
 
 endmodule
