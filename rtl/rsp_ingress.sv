@@ -68,7 +68,9 @@ module rsp_ingress
     .head_data(desc_head),
     .head_take(desc_take),
     .held_valid(),
-    .held_data()
+    .held_data(),
+    .flag_next(3'b000),
+    .held_flag()
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -80,9 +82,12 @@ module rsp_ingress
   logic                 post_allow;
   logic [2:0]           post_held_valid;
   logic [2:0][48:0]     post_held_data;
+  logic [2:0]           post_open_next;
+  logic [2:1]           post_open;
 
   rsp_ingress_input #(
-    .WIDTH(49)
+    .WIDTH(49),
+    .FLAGS(1'b1)
   ) u_post_input (
     .clk(clk),
     .rst_n(local_rst_n),
@@ -95,7 +100,9 @@ module rsp_ingress
     .head_data(post_head),
     .head_take(post_take),
     .held_valid(post_held_valid),
-    .held_data(post_held_data)
+    .held_data(post_held_data),
+    .flag_next(post_open_next),
+    .held_flag(post_open)
   );
 
   // registered inputs from the east side and from the banks
@@ -165,16 +172,13 @@ module rsp_ingress
 
   // The open bit is read one edge before the decision. An accepted post
   // reaches the vector one edge late, so the lookup forwards both that set and
-  // the one of this cycle, and drops a clear of the same edge. Both head
-  // candidates are looked up, so the 256-way select does not wait for the
-  // head choice.
+  // the one of this cycle, and drops a clear of the same edge. Only the pin's
+  // post is looked up. A buffered post has its slot's bit in a register.
   logic pin_open;
-  logic buffered_open;
 
   assign pin_open = open_vector[post_held_data[0][POST_SLOT_LO +: 8]];
-  assign buffered_open = open_vector[post_held_data[1][POST_SLOT_LO +: 8]];
 
-  assign head_open = ((post_held_valid[1] ? buffered_open : pin_open) && !(clear_valid && (clear_slot == head_slot)))
+  assign head_open = ((post_held_valid[1] ? post_open[1] : pin_open) && !(clear_valid && (clear_slot == head_slot)))
                    || (set_valid && (set_slot == head_slot))
                    || (post_set && (check_slot == head_slot));
   assign head_count_ok = count_ok(head_count);
@@ -391,16 +395,56 @@ module rsp_ingress
   logic       check_match;
   logic       desc_block;
 
+  // The open bits come from registers, because a lookup of the open-slot
+  // vector in front of the descriptor decision was the top's longest path.
+  // Each register follows the vector's own update for its post's slot. The
+  // post at the pin has a bit only if the previous post had the same slot,
+  // as in a stream of posts to one slot, and otherwise counts as acceptable.
+  logic [7:0] last_post_slot;
+  logic       last_post_open;
+  logic       last_post_closing;
+  logic       pin_open_known;
+  logic [2:0] input_open;
+  logic [2:0] input_closing;
+
+  assign input_open = {post_open, pin_open};
+
+  for (genvar i = 0; i < 3; i++) begin : g_open_next
+    assign post_open_next[i] = (set_valid && (set_slot == post_held_data[i][POST_SLOT_LO +: 8]))
+                            || (input_open[i] && !input_closing[i]);
+  end
+
+  assign last_post_closing = clear_valid && (clear_slot == last_post_slot);
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      last_post_open <= 1'b0;
+    end else if (post_beat) begin
+      last_post_open <= post_open_next[0];
+    end else begin
+      last_post_open <= (set_valid && (set_slot == last_post_slot)) || (last_post_open && !last_post_closing);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_beat) begin
+      last_post_slot <= post_held_data[0][POST_SLOT_LO +: 8];
+    end
+  end
+
+  assign pin_open_known = last_post_slot == post_held_data[0][POST_SLOT_LO +: 8];
+
   // A clear of this edge already counts in the check's lookup, so it must
   // count here too, or a post of a slot that is just closing looks dead and
   // its descriptor overtakes it.
-  logic [1:0] input_closing;
+  for (genvar i = 0; i < 3; i++) begin : g_closing
+    assign input_closing[i] = clear_valid && (clear_slot == post_held_data[i][POST_SLOT_LO +: 8]);
+  end
 
-  assign input_closing[0] = clear_valid && (clear_slot == post_held_data[0][POST_SLOT_LO +: 8]);
-  assign input_closing[1] = clear_valid && (clear_slot == post_held_data[1][POST_SLOT_LO +: 8]);
-  assign input_live[0] = count_ok(post_held_data[0][POST_COUNT_LO +: 9]) && (!pin_open || input_closing[0]);
-  assign input_live[1] = count_ok(post_held_data[1][POST_COUNT_LO +: 9]) && (!buffered_open || input_closing[1]);
-  assign input_live[2] = 1'b1;
+  assign input_live[0] = count_ok(post_held_data[0][POST_COUNT_LO +: 9])
+                      && (!pin_open_known || !last_post_open || input_closing[0]);
+  assign input_live[1] = count_ok(post_held_data[1][POST_COUNT_LO +: 9]) && (!post_open[1] || input_closing[1]);
+  assign input_live[2] = count_ok(post_held_data[2][POST_COUNT_LO +: 9]) && (!post_open[2] || input_closing[2]);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_match
     assign park_match[b] = park_valid[b] && (desc_bank == 2'(b))

@@ -4,7 +4,8 @@
 // consumer cannot take move into the buffer. Ready is a register, and it stays
 // high only while the buffer can hold every beat still in flight.
 module rsp_ingress_input #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit FLAGS = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,7 +18,9 @@ module rsp_ingress_input #(
   output logic [WIDTH-1:0]      head_data,
   input  logic                  head_take,
   output logic [2:0]            held_valid,
-  output logic [2:0][WIDTH-1:0] held_data
+  output logic [2:0][WIDTH-1:0] held_data,
+  input  logic [2:0]            flag_next,
+  output logic [2:1]            held_flag
 );
 
   logic             pin_valid_q;
@@ -95,6 +98,36 @@ module rsp_ingress_input #(
   // stored beats for ordering checks
   assign held_valid = {second_valid, first_valid, beat};
   assign held_data = {second_data, first_data, pin_data_q};
+
+  // A flag per buffered beat, which moves with its beat and which the owner
+  // keeps current: flag_next gives each place's flag for the next cycle
+  // (pin, first, second), as if its beat stayed there.
+  if (FLAGS) begin : g_flags
+    logic first_flag;
+    logic second_flag;
+
+    always_ff @(posedge clk) begin
+      if (second_valid && head_take) begin
+        first_flag <= flag_next[2];
+      end else if (beat && (first_valid == head_take)) begin
+        first_flag <= flag_next[0];
+      end else begin
+        first_flag <= flag_next[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beat) begin
+        second_flag <= flag_next[0];
+      end else begin
+        second_flag <= flag_next[2];
+      end
+    end
+
+    assign held_flag = {second_flag, first_flag};
+  end else begin : g_no_flags
+    assign held_flag = '0;
+  end
 
   // buffer limits
   assert property (@(posedge clk) disable iff (!rst_n) !(second_valid && beat && !head_take));

@@ -8,6 +8,7 @@ module rsp_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_off;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -19,7 +20,17 @@ module rsp_reset_sync (
     end
   end
 
-  // in test the reset comes straight from its pin
-  assign rst_n = scan_mode ? arst_n : stage2;
+  assign test_off = !scan_mode;
+
+  // In test the reset comes straight from its pin. The bypass is a kit cell
+  // so that synthesis cannot fold it into a consensus form, in which the raw
+  // reset would still reach the logic with scan_mode held at 0.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(arst_n),
+    .B1(test_off),
+    .B2(stage2),
+    .Y(rst_n)
+  );
 
 endmodule

@@ -1,7 +1,9 @@
 // Scallop-RSP receive responder: ingress, four tracker banks, the completion
 // sequencer, the ACK and report merges, the completion port and the registers.
 // The core ready and valid outputs fall at once when core_rst_n asserts,
-// because they are gated by the reset synchronizer, which clears at once.
+// because they are gated by reset synchronizers, which clear at once. Each
+// die edge has its own, placed beside its pins: u_core_rst_sync gates the
+// west ports and resets the core logic, u_east_rst_sync gates the east ports.
 module rsp_top
   import rsp_pkg::*;
 (
@@ -58,12 +60,23 @@ module rsp_top
 
   // core reset
   logic rst_n;
+  logic east_rst_n;
 
   rsp_reset_sync u_core_rst_sync (
     .clk(core_clk),
     .arst_n(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n(rst_n)
+  );
+
+  // Only the gates on ack_valid and cpl_tvalid read it. Both synchronizers
+  // release within one edge of each other, and these outputs come from
+  // registers that are still empty then, so the split shows at no port.
+  rsp_reset_sync u_east_rst_sync (
+    .clk(core_clk),
+    .arst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n(east_rst_n)
   );
 
   // ingress
@@ -202,7 +215,7 @@ module rsp_top
     .event_out_of_range(event_pulse[4])
   );
 
-  assign ack_valid = ack_valid_int && rst_n;
+  assign ack_valid = ack_valid_int && east_rst_n;
 
   // report merge
   logic             cpr_valid;
@@ -259,7 +272,7 @@ module rsp_top
     .event_completion(event_pulse[7])
   );
 
-  assign cpl_tvalid = cpl_tvalid_int && rst_n;
+  assign cpl_tvalid = cpl_tvalid_int && east_rst_n;
 
   // registers
   rsp_regs u_regs (
