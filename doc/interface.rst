@@ -309,7 +309,10 @@ falls. ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid`` go low
 at the first instant of the reset and stay low while it lasts, so no transfer
 takes place on these ports. ``rxd_ready`` and ``post_ready`` rise at the
 fourth ``core_clk`` edge that samples ``core_rst_n`` high, and a descriptor or
-post transferred at the next edge is taken normally.
+post transferred at the next edge is taken normally. With ``scan_mode`` high
+the reset synchronizers pass ``core_rst_n`` straight through, so that the
+tester controls the reset, and the two ready outputs rise at the second edge
+instead. ``scan_mode`` must not change while the core is out of reset.
 
 A reset of the core domain alone drops every message, ACK and completion in
 flight, makes every slot idle, empties the ring, sets the next CSN to 0 and

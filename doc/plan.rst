@@ -85,8 +85,9 @@ The top's own logic consists of these units:
   request and acknowledge handshake between the two clock domains. Every
   word access, also to ID and to unmapped addresses, is carried out by the
   core half, so the fabric half holds no register contents.
-* ``u_core_rst_sync`` (``rsp_reset_sync``) and the synchronizers that give
-  each domain its view of the other's reset.
+* ``u_core_rst_sync`` and ``u_east_rst_sync`` (``rsp_reset_sync``), one
+  reset synchronizer at each die edge, and the synchronizers that give each
+  domain its view of the other's reset.
 
 The bank (``rsp_bank``) contains the op queue (``u_queue``), the issue control
 (``u_issue``), four bitmap lanes (``u_lane0`` to ``u_lane3``), the context
@@ -297,8 +298,13 @@ of its slot that the check can accept sits in the post input, in the check
 stage or in its bank's post register. So a descriptor taken at the port in
 the same cycle as its slot's post, or later, always reaches the bank after the
 post. A descriptor taken before its post may reach the bank first and is then
-stale. Posts that the check will reject block nothing, so a stream of them
-cannot stall the descriptors.
+stale. The decision reads no 256-way lookup, which was the top's longest
+path after placement: each post in the input buffer carries its slot's open
+bit in a register that follows the vector's own set and clear, and the post
+at the pin uses the bit of the post before it when both have the same slot.
+A post at the pin to another open slot blocks its slot's descriptors as if
+it were acceptable, for at most a cycle, so a stream of rejected posts to one
+slot does not stall the descriptors.
 
 Ring credits. A post takes a ring credit at its handshake, one of 1,024, and
 holds it until the check rejects it or its completion is delivered on
@@ -346,7 +352,10 @@ fast as ``fab_clk``, which holds in both modes (see the interface
 specification, section Registers).
 
 ``core_rst_n`` asserts asynchronously and is released by ``u_core_rst_sync``
-two ``core_clk`` edges after it rises. The logic uses the synchronized reset
+two ``core_clk`` edges after it rises. A second synchronizer,
+``u_east_rst_sync``, sits at the east edge and gates ``ack_valid`` and
+``cpl_tvalid``, because one synchronizer could not reach both die edges
+within the output budgets (the top's placement record gives the paths). The logic uses the synchronized reset
 synchronously, because the kit's scan flops have no asynchronous reset. The
 ingress, the two merges, the completion port and each partition register it
 once more, so all of them leave reset at the third edge, and the core half of
@@ -394,7 +403,10 @@ asynchronously, and the core-reset flag, have no scan version in the kit and
 stay off the chains, so chain 23 holds the other ``fab_clk`` flops. Each
 partition's chains reach top ports directly, with no top flop between.
 ``scan_mode`` makes the reset synchronizers pass their pin straight through
-and turns on the test enables of the clock gates. Clock gates are the kit's
+and turns on the test enables of the clock gates. The bypass is an AO22 kit
+cell instantiated in the synchronizer, because synthesis had merged a plain
+mux into a form in which the raw reset reached every load in functional
+mode. Clock gates are the kit's
 ICG behind a wrapper.
 
 Floorplan
