@@ -33,6 +33,7 @@ module rsp_ack_merge
   ) u_merge (
     .clk(clk),
     .rst_n(local_rst_n),
+    .port_rst_n(rst_n),
     .in_valid(bank_ack_valid),
     .in_ready(bank_ack_ready),
     .in_data(bank_ack_data),

@@ -31,6 +31,7 @@ module rsp_cpr_merge
   ) u_merge (
     .clk(clk),
     .rst_n(local_rst_n),
+    .port_rst_n(rst_n),
     .in_valid(bank_cpr_valid),
     .in_ready(bank_cpr_ready),
     .in_data(bank_cpr_data),

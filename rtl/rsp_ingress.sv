@@ -59,6 +59,7 @@ module rsp_ingress
   ) u_rxd_input (
     .clk(clk),
     .rst_n(local_rst_n),
+    .port_rst_n(rst_n),
     .pin_valid(rxd_valid),
     .pin_ready(rxd_ready),
     .pin_data(rxd_data),
@@ -91,6 +92,7 @@ module rsp_ingress
   ) u_post_input (
     .clk(clk),
     .rst_n(local_rst_n),
+    .port_rst_n(rst_n),
     .pin_valid(post_valid),
     .pin_ready(post_ready),
     .pin_data(post_data),
@@ -379,7 +381,7 @@ module rsp_ingress
       end
     end
 
-    assert property (@(posedge clk) disable iff (!local_rst_n) !(park_load[b] && park_valid[b] && !park_go[b]));
+    assert property (@(posedge clk) disable iff (!local_rst_n || !rst_n) !(park_load[b] && park_valid[b] && !park_go[b]));
   end
 
   assign check_move = check_valid && (!check_accept || park_room[check_bank]);
@@ -498,7 +500,7 @@ module rsp_ingress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!local_rst_n) reserved <= 11'(RING_ENTRIES));
-  assert property (@(posedge clk) disable iff (!local_rst_n) outstanding_csns <= 11'(RING_ENTRIES));
+  assert property (@(posedge clk) disable iff (!local_rst_n || !rst_n) reserved <= 11'(RING_ENTRIES));
+  assert property (@(posedge clk) disable iff (!local_rst_n || !rst_n) outstanding_csns <= 11'(RING_ENTRIES));
 
 endmodule

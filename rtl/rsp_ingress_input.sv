@@ -9,6 +9,7 @@ module rsp_ingress_input #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  pin_valid,
   output logic                  pin_ready,
   input  logic [WIDTH-1:0]      pin_data,
@@ -130,7 +131,7 @@ module rsp_ingress_input #(
   end
 
   // buffer limits
-  assert property (@(posedge clk) disable iff (!rst_n) !(second_valid && beat && !head_take));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_take && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(second_valid && beat && !head_take));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(head_take && !head_valid));
 
 endmodule

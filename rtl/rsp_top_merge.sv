@@ -9,6 +9,7 @@ module rsp_top_merge #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic [3:0]           in_valid,
   output logic [3:0]           in_ready,
   input  logic [3:0][IN_W-1:0] in_data,
@@ -97,6 +98,6 @@ module rsp_top_merge #(
     .out_data(out_data)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) $onehot0(grant));
 
 endmodule
