@@ -26,6 +26,10 @@ write_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) \
 run_stage = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) \
 	-exit $(1) > $(2) 2>&1 || { grep -E '^\[?(ERROR|FAIL)|^Error' $(2) | tail -20; exit 1; }
 
+# Options and steps of the layout tool's own, which the stages from the
+# clock tree on take through their hooks
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Equivalence of a layout netlist with the RTL: $(call run_equivalence,DIR).
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs in DIR/in.
