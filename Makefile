@@ -11,6 +11,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS := 4
 PARTITIONS := rsp_bank rsp_cseq
+VIEW_CORNERS := SS TT FF
 LEVELS := $(PARTITIONS) rsp_top
 
 # kit
@@ -19,9 +20,10 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 vt_tag = $(patsubst %VT,%,$(1))
-ss_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
-	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+corner_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(2)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz SEQ_$(vt)_$(2)_nldm_220123.lib))
+ss_libs = $(call corner_libs,$(1),SS)
 cell_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 # Cells kept out of synthesis. The sub-0.5x sizes crowd pin access, scan
@@ -63,10 +65,11 @@ level_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SYNTH_DIR=$(BUILD)/$(1)/synth \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
 	RTL_FILES="$(RTL_$(1))" BLACK_BOXES="$(BOXES_$(1))" DONT_USE="$(DONT_USE)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
 	CELL_LIBS="$(call ss_libs,$(VT_$(1)))" \
+	FAST_CELL_LIBS="$(call corner_libs,$(VT_$(1)),FF)" TYPICAL_CELL_LIBS="$(call corner_libs,$(VT_$(1)),TT)" \
 	MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call cell_lefs,$(VT_$(1)))" \
 	MACRO_LEFS="$(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef)" \
-	SDC=constraints/$(1).func.sdc
+	SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Stage keys. A key holds the hash of its stage's inputs and settings, and is
 # rewritten only when that hash changes, so make redoes a stage when the
@@ -81,11 +84,17 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 stage_inputs = $(FLOW_LIB) flow/stages/$(1).tcl flow/$(2)/setup.tcl $(wildcard flow/$(2)/$(1).tcl) \
 	constraints/$(2).func.sdc
 
-.PHONY: all synth floorplan place ci-flow equiv check-floorplan vt-share images \
+.PHONY: all synth floorplan place clock route final partition-views ci-flow equiv check-floorplan vt-share images \
 	test-checks signoff-early tool-versions clean FORCE
 FORCE:
 
 all: place
+
+clock: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/clock.odb)
+route: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/detail_route.odb)
+final: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/final.gds)
+partition-views: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/views/$(l).lef \
+	$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib))
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 floorplan: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/floorplan.odb)
@@ -124,6 +133,75 @@ $(BUILD)/%/detail_place.key: $(BUILD)/%/global_place.odb $$(call stage_inputs,de
 	$(layout_key)
 $(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.key
 	$(call layout_stage,detail_place)
+
+# Partition stages behind placement. They time the slow and fast corners in
+# one session and take the layout tool's hooks.
+PARTITION_DIRS := $(addprefix $(BUILD)/,$(PARTITIONS))
+behind_place = $(call stage_inputs,$(1),$(2)) flow/stages/corners.tcl $(LAYOUT_HOOKS)
+
+$(PARTITION_DIRS:%=%/clock.key): $(BUILD)/%/clock.key: $(BUILD)/%/detail_place.odb \
+		$$(call behind_place,clock,$$*) FORCE
+	$(layout_key)
+$(PARTITION_DIRS:%=%/clock.odb): $(BUILD)/%/clock.odb: $(BUILD)/%/clock.key
+	$(call layout_stage,clock)
+
+# The stages behind the tree take their margins from the clock settings.
+$(PARTITION_DIRS:%=%/global_route.key): $(BUILD)/%/global_route.key: $(BUILD)/%/clock.odb \
+		$$(call behind_place,global_route,$$*) flow/$$*/clock.tcl FORCE
+	$(layout_key)
+$(PARTITION_DIRS:%=%/global_route.odb): $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.key
+	$(call layout_stage,global_route)
+
+$(PARTITION_DIRS:%=%/detail_route.key): $(BUILD)/%/detail_route.key: $(BUILD)/%/global_route.odb \
+		$$(call behind_place,detail_route,$$*) flow/$$*/clock.tcl FORCE
+	$(layout_key)
+$(PARTITION_DIRS:%=%/detail_route.odb): $(BUILD)/%/detail_route.odb: $(BUILD)/%/detail_route.key
+	$(call layout_stage,detail_route)
+
+$(PARTITION_DIRS:%=%/finish.key): $(BUILD)/%/finish.key: $(BUILD)/%/detail_route.odb \
+		$$(call behind_place,finish,$$*) FORCE
+	$(layout_key)
+$(PARTITION_DIRS:%=%/final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/finish.key
+	$(call layout_stage,finish)
+$(foreach f,final.def final.v final.spef,$(PARTITION_DIRS:%=%/$(f))): $$(@D)/final.odb
+
+# Views of the finished partitions for the top: the LEF abstract and a
+# Liberty model for each corner, every one in a session of its own. With
+# several corners loaded, each model took the slow corner's clock to output.
+# The models come from the functional SDC without its port drivers, which
+# the model would count into every arc, and with the scan enable free, so
+# that they carry the shift arcs too.
+$(PARTITION_DIRS:%=%/views/timing_model.sdc): $(BUILD)/%/views/timing_model.sdc: constraints/$$*.func.sdc
+	@mkdir -p $(@D)
+	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+
+define partition_views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/stages/abstract.tcl
+	@mkdir -p $$(@D); echo "abstract of $(1)"
+	@$$(call level_env,$(1)) $$(call run_stage,flow/stages/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/timing_model.sdc \
+		flow/stages/timing_model.tcl
+	@mkdir -p $$(@D); echo "timing model of $(1) at $$*"
+	@$$(call level_env,$(1)) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" \
+		SDC=$(BUILD)/$(1)/views/timing_model.sdc \
+		$$(call run_stage,flow/stages/timing_model.tcl,$(BUILD)/$(1)/logs/timing_model_$$*.log)
+endef
+$(foreach l,$(PARTITIONS),$(eval $(call partition_views,$(l))))
+
+# The kit ships no layout for its fake SRAMs, so they stay empty cells in
+# the GDS, which the sign-off decks take as black boxes.
+KIT_GDS = $(foreach vt,$(VT_$*),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fake(ram|regfile)_.*
+
+$(PARTITION_DIRS:%=%/final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/stages/gds.py
+	@echo "GDS of $*"
+	@klayout -zz -r flow/stages/gds.py -rd def=$(BUILD)/$*/final.def -rd out=$@.tmp \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd lefs="$(TECH_LEF) $(call cell_lefs,$(VT_$*)) $(foreach m,$(MACROS_$*),$(LEF_DIR)/$(m).lef)" \
+		-rd gds="$(KIT_GDS)" > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/logs/gds.log
+	@mv -f $@.tmp $@
 
 # Continuous integration: the bank through global placement, whose stages
 # stop on an unconstrained endpoint, a constraint that matches nothing, an
@@ -170,13 +248,20 @@ test-checks: $(BUILD)/rsp_bank/synth.v
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@echo "test-checks: every check failed on its bad input, as it must"
 
-# pictures of the placed partitions
-images: $(foreach l,$(PARTITIONS),runs/$(l)_place.png)
+# pictures of the placed and routed partitions
+images: $(foreach l,$(PARTITIONS),runs/$(l)_place.png runs/$(l)_route.png)
 
 runs/%_place.png: $(BUILD)/%/detail_place.odb flow/stages/image.tcl
 	@echo "picture of $*"
 	@$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/stages/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+# The routed picture is cut to 64 colours, which keeps it near 90 kB.
+$(PARTITIONS:%=runs/%_route.png): runs/%_route.png: $(BUILD)/%/detail_route.odb flow/stages/route_image.tcl
+	@echo "picture of the routed $*"
+	@$(call level_env,$*) DEF=$(BUILD)/$*/detail_route.def IMAGE=$(BUILD)/$*/route.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/stages/route_image.tcl > $(BUILD)/$*/logs/route_image.log 2>&1
+	@convert $(BUILD)/$*/route.png -colors 64 $@
 
 # constraints and taps of the placed partitions, judged by sign-off
 signoff-early: $(foreach l,$(PARTITIONS),signoff-early-$(l))
@@ -189,3 +274,12 @@ tool-versions:
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/tests
+
+# Murphi models of the message protocol and the bank pipeline, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+include top.mk
+include scripts/checks.mk
+include ci.mk

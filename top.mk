@@ -2,32 +2,21 @@
 
 CORNERS := SS TT FF
 
-# Views come from the partitions' latest layout stage.
-VIEW_SOURCE ?= detail_place
+# The partitions' own views of their finished layouts. The top's tree is
+# balanced against the trees inside them, which their timing views carry as
+# clock tree paths.
+PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+PARTITION_LIBS := $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
 
-# One session per corner for the Liberty views: with several corners
-# loaded, every view would get the slow corner's clock to output.
-define partition_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/rsp_top/abstract.tcl
-	@mkdir -p $(BUILD)/$(1)/logs; echo "abstract of $(1)"
-	@$$(call level_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE) \
-		$$(call run_stage,flow/rsp_top/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
-
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/rsp_top/timing_view.tcl constraints/$(1).func.sdc
-	@mkdir -p $(BUILD)/$(1)/logs; echo "timing view of $(1) at $$*"
-	@$$(call level_env,$(1)) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" VIEW_SOURCE=$(VIEW_SOURCE) \
-		$$(call run_stage,flow/rsp_top/timing_view.tcl,$(BUILD)/$(1)/logs/timing_$$*.log)
-endef
-$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
-
-PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-PARTITION_LIBS := $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
-
-.PHONY: views top-place top-channels
-views: $(PARTITION_LEFS) $(PARTITION_LIBS)
+.PHONY: top-place top-clock top-route top-final top-channels
 top-place: $(BUILD)/rsp_top/detail_place.odb
+top-clock: $(BUILD)/rsp_top/clock.odb
+top-route: $(BUILD)/rsp_top/detail_route.odb
+top-final: $(BUILD)/rsp_top/final.gds
 
-TOP_VIEWS = MACRO_LEFS="$(PARTITION_LEFS)" MACRO_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)"
+partition_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
+TOP_VIEWS = MACRO_LEFS="$(PARTITION_LEFS)" MACRO_LIBS="$(call partition_libs,SS)" \
+	FAST_MACRO_LIBS="$(call partition_libs,FF)" TYPICAL_MACRO_LIBS="$(call partition_libs,TT)"
 top_stage = @mkdir -p $(BUILD)/rsp_top/logs $(BUILD)/rsp_top/reports; echo "$(2) of rsp_top"; \
 	$(call level_env,rsp_top) $(TOP_VIEWS) $(call run_stage,$(1),$(BUILD)/rsp_top/logs/$(2).log)
 
@@ -40,7 +29,50 @@ $(BUILD)/rsp_top/global_place.odb: $(BUILD)/rsp_top/global_place.key
 	$(call top_stage,flow/rsp_top/global_place.tcl,global_place)
 
 $(BUILD)/rsp_top/detail_place.odb: $(BUILD)/rsp_top/detail_place.key
-	$(call top_stage,flow/stages/detail_place.tcl,detail_place)
+	$(call top_stage,flow/rsp_top/detail_place.tcl,detail_place)
+
+# Stages behind placement time the slow and fast corners, each with the
+# partitions' view of that corner.
+top_behind_place = $(FLOW_LIB) flow/rsp_top/setup.tcl flow/rsp_top/corners.tcl flow/stages/corners.tcl \
+	constraints/rsp_top.func.sdc $(LAYOUT_HOOKS) $(PARTITION_LEFS) $(PARTITION_LIBS)
+top_key = $(call write_key,$(THREADS) $(VT_rsp_top) $(LAYOUT_DONT_USE))
+
+$(BUILD)/rsp_top/clock.key: $(BUILD)/rsp_top/detail_place.odb flow/rsp_top/clock.tcl $(top_behind_place) FORCE
+	$(top_key)
+$(BUILD)/rsp_top/clock.odb: $(BUILD)/rsp_top/clock.key
+	$(call top_stage,flow/rsp_top/clock.tcl,clock)
+
+$(BUILD)/rsp_top/global_route.key: $(BUILD)/rsp_top/clock.odb flow/rsp_top/global_route.tcl $(top_behind_place) FORCE
+	$(top_key)
+$(BUILD)/rsp_top/global_route.odb: $(BUILD)/rsp_top/global_route.key
+	$(call top_stage,flow/rsp_top/global_route.tcl,global_route)
+
+$(BUILD)/rsp_top/detail_route.key: $(BUILD)/rsp_top/global_route.odb flow/rsp_top/detail_route.tcl $(top_behind_place) FORCE
+	$(top_key)
+$(BUILD)/rsp_top/detail_route.odb: $(BUILD)/rsp_top/detail_route.key
+	$(call top_stage,flow/rsp_top/detail_route.tcl,detail_route)
+
+$(BUILD)/rsp_top/final.key: $(BUILD)/rsp_top/detail_route.odb flow/rsp_top/final.tcl $(top_behind_place) FORCE
+	$(top_key)
+$(BUILD)/rsp_top/final.odb: $(BUILD)/rsp_top/final.key
+	$(call top_stage,flow/rsp_top/final.tcl,final)
+
+# GDS of the whole block: the top's cells from the kit, and each partition
+# from its own GDS. The SRAMs have no drawn view. The partitions' LEF paths
+# are made absolute, because the DEF reader takes relative ones from the
+# DEF's folder.
+PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+TOP_GDS_SOURCES := $(foreach vt,$(VT_rsp_top),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+	$(PARTITION_GDS)
+
+$(BUILD)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(PARTITION_GDS) $(PARTITION_LEFS)
+	@echo "GDS of rsp_top"
+	@klayout -zz -r flow/stages/gds.py -rd def=$(BUILD)/rsp_top/final.def -rd out=$@.tmp \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd lefs="$(TECH_LEF) $(call cell_lefs,$(VT_rsp_top)) $(abspath $(PARTITION_LEFS))" \
+		-rd gds="$(TOP_GDS_SOURCES)" > $(BUILD)/rsp_top/logs/gds.log 2>&1 || { tail -5 $(BUILD)/rsp_top/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/rsp_top/logs/gds.log
+	@mv -f $@.tmp $@
 
 # OpenROAD draws no cells below about 2,000 px, so the picture is drawn large
 # and scaled down.

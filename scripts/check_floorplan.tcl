@@ -142,6 +142,11 @@ if {$unplaced} {
 if {[llength $macros] != [dict get $target macros]} {
     fail "[llength $macros] macros, target [dict get $target macros]"
 }
+# The row stands against the top of the core, lowered by less than one M4
+# track so that the SRAM pins lie on the track grid. Without tracks it must
+# stand exactly against it.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_step [expr {$tracks eq "NULL" ? 1 : [lindex [$tracks getGridPatternY 0] 2]}]
 set row_y {}
 foreach macro $macros {
     set name [$macro getName]
@@ -152,7 +157,7 @@ foreach macro $macros {
     if {[$macro getOrient] ne [dict get $target orientation]} {
         fail "macro $name turned [$macro getOrient], target [dict get $target orientation] (pins west)"
     }
-    if {[$box yMax] != [$core yMax]} {
+    if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $track_step} {
         fail "macro $name top at [um [$box yMax]], core top at [um [$core yMax]]"
     }
     lappend row_y [$box yMin]

@@ -6,6 +6,12 @@ synth = "build/rsp_bank/synth.v"
 def = "build/rsp_bank/final.def"
 gds = "build/rsp_bank/final.gds"
 
+# The top's testbench runs the whole design, so it needs the other
+# partition's SRAM model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
@@ -33,3 +39,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so only the layout drives scan_out and reads scan_in"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode holds reset synchronizers and clock-gate test enables in test, and the partition has neither: it keeps the port so that every partition offers the top the same scan interface"

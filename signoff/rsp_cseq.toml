@@ -6,6 +6,12 @@ synth = "build/rsp_cseq/synth.v"
 def = "build/rsp_cseq/final.def"
 gds = "build/rsp_cseq/final.gds"
 
+# The top's testbench runs the whole design, so it needs the other
+# partition's SRAM model too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
@@ -33,3 +39,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so only the layout drives scan_out and reads scan_in"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode holds reset synchronizers and clock-gate test enables in test, and the partition has neither: it keeps the port so that every partition offers the top the same scan interface"
+
+[[allow]]
+what = "constant_output"
+names = ["rel_data[60]", "rel_data[61]", "rel_data[62]", "rel_data[63]"]
+reason = "the completion record's four top bits are zero by its field layout"

@@ -13,15 +13,15 @@ gds = "build/rsp_top/$layout.gds"
 # hardened partitions
 [[macro]]
 name = "rsp_bank"
-lef = "build/rsp_bank/rsp_bank.lef"
+lef = "build/rsp_bank/views/rsp_bank.lef"
 gds = "build/rsp_bank/final.gds"
-lib = { slow = "build/rsp_bank/rsp_bank_SS.lib", typical = "build/rsp_bank/rsp_bank_TT.lib", fast = "build/rsp_bank/rsp_bank_FF.lib" }
+lib = { slow = "build/rsp_bank/views/rsp_bank_SS.lib", typical = "build/rsp_bank/views/rsp_bank_TT.lib", fast = "build/rsp_bank/views/rsp_bank_FF.lib" }
 
 [[macro]]
 name = "rsp_cseq"
-lef = "build/rsp_cseq/rsp_cseq.lef"
+lef = "build/rsp_cseq/views/rsp_cseq.lef"
 gds = "build/rsp_cseq/final.gds"
-lib = { slow = "build/rsp_cseq/rsp_cseq_SS.lib", typical = "build/rsp_cseq/rsp_cseq_TT.lib", fast = "build/rsp_cseq/rsp_cseq_FF.lib" }
+lib = { slow = "build/rsp_cseq/views/rsp_cseq_SS.lib", typical = "build/rsp_cseq/views/rsp_cseq_TT.lib", fast = "build/rsp_cseq/views/rsp_cseq_FF.lib" }
 
 # SRAMs inside the partitions
 [[macro]]
@@ -57,6 +57,27 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 
 [[allow]]
+what = "unread_input"
+names = [
+    "rxd_data[58]", "rxd_data[59]", "rxd_data[60]", "rxd_data[61]", "rxd_data[62]", "rxd_data[63]",
+    "rxd_data[64]", "rxd_data[65]", "rxd_data[66]", "rxd_data[67]", "rxd_data[68]", "rxd_data[69]",
+    "rxd_data[70]", "rxd_data[71]", "rxd_data[72]", "rxd_data[73]", "rxd_data[74]", "rxd_data[75]",
+    "rxd_data[76]", "rxd_data[77]", "rxd_data[78]", "rxd_data[79]", "rxd_data[80]", "rxd_data[81]",
+    "rxd_data[82]", "rxd_data[83]", "rxd_data[84]", "rxd_data[85]", "rxd_data[86]", "rxd_data[87]",
+    "rxd_data[88]", "rxd_data[89]", "rxd_data[90]", "rxd_data[91]", "rxd_data[92]", "rxd_data[93]",
+    "rxd_data[94]", "rxd_data[95]", "post_data[49]", "post_data[50]", "post_data[51]",
+    "post_data[52]", "post_data[53]", "post_data[54]", "post_data[55]", "post_data[56]",
+    "post_data[57]", "post_data[58]", "post_data[59]", "post_data[60]", "post_data[61]",
+    "post_data[62]", "post_data[63]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+    "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+    "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+    "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+    "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+    "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "The interface specification has the responder ignore descriptor bits 95:58, post bits 63:49, address bits 1:0 and write data bits 31:8, and only HTRANS[1] tells a transfer from IDLE or BUSY."
+
+[[allow]]
 what = "constant_output"
 names = ["ack_data[126]", "ack_data[127]", "cpl_tlast"]
 reason = "ACK bits 127:126 are zero and every completion beat is the last of its packet, as the interface specification fixes them."
@@ -76,11 +97,22 @@ stage = "layout"
 reason = "The top's own chains are stitched after global placement, and the partitions' chains reach their scan ports through the partitions' layouts."
 
 # resets
+# The fabric half's core-down flag catches a reset pulse of any length, so
+# it must hold until the fabric half has seen it, and it feeds its own clear
+# as well as the synchronizer. A synchroniser entry would refuse that second
+# load, so this path is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_regs.u_fabric.core_down_flag"]
+modes = ["func"]
+reason = "The raw core reset sets u_regs.u_fabric.core_down_flag asynchronously, and only the two-flop synchronizer u_regs.u_fabric.u_down_sync reads it on fab_clk. The flag's other load is its own clear, which the fabric half raises only after the synchronizer has shown the flag, so while the set releases the flag's next state is 1 whatever it samples, or it is being cleared and only the synchronizer reads it."
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "The core reset asserts at once and is released by the two-flop synchronizer u_core_rst_sync. It also sets the fabric side's core-down flag, which a two-flop synchronizer on fab_clk reads."
+reason = "The core reset asserts at once and is released by two two-flop synchronizers, u_core_rst_sync, which gates the west ports and resets the core logic, and u_east_rst_sync, which gates ack_valid and cpl_tvalid."
 
 [[crossing]]
 scheme = "other"

@@ -200,8 +200,9 @@ proc place_edge_pins {edge layers groups corner spacing} {
 }
 
 # The tie cells that hold SRAM inputs (the write masks) stand in the
-# pin-access strip, in the row of their pin and packed from the macro's edge
-# outwards, and stay there.
+# pin-access strip, in the row of their pin and packed from the row's end
+# at the macro outwards, and stay there. Rows stop up to a site short of
+# the macro, so that their rails keep clear of its obstruction.
 proc place_macro_ties {} {
     set block [ord::get_db_block]
     set next [dict create]
@@ -229,11 +230,13 @@ proc place_macro_ties {} {
         set macro_x [[$macro getBBox] xMin]
         foreach row [$block getRows] {
             set box [$row getBBox]
-            if {[$box yMin] > $pin_y || $pin_y >= [$box yMax] || [$box xMax] != $macro_x} continue
+            set site_width [[$row getSite] getWidth]
+            if {[$box yMin] > $pin_y || $pin_y >= [$box yMax]} continue
+            if {[$box xMax] > $macro_x || [$box xMax] < $macro_x - $site_width} continue
             if {[dict exists $next $row]} {
                 set edge [dict get $next $row]
             } else {
-                set edge $macro_x
+                set edge [$box xMax]
                 foreach cell $fixed {
                     if {[$cell yMin] == [$box yMin] && [$cell xMax] == $edge} {
                         set edge [$cell xMin]

@@ -32,8 +32,11 @@ set pin_groups {
 set pin_corner 2.0
 set pin_spacing 3
 
-# power grid
+# power grid: M6 straps, the M5 straps that take the rails down, and those
+# over the SRAMs
 set strap_pitch 5.4
+set rail_strap_pitch 1.8
+set sram_strap_pitch 1.08
 
 # scan
 set scan_enable scan_en

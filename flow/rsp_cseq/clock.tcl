@@ -1,10 +1,26 @@
-# rsp_cseq: settings of the clock stage, which follows placement
+# rsp_cseq: clock tree and the repairs behind it
 
-# The clock stage builds the core_clk tree on the placed design, then reads
-# the functional SDC again behind the tree (read_constraints_behind_tree),
-# so that the port budgets count from the mean arrival at the registers, and
-# repairs setup and hold at the slow and fast corners. This file will give
-# it the tree's buffer and wire layer, the skew bound, the SRAM clock pins
-# to hang on the register tree once it is built, and the hold margin. That
-# stage also opens the pin-access strips to the hold buffers on the SRAM
-# inputs.
+# tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 12
+set clock_max_skew 20
+set clock_max_slew 45
+
+# The SRAMs stay off the tree while it is built, and then hang on a branch
+# of their own from its root net: a buffer below the SRAM row drives one
+# buffer beside each SRAM's clock pin, 42 um up the macro's west edge.
+set sram_clock_pins {clk}
+set sram_branch_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# repair
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 15
+set hold_margin 10
+set sram_hold_margin 12
+set sram_hold_buffer BUFx2_ASAP7_75t_R
+set sram_hold_setup_cost 70
+set sram_hold_rounds 8

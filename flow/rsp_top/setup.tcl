@@ -50,9 +50,42 @@ set synchronizer_first_stages {u_regs.*_sync.stage1*}
 # in its part of the die through global placement
 set place_density 0.65
 set unit_registers {
-    ingress {u_ingress.*}
-    east {u_ack_merge.* u_cpr_merge.* u_cpl_out.*}
-    south {u_regs.* u_core_rst_sync.*}
+    ingress {u_ingress.* u_core_rst_sync.*}
+    east {u_ack_merge.* u_cpr_merge.* u_cpl_out.* u_east_rst_sync.*}
+    south {u_regs.*}
 }
 set unit_net_limits {32 300}
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}
+
+# Each reset synchronizer stands beside the ports that it gates, in a box of
+# this size (um) at the die edge.
+set reset_sync_ports {
+    u_core_rst_sync {rxd_ready post_ready}
+    u_east_rst_sync {ack_valid cpl_tvalid}
+}
+set reset_sync_box 6.0
+
+# The scan bypasses of the reset synchronizers are kit cells in the RTL, and
+# repair must neither rebuild nor merge them.
+set kept_cells {u_core_rst_sync.u_bypass u_east_rst_sync.u_bypass}
+
+# setup repair after detailed placement
+set setup_margin 20
+
+# clock trees, of both clocks, and the repairs behind them
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 12
+set clock_max_skew 20
+set clock_max_slew 45
+set hold_margin 10
+
+# routing
+set clock_trunk_layers M4-M7
+set routing_reserve 0.25
+
+# fill
+# Each threshold flavour fills its own gaps, since the implants differ.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -19,7 +19,7 @@ repair_tie_fanout $tie_low
 place_macro_ties
 add_macro_keepouts $sram_master $pin_strip $macro_halo
 
-build_power_grid $strap_pitch
+build_power_grid $strap_pitch $rail_strap_pitch $sram_strap_pitch
 
 # Checks. The SI pins stay open until the chains are stitched, so
 # constraints are checked after global placement.

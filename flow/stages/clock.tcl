@@ -1,0 +1,192 @@
+# Clock tree stage
+foreach file [lsort [glob $::env(FLOW_DIR)/lib/*.tcl]] {
+    source $file
+}
+source $::env(FLOW_DIR)/stages/corners.tcl
+load_corner_libraries
+load_settings
+read_db $::results/detail_place.odb
+read_constraints $::env(SDC)
+source $::env(FLOW_DIR)/$::level/clock.tcl
+set block [ord::get_db_block]
+set srams [insts_of_master $sram_master]
+
+# SRAM clock pins off the clock net
+set sram_clock_net ""
+foreach inst $srams {
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set sram_clock_net [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# register tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[hook clock_tree_options $clock_max_skew $clock_max_slew]
+
+# The pin-access strips are opened to the SRAMs' own clock and hold
+# buffers alone: the hard blockages in front of the pins give way to
+# exclusive regions over the rows beside the macro, which only the members
+# of their group may enter. The end caps and ties in a strip join its group.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y [[$block getCoreArea] yMin]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [dbu $pin_strip]}]
+    set x1 [$box xMin]
+    set name [string map {. _} [$inst getName]]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] >= $x0 && [$area xMax] <= $x1 && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set y0 [expr {$core_y + ([$box yMin] - $core_y) / $row_height * $row_height}]
+    set y1 [expr {$core_y + ([$box yMax] - $core_y + $row_height - 1) / $row_height * $row_height}]
+    set region [odb::dbRegion_create $block ${name}_strip]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${name}_strip]
+    foreach cell [$block getInsts] {
+        set area [$cell getBBox]
+        if {[$cell getPlacementStatus] in {FIRM LOCKED} && ![[$cell getMaster] isBlock]
+            && [$area xMin] >= $x0 && [$area xMax] <= $x1 && [$area yMin] >= $y0 && [$area yMax] <= $y1} {
+            $group addInst $cell
+        }
+    }
+    dict set strips [$inst getName] $group
+}
+
+# The SRAMs' clock branch: a buffer on the root net of the register tree
+# stands below the middle of the SRAM row, and its net feeds a buffer in
+# each strip beside the SRAM's clock pins. The pins lie near the north end
+# of the macro's west edge, and from below the macro the wire to them alone
+# took 46 ps and left a slew of 112 ps at the slow corner.
+set root_net ""
+foreach iterm [$sram_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+                set root_net [$output getNet]
+            }
+        }
+    }
+}
+set sram_pins {}
+foreach inst $srams {
+    foreach pin $sram_clock_pins {
+        [$inst findITerm $pin] connect $root_net
+        lappend sram_pins [get_pins [$inst getName]/$pin]
+    }
+}
+set first [[lindex $srams 0] getBBox]
+set last [[lindex $srams end] getBBox]
+set x [microns [expr {([$first xMin] + [$last xMax]) / 2}]]
+set y [microns [expr {[$first yMin] - [dbu [expr {$macro_halo + 1.0}]]}]]
+insert_buffer -buffer_cell $sram_branch_buffer -load_pins $sram_pins -location [list $x $y] \
+    -buffer_name sram_clock_branch -net_name sram_clock_branch
+foreach inst $srams {
+    set pin_box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
+    set x [microns [expr {[$pin_box xMin] - [dbu 1.0]}]]
+    set y [microns [$pin_box yMin]]
+    set name [string map {. _} [$inst getName]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+        -load_pins [lmap pin $sram_clock_pins {get_pins [$inst getName]/$pin}] \
+        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock]
+    [dict get $strips [$inst getName]] addInst [$block findInst [get_full_name $buffer]]
+}
+puts "SRAM clocks: [llength $srams] buffers on a branch from [$root_net getName]"
+
+# Behind the tree the port budgets count from the mean arrival at the
+# registers. The scan enable is left free while hold is repaired, so that
+# the shift paths (scan out to scan in) get their hold buffers too.
+estimate_parasitics -placement
+read_constraints_behind_tree $::env(SDC)
+set_wire_rc -clock -layer $clock_wire_layer
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+report_corners clock_tree
+
+# An input that meets logic gets a buffer at its pin, which the repairs
+# keep. The others go straight into a register or a buffer tree.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set pin [$bterm getBBox]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [microns [$pin xMin]] [microns [$pin yMax]]] -buffer_name ${name}_input -net_name ${name}_input]
+    set_dont_touch $buffer
+    puts "input [$bterm getName] buffered"
+}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# SRAM input hold buffers. Every round puts one buffer in front of each
+# input that still misses the margin at a corner, in the strip beside its
+# pin, until all meet it. An input without the setup slack for one more
+# buffer is left to the general hold repair, which weighs setup too.
+set inputs {}
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $sram_clock_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [[[$term getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend inputs [list $inst $iterm]
+        }
+    }
+}
+set added 0
+for {set round 1} {$round <= $sram_hold_rounds} {incr round} {
+    estimate_parasitics -placement
+    set short 0
+    foreach input $inputs {
+        lassign $input inst iterm
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slack_min] >= $sram_hold_margin} continue
+        if {[get_property $pin slack_max] < $setup_margin + $sram_hold_setup_cost} continue
+        set box [$iterm getBBox]
+        set x [microns [expr {[$box xMin] - [dbu [expr {$pin_strip / 2}]]}]]
+        set y [microns [$box yMin]]
+        set buffer [insert_buffer -buffer_cell $sram_hold_buffer -load_pins $pin \
+            -location [list $x $y] -buffer_name sram_hold -net_name sram_hold]
+        [dict get $strips [$inst getName]] addInst [$block findInst [get_full_name $buffer]]
+        incr short
+    }
+    puts "SRAM hold round $round: $short inputs buffered"
+    incr added $short
+    if {!$short} break
+}
+puts "SRAM hold buffers: $added on [llength $inputs] inputs"
+
+repair_timing -hold -hold_margin $hold_margin
+adopt_strip_buffers
+detailed_placement -report_file_name $::reports/clock.unplaced.txt
+check_placement -verbose
+
+# checks and reports
+estimate_parasitics -placement
+report_corners clock
+check_macros $macro_orientations
+check_supplies 1
+finish_checks clock
+save_stage clock
