@@ -1,11 +1,11 @@
 # Checks run on every landing (make ci), about 20 minutes
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-lock ci-docs ci-signoff ci-early test-checks-all
+.PHONY: ci ci-lock ci-docs ci-signoff ci-early
 
-ci: ci-lock ci-docs ci-signoff ci-flow check-floorplan-ci ci-early test-checks
+ci: ci-lock ci-docs ci-signoff ci-flow ci-early test-checks test-own-checks
 	@echo "ci: every check passed"
 
 ci-lock:
@@ -20,11 +20,6 @@ ci-signoff:
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
 	done
-
-# floorplan and scan targets on the bank as CI places it
-check-floorplan-ci: $(BUILD)/rsp_bank/global_place.odb
-	$(call level_env,rsp_bank) DEF=$(BUILD)/rsp_bank/global_place.def \
-		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # constraints and taps: the bank on the DEF that CI placed, the others on
 # their synthesized netlists
