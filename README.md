@@ -1,0 +1,117 @@
+# Scallop-RSP
+
+Scallop-RSP is the packet-spraying receive responder of one 800 GbE port of an
+AI-cluster NIC, in ASAP7 at 1.2 GHz. Packets of a message arrive over many
+paths in any order. For every packet descriptor the responder sets the
+packet's bit in its message's 256-bit received bitmap, flags duplicates and
+returns a selective ACK that echoes the path tag and ECN. When a message has
+all its packets, its completion is released to the host in message order. It
+takes one descriptor and returns one ACK every cycle, also when every packet
+belongs to one message.
+
+The design has three levels: the top `rsp_top`, four copies of the tracker
+bank partition `rsp_bank` (five 64x64 two-port SRAMs each) and the completion
+sequencer partition `rsp_cseq` (four 256x64 SRAMs). The specification is
+[doc/plan.rst](doc/plan.rst), the port and register description that
+verification works from is [doc/interface.rst](doc/interface.rst), and the
+design review table is [doc/design_review.rst](doc/design_review.rst).
+
+![Top level after placement](runs/rsp_top_place.png)
+
+## Status
+
+The base revision has been taken from RTL to GDS at every level and through
+whole sign-off runs, and it is **not signed off**: no level has yet given
+SIGNOFF PASS on the GDS that the top merges. The second revision (the
+functional ECO) has not been started.
+
+* Closed: specification, interface and design review; the two Murphi models;
+  RTL at full size; the self-checking testbench (12 runs, 100% line and
+  branch coverage, mutant bars met); constraints by mode and level; the flow
+  through placement, clock tree, routing, GDS and partition views at every
+  level; the project's own checks (scan shift, four-state start, flat
+  timing, targets).
+* Open, each with its figure in `signoff/pending`: gate-level simulation at
+  every level (an RTL assertion fired at the first edge of a random start,
+  mended in the RTL since the runs below), the top's design-description
+  entry for `fab_rst_n` (mended since), the top's levels check, which waits
+  for the partitions' runs on the merged GDS, and the bank's figure record.
+  Flat timing across the levels has not been run on the sign-off parasitics.
+* The locked planned sizes (40,000, 38,000 and 28,000 cells) are twice the
+  requirements' estimates. The first synthesis came in well below both (see
+  the specification, section Size), and the difference is listed as an open
+  item rather than mended by padding.
+* RTL freeze has not been declared. Coverage runs outside CI until then.
+
+## Targets and results
+
+Figures name the run that made them (run records under `runs/`). SRAM
+paths rest on the kit's typical-only SRAM views, so every figure that
+includes them is an estimate.
+
+| target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
+|---|---|---|---|---|---|
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +33.1 ps | bank-signoff-4, cseq-signoff-1, top-route-7 |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +13.4 ps | same |
+| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 10.6 ps | same |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 0.44% | same |
+| SLVT share of cells | 28% | 0% | 0% | 0% | synthesis, `make targets` |
+| starting utilization | 52% / 54% | 52.1% | 54.0% | | floorplan, `make targets` |
+| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-place-6 |
+| descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
+| ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
+| descriptor to ACK without contention | 10 cycles | | | 8 cycles | testbench `latency` |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | same as slack |
+| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | 25,023 at placement | same |
+
+The top's timing comes from the partitions' Liberty views, not from flat
+timing across the levels.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks at every level,
+takes the bank through global placement with its flow checks, proves that
+netlist equal to the RTL, runs the early sign-off on every level and shows
+that the project's own checks fail on their bad inputs.
+
+| command | what it builds or runs |
+|---|---|
+| `make synth` | synthesis of every level, with the SLVT share checked |
+| `make place` | both partitions through detailed placement |
+| `make top-place` | partition views, then the top through detailed placement |
+| `make model` | the two Murphi models (outside CI) |
+| `make own-checks` | scan shift, four-state start, flat timing and the target table |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+
+Build results go to `build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs the sign-off command `signoff` (the project's sign-off:
+only SIGNOFF PASS is signed off), OpenROAD, Yosys, Verilator, KLayout,
+Python 3 with docutils, and the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`. Synthesis, placement and routing, simulation and
+equivalence checking run on the tools listed in [tools/README.rst](tools/README.rst),
+which also holds their command lines. `make model` needs the Debian package
+`rumur`.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `macros/` | simulation models of the two SRAMs with their LEF pin names |
+| `tb/` | self-checking top-level testbench and reference model |
+| `model/` | Murphi models of the message protocol and the bank pipeline |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | layout scripts: a library, the stages, and setup, floorplan, clock and ECO files per block |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `tests/` | testbenches of the own checks, and bad inputs in `tests/cases/` |
+| `runs/` | table of runs, run records, report excerpts and layout pictures |
+| `doc/` | specification, interface, design review, models |
+| `tools/` | tool command lines, synthesis script, versions |
