@@ -3,10 +3,9 @@ Partition sign-off
 
 Both partitions were run through the sign-off command whole, from their
 final DEF and merged GDS. The first runs failed on port buffers, on the
-bank's static IR drop and on two structure findings that the design
-intends, and each was mended. What stays open is the gate-level
-simulation, which fails on an assertion in the top's RTL, and the record
-of figures, which the bank's configuration gets at its next whole run.
+bank's static IR drop, on two structure findings that the design intends
+and on an assertion of the top's RTL in the gate-level simulation. Each
+was mended, and the last whole run of each partition gave SIGNOFF PASS.
 
 Port buffers
 ------------
@@ -78,23 +77,25 @@ are the record's four zero bits.
 Gate-level simulation
 ---------------------
 
-Every gate-level test of both partitions fails at time 0 from the third
-seed, the same way on the synthesized and the routed netlist::
+In the first whole runs every gate-level test of both partitions failed at
+time 0 from the third seed, the same way on the synthesized and the routed
+netlist::
 
     [0] %Error: rsp_ingress.sv:502: Assertion failed in rsp_tb.dut.u_ingress: 'assert' failed.
 
 The partition's netlist runs inside the top's RTL, which gate-level
 simulation also starts from random values. The ingress's check that at
-most 1,024 CSNs are outstanding is disabled only by its own registered
-reset, which is random at the first edge too. The assertion belongs to the
-top's RTL, and the rows stay in the pending list until it waits for a
-reset that it has seen.
+most 1,024 CSNs are outstanding was disabled only by its own registered
+reset, which is random at the first edge too. Once the top's assertions
+waited for their unit's reset input, all 24 gate-level runs of each
+partition passed.
 
 Results
 -------
 
-Sign-off figures of the last whole runs (bank-signoff-4, cseq-signoff-1),
-with extracted parasitics and 5% OCV:
+Sign-off figures of the last whole runs (bank-signoff-6, cseq-signoff-2),
+with extracted parasitics and 5% OCV. The layouts are those of
+bank-route-3 and cseq-route-4.
 
 ================================= ================== ==================
 Figure                            rsp_bank           rsp_cseq
@@ -115,10 +116,15 @@ cell area                         1,715 um²          1,377 um²
 utilization                       61.4%              58.4%
 ================================= ================== ==================
 
-Checks that passed in both: lock, design, bench, coverage, mutants, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
-ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained and exceptions. Antennas are not applicable in ASAP7, and the
+Both runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS rsp_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The checks that passed are lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and record, which holds the main
+figures to those recorded for each partition. Antennas are not applicable in ASAP7, and the
 kit's SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 Every figure on an SRAM path rests on its typical-only view and is an
 estimate.

@@ -54,6 +54,9 @@ cseq-route-4   rsp_cseq fill                                 +36.1  0        +14
 bank-signoff-2 rsp_bank sign-off, whole                      +25.4  0        +10.5  0        0     -     partitions_signoff
 bank-signoff-4 rsp_bank sign-off, whole                      +24.5  0        +15.6  0        0     1,765 partitions_signoff
 cseq-signoff-1 rsp_cseq sign-off, whole                      +37.6  0        +15.5  0        0     1,437 partitions_signoff
+bank-signoff-5 rsp_bank sign-off, whole, recorded            +24.5  0        +15.6  0        0     1,765 partitions_signoff
+bank-signoff-6 rsp_bank sign-off, whole, PASS                +24.5  0        +15.6  0        0     1,765 partitions_signoff
+cseq-signoff-2 rsp_cseq sign-off, whole, PASS                +37.6  0        +15.5  0        0     1,437 partitions_signoff
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -1,4 +1,20 @@
 name,figure,value
+rsp_bank,bench_ack_latency_cycles,8
+rsp_bank,bench_ack_mpps,1200
+rsp_bank,bench_cycles,44899
+rsp_bank,bench_rx_mpps,1200
+rsp_bank,cell_area_um2,1714.97
+rsp_bank,core_area_um2,4783.41
+rsp_bank,die_area_um2,4934.28
+rsp_bank,excepted_endpoints,0
+rsp_bank,exceptions,4
+rsp_bank,hold_slack_ns,0.015624
+rsp_bank,period_ns,0.8333
+rsp_bank,power_mw,46.3756
+rsp_bank,setup_slack_ns,0.02454
+rsp_bank,synth_cells,8478
+rsp_bank,timed_endpoints,11094
+rsp_bank,wire_length_um,66295.4
 rsp_cseq,bench_ack_latency_cycles,8
 rsp_cseq,bench_ack_mpps,1200
 rsp_cseq,bench_cycles,44899
