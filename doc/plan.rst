@@ -415,71 +415,99 @@ Floorplan
 Outlines
 ~~~~~~~~
 
-We size each partition from its synthesized cell area at its starting
-utilization, where utilization is cells and macros over the core, as the
-floorplan script computes it. The figures below come from the first trial
-synthesis of each unit (see Size) and are estimates until the flow's own
-netlists replace them. The SRAM hold buffers and the scan swap come later and
-are not in them.
+The floorplan script sizes each partition's core from the cell area of its
+synthesized netlist at a starting utilization, where utilization is cells and
+macros over the core, in whole sites and rows. The SRAMs of a partition stand
+in one row along its north edge, each behind a 6 um pin-access strip on its
+west (pin) side, with 1 um free at each end of the row. The macros are
+5 x 8.36 x 28 um in the bank and 4 x 16.72 x 42 um in the sequencer. The row
+sets the core width, 5 x (8.36 + 6) + 2 = 73.8 um for the bank and
+4 x (16.72 + 6) + 2 = 92.88 um for the sequencer, rounded up to whole sites,
+and the area then sets the height. The die, which is the partition's
+abstract, adds 0.54 um on every side. The outlines are those of the
+signed-off layouts (bank-route-3 and cseq-route-4), and the routed
+utilization is the partition sign-off record's:
 
-========== ============ ============= ============= =========== ======================
-Level      Cells        Macros        Utilization   Core area   Outline
-========== ============ ============= ============= =========== ======================
-bank       1,106 um²    1,170 um²     52%           4,378 um²   73.8 x 59.3 um
-sequencer  906 um²      2,809 um²     54%           6,879 um²   92.9 x 74.1 um
-========== ============ ============= ============= =========== ======================
+========== =========== ================ ================ ============
+Level      Starting    Core             Die              Utilization,
+           utilization                                   routed
+========== =========== ================ ================ ============
+bank       52%         73.82 x 64.80 um 74.90 x 65.88 um 61.4%
+sequencer  54%         92.88 x 78.30 um 93.96 x 79.38 um 58.4%
+========== =========== ================ ================ ============
 
-The macro areas are 5 x 8.36 x 28 um and 4 x 16.72 x 42 um. The SRAMs of a
-partition stand in one row along its north edge, each behind a 6 um
-pin-access strip, and the floorplan keeps 1 um free at each end of the row.
-That sets a minimum core width of 5 x (8.36 + 6) + 2 = 73.8 um for the bank
-and 4 x (16.72 + 6) + 2 = 92.9 um for the sequencer. At their utilizations
-the two would be squares of 66.2 um and 82.9 um, narrower than their SRAM
-rows, so in both partitions the SRAM row sets the width and the area sets
-the height. Below the SRAMs and beside their strips the logic then fills
-about 47% of the bank and 30% of the sequencer. Each 1,000 cells more in a
-bank (about 160 um²) adds about 4 um to its height, and the width stays.
+The cores are 240 and 290 rows tall, taller than the 59.3 um and 74.1 um
+planned from the trial synthesis, because the flow's netlists carry more cell
+area (see Size). In both partitions the SRAM row sets the width and the area
+sets the height.
+
+The SRAM row stands at the north edge of the core, lowered until the centres
+of the SRAMs' pins lie on M4 tracks. The pins are M4 bars 24 nm wide at a
+pitch of two M4 tracks, and the router reaches them only along M4 tracks.
+Flush with the top of the core, every pin's centre lay 44 nm off the track
+grid in the bank and 24 nm in the sequencer, and the first detailed route of
+the bank (bank-route-1) found no access point for 1,040 pins (the partition
+routing record).
+
+Each SRAM carries a halo of one site to the east and west, so that the rows
+beside it and their M1 and M2 rails stop 54 to 64 nm short of its
+obstruction, which covers M1 to M4. Without it the router's final check found
+2,060 markers in the bank (bank-route-2), where the rows began 10 nm east of
+each macro, and 1,240 shorts in the sequencer (cseq-route-2), where the rows
+ended on the macros' west edges (the partition routing record). The rows
+below an SRAM keep a halo of 1 um.
 
 Top
 ~~~
 
 The data flows west to east. The banks stand in two rows, with the sequencer
 at the east end of the north row and the ACK merge, report merge and
-completion port below it. The drawing is not to scale.
+completion port below it. The drawing gives die coordinates in um, rounded to
+0.1 um, and is not to scale.
 
 ::
 
-       x  0      20.1        93.9  105.9       179.7  191.7         284.6
-   167.4  +--------+-----------+------+-----------+------+-------------+
-          |        |  u_bank0  |      |  u_bank1  |      |   u_cseq    |
-          |        |  pins S   |      |  pins S   |      |   pins S    |
-    93.3  |        +-----------+------+-----------+------+-------------+
+       x  0     38.4        113.3  124.8       199.7  211.2         305.7
+   180.1  +--------+-----------+------+-----------+------+-------------+
+          |        | 13.5 strip|      | 13.5 strip|      |   u_cseq    |
+   166.1  |        +-----------+      +-----------+      |   pins S    |
+          |        |  u_bank0  |      |  u_bank1  |      |             |
+          |        |  pins S   |      |  pins S   |      |             |
+   100.2  |        +-----------+------+-----------+------+-------------+
           |ingress |  channel A: ops of banks 0 and 1, their ACKs      |
-    81.3  |        +-----------+------+-----------+------+ ACK merge,  |
+    88.3  |        +-----------+------+-----------+------+ ACK merge,  |
           | W pins |  u_bank2  |      |  u_bank3  |      | report      |
           |        |  pins S   |      |  pins S   |      | merge,      |
           |        |           |      |           |      | cpl out,    |
-      22  |        +-----------+------+-----------+------+ E pins      |
+    22.4  |        +-----------+------+-----------+------+ E pins      |
           |        |  channel B: the same for banks 2 and 3            |
-      10  +--------+---------------------------------------------------+
+    10.5  +--------+---------------------------------------------------+
           |  south strip: registers, handshake, reset sync, scan       |
        0  +------------------------------------------------------------+
 
-Each row of partitions is as tall as its tallest partition, and each row
-stands right on its channel, so both channels are exactly 12 um wide. The
-north row takes the sequencer's 74.1 um, and banks 0 and 1 leave about 15 um
-free above them. Height: 10 (south strip) + 12 (channel B) + 59.3 (south
-row) + 12 (channel A) + 74.1 (north row) = 167.4 um. At 1.7:1 the width is
-284.6 um. The partitions and the vertical channels take 73.8 + 12 + 73.8 +
-12 + 92.9 = 264.5 um of it, and the ingress column gets the remaining
-20.1 um. The die adds a margin of 0.54 um on every side. The partitions and
-channels leave about 16,000 um² for the top's own logic, which is about
-1,740 um² in the trial synthesis, so the top's outline is set by the
-partitions, the channels and the aspect ratio, not by its own logic. The
-floorplan script derives the outline the same way from the partitions'
-abstracts. The first plan had a taller sequencer than the banks beside a
-channel that was drawn for the banks alone, which did not fit (see the design
-review, DR-10).
+Each row of partitions stands right on its channel, so both channels have
+the set width wherever the partitions differ in height. That width is 12 um
+rounded down to whole 0.27 um rows, 11.88 um. The partitions stand on a
+0.432 um grid, a common multiple of the site width and the M5 pitch, so that
+their pins fall on the top's M5 tracks, and the vertical channels between
+them, at most 12 um, come to 11.50 um. The north row takes the sequencer's
+79.38 um, and banks 0 and 1, at 65.88 um, leave a strip of 13.5 um above
+them. Height: 0.54 (margin) + 9.99 (south strip) + 11.88 (channel B) + 65.88
+(south row) + 11.88 (channel A) + 79.38 (north row) + 0.54 = 180.1 um. At
+1.7:1, with the sequencer placed on the 0.432 um grid at the east edge, the
+width is 305.7 um (1.70:1). The partitions and the vertical channels take
+74.90 + 11.50 + 74.90 + 11.50 + 93.96 = 266.8 um of it, and the ingress
+column gets the remaining 37.9 um.
+
+The floorplan script derives this outline from the partitions' abstracts,
+and the figures are those of the abstracts that the finished partitions hand
+over, which the top takes from top-place-6 on, up to top-route-7. The
+partitions and channels leave about 19,900 um² of the core to the top's own
+logic, whose cells take 3,081 um² in top-route-7 (the runs record), so the
+top's outline is set by the partitions, the channels and the aspect ratio,
+not by its own logic. The first plan had a taller sequencer than the banks
+beside a channel that was drawn for the banks alone, which did not fit (see
+the design review, DR-10).
 
 All four banks have the same orientation, with their pins on the south edge.
 Op pins are at the west end of that edge and ACK and report pins at its east
@@ -487,39 +515,41 @@ end. At 0.192 um (four M5 tracks) a pin, the 186 east-bound pins take about
 36 um of the edge and the 60 op pins about 12 um. The sequencer has its pins
 on its south edge too, facing the merges across the east end of channel A.
 
-Top pins:
+Top pins, each group spread evenly over its stretch of the edge:
 
 ====== ============================================= ===== ================ ============
 Edge   Interfaces                                    Pins  Length available Pitch
 ====== ============================================= ===== ================ ============
-west   descriptors, posts                            164   157 um           0.96 um
-east   ACKs, completions                             197   83 um            0.42 um
-south  AHB-Lite, clocks, resets, scan                140   285 um           2.0 um
+west   descriptors, posts                            164   167.6 um         1.02 um
+east   ACKs, completions                             197   89.6 um          0.46 um
+south  AHB-Lite, clocks, resets, scan                140   264.8 um         1.9 um
 ====== ============================================= ===== ================ ============
 
-The west pins run from the south strip to the top edge. The east pins sit
-below the sequencer, between the south strip and the north row.
+The west pins run from the south strip to 2 um below the top edge. The east
+pins sit below the sequencer, between the south strip and the north row. The
+south pins run from the west edge of bank 0 to 2 um short of the east
+corner, and their pitch is an average over groups of different density.
 
 Channels
 ~~~~~~~~
 
-The partitions route on M1 to M6 and the top on M1 to M7, so signals that run
+The partitions route on M2 to M6 and the top on M2 to M7, so signals that run
 east and west between partitions use the horizontal layers M2, M4 and M6 of
 channels A and B. M7 is vertical and may cross the partitions. The channels
 hold no logic of the top, only the repeaters that timing repair puts there.
 
-Horizontal tracks in a 12 um channel, at the kit's track pitches:
+Horizontal tracks in an 11.88 um channel, at the kit's track pitches:
 
 ===== ======================== ========
 Layer Pitch                    Tracks
 ===== ======================== ========
-M2    7 tracks per 0.27 um row 311
-M4    48 nm                    250
-M6    64 nm                    187
-Total                          748
+M2    7 tracks per 0.27 um row 308
+M4    48 nm                    247
+M6    64 nm                    185
+Total                          740
 ===== ======================== ========
 
-We count 70% of them as usable, 524 tracks. The global router holds back 25%
+We count 70% of them as usable, 518 tracks. The global router holds back 25%
 of every layer in the kit's set-up, and the top's M6 straps and the M2 rails
 take a little more.
 
@@ -529,47 +559,81 @@ from the west (``op_valid``, ``op_data`` of 58 bits and ``op_credit``). In
 channel A the count grows from west to east:
 
 ============================================ ========================== ===== ======
-Cut in channel A                             Signals                    Count Of 524
+Cut in channel A                             Signals                    Count Of 518
 ============================================ ========================== ===== ======
 west end, at bank 0's op pins                ops of banks 0 and 1       120   23%
 between bank 0's east end and bank 1         bank 0 east, bank 1 ops    246   47%
-east end, past bank 1's ACK and report pins  banks 0 and 1 east         372   71%
+east end, past bank 1's ACK and report pins  banks 0 and 1 east         372   72%
 ============================================ ========================== ===== ======
 
 Channel B has the same counts for banks 2 and 3. The slot clears and ring
 credits that the merges and the completion port send back to the ingress
 (ten signals) can take channel B or the south strip. Counted in channel B
-they raise its east end to 382 (73%). A single channel for all four banks
+they raise its east end to 382 (74%). A single channel for all four banks
 would have needed 744 signals at its east end (see the design review, DR-2).
+In top-route-1 the incremental update after the repairs left one track over
+at the east end of channel B. The stage now routes afresh after the repairs,
+and the top's global route ends without overflow, with its tightest area at
+93% of what detailed routing can fill (the top routing record).
 
-The 12 um vertical channels between the partitions carry the clocks, resets
-and scan of the partitions, 12 signals each, and the M7 tracks over the
-partitions are free for the same use.
+The 11.50 um vertical channels between the partitions carry the clocks,
+resets and scan of the partitions, 12 signals each, and the M7 tracks over
+the partitions are free for the same use.
 
-SRAM pin access and hold buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+SRAM pin access, clock and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every SRAM has all its pins on its west edge, on M4. The 64x64 register file
 has 208 signal pins in 25.7 um at 0.096 um, every second M4 track. The 6 um
 strip in front of the pins holds 125 M5 tracks and 166 M3 tracks, so every pin
-can turn onto its own vertical track inside the strip. The strip is a soft
-blockage, which keeps general logic out of it while the lane's input and hold
-buffers can still be legalized into it. Each lane's forwarding datapath sits
-just east of the strip, which keeps the read-data wires of the hard path
-short. The queue and the output FIFOs sit along the south edge next to the
-pins.
+can turn onto its own vertical track inside the strip. The ties of the write
+masks are fixed in the strip, in the row of their pin and packed from the
+row's end at the macro outwards.
+
+Through placement each strip is closed to logic by hard blockages, row by row
+between the end caps and ties fixed in it. The clock stage replaces them by
+exclusive regions over the whole rows beside each macro, whose groups hold
+only the strip's end caps and ties, the SRAM's clock buffer and the hold
+buffers of its inputs. A buffer that a later repair leaves in a strip joins
+the strip's group before legalization. In cseq-clock-3 two general hold
+buffers in a strip were moved 30 um west by the legalizer and setup fell to
+-13.8 ps, and with the buffers in the group setup came back to +37.1 ps (the
+partition clock-tree record).
+
+The SRAMs are taken off the clock net while the partition's tree is built,
+and then get a branch of their own: one BUFx12f on the tree's root net, below
+the middle of the SRAM row, drives one buffer in each strip beside the
+SRAM's clock pins. That buffer is a BUFx16f in the bank (bank-clock-6) and a
+BUFx12f in the sequencer, as its clock script sets. In the bank the SRAMs are
+then clocked at 163 ps, about 20 ps after the registers' mean, which the hold
+buffers at their inputs pay for. Fed from the root net directly or from the
+clock port, the SRAMs came earlier, but the register tree became slower by
+about 30 ps and 45 ps (bank-clock-3 and bank-clock-5, the partition clock-tree
+record).
 
 The SRAM view asks for 50 ps hold on every input at every corner. At the fast
 corner a flop's clock to output is about 35 ps and a BUFx2 adds about 14 ps.
 With the 8 ps hold uncertainty and some clock skew between the flop and the
-SRAM clock pin, each input needs about 40 ps more, which is two or three
+SRAM clock pin, we estimated about 40 ps more for each input, two or three
 buffers. A register file has 78 inputs that switch (write data 64, two
-addresses of 6, two enables). The 64 write-mask pins are tied and need none.
-A bank's five SRAMs therefore need about 1,200 buffers, or 17 um² in each
-168 um² strip. That is about one cell in seven of a placed bank, far more than
-the 6% we expected when the bank was planned at 20,000 cells. The sequencer's
-SRAMs have 74 switching inputs each and need about 900. These counts are
-estimates, and they are not in the synthesized counts of Size.
+addresses of 6, two enables), and the 64 write-mask pins are tied and need
+none. The estimate was therefore about 1,200 buffers for a bank's five SRAMs
+and about 900 for the sequencer's four, whose SRAMs have 74 switching inputs
+each.
+
+The clock stage puts these buffers in itself, one per failing input and
+round, until every input meets hold by 12 ps at both corners, leaving out
+inputs whose setup slack could not pay for another buffer. The partition
+clock-tree record gives the counts of the final clock stage:
+
+========== ================ ================= =============
+Partition  Estimate         Built             Of estimate
+========== ================ ================= =============
+bank       about 1,200      848 on 390 inputs 71%
+sequencer  about 900        272 on 280 inputs 30%
+========== ================ ================= =============
+
+The bank's 848 are about one placed cell in thirteen (see Size).
 
 Timing budgets
 --------------
@@ -676,25 +740,52 @@ Power
 -----
 
 The partitions carry rails on M1 and M2 and straps on M5 and M6, with their
-power pins on M6. The top adds M7 to M9 and is fed from bumps on M9 about
-50 um apart per rail, which sign-off gets as points spread over each pad's
-footprint.
+power pins on M6. The rails are 18 nm wide and carry the cells' current only
+to the next M5 strap, so the M5 straps of the core stand every 1.8 um. Over
+each SRAM the partition has M5 straps of its own every 1.08 um, joined to the
+SRAM's M4 supply bars and to the M6 straps. The M6 straps and pins stay at
+5.4 um, where the top's grid meets them.
+
+The top, as its flow builds it, gives its own rows the same rails and M5 and
+M6 straps every 5.4 um, and covers the whole die, partitions included, with
+M7 straps every 10.8 um and M8 and M9 straps every 8.0 um. Each partition is
+fed where the top's M7 straps cross its M6 pins. The bumps stand on M9 on a
+checkerboard of 25 um, so the bumps of each rail are 50 um apart along rows
+and columns, and sign-off takes each 16 um pad as points on the M9 straps of
+its net under it, four along each strap. The bumps are 50 um apart over the
+whole die, since the drop of top-route-7 below called for no closer ones
+over the banks.
 
 The 3% static IR-drop limit per rail is shared between the levels, because
 their drops add. The top gets 2.5% (about 16 mV at 0.63 V) and each
-partition 0.5% (about 3 mV), see the design review, DR-11. Inside a
-partition the current runs at most half a strap pitch on the rails, and the
-partition is fed at every crossing of the top's M7 straps with its M6 pins.
-The densest load is an SRAM, 1.5 mW in 234 um² (about 6 W/mm²), which draws
-2.4 mA at 0.63 V through the one or two M5 straps that cross it. We estimate
-about 1 mV there. The top carries the current of the whole block from bumps
-50 um apart down through M9 to M7, and that is where most of the drop arises.
-The bump pitch is set from the first IR run with the SRAM power in, closer
-than 50 um over the banks if the drop needs it.
+partition 0.5% (about 3 mV), see the design review, DR-11. The densest load
+is an SRAM, 1.5 mW in 234 um² (about 6 W/mm²), which draws 2.4 mA at 0.63 V.
+We had estimated about 1 mV there, but with the M5 straps every 5.4 um one
+strap crossed each register file and took its current down alone, and the
+first whole sign-off of the bank (bank-signoff-2) read 1.56% on VDD and 1.27%
+on VSS. The grid above came from a comparison of grids on the routed bank,
+which the partition sign-off record gives. Its drops are:
+
+========== =============== =============== ====== ===============================
+Partition  VDD             VSS             Limit  Run
+========== =============== =============== ====== ===============================
+bank       0.45% (3.1 mV)  0.43% (3.0 mV)  0.5%   bank-signoff-3, same in -6
+sequencer  0.20% (1.4 mV)  0.18% (1.2 mV)  0.5%   cseq-signoff-2
+========== =============== =============== ====== ===============================
+
+The bank's drop leaves about a tenth of the limit in hand, and its worst
+point is the SRAM clock buffer in a strip, which switches 50 fF every cycle.
+Both figures rest on the SRAM power that Liberty and this specification give,
+so they are estimates. The whole sign-off of top-route-7 read 11.25 mW and a
+static drop of 0.44% (3.1 mV) for the top, which passed (the top routing
+record). The partitions' power in it is what their Liberty views state, so
+that figure is an estimate too. Together with the bank's 0.45% the drops
+come to about 0.9%, against the 3%.
 
 The SRAM power that sign-off takes is 1.5 mW per 64x64 register file and
 1.8 mW per 256x64 RAM, which is 7.5 mW per bank, 7.2 mW for the sequencer and
-37.2 mW for the block.
+37.2 mW for the block. Sign-off puts the workload power at 46.4 mW per bank
+(bank-signoff-6) and 24.5 mW for the sequencer (cseq-signoff-2).
 
 SLVT cells may be at most 28% of the cells at each level. LVT cells are not
 limited.
@@ -713,27 +804,37 @@ estimate (see the design review, DR-3). The remaining difference is not
 padded. The planned sizes are corrected to the synthesized counts instead,
 and the outlines in Floorplan follow them.
 
-The counts below come from a trial synthesis of each unit at the slow corner
-with LVT and RVT cells, before scan and layout. The top was synthesized with
-the partitions as black boxes, and its count includes the register block.
-These counts are estimates until the flow's own netlists and placed counts
-replace them. The corrected planned size adds the SRAM hold buffers, about
-1,200 per bank and 900 in the sequencer.
+The synthesis counts below come from a trial synthesis of each unit at the
+slow corner with LVT and RVT cells, before scan and layout. The top was
+synthesized with the partitions as black boxes, and its count includes the
+register block. The corrected planned size adds the SRAM hold buffers as
+estimated, about 1,200 per bank and 900 in the sequencer. The last column
+gives the placed cells of the signed-off partitions (bank-signoff-6 and
+cseq-signoff-2), after scan, clock tree and repair, as the partition sign-off
+record counts them.
 
-=================== ============ ================= ========= =================
-Level               Estimate     First synthesis   Registers Planned, corrected
-=================== ============ ================= ========= =================
-bank (each of four) 20,000       7,022             2,443     about 8,200
-sequencer           19,000       6,884             1,805     about 7,800
-top, own logic      14,000       about 11,800      3,723     about 11,800
-block (24 SRAMs)    113,000      about 46,800                about 52,500
-=================== ============ ================= ========= =================
+=================== ======== =============== ========= ================== ======
+Level               Estimate First synthesis Registers Planned, corrected Placed
+=================== ======== =============== ========= ================== ======
+bank (each of four) 20,000   7,022           2,443     about 8,200        10,904
+sequencer           19,000   6,884           1,805     about 7,800        9,059
+top, own logic      14,000   about 11,800    3,723     about 11,800       -
+block (24 SRAMs)    113,000  about 46,800              about 52,500       -
+=================== ======== =============== ========= ================== ======
+
+The partitions came out above their corrected sizes, although their SRAMs
+needed fewer hold buffers than estimated (848 and 272, see Floorplan). The
+bank's clock stage added 132 clock buffers and 350 hold buffers besides
+those of the SRAMs, and the repair on extracted wires 97 more; in the
+sequencer these were 99, 85 and 68 (the partition clock-tree and routing
+records). The top's records give its own cells as 3,081 um² in top-route-7
+(the runs record), with taps and without fill, but not their count.
 
 The sign-off limits hold planned sizes of 40,000 cells for the bank, 38,000
 for the sequencer and 28,000 for the top, twice the estimates above and about
-five times the synthesized bank. These limits are locked, and the project
-does not change them. The difference between them and the corrected sizes
-stays listed as an open item.
+3.7 times the placed bank. These limits are locked, and the project does not
+change them. The difference between them and the corrected sizes stays
+listed as an open item.
 
 Second revision (ECO)
 ---------------------
