@@ -1,7 +1,7 @@
 # Checks run on every landing (make ci), about 20 minutes
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-docs ci-signoff ci-early
 

@@ -866,3 +866,14 @@ in the three places the change touches: the lanes, the context lane and the
 output FIFOs. The ECO has its own sign-off configuration with the same limits
 and a table of what stays frozen, and its netlist is proved equivalent to the
 patched RTL. It is first tried on the first routed base database.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit 5afefff ("Top assertions also
+wait for the unit's reset input"). From there on, an RTL change needs a
+reason from a report, a review or a failing test, and the coverage check runs
+in CI at every level. At the freeze the testbench reached 743 of 743 lines and
+324 of 324 branches of the top's RTL in a trial sign-off run, the partitions'
+whole sign-off runs passed their coverage and mutant checks, and CI's mutant
+checks passed at every level.

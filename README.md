@@ -41,7 +41,9 @@ functional ECO) has not been started.
   requirements' estimates. The first synthesis came in well below both (see
   the specification, section Size), and the difference is listed as an open
   item rather than mended by padding.
-* RTL freeze has not been declared. Coverage runs outside CI until then.
+* RTL freeze: the base revision's RTL is frozen at commit 5afefff. Later RTL
+  changes need a reason from a report, a review or a failing test, and CI
+  runs the coverage check at every level.
 
 ## Targets and results
 
