@@ -120,7 +120,7 @@ var
   beat: Completion;
 
 
--- helpers
+-- functions
 
 function busySlots(): OrderFill;
 var total: OrderFill;

@@ -149,7 +149,7 @@ var
   bank: Bank;
 
 
--- helpers
+-- functions
 
 function laneOf(psn: Psn): Lane;
 begin
