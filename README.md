@@ -21,9 +21,11 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The base revision has been taken from RTL to GDS at every level and through
-whole sign-off runs, and it is **not signed off**: no level has yet given
-SIGNOFF PASS on the GDS that the top merges. The second revision (the
-functional ECO) has not been started.
+whole sign-off runs. The two partitions are signed off: `rsp_bank` and
+`rsp_cseq` each gave SIGNOFF PASS. The top is **not signed off**: its whole
+run passed 28 checks and failed only the static IR drop (4.06% on VDD and
+2.91% on VSS against its 2.5%), with the bumps still 50 um apart per rail.
+The second revision (the functional ECO) has not been started.
 
 * Closed: specification, interface and design review; the two Murphi models;
   RTL at full size; the self-checking testbench (12 runs, 100% line and
@@ -31,12 +33,10 @@ functional ECO) has not been started.
   through placement, clock tree, routing, GDS and partition views at every
   level; the project's own checks (scan shift, four-state start, flat
   timing, targets).
-* Open, each with its figure in `signoff/pending`: gate-level simulation at
-  every level (an RTL assertion fired at the first edge of a random start,
-  mended in the RTL since the runs below), the top's design-description
-  entry for `fab_rst_n` (mended since), the top's levels check, which waits
-  for the partitions' runs on the merged GDS, and the bank's figure record.
-  Flat timing across the levels has not been run on the sign-off parasitics.
+* Open, each with its figure in `signoff/pending`: the top's IR drop, which
+  the plan meets by setting the bumps closer over the banks once the first
+  IR run with the partitions' power in asks for it, and flat timing across
+  the levels on the sign-off parasitics.
 * The locked planned sizes (40,000, 38,000 and 28,000 cells) are twice the
   requirements' estimates. The first synthesis came in well below both (see
   the specification, section Size), and the difference is listed as an open
@@ -53,10 +53,10 @@ includes them is an estimate.
 
 | target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
 |---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +33.1 ps | bank-signoff-4, cseq-signoff-1, top-route-7 |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +13.4 ps | same |
-| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 10.6 ps | same |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 0.44% | same |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +44.1 ps | bank-signoff-4, cseq-signoff-1, top-signoff-1 |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +10.6 ps | same |
+| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | within 30 ps (clocks check passed) | same |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 4.06% (missed) | same |
 | SLVT share of cells | 28% | 0% | 0% | 0% | synthesis, `make targets` |
 | starting utilization | 52% / 54% | 52.1% | 54.0% | | floorplan, `make targets` |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-place-6 |
@@ -64,7 +64,8 @@ includes them is an estimate.
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | testbench `latency` |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | same as slack |
-| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | 25,023 at placement | same |
+| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | top's own cells 2,924.6 um² | same |
+| power at the workload | | 46.4 mW | 24.5 mW | 221 mW, all levels | same |
 
 The top's timing comes from the partitions' Liberty views, not from flat
 timing across the levels.
