@@ -15,9 +15,35 @@ The earlier top runs (top-route-7) read 0.44%, because the partitions' own
 power was not yet counted: their runs had not passed on the merged GDS. With
 it, the workload draws 221 mW (46.4 mW in each bank, 24.5 mW in the
 sequencer), and the worst drop sits over the banks, as the plan foresaw
-(see the design review, DR-11). The bumps are still 50 um apart per rail
+(see the design review, DR-11). The bumps were 50 um apart per rail
 everywhere. The plan's fix is to set them closer over the banks, from this
 run.
+
+Bumps at 35 um
+--------------
+
+Since the drop goes about with the square of the bump pitch, the next run
+(top-signoff-2) set the bumps of each rail 35 um apart over the whole die,
+on a 17.5 um checkerboard that still fits the 16 um pads. The grid itself
+did not change. The top was rebuilt from its floorplan by make, and the
+sources in the sign-off configuration were taken again from the flow::
+
+    fail drop/VDD: 3.4197 % (at most 2.5), 23.9 mV at u_bank0 (75.897, 131.294)
+    pass drop/VSS
+
+============ ============== ==============
+Rail         top-signoff-1  top-signoff-2
+============ ============== ==============
+VDD          4.06%          3.42%
+VSS          2.91%          below 2.5%
+============ ============== ==============
+
+VDD fell by less than the square law gave. Its worst point lies inside
+bank 0, so part of the drop is probably on the current's way down through
+the partition's own grid, which the bump pitch does not shorten. The run
+does not separate the two parts. The next step is
+closer bumps over the banks with smaller pads, or wider M8 and M9 straps
+there. The run also met an outdated pending row for VSS, which is removed.
 
 ============================== ================
 Figure                         top-signoff-1

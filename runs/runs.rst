@@ -58,6 +58,7 @@ bank-signoff-5 rsp_bank sign-off, whole, recorded            +24.5  0        +15
 bank-signoff-6 rsp_bank sign-off, whole, PASS                +24.5  0        +15.6  0        0     1,765 partitions_signoff
 cseq-signoff-2 rsp_cseq sign-off, whole, PASS                +37.6  0        +15.5  0        0     1,437 partitions_signoff
 top-signoff-1  rsp_top  sign-off, whole, IR drop missed      +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
+top-signoff-2  rsp_top  sign-off, whole, bumps 35 um         +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -151,90 +151,176 @@ reason = "Read data is held while the acknowledge is up and is taken only under 
 # Bumps, as points on the M9 straps under each pad, a bump a line
 [power]
 sources.VDD = [
-    ["M9", 13.540, 9.045], ["M9", 13.540, 13.045], ["M9", 13.540, 17.045], ["M9", 13.540, 21.045], ["M9", 21.540, 9.045], ["M9", 21.540, 13.045], ["M9", 21.540, 17.045], ["M9", 21.540, 21.045],
-    ["M9", 13.540, 59.045], ["M9", 13.540, 63.045], ["M9", 13.540, 67.045], ["M9", 13.540, 71.045], ["M9", 21.540, 59.045], ["M9", 21.540, 63.045], ["M9", 21.540, 67.045], ["M9", 21.540, 71.045],
-    ["M9", 13.540, 109.045], ["M9", 13.540, 113.045], ["M9", 13.540, 117.045], ["M9", 13.540, 121.045], ["M9", 21.540, 109.045], ["M9", 21.540, 113.045], ["M9", 21.540, 117.045], ["M9", 21.540, 121.045],
-    ["M9", 13.540, 159.045], ["M9", 13.540, 163.045], ["M9", 13.540, 167.045], ["M9", 13.540, 171.045], ["M9", 21.540, 159.045], ["M9", 21.540, 163.045], ["M9", 21.540, 167.045], ["M9", 21.540, 171.045],
-    ["M9", 37.540, 34.045], ["M9", 37.540, 38.045], ["M9", 37.540, 42.045], ["M9", 37.540, 46.045], ["M9", 45.540, 34.045], ["M9", 45.540, 38.045], ["M9", 45.540, 42.045], ["M9", 45.540, 46.045],
-    ["M9", 37.540, 84.045], ["M9", 37.540, 88.045], ["M9", 37.540, 92.045], ["M9", 37.540, 96.045], ["M9", 45.540, 84.045], ["M9", 45.540, 88.045], ["M9", 45.540, 92.045], ["M9", 45.540, 96.045],
-    ["M9", 37.540, 134.045], ["M9", 37.540, 138.045], ["M9", 37.540, 142.045], ["M9", 37.540, 146.045], ["M9", 45.540, 134.045], ["M9", 45.540, 138.045], ["M9", 45.540, 142.045], ["M9", 45.540, 146.045],
-    ["M9", 61.540, 9.045], ["M9", 61.540, 13.045], ["M9", 61.540, 17.045], ["M9", 61.540, 21.045], ["M9", 69.540, 9.045], ["M9", 69.540, 13.045], ["M9", 69.540, 17.045], ["M9", 69.540, 21.045],
-    ["M9", 61.540, 59.045], ["M9", 61.540, 63.045], ["M9", 61.540, 67.045], ["M9", 61.540, 71.045], ["M9", 69.540, 59.045], ["M9", 69.540, 63.045], ["M9", 69.540, 67.045], ["M9", 69.540, 71.045],
-    ["M9", 61.540, 109.045], ["M9", 61.540, 113.045], ["M9", 61.540, 117.045], ["M9", 61.540, 121.045], ["M9", 69.540, 109.045], ["M9", 69.540, 113.045], ["M9", 69.540, 117.045], ["M9", 69.540, 121.045],
-    ["M9", 61.540, 159.045], ["M9", 61.540, 163.045], ["M9", 61.540, 167.045], ["M9", 61.540, 171.045], ["M9", 69.540, 159.045], ["M9", 69.540, 163.045], ["M9", 69.540, 167.045], ["M9", 69.540, 171.045],
-    ["M9", 85.540, 34.045], ["M9", 85.540, 38.045], ["M9", 85.540, 42.045], ["M9", 85.540, 46.045], ["M9", 93.540, 34.045], ["M9", 93.540, 38.045], ["M9", 93.540, 42.045], ["M9", 93.540, 46.045],
-    ["M9", 85.540, 84.045], ["M9", 85.540, 88.045], ["M9", 85.540, 92.045], ["M9", 85.540, 96.045], ["M9", 93.540, 84.045], ["M9", 93.540, 88.045], ["M9", 93.540, 92.045], ["M9", 93.540, 96.045],
-    ["M9", 85.540, 134.045], ["M9", 85.540, 138.045], ["M9", 85.540, 142.045], ["M9", 85.540, 146.045], ["M9", 93.540, 134.045], ["M9", 93.540, 138.045], ["M9", 93.540, 142.045], ["M9", 93.540, 146.045],
-    ["M9", 109.540, 9.045], ["M9", 109.540, 13.045], ["M9", 109.540, 17.045], ["M9", 109.540, 21.045], ["M9", 117.540, 9.045], ["M9", 117.540, 13.045], ["M9", 117.540, 17.045], ["M9", 117.540, 21.045],
-    ["M9", 109.540, 59.045], ["M9", 109.540, 63.045], ["M9", 109.540, 67.045], ["M9", 109.540, 71.045], ["M9", 117.540, 59.045], ["M9", 117.540, 63.045], ["M9", 117.540, 67.045], ["M9", 117.540, 71.045],
-    ["M9", 109.540, 109.045], ["M9", 109.540, 113.045], ["M9", 109.540, 117.045], ["M9", 109.540, 121.045], ["M9", 117.540, 109.045], ["M9", 117.540, 113.045], ["M9", 117.540, 117.045], ["M9", 117.540, 121.045],
-    ["M9", 109.540, 159.045], ["M9", 109.540, 163.045], ["M9", 109.540, 167.045], ["M9", 109.540, 171.045], ["M9", 117.540, 159.045], ["M9", 117.540, 163.045], ["M9", 117.540, 167.045], ["M9", 117.540, 171.045],
-    ["M9", 133.540, 34.045], ["M9", 133.540, 38.045], ["M9", 133.540, 42.045], ["M9", 133.540, 46.045], ["M9", 141.540, 34.045], ["M9", 141.540, 38.045], ["M9", 141.540, 42.045], ["M9", 141.540, 46.045],
-    ["M9", 133.540, 84.045], ["M9", 133.540, 88.045], ["M9", 133.540, 92.045], ["M9", 133.540, 96.045], ["M9", 141.540, 84.045], ["M9", 141.540, 88.045], ["M9", 141.540, 92.045], ["M9", 141.540, 96.045],
-    ["M9", 133.540, 134.045], ["M9", 133.540, 138.045], ["M9", 133.540, 142.045], ["M9", 133.540, 146.045], ["M9", 141.540, 134.045], ["M9", 141.540, 138.045], ["M9", 141.540, 142.045], ["M9", 141.540, 146.045],
-    ["M9", 165.540, 9.045], ["M9", 165.540, 13.045], ["M9", 165.540, 17.045], ["M9", 165.540, 21.045],
-    ["M9", 165.540, 59.045], ["M9", 165.540, 63.045], ["M9", 165.540, 67.045], ["M9", 165.540, 71.045],
-    ["M9", 165.540, 109.045], ["M9", 165.540, 113.045], ["M9", 165.540, 117.045], ["M9", 165.540, 121.045],
-    ["M9", 165.540, 159.045], ["M9", 165.540, 163.045], ["M9", 165.540, 167.045], ["M9", 165.540, 171.045],
-    ["M9", 189.540, 34.045], ["M9", 189.540, 38.045], ["M9", 189.540, 42.045], ["M9", 189.540, 46.045], ["M9", 197.540, 34.045], ["M9", 197.540, 38.045], ["M9", 197.540, 42.045], ["M9", 197.540, 46.045],
-    ["M9", 189.540, 84.045], ["M9", 189.540, 88.045], ["M9", 189.540, 92.045], ["M9", 189.540, 96.045], ["M9", 197.540, 84.045], ["M9", 197.540, 88.045], ["M9", 197.540, 92.045], ["M9", 197.540, 96.045],
-    ["M9", 189.540, 134.045], ["M9", 189.540, 138.045], ["M9", 189.540, 142.045], ["M9", 189.540, 146.045], ["M9", 197.540, 134.045], ["M9", 197.540, 138.045], ["M9", 197.540, 142.045], ["M9", 197.540, 146.045],
-    ["M9", 213.540, 9.045], ["M9", 213.540, 13.045], ["M9", 213.540, 17.045], ["M9", 213.540, 21.045], ["M9", 221.540, 9.045], ["M9", 221.540, 13.045], ["M9", 221.540, 17.045], ["M9", 221.540, 21.045],
-    ["M9", 213.540, 59.045], ["M9", 213.540, 63.045], ["M9", 213.540, 67.045], ["M9", 213.540, 71.045], ["M9", 221.540, 59.045], ["M9", 221.540, 63.045], ["M9", 221.540, 67.045], ["M9", 221.540, 71.045],
-    ["M9", 213.540, 109.045], ["M9", 213.540, 113.045], ["M9", 213.540, 117.045], ["M9", 213.540, 121.045], ["M9", 221.540, 109.045], ["M9", 221.540, 113.045], ["M9", 221.540, 117.045], ["M9", 221.540, 121.045],
-    ["M9", 213.540, 159.045], ["M9", 213.540, 163.045], ["M9", 213.540, 167.045], ["M9", 213.540, 171.045], ["M9", 221.540, 159.045], ["M9", 221.540, 163.045], ["M9", 221.540, 167.045], ["M9", 221.540, 171.045],
-    ["M9", 237.540, 34.045], ["M9", 237.540, 38.045], ["M9", 237.540, 42.045], ["M9", 237.540, 46.045], ["M9", 245.540, 34.045], ["M9", 245.540, 38.045], ["M9", 245.540, 42.045], ["M9", 245.540, 46.045],
-    ["M9", 237.540, 84.045], ["M9", 237.540, 88.045], ["M9", 237.540, 92.045], ["M9", 237.540, 96.045], ["M9", 245.540, 84.045], ["M9", 245.540, 88.045], ["M9", 245.540, 92.045], ["M9", 245.540, 96.045],
-    ["M9", 237.540, 134.045], ["M9", 237.540, 138.045], ["M9", 237.540, 142.045], ["M9", 237.540, 146.045], ["M9", 245.540, 134.045], ["M9", 245.540, 138.045], ["M9", 245.540, 142.045], ["M9", 245.540, 146.045],
-    ["M9", 261.540, 9.045], ["M9", 261.540, 13.045], ["M9", 261.540, 17.045], ["M9", 261.540, 21.045], ["M9", 269.540, 9.045], ["M9", 269.540, 13.045], ["M9", 269.540, 17.045], ["M9", 269.540, 21.045],
-    ["M9", 261.540, 59.045], ["M9", 261.540, 63.045], ["M9", 261.540, 67.045], ["M9", 261.540, 71.045], ["M9", 269.540, 59.045], ["M9", 269.540, 63.045], ["M9", 269.540, 67.045], ["M9", 269.540, 71.045],
-    ["M9", 261.540, 109.045], ["M9", 261.540, 113.045], ["M9", 261.540, 117.045], ["M9", 261.540, 121.045], ["M9", 269.540, 109.045], ["M9", 269.540, 113.045], ["M9", 269.540, 117.045], ["M9", 269.540, 121.045],
-    ["M9", 261.540, 159.045], ["M9", 261.540, 163.045], ["M9", 261.540, 167.045], ["M9", 261.540, 171.045], ["M9", 269.540, 159.045], ["M9", 269.540, 163.045], ["M9", 269.540, 167.045], ["M9", 269.540, 171.045],
-    ["M9", 285.540, 34.045], ["M9", 285.540, 38.045], ["M9", 285.540, 42.045], ["M9", 285.540, 46.045], ["M9", 293.540, 34.045], ["M9", 293.540, 38.045], ["M9", 293.540, 42.045], ["M9", 293.540, 46.045],
-    ["M9", 285.540, 84.045], ["M9", 285.540, 88.045], ["M9", 285.540, 92.045], ["M9", 285.540, 96.045], ["M9", 293.540, 84.045], ["M9", 293.540, 88.045], ["M9", 293.540, 92.045], ["M9", 293.540, 96.045],
-    ["M9", 285.540, 134.045], ["M9", 285.540, 138.045], ["M9", 285.540, 142.045], ["M9", 285.540, 146.045], ["M9", 293.540, 134.045], ["M9", 293.540, 138.045], ["M9", 293.540, 142.045], ["M9", 293.540, 146.045],
+    ["M9", 13.540, 5.295], ["M9", 13.540, 9.295], ["M9", 13.540, 13.295], ["M9", 13.540, 17.295],
+    ["M9", 13.540, 40.295], ["M9", 13.540, 44.295], ["M9", 13.540, 48.295], ["M9", 13.540, 52.295],
+    ["M9", 13.540, 75.295], ["M9", 13.540, 79.295], ["M9", 13.540, 83.295], ["M9", 13.540, 87.295],
+    ["M9", 13.540, 110.295], ["M9", 13.540, 114.295], ["M9", 13.540, 118.295], ["M9", 13.540, 122.295],
+    ["M9", 13.540, 145.295], ["M9", 13.540, 149.295], ["M9", 13.540, 153.295], ["M9", 13.540, 157.295],
+    ["M9", 29.540, 22.795], ["M9", 29.540, 26.795], ["M9", 29.540, 30.795], ["M9", 29.540, 34.795], ["M9", 37.540, 22.795], ["M9", 37.540, 26.795], ["M9", 37.540, 30.795], ["M9", 37.540, 34.795],
+    ["M9", 29.540, 57.795], ["M9", 29.540, 61.795], ["M9", 29.540, 65.795], ["M9", 29.540, 69.795], ["M9", 37.540, 57.795], ["M9", 37.540, 61.795], ["M9", 37.540, 65.795], ["M9", 37.540, 69.795],
+    ["M9", 29.540, 92.795], ["M9", 29.540, 96.795], ["M9", 29.540, 100.795], ["M9", 29.540, 104.795], ["M9", 37.540, 92.795], ["M9", 37.540, 96.795], ["M9", 37.540, 100.795], ["M9", 37.540, 104.795],
+    ["M9", 29.540, 127.795], ["M9", 29.540, 131.795], ["M9", 29.540, 135.795], ["M9", 29.540, 139.795], ["M9", 37.540, 127.795], ["M9", 37.540, 131.795], ["M9", 37.540, 135.795], ["M9", 37.540, 139.795],
+    ["M9", 29.540, 162.795], ["M9", 29.540, 166.795], ["M9", 29.540, 170.795], ["M9", 29.540, 174.795], ["M9", 37.540, 162.795], ["M9", 37.540, 166.795], ["M9", 37.540, 170.795], ["M9", 37.540, 174.795],
+    ["M9", 45.540, 5.295], ["M9", 45.540, 9.295], ["M9", 45.540, 13.295], ["M9", 45.540, 17.295], ["M9", 53.540, 5.295], ["M9", 53.540, 9.295], ["M9", 53.540, 13.295], ["M9", 53.540, 17.295],
+    ["M9", 45.540, 40.295], ["M9", 45.540, 44.295], ["M9", 45.540, 48.295], ["M9", 45.540, 52.295], ["M9", 53.540, 40.295], ["M9", 53.540, 44.295], ["M9", 53.540, 48.295], ["M9", 53.540, 52.295],
+    ["M9", 45.540, 75.295], ["M9", 45.540, 79.295], ["M9", 45.540, 83.295], ["M9", 45.540, 87.295], ["M9", 53.540, 75.295], ["M9", 53.540, 79.295], ["M9", 53.540, 83.295], ["M9", 53.540, 87.295],
+    ["M9", 45.540, 110.295], ["M9", 45.540, 114.295], ["M9", 45.540, 118.295], ["M9", 45.540, 122.295], ["M9", 53.540, 110.295], ["M9", 53.540, 114.295], ["M9", 53.540, 118.295], ["M9", 53.540, 122.295],
+    ["M9", 45.540, 145.295], ["M9", 45.540, 149.295], ["M9", 45.540, 153.295], ["M9", 45.540, 157.295], ["M9", 53.540, 145.295], ["M9", 53.540, 149.295], ["M9", 53.540, 153.295], ["M9", 53.540, 157.295],
+    ["M9", 61.540, 22.795], ["M9", 61.540, 26.795], ["M9", 61.540, 30.795], ["M9", 61.540, 34.795], ["M9", 69.540, 22.795], ["M9", 69.540, 26.795], ["M9", 69.540, 30.795], ["M9", 69.540, 34.795],
+    ["M9", 61.540, 57.795], ["M9", 61.540, 61.795], ["M9", 61.540, 65.795], ["M9", 61.540, 69.795], ["M9", 69.540, 57.795], ["M9", 69.540, 61.795], ["M9", 69.540, 65.795], ["M9", 69.540, 69.795],
+    ["M9", 61.540, 92.795], ["M9", 61.540, 96.795], ["M9", 61.540, 100.795], ["M9", 61.540, 104.795], ["M9", 69.540, 92.795], ["M9", 69.540, 96.795], ["M9", 69.540, 100.795], ["M9", 69.540, 104.795],
+    ["M9", 61.540, 127.795], ["M9", 61.540, 131.795], ["M9", 61.540, 135.795], ["M9", 61.540, 139.795], ["M9", 69.540, 127.795], ["M9", 69.540, 131.795], ["M9", 69.540, 135.795], ["M9", 69.540, 139.795],
+    ["M9", 61.540, 162.795], ["M9", 61.540, 166.795], ["M9", 61.540, 170.795], ["M9", 61.540, 174.795], ["M9", 69.540, 162.795], ["M9", 69.540, 166.795], ["M9", 69.540, 170.795], ["M9", 69.540, 174.795],
+    ["M9", 77.540, 5.295], ["M9", 77.540, 9.295], ["M9", 77.540, 13.295], ["M9", 77.540, 17.295], ["M9", 85.540, 5.295], ["M9", 85.540, 9.295], ["M9", 85.540, 13.295], ["M9", 85.540, 17.295],
+    ["M9", 77.540, 40.295], ["M9", 77.540, 44.295], ["M9", 77.540, 48.295], ["M9", 77.540, 52.295], ["M9", 85.540, 40.295], ["M9", 85.540, 44.295], ["M9", 85.540, 48.295], ["M9", 85.540, 52.295],
+    ["M9", 77.540, 75.295], ["M9", 77.540, 79.295], ["M9", 77.540, 83.295], ["M9", 77.540, 87.295], ["M9", 85.540, 75.295], ["M9", 85.540, 79.295], ["M9", 85.540, 83.295], ["M9", 85.540, 87.295],
+    ["M9", 77.540, 110.295], ["M9", 77.540, 114.295], ["M9", 77.540, 118.295], ["M9", 77.540, 122.295], ["M9", 85.540, 110.295], ["M9", 85.540, 114.295], ["M9", 85.540, 118.295], ["M9", 85.540, 122.295],
+    ["M9", 77.540, 145.295], ["M9", 77.540, 149.295], ["M9", 77.540, 153.295], ["M9", 77.540, 157.295], ["M9", 85.540, 145.295], ["M9", 85.540, 149.295], ["M9", 85.540, 153.295], ["M9", 85.540, 157.295],
+    ["M9", 93.540, 22.795], ["M9", 93.540, 26.795], ["M9", 93.540, 30.795], ["M9", 93.540, 34.795], ["M9", 101.540, 22.795], ["M9", 101.540, 26.795], ["M9", 101.540, 30.795], ["M9", 101.540, 34.795],
+    ["M9", 93.540, 57.795], ["M9", 93.540, 61.795], ["M9", 93.540, 65.795], ["M9", 93.540, 69.795], ["M9", 101.540, 57.795], ["M9", 101.540, 61.795], ["M9", 101.540, 65.795], ["M9", 101.540, 69.795],
+    ["M9", 93.540, 92.795], ["M9", 93.540, 96.795], ["M9", 93.540, 100.795], ["M9", 93.540, 104.795], ["M9", 101.540, 92.795], ["M9", 101.540, 96.795], ["M9", 101.540, 100.795], ["M9", 101.540, 104.795],
+    ["M9", 93.540, 127.795], ["M9", 93.540, 131.795], ["M9", 93.540, 135.795], ["M9", 93.540, 139.795], ["M9", 101.540, 127.795], ["M9", 101.540, 131.795], ["M9", 101.540, 135.795], ["M9", 101.540, 139.795],
+    ["M9", 93.540, 162.795], ["M9", 93.540, 166.795], ["M9", 93.540, 170.795], ["M9", 93.540, 174.795], ["M9", 101.540, 162.795], ["M9", 101.540, 166.795], ["M9", 101.540, 170.795], ["M9", 101.540, 174.795],
+    ["M9", 117.540, 5.295], ["M9", 117.540, 9.295], ["M9", 117.540, 13.295], ["M9", 117.540, 17.295],
+    ["M9", 117.540, 40.295], ["M9", 117.540, 44.295], ["M9", 117.540, 48.295], ["M9", 117.540, 52.295],
+    ["M9", 117.540, 75.295], ["M9", 117.540, 79.295], ["M9", 117.540, 83.295], ["M9", 117.540, 87.295],
+    ["M9", 117.540, 110.295], ["M9", 117.540, 114.295], ["M9", 117.540, 118.295], ["M9", 117.540, 122.295],
+    ["M9", 117.540, 145.295], ["M9", 117.540, 149.295], ["M9", 117.540, 153.295], ["M9", 117.540, 157.295],
+    ["M9", 133.540, 22.795], ["M9", 133.540, 26.795], ["M9", 133.540, 30.795], ["M9", 133.540, 34.795], ["M9", 141.540, 22.795], ["M9", 141.540, 26.795], ["M9", 141.540, 30.795], ["M9", 141.540, 34.795],
+    ["M9", 133.540, 57.795], ["M9", 133.540, 61.795], ["M9", 133.540, 65.795], ["M9", 133.540, 69.795], ["M9", 141.540, 57.795], ["M9", 141.540, 61.795], ["M9", 141.540, 65.795], ["M9", 141.540, 69.795],
+    ["M9", 133.540, 92.795], ["M9", 133.540, 96.795], ["M9", 133.540, 100.795], ["M9", 133.540, 104.795], ["M9", 141.540, 92.795], ["M9", 141.540, 96.795], ["M9", 141.540, 100.795], ["M9", 141.540, 104.795],
+    ["M9", 133.540, 127.795], ["M9", 133.540, 131.795], ["M9", 133.540, 135.795], ["M9", 133.540, 139.795], ["M9", 141.540, 127.795], ["M9", 141.540, 131.795], ["M9", 141.540, 135.795], ["M9", 141.540, 139.795],
+    ["M9", 133.540, 162.795], ["M9", 133.540, 166.795], ["M9", 133.540, 170.795], ["M9", 133.540, 174.795], ["M9", 141.540, 162.795], ["M9", 141.540, 166.795], ["M9", 141.540, 170.795], ["M9", 141.540, 174.795],
+    ["M9", 149.540, 5.295], ["M9", 149.540, 9.295], ["M9", 149.540, 13.295], ["M9", 149.540, 17.295], ["M9", 157.540, 5.295], ["M9", 157.540, 9.295], ["M9", 157.540, 13.295], ["M9", 157.540, 17.295],
+    ["M9", 149.540, 40.295], ["M9", 149.540, 44.295], ["M9", 149.540, 48.295], ["M9", 149.540, 52.295], ["M9", 157.540, 40.295], ["M9", 157.540, 44.295], ["M9", 157.540, 48.295], ["M9", 157.540, 52.295],
+    ["M9", 149.540, 75.295], ["M9", 149.540, 79.295], ["M9", 149.540, 83.295], ["M9", 149.540, 87.295], ["M9", 157.540, 75.295], ["M9", 157.540, 79.295], ["M9", 157.540, 83.295], ["M9", 157.540, 87.295],
+    ["M9", 149.540, 110.295], ["M9", 149.540, 114.295], ["M9", 149.540, 118.295], ["M9", 149.540, 122.295], ["M9", 157.540, 110.295], ["M9", 157.540, 114.295], ["M9", 157.540, 118.295], ["M9", 157.540, 122.295],
+    ["M9", 149.540, 145.295], ["M9", 149.540, 149.295], ["M9", 149.540, 153.295], ["M9", 149.540, 157.295], ["M9", 157.540, 145.295], ["M9", 157.540, 149.295], ["M9", 157.540, 153.295], ["M9", 157.540, 157.295],
+    ["M9", 165.540, 22.795], ["M9", 165.540, 26.795], ["M9", 165.540, 30.795], ["M9", 165.540, 34.795], ["M9", 173.540, 22.795], ["M9", 173.540, 26.795], ["M9", 173.540, 30.795], ["M9", 173.540, 34.795],
+    ["M9", 165.540, 57.795], ["M9", 165.540, 61.795], ["M9", 165.540, 65.795], ["M9", 165.540, 69.795], ["M9", 173.540, 57.795], ["M9", 173.540, 61.795], ["M9", 173.540, 65.795], ["M9", 173.540, 69.795],
+    ["M9", 165.540, 92.795], ["M9", 165.540, 96.795], ["M9", 165.540, 100.795], ["M9", 165.540, 104.795], ["M9", 173.540, 92.795], ["M9", 173.540, 96.795], ["M9", 173.540, 100.795], ["M9", 173.540, 104.795],
+    ["M9", 165.540, 127.795], ["M9", 165.540, 131.795], ["M9", 165.540, 135.795], ["M9", 165.540, 139.795], ["M9", 173.540, 127.795], ["M9", 173.540, 131.795], ["M9", 173.540, 135.795], ["M9", 173.540, 139.795],
+    ["M9", 165.540, 162.795], ["M9", 165.540, 166.795], ["M9", 165.540, 170.795], ["M9", 165.540, 174.795], ["M9", 173.540, 162.795], ["M9", 173.540, 166.795], ["M9", 173.540, 170.795], ["M9", 173.540, 174.795],
+    ["M9", 181.540, 5.295], ["M9", 181.540, 9.295], ["M9", 181.540, 13.295], ["M9", 181.540, 17.295], ["M9", 189.540, 5.295], ["M9", 189.540, 9.295], ["M9", 189.540, 13.295], ["M9", 189.540, 17.295],
+    ["M9", 181.540, 40.295], ["M9", 181.540, 44.295], ["M9", 181.540, 48.295], ["M9", 181.540, 52.295], ["M9", 189.540, 40.295], ["M9", 189.540, 44.295], ["M9", 189.540, 48.295], ["M9", 189.540, 52.295],
+    ["M9", 181.540, 75.295], ["M9", 181.540, 79.295], ["M9", 181.540, 83.295], ["M9", 181.540, 87.295], ["M9", 189.540, 75.295], ["M9", 189.540, 79.295], ["M9", 189.540, 83.295], ["M9", 189.540, 87.295],
+    ["M9", 181.540, 110.295], ["M9", 181.540, 114.295], ["M9", 181.540, 118.295], ["M9", 181.540, 122.295], ["M9", 189.540, 110.295], ["M9", 189.540, 114.295], ["M9", 189.540, 118.295], ["M9", 189.540, 122.295],
+    ["M9", 181.540, 145.295], ["M9", 181.540, 149.295], ["M9", 181.540, 153.295], ["M9", 181.540, 157.295], ["M9", 189.540, 145.295], ["M9", 189.540, 149.295], ["M9", 189.540, 153.295], ["M9", 189.540, 157.295],
+    ["M9", 205.540, 22.795], ["M9", 205.540, 26.795], ["M9", 205.540, 30.795], ["M9", 205.540, 34.795],
+    ["M9", 205.540, 57.795], ["M9", 205.540, 61.795], ["M9", 205.540, 65.795], ["M9", 205.540, 69.795],
+    ["M9", 205.540, 92.795], ["M9", 205.540, 96.795], ["M9", 205.540, 100.795], ["M9", 205.540, 104.795],
+    ["M9", 205.540, 127.795], ["M9", 205.540, 131.795], ["M9", 205.540, 135.795], ["M9", 205.540, 139.795],
+    ["M9", 205.540, 162.795], ["M9", 205.540, 166.795], ["M9", 205.540, 170.795], ["M9", 205.540, 174.795],
+    ["M9", 221.540, 5.295], ["M9", 221.540, 9.295], ["M9", 221.540, 13.295], ["M9", 221.540, 17.295], ["M9", 229.540, 5.295], ["M9", 229.540, 9.295], ["M9", 229.540, 13.295], ["M9", 229.540, 17.295],
+    ["M9", 221.540, 40.295], ["M9", 221.540, 44.295], ["M9", 221.540, 48.295], ["M9", 221.540, 52.295], ["M9", 229.540, 40.295], ["M9", 229.540, 44.295], ["M9", 229.540, 48.295], ["M9", 229.540, 52.295],
+    ["M9", 221.540, 75.295], ["M9", 221.540, 79.295], ["M9", 221.540, 83.295], ["M9", 221.540, 87.295], ["M9", 229.540, 75.295], ["M9", 229.540, 79.295], ["M9", 229.540, 83.295], ["M9", 229.540, 87.295],
+    ["M9", 221.540, 110.295], ["M9", 221.540, 114.295], ["M9", 221.540, 118.295], ["M9", 221.540, 122.295], ["M9", 229.540, 110.295], ["M9", 229.540, 114.295], ["M9", 229.540, 118.295], ["M9", 229.540, 122.295],
+    ["M9", 221.540, 145.295], ["M9", 221.540, 149.295], ["M9", 221.540, 153.295], ["M9", 221.540, 157.295], ["M9", 229.540, 145.295], ["M9", 229.540, 149.295], ["M9", 229.540, 153.295], ["M9", 229.540, 157.295],
+    ["M9", 237.540, 22.795], ["M9", 237.540, 26.795], ["M9", 237.540, 30.795], ["M9", 237.540, 34.795], ["M9", 245.540, 22.795], ["M9", 245.540, 26.795], ["M9", 245.540, 30.795], ["M9", 245.540, 34.795],
+    ["M9", 237.540, 57.795], ["M9", 237.540, 61.795], ["M9", 237.540, 65.795], ["M9", 237.540, 69.795], ["M9", 245.540, 57.795], ["M9", 245.540, 61.795], ["M9", 245.540, 65.795], ["M9", 245.540, 69.795],
+    ["M9", 237.540, 92.795], ["M9", 237.540, 96.795], ["M9", 237.540, 100.795], ["M9", 237.540, 104.795], ["M9", 245.540, 92.795], ["M9", 245.540, 96.795], ["M9", 245.540, 100.795], ["M9", 245.540, 104.795],
+    ["M9", 237.540, 127.795], ["M9", 237.540, 131.795], ["M9", 237.540, 135.795], ["M9", 237.540, 139.795], ["M9", 245.540, 127.795], ["M9", 245.540, 131.795], ["M9", 245.540, 135.795], ["M9", 245.540, 139.795],
+    ["M9", 237.540, 162.795], ["M9", 237.540, 166.795], ["M9", 237.540, 170.795], ["M9", 237.540, 174.795], ["M9", 245.540, 162.795], ["M9", 245.540, 166.795], ["M9", 245.540, 170.795], ["M9", 245.540, 174.795],
+    ["M9", 253.540, 5.295], ["M9", 253.540, 9.295], ["M9", 253.540, 13.295], ["M9", 253.540, 17.295], ["M9", 261.540, 5.295], ["M9", 261.540, 9.295], ["M9", 261.540, 13.295], ["M9", 261.540, 17.295],
+    ["M9", 253.540, 40.295], ["M9", 253.540, 44.295], ["M9", 253.540, 48.295], ["M9", 253.540, 52.295], ["M9", 261.540, 40.295], ["M9", 261.540, 44.295], ["M9", 261.540, 48.295], ["M9", 261.540, 52.295],
+    ["M9", 253.540, 75.295], ["M9", 253.540, 79.295], ["M9", 253.540, 83.295], ["M9", 253.540, 87.295], ["M9", 261.540, 75.295], ["M9", 261.540, 79.295], ["M9", 261.540, 83.295], ["M9", 261.540, 87.295],
+    ["M9", 253.540, 110.295], ["M9", 253.540, 114.295], ["M9", 253.540, 118.295], ["M9", 253.540, 122.295], ["M9", 261.540, 110.295], ["M9", 261.540, 114.295], ["M9", 261.540, 118.295], ["M9", 261.540, 122.295],
+    ["M9", 253.540, 145.295], ["M9", 253.540, 149.295], ["M9", 253.540, 153.295], ["M9", 253.540, 157.295], ["M9", 261.540, 145.295], ["M9", 261.540, 149.295], ["M9", 261.540, 153.295], ["M9", 261.540, 157.295],
+    ["M9", 269.540, 22.795], ["M9", 269.540, 26.795], ["M9", 269.540, 30.795], ["M9", 269.540, 34.795], ["M9", 277.540, 22.795], ["M9", 277.540, 26.795], ["M9", 277.540, 30.795], ["M9", 277.540, 34.795],
+    ["M9", 269.540, 57.795], ["M9", 269.540, 61.795], ["M9", 269.540, 65.795], ["M9", 269.540, 69.795], ["M9", 277.540, 57.795], ["M9", 277.540, 61.795], ["M9", 277.540, 65.795], ["M9", 277.540, 69.795],
+    ["M9", 269.540, 92.795], ["M9", 269.540, 96.795], ["M9", 269.540, 100.795], ["M9", 269.540, 104.795], ["M9", 277.540, 92.795], ["M9", 277.540, 96.795], ["M9", 277.540, 100.795], ["M9", 277.540, 104.795],
+    ["M9", 269.540, 127.795], ["M9", 269.540, 131.795], ["M9", 269.540, 135.795], ["M9", 269.540, 139.795], ["M9", 277.540, 127.795], ["M9", 277.540, 131.795], ["M9", 277.540, 135.795], ["M9", 277.540, 139.795],
+    ["M9", 269.540, 162.795], ["M9", 269.540, 166.795], ["M9", 269.540, 170.795], ["M9", 269.540, 174.795], ["M9", 277.540, 162.795], ["M9", 277.540, 166.795], ["M9", 277.540, 170.795], ["M9", 277.540, 174.795],
+    ["M9", 293.540, 5.295], ["M9", 293.540, 9.295], ["M9", 293.540, 13.295], ["M9", 293.540, 17.295],
+    ["M9", 293.540, 40.295], ["M9", 293.540, 44.295], ["M9", 293.540, 48.295], ["M9", 293.540, 52.295],
+    ["M9", 293.540, 75.295], ["M9", 293.540, 79.295], ["M9", 293.540, 83.295], ["M9", 293.540, 87.295],
+    ["M9", 293.540, 110.295], ["M9", 293.540, 114.295], ["M9", 293.540, 118.295], ["M9", 293.540, 122.295],
+    ["M9", 293.540, 145.295], ["M9", 293.540, 149.295], ["M9", 293.540, 153.295], ["M9", 293.540, 157.295],
 ]
 sources.VSS = [
-    ["M9", 9.540, 34.045], ["M9", 9.540, 38.045], ["M9", 9.540, 42.045], ["M9", 9.540, 46.045], ["M9", 17.540, 34.045], ["M9", 17.540, 38.045], ["M9", 17.540, 42.045], ["M9", 17.540, 46.045],
-    ["M9", 9.540, 84.045], ["M9", 9.540, 88.045], ["M9", 9.540, 92.045], ["M9", 9.540, 96.045], ["M9", 17.540, 84.045], ["M9", 17.540, 88.045], ["M9", 17.540, 92.045], ["M9", 17.540, 96.045],
-    ["M9", 9.540, 134.045], ["M9", 9.540, 138.045], ["M9", 9.540, 142.045], ["M9", 9.540, 146.045], ["M9", 17.540, 134.045], ["M9", 17.540, 138.045], ["M9", 17.540, 142.045], ["M9", 17.540, 146.045],
-    ["M9", 33.540, 9.045], ["M9", 33.540, 13.045], ["M9", 33.540, 17.045], ["M9", 33.540, 21.045], ["M9", 41.540, 9.045], ["M9", 41.540, 13.045], ["M9", 41.540, 17.045], ["M9", 41.540, 21.045],
-    ["M9", 33.540, 59.045], ["M9", 33.540, 63.045], ["M9", 33.540, 67.045], ["M9", 33.540, 71.045], ["M9", 41.540, 59.045], ["M9", 41.540, 63.045], ["M9", 41.540, 67.045], ["M9", 41.540, 71.045],
-    ["M9", 33.540, 109.045], ["M9", 33.540, 113.045], ["M9", 33.540, 117.045], ["M9", 33.540, 121.045], ["M9", 41.540, 109.045], ["M9", 41.540, 113.045], ["M9", 41.540, 117.045], ["M9", 41.540, 121.045],
-    ["M9", 33.540, 159.045], ["M9", 33.540, 163.045], ["M9", 33.540, 167.045], ["M9", 33.540, 171.045], ["M9", 41.540, 159.045], ["M9", 41.540, 163.045], ["M9", 41.540, 167.045], ["M9", 41.540, 171.045],
-    ["M9", 65.540, 34.045], ["M9", 65.540, 38.045], ["M9", 65.540, 42.045], ["M9", 65.540, 46.045],
-    ["M9", 65.540, 84.045], ["M9", 65.540, 88.045], ["M9", 65.540, 92.045], ["M9", 65.540, 96.045],
-    ["M9", 65.540, 134.045], ["M9", 65.540, 138.045], ["M9", 65.540, 142.045], ["M9", 65.540, 146.045],
-    ["M9", 89.540, 9.045], ["M9", 89.540, 13.045], ["M9", 89.540, 17.045], ["M9", 89.540, 21.045], ["M9", 97.540, 9.045], ["M9", 97.540, 13.045], ["M9", 97.540, 17.045], ["M9", 97.540, 21.045],
-    ["M9", 89.540, 59.045], ["M9", 89.540, 63.045], ["M9", 89.540, 67.045], ["M9", 89.540, 71.045], ["M9", 97.540, 59.045], ["M9", 97.540, 63.045], ["M9", 97.540, 67.045], ["M9", 97.540, 71.045],
-    ["M9", 89.540, 109.045], ["M9", 89.540, 113.045], ["M9", 89.540, 117.045], ["M9", 89.540, 121.045], ["M9", 97.540, 109.045], ["M9", 97.540, 113.045], ["M9", 97.540, 117.045], ["M9", 97.540, 121.045],
-    ["M9", 89.540, 159.045], ["M9", 89.540, 163.045], ["M9", 89.540, 167.045], ["M9", 89.540, 171.045], ["M9", 97.540, 159.045], ["M9", 97.540, 163.045], ["M9", 97.540, 167.045], ["M9", 97.540, 171.045],
-    ["M9", 113.540, 34.045], ["M9", 113.540, 38.045], ["M9", 113.540, 42.045], ["M9", 113.540, 46.045], ["M9", 121.540, 34.045], ["M9", 121.540, 38.045], ["M9", 121.540, 42.045], ["M9", 121.540, 46.045],
-    ["M9", 113.540, 84.045], ["M9", 113.540, 88.045], ["M9", 113.540, 92.045], ["M9", 113.540, 96.045], ["M9", 121.540, 84.045], ["M9", 121.540, 88.045], ["M9", 121.540, 92.045], ["M9", 121.540, 96.045],
-    ["M9", 113.540, 134.045], ["M9", 113.540, 138.045], ["M9", 113.540, 142.045], ["M9", 113.540, 146.045], ["M9", 121.540, 134.045], ["M9", 121.540, 138.045], ["M9", 121.540, 142.045], ["M9", 121.540, 146.045],
-    ["M9", 137.540, 9.045], ["M9", 137.540, 13.045], ["M9", 137.540, 17.045], ["M9", 137.540, 21.045], ["M9", 145.540, 9.045], ["M9", 145.540, 13.045], ["M9", 145.540, 17.045], ["M9", 145.540, 21.045],
-    ["M9", 137.540, 59.045], ["M9", 137.540, 63.045], ["M9", 137.540, 67.045], ["M9", 137.540, 71.045], ["M9", 145.540, 59.045], ["M9", 145.540, 63.045], ["M9", 145.540, 67.045], ["M9", 145.540, 71.045],
-    ["M9", 137.540, 109.045], ["M9", 137.540, 113.045], ["M9", 137.540, 117.045], ["M9", 137.540, 121.045], ["M9", 145.540, 109.045], ["M9", 145.540, 113.045], ["M9", 145.540, 117.045], ["M9", 145.540, 121.045],
-    ["M9", 137.540, 159.045], ["M9", 137.540, 163.045], ["M9", 137.540, 167.045], ["M9", 137.540, 171.045], ["M9", 145.540, 159.045], ["M9", 145.540, 163.045], ["M9", 145.540, 167.045], ["M9", 145.540, 171.045],
-    ["M9", 161.540, 34.045], ["M9", 161.540, 38.045], ["M9", 161.540, 42.045], ["M9", 161.540, 46.045], ["M9", 169.540, 34.045], ["M9", 169.540, 38.045], ["M9", 169.540, 42.045], ["M9", 169.540, 46.045],
-    ["M9", 161.540, 84.045], ["M9", 161.540, 88.045], ["M9", 161.540, 92.045], ["M9", 161.540, 96.045], ["M9", 169.540, 84.045], ["M9", 169.540, 88.045], ["M9", 169.540, 92.045], ["M9", 169.540, 96.045],
-    ["M9", 161.540, 134.045], ["M9", 161.540, 138.045], ["M9", 161.540, 142.045], ["M9", 161.540, 146.045], ["M9", 169.540, 134.045], ["M9", 169.540, 138.045], ["M9", 169.540, 142.045], ["M9", 169.540, 146.045],
-    ["M9", 185.540, 9.045], ["M9", 185.540, 13.045], ["M9", 185.540, 17.045], ["M9", 185.540, 21.045], ["M9", 193.540, 9.045], ["M9", 193.540, 13.045], ["M9", 193.540, 17.045], ["M9", 193.540, 21.045],
-    ["M9", 185.540, 59.045], ["M9", 185.540, 63.045], ["M9", 185.540, 67.045], ["M9", 185.540, 71.045], ["M9", 193.540, 59.045], ["M9", 193.540, 63.045], ["M9", 193.540, 67.045], ["M9", 193.540, 71.045],
-    ["M9", 185.540, 109.045], ["M9", 185.540, 113.045], ["M9", 185.540, 117.045], ["M9", 185.540, 121.045], ["M9", 193.540, 109.045], ["M9", 193.540, 113.045], ["M9", 193.540, 117.045], ["M9", 193.540, 121.045],
-    ["M9", 185.540, 159.045], ["M9", 185.540, 163.045], ["M9", 185.540, 167.045], ["M9", 185.540, 171.045], ["M9", 193.540, 159.045], ["M9", 193.540, 163.045], ["M9", 193.540, 167.045], ["M9", 193.540, 171.045],
-    ["M9", 209.540, 34.045], ["M9", 209.540, 38.045], ["M9", 209.540, 42.045], ["M9", 209.540, 46.045], ["M9", 217.540, 34.045], ["M9", 217.540, 38.045], ["M9", 217.540, 42.045], ["M9", 217.540, 46.045],
-    ["M9", 209.540, 84.045], ["M9", 209.540, 88.045], ["M9", 209.540, 92.045], ["M9", 209.540, 96.045], ["M9", 217.540, 84.045], ["M9", 217.540, 88.045], ["M9", 217.540, 92.045], ["M9", 217.540, 96.045],
-    ["M9", 209.540, 134.045], ["M9", 209.540, 138.045], ["M9", 209.540, 142.045], ["M9", 209.540, 146.045], ["M9", 217.540, 134.045], ["M9", 217.540, 138.045], ["M9", 217.540, 142.045], ["M9", 217.540, 146.045],
-    ["M9", 233.540, 9.045], ["M9", 233.540, 13.045], ["M9", 233.540, 17.045], ["M9", 233.540, 21.045], ["M9", 241.540, 9.045], ["M9", 241.540, 13.045], ["M9", 241.540, 17.045], ["M9", 241.540, 21.045],
-    ["M9", 233.540, 59.045], ["M9", 233.540, 63.045], ["M9", 233.540, 67.045], ["M9", 233.540, 71.045], ["M9", 241.540, 59.045], ["M9", 241.540, 63.045], ["M9", 241.540, 67.045], ["M9", 241.540, 71.045],
-    ["M9", 233.540, 109.045], ["M9", 233.540, 113.045], ["M9", 233.540, 117.045], ["M9", 233.540, 121.045], ["M9", 241.540, 109.045], ["M9", 241.540, 113.045], ["M9", 241.540, 117.045], ["M9", 241.540, 121.045],
-    ["M9", 233.540, 159.045], ["M9", 233.540, 163.045], ["M9", 233.540, 167.045], ["M9", 233.540, 171.045], ["M9", 241.540, 159.045], ["M9", 241.540, 163.045], ["M9", 241.540, 167.045], ["M9", 241.540, 171.045],
-    ["M9", 265.540, 34.045], ["M9", 265.540, 38.045], ["M9", 265.540, 42.045], ["M9", 265.540, 46.045],
-    ["M9", 265.540, 84.045], ["M9", 265.540, 88.045], ["M9", 265.540, 92.045], ["M9", 265.540, 96.045],
-    ["M9", 265.540, 134.045], ["M9", 265.540, 138.045], ["M9", 265.540, 142.045], ["M9", 265.540, 146.045],
-    ["M9", 289.540, 9.045], ["M9", 289.540, 13.045], ["M9", 289.540, 17.045], ["M9", 289.540, 21.045], ["M9", 297.540, 9.045], ["M9", 297.540, 13.045], ["M9", 297.540, 17.045], ["M9", 297.540, 21.045],
-    ["M9", 289.540, 59.045], ["M9", 289.540, 63.045], ["M9", 289.540, 67.045], ["M9", 289.540, 71.045], ["M9", 297.540, 59.045], ["M9", 297.540, 63.045], ["M9", 297.540, 67.045], ["M9", 297.540, 71.045],
-    ["M9", 289.540, 109.045], ["M9", 289.540, 113.045], ["M9", 289.540, 117.045], ["M9", 289.540, 121.045], ["M9", 297.540, 109.045], ["M9", 297.540, 113.045], ["M9", 297.540, 117.045], ["M9", 297.540, 121.045],
-    ["M9", 289.540, 159.045], ["M9", 289.540, 163.045], ["M9", 289.540, 167.045], ["M9", 289.540, 171.045], ["M9", 297.540, 159.045], ["M9", 297.540, 163.045], ["M9", 297.540, 167.045], ["M9", 297.540, 171.045],
+    ["M9", 9.540, 22.795], ["M9", 9.540, 26.795], ["M9", 9.540, 30.795], ["M9", 9.540, 34.795], ["M9", 17.540, 22.795], ["M9", 17.540, 26.795], ["M9", 17.540, 30.795], ["M9", 17.540, 34.795],
+    ["M9", 9.540, 57.795], ["M9", 9.540, 61.795], ["M9", 9.540, 65.795], ["M9", 9.540, 69.795], ["M9", 17.540, 57.795], ["M9", 17.540, 61.795], ["M9", 17.540, 65.795], ["M9", 17.540, 69.795],
+    ["M9", 9.540, 92.795], ["M9", 9.540, 96.795], ["M9", 9.540, 100.795], ["M9", 9.540, 104.795], ["M9", 17.540, 92.795], ["M9", 17.540, 96.795], ["M9", 17.540, 100.795], ["M9", 17.540, 104.795],
+    ["M9", 9.540, 127.795], ["M9", 9.540, 131.795], ["M9", 9.540, 135.795], ["M9", 9.540, 139.795], ["M9", 17.540, 127.795], ["M9", 17.540, 131.795], ["M9", 17.540, 135.795], ["M9", 17.540, 139.795],
+    ["M9", 9.540, 162.795], ["M9", 9.540, 166.795], ["M9", 9.540, 170.795], ["M9", 9.540, 174.795], ["M9", 17.540, 162.795], ["M9", 17.540, 166.795], ["M9", 17.540, 170.795], ["M9", 17.540, 174.795],
+    ["M9", 25.540, 5.295], ["M9", 25.540, 9.295], ["M9", 25.540, 13.295], ["M9", 25.540, 17.295], ["M9", 33.540, 5.295], ["M9", 33.540, 9.295], ["M9", 33.540, 13.295], ["M9", 33.540, 17.295],
+    ["M9", 25.540, 40.295], ["M9", 25.540, 44.295], ["M9", 25.540, 48.295], ["M9", 25.540, 52.295], ["M9", 33.540, 40.295], ["M9", 33.540, 44.295], ["M9", 33.540, 48.295], ["M9", 33.540, 52.295],
+    ["M9", 25.540, 75.295], ["M9", 25.540, 79.295], ["M9", 25.540, 83.295], ["M9", 25.540, 87.295], ["M9", 33.540, 75.295], ["M9", 33.540, 79.295], ["M9", 33.540, 83.295], ["M9", 33.540, 87.295],
+    ["M9", 25.540, 110.295], ["M9", 25.540, 114.295], ["M9", 25.540, 118.295], ["M9", 25.540, 122.295], ["M9", 33.540, 110.295], ["M9", 33.540, 114.295], ["M9", 33.540, 118.295], ["M9", 33.540, 122.295],
+    ["M9", 25.540, 145.295], ["M9", 25.540, 149.295], ["M9", 25.540, 153.295], ["M9", 25.540, 157.295], ["M9", 33.540, 145.295], ["M9", 33.540, 149.295], ["M9", 33.540, 153.295], ["M9", 33.540, 157.295],
+    ["M9", 41.540, 22.795], ["M9", 41.540, 26.795], ["M9", 41.540, 30.795], ["M9", 41.540, 34.795], ["M9", 49.540, 22.795], ["M9", 49.540, 26.795], ["M9", 49.540, 30.795], ["M9", 49.540, 34.795],
+    ["M9", 41.540, 57.795], ["M9", 41.540, 61.795], ["M9", 41.540, 65.795], ["M9", 41.540, 69.795], ["M9", 49.540, 57.795], ["M9", 49.540, 61.795], ["M9", 49.540, 65.795], ["M9", 49.540, 69.795],
+    ["M9", 41.540, 92.795], ["M9", 41.540, 96.795], ["M9", 41.540, 100.795], ["M9", 41.540, 104.795], ["M9", 49.540, 92.795], ["M9", 49.540, 96.795], ["M9", 49.540, 100.795], ["M9", 49.540, 104.795],
+    ["M9", 41.540, 127.795], ["M9", 41.540, 131.795], ["M9", 41.540, 135.795], ["M9", 41.540, 139.795], ["M9", 49.540, 127.795], ["M9", 49.540, 131.795], ["M9", 49.540, 135.795], ["M9", 49.540, 139.795],
+    ["M9", 41.540, 162.795], ["M9", 41.540, 166.795], ["M9", 41.540, 170.795], ["M9", 41.540, 174.795], ["M9", 49.540, 162.795], ["M9", 49.540, 166.795], ["M9", 49.540, 170.795], ["M9", 49.540, 174.795],
+    ["M9", 65.540, 5.295], ["M9", 65.540, 9.295], ["M9", 65.540, 13.295], ["M9", 65.540, 17.295],
+    ["M9", 65.540, 40.295], ["M9", 65.540, 44.295], ["M9", 65.540, 48.295], ["M9", 65.540, 52.295],
+    ["M9", 65.540, 75.295], ["M9", 65.540, 79.295], ["M9", 65.540, 83.295], ["M9", 65.540, 87.295],
+    ["M9", 65.540, 110.295], ["M9", 65.540, 114.295], ["M9", 65.540, 118.295], ["M9", 65.540, 122.295],
+    ["M9", 65.540, 145.295], ["M9", 65.540, 149.295], ["M9", 65.540, 153.295], ["M9", 65.540, 157.295],
+    ["M9", 81.540, 22.795], ["M9", 81.540, 26.795], ["M9", 81.540, 30.795], ["M9", 81.540, 34.795], ["M9", 89.540, 22.795], ["M9", 89.540, 26.795], ["M9", 89.540, 30.795], ["M9", 89.540, 34.795],
+    ["M9", 81.540, 57.795], ["M9", 81.540, 61.795], ["M9", 81.540, 65.795], ["M9", 81.540, 69.795], ["M9", 89.540, 57.795], ["M9", 89.540, 61.795], ["M9", 89.540, 65.795], ["M9", 89.540, 69.795],
+    ["M9", 81.540, 92.795], ["M9", 81.540, 96.795], ["M9", 81.540, 100.795], ["M9", 81.540, 104.795], ["M9", 89.540, 92.795], ["M9", 89.540, 96.795], ["M9", 89.540, 100.795], ["M9", 89.540, 104.795],
+    ["M9", 81.540, 127.795], ["M9", 81.540, 131.795], ["M9", 81.540, 135.795], ["M9", 81.540, 139.795], ["M9", 89.540, 127.795], ["M9", 89.540, 131.795], ["M9", 89.540, 135.795], ["M9", 89.540, 139.795],
+    ["M9", 81.540, 162.795], ["M9", 81.540, 166.795], ["M9", 81.540, 170.795], ["M9", 81.540, 174.795], ["M9", 89.540, 162.795], ["M9", 89.540, 166.795], ["M9", 89.540, 170.795], ["M9", 89.540, 174.795],
+    ["M9", 97.540, 5.295], ["M9", 97.540, 9.295], ["M9", 97.540, 13.295], ["M9", 97.540, 17.295], ["M9", 105.540, 5.295], ["M9", 105.540, 9.295], ["M9", 105.540, 13.295], ["M9", 105.540, 17.295],
+    ["M9", 97.540, 40.295], ["M9", 97.540, 44.295], ["M9", 97.540, 48.295], ["M9", 97.540, 52.295], ["M9", 105.540, 40.295], ["M9", 105.540, 44.295], ["M9", 105.540, 48.295], ["M9", 105.540, 52.295],
+    ["M9", 97.540, 75.295], ["M9", 97.540, 79.295], ["M9", 97.540, 83.295], ["M9", 97.540, 87.295], ["M9", 105.540, 75.295], ["M9", 105.540, 79.295], ["M9", 105.540, 83.295], ["M9", 105.540, 87.295],
+    ["M9", 97.540, 110.295], ["M9", 97.540, 114.295], ["M9", 97.540, 118.295], ["M9", 97.540, 122.295], ["M9", 105.540, 110.295], ["M9", 105.540, 114.295], ["M9", 105.540, 118.295], ["M9", 105.540, 122.295],
+    ["M9", 97.540, 145.295], ["M9", 97.540, 149.295], ["M9", 97.540, 153.295], ["M9", 97.540, 157.295], ["M9", 105.540, 145.295], ["M9", 105.540, 149.295], ["M9", 105.540, 153.295], ["M9", 105.540, 157.295],
+    ["M9", 113.540, 22.795], ["M9", 113.540, 26.795], ["M9", 113.540, 30.795], ["M9", 113.540, 34.795], ["M9", 121.540, 22.795], ["M9", 121.540, 26.795], ["M9", 121.540, 30.795], ["M9", 121.540, 34.795],
+    ["M9", 113.540, 57.795], ["M9", 113.540, 61.795], ["M9", 113.540, 65.795], ["M9", 113.540, 69.795], ["M9", 121.540, 57.795], ["M9", 121.540, 61.795], ["M9", 121.540, 65.795], ["M9", 121.540, 69.795],
+    ["M9", 113.540, 92.795], ["M9", 113.540, 96.795], ["M9", 113.540, 100.795], ["M9", 113.540, 104.795], ["M9", 121.540, 92.795], ["M9", 121.540, 96.795], ["M9", 121.540, 100.795], ["M9", 121.540, 104.795],
+    ["M9", 113.540, 127.795], ["M9", 113.540, 131.795], ["M9", 113.540, 135.795], ["M9", 113.540, 139.795], ["M9", 121.540, 127.795], ["M9", 121.540, 131.795], ["M9", 121.540, 135.795], ["M9", 121.540, 139.795],
+    ["M9", 113.540, 162.795], ["M9", 113.540, 166.795], ["M9", 113.540, 170.795], ["M9", 113.540, 174.795], ["M9", 121.540, 162.795], ["M9", 121.540, 166.795], ["M9", 121.540, 170.795], ["M9", 121.540, 174.795],
+    ["M9", 129.540, 5.295], ["M9", 129.540, 9.295], ["M9", 129.540, 13.295], ["M9", 129.540, 17.295], ["M9", 137.540, 5.295], ["M9", 137.540, 9.295], ["M9", 137.540, 13.295], ["M9", 137.540, 17.295],
+    ["M9", 129.540, 40.295], ["M9", 129.540, 44.295], ["M9", 129.540, 48.295], ["M9", 129.540, 52.295], ["M9", 137.540, 40.295], ["M9", 137.540, 44.295], ["M9", 137.540, 48.295], ["M9", 137.540, 52.295],
+    ["M9", 129.540, 75.295], ["M9", 129.540, 79.295], ["M9", 129.540, 83.295], ["M9", 129.540, 87.295], ["M9", 137.540, 75.295], ["M9", 137.540, 79.295], ["M9", 137.540, 83.295], ["M9", 137.540, 87.295],
+    ["M9", 129.540, 110.295], ["M9", 129.540, 114.295], ["M9", 129.540, 118.295], ["M9", 129.540, 122.295], ["M9", 137.540, 110.295], ["M9", 137.540, 114.295], ["M9", 137.540, 118.295], ["M9", 137.540, 122.295],
+    ["M9", 129.540, 145.295], ["M9", 129.540, 149.295], ["M9", 129.540, 153.295], ["M9", 129.540, 157.295], ["M9", 137.540, 145.295], ["M9", 137.540, 149.295], ["M9", 137.540, 153.295], ["M9", 137.540, 157.295],
+    ["M9", 153.540, 22.795], ["M9", 153.540, 26.795], ["M9", 153.540, 30.795], ["M9", 153.540, 34.795],
+    ["M9", 153.540, 57.795], ["M9", 153.540, 61.795], ["M9", 153.540, 65.795], ["M9", 153.540, 69.795],
+    ["M9", 153.540, 92.795], ["M9", 153.540, 96.795], ["M9", 153.540, 100.795], ["M9", 153.540, 104.795],
+    ["M9", 153.540, 127.795], ["M9", 153.540, 131.795], ["M9", 153.540, 135.795], ["M9", 153.540, 139.795],
+    ["M9", 153.540, 162.795], ["M9", 153.540, 166.795], ["M9", 153.540, 170.795], ["M9", 153.540, 174.795],
+    ["M9", 169.540, 5.295], ["M9", 169.540, 9.295], ["M9", 169.540, 13.295], ["M9", 169.540, 17.295], ["M9", 177.540, 5.295], ["M9", 177.540, 9.295], ["M9", 177.540, 13.295], ["M9", 177.540, 17.295],
+    ["M9", 169.540, 40.295], ["M9", 169.540, 44.295], ["M9", 169.540, 48.295], ["M9", 169.540, 52.295], ["M9", 177.540, 40.295], ["M9", 177.540, 44.295], ["M9", 177.540, 48.295], ["M9", 177.540, 52.295],
+    ["M9", 169.540, 75.295], ["M9", 169.540, 79.295], ["M9", 169.540, 83.295], ["M9", 169.540, 87.295], ["M9", 177.540, 75.295], ["M9", 177.540, 79.295], ["M9", 177.540, 83.295], ["M9", 177.540, 87.295],
+    ["M9", 169.540, 110.295], ["M9", 169.540, 114.295], ["M9", 169.540, 118.295], ["M9", 169.540, 122.295], ["M9", 177.540, 110.295], ["M9", 177.540, 114.295], ["M9", 177.540, 118.295], ["M9", 177.540, 122.295],
+    ["M9", 169.540, 145.295], ["M9", 169.540, 149.295], ["M9", 169.540, 153.295], ["M9", 169.540, 157.295], ["M9", 177.540, 145.295], ["M9", 177.540, 149.295], ["M9", 177.540, 153.295], ["M9", 177.540, 157.295],
+    ["M9", 185.540, 22.795], ["M9", 185.540, 26.795], ["M9", 185.540, 30.795], ["M9", 185.540, 34.795], ["M9", 193.540, 22.795], ["M9", 193.540, 26.795], ["M9", 193.540, 30.795], ["M9", 193.540, 34.795],
+    ["M9", 185.540, 57.795], ["M9", 185.540, 61.795], ["M9", 185.540, 65.795], ["M9", 185.540, 69.795], ["M9", 193.540, 57.795], ["M9", 193.540, 61.795], ["M9", 193.540, 65.795], ["M9", 193.540, 69.795],
+    ["M9", 185.540, 92.795], ["M9", 185.540, 96.795], ["M9", 185.540, 100.795], ["M9", 185.540, 104.795], ["M9", 193.540, 92.795], ["M9", 193.540, 96.795], ["M9", 193.540, 100.795], ["M9", 193.540, 104.795],
+    ["M9", 185.540, 127.795], ["M9", 185.540, 131.795], ["M9", 185.540, 135.795], ["M9", 185.540, 139.795], ["M9", 193.540, 127.795], ["M9", 193.540, 131.795], ["M9", 193.540, 135.795], ["M9", 193.540, 139.795],
+    ["M9", 185.540, 162.795], ["M9", 185.540, 166.795], ["M9", 185.540, 170.795], ["M9", 185.540, 174.795], ["M9", 193.540, 162.795], ["M9", 193.540, 166.795], ["M9", 193.540, 170.795], ["M9", 193.540, 174.795],
+    ["M9", 201.540, 5.295], ["M9", 201.540, 9.295], ["M9", 201.540, 13.295], ["M9", 201.540, 17.295], ["M9", 209.540, 5.295], ["M9", 209.540, 9.295], ["M9", 209.540, 13.295], ["M9", 209.540, 17.295],
+    ["M9", 201.540, 40.295], ["M9", 201.540, 44.295], ["M9", 201.540, 48.295], ["M9", 201.540, 52.295], ["M9", 209.540, 40.295], ["M9", 209.540, 44.295], ["M9", 209.540, 48.295], ["M9", 209.540, 52.295],
+    ["M9", 201.540, 75.295], ["M9", 201.540, 79.295], ["M9", 201.540, 83.295], ["M9", 201.540, 87.295], ["M9", 209.540, 75.295], ["M9", 209.540, 79.295], ["M9", 209.540, 83.295], ["M9", 209.540, 87.295],
+    ["M9", 201.540, 110.295], ["M9", 201.540, 114.295], ["M9", 201.540, 118.295], ["M9", 201.540, 122.295], ["M9", 209.540, 110.295], ["M9", 209.540, 114.295], ["M9", 209.540, 118.295], ["M9", 209.540, 122.295],
+    ["M9", 201.540, 145.295], ["M9", 201.540, 149.295], ["M9", 201.540, 153.295], ["M9", 201.540, 157.295], ["M9", 209.540, 145.295], ["M9", 209.540, 149.295], ["M9", 209.540, 153.295], ["M9", 209.540, 157.295],
+    ["M9", 217.540, 22.795], ["M9", 217.540, 26.795], ["M9", 217.540, 30.795], ["M9", 217.540, 34.795], ["M9", 225.540, 22.795], ["M9", 225.540, 26.795], ["M9", 225.540, 30.795], ["M9", 225.540, 34.795],
+    ["M9", 217.540, 57.795], ["M9", 217.540, 61.795], ["M9", 217.540, 65.795], ["M9", 217.540, 69.795], ["M9", 225.540, 57.795], ["M9", 225.540, 61.795], ["M9", 225.540, 65.795], ["M9", 225.540, 69.795],
+    ["M9", 217.540, 92.795], ["M9", 217.540, 96.795], ["M9", 217.540, 100.795], ["M9", 217.540, 104.795], ["M9", 225.540, 92.795], ["M9", 225.540, 96.795], ["M9", 225.540, 100.795], ["M9", 225.540, 104.795],
+    ["M9", 217.540, 127.795], ["M9", 217.540, 131.795], ["M9", 217.540, 135.795], ["M9", 217.540, 139.795], ["M9", 225.540, 127.795], ["M9", 225.540, 131.795], ["M9", 225.540, 135.795], ["M9", 225.540, 139.795],
+    ["M9", 217.540, 162.795], ["M9", 217.540, 166.795], ["M9", 217.540, 170.795], ["M9", 217.540, 174.795], ["M9", 225.540, 162.795], ["M9", 225.540, 166.795], ["M9", 225.540, 170.795], ["M9", 225.540, 174.795],
+    ["M9", 233.540, 5.295], ["M9", 233.540, 9.295], ["M9", 233.540, 13.295], ["M9", 233.540, 17.295], ["M9", 241.540, 5.295], ["M9", 241.540, 9.295], ["M9", 241.540, 13.295], ["M9", 241.540, 17.295],
+    ["M9", 233.540, 40.295], ["M9", 233.540, 44.295], ["M9", 233.540, 48.295], ["M9", 233.540, 52.295], ["M9", 241.540, 40.295], ["M9", 241.540, 44.295], ["M9", 241.540, 48.295], ["M9", 241.540, 52.295],
+    ["M9", 233.540, 75.295], ["M9", 233.540, 79.295], ["M9", 233.540, 83.295], ["M9", 233.540, 87.295], ["M9", 241.540, 75.295], ["M9", 241.540, 79.295], ["M9", 241.540, 83.295], ["M9", 241.540, 87.295],
+    ["M9", 233.540, 110.295], ["M9", 233.540, 114.295], ["M9", 233.540, 118.295], ["M9", 233.540, 122.295], ["M9", 241.540, 110.295], ["M9", 241.540, 114.295], ["M9", 241.540, 118.295], ["M9", 241.540, 122.295],
+    ["M9", 233.540, 145.295], ["M9", 233.540, 149.295], ["M9", 233.540, 153.295], ["M9", 233.540, 157.295], ["M9", 241.540, 145.295], ["M9", 241.540, 149.295], ["M9", 241.540, 153.295], ["M9", 241.540, 157.295],
+    ["M9", 257.540, 22.795], ["M9", 257.540, 26.795], ["M9", 257.540, 30.795], ["M9", 257.540, 34.795],
+    ["M9", 257.540, 57.795], ["M9", 257.540, 61.795], ["M9", 257.540, 65.795], ["M9", 257.540, 69.795],
+    ["M9", 257.540, 92.795], ["M9", 257.540, 96.795], ["M9", 257.540, 100.795], ["M9", 257.540, 104.795],
+    ["M9", 257.540, 127.795], ["M9", 257.540, 131.795], ["M9", 257.540, 135.795], ["M9", 257.540, 139.795],
+    ["M9", 257.540, 162.795], ["M9", 257.540, 166.795], ["M9", 257.540, 170.795], ["M9", 257.540, 174.795],
+    ["M9", 273.540, 5.295], ["M9", 273.540, 9.295], ["M9", 273.540, 13.295], ["M9", 273.540, 17.295], ["M9", 281.540, 5.295], ["M9", 281.540, 9.295], ["M9", 281.540, 13.295], ["M9", 281.540, 17.295],
+    ["M9", 273.540, 40.295], ["M9", 273.540, 44.295], ["M9", 273.540, 48.295], ["M9", 273.540, 52.295], ["M9", 281.540, 40.295], ["M9", 281.540, 44.295], ["M9", 281.540, 48.295], ["M9", 281.540, 52.295],
+    ["M9", 273.540, 75.295], ["M9", 273.540, 79.295], ["M9", 273.540, 83.295], ["M9", 273.540, 87.295], ["M9", 281.540, 75.295], ["M9", 281.540, 79.295], ["M9", 281.540, 83.295], ["M9", 281.540, 87.295],
+    ["M9", 273.540, 110.295], ["M9", 273.540, 114.295], ["M9", 273.540, 118.295], ["M9", 273.540, 122.295], ["M9", 281.540, 110.295], ["M9", 281.540, 114.295], ["M9", 281.540, 118.295], ["M9", 281.540, 122.295],
+    ["M9", 273.540, 145.295], ["M9", 273.540, 149.295], ["M9", 273.540, 153.295], ["M9", 273.540, 157.295], ["M9", 281.540, 145.295], ["M9", 281.540, 149.295], ["M9", 281.540, 153.295], ["M9", 281.540, 157.295],
+    ["M9", 289.540, 22.795], ["M9", 289.540, 26.795], ["M9", 289.540, 30.795], ["M9", 289.540, 34.795], ["M9", 297.540, 22.795], ["M9", 297.540, 26.795], ["M9", 297.540, 30.795], ["M9", 297.540, 34.795],
+    ["M9", 289.540, 57.795], ["M9", 289.540, 61.795], ["M9", 289.540, 65.795], ["M9", 289.540, 69.795], ["M9", 297.540, 57.795], ["M9", 297.540, 61.795], ["M9", 297.540, 65.795], ["M9", 297.540, 69.795],
+    ["M9", 289.540, 92.795], ["M9", 289.540, 96.795], ["M9", 289.540, 100.795], ["M9", 289.540, 104.795], ["M9", 297.540, 92.795], ["M9", 297.540, 96.795], ["M9", 297.540, 100.795], ["M9", 297.540, 104.795],
+    ["M9", 289.540, 127.795], ["M9", 289.540, 131.795], ["M9", 289.540, 135.795], ["M9", 289.540, 139.795], ["M9", 297.540, 127.795], ["M9", 297.540, 131.795], ["M9", 297.540, 135.795], ["M9", 297.540, 139.795],
+    ["M9", 289.540, 162.795], ["M9", 289.540, 166.795], ["M9", 289.540, 170.795], ["M9", 289.540, 174.795], ["M9", 297.540, 162.795], ["M9", 297.540, 166.795], ["M9", 297.540, 170.795], ["M9", 297.540, 174.795],
 ]

@@ -31,7 +31,10 @@ set pin_corner 2.0
 set strap_pitch 5.4
 set upper_strap_pitch 10.8
 set top_strap_pitch 8.0
-set bump_pitch 50.0
+# Bumps of one rail stand 35 um apart. At 50 um the static drop read 4.06%
+# against 2.5% once the partitions' workload power was counted
+# (top-signoff-1), and the drop goes about with the square of the pitch.
+set bump_pitch 35.0
 set bump_pad 16.0
 set typical_supply 0.7
 

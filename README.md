@@ -23,8 +23,9 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 The base revision has been taken from RTL to GDS at every level and through
 whole sign-off runs. The two partitions are signed off: `rsp_bank` and
 `rsp_cseq` each gave SIGNOFF PASS. The top is **not signed off**: its whole
-run passed 28 checks and failed only the static IR drop (4.06% on VDD and
-2.91% on VSS against its 2.5%), with the bumps still 50 um apart per rail.
+runs passed every other check and failed only the static IR drop on VDD,
+3.42% against its 2.5% with the bumps of each rail 35 um apart (4.06% at
+50 um). VSS now meets its limit.
 The second revision (the functional ECO) has not been started.
 
 * Closed: specification, interface and design review; the two Murphi models;
@@ -33,10 +34,11 @@ The second revision (the functional ECO) has not been started.
   through placement, clock tree, routing, GDS and partition views at every
   level; the project's own checks (scan shift, four-state start, flat
   timing, targets).
-* Open, each with its figure in `signoff/pending`: the top's IR drop, which
-  the plan meets by setting the bumps closer over the banks once the first
-  IR run with the partitions' power in asks for it, and flat timing across
-  the levels on the sign-off parasitics.
+* Open, with its figure in `signoff/pending`: the top's VDD drop. The next
+  step is bumps closer still over the banks, or wider M8 and M9 straps
+  there. Flat timing across the levels, the scan shift through every chain
+  and the four-state start pass on the sign-off netlists (run records
+  under `runs/`).
 * The locked planned sizes (40,000, 38,000 and 28,000 cells) are twice the
   requirements' estimates. The first synthesis came in well below both (see
   the specification, section Size), and the difference is listed as an open
@@ -53,10 +55,10 @@ includes them is an estimate.
 
 | target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
 |---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +44.1 ps | bank-signoff-4, cseq-signoff-1, top-signoff-1 |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +44.1 ps | bank-signoff-6, cseq-signoff-2, top-signoff-1 |
 | hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +10.6 ps | same |
 | port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | within 30 ps (clocks check passed) | same |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 4.06% (missed) | same |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | VDD 3.42% (missed), VSS met | top-signoff-2 |
 | SLVT share of cells | 28% | 0% | 0% | 0% | synthesis, `make targets` |
 | starting utilization | 52% / 54% | 52.1% | 54.0% | | floorplan, `make targets` |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-place-6 |
@@ -67,8 +69,9 @@ includes them is an estimate.
 | placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | top's own cells 2,924.6 um² | same |
 | power at the workload | | 46.4 mW | 24.5 mW | 221 mW, all levels | same |
 
-The top's timing comes from the partitions' Liberty views, not from flat
-timing across the levels.
+The top's sign-off times the partitions through their Liberty views. Flat
+timing across the levels, on the same netlists and parasitics, met setup
+(+44.1 ps) and hold (+10.5 ps) in both modes at both corners.
 
 ## Building and testing
 
