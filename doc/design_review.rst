@@ -169,6 +169,40 @@ that covers the finding. Results are kept in the runs table, not here.
        registers may be added on that path.
      - Testbench run ``latency``, with ``bench_max_ack_latency_cycles`` at
        most 10.
+   * - DR-13
+     - In the second revision an out-of-range descriptor of an open slot
+       still writes its context, to store the errored bit, so its op stays
+       qualified and its lane word in M already holds the packet's bit. The
+       specification gave such an ACK the stored window, but a window built
+       from that word reports a bit that was never written. With slot 4 open
+       for 10 packets, PSN 12 would be ACKed with window bit 12 set, and the
+       next ACK of that word would show it clear.
+     - low
+     - An out-of-range ACK carries a zero window, as a stale ACK does, since
+       the scheduler ignores the window of an ACK with either flag. The ECO
+       adds the in-range term to the select that zeroes the stale window, and
+       the reference model's second-revision mode expects a zero window.
+     - Testbench run ``out_of_range`` with ``+eco`` on the patched RTL. The
+       ECO has not been made yet, so this has not run.
+   * - DR-14
+     - The fabric half loads the request's address and write flag at every
+       address phase, also at one presented while ``fab_rst_n`` is low, which
+       the slave must not take. A fabric reset drops the request at once, but
+       a request that rose just before it can still be high in the core's
+       synchronizer for two core edges, and the core then carries it out
+       with the new words. With ``fab_clk`` at 0.85 ns, a one-cycle reset
+       that cut a read of COUNT_DESC while the bus held a CLEAR write made
+       the core clear counters 0, 1 and 3, with whatever the write data bus
+       held during the cut read as the mask.
+     - low
+     - The request's address and write flag are now loaded when the request
+       starts, as its write data already was, which happens only after the
+       fabric half's wait for a quiet acknowledge. A transfer during the
+       reset then changes nothing that the core can read. An AHB-Lite master
+       drives IDLE during the bus reset, and at the nominal clocks the sweep
+       had passed at every phase before the change.
+     - Testbench run ``fabric_reset_pulse``, which failed before the change
+       and passes after it.
 
 Model findings
 --------------

@@ -134,7 +134,9 @@ Bits    Field               Meaning
 
 Window bit i stands for PSN 64q + i. For example, a descriptor with PSN 200
 (q = 3) gets bits 192 to 255 of its message's bitmap, and its own bit is
-window bit 8.
+window bit 8. The window is zero in a stale ACK and, in the second revision,
+in an out-of-range ACK. The scheduler ignores the window of an ACK with
+either flag.
 
 Completion record (``cpl_tdata``):
 
@@ -196,7 +198,7 @@ they leave the ingress.
    * - out of range (second revision)
      - slot open, generation matches, PSN at or beyond the expected count
      - errored bit set, no bit, no count
-     - as stored
+     - zero
      - out of range
 
 In the base revision a PSN at or beyond the expected count is treated like any
@@ -330,7 +332,8 @@ wait states than usual (see Registers). The core domain does not see a fabric
 reset, so traffic goes on and the counters keep counting. An access that had
 already been sent to the core half may still be carried out there, and its
 response is dropped, so a CLEAR write that a fabric reset cut short may or may
-not have taken effect.
+not have taken effect. These rules hold for a fabric reset of any length, down
+to one ``fab_clk`` cycle, and the first access after it returns its own data.
 
 Registers
 ---------

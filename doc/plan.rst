@@ -409,6 +409,70 @@ mux into a form in which the raw reset reached every load in functional
 mode. Clock gates are the kit's
 ICG behind a wrapper.
 
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench checks every ACK, completion and register read against the
+reference model, in order, and holds the output ports to the valid and ready
+rule at every edge. Sign-off runs the same bench on the netlists, so it works
+at the ports only. Compiled with the define ``RSP_TB_PROBES``, in RTL
+simulation, it also checks inside the design. At each partition port and each
+output port the sender's occupancy must fall on the edge of the beat itself,
+which a sender that registered ready would miss. The core must raise its
+acknowledge once per access that it carries out, and the fabric half must
+complete an access only on an acknowledge that rose during its own request.
+``ready_toggle`` must fill every buffer behind the two output ports, and
+``post_overtake`` must meet its post in each place of the ingress.
+
+Sign-off runs every test below except ``out_of_range``. It allows twelve
+runs, so ``post_overtake``, ``ready_toggle`` and ``fabric_reset_pulse``
+follow ``post_collide``, ``long_message`` and ``reset_pending`` in the same
+run (plusarg ``+then``), each after a reset of both domains.
+
+====================== =====================================================================
+Run                    What it shows
+====================== =====================================================================
+workload               sustained mixed traffic on every bank, the throughput figures and the
+                       power activity
+one_message            every packet on one message at full rate (DR-3)
+latency                descriptor to ACK without contention, at most 10 cycles (DR-12)
+long_message           256-packet messages under ACK and completion backpressure (DR-5)
+completion_burst       one-packet messages completing back to back in one bank, reports
+                       meeting at the merge, the ring wrapping (DR-5)
+stale_mix              stale and late duplicate descriptors back to back with live ones on
+                       one row (DR-1)
+generation_reuse       slots reused while late packets of older generations arrive, and posts
+                       racing the report merge (DR-9)
+post_collide           posts into a bank busy at full rate and the 16-cycle rule (DR-4)
+post_overtake          up to four posts of bank 0 held in the post register, the check stage
+                       and both input entries by a busy bank, then the first descriptor of the
+                       last post's slot at every offset 0 to 20 cycles after that post, also
+                       with the chain taking the ring's last credits
+post_limits            rejected posts and the ring at 1,024 held posts
+ready_toggle           ``ack_ready`` and ``cpl_tready`` with single-cycle drops, alternation,
+                       long stalls, and stalls of 1 to 24 cycles in turn so that a release
+                       falls in the cycle in which each buffer fills, under traffic on every
+                       bank
+reset_first_access     each reset alone in traffic, and an access in the first cycle after it
+                       (DR-6)
+reset_pending          each reset during a pending register access (DR-7)
+fabric_reset_pulse     ``fab_rst_n`` pulses of one and three cycles at every offset 0 to 12 of
+                       a read, then a read of another register at once, at nine phases of
+                       ``fab_clk`` against ``core_clk`` and two clock ratios (DR-14)
+registers              every register, illegal sizes, transfer types and a clock ratio near 1
+out_of_range           PSNs at or beyond the expected count back to back with live ones on one
+                       row. With ``+eco`` the model expects the second revision, in which each
+                       such descriptor is ACKed with the out-of-range flag and a zero window,
+                       counts nothing and marks its record errored (DR-8, DR-13). That mode
+                       needs the patched RTL, and the base design fails it.
+====================== =====================================================================
+
+The one offset of 0 to 20 that ``post_overtake`` cannot meet in each chain is
+the cycle in which the waiting post takes its sixteenth cycle, because the
+receive port is not ready then. ``fabric_reset_pulse`` failed on the RTL
+as frozen, which led to the one change after the freeze (see RTL freeze and
+DR-14).
+
 Floorplan
 ---------
 
@@ -853,7 +917,12 @@ bitmap lanes, which gates both their SRAM writes and their forwarding, so an
 out-of-range descriptor that sets no bit also forwards none. The same term gates the count
 enable and sets the errored bit in the check stage (``out_of_range``). The
 context write of an out-of-range descriptor on an open slot still happens, so
-that the errored bit is stored. The out-of-range flag is constant zero in the
+that the errored bit is stored. Because that op stays qualified, its lane
+word in M already has the packet's bit set, and an ACK built from it would
+report a bit that was never written. An out-of-range ACK therefore carries a
+zero window, as a stale ACK does, and the ECO adds the in-range term to the
+select that zeroes the stale window (see the design review, DR-13). The
+out-of-range flag is constant zero in the
 base bank, so synthesis must keep its four registers in the ACK FIFO. If they
 were removed, the ECO would need four new flops there, more than the change
 allows.
@@ -877,3 +946,11 @@ in CI at every level. At the freeze the testbench reached 743 of 743 lines and
 324 of 324 branches of the top's RTL in a trial sign-off run, the partitions'
 whole sign-off runs passed their coverage and mutant checks, and CI's mutant
 checks passed at every level.
+
+After the freeze the RTL changed once, for the failing run
+``fabric_reset_pulse`` (DR-14). The fabric half of the register handshake
+now loads the request's address and write flag when the request starts,
+from registers that the address phase loads, so that a transfer seen during
+a fabric reset cannot change a request that the core may still take. It
+adds eleven flops to the top's fabric domain and leaves the partitions as
+they were.

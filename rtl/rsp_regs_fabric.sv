@@ -55,6 +55,8 @@ module rsp_regs_fabric (
   logic        transfer;
   logic        access_pending;
   logic        access_sent;
+  logic [9:0]  access_addr;
+  logic        access_write;
   logic [2:0]  access_size;
   logic        error_second;
   logic        access_error;
@@ -93,9 +95,19 @@ module rsp_regs_fabric (
 
   always_ff @(posedge fab_clk) begin
     if (transfer) begin
-      req_addr <= ahb_haddr[11:2];
-      req_write <= ahb_hwrite;
+      access_addr <= ahb_haddr[11:2];
+      access_write <= ahb_hwrite;
       access_size <= ahb_hsize;
+    end
+  end
+
+  // The request words change only when a request starts. The core may still
+  // take a request that a fabric reset cut, for two of its edges, and a
+  // transfer seen during the reset must not change what it reads then.
+  always_ff @(posedge fab_clk) begin
+    if (access_start) begin
+      req_addr <= access_addr;
+      req_write <= access_write;
     end
   end
 
