@@ -5,7 +5,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-docs ci-signoff ci-early
 
-ci: ci-lock ci-docs ci-signoff ci-flow ci-early test-checks test-own-checks
+ci: ci-lock ci-docs ci-signoff bench-probes ci-flow ci-early test-checks test-own-checks
 	@echo "ci: every check passed"
 
 ci-lock:
@@ -34,6 +34,7 @@ ci-early: $(BUILD)/rsp_bank/global_place.odb $(BUILD)/rsp_cseq/synth.v $(BUILD)/
 .PHONY: signoff
 signoff: final top-final
 	@failed=""; \
+	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml || failed="$$failed $$level"; \
 	done; \

@@ -84,3 +84,27 @@ runs/rsp_top_place.png: $(BUILD)/rsp_top/detail_place.odb flow/rsp_top/image.tcl
 top-channels: $(BUILD)/rsp_top/detail_place.odb flow/rsp_top/channels.tcl
 	$(call level_env,rsp_top) $(TOP_VIEWS) $(call run_stage,flow/rsp_top/channels.tcl,$(BUILD)/rsp_top/logs/channels.log)
 	cat $(BUILD)/rsp_top/reports/channels.txt
+
+# Drop estimate of the top's grid on its floorplan, with GRID_SETTINGS
+# (name value ...) in place of the settings of setup.tcl, in a folder of
+# its own named by ESTIMATE
+GRID_SETTINGS ?=
+ESTIMATE ?= base
+ESTIMATE_DIR = $(BUILD)/rsp_top/ir_estimate/$(ESTIMATE)
+.PHONY: top-ir-estimate
+top-ir-estimate: $(BUILD)/rsp_top/floorplan.odb flow/rsp_top/ir_estimate.tcl
+	@mkdir -p $(ESTIMATE_DIR)
+	@$(call level_env,rsp_top) $(TOP_VIEWS) RESULTS_DIR=$(ESTIMATE_DIR) DEF=$(BUILD)/rsp_top/floorplan.def \
+		GRID_SETTINGS="$(GRID_SETTINGS)" openroad -no_init -no_splash -threads $(THREADS) -exit flow/rsp_top/ir_estimate.tcl \
+		> $(ESTIMATE_DIR)/estimate.log 2>&1 || { tail -5 $(ESTIMATE_DIR)/estimate.log; exit 1; }
+	@echo "$(ESTIMATE): $(GRID_SETTINGS)"; grep -E '^(Net|Percentage drop)' $(ESTIMATE_DIR)/estimate.log
+
+# The top's sign-off configuration carries the floorplan's bumps as power
+# sources: top-power-sources writes them there, check-power-sources fails
+# when they differ.
+.PHONY: top-power-sources check-power-sources
+top-power-sources: $(BUILD)/rsp_top/floorplan.odb
+	python3 scripts/power_sources.py --write $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.toml
+
+check-power-sources: $(BUILD)/rsp_top/floorplan.odb
+	python3 scripts/power_sources.py $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.toml

@@ -23,7 +23,7 @@ level_netlist = $(or $(NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/final.
 top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/detail_place.def \
 	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
 
-.PHONY: own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
+.PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
 	bench-figures targets test-own-checks
 
 own-checks: scan-shift xcheck flat-timing targets
@@ -115,6 +115,20 @@ flat-timing-placed:
 	done
 	$(call flat_timing,$(OWN)/flat/placed,$(OWN)/flat/placed-timing,ideal,the placed layouts with estimated parasitics)
 
+# The testbench's runs with its internal probes (RSP_TB_PROBES), which look
+# inside the RTL and so stay out of the sign-off runs on netlists
+bench-probes:
+	@rm -rf $(OWN)/probes && mkdir -p $(OWN)/probes
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/probes/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(OWN)/probes/runs.txt
+	@test -s $(OWN)/probes/runs.txt
+	@failed=0; run=0; while read -r args; do \
+		run=$$((run + 1)); \
+		$(call run_four_state,$(OWN)/probes/files.f,rsp_tb,$(OWN)/probes/run$$run.log,1,$(call sim_define,RSP_TB_PROBES) $$args); \
+		result=$$(tail -n 1 $(OWN)/probes/run$$run.log); echo "probes, $$args: $$result"; \
+		[ "$$result" = "BENCH PASS" ] || failed=1; \
+	done < $(OWN)/probes/runs.txt; exit $$failed
+
 # targets
 BENCH_FIGURE_TESTS := workload one_message latency
 TARGETS_TABLE ?= $(OWN)/targets.rst
@@ -168,4 +182,8 @@ test-own-checks:
 	@for target in "channel width" "aspect ratio" "SLVT share"; do \
 		grep -E "^$$target .*FAIL$$" $(TEST_OWN)/targets.txt || { echo "targets: no failed $$target row"; exit 1; }; \
 	done
+	@echo "power sources, a configuration whose VSS bumps moved"
+	@$(call expect_status,1,python3 scripts/power_sources.py tests/cases/power_sources.toml tests/cases/power_sources_stale.toml)
+	@echo "power sources, a floorplan fragment without sources"
+	@$(call expect_status,2,python3 scripts/power_sources.py tests/cases/power_sources_stale.toml tests/cases/power_sources_stale.toml)
 	@echo "test-own-checks: every check failed on its bad input, as it must"

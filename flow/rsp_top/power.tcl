@@ -11,8 +11,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $upper_strap_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $top_strap_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $top_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

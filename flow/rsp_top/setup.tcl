@@ -29,11 +29,17 @@ set pin_corner 2.0
 
 # power grid and bumps
 set strap_pitch 5.4
-set upper_strap_pitch 10.8
-set top_strap_pitch 8.0
-# Bumps of one rail stand 35 um apart. At 50 um the static drop read 4.06%
-# against 2.5% once the partitions' workload power was counted
-# (top-signoff-1), and the drop goes about with the square of the pitch.
+# A partition's current enters the top's grid where the M7 straps cross its
+# M6 supply pins, and the drop at the banks follows the number of those
+# crossings far more than the bump pitch (see the top's IR record). M7 at
+# 5.4 um doubles the crossings of M7 at 10.8 um. M8 and M9 straps of 1.6 um
+# keep the 1.0 um spacing that the kit asks between wide wires, which sets
+# their smallest pitch.
+set upper_strap_pitch 5.4
+set top_strap_pitch 5.2
+set top_strap_width 1.6
+set top_strap_spacing 1.0
+# Bumps of one rail stand 35 um apart. Closer bumps did not lower the drop.
 set bump_pitch 35.0
 set bump_pad 16.0
 set typical_supply 0.7
