@@ -30,13 +30,15 @@ ci-early: $(BUILD)/rsp_bank/global_place.odb $(BUILD)/rsp_cseq/synth.v $(BUILD)/
 
 # Every level to GDS, then the sign-off command at each level and the
 # project's own checks; outside CI. Every step runs, and the target fails at
-# the end if any of them failed.
+# the end if any of them failed. The sign-off runs write their figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: final top-final
 	@failed=""; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+		signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
