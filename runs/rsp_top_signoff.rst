@@ -58,3 +58,93 @@ levels, goals                  pass, pass
 
 The DRC deck's run took 1,222 s of the run's 20 minutes. Flat timing across
 the levels was not part of this run.
+
+Where the drop comes from
+-------------------------
+
+To judge a grid without a layout run, ``make top-ir-estimate`` rebuilds the
+top's grid on its floorplan from the flow's power script, with any setting
+replaced (``GRID_SETTINGS``), gives each partition its workload power from
+its sign-off run, and runs OpenROAD's static analysis with the bumps as
+sources and the sheet and cut resistances that sign-off's grid analysis
+uses. On the grid of top-signoff-2 it read 3.44% on VDD, against sign-off's
+3.42%.
+
+The analysis takes a partition's current into the top's grid at the nodes
+where the top's M7 straps cross the partition's M6 supply pins. With M7 at
+10.8 um there are few of them over each bank, and the drop follows their
+number far more than the bump pitch: bumps 25 um apart on 12 um pads moved
+VDD only from 3.44% to 3.35%. The estimates, VDD and VSS, each on the same
+floorplan:
+
+============ ============================================ ======= =======
+Estimate     Grid                                         VDD     VSS
+============ ============================================ ======= =======
+v0           M7 10.8 um, M8/M9 1.6 um at 8.0, bumps 35 um 3.44%   2.42%
+v0b25        as v0, bumps 25 um on 12 um pads             3.35%   2.17%
+v1           M7 5.4 um, M8/M9 1.6 um at 5.2               1.63%   1.70%
+v2           M7 3.6 um, M8/M9 1.6 um at 5.2               1.09%   1.50%
+v3           M7 5.4 um, M8/M9 2.0 um at 6.0               1.72%   1.65%
+v4           M7 2.7 um, M8/M9 1.6 um at 8.0               0.92%   1.73%
+============ ============================================ ======= =======
+
+Denser M7 straps bring the most. v1 was taken: it halves the drop, leaves
+margin on both rails, and takes fewer of the M7 tracks, which the top's
+signal routing also uses (it routes on M1 to M7), than v2 or v4.
+
+The first layout with the denser grid (top-route-8) set M8 and M9 at 4 um,
+with 0.4 um between the VDD and VSS straps. The router left 239 metal
+spacing markers, 151 on M9 and 88 on M8, all between those straps: the
+kit's rules ask 1.0 um between wires as wide as 1.6 um. With 1.0 um spacing
+the smallest pitch that the grid generator takes is 5.2 um, which v1 uses.
+top-route-9, the same grid on the RTL with the fabric-half request fix
+(design review, DR-14), routed with no overflow after the first global
+route iterations and no marker; its extracted timing gave +75.5 ps of setup
+at the slow corner and +2.0 ps of hold at the fast one in the flow's own
+report.
+
+Sign-off with the denser grid
+-----------------------------
+
+A whole sign-off of top-route-9 (top-signoff-3) was stopped by a restart of
+the machine after 13 checks had passed. The build folder was lost with it,
+so every level was rebuilt by ``make signoff`` on a clean checkout of commit
+bbc98ed. The partitions came out as in their earlier sign-off runs, and the
+top's flow figures equalled those of top-route-9 to the tenth of a ps. All
+three levels gave SIGNOFF PASS (bank-signoff-7, cseq-signoff-3,
+top-signoff-4)::
+
+    PASS  ir           2 of 2 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1846 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS rsp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    pass drop/VDD 1.6431 % (at most 2.5), 11.5 mV at u_bank1 (162.297, 131.294)
+    pass drop/VSS 1.6997 % (at most 2.5), 11.9 mV at u_bank2 (75.897, 53.15)
+
+============================== ============== ============== ==============
+Figure                         top-signoff-1  top-signoff-2  top-signoff-4
+============================== ============== ============== ==============
+IR drop VDD                    4.06%          3.42%          1.64%
+IR drop VSS                    2.91%          below 2.5%     1.70%
+setup slack, func, SS          +44.1 ps       +44.1 ps       +46.4 ps
+hold slack                     +10.6 ps       +10.6 ps       +9.7 ps
+power, workload, all levels    221.0 mW       221.0 mW       221.2 mW
+top's cell area                2,925 um²      2,925 um²      2,936 um²
+DRC, LVS, routing              pass           pass           pass
+============================== ============== ============== ==============
+
+The estimate of v1 (1.63% and 1.70%) was within 0.01 points of sign-off.
+The setup and hold figures moved because the layout was redone from
+synthesis, with the RTL fix of DR-14 in the top's fabric half and the new
+grid.
+
+The DRC deck ran on 118 of the die's 589 windows, as drawn by the command,
+and reported the 16 rules that stock blocks also break without judging
+them. The run in ``make signoff`` then stopped in the project's own checks:
+scan shift, the four-state start and flat timing passed, but the target
+table could not run, because it looked for the partitions' LEF at a path
+that the flow no longer writes (``no LEF build/rsp_bank/rsp_bank.lef``).
+An earlier build had left a stale copy there, which hid the error. The
+table now reads the views that the top uses, and it ran on the same build
+with every row met.

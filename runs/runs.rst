@@ -59,6 +59,12 @@ bank-signoff-6 rsp_bank sign-off, whole, PASS                +24.5  0        +15
 cseq-signoff-2 rsp_cseq sign-off, whole, PASS                +37.6  0        +15.5  0        0     1,437 partitions_signoff
 top-signoff-1  rsp_top  sign-off, whole, IR drop missed      +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
 top-signoff-2  rsp_top  sign-off, whole, bumps 35 um         +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
+top-route-8    rsp_top  detailed route, M8/M9 at 4 um        -      -        -      0        239   -     rsp_top_signoff
+top-route-9    rsp_top  GDS, denser grid                     +75.5  0        +2.0   0        0     -     rsp_top_signoff
+top-signoff-3  rsp_top  sign-off, stopped by a restart       -      -        -      -        -     -     rsp_top_signoff
+bank-signoff-7 rsp_bank make signoff, clean checkout, PASS   +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
+cseq-signoff-3 rsp_cseq make signoff, clean checkout, PASS   +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
+top-signoff-4  rsp_top  make signoff, clean checkout, PASS   +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

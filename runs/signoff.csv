@@ -35,16 +35,16 @@ rsp_top,bench_ack_latency_cycles,8
 rsp_top,bench_ack_mpps,1200
 rsp_top,bench_cycles,44899
 rsp_top,bench_rx_mpps,1200
-rsp_top,cell_area_um2,2924.65
+rsp_top,cell_area_um2,2936.4
 rsp_top,core_area_um2,54538.6
 rsp_top,die_area_um2,55062.2
 rsp_top,excepted_endpoints,782
 rsp_top,exceptions,16
-rsp_top,hold_slack_ns,0.010648
+rsp_top,hold_slack_ns,0.009715
 rsp_top,max_delays_ns,5.8333
 rsp_top,period_ns,0.8333
-rsp_top,power_mw,221.029
-rsp_top,setup_slack_ns,0.044132
-rsp_top,synth_cells,13414
-rsp_top,timed_endpoints,16140
-rsp_top,wire_length_um,217787
+rsp_top,power_mw,221.173
+rsp_top,setup_slack_ns,0.046416
+rsp_top,synth_cells,13070
+rsp_top,timed_endpoints,16184
+rsp_top,wire_length_um,217572

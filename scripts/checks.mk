@@ -26,7 +26,9 @@ top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/
 .PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
 	bench-figures targets test-own-checks
 
-own-checks: scan-shift xcheck flat-timing targets
+# The target table reads the flat timing report, so it comes last.
+own-checks: scan-shift xcheck flat-timing
+	@$(MAKE) --no-print-directory targets
 
 # scan shift
 # $(call scan_shift,LEVEL,OUT,NETLIST,PARTITIONS), PARTITIONS as MODULE=NETLIST
@@ -145,7 +147,7 @@ targets: bench-figures
 	@python3 scripts/targets.py $(foreach l,$(LEVELS),--netlist $(l)=$(call level_netlist,$(l))) \
 		$(foreach l,$(PARTITIONS),--synth $(l)=$(BUILD)/$(l)/synth.v --floorplan $(l)=$(BUILD)/$(l)/floorplan.def) \
 		$(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(LEF_DIR)/fakeregfile_64x64.lef \
-			$(LEF_DIR)/fakeram_256x64.lef $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/$(l).lef)) \
+			$(LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)) \
 		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
 		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE)
 

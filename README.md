@@ -20,32 +20,35 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The base revision has been taken from RTL to GDS at every level and through
-whole sign-off runs. The two partitions are signed off: `rsp_bank` and
-`rsp_cseq` each gave SIGNOFF PASS. The top is **not signed off**: its whole
-runs passed every other check and failed only the static IR drop on VDD,
-3.42% against its 2.5% with the bumps of each rail 35 um apart (4.06% at
-50 um). VSS now meets its limit.
-The second revision (the functional ECO) has not been started.
+The base revision has been taken from RTL to GDS at every level and is
+signed off: `make signoff` on a clean checkout rebuilt all three levels and
+each gave SIGNOFF PASS (bank-signoff-7, cseq-signoff-3, top-signoff-4).
+The top's static IR drop, its last miss, was closed with a denser grid
+(M7 straps at 5.4 um, M8 and M9 at 5.2 um): 1.64% on VDD and 1.70% on VSS
+against 2.5%. The second revision (the functional ECO) has not been started.
 
 * Closed: specification, interface and design review; the two Murphi models;
   RTL at full size; the self-checking testbench (12 runs, 100% line and
   branch coverage, mutant bars met); constraints by mode and level; the flow
   through placement, clock tree, routing, GDS and partition views at every
-  level; the project's own checks (scan shift, four-state start, flat
-  timing, targets).
-* Open, with its figure in `signoff/pending`: the top's VDD drop. The next
-  step is bumps closer still over the banks, or wider M8 and M9 straps
-  there. Flat timing across the levels, the scan shift through every chain
-  and the four-state start pass on the sign-off netlists (run records
-  under `runs/`).
-* The locked planned sizes (40,000, 38,000 and 28,000 cells) are twice the
-  requirements' estimates. The first synthesis came in well below both (see
-  the specification, section Size), and the difference is listed as an open
-  item rather than mended by padding.
-* RTL freeze: the base revision's RTL is frozen at commit 5afefff. Later RTL
-  changes need a reason from a report, a review or a failing test, and CI
-  runs the coverage check at every level.
+  level; sign-off of every level; the project's own checks (scan shift,
+  four-state start, flat timing, targets), which pass on the sign-off
+  netlists (run records under `runs/`).
+* Open: the locked planned sizes (40,000, 38,000 and 28,000 cells) are twice
+  the requirements' estimates. The first synthesis came in well below both
+  (see the specification, section Size), and the difference stands in
+  `signoff/pending` rather than being mended by padding.
+* Open: a few mutants survive at each level although every bar is met (four
+  in the bank, four in the sequencer, one in the top's completion merge);
+  each needs a better test.
+* Open: the fabric half's core-down flag is checked by the crossings check
+  under scheme `other`, not verified (see the crossings record).
+* Open: the SRAMs have only typical-corner timing views and an empty GDS in
+  the kit, so every figure that includes them is an estimate.
+* RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
+  changed once since, for a failing testbench run (the specification,
+  section RTL freeze). Later RTL changes need a reason from a report, a
+  review or a failing test, and CI runs the coverage check at every level.
 
 ## Targets and results
 
@@ -55,23 +58,24 @@ includes them is an estimate.
 
 | target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
 |---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +44.1 ps | bank-signoff-6, cseq-signoff-2, top-signoff-1 |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +10.6 ps | same |
-| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | within 30 ps (clocks check passed) | same |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | VDD 3.42% (missed), VSS met | top-signoff-2 |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +46.4 ps | bank-signoff-7, cseq-signoff-3, top-signoff-4 |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +9.7 ps | same |
+| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 7.1 ps (`core_clk`), 1.3 ps (`fab_clk`) | same |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 1.64% VDD, 1.70% VSS | same |
 | SLVT share of cells | 28% | 0% | 0% | 0% | synthesis, `make targets` |
 | starting utilization | 52% / 54% | 52.1% | 54.0% | | floorplan, `make targets` |
-| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-place-6 |
+| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-signoff-4, `make targets` |
 | descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | testbench `latency` |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | same as slack |
-| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | top's own cells 2,924.6 um² | same |
-| power at the workload | | 46.4 mW | 24.5 mW | 221 mW, all levels | same |
+| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | top's own cells 2,936.4 um² | same as slack |
+| power at the workload | | 46.4 mW | 24.5 mW | 221.2 mW, all levels | same as slack |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-(+44.1 ps) and hold (+10.5 ps) in both modes at both corners.
+(+42.6 ps) and hold (+9.6 ps) in both modes at both corners (`make
+own-checks` in the same `make signoff` run).
 
 ## Building and testing
 
@@ -91,7 +95,10 @@ that the project's own checks fail on their bad inputs.
 | `make top-place` | partition views, then the top through detailed placement |
 | `make model` | the two Murphi models (outside CI) |
 | `make own-checks` | scan shift, four-state start, flat timing and the target table |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make bench-probes` | every testbench run with the RTL probes on (part of `make ci`) |
+| `make top-ir-estimate` | static drop of the top's grid on its floorplan, with `GRID_SETTINGS` replacing the setup's grid values |
+| `make top-power-sources` | writes the floorplan's bumps into the top's sign-off configuration (`make signoff` checks them) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command (its figures go to `runs/signoff.csv`) and the project's own checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
