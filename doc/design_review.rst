@@ -158,8 +158,12 @@ that covers the finding. Results are kept in the runs table, not here.
      - medium
      - 2.5% for the top and 0.5% for each partition. Bumps go to sign-off as
        points over their pad footprints, and the bump pitch is set from the
-       first IR run.
-     - Sign-off ``ir`` check at every level.
+       first IR run. The first runs read 4.06% on VDD with bumps 50 um
+       apart. The drop followed the crossings of the top's M7 straps with
+       the partitions' M6 pins more than the bump pitch, so bumps 35 um
+       apart and M7 straps at 5.4 um (half the plan's pitch) were taken.
+     - Sign-off ``ir`` check at every level: 1.64% VDD and 1.70% VSS at the
+       top (top-signoff-4), 0.45% and 0.20% in the partitions.
    * - DR-12
      - The latency count stopped at the ACK output register, one edge before
        the earliest ACK handshake, so there was room for two added registers,
