@@ -812,13 +812,16 @@ SRAM's M4 supply bars and to the M6 straps. The M6 straps and pins stay at
 
 The top, as its flow builds it, gives its own rows the same rails and M5 and
 M6 straps every 5.4 um, and covers the whole die, partitions included, with
-M7 straps every 10.8 um and M8 and M9 straps every 8.0 um. Each partition is
-fed where the top's M7 straps cross its M6 pins. The bumps stand on M9 on a
-checkerboard of 25 um, so the bumps of each rail are 50 um apart along rows
-and columns, and sign-off takes each 16 um pad as points on the M9 straps of
-its net under it, four along each strap. The bumps are 50 um apart over the
-whole die, since the drop of top-route-7 below called for no closer ones
-over the banks.
+M7 straps every 5.4 um and M8 and M9 straps 1.6 um wide every 5.2 um. The
+M8 and M9 straps keep the 1.0 um spacing that the kit asks between wide
+wires. Each partition is fed where the top's M7 straps cross its M6 pins,
+so the M7 pitch sets the drop over the banks more than the bump pitch does.
+The bumps stand on M9 on a checkerboard of 17.5 um, so the bumps of each
+rail are 35 um apart along rows and columns, and sign-off takes each 16 um
+pad as points on the M9 straps of its net under it. With M7 every 10.8 um
+and bumps 50 um apart, the first top sign-off read 4.06% on VDD. The top's
+sign-off record compares the grids that led to this one, which drops 1.64%
+on VDD and 1.70% on VSS (top-signoff-4).
 
 The 3% static IR-drop limit per rail is shared between the levels, because
 their drops add. The top gets 2.5% (about 16 mV at 0.63 V) and each
@@ -831,10 +834,11 @@ on VSS. The grid above came from a comparison of grids on the routed bank,
 which the partition sign-off record gives. Its drops are:
 
 ========== =============== =============== ====== ===============================
-Partition  VDD             VSS             Limit  Run
+Level      VDD             VSS             Limit  Run
 ========== =============== =============== ====== ===============================
 bank       0.45% (3.1 mV)  0.43% (3.0 mV)  0.5%   bank-signoff-3, same in -6
 sequencer  0.20% (1.4 mV)  0.18% (1.2 mV)  0.5%   cseq-signoff-2
+top        1.64% (11.5 mV) 1.70% (11.9 mV) 2.5%   top-signoff-4
 ========== =============== =============== ====== ===============================
 
 The bank's drop leaves about a tenth of the limit in hand, and its worst
