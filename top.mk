@@ -81,6 +81,14 @@ runs/rsp_top_place.png: $(BUILD)/rsp_top/detail_place.odb flow/rsp_top/image.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/rsp_top/image.tcl > $(BUILD)/rsp_top/logs/image.log 2>&1
 	convert $(BUILD)/rsp_top/place.png -resize 800x $@
 
+runs/rsp_top_route.png: $(BUILD)/rsp_top/detail_route.odb flow/rsp_top/route_image.tcl
+	$(call level_env,rsp_top) $(TOP_VIEWS) DEF=$(BUILD)/rsp_top/detail_route.def IMAGE=$(BUILD)/rsp_top/route.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/rsp_top/route_image.tcl > $(BUILD)/rsp_top/logs/route_image.log 2>&1
+	convert $(BUILD)/rsp_top/route.png -resize 800x -colors 64 $@
+
+.PHONY: top-images
+top-images: runs/rsp_top_place.png runs/rsp_top_route.png
+
 top-channels: $(BUILD)/rsp_top/detail_place.odb flow/rsp_top/channels.tcl
 	$(call level_env,rsp_top) $(TOP_VIEWS) $(call run_stage,flow/rsp_top/channels.tcl,$(BUILD)/rsp_top/logs/channels.log)
 	cat $(BUILD)/rsp_top/reports/channels.txt

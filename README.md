@@ -18,6 +18,8 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ![Top level after placement](runs/rsp_top_place.png)
 
+![Top level after routing, M3 to M7](runs/rsp_top_route.png)
+
 ## Status
 
 The base revision has been taken from RTL to GDS at every level and is
@@ -93,6 +95,7 @@ that the project's own checks fail on their bad inputs.
 | `make synth` | synthesis of every level, with the SLVT share checked |
 | `make place` | both partitions through detailed placement |
 | `make top-place` | partition views, then the top through detailed placement |
+| `make top-images` | the top's placed and routed pictures in `runs/` |
 | `make model` | the two Murphi models (outside CI) |
 | `make own-checks` | scan shift, four-state start, flat timing and the target table |
 | `make bench-probes` | every testbench run with the RTL probes on (part of `make ci`) |
