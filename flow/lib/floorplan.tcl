@@ -117,6 +117,39 @@ proc place_macro_row {master order strip} {
     }
 }
 
+# Macro pins that are bars on a horizontal layer are reached by the router
+# only along that layer's tracks, so each macro moves down until the centre
+# of its first signal pin lies on the track grid.
+proc align_macro_pins {master layer} {
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+    foreach inst [insts_of_master $master] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL"} {
+                set pin [$iterm getBBox]
+                break
+            }
+        }
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set shift [expr {($centre - $track_origin) % $track_step}]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y - $shift}]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# The rows beside each macro stop a site short of it, so that their rails
+# keep clear of its obstruction, which covers M1 and M2: ending at its edge
+# they touched it, and on the site grid east of it they began 10 nm away.
+# The rows below it keep the halo.
+proc add_macro_halos {master halo} {
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    foreach inst [insts_of_master $master] {
+        odb::dbBox_create $inst $site_width [dbu $halo] $site_width [dbu $halo]
+    }
+}
+
 # The strip in front of each macro's pins and a halo under the macro are
 # placement blockages. The strip stays closed to logic through placement,
 # since soft blockages let global placement fill it, and the stage that

@@ -95,57 +95,66 @@ proc remove_dead_driver {inst} {
 }
 
 # Chains are stitched by place. The flops are split west to east into bands
-# of equal count, one per chain, and each band is walked up its west half
-# and down its east half, so that both ends of a chain lie at the south
-# edge, where the scan pins are. A chain never ends on the first stage of a
-# synchronizer (patterns in no_end), because its output would then reach the
-# scan port with no second stage behind it.
+# of equal count, one per chain.
 proc stitch_scan_chains {chains inputs outputs buffer no_end} {
-    set block [ord::get_db_block]
     set flops {}
     foreach inst [scan_flops] {
         lappend flops [list $inst {*}[centre $inst]]
     }
     set flops [lsort -integer -index 1 $flops]
     set total [llength $flops]
-    set buffer_master [[ord::get_db] findMaster $buffer]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set order [concat \
-            [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-        set order [lmap entry $order {lindex $entry 0}]
-        set order [move_end_off_synchronizers $order $no_end]
-
-        set previous [port_net [lindex $inputs $chain]]
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [net_of $inst QN]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-                [$inst findITerm QN] connect $previous
-            }
-        }
-
-        set out_net [port_net [lindex $outputs $chain]]
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set old [$iterm getInst]
-                $iterm disconnect
-                remove_dead_driver $old
-            }
-        }
-        set last [lindex $order end]
-        set cell [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-        [$cell findITerm A] connect $previous
-        [$cell findITerm Y] connect $out_net
-        lassign [centre $last] x y
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [$last getName]"
+        set order [stitch_chain $band [lindex $inputs $chain] [lindex $outputs $chain] $buffer $no_end]
+        puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
+}
+
+# One chain through a band of flops ({inst x y} each), returned in chain
+# order. The band is walked up its west half and down its east half, so that
+# both ends of the chain lie at the south edge, where the scan pins are. A
+# chain never ends on the first stage of a synchronizer (patterns in
+# no_end), because its output would then reach the scan port with no second
+# stage behind it. The buffer at the scan output is named after the port's
+# index.
+proc stitch_chain {band input output buffer no_end} {
+    set block [ord::get_db_block]
+    set half [expr {[llength $band] / 2}]
+    set order [concat \
+        [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+        [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+    set order [lmap entry $order {lindex $entry 0}]
+    set order [move_end_off_synchronizers $order $no_end]
+
+    set previous [port_net $input]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of $inst QN]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set out_net [port_net $output]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set old [$iterm getInst]
+            $iterm disconnect
+            remove_dead_driver $old
+        }
+    }
+    if {![regexp {\[([0-9]+)\]$} $output -> index]} {
+        error "scan output $output has no index"
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_out_buffer_$index"]
+    [$cell findITerm A] connect $previous
+    [$cell findITerm Y] connect $out_net
+    lassign [centre [lindex $order end]] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    return $order
 }
 
 proc move_end_off_synchronizers {order no_end} {

@@ -1,21 +1,7 @@
 # Slow and fast corners of the top, with each partition's view of that corner
 
-proc load_top_corners {} {
-    define_corners slow fast
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-        read_lef $lef
-    }
-    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::env(FAST_CELL_LIBS) $::env(FAST_MACRO_LIBS)] {
-        read_liberty -corner fast $lib
-    }
-}
-
 proc open_top_stage {stage} {
-    load_top_corners
+    load_corner_libraries FAST_MACRO_LIBS
     load_settings
     read_db $::results/$stage.odb
 }

@@ -73,8 +73,7 @@ global_placement -density $place_density
 
 # The chains of each clock are stitched apart, so that no chain mixes
 # core_clk and fab_clk flops. The flops of a clock are split west to east
-# into bands, one per chain, and each band is walked up its west half and
-# down its east half, so that both ends lie at the south edge.
+# into bands, one per chain.
 proc stitch_clock_chains {clock inputs outputs} {
     set block [ord::get_db_block]
     set flops {}
@@ -86,43 +85,12 @@ proc stitch_clock_chains {clock inputs outputs} {
     set flops [lsort -integer -index 1 $flops]
     set total [llength $flops]
     set chains [llength $inputs]
-    set buffer_master [[ord::get_db] findMaster $::scan_out_buffer]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set order [concat \
-            [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-        set order [move_end_off_synchronizers [lmap entry $order {lindex $entry 0}] $::synchronizer_first_stages]
-
-        set previous [port_net [lindex $inputs $chain]]
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [net_of $inst QN]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-                [$inst findITerm QN] connect $previous
-            }
-        }
-
-        set out_net [port_net [lindex $outputs $chain]]
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set old [$iterm getInst]
-                $iterm disconnect
-                remove_dead_driver $old
-            }
-        }
-        set last [lindex $order end]
-        regexp {\[([0-9]+)\]} [lindex $outputs $chain] -> index
-        set cell [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-        [$cell findITerm A] connect $previous
-        [$cell findITerm Y] connect $out_net
-        lassign [centre $last] x y
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        puts "scan chain [lindex $inputs $chain] ($clock): [llength $order] flops, [[lindex $order 0] getName] to [$last getName]"
+        set order [stitch_chain $band [lindex $inputs $chain] [lindex $outputs $chain] \
+            $::scan_out_buffer $::synchronizer_first_stages]
+        puts "scan chain [lindex $inputs $chain] ($clock): [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
 }
 

@@ -2,7 +2,9 @@
 
 # Setup is repaired at the slow corner and hold at both. The SRAMs have a
 # typical view only, which serves both corners under the SDC's extra derate.
-proc load_corner_libraries {} {
+# At the top the macros are the partitions, whose fast views are named in
+# FAST_MACRO_LIBS.
+proc load_corner_libraries {{fast_macro_libs MACRO_LIBS}} {
     define_corners slow fast
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -11,7 +13,7 @@ proc load_corner_libraries {} {
     foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
         read_liberty -corner slow $lib
     }
-    foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    foreach lib [concat $::env(FAST_CELL_LIBS) $::env($fast_macro_libs)] {
         read_liberty -corner fast $lib
     }
 }
