@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_message",
-      "+test=latency",
+      "+test=latency +then=release_collide",
       "+test=long_message +then=ready_toggle",
       "+test=completion_burst",
       "+test=stale_mix",

@@ -54,15 +54,15 @@
     "plusargs": [
       "+test=workload",
       "+test=one_message",
-      "+test=latency",
-      "+test=long_message",
+      "+test=latency +then=release_collide",
+      "+test=long_message +then=ready_toggle",
       "+test=completion_burst",
       "+test=stale_mix",
       "+test=generation_reuse",
-      "+test=post_collide",
+      "+test=post_collide +then=post_overtake",
       "+test=post_limits",
       "+test=reset_first_access",
-      "+test=reset_pending",
+      "+test=reset_pending +then=fabric_reset_pulse",
       "+test=registers"
     ]
   },

@@ -295,12 +295,16 @@ only a post that has waited 16 cycles pauses the descriptors, for one cycle.
 Re-posts to open slots, which hosts never send, are the exception given in
 Where requests meet.
 The completion port delivers one completion per cycle when the completions
-are ready in CSN order.
+are ready in CSN order. While ``cpl_tready`` stays high, the next completion in
+CSN order transfers at most 48 cycles after the later of two handshakes: the
+ACK of the descriptor that completed its message, and the completion before
+it. This holds under any traffic, because the banks take turns at the report
+merge. Without contention the design takes 8.
 
 Without contention, the ACK handshake comes at most 10 cycles after the
-descriptor's handshake. The design takes 8. Without contention means an empty
-bank queue, no other bank's ACK waiting in the merge, ``ack_ready`` high and no
-post taking the cycle.
+descriptor's handshake. The design takes exactly 8, whatever the descriptor's
+outcome. Without contention means an empty bank queue, no other bank's ACK
+waiting in the merge, ``ack_ready`` high and no post taking the cycle.
 
 Resets
 ------

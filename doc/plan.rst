@@ -285,6 +285,17 @@ of what the requirements accept, one message would run at four ops in five
 cycles, which is 0.96 Gpps and below 1.19 (see the design review, DR-3), so
 ``DEPTH`` is never set below 8. How 12 was chosen is given in Size.
 
+Completion delay. The interface specification bounds the wait of a
+completion at 48 cycles while ``cpl_tready`` stays high. The report of the
+ACK that completes a message finds at most five reports of its own bank
+ahead of it, and the report merge serves the banks in turn, so at most three
+reports of other banks pass between two of its own. With about 12 edges from
+the merge to the completion port, that comes to about 37 cycles. The estimate
+leaves out the cycles in which a release read turns the sequencer input
+away, and the bound is not proved. The testbench checks it in every run, and
+``release_collide`` drives the case in which reports of one bank back up
+behind a busy record SRAM.
+
 Posts. A post costs its bank one op cycle. It takes the first cycle in which
 no descriptor goes to its bank. If no such cycle comes within 16 cycles, the
 descriptors of that bank are held for one cycle and the post goes. Posts to a
@@ -413,21 +424,25 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench checks every ACK, completion and register read against the
-reference model, in order, and holds the output ports to the valid and ready
-rule at every edge. Sign-off runs the same bench on the netlists, so it works
-at the ports only. Compiled with the define ``RSP_TB_PROBES``, in RTL
-simulation, it also checks inside the design. At each partition port and each
+reference model, in order, holds the output ports to the valid and ready
+rule at every edge, and holds each completion to its delivery bound after
+the ACK that completed its message. Sign-off runs the same bench on the
+netlists, so it works at the ports only. Compiled with the define
+``RSP_TB_PROBES``, in RTL simulation, it also checks inside the design. At each partition port and each
 output port the sender's occupancy must fall on the edge of the beat itself,
 which a sender that registered ready would miss. The core must raise its
 acknowledge once per access that it carries out, and the fabric half must
 complete an access only on an acknowledge that rose during its own request.
-``ready_toggle`` must fill every buffer behind the two output ports, and
-``post_overtake`` must meet its post in each place of the ingress.
+``ready_toggle`` must fill every buffer behind the two output ports,
+``post_overtake`` must meet its post in each place of the ingress, and
+``release_collide`` must see every record SRAM turn a report away and every
+bank run out of report entries with ACK entries free.
 
 Sign-off runs every test below except ``out_of_range``. It allows twelve
-runs, so ``post_overtake``, ``ready_toggle`` and ``fabric_reset_pulse``
-follow ``post_collide``, ``long_message`` and ``reset_pending`` in the same
-run (plusarg ``+then``), each after a reset of both domains.
+runs, so ``post_overtake``, ``ready_toggle``, ``fabric_reset_pulse`` and
+``release_collide`` follow ``post_collide``, ``long_message``,
+``reset_pending`` and ``latency`` in the same run (plusarg ``+then``), each
+after a reset of both domains.
 
 ====================== =====================================================================
 Run                    What it shows
@@ -435,7 +450,8 @@ Run                    What it shows
 workload               sustained mixed traffic on every bank, the throughput figures and the
                        power activity
 one_message            every packet on one message at full rate (DR-3)
-latency                descriptor to ACK without contention, at most 10 cycles (DR-12)
+latency                descriptor to ACK without contention, exactly 8 cycles for every kind of
+                       descriptor, against the limit of 10 (DR-12)
 long_message           256-packet messages under ACK and completion backpressure (DR-5)
 completion_burst       one-packet messages completing back to back in one bank, reports
                        meeting at the merge, the ring wrapping (DR-5)
@@ -449,6 +465,12 @@ post_overtake          up to four posts of bank 0 held in the post register, the
                        last post's slot at every offset 0 to 20 cycles after that post, also
                        with the chain taking the ring's last credits
 post_limits            rejected posts and the ring at 1,024 held posts
+release_collide        reports for one record SRAM back to back in CSN order while the release
+                       streams, for each SRAM in turn. They wait in the holding register, and
+                       every release read of that SRAM turns the sequencer input away, so they
+                       back up into one bank, which runs out of report entries while its ACKs
+                       still leave. A message of the next bank completes meanwhile, and its
+                       report must pass the report merge in its turn
 ready_toggle           ``ack_ready`` and ``cpl_tready`` with single-cycle drops, alternation,
                        long stalls, and stalls of 1 to 24 cycles in turn so that a release
                        falls in the cycle in which each buffer fills, under traffic on every
@@ -472,6 +494,15 @@ the cycle in which the waiting post takes its sixteenth cycle, because the
 receive port is not ready then. ``fabric_reset_pulse`` failed on the RTL
 as frozen, which led to the one change after the freeze (see RTL freeze and
 DR-14).
+
+Every mutant that sign-off drew at the three levels is caught by these
+runs except two in the bank. Both hold ``u_issue``'s ``r_lane_select`` or
+``r_same_row_w`` open in every cycle instead of loading it only when an op
+issues. The registers then change in bubble cycles, but in those cycles
+``r_valid`` is low, so the lanes write nothing, the M stage pushes no ACK and
+no report, and no forwarding path takes the value. By this reading of the
+RTL no output can show them. Sign-off's own proof did not decide them within
+its time, and no other proof was run, so they stay listed as survivors.
 
 Floorplan
 ---------
