@@ -40,9 +40,11 @@ against 2.5%. The second revision (the functional ECO) has not been started.
   the requirements' estimates. The first synthesis came in well below both
   (see the specification, section Size), and the difference stands in
   `signoff/pending` rather than being mended by padding.
-* Open: a few mutants survive at each level although every bar is met (four
-  in the bank, four in the sequencer, one in the top's completion merge);
-  each needs a better test.
+* Open: two mutants survive in the bank. They change two of the issue
+  stage's registers only in cycles in which nothing reads them, so no test
+  can catch them (the specification, section Testbench runs); this is a
+  reading of the RTL, not a proof. Every other mutant drawn at the three
+  levels is caught.
 * Open: the fabric half's core-down flag is checked by the crossings check
   under scheme `other`, not verified (see the crossings record).
 * Open: the SRAMs have only typical-corner timing views and an empty GDS in
