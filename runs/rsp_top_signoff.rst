@@ -148,3 +148,17 @@ that the flow no longer writes (``no LEF build/rsp_bank/rsp_bank.lef``).
 An earlier build had left a stale copy there, which hid the error. The
 table now reads the views that the top uses, and it ran on the same build
 with every row met.
+
+Repeat at the final commit
+--------------------------
+
+After the testbench gained ``release_collide`` and its completion bound,
+and the flow library took over the duplicated floorplan, scan and corner
+code, ``make signoff`` ran again on a clean checkout of commit 4e40872. The
+layouts of all three levels were byte-identical to those of the first run
+(final DEFs compared), and every level gave SIGNOFF PASS again
+(bank-signoff-8, cseq-signoff-4, top-signoff-5) with the same figures, so
+runs/signoff.csv did not change. The mutants check caught 30 of 30 drawn
+mutants at every level, with 18 of 20 in the bank's control logic. The own
+checks passed in the same run, the target table included, and flat timing
+gave the figures of the own checks' record.

@@ -24,7 +24,9 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 The base revision has been taken from RTL to GDS at every level and is
 signed off: `make signoff` on a clean checkout rebuilt all three levels and
-each gave SIGNOFF PASS (bank-signoff-7, cseq-signoff-3, top-signoff-4).
+each gave SIGNOFF PASS (bank-signoff-7, cseq-signoff-3, top-signoff-4), and
+again at the final commit with byte-identical layouts (bank-signoff-8,
+cseq-signoff-4, top-signoff-5).
 The top's static IR drop, its last miss, was closed with a denser grid
 (M7 straps at 5.4 um, M8 and M9 at 5.2 um): 1.64% on VDD and 1.70% on VSS
 against 2.5%. The second revision (the functional ECO) has not been started.
@@ -62,7 +64,7 @@ includes them is an estimate.
 
 | target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
 |---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +46.4 ps | bank-signoff-7, cseq-signoff-3, top-signoff-4 |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +46.4 ps | bank-signoff-7, cseq-signoff-3, top-signoff-4 (the same in -8, -4, -5) |
 | hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +9.7 ps | same |
 | port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 7.1 ps (`core_clk`), 1.3 ps (`fab_clk`) | same |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 1.64% VDD, 1.70% VSS | same |
