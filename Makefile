@@ -282,4 +282,5 @@ model:
 
 include top.mk
 include scripts/checks.mk
+include handoff.mk
 include ci.mk

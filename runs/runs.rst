@@ -68,6 +68,7 @@ top-signoff-4  rsp_top  make signoff, clean checkout, PASS   +46.4  0        +9.
 bank-signoff-8 rsp_bank make signoff, final commit, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
 cseq-signoff-4 rsp_cseq make signoff, final commit, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
 top-signoff-5  rsp_top  make signoff, final commit, PASS     +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
+top-handoff-1  rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -188,4 +188,11 @@ test-own-checks:
 	@$(call expect_status,1,python3 scripts/power_sources.py tests/cases/power_sources.toml tests/cases/power_sources_stale.toml)
 	@echo "power sources, a floorplan fragment without sources"
 	@$(call expect_status,2,python3 scripts/power_sources.py tests/cases/power_sources_stale.toml tests/cases/power_sources_stale.toml)
+	@echo "pin order, a pin inside the die"
+	@$(call expect_status,1,python3 scripts/pin_order.py tests/cases/pin_order_off_edge.def)
+	@echo "pin order, no DEF"
+	@$(call expect_status,2,python3 scripts/pin_order.py tests/cases/no_such_layout.def)
+	@echo "hand-off inputs, a sign-off run on another layout"
+	@$(call expect_status,1,python3 scripts/handoff_inputs.py --revision case --list $(TEST_OWN)/handoff_inputs.txt \
+		--verdicts PASS --read tests/cases/handoff_signoff_report.json=tests/cases/pin_order_off_edge.def)
 	@echo "test-own-checks: every check failed on its bad input, as it must"

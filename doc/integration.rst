@@ -1,0 +1,340 @@
+Scallop-RSP integration notes
+=============================
+
+Scallop-RSP is the receive responder of one 800 GbE port. The NIC carries
+one responder per port and has two ports, so the chip places the block
+twice, one copy for each port. A copy is a hard block, ``rsp_top``, with its
+four tracker banks and the completion sequencer inside it as hardened
+partitions. It is 305.748 x 180.09 um, routes its signals on M1 to M7 and
+carries its power grid up to M9. The two copies share nothing inside. Each
+has its own ports, clock and reset pins, AHB-Lite slave with its 4 KB
+register window, and scan chains.
+
+What the ports do is given in the interface specification, and this note
+covers what the chip needs around the block. Timing figures come from the
+hand-off run top-handoff-1 (the hand-off timing record) unless another run
+is named. That run timed the base layouts of the last whole sign-off
+(top-signoff-5).
+
+Placement
+---------
+
+All pins are on three edges of the block, on the metal tracks of their
+layer:
+
+====== =================================== ===== ===== ==========================
+Edge   Interfaces                          Pins  Layer Stretch of the edge
+====== =================================== ===== ===== ==========================
+west   descriptors, posts                  164   M4    y = 10.96 to 177.47 um
+east   ACKs, completions                   197   M4    y = 10.76 to 99.95 um
+south  AHB-Lite, clocks, resets, scan      140   M5    x = 38.65 to 297.47 um
+north  none
+====== =================================== ===== ===== ==========================
+
+Every pin's edge, layer and position is in the pin order table of the
+hand-off (``rsp_top_pin_order.csv``), sorted by edge and position. The data
+flows west to east, so each copy wants its port's receive parser and host
+queue engine to the west and the transmit scheduler and host completion
+path to the east.
+
+The LEF abstract states no ``SYMMETRY``, so it allows only the drawn
+orientation (``N``), and both copies are placed that way, side by side or
+one above the other. A mirrored copy would put the west pins on
+the east edge (``FN``) or the south pins on the north edge (``FS``). The
+block was neither timed nor checked for its supply in those orientations,
+and its M9 straps, with the bump sites over them, would move against the
+chip's bump map. A turn by 90 degrees is ruled out, because every layer has
+a preferred direction and the pins sit on the tracks of their layer.
+
+The abstract closes M1 to M9 over the whole outline. Chip wiring therefore
+goes around a copy and reaches its pins only at the edges, so leave routing
+channels along the west and east edges, where 361 pins arrive on M4, and
+along the south edge.
+
+Views handed over
+-----------------
+
+``make handoff`` builds one folder for each revision, ``build/handoff/base``
+and ``build/handoff/eco``, with the same files in each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``gds/rsp_top.gds``
+     - the whole block, with the partitions merged in
+   * - ``gds/rsp_bank.gds``, ``gds/rsp_cseq.gds``
+     - the partitions alone
+   * - ``lef/*.lef``
+     - abstracts of the block and of the partitions
+   * - ``lib/*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
+     - timing models of each level at each corner. The block's model holds
+       the partitions' models inside.
+   * - ``netlist/*.v``
+     - final netlists. ``rsp_top.v`` instantiates ``rsp_bank`` four times
+       (``u_bank0`` to ``u_bank3``) and ``rsp_cseq`` once (``u_cseq``).
+   * - ``spef/*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
+     - sign-off's extracted parasitics of each level. The kit has one set of
+       extraction rules, so the three corners' files are equal.
+   * - ``sdc/*.func.sdc``, ``sdc/*.shift.sdc``
+     - the constraints of each level in both modes
+   * - ``timing/*.rpt``
+     - worst setup and hold paths and port budgets of the block in each mode
+       at the slow and fast corners
+   * - ``rsp_top_pin_order.csv``
+     - the block's pins by edge and position
+   * - ``inputs.txt``
+     - checksum and source of every input, and the sign-off verdict of each
+       level
+   * - ``MANIFEST.sha256``
+     - checksums of the files handed over
+
+For flat timing at the chip, link ``rsp_top.v`` with the partitions'
+netlists and read each partition's parasitics for each of its instances.
+
+The constraints place each port budget at the register nearest the mean
+clock arrival, which they find through the SDC helper of the project's
+sign-off command (``at_mean_arrival``). A chip flow without that helper
+can give the same budgets against the clock alone by adding the mean
+insertion delay of the clock (see Clocks) to each input and output delay.
+
+The block's timing model leaves out exceptions given with ``-to``, which
+the bounds between ``core_clk`` and ``fab_clk`` use, so its arcs between the
+two clocks can be tighter than the layout's. Those paths end inside the
+block and reach no port.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner, 0.70 V typical and 0.77 V at the fast corner. Both are pins on M9:
+straps 1.6 um wide over the whole height of the block, 5.2 um apart for each
+rail, with the two rails alternating.
+
+============== ============================================== =================
+Level          Grid                                           Supply pins
+============== ============================================== =================
+partitions     rails on M1 and M2, straps on M5 and M6        M6
+block          M7 straps every 5.4 um over the whole die,     M9
+               M8 and M9 straps 1.6 um wide every 5.2 um
+============== ============================================== =================
+
+The block was signed off fed from bumps on M9. The bumps stand on a
+checkerboard of 17.5 um, so the bumps of each rail are 35 um apart along
+rows and columns, each a 16 um pad. The chip's bump map must give each copy
+bumps at this pitch, at least, over its whole area, because the partitions
+draw their current through the top's M7 to M9 grid, and most of it where
+the banks stand (the specification, section Power).
+
+The static IR-drop limit is 3% per rail. The drops of the levels add, so the
+limit is shared out as 2.5% from the bumps to the top's cells and 0.5%
+inside each partition (see the design review, DR-11). The drop in the
+package and the chip's own grid up to the bumps comes on top and is not part
+of these shares.
+
+========== ============== ============== ======== ==============================
+Level      VDD            VSS            Share    Run
+========== ============== ============== ======== ==============================
+block      1.64%          1.70%          2.5%     top-signoff-4
+bank       0.45%          0.43%          0.5%     bank-signoff-3, same in -6
+sequencer  0.20%          0.18%          0.5%     cseq-signoff-2
+========== ============== ============== ======== ==============================
+
+The block draws 221.2 mW at the testbench workload, all levels together
+(top-signoff-4), so two copies draw about 442 mW.
+
+Clocks
+------
+
+======== ============= ============== ========================== ==========================
+Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
+======== ============= ============== ========================== ==========================
+core_clk 833.3 ps      5 ns           265.2 (259.2 to 270.6)     156.7 (148.9 to 163.9)
+fab_clk  1666.6 ps     5 ns           82.7 (81.4 to 83.6)        44.1 (43.4 to 44.8)
+======== ============= ============== ========================== ==========================
+
+The insertion delay is the clock arrival from the clock pin at the top's
+3,671 ``core_clk`` and 84 ``fab_clk`` registers, the mean of early and late
+with the range in brackets. The registers of the four banks and the
+sequencer see ``core_clk`` at a mean of 255.6 to 261.6 ps at the slow
+corner, 3.6 to 9.6 ps before the top's registers (flat timing in the own
+checks record). The top's tree is balanced against the partitions' own
+trees, whose delay their timing models carry (the top's clock-tree
+record). The block's timing model carries its insertion delay as clock tree
+path arcs, so a chip clock tree can balance each copy's clock pins against
+the chip's own registers.
+
+The clocks are asynchronous to each other. The register handshake needs
+``core_clk`` to run at least as fast as ``fab_clk`` (the interface
+specification, section Registers). The block's timing holds 25 ps of setup
+uncertainty on ``core_clk``, 50 ps on ``fab_clk`` and 8 ps of hold
+uncertainty on both, so the jitter that the chip's clocks bring must fit in
+these.
+
+Resets
+------
+
+``core_rst_n`` resets the core domain, which is everything but the AHB-Lite
+slave and the fabric half of the register handshake. It asserts
+asynchronously and is released inside the block through reset
+synchronizers. ``fab_rst_n`` is the AHB-Lite bus reset (HRESETn) and must be
+released synchronously to ``fab_clk``, as the bus requires. The interface
+specification, section Resets, states what each reset alone does, so the
+chip may release the two in either order. The core logic samples its
+synchronized reset on ``core_clk``, so ``core_clk`` must run when
+``core_rst_n`` rises. ``rxd_ready`` and ``post_ready`` rise at the
+fourth ``core_clk`` edge that samples ``core_rst_n`` high, and the first
+register access that is sure to complete has its address phase at the first
+rising edge of ``fab_clk`` after ``core_rst_n`` rises, or later. A register
+access during a core reset ends with ERROR (the interface specification,
+section Registers).
+
+What a reset of one domain alone does at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset alone
+     - Core ports (``rxd_*``, ``post_*``, ``ack_*``, ``cpl_*``)
+     - Register port (``ahb_*``)
+   * - ``core_rst_n``
+     - ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid`` are
+       low from the first instant of the reset, so no transfer takes place.
+       Every message, ACK and completion in flight is dropped, every slot is
+       idle, the ring is empty, the next CSN is 0 and every counter is
+       clear. Descriptors of earlier messages are stale afterwards.
+     - The slave keeps running. An access during the reset, or one whose
+       handshake the reset cut, ends with ERROR. One after it is carried out
+       with more wait states.
+   * - ``fab_rst_n``
+     - No effect. Traffic goes on and the counters keep counting.
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first
+       instant, and no transfer is taken. An access sent to the core before
+       the reset may still be carried out there, and its response is
+       dropped.
+
+The fabric half learns of a core reset through a reset synchronizer on
+``fab_clk`` that ``core_rst_n`` sets at once, so it sees a reset of any
+length, also a pulse shorter than a ``fab_clk`` cycle, and it sees the reset
+end within seven ``fab_clk`` cycles after ``core_rst_n`` rises (the
+interface specification, section Resets).
+
+With ``scan_mode`` high the reset synchronizers pass ``core_rst_n``
+straight through, so that the tester controls the reset. ``scan_mode`` must
+not change while the core is out of reset.
+
+Port budgets
+------------
+
+Each budget is both the input and the output delay of its interface in the
+``func`` mode, counted from the mean clock arrival at the block's port
+registers, which sign-off holds within 30 ps of the mean (7.1 ps on
+``core_clk`` and 1.3 ps on ``fab_clk`` in top-signoff-4). The block takes
+its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is
+what the block leaves at its worst port path of each interface, in ps,
+setup at the slow corner and hold at the fast one.
+
+==================== ===== ========= ======== ========= ========= ======== =========
+Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
+                                                        out                out
+==================== ===== ========= ======== ========= ========= ======== =========
+receive descriptors  west  core_clk  540 ps   +73.9     +43.0     +13.9    +39.9
+message posts        west  core_clk  335 ps   +253.9    +155.7    +15.1    +81.9
+ACKs                 east  core_clk  375 ps   +80.2     +53.1     +29.3    +67.8
+completions          east  core_clk  415 ps   +63.5     +119.0    +23.9    +59.2
+AHB-Lite             south fab_clk   750 ps   +570.6    +642.9    +9.6     +47.4
+bus reset            south fab_clk   750 ps   +704.6              +12.1
+scan, chains 0 to 22 south core_clk  333.4 ps +93.1     +84.7     +19.8    +51.4
+scan, chain 23       south fab_clk   666.7 ps +704.5    +666.2    +66.8    +110.1
+==================== ===== ========= ======== ========= ========= ======== =========
+
+The scan ports keep 40% of their clock's period in both modes (2,000 ps in
+``shift``), and in ``shift`` every other port has 3,000 ps. ``core_rst_n``
+is asynchronous and is bounded to one ``core_clk`` period inside the block.
+``scan_en`` and ``scan_mode`` are static in each mode. The outputs
+``rxd_ready`` and ``post_ready`` pass the reset gate after their register,
+which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
+``cpl_tready`` reach the load enable of their output register through one
+gate (the interface specification, section Ports).
+
+Scan
+----
+
+Scan is mux-D, with 24 chains, each with its own ``scan_in`` and
+``scan_out`` bit. The lengths are traced from the final netlists (the scan
+shift check of the top-handoff-1 build, which also shifted a pattern
+through every chain at its traced length):
+
+========== ============= =========== ============================= ============================
+Chains     Owner         Clock       Length (flops)                Polarity
+========== ============= =========== ============================= ============================
+0 to 15    bank b owns   core_clk    621 each                      inverted
+           4b to 4b+3
+16 to 19   sequencer     core_clk    451, 451, 451, 452            16 to 18 inverted, 19 not
+20 to 22   top           core_clk    1,222, 1,222, 1,223           20 and 21 not, 22 inverted
+23         top           fab_clk     69                            inverted
+========== ============= =========== ============================= ============================
+
+The chains hold 15,477 flops. The kit's scan flop has only an inverted
+output, so some chains shift out the complement of what was shifted in, as
+the table gives. In ``shift`` the tester drives both clocks at 200 MHz with
+``scan_en`` and ``scan_mode`` high, so a load of the longest chain takes
+1,223 cycles, 6.1 us. The shift mode met setup with more than 1.2 ns to spare and hold
+with +9.6 ps at the fast corner. No chain mixes the two clocks or ends on a
+synchronizer's first stage, and the slave's flops that ``fab_rst_n`` resets
+asynchronously have no scan version and stay off the chains (the
+specification, section Test).
+
+Revisions
+---------
+
+Both revisions ship. In the second one a descriptor whose PSN is at or
+beyond its message's expected count sets no bit and does not count. It is
+ACKed with the out-of-range flag (ACK bit 125) and a zero window, and it
+marks its message's completion record as errored (bit 59). Counter 4
+(``COUNT_OOR``) counts those ACKs. In the base revision such a packet sets
+its bit and counts like any other, and the flag and the errored bit stay
+zero (the specification, section Second revision (ECO), and the interface
+specification, section Descriptor outcomes).
+
+Only the bank changes. Its macros, pins, outline and clock tree are frozen,
+and the top's own layout is the base one, with its GDS merged again with
+the changed bank. So the pins, the outline, the LEF abstracts, the pin
+order and the top's netlist are the same in both revisions:
+
+================================================ ===============================
+Differs between the revisions                    The same in both
+================================================ ===============================
+``gds/rsp_top.gds`` and ``gds/rsp_bank.gds``     ``lef/``, ``sdc/``, pin order
+``netlist/rsp_bank.v``                           every ``rsp_cseq`` file
+``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
+``spef/rsp_bank_*.spef``, timing reports         ``spef/rsp_top_*.spef``
+================================================ ===============================
+
+To pick a revision, take its whole folder, ``build/handoff/base`` or
+``build/handoff/eco``, and never files of both. ``inputs.txt`` in each names
+the sign-off runs that it rests on. The second revision's folder had not
+been built when these notes were written.
+
+What rests on typical-only SRAM views
+-------------------------------------
+
+The kit's SRAMs, 20 register files (``fakeregfile_64x64``, five in each
+bank) and four RAMs (``fakeram_256x64``, in the sequencer), have a Liberty
+view at the typical corner only and an empty cell in the GDS.
+
+* Timing. Inside the partitions every SRAM path is timed on the typical
+  view with a further 10% derate at the slow and fast corners, so the
+  partitions' slack is an estimate, above all that of the bank's same-row
+  path through its SRAM read data. Every port of a partition and of the
+  block is registered next to its pin, so the timing models and the port
+  budgets above hold no SRAM path.
+* Power. The SRAMs draw 1.5 mW per register file and 1.8 mW per RAM as the
+  specification states, so the block's power and its IR drop are estimates.
+* Layout. ``gds/rsp_top.gds`` holds every SRAM as an empty cell, which the
+  DRC and LVS decks took as a black box. The chip must merge the SRAMs' real
+  layouts, with the pins of their LEF, and time and check the block again
+  with their real views before tape-out.

@@ -1,0 +1,125 @@
+# Hand-off to chip integration, one folder for each revision
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_REVISIONS := base eco
+HANDOFF_MODES := func shift
+HANDOFF_TIMING_CORNERS := SS FF
+
+# Sign-off verdicts that a hand-off takes. A trial on a partial sign-off
+# run may add PARTIAL on the command line.
+HANDOFF_VERDICTS ?= PASS
+
+# base revision
+base_LAYOUT_rsp_bank = $(BUILD)/rsp_bank
+base_LAYOUT_rsp_cseq = $(BUILD)/rsp_cseq
+base_LAYOUT_rsp_top = $(BUILD)/rsp_top
+base_TOP_GDS = $(BUILD)/rsp_top/final.gds
+base_SIGNOFF_rsp_bank = $(BUILD)/signoff/rsp_bank
+base_SIGNOFF_rsp_cseq = $(BUILD)/signoff/rsp_cseq
+base_SIGNOFF_rsp_top = $(BUILD)/signoff/rsp_top
+
+# Second revision. Only the bank changes. The top keeps its database and
+# gets its GDS merged again with the changed bank, and the sequencer is the
+# base one.
+eco_LAYOUT_rsp_bank = $(BUILD)/eco/rsp_bank
+eco_LAYOUT_rsp_cseq = $(BUILD)/rsp_cseq
+eco_LAYOUT_rsp_top = $(BUILD)/rsp_top
+eco_TOP_GDS = $(BUILD)/eco/rsp_top/final.gds
+eco_SIGNOFF_rsp_bank = $(BUILD)/signoff/rsp_bank_eco
+eco_SIGNOFF_rsp_cseq = $(BUILD)/signoff/rsp_cseq
+eco_SIGNOFF_rsp_top = $(BUILD)/signoff/rsp_top_eco
+
+# $(call handoff_partition_libs,REVISION,CORNER) and the like
+handoff_partition_lefs = $(foreach p,$(PARTITIONS),$($(1)_LAYOUT_$(p))/views/$(p).lef)
+handoff_partition_libs = $(foreach p,$(PARTITIONS),$($(1)_LAYOUT_$(p))/views/$(p)_$(2).lib)
+handoff_gds = $(if $(filter rsp_top,$(2)),$($(1)_TOP_GDS),$($(1)_LAYOUT_$(2))/final.gds)
+handoff_mode = $(word 1,$(subst ., ,$(1)))
+handoff_corner = $(word 2,$(subst ., ,$(1)))
+
+# Files handed over as they are, as pairs of DESTINATION=SOURCE
+handoff_copies = $(foreach l,$(LEVELS),gds/$(l).gds=$(call handoff_gds,$(1),$(l)) \
+		netlist/$(l).v=$($(1)_LAYOUT_$(l))/final.v \
+		$(foreach c,$(VIEW_CORNERS),spef/$(l)_$(c).spef=$($(1)_SIGNOFF_$(l))/parasitics/$(c).spef) \
+		$(foreach m,$(HANDOFF_MODES),sdc/$(l).$(m).sdc=constraints/$(l).$(m).sdc)) \
+	$(foreach p,$(PARTITIONS),lef/$(p).lef=$($(1)_LAYOUT_$(p))/views/$(p).lef \
+		$(foreach c,$(VIEW_CORNERS),lib/$(p)_$(c).lib=$($(1)_LAYOUT_$(p))/views/$(p)_$(c).lib))
+copy_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
+copy_sources = $(foreach pair,$(1),$(lastword $(subst =, ,$(pair))))
+copy_destinations = $(foreach pair,$(1),$(firstword $(subst =, ,$(pair))))
+
+# The top's timing model comes from the functional SDC without its port
+# drivers and with the scan enable free, as the partitions' views do.
+$(HANDOFF)/rsp_top.timing_model.sdc: constraints/rsp_top.func.sdc
+	@mkdir -p $(@D)
+	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+
+define handoff_revision
+$(1)_COPIES := $(call handoff_copies,$(1))
+$(1)_COPIED := $$(addprefix $(HANDOFF)/$(1)/,$$(call copy_destinations,$$($(1)_COPIES)))
+$(1)_VIEWS := $(HANDOFF)/$(1)/lef/rsp_top.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/lib/rsp_top_$(c).lib)
+$(1)_REPORTS := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/$(1)/timing/$(m).$(c).ports.rpt))
+
+# Every input must be there, each level's sign-off must have read the
+# level's final DEF as it is now, and the top's the partitions' views. The
+# list is rewritten only when an input changes.
+$(HANDOFF)/$(1)/inputs.txt: FORCE
+	@mkdir -p $$(@D)
+	@python3 scripts/handoff_inputs.py --revision $(1) --list $$@ --verdicts "$(HANDOFF_VERDICTS)" \
+		$(foreach l,$(LEVELS),--read $($(1)_SIGNOFF_$(l))/report.json=$($(1)_LAYOUT_$(l))/final.def) \
+		$(foreach v,$(call handoff_partition_lefs,$(1)) $(foreach c,$(VIEW_CORNERS),$(call handoff_partition_libs,$(1),$(c))),\
+			--read $($(1)_SIGNOFF_rsp_top)/report.json=$(v)) \
+		$$(call copy_sources,$$($(1)_COPIES)) $($(1)_LAYOUT_rsp_top)/final.odb
+
+$$($(1)_COPIED): $(HANDOFF)/$(1)/%: $(HANDOFF)/$(1)/inputs.txt
+	@mkdir -p $$(@D)
+	@cp $$(call copy_source,$$*,$$($(1)_COPIES)) $$@
+
+# The view scripts read final.odb and final.spef from their results
+# folder, so each session gets a folder of links to the top's database and
+# to sign-off's parasitics of its corner.
+$(HANDOFF)/$(1)/lef/rsp_top.lef: $(HANDOFF)/$(1)/inputs.txt flow/stages/abstract.tcl
+	@echo "abstract of rsp_top, $(1)"
+	@rm -rf $(HANDOFF)/work/$(1)/abstract && mkdir -p $(HANDOFF)/work/$(1)/abstract/views $$(@D)
+	@ln -s $(abspath $($(1)_LAYOUT_rsp_top)/final.odb) $(HANDOFF)/work/$(1)/abstract/final.odb
+	@$(call level_env,rsp_top) RESULTS_DIR=$(HANDOFF)/work/$(1)/abstract MACRO_LEFS="$(call handoff_partition_lefs,$(1))" \
+		MACRO_LIBS="$(call handoff_partition_libs,$(1),SS)" \
+		$(call run_stage,flow/stages/abstract.tcl,$(HANDOFF)/work/$(1)/abstract.log)
+	@cp $(HANDOFF)/work/$(1)/abstract/views/rsp_top.lef $$@
+
+$(HANDOFF)/$(1)/lib/rsp_top_%.lib: $(HANDOFF)/$(1)/inputs.txt $(HANDOFF)/rsp_top.timing_model.sdc \
+		flow/stages/timing_model.tcl
+	@echo "timing model of rsp_top at $$*, $(1)"
+	@rm -rf $(HANDOFF)/work/$(1)/model_$$* && mkdir -p $(HANDOFF)/work/$(1)/model_$$*/views $$(@D)
+	@ln -s $(abspath $($(1)_LAYOUT_rsp_top)/final.odb) $(HANDOFF)/work/$(1)/model_$$*/final.odb
+	@ln -s $(abspath $($(1)_SIGNOFF_rsp_top))/parasitics/$$*.spef $(HANDOFF)/work/$(1)/model_$$*/final.spef
+	@$(call level_env,rsp_top) RESULTS_DIR=$(HANDOFF)/work/$(1)/model_$$* CORNER=$$* \
+		CELL_LIBS="$$(call corner_libs,$(VT_rsp_top),$$*)" MACRO_LEFS="$(call handoff_partition_lefs,$(1))" \
+		MACRO_LIBS="$$(call handoff_partition_libs,$(1),$$*)" SDC=$(HANDOFF)/rsp_top.timing_model.sdc \
+		$(call run_stage,flow/stages/timing_model.tcl,$(HANDOFF)/work/$(1)/timing_model_$$*.log)
+	@cp $(HANDOFF)/work/$(1)/model_$$*/views/rsp_top_$$*.lib $$@
+
+# Worst paths and port budgets of the top in one mode at one corner, on
+# its layout with the partitions' views and sign-off's parasitics
+$(HANDOFF)/$(1)/timing/%.ports.rpt: $(HANDOFF)/$(1)/inputs.txt scripts/handoff_timing.tcl
+	@echo "timing of rsp_top, $$(call handoff_mode,$$*) at $$(call handoff_corner,$$*), $(1)"
+	@mkdir -p $(HANDOFF)/work/$(1) $$(@D)
+	@OUT=$$(@D) MODE=$$(call handoff_mode,$$*) CORNER=$$(call handoff_corner,$$*) \
+		DATABASE=$($(1)_LAYOUT_rsp_top)/final.odb SDC=constraints/rsp_top.$$(call handoff_mode,$$*).sdc \
+		LIBS="$$(call corner_libs,$(VT_rsp_top),$$(call handoff_corner,$$*)) \
+			$$(call handoff_partition_libs,$(1),$$(call handoff_corner,$$*))" \
+		SPEF=$($(1)_SIGNOFF_rsp_top)/parasitics/$$(call handoff_corner,$$*).spef \
+		$(call run_timing_session,scripts/handoff_timing.tcl,$(HANDOFF)/work/$(1)/timing_$$*.log) \
+		|| { tail -5 $(HANDOFF)/work/$(1)/timing_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/rsp_top_pin_order.csv: $(HANDOFF)/$(1)/inputs.txt scripts/pin_order.py
+	@python3 scripts/pin_order.py $($(1)_LAYOUT_rsp_top)/final.def --output $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_COPIED) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv
+	@cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files in $(HANDOFF)/$(1)"
+endef
+$(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(r))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))

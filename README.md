@@ -13,8 +13,9 @@ The design has three levels: the top `rsp_top`, four copies of the tracker
 bank partition `rsp_bank` (five 64x64 two-port SRAMs each) and the completion
 sequencer partition `rsp_cseq` (four 256x64 SRAMs). The specification is
 [doc/plan.rst](doc/plan.rst), the port and register description that
-verification works from is [doc/interface.rst](doc/interface.rst), and the
-design review table is [doc/design_review.rst](doc/design_review.rst).
+verification works from is [doc/interface.rst](doc/interface.rst), the
+design review table is [doc/design_review.rst](doc/design_review.rst), and
+what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ![Top level after placement](runs/rsp_top_place.png)
 
@@ -106,6 +107,7 @@ that the project's own checks fail on their bad inputs.
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, with `GRID_SETTINGS` replacing the setup's grid values |
 | `make top-power-sources` | writes the floorplan's bumps into the top's sign-off configuration (`make signoff` checks them) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command (its figures go to `runs/signoff.csv`) and the project's own checks |
+| `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
