@@ -175,33 +175,37 @@ $(PARTITION_DIRS:%=%/views/timing_model.sdc): $(BUILD)/%/views/timing_model.sdc:
 	@mkdir -p $(@D)
 	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 
+# $(call partition_views,LEVEL,FOLDER): views of the layout in FOLDER
 define partition_views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/stages/abstract.tcl
-	@mkdir -p $$(@D); echo "abstract of $(1)"
-	@$$(call level_env,$(1)) $$(call run_stage,flow/stages/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
+$(2)/views/$(1).lef: $(2)/final.odb flow/stages/abstract.tcl
+	@mkdir -p $$(@D); echo "abstract of $(2)"
+	@$$(call level_env,$(1)) RESULTS_DIR=$(2) $$(call run_stage,flow/stages/abstract.tcl,$(2)/logs/abstract.log)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/timing_model.sdc \
-		flow/stages/timing_model.tcl
-	@mkdir -p $$(@D); echo "timing model of $(1) at $$*"
-	@$$(call level_env,$(1)) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" \
+$(2)/views/$(1)_%.lib: $(2)/final.odb $(BUILD)/$(1)/views/timing_model.sdc flow/stages/timing_model.tcl
+	@mkdir -p $$(@D); echo "timing model of $(2) at $$*"
+	@$$(call level_env,$(1)) RESULTS_DIR=$(2) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" \
 		SDC=$(BUILD)/$(1)/views/timing_model.sdc \
-		$$(call run_stage,flow/stages/timing_model.tcl,$(BUILD)/$(1)/logs/timing_model_$$*.log)
+		$$(call run_stage,flow/stages/timing_model.tcl,$(2)/logs/timing_model_$$*.log)
 endef
-$(foreach l,$(PARTITIONS),$(eval $(call partition_views,$(l))))
+$(foreach l,$(PARTITIONS),$(eval $(call partition_views,$(l),$(BUILD)/$(l))))
 
 # The kit ships no layout for its fake SRAMs, so they stay empty cells in
 # the GDS, which the sign-off decks take as black boxes.
-KIT_GDS = $(foreach vt,$(VT_$*),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+kit_gds = $(foreach vt,$(VT_$(1)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KIT_GDS = $(call kit_gds,$*)
 GDS_ALLOW_EMPTY := fake(ram|regfile)_.*
+
+# $(call write_gds,DEF,GDS,LEFS,SOURCE_GDS,LOG)
+write_gds = klayout -zz -r flow/stages/gds.py -rd def=$(1) -rd out=$(2).tmp \
+	-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	-rd lefs="$(3)" -rd gds="$(4)" > $(5) 2>&1 || { tail -5 $(5); exit 1; }; \
+	tail -1 $(5); mv -f $(2).tmp $(2)
+
+partition_gds_lefs = $(TECH_LEF) $(call cell_lefs,$(VT_$(1))) $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef)
 
 $(PARTITION_DIRS:%=%/final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/stages/gds.py
 	@echo "GDS of $*"
-	@klayout -zz -r flow/stages/gds.py -rd def=$(BUILD)/$*/final.def -rd out=$@.tmp \
-		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-		-rd lefs="$(TECH_LEF) $(call cell_lefs,$(VT_$*)) $(foreach m,$(MACROS_$*),$(LEF_DIR)/$(m).lef)" \
-		-rd gds="$(KIT_GDS)" > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
-	@tail -1 $(BUILD)/$*/logs/gds.log
-	@mv -f $@.tmp $@
+	@$(call write_gds,$(BUILD)/$*/final.def,$@,$(call partition_gds_lefs,$*),$(KIT_GDS),$(BUILD)/$*/logs/gds.log)
 
 # Continuous integration: the bank through global placement, whose stages
 # stop on an unconstrained endpoint, a constraint that matches nothing, an
@@ -282,5 +286,6 @@ model:
 
 include top.mk
 include scripts/checks.mk
+include eco.mk
 include handoff.mk
 include ci.mk

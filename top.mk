@@ -65,14 +65,11 @@ PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 TOP_GDS_SOURCES := $(foreach vt,$(VT_rsp_top),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
 	$(PARTITION_GDS)
 
+top_gds_lefs = $(TECH_LEF) $(call cell_lefs,$(VT_rsp_top)) $(abspath $(1))
+
 $(BUILD)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(PARTITION_GDS) $(PARTITION_LEFS)
 	@echo "GDS of rsp_top"
-	@klayout -zz -r flow/stages/gds.py -rd def=$(BUILD)/rsp_top/final.def -rd out=$@.tmp \
-		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-		-rd lefs="$(TECH_LEF) $(call cell_lefs,$(VT_rsp_top)) $(abspath $(PARTITION_LEFS))" \
-		-rd gds="$(TOP_GDS_SOURCES)" > $(BUILD)/rsp_top/logs/gds.log 2>&1 || { tail -5 $(BUILD)/rsp_top/logs/gds.log; exit 1; }
-	@tail -1 $(BUILD)/rsp_top/logs/gds.log
-	@mv -f $@.tmp $@
+	@$(call write_gds,$(BUILD)/rsp_top/final.def,$@,$(call top_gds_lefs,$(PARTITION_LEFS)),$(TOP_GDS_SOURCES),$(BUILD)/rsp_top/logs/gds.log)
 
 # OpenROAD draws no cells below about 2,000 px, so the picture is drawn large
 # and scaled down.

@@ -12,6 +12,12 @@ SRAM_MODELS := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv
 KIT_CELLS_IN_RTL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 BENCH_FILES := tb/rsp_ref_model.sv tb/rsp_tb.sv
 
+# What the checks read, which the second revision replaces (see eco.mk)
+CHECK_RTL_TOP = $(RTL_rsp_top)
+CHECK_PARTITION_RTL = $(PARTITION_RTL)
+FLAT_SOURCE = $(BUILD)/signoff
+BENCH_PLUSARGS =
+
 # Netlist of a level: NETLIST_<level> if given, else the final one once the
 # level is routed, else that of the latest stage that writes one. Sign-off's
 # copy counts only beside a final layout, because a run on an earlier
@@ -60,10 +66,10 @@ PARTITION_RTL = rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(RTL_rsp_bank) $(RTL
 xcheck: xcheck-rtl xcheck-synth xcheck-layout
 
 xcheck-rtl:
-	@$(call xcheck,rtl,$(OWN)/xcheck/rtl,$(RTL_rsp_top))
+	@$(call xcheck,rtl,$(OWN)/xcheck/rtl,$(CHECK_RTL_TOP))
 
 xcheck-synth:
-	@$(call xcheck,synth,$(OWN)/xcheck/synth,$(PARTITION_RTL),rsp_top=$(BUILD)/rsp_top/synth.v)
+	@$(call xcheck,synth,$(OWN)/xcheck/synth,$(CHECK_PARTITION_RTL),rsp_top=$(BUILD)/rsp_top/synth.v)
 
 xcheck-layout:
 	@$(call xcheck,layout,$(OWN)/xcheck/layout,rtl/rsp_pkg.sv,$(foreach l,$(LEVELS),$(l)=$(call level_netlist,$(l))))
@@ -101,7 +107,7 @@ define flat_timing
 endef
 
 flat-timing:
-	$(call flat_timing,$(BUILD)/signoff,$(OWN)/flat/signoff,propagated,the signed-off layouts)
+	$(call flat_timing,$(FLAT_SOURCE),$(OWN)/flat/signoff,propagated,the signed-off layouts)
 
 # A look before routing: each level's detailed placement with the
 # parasitics that placement estimates, and ideal clocks, since the top has
@@ -137,9 +143,9 @@ TARGETS_TABLE ?= $(OWN)/targets.rst
 
 bench-figures:
 	@rm -rf $(OWN)/bench && mkdir -p $(OWN)/bench
-	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/bench/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(CHECK_RTL_TOP) $(BENCH_FILES) > $(OWN)/bench/files.f
 	@for test in $(BENCH_FIGURE_TESTS); do \
-		$(call run_four_state,$(OWN)/bench/files.f,rsp_tb,$(OWN)/bench/$$test.log,1,+test=$$test); \
+		$(call run_four_state,$(OWN)/bench/files.f,rsp_tb,$(OWN)/bench/$$test.log,1,+test=$$test $(BENCH_PLUSARGS)); \
 		echo "testbench run $$test: $$(tail -n 1 $(OWN)/bench/$$test.log)"; \
 	done
 

@@ -1,0 +1,100 @@
+# Second revision: the out-of-range rule in the bank, made by an ECO on the
+# routed bank of the base revision. The base revision's RTL stays as it is;
+# the change is a patch applied to a copy.
+
+ECO := $(BUILD)/eco
+ECO_PATCH := eco/rsp_bank_out_of_range.patch
+ECO_SOURCE := $(ECO)/source
+eco_rtl = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(1))
+ECO_RTL_rsp_bank := $(call eco_rtl,$(RTL_rsp_bank))
+ECO_RTL_rsp_top := $(call eco_rtl,$(RTL_rsp_top))
+ECO_BANK := $(ECO)/rsp_bank
+
+.PHONY: eco-rtl eco-designs eco-synth eco eco-views eco-top-gds
+eco-rtl: $(ECO_SOURCE)/rtl.key
+eco-designs: $(ECO)/designs/rsp_bank.json $(ECO)/designs/design.json
+eco-synth: $(ECO_BANK)/synth.v
+eco: $(ECO_BANK)/final.gds
+eco-views: $(ECO_BANK)/views/rsp_bank.lef $(foreach c,$(VIEW_CORNERS),$(ECO_BANK)/views/rsp_bank_$(c).lib)
+eco-top-gds: $(ECO)/rsp_top/final.gds
+
+# patched copy of the RTL
+$(ECO_SOURCE)/rtl.key: $(RTL_rsp_top) $(ECO_PATCH) FORCE
+	$(call write_key,)
+	@if [ ! -f $@.done ] || ! cmp -s $@ $@.done; then \
+		rm -rf $(ECO_SOURCE)/rtl && cp -r rtl $(ECO_SOURCE)/rtl && \
+		patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH) && cp $@ $@.done && \
+		echo "ECO patch applied to a copy of the RTL"; \
+	fi
+
+# The sign-off descriptions of the second revision name the patched RTL
+# and add +eco to every testbench run.
+$(ECO)/designs/%.json: $$(if $$(filter design,$$*),design.json,designs/$$*.json) scripts/eco_design.py $(ECO_SOURCE)/rtl.key
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py --rtl $(ECO_SOURCE)/rtl $< $@
+
+# synthesis of the patched bank, the reference for equivalence
+$(ECO_BANK)/synth.key: $(ECO_SOURCE)/rtl.key constraints/rsp_bank.func.sdc tools/synth.tcl FORCE
+	$(call write_key,$(VT_rsp_bank) $(MACROS_rsp_bank) $(DONT_USE))
+
+$(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
+	@echo "synthesis of the patched rsp_bank"
+	@rm -rf $(ECO_BANK)/synth && mkdir -p $(ECO_BANK)/synth
+	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) SYNTH_DIR=$(ECO_BANK)/synth RTL_FILES="$(ECO_RTL_rsp_bank)" \
+		$(call run_synthesis,$(ECO_BANK)/synth)
+	@$(call synthesis_summary,$(ECO_BANK)/synth)
+	@cp $(ECO_BANK)/synth/rsp_bank.v $@
+
+# the ECO stage, on the routed and filled bank
+$(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages/eco.tcl flow/stages/eco_edits.tcl \
+		flow/rsp_bank/eco.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
+	$(call write_key,$(THREADS) $(VT_rsp_bank) $(LAYOUT_DONT_USE))
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/eco.key
+	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO of rsp_bank"
+	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_START=$(BUILD)/rsp_bank/final.odb \
+		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
+	@grep '^ECO:\|^eco:' $(ECO_BANK)/logs/eco.log
+$(foreach f,final.def final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb flow/stages/gds.py
+	@echo "GDS of the patched rsp_bank"
+	@$(call write_gds,$(ECO_BANK)/final.def,$@,$(call partition_gds_lefs,rsp_bank),$(call kit_gds,rsp_bank),$(ECO_BANK)/logs/gds.log)
+
+$(eval $(call partition_views,rsp_bank,$(ECO_BANK)))
+
+# The top's own layout is the base revision's; only its GDS takes the
+# patched bank.
+ECO_TOP_GDS_SOURCES := $(filter-out $(BUILD)/rsp_bank/final.gds,$(TOP_GDS_SOURCES)) $(ECO_BANK)/final.gds
+
+$(ECO)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(ECO_TOP_GDS_SOURCES) $(PARTITION_LEFS)
+	@mkdir -p $(ECO)/rsp_top/logs; echo "GDS of rsp_top with the patched rsp_bank"
+	@$(call write_gds,$(BUILD)/rsp_top/final.def,$@,$(call top_gds_lefs,$(PARTITION_LEFS)),$(ECO_TOP_GDS_SOURCES),$(ECO)/rsp_top/logs/gds.log)
+
+# equivalence of the ECO's netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BANK)/final.odb
+	@echo "equivalence of the patched rsp_bank after the ECO"
+	@rm -rf $(ECO_BANK)/equiv && mkdir -p $(ECO_BANK)/equiv/in
+	@$(call write_reference,rsp_bank,$(LIB_DIR)/fakeregfile_64x64.lib,scan_out,$(ECO_BANK)/equiv/in,$(ECO_RTL_rsp_bank))
+	@cp -r $(ECO_BANK)/synth/stages $(ECO_BANK)/equiv/in/stages
+	@python3 tools/drop_ports.py $(ECO_BANK)/final.v $(ECO_BANK)/equiv/in/net.v scan_out
+	@$(call write_equiv_job,$(ECO_BANK)/equiv,rsp_bank,$(call ss_libs,$(VT_rsp_bank)) $(LIB_DIR)/fakeregfile_64x64.lib,$(CLOCKS_rsp_bank),scan_en)
+	@$(call run_equivalence,$(ECO_BANK)/equiv)
+
+# The project's own checks on the second revision, with the patched bank's
+# netlist, RTL and sign-off results in place of the base ones
+ECO_OWN := $(BUILD)/own-checks-eco
+ECO_FLAT_SOURCE := $(ECO_OWN)/source
+ECO_PARTITION_RTL = $(ECO_SOURCE)/rtl/rsp_pkg.sv \
+	$(filter-out $(ECO_SOURCE)/rtl/rsp_pkg.sv,$(ECO_RTL_rsp_bank) $(call eco_rtl,$(RTL_rsp_cseq)))
+
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_SOURCE)/rtl.key
+	@rm -rf $(ECO_FLAT_SOURCE) && mkdir -p $(ECO_FLAT_SOURCE)
+	@ln -s $(abspath $(BUILD)/signoff/rsp_bank_eco) $(ECO_FLAT_SOURCE)/rsp_bank
+	@ln -s $(abspath $(BUILD)/signoff/rsp_cseq) $(ECO_FLAT_SOURCE)/rsp_cseq
+	@ln -s $(abspath $(BUILD)/signoff/rsp_top_eco) $(ECO_FLAT_SOURCE)/rsp_top
+	@$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) NETLIST_rsp_bank=$(ECO_BANK)/final.v \
+		CHECK_RTL_TOP="$(ECO_RTL_rsp_top)" CHECK_PARTITION_RTL="$(ECO_PARTITION_RTL)" \
+		FLAT_SOURCE=$(ECO_FLAT_SOURCE) BENCH_PLUSARGS=+eco
