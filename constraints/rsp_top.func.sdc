@@ -80,9 +80,9 @@ set_output_delay {*}$fab_mean -min 0 [get_ports {scan_out[23]}]
 # The input delay only gives the pin a clock, so that no input is left
 # without one. The bound below replaces its setup check.
 set_input_delay {*}$core_mean 0 [get_ports core_rst_n]
-# The core reset asserts asynchronously, into the reset synchronizer, the
-# fabric's core-down flag and the gates on the ready and valid outputs, and
-# is released through the synchronizer. Bounded to one core period.
+# The core reset asserts asynchronously, into the reset synchronizers (two
+# on core_clk, one on fab_clk) and the gates on the ready and valid outputs,
+# and is released through the synchronizers. Bounded to one core period.
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports core_rst_n]
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]

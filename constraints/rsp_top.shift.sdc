@@ -62,8 +62,8 @@ set_output_delay {*}$fab_mean -min 0 [get_ports {scan_out[23]}]
 # The input delay only gives the pin a clock, so that no input is left
 # without one. The bound below replaces its setup check.
 set_input_delay {*}$core_mean 0 [get_ports core_rst_n]
-# The core reset asserts asynchronously, into the reset synchronizer, the
-# fabric's core-down flag and the gates on the ready and valid outputs. In
+# The core reset asserts asynchronously, into the reset synchronizers and
+# the gates on the ready and valid outputs. In
 # test it reaches the core flops straight from the pin, and the tester holds
 # it through shift. Bounded to one shift period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]

@@ -56,12 +56,12 @@
       "+test=one_message",
       "+test=latency +then=release_collide",
       "+test=long_message +then=ready_toggle",
-      "+test=completion_burst",
+      "+test=completion_burst +then=completion_delay",
       "+test=stale_mix",
       "+test=generation_reuse",
       "+test=post_collide +then=post_overtake",
-      "+test=post_limits",
-      "+test=reset_first_access",
+      "+test=post_limits +then=core_reset_pulse",
+      "+test=reset_first_access +then=core_reset_traffic",
       "+test=reset_pending +then=fabric_reset_pulse",
       "+test=registers"
     ]

@@ -127,8 +127,7 @@ that covers the finding. Results are kept in the runs table, not here.
      - ECO script run on the first routed bank. Equivalence of the ECO netlist
        to the patched RTL. Testbench run ``out_of_range`` with the
        second-revision reference model (plusarg ``+eco``) on the patched RTL,
-       out-of-range descriptors interleaved on one row. The ECO has not been
-       made yet.
+       out-of-range descriptors interleaved on one row.
    * - DR-9
      - An 8-bit generation wrapped after 256 reuses of a slot (about 55 us
        with one-packet messages at full rate, 4 us with immediate reuse), so a
@@ -186,8 +185,8 @@ that covers the finding. Results are kept in the runs table, not here.
        the scheduler ignores the window of an ACK with either flag. The ECO
        adds the in-range term to the select that zeroes the stale window, and
        the reference model's second-revision mode expects a zero window.
-     - Testbench run ``out_of_range`` with ``+eco`` on the patched RTL. The
-       ECO has not been made yet, so this has not run.
+     - Testbench run ``out_of_range`` with ``+eco`` on the patched RTL and
+       on the ECO's netlist in the second revision's sign-off.
    * - DR-14
      - The fabric half loads the request's address and write flag at every
        address phase, also at one presented while ``fab_rst_n`` is low, which
@@ -207,6 +206,118 @@ that covers the finding. Results are kept in the runs table, not here.
        had passed at every phase before the change.
      - Testbench run ``fabric_reset_pulse``, which failed before the change
        and passes after it.
+   * - DR-15
+     - The raw ``core_rst_n`` set the fabric half's core-down flag itself,
+       and the flag feeds its own clear as well as the 2-flop synchronizer
+       ``u_down_sync``. Sign-off's crossings check took the flag as the first
+       stage of a synchronizer that feeds more than the next flop, and failed
+       on the first placed top (the top's crossings record). The top's
+       sign-off then listed the path under scheme ``other``, which the check
+       prints as not verified, so the one asynchronous path that catches a
+       short core reset had no structural check.
+     - medium
+     - The raw reset goes to a reset synchronizer on ``fab_clk``
+       (``u_regs.u_fabric.u_down_rst_sync``), which sets the flag at once and
+       lets it go two ``fab_clk`` edges after the reset ends. The raw reset
+       then reaches reset synchronizers alone, under scheme ``reset``. The
+       flag still holds until ``u_down_sync`` has shown it, so a pulse of any
+       length is seen, and ``scan_mode`` bypasses the new synchronizer as it
+       does the others. After a long reset the fabric half sees the end two
+       edges later.
+     - Crossings check of the rebuilt top with no ``other`` entry in
+       ``func``. Testbench runs ``core_reset_traffic`` (core resets alone in
+       traffic with register accesses running, and an access at the first
+       ``fab_clk`` edge after each long one) and ``core_reset_pulse`` (pulses
+       shorter than a ``fab_clk`` cycle that cut a sent read, and a read at
+       the first edge after each).
+   * - DR-16
+     - The second revision's plan did not name the context lane's write
+       enable. Read with the bank pipeline's statement that the qualifier
+       drives every write enable, an out-of-range op would write no context:
+       with a message of 4 packets, PSN 5 then PSN 3 on one row, PSN 3 would
+       complete with the errored bit clear.
+     - high
+     - The plan states that the context lane's write enable and its W and
+       last-write valids stay post or open, with no in-range term, and the
+       ECO table marks them unchanged.
+     - Testbench run ``out_of_range`` with ``+eco`` (40 errored records,
+       among them the forwarded cases), and the proof of the ECO's netlist
+       against the patched RTL.
+   * - DR-17
+     - The second revision's function was never checked at sign-off: the
+       twelve runs held no ``out_of_range`` and no run used ``+eco``.
+     - medium
+     - The second revision's sign-off adds ``+eco`` to every run and runs
+       ``out_of_range`` after ``registers``. Throughput and latency are
+       measured on both revisions.
+     - Sign-off bench check of the second revision's bank and top, also in
+       CI.
+   * - DR-18
+     - The ECO put the PSN compare and two more gates in front of the
+       register that zeroes the window, and one more gate on the lanes'
+       write enables, on the R stage's critical path, with no slack figure.
+       A first trial missed setup by 70 ps.
+     - medium
+     - The window is zeroed in M, by a gate between the stale register and
+       its buffers, from two registers. The compare is three low-threshold
+       gates, the last repeated for each pair of lanes.
+     - Sign-off slack check of the second revision's bank (+8.0 ps in the
+       trial, on ``u_lane3.m_write``).
+   * - DR-19
+     - The frozen table of the second revision left out the SRAMs, which the
+       requirements freeze with pins, outline and clock tree.
+     - low
+     - The table keeps the place of every base cell, SRAMs included, with
+       the new flop and the six gates that the ECO removes excepted.
+     - Sign-off frozen check of the second revision's bank.
+   * - DR-20
+     - In the second revision a descriptor with PSN 10 of a 10-packet message
+       met both the new-packet and the out-of-range conditions of the
+       interface specification.
+     - low
+     - The new-packet and open-slot duplicate rows require a PSN below the
+       expected count in the second revision.
+     - Testbench run ``out_of_range`` with ``+eco`` (71 descriptors with a
+       PSN equal to the count).
+   * - DR-21
+     - The plan proved the ECO's netlist only against the synthesized
+       patched RTL, where the requirements ask for a proof against the
+       changed RTL.
+     - low
+     - The ECO's netlist is also proved equal to the patched RTL itself.
+     - ``make eco-equiv`` and sign-off's rtl check of the second revision.
+   * - DR-23
+     - The completion delay bound of 48 cycles rested on an estimate of
+       about 37 that was said to leave out the cycles in which a release
+       read turns the sequencer input away. No run came near it: the
+       longest delay in the twelve runs was the uncontended 8.
+     - low
+     - The worst case is derived in the plan (Loops and latency): no
+       refusal can come after the completing ACK, and the buffers bound what
+       is ahead, so 34 cycles. The interface specification states 34, the
+       testbench checks 34, and ``completion_delay`` backs the report path
+       up in every bank. The bound is not shown to be reachable.
+     - Testbench run ``completion_delay`` (24 to 28 cycles), which fails on
+       a report merge that grants every other cycle.
+   * - DR-24
+     - Two bank mutants (``u_issue``'s ``r_lane_select`` and
+       ``r_same_row_w`` loaded in every cycle) were kept on a reading of the
+       RTL only.
+     - low
+     - None in the design. A cycle-by-cycle comparison of bank 0 with each
+       mutant over the twelve runs found no difference at any bank port,
+       valid or not. Only the SRAM write data differs, while the write
+       enable is low. They stay listed.
+     - The comparison run (outside the repository), recorded in the plan's
+       Testbench runs.
+   * - DR-25
+     - The README gave the top's own cells as an area, so the block's cell
+       count against the requirements' 113,000 could not be read.
+     - low
+     - Placed cells are counted at every level, by kind, and summed for the
+       block.
+     - ``scripts/cell_kinds.py`` on the final layouts, in the README's
+       target table.
 
 Model findings
 --------------

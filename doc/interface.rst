@@ -181,12 +181,12 @@ they leave the ingress.
      - as stored
      - duplicate
    * - duplicate, open slot
-     - slot open, generation matches, bit already set
+     - slot open, generation matches, bit already set (second revision: PSN below the expected count)
      - none
      - as stored
      - duplicate
    * - new packet
-     - slot open, generation matches, bit not set
+     - slot open, generation matches, bit not set (second revision: PSN below the expected count)
      - bit set, received count + 1
      - after setting
      - none
@@ -296,10 +296,11 @@ Re-posts to open slots, which hosts never send, are the exception given in
 Where requests meet.
 The completion port delivers one completion per cycle when the completions
 are ready in CSN order. While ``cpl_tready`` stays high, the next completion in
-CSN order transfers at most 48 cycles after the later of two handshakes: the
+CSN order transfers at most 34 cycles after the later of two handshakes: the
 ACK of the descriptor that completed its message, and the completion before
 it. This holds under any traffic, because the banks take turns at the report
-merge. Without contention the design takes 8.
+merge and the sequencer takes every report while it waits for that one.
+Without contention the design takes 8.
 
 Without contention, the ACK handshake comes at most 10 cycles after the
 descriptor's handshake. The design takes exactly 8, whatever the descriptor's
@@ -324,7 +325,10 @@ A reset of the core domain alone drops every message, ACK and completion in
 flight, makes every slot idle, empties the ring, sets the next CSN to 0 and
 clears every counter. Descriptors of messages posted before it are stale
 afterwards. The fabric half keeps running, and register accesses behave as
-given in Registers.
+given in Registers. It learns of the core reset through a reset synchronizer
+on ``fab_clk`` that ``core_rst_n`` sets at once, so it sees a reset of any
+length, also a pulse shorter than a ``fab_clk`` cycle. It sees the reset end
+within seven ``fab_clk`` cycles after ``core_rst_n`` rises.
 
 ``fab_rst_n`` is the AHB-Lite bus reset, released synchronously to
 ``fab_clk``. It resets the slave and its half of the handshake
@@ -396,9 +400,9 @@ software must not rely on them. The handshake needs ``core_clk`` to run at
 least as fast as ``fab_clk``, because the fabric half takes seven quiet cycles
 of the acknowledge as proof that no acknowledge is still on its way.
 
-Core reset. The fabric half learns of a core reset through a flag that the
-raw ``core_rst_n`` sets asynchronously, so even a pulse shorter than a
-``fab_clk`` cycle is seen. Register accesses around a core reset end as
+Core reset. The fabric half learns of a core reset through a reset
+synchronizer on ``fab_clk`` that ``core_rst_n`` sets at once and that sets
+a flag, so even a pulse shorter than a ``fab_clk`` cycle is seen. Register accesses around a core reset end as
 follows:
 
 * An access whose request had been sent to the core half ends with ERROR as
@@ -418,9 +422,12 @@ follows:
   taken effect. If it did, it took effect within the first few ``core_clk``
   cycles after the core left reset.
 
-These rules hold for a core reset that keeps ``core_rst_n`` low for at least
-one ``core_clk`` cycle. A shorter pulse still resets the core domain, but an
-access in the fabric cycle after it may end with ERROR.
+These rules hold for a core reset during which ``fab_clk`` rises, as in
+every reset of two ``fab_clk`` cycles or more. After a shorter pulse, which
+still resets the core and is still seen by the fabric half, an access whose
+address phase comes at the first rising edge of ``fab_clk`` after it may end
+with ERROR, because its request can go out before the fabric half has seen
+the pulse.
 
 Handshake after a reset. After a reset of either domain, that domain's half
 of the handshake waits until the other half's handshake signal is idle before

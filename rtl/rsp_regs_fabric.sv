@@ -1,8 +1,9 @@
 // AHB-Lite slave and the fabric half of the register handshake. Each word
 // access raises req with its address, write flag and write data held, and ends
-// OKAY on the core's acknowledge. A flag set asynchronously by the raw core
-// reset turns a waiting or new access into ERROR instead. After its own reset,
-// or after giving up a request, this half keeps req low until ack has stayed low.
+// OKAY on the core's acknowledge. A core reset, caught by a reset synchronizer
+// on fab_clk, sets a flag that turns a waiting or new access into ERROR
+// instead. After its own reset, or after giving up a request, this half keeps
+// req low until ack has stayed low.
 module rsp_regs_fabric (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -64,10 +65,17 @@ module rsp_regs_fabric (
   logic        access_start;
   logic        unused;
 
-  // The flag is cleared only after the synchronizer has shown it, so no core
-  // reset pulse is missed. scan_mode holds off the raw reset so that the flag
-  // shifts like any other flop.
-  assign down_set_n = core_arst_n | scan_mode;
+  // The raw core reset reaches only this synchronizer, which sets the flag at
+  // once and releases it two fab_clk edges after the reset ends. The flag is
+  // cleared only after u_down_sync has shown it, so no core reset pulse is
+  // missed.
+  rsp_reset_sync u_down_rst_sync (
+    .clk       (fab_clk),
+    .arst_n    (core_arst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (down_set_n)
+  );
+
   assign down_clear = core_down && state == SETTLE;
 
   always_ff @(posedge fab_clk or negedge down_set_n) begin

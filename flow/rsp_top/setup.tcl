@@ -76,7 +76,7 @@ set reset_sync_box 6.0
 
 # The scan bypasses of the reset synchronizers are kit cells in the RTL, and
 # repair must neither rebuild nor merge them.
-set kept_cells {u_core_rst_sync.u_bypass u_east_rst_sync.u_bypass}
+set kept_cells {u_core_rst_sync.u_bypass u_east_rst_sync.u_bypass u_regs.u_fabric.u_down_rst_sync.u_bypass}
 
 # setup repair after detailed placement
 set setup_margin 20
