@@ -15,10 +15,17 @@ ci-lock:
 ci-docs:
 	for doc in doc/*.rst tools/README.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
-# testbench, design description and lock at each level, each in its own folder
-ci-signoff:
+# testbench, design description and lock at each level, each in its own
+# folder, and of the second revision at the levels that it changes
+ECO_CONFIGS := rsp_bank_eco rsp_top_eco
+CI_ECO_CHECKS ?= lock,design,bench
+
+ci-signoff: eco-designs
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
+	done
+	for config in $(ECO_CONFIGS); do \
+		signoff run signoff/$$config.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/$$config || exit 1; \
 	done
 
 # constraints and taps: the bank on the DEF that CI placed, the others on
@@ -28,17 +35,21 @@ ci-early: $(BUILD)/rsp_bank/global_place.odb $(BUILD)/rsp_cseq/synth.v $(BUILD)/
 	signoff run signoff/rsp_cseq.toml --early $(BUILD)/rsp_cseq/synth.v --out $(CI_OUT)/rsp_cseq.early
 	signoff run signoff/rsp_top.toml --early $(BUILD)/rsp_top/synth.v --out $(CI_OUT)/rsp_top.early
 
-# Every level to GDS, then the sign-off command at each level and the
-# project's own checks; outside CI. Every step runs, and the target fails at
-# the end if any of them failed. The sign-off runs write their figures to
-# runs/signoff.csv.
+# Both revisions to GDS, the sign-off command at each level of both, the
+# project's own checks on both and the hand-off views; outside CI. Every
+# step runs, and the target fails at the end if any of them failed. The
+# second revision's top needs its bank's run, so the order is fixed. The
+# sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS := $(LEVELS) $(ECO_CONFIGS)
 .PHONY: signoff
-signoff: final top-final
+signoff: final top-final eco eco-views eco-top-gds eco-designs
 	@failed=""; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
