@@ -286,15 +286,56 @@ cycles, which is 0.96 Gpps and below 1.19 (see the design review, DR-3), so
 ``DEPTH`` is never set below 8. How 12 was chosen is given in Size.
 
 Completion delay. The interface specification bounds the wait of a
-completion at 48 cycles while ``cpl_tready`` stays high. The report of the
-ACK that completes a message finds at most five reports of its own bank
-ahead of it, and the report merge serves the banks in turn, so at most three
-reports of other banks pass between two of its own. With about 12 edges from
-the merge to the completion port, that comes to about 37 cycles. The estimate
-leaves out the cycles in which a release read turns the sequencer input
-away, and the bound is not proved. The testbench checks it in every run, and
-``release_collide`` drives the case in which reports of one bank back up
-behind a busy record SRAM.
+completion at 34 cycles while ``cpl_tready`` stays high. We count from edge
+t, the later of the ACK handshake of the descriptor that completed the
+message and the handshake of the completion before it. The report was pushed
+into its bank's report FIFO together with that ACK, so at least three edges
+before t.
+
+Between t and the write of the report's record, no release read can turn
+the sequencer input away. The release reads records in CSN order and waits
+for this one, and the record before it was read at least five edges before
+its own completion handshake. A read turns the input away only when the
+report at its head belongs to the SRAM being read and that SRAM's holding
+register is full, and only for one cycle, because the next read goes to
+another SRAM. The last such cycle is at least four edges before t, and the
+skid buffers between the report merge and the sequencer have emptied their
+second entries within three edges of it. From t on, the sequencer takes a
+report and the merge grants one at every edge. Reports turned away earlier
+have only filled buffers, and these bound what is ahead of the report:
+
+* at most five of its own bank, three in the report FIFO and two in the
+  bank's skid buffer in the report merge,
+* at most three of other banks before each grant of its own bank, because
+  the merge serves the banks in turn and the report's bank does not run
+  empty before the report wins.
+
+So the report wins the merge by the 24th grant after t. From its grant it
+takes nine edges to the completion handshake:
+
+==== =============================================================
+Edge Register that takes the report or its record
+==== =============================================================
+g    report merge output register
+g+1  sequencer input register
+g+2  record SRAM write and the flag set request
+g+3  release window
+g+4  release read
+g+5  read data
+g+6  release output register
+g+7  completion port input buffer
+g+8  completion port register
+g+9  completion handshake
+==== =============================================================
+
+It takes one edge more when the SRAM's holding register still holds the
+report before it. The worst case is therefore t + 24 + 10, 34 cycles, and
+without contention the report is granted at t - 1 and the completion
+transfers at t + 8. The count is not tight, because five reports ahead and
+three other grants before the first of its own cannot both hold at t. The
+testbench checks the bound in every run, and ``completion_delay`` backs the
+report path up in every bank as the oldest message completes. It measures
+28 cycles.
 
 Posts. A post costs its bank one op cycle. It takes the first cycle in which
 no descriptor goes to its bank. If no such cycle comes within 16 cycles, the
@@ -357,10 +398,10 @@ There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and
 ``scan_mode`` are low. In ``shift`` the tester drives both clock ports at
 200 MHz with ``scan_en`` and ``scan_mode`` high. Crossings between the clocks
 are 2-flop synchronizers (``rsp_sync2``) with qualified data words, and they
-exist only in the register handshake and in the flag by which a core reset
-reaches the fabric half. The handshake needs ``core_clk`` to run at least as
-fast as ``fab_clk``, which holds in both modes (see the interface
-specification, section Registers).
+exist only in the register handshake. A core reset reaches the fabric half
+through a reset synchronizer on ``fab_clk`` (see below). The handshake needs
+``core_clk`` to run at least as fast as ``fab_clk``, which holds in both
+modes (see the interface specification, section Registers).
 
 ``core_rst_n`` asserts asynchronously and is released by ``u_core_rst_sync``
 two ``core_clk`` edges after it rises. A second synchronizer,
@@ -380,9 +421,31 @@ ingress has left reset.
 The skid buffers inside the merges and at the partition inputs show ready
 while in reset. This is safe because every unit that sends into them leaves
 reset at the same edge as the buffer, so no sender can offer a beat to a
-buffer that is still in reset. The raw ``core_rst_n`` also sets the fabric
-half's core-reset flag asynchronously, so that the fabric half sees a reset
-pulse of any length.
+buffer that is still in reset.
+
+The fabric half learns of a core reset through a third synchronizer of the
+same kind, ``u_regs.u_fabric.u_down_rst_sync`` on ``fab_clk``, so the raw
+``core_rst_n`` reaches reset synchronizers and nothing else. Its output sets
+the fabric half's core-down flag at once and lets it go two ``fab_clk`` edges
+after ``core_rst_n`` rises. The flag holds until the fabric half has seen it
+through the 2-flop synchronizer ``u_down_sync``, so a reset pulse of any
+length is seen, also one that falls between two ``fab_clk`` edges. The flag
+is set at any time, so only ``u_down_sync`` reads it.
+
+For example, a pulse of 0.6 ns between two rising edges of ``fab_clk``
+clears the synchronizer's flops and sets the flag at once. ``u_down_sync``
+takes the flag at the next edge, and its output rises at the second, which
+is also the edge at which the synchronizer lets the flag go. The handshake
+acts on the reset at the third edge, the flag is cleared at the fourth, and
+the output of ``u_down_sync`` falls at the sixth. After a long reset the
+flag is cleared at the third edge after ``core_rst_n`` rises and the output
+falls at the fifth, two edges later than when the raw reset set the flag
+itself. An access whose address phase comes at the first edge after a pulse
+within which ``fab_clk`` did not rise sends its request at the second edge,
+before the handshake has seen the pulse, and then ends with ERROR. After a
+reset during which ``fab_clk`` rose, and ``u_down_sync`` could take the flag
+at that edge, its output is high before such an access could send its
+request. Every reset of two ``fab_clk`` cycles or more is of that kind.
 
 ``fab_rst_n`` is the AHB bus reset, released synchronously to ``fab_clk`` by
 the system. It resets the slave and the request of the handshake
@@ -410,10 +473,11 @@ top, ``fab_clk`` flops    1        ``scan_in[23]``
 ``scan_out`` uses the same indices. No chain mixes ``core_clk`` and
 ``fab_clk`` flops, and no chain ends on a synchronizer's first stage, whose
 value may not have settled. The slave's flops that ``fab_rst_n`` resets
-asynchronously, and the core-reset flag, have no scan version in the kit and
-stay off the chains, so chain 23 holds the other ``fab_clk`` flops. Each
-partition's chains reach top ports directly, with no top flop between.
-``scan_mode`` makes the reset synchronizers pass their pin straight through
+asynchronously, the core-down flag and the flops of the three reset
+synchronizers have no scan version in the kit and stay off the chains, so
+chain 23 holds the other ``fab_clk`` flops. Each partition's chains reach
+top ports directly, with no top flop between. ``scan_mode`` makes the reset
+synchronizers pass their pin straight through, also to the core-down flag,
 and turns on the test enables of the clock gates. The bypass is an AO22 kit
 cell instantiated in the synchronizer, because synthesis had merged a plain
 mux into a form in which the raw reset reached every load in functional
@@ -439,10 +503,14 @@ complete an access only on an acknowledge that rose during its own request.
 bank run out of report entries with ACK entries free.
 
 Sign-off runs every test below except ``out_of_range``. It allows twelve
-runs, so ``post_overtake``, ``ready_toggle``, ``fabric_reset_pulse`` and
-``release_collide`` follow ``post_collide``, ``long_message``,
-``reset_pending`` and ``latency`` in the same run (plusarg ``+then``), each
-after a reset of both domains.
+runs, so ``post_overtake``, ``ready_toggle``, ``fabric_reset_pulse``,
+``release_collide``, ``core_reset_traffic``, ``core_reset_pulse`` and
+``completion_delay`` follow ``post_collide``, ``long_message``,
+``reset_pending``, ``latency``, ``reset_first_access``, ``post_limits`` and
+``completion_burst`` in the same run (plusarg ``+then``), each after a reset
+of both domains. The second revision's
+sign-off adds ``+eco`` to every run and runs ``out_of_range`` after
+``registers``, so the last run must keep a single test.
 
 ====================== =====================================================================
 Run                    What it shows
@@ -471,6 +539,12 @@ release_collide        reports for one record SRAM back to back in CSN order whi
                        back up into one bank, which runs out of report entries while its ACKs
                        still leave. A message of the next bank completes meanwhile, and its
                        report must pass the report merge in its turn
+completion_delay       the oldest message completes in bank 3 while 119 records stream out
+                       and one-packet messages, all with CSNs in its record SRAM, complete
+                       on every bank, so every release read turns their reports away and the
+                       report path backs up in every bank. Its completion must come within
+                       34 cycles of its ACK, and the longest of the six trials must be at
+                       least 26
 ready_toggle           ``ack_ready`` and ``cpl_tready`` with single-cycle drops, alternation,
                        long stalls, and stalls of 1 to 24 cycles in turn so that a release
                        falls in the cycle in which each buffer fills, under traffic on every
@@ -482,27 +556,69 @@ fabric_reset_pulse     ``fab_rst_n`` pulses of one and three cycles at every off
                        a read, then a read of another register at once, at nine phases of
                        ``fab_clk`` against ``core_clk`` and two clock ratios (DR-14)
 registers              every register, illegal sizes, transfer types and a clock ratio near 1
+core_reset_traffic     core resets alone, from pulses shorter than a ``fab_clk`` cycle to 150
+                       ``core_clk`` cycles, at random instants in traffic, with reads and CLEAR
+                       writes back to back on the bus. After each long one a read takes the
+                       first ``fab_clk`` edge after the release (DR-15)
+core_reset_pulse       core reset pulses of 0.25 to 1.62 ns, shorter than a ``fab_clk`` cycle.
+                       Each first cuts a read just after its request went out, which must end
+                       with ERROR, and then ends at one of eight points of a ``fab_clk`` cycle
+                       with a read of the descriptor count at the first edge after it (DR-15)
 out_of_range           PSNs at or beyond the expected count back to back with live ones on one
-                       row. With ``+eco`` the model expects the second revision, in which each
-                       such descriptor is ACKed with the out-of-range flag and a zero window,
-                       counts nothing and marks its record errored (DR-8, DR-13). That mode
-                       needs the patched RTL, and the base design fails it.
+                       row. Each bank first gets messages of 1 and 2 packets with
+                       out-of-range PSNs before and after they complete, PSN 255 with counts
+                       of 255 and 256, and a 40-packet message at full rate with
+                       out-of-range PSNs one to three cycles from live ones, every one of
+                       which must be ACKed 8 cycles after its handshake. With ``+eco`` the
+                       model expects the second revision, in which each such descriptor is
+                       ACKed with the out-of-range flag and a zero window, counts nothing
+                       and marks its record errored (DR-8, DR-13). That mode needs the
+                       patched RTL, and the base design fails it.
 ====================== =====================================================================
 
 The one offset of 0 to 20 that ``post_overtake`` cannot meet in each chain is
 the cycle in which the waiting post takes its sixteenth cycle, because the
 receive port is not ready then. ``fabric_reset_pulse`` failed on the RTL
-as frozen, which led to the one change after the freeze (see RTL freeze and
+as frozen, which led to the first change after the freeze (see RTL freeze and
 DR-14).
 
+The two core reset runs judge each register access by when it met a core
+reset. It must end OKAY with its data unless its address phase came while
+``core_rst_n`` was low, a core reset came before its response, or its
+address phase was the first ``fab_clk`` edge after a pulse within which
+``fab_clk`` did not rise (see Clocks, modes and resets). Both runs count the
+accesses at the first edge after a reset and fail if too few were made. A
+pulse that the fabric half missed would leave the cut read without an
+answer. Both runs passed on the RTL before the change of DR-15, whose flag
+was set by the raw reset itself, and both fail on a copy whose flag is set
+through a plain 2-flop synchronizer of ``core_rst_n``, which misses a pulse
+between two edges.
+
+The bench counts the second revision's cases at each descriptor's handshake,
+from the model's slot before it and the ACK it is owed, and at each
+completion beat: a PSN equal to the count and above it, PSN 255 of 256,
+a count of 1 completed and out of range, an out-of-range PSN repeated and
+one after its message completed, live ops one, two (same lane) and three
+cycles behind an out-of-range op of their row, an out-of-range op right
+behind a live one, and errored records. ``out_of_range`` prints the counts
+and, with ``+eco``, fails if any case was not met. Under ``+eco`` the other
+runs draw a packet that must count below its message's count, since the
+second revision counts no other. The base runs draw the same numbers as
+before, so they are unchanged.
+
 Every mutant that sign-off drew at the three levels is caught by these
-runs except two in the bank. Both hold ``u_issue``'s ``r_lane_select`` or
-``r_same_row_w`` open in every cycle instead of loading it only when an op
-issues. The registers then change in bubble cycles, but in those cycles
-``r_valid`` is low, so the lanes write nothing, the M stage pushes no ACK and
-no report, and no forwarding path takes the value. By this reading of the
-RTL no output can show them. Sign-off's own proof did not decide them within
-its time, and no other proof was run, so they stay listed as survivors.
+runs except two in the bank. Both load ``u_issue``'s ``r_lane_select`` or
+``r_same_row_w`` in every cycle instead of only when an op issues. The
+registers then change in bubble cycles, in which ``r_valid`` is low, so no
+lane or context write happens, the M stage pushes no ACK and no report, and
+no forwarding path takes the value. What changes is the write data at the
+SRAM pins while their write enable is low: the lane SRAMs' in the M cycle of
+a bubble and the context SRAM's in its W cycle. The SRAMs ignore it, and the
+base design itself drives unknown data there at times. A cycle-by-cycle
+comparison of bank 0 with each mutant over the twelve runs found no
+difference at any bank port. Sign-off's proof counts the SRAM pins as
+outputs, so it does not clear these two, and no test at the ports can catch
+them.
 
 Floorplan
 ---------
@@ -929,47 +1045,150 @@ sequencer these were 99, 85 and 68 (the partition clock-tree and routing
 records). The top's records give its own cells as 3,081 um² in top-route-7
 (the runs record), with taps and without fill, but not their count.
 
-The sign-off limits hold planned sizes of 40,000 cells for the bank, 38,000
-for the sequencer and 28,000 for the top, twice the estimates above and about
-3.7 times the placed bank. These limits are locked, and the project does not
-change them. The difference between them and the corrected sizes stays
-listed as an open item.
+The sign-off limits set ``cells`` to 16,400 for the bank, 15,600 for the
+sequencer and 28,000 for the top, twice the corrected planned sizes (and, at
+the top, twice its own estimate). This figure is a ceiling, not a planned
+size: sign-off holds the synthesized cells to at most 1.5 times it.
 
 Second revision (ECO)
 ---------------------
 
 In the next transport revision a descriptor whose PSN is at or beyond its
 message's expected count sets no bit and does not count. It is ACKed with the
-out-of-range flag and sets the errored bit, which marks the completion record.
-Both revisions ship. Only the bank changes, by about 60 gates and 3 flops
-around the bitmap write enables and the received counter.
+out-of-range flag and a zero window, and it sets the context's errored bit,
+which marks the completion record. Both revisions ship. Only the bank
+changes.
 
 The base design carries everything else from its first netlist: the
 out-of-range flag in the ACK path, and the errored bit through the context
-forwarding, the report, the sequencer and the record. In the bank the in-range
-term (``r_in_range`` in the context lane) joins the write qualifier of the
-bitmap lanes, which gates both their SRAM writes and their forwarding, so an
-out-of-range descriptor that sets no bit also forwards none. The same term gates the count
-enable and sets the errored bit in the check stage (``out_of_range``). The
-context write of an out-of-range descriptor on an open slot still happens, so
-that the errored bit is stored. Because that op stays qualified, its lane
-word in M already has the packet's bit set, and an ACK built from it would
-report a bit that was never written. An out-of-range ACK therefore carries a
-zero window, as a stale ACK does, and the ECO adds the in-range term to the
-select that zeroes the stale window (see the design review, DR-13). The
-out-of-range flag is constant zero in the
-base bank, so synthesis must keep its four registers in the ACK FIFO. If they
-were removed, the ECO would need four new flops there, more than the change
-allows.
+forwarding, the report, the sequencer and the record (see the design review,
+DR-8). The change is a patch to three bank files, applied by make to a copy of
+the RTL, and an ECO script that makes the same change in the routed base
+bank.
 
-The ECO is a script on the routed base database, with the RTL change as a
-patch that make applies to a copy. Macros, pins, outlines and the clock tree
-stay frozen. At most 200 cells per partition are added or moved, and new flops
-join existing clock leaves and scan chains. The bank keeps room for new cells
-in the three places the change touches: the lanes, the context lane and the
-output FIFOs. The ECO has its own sign-off configuration with the same limits
-and a table of what stays frozen, and its netlist is proved equivalent to the
-patched RTL. It is first tried on the first routed base database.
+Outcomes
+~~~~~~~~
+
+An op is out of range when its slot is open, its generation matches and
+{0, PSN} is not below the expected count, all read from the context word as
+forwarded in R. A done slot is never out of range, so a late packet of a
+completed message is a duplicate as before, whatever its PSN. The table
+gives what each case shows in the second revision. Cases not listed behave
+as in the base revision.
+
+============================== ========================================================================
+Case                           Result
+============================== ========================================================================
+PSN = expected count           out of range: flag set, window zero, no bit, no count, errored set
+PSN > expected count           the same
+PSN 255, expected count 256    in range: a new packet or a duplicate as in the base revision
+expected count 1, PSN 0        in range; completes the message
+expected count 1, PSN 1 to 255 out of range
+duplicate of such a PSN        out of range again (its bit was never set, so never a duplicate)
+same row, back to back         the next op reads the forwarded word: no bit from the out-of-range op,
+                               errored set, count unchanged; no stall
+after the message completed    done slot: duplicate flag, the stored window, nothing changes
+stale slot or generation       stale as before, never out of range
+completion record              errored bit 59 set if any out-of-range op reached the open slot
+============================== ========================================================================
+
+The errored bit is sticky until the slot's next post clears it. A message
+still completes when its in-range packets arrive, so an out-of-range packet
+never blocks completion.
+
+RTL change
+~~~~~~~~~~
+
+Every term is decided in R and registered into M, where the base design
+decides its qualifier.
+
+* ``r_in_range`` in the context lane becomes {0, PSN} < expected count, from
+  the forwarded context word. The PSN comes from the op register.
+* The bitmap lanes' write qualifier ``r_qualified`` (open and in range) gates
+  their writes and their forwarding, so an out-of-range op writes no bit and
+  forwards none. It also reaches ``m_qualified``, which stops the count. Both
+  are computed for every op, posts included, and only a descriptor's are
+  used.
+* The context lane's own write enable stays post or open, with no in-range
+  term, and so do its W and last-write valids. An out-of-range op therefore
+  writes its context, the errored bit is stored, and the next op of the row
+  gets it through the context forwarding.
+* A new register ``m_out_of_range`` takes open and not in range. It is the
+  ACK's out-of-range flag, zeroes the ACK window together with ``m_stale``,
+  and sets the errored bit of the next context word for a descriptor.
+* The count enable drops its out-of-range term, since an out-of-range op is
+  never qualified, and the report's errored bit is taken from the context read
+  in M. A report is pushed only by the op that completes its message, which
+  is in range, so that bit is the stored one.
+
+The patch adds one flop. The last point keeps the change away from the
+received counter and the report FIFO, which synthesis had merged with other
+logic.
+
+ECO
+~~~
+
+The ECO works on the routed, filled and signed-off base bank. It finds every
+object by its RTL register name and changes only the next-state logic of the
+registers whose function changes.
+
+========================================= ==========================================================
+Register                                  New next state, from the old one
+========================================= ==========================================================
+``u_lane0`` to ``u_lane3.m_write``        old and (post or in range)
+``u_ctx.m_qualified``                     old and in range
+``u_ctx.m_out_of_range`` (new)            open and not in range, where open is the old next state
+                                          of ``m_qualified``
+``u_ctx.m_write``, ``w_write``,           unchanged
+``w2_write``
+``u_ctx.w_context[46]``                   old or (descriptor in M and out of range)
+``u_ctx.m_context[46]``                   old or (M forwarding and descriptor in M and out of range)
+ACK FIFO, window, 256 registers           unchanged logic, with the stale register's output
+                                          replaced by stale or out of range
+ACK FIFO, out-of-range flag, 4 registers  a copy of the ECN bit's FIFO logic, reading the new
+                                          register instead of the op's ECN bit
+========================================= ==========================================================
+
+The window's select is a gate on the stale register's output, between the
+register and the buffers that take it to the 64 window bits, so it adds one
+gate to an M-stage path that starts at two registers. The stale flag's own
+FIFO logic is moved back to the register's output.
+
+The compare reads the PSN from the op register's outputs and the expected
+count from the D pins of the context register, which take the forwarded
+word. The expected bits arrive last, about 650 ps after the clock at the
+slow corner when an op follows a post of its row, so they pass only three
+low-threshold gates: a bit term, a group of three bits and the last group,
+which is repeated for each pair of lanes and for the context lane. The
+lanes' write enables then take one gate more than in the base design. In a
+trial run the bank's worst setup slack went from +24.5 ps (on a report FIFO
+path) to +8.0 ps, on ``u_lane3.m_write``, and hold stayed at +15.6 ps.
+
+The new cells start at the centre of the pins they connect, and the
+legalizer places them with every other cell held. The new flop is clocked
+from the clock leaf of ``m_qualified`` and joins its scan chain just behind
+it. Only the changed nets are routed again. The fillers under new cells are
+removed, the others keep their places and names, and the gaps left are
+filled again. The base layout has no spare cells, and none were needed: in
+the first trial every new cell found a place within 2 um of its start and
+no other cell moved. The ECO adds 51 cells and removes 6, against the limit
+of 200 added or moved, and the sequencer and the top's own logic do not
+change.
+
+The patched RTL is synthesized as the reference for the register names and
+for sign-off's netlist comparison, and the ECO's netlist is also proved
+equal to the patched RTL itself. Its cones are not copied whole: the
+expected count passes through the context forwarding multiplexers, and
+copying them would have added those too.
+
+The second revision has its own sign-off configuration with the same limits.
+Its frozen table holds ports, pins, pin order, outline, clock tree and the
+place of every base cell, the SRAMs included, against the base bank, with
+the new flop and the six removed gates excepted, and its goal is at most 200
+cells added or moved. Its testbench runs add ``+eco`` to every run and chain
+``out_of_range`` behind ``registers``, and the throughput and latency runs
+are measured on both revisions. The top's second revision is the base top's
+database with the second revision's bank views and GDS.
 
 RTL freeze
 ----------
@@ -982,10 +1201,25 @@ in CI at every level. At the freeze the testbench reached 743 of 743 lines and
 whole sign-off runs passed their coverage and mutant checks, and CI's mutant
 checks passed at every level.
 
-After the freeze the RTL changed once, for the failing run
-``fabric_reset_pulse`` (DR-14). The fabric half of the register handshake
-now loads the request's address and write flag when the request starts,
-from registers that the address phase loads, so that a transfer seen during
-a fabric reset cannot change a request that the core may still take. It
-adds eleven flops to the top's fabric domain and leaves the partitions as
+After the freeze the RTL changed twice. The first change was for the
+failing run ``fabric_reset_pulse`` (DR-14). The fabric half of the register
+handshake now loads the request's address and write flag when the request
+starts, from registers that the address phase loads, so that a transfer seen
+during a fabric reset cannot change a request that the core may still take.
+It adds eleven flops to the top's fabric domain and leaves the partitions as
 they were.
+
+The second change was for the crossings check of the top (DR-15 and the
+top's crossings record). The raw ``core_rst_n`` set the fabric half's
+core-down flag itself, and the flag feeds its own clear as well as
+``u_down_sync``, so the check could not take the path as a synchronizer and
+the top's sign-off listed it under scheme ``other``, as not verified. The
+raw reset now goes to a reset synchronizer on ``fab_clk``
+(``u_regs.u_fabric.u_down_rst_sync``, the project's ``rsp_reset_sync``),
+whose output sets the flag, so the raw reset reaches reset synchronizers
+alone and the top's sign-off lists it under scheme ``reset``. The change adds
+two flops and one AO22 kit cell to the top's fabric domain, none of them on
+a chain, and leaves the partitions as they were. A core reset is seen two
+``fab_clk`` edges longer after a long reset. The runs ``core_reset_traffic``
+and ``core_reset_pulse`` were added for it, and the top's coverage stayed at
+every line and branch (747 and 326).
