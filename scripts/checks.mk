@@ -201,4 +201,8 @@ test-own-checks:
 	@echo "hand-off inputs, a sign-off run on another layout"
 	@$(call expect_status,1,python3 scripts/handoff_inputs.py --revision case --list $(TEST_OWN)/handoff_inputs.txt \
 		--verdicts PASS --read tests/cases/handoff_signoff_report.json=tests/cases/pin_order_off_edge.def)
+	@echo "cell kinds, a cell that no rule takes"
+	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
+	@echo "cell kinds, no layout"
+	@$(call expect_status,2,python3 scripts/cell_kinds.py tests/cases/no_such_layout.def > $(TEST_OWN)/cell_kinds_none.txt)
 	@echo "test-own-checks: every check failed on its bad input, as it must"

@@ -145,8 +145,13 @@ foreach {sync ports} $reset_sync_ports {
         [microns [lindex $box 0]] [microns $y]]
 }
 
+# The timing-driven pass weights nets by slack but keeps no buffers of its
+# own. Its buffers went in while the cells still lay bunched, and setup
+# repair took half of them out again. repair_design below buffers the
+# placed wires.
 estimate_parasitics -placement
-global_placement -density $place_density -timing_driven -routability_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental \
+    -keep_resize_below_overflow 0
 
 # Repair may put repeaters into the channels from here on.
 foreach blockage [$block getBlockages] {
