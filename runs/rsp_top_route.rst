@@ -112,3 +112,146 @@ traced the metal to the cells' pins and did not look inside the
 partitions. The partitions' power and IR drop are what their Liberty views
 state, so those figures are estimates. The top is timed through the
 partitions' views, not flat.
+
+Cells of the top by kind
+------------------------
+
+The top's own cells grow from 13,070 in synthesis to 21,715 in the
+signed-off netlist. ``scripts/cell_kinds.py`` counts a level's cells by kind
+from the instance names in its final DEF. Each kind is tied to the step that
+names the cells it puts in (the rules are listed in the script), and a cell
+that no rule takes stops the count with exit 1 (``tests/cases/cell_kinds_unknown.def``,
+whose ``_2210_`` carries a repair's source and ``net88_split`` no known
+name). A file that cannot be read gives exit 2. On the base revision,
+rebuilt from commit cc0cbb7:
+
+=========================== ======= ======== ========
+Kind                        rsp_top rsp_bank rsp_cseq
+=========================== ======= ======== ========
+logic                       13,064  8,416    7,530
+logic rebuilt by repair     0       76       0
+port buffers                414     4        62
+scan buffers                91      91       53
+clock buffers and inverters 250     138      104
+channel repeaters           131     0        0
+slew and load buffers       3,642   0        3
+timing buffers              3,843   439      799
+hold buffers                272     572      219
+SRAM hold buffers           0       848      272
+placed cells                21,707  10,584   9,042
+ties                        8       320      17
+taps and end caps           4,992   1,694    2,058
+fill                        788,851 62,600   101,677
+=========================== ======= ======== ========
+
+Placed cells and ties together are the counts of the final netlists in the
+target table (21,715, 10,904 and 9,059).
+
+Hold buffers are 1.3% of the top's cells, so they do not explain the
+growth. Nearly all of it is buffering by three repair steps: 3,843 timing
+buffers, 3,642 slew and load buffers and 131 long-wire repeaters. The
+kinds name the step, not the place. By place, 3,482 of these 7,616 buffers
+stand in the channels between the partitions, 2,022 in the east area,
+1,580 in the ingress column and 532 in the south strip. A bank's ACK bit
+crosses channel A to its skid buffer through five of them (fast corner)::
+
+     107.4  156.1 v u_bank0/ack_data[105] (rsp_bank)
+      10.6  166.7 v load_slew6939/Y (BUFx2_ASAP7_75t_L)
+      10.5  177.1 v load_slew9374/Y (BUFx3_ASAP7_75t_R)
+       8.8  185.9 v rebuffer8151/Y (BUFx3_ASAP7_75t_L)
+      10.3  196.1 v load_slew9822/Y (BUFx3_ASAP7_75t_R)
+       9.3  205.4 v rebuffer8154/Y (BUFx2_ASAP7_75t_L)
+      15.5  220.9 v _21019_/Y (AO32x1_ASAP7_75t_R)
+
+The timing buffers come from the timing-driven pass of global placement,
+which keeps the buffers of its own repair. It buffered at its first timing
+round, while the cells still lay bunched, and left 5,436 buffers. Setup
+repair at detailed placement and at the clock stage then removed 2,750
+buffers, and 3,843 timing buffers remain at the end. The slew and load
+buffers come mostly from repair_design on the global routes, which put in
+3,484 buffers on 3,438 nets, nearly all of them at or over the partitions,
+although timing was already met and only one slew and one load limit were
+broken::
+
+    global_route.first: slow setup 42.2 (0.0), slow hold 26.6 (0.0), fast setup 151.3 (0.0), fast hold 7.6 (0.0)
+    global_route: slow setup 39.2 (0.0), slow hold 32.7 (0.0), fast setup 157.9 (0.0), fast hold 11.0 (0.0)
+
+Hold
+~~~~
+
+235 of the 272 hold buffers sit on ``rxd_data`` and ``post_data``, between
+the port buffer and the pin register: 116 on the 96 bits of ``rxd_data``
+and 119 on the 64 bits of ``post_data``. These inputs
+have a minimum delay of 0 from the mean clock arrival (90.2 ps at the fast
+corner), and their pin registers are clocked 14 to 16 ps after the mean.
+With the 8 ps uncertainty and 3 to 5 ps of hold time, the data needs about
+27 ps. The port buffer gives 16 ps, one hold buffer another 16, and the
+repair's 10 ps margin then asks for a second one where the register is
+clocked late::
+
+     90.2   90.2   input external delay
+     15.8  106.6 v input116/Y (BUFx4_ASAP7_75t_R)
+     16.3  123.0 v hold8474/Y (BUFx4_ASAP7_75t_R)
+     16.4  139.3 v hold8475/Y (BUFx4_ASAP7_75t_R)
+    105.7  105.7   clock network delay (propagated), pin_data_q[17]
+                    22.5   slack (MET)
+
+The paths between the partitions and the top need none. The bank's fast
+view gives 107 ps from its clock pin to ``ack_data``, and the top's tree
+reaches that pin at 48.7 ps, 59 ps before the ACK skid registers, so the
+ACK path has 106 ps of hold slack. The ops into a bank have 63 ps. The
+top's tree thus balances against the partitions' trees (55 to 95 ps in the
+bank's fast view) as planned. The sign-off hold slack of +9.7 ps is the
+repair's own 10 ps margin, on ``ahb_haddr[5]`` into
+``u_regs.u_fabric.access_addr[3]`` at the fast corner, a path with its port
+buffer and one gate. The flow's final report reads +2.0 ps on
+``scan_in[8]`` into bank 2, as noted for top-route-4. No hold fix was
+tried, since the buffers are few and follow from the minimum input delay of
+0 and the margin.
+
+Fewer repair buffers
+~~~~~~~~~~~~~~~~~~~~
+
+top-route-10 (run A) leaves repair_design out of the repairs on the global routes (the
+repair after detailed routing mends what limits are left). top-route-11 (run B) also gives
+the timing-driven placement pass ``-keep_resize_below_overflow 0``, so that
+it weights nets by slack but keeps no buffers, and repair_design and setup
+repair after it buffer the placed wires. Both runs start from commit cc0cbb7
+with only these edits, and the partitions are those of the base. Slack is
+the flow's final report (worst over both corners for hold) and a sign-off
+run of the timing group alone (``signoff run signoff/rsp_top.toml --only
+timing``):
+
+=================================== ======= ======= =======
+Figure                              base    run A   run B
+=================================== ======= ======= =======
+placed cells of the top             21,707  18,520  17,581
+netlist cells (target table)        21,715  18,528  17,589
+timing buffers                      3,843   3,851   2,182
+slew and load buffers               3,642   288     936
+hold buffers                        272     427     449
+cell area with taps, um²            3,082   2,854   2,804
+setup slack, flow final, SS         +75.5   +63.6   +70.6
+hold slack, flow final, FF          +2.0    +2.0    +5.6
+setup slack, sign-off               +46.4   +46.4   +48.8
+hold slack, sign-off                +9.7    +11.4   +13.5
+sign-off timing checks              8 pass  8 pass  8 pass
+=================================== ======= ======= =======
+
+Run B takes 4,126 cells (19%) off the top and leaves both slacks better at
+sign-off. The clock's latency rose from 265 ps to 290 ps and the port
+registers' spread from the mean from 7.1 ps to 8.4 ps, within the 30 ps
+that sign-off allows. Hold buffers rose in both runs because the repair
+after detailed routing, which had nothing to do in the base, now mends the
+nets over a limit (17 pins in run A, 16 in run B) and then pads the
+endpoints that meet hold narrowly (149 and 202 buffers). The last global
+route of each left a few gcell edges over the reserved share but none
+short of tracks (1, 2 and 3 edges), and the detailed router's marker report
+was empty in all three.
+
+Only the timing group of sign-off ran on runs A and B. Run B's two
+changes were taken into the flow, and the whole sign-off of the rebuilt top
+is recorded in the top's sign-off record. The nets that end over a limit after global
+routing are mended by the layout tool's routed repair (its hook), and a
+tool without that step would leave them, so repair_design would then
+belong after detailed routing. 

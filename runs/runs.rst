@@ -69,6 +69,8 @@ bank-signoff-8 rsp_bank make signoff, final commit, PASS     +24.5  0        +15
 cseq-signoff-4 rsp_cseq make signoff, final commit, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
 top-signoff-5  rsp_top  make signoff, final commit, PASS     +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
 top-handoff-1  rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
+top-route-10   rsp_top  GDS, no repair at global route       +46.4  0        +11.4  0        0     2,854 rsp_top_route
+top-route-11   rsp_top  GDS, also no placement buffers kept  +48.8  0        +13.5  0        0     2,804 rsp_top_route
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
