@@ -16,7 +16,7 @@ eco-designs: $(ECO)/designs/rsp_bank.json $(ECO)/designs/design.json
 eco-synth: $(ECO_BANK)/synth.v
 eco: $(ECO_BANK)/final.gds
 eco-views: $(ECO_BANK)/views/rsp_bank.lef $(foreach c,$(VIEW_CORNERS),$(ECO_BANK)/views/rsp_bank_$(c).lib)
-eco-top-gds: $(ECO)/rsp_top/final.gds
+eco-top-gds: $(ECO)/rsp_top/final.gds $(ECO)/rsp_top/final.def
 
 # patched copy of the RTL
 $(ECO_SOURCE)/rtl.key: $(RTL_rsp_top) $(ECO_PATCH) FORCE
@@ -64,7 +64,12 @@ $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb flow/stages/gds.py
 $(eval $(call partition_views,rsp_bank,$(ECO_BANK)))
 
 # The top's own layout is the base revision's; only its GDS takes the
-# patched bank.
+# patched bank. Its DEF is a copy of the base one, which sign-off's frozen
+# check then holds to the base layout.
+$(ECO)/rsp_top/final.def: $(BUILD)/rsp_top/final.odb
+	@mkdir -p $(@D)
+	@cp $(BUILD)/rsp_top/final.def $@
+
 ECO_TOP_GDS_SOURCES := $(filter-out $(BUILD)/rsp_bank/final.gds,$(TOP_GDS_SOURCES)) $(ECO_BANK)/final.gds
 
 $(ECO)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(ECO_TOP_GDS_SOURCES) $(PARTITION_LEFS)
