@@ -71,6 +71,11 @@ top-signoff-5  rsp_top  make signoff, final commit, PASS     +46.4  0        +9.
 top-handoff-1  rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
 top-route-10   rsp_top  GDS, no repair at global route       +46.4  0        +11.4  0        0     2,854 rsp_top_route
 top-route-11   rsp_top  GDS, also no placement buffers kept  +48.8  0        +13.5  0        0     2,804 rsp_top_route
+bank-eco-1     rsp_bank ECO, sign-off slack                  -69.9  -330.2   +15.6  -        -     -     rsp_bank_eco
+bank-eco-2     rsp_bank ECO, window select in M              -41.1  -122.5   +15.6  -        -     -     rsp_bank_eco
+bank-eco-3     rsp_bank ECO, compare by AND and OR           -12.6  -24.0    +15.6  -        -     -     rsp_bank_eco
+bank-eco-4     rsp_bank ECO, compare in LVT                  -0.5   -0.5     +15.6  -        -     -     rsp_bank_eco
+bank-eco-5     rsp_bank ECO, new gates in LVT                +8.0   0        +15.6  -        0     -     rsp_bank_eco
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
