@@ -260,9 +260,10 @@ that covers the finding. Results are kept in the runs table, not here.
      - medium
      - The window is zeroed in M, by a gate between the stale register and
        its buffers, from two registers. The compare is three low-threshold
-       gates, the last repeated for each pair of lanes.
-     - Sign-off slack check of the second revision's bank (+8.0 ps in the
-       trial, on ``u_lane3.m_write``).
+       gates, the last repeated for each pair of lanes, and the write
+       enables' cones are swapped to the low threshold.
+     - Sign-off slack check of the second revision's bank (+19.6 ps in the
+       last trial) and the top's minimum period check on the bank's view.
    * - DR-19
      - The frozen table of the second revision left out the SRAMs, which the
        requirements freeze with pins, outline and clock tree.

@@ -1160,12 +1160,14 @@ word. The expected bits arrive last, about 650 ps after the clock at the
 slow corner when an op follows a post of its row, so they pass only three
 low-threshold gates: a bit term, a group of three bits and the last group,
 which is repeated for each pair of lanes and for the context lane. The
-lanes' write enables then take one gate more than in the base design. In a
-trial run the bank's worst setup slack went from +24.5 ps (on a report FIFO
-path) to +8.0 ps, on ``u_lane3.m_write``, and hold stayed at +15.6 ps.
+lanes' write enables then take one gate more than in the base design, so
+every gate of the changed write enables' cones is swapped to the low
+threshold, which has the same footprint. In the last trial the bank's worst
+setup slack went from +24.5 ps (on a report FIFO path) to +19.6 ps, on the
+out-of-range flag's FIFO logic, and hold stayed at +15.5 ps.
 
-The new cells start at the centre of the pins they connect, and the
-legalizer places them with every other cell held. The new flop is clocked
+The new cells start at the mean of the centres of the nets they connect,
+and the legalizer places them with every other cell held. The new flop is clocked
 from the clock leaf of ``m_qualified`` and joins its scan chain just behind
 it. Only the changed nets are routed again. The fillers under new cells are
 removed, the others keep their places and names, and the gaps left are

@@ -39,6 +39,8 @@ bank-eco-3   bit terms by AND and OR instead of XOR, last group      -12.6   ``u
              repeated for each pair of lanes
 bank-eco-4   compare in low-threshold cells                          -0.5    ``u_ack_fifo.entries[2][123]``
 bank-eco-5   every new gate in low-threshold cells                   +8.0    ``u_lane3.m_write``
+bank-eco-6   the write enables' cones in low-threshold cells, new    +19.6   ``u_ack_fifo.entries[0][123]``
+             cells placed by net centres
 ============ ======================================================= ======= =============================
 
 Slack is in ps at the slow corner. Hold stayed at +15.6 ps in every trial,
@@ -57,6 +59,23 @@ design's qualifier and the one OA21 that the ECO adds in front of each::
 (these lines are from bank-eco-3, before the cells were swapped to low
 threshold, which took about 12 ps off this path.)
 
+bank-eco-5 passed the bank's own sign-off, but the first whole run of the
+second revision's top (top-eco-1, stopped after its timing checks) failed
+the minimum period of the bank's timing view::
+
+    fail min_period/func/SS: -0.002123 ns (at least 0), u_bank0/core_clk; 4 of 4 endpoints miss, by 0.008492 ns in all
+
+The view carries the bank's worst internal path as the clock pin's minimum
+period, which the top checks without the bank's own margins, so +8 ps
+inside the bank was not enough. In bank-eco-6 every gate of the fan-in
+cones of the four lanes' write enables, ``m_qualified`` and
+``m_out_of_range`` is swapped to the low-threshold cell of the same
+footprint, so nothing moves, and the new cells start at the mean of their
+nets' centres instead of their pins' centre, which had pulled the copied
+FIFO gates towards a 35-pin control net. The lanes' paths then met with
+over 24 ps, and the worst path became the copied FIFO logic of the
+out-of-range flag, at +19.6 ps. Hold was +15.5 ps.
+
 Equivalence of each trial's netlist with the patched RTL was proved before
 its slack was read (``make eco-equiv``). The first attempt at the out-of-range
 flag's FIFO logic failed it: the copied gates read the op's ECN bit through
@@ -67,10 +86,11 @@ replaces.
 What the ECO changed
 --------------------
 
-In bank-eco-5 the stage added 51 cells and removed 6, the gates that drove
+In bank-eco-6 the stage added 51 cells and removed 6, the gates that drove
 the ACK FIFO's out-of-range flag, which the base design held at zero. No
-other cell moved: every new cell found a place within 2.1 um of its start.
-112 nets were routed again, and 213 fillers gave way to new cells. The
+other cell moved. 112 nets were routed again, and 205 fillers gave way to
+new cells. The swap to the low threshold resized cells in place and moved
+none. The
 frozen check held ports, pins, pin order, outline, clock tree and placement
 with the new flop and the six removed gates excepted, and the goal on cells
 added and moved read 51 against 200. The new flop joined the scan chain

@@ -119,8 +119,19 @@ eco_clone_slice [ack_slice 118] [ack_slice 123] \
     [list [value_n {u_check.m_data[31]$_DFFE_PP_}] $out_of_range_n]
 
 # Every new gate is of the low threshold, since most of them sit on the R
-# stage's path from the context forwarding.
-foreach inst $::eco_added {
+# stage's path from the context forwarding, and so is every gate of the
+# changed write enables' cones, which gives back what the added gate takes.
+# The low-threshold cells have the same footprints, so nothing moves.
+set faster $::eco_added
+foreach name {u_lane0.m_write$_DFF_P_ u_lane1.m_write$_DFF_P_ u_lane2.m_write$_DFF_P_ u_lane3.m_write$_DFF_P_
+        u_ctx.m_qualified$_DFF_P_ u_ctx.m_out_of_range$_DFF_P_} {
+    foreach inst [eco_cone [list [eco_inst $name]]] {
+        if {[lsearch -exact $faster $inst] < 0} {
+            lappend faster $inst
+        }
+    }
+}
+foreach inst $faster {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master] && [regsub {_R$} $master _L fast]} {
         set cell [[ord::get_db] findMaster $fast]

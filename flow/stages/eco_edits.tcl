@@ -357,8 +357,10 @@ proc eco_scan_flop {name master d neighbour} {
     return $inst
 }
 
-# New cells start at the centre of the cells they connect to, nearest
-# first, then the legalizer places them with every other cell held.
+# New cells start at the mean of the centres of the nets they connect to,
+# each net's centre taken over the cells placed on it, so that a wide
+# control net counts no more than the wire to the register. The legalizer
+# then places them with every other cell held.
 proc eco_place_new {} {
     set placed [dict create]
     for {set round 0} {$round < 4} {incr round} {
@@ -368,14 +370,19 @@ proc eco_place_new {} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [eco_is_supply $iterm] || [$net getSigType] ne "SIGNAL"} continue
+                set net_xs {}
+                set net_ys {}
                 foreach other [$net getITerms] {
                     set peer [$other getInst]
                     if {$peer eq $inst} continue
                     if {[lsearch -exact $::eco_added $peer] >= 0 && ![dict exists $placed $peer]} continue
                     lassign [centre $peer] x y
-                    lappend xs $x
-                    lappend ys $y
+                    lappend net_xs $x
+                    lappend net_ys $y
                 }
+                if {![llength $net_xs]} continue
+                lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / double([llength $net_xs])}]
+                lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / double([llength $net_ys])}]
             }
             if {![llength $xs]} continue
             set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
