@@ -89,15 +89,51 @@ proc eco_is_register {inst} {
     return [expr {[$master isBlock] || [$master isSequential]}]
 }
 
-# A new cell between a net's driver and all its loads: the net feeds its
-# pin, and its output takes the loads. Returns the new net.
+# A new cell between a net's driver and its functional loads: the net
+# feeds its pin, and its output takes the loads. Scan inputs that the net
+# reaches, directly or through buffers and inverters, are joined to the net
+# again with their polarity, so the chain keeps its path. Returns the new
+# net.
 proc eco_insert_after {net master pin others} {
-    set loads [eco_loads $net]
+    set scan_inputs [eco_scan_inputs_behind $net 0]
     set output [eco_gate $master [concat [list $pin $net] $others]]
-    foreach load $loads {
+    foreach load [eco_loads $net] {
+        if {[$load getInst] eq [[lindex [$output getITerms] 0] getInst]} continue
         eco_connect [$load getInst] [[$load getMTerm] getName] $output
     }
+    set inverted ""
+    foreach entry $scan_inputs {
+        lassign $entry iterm parity
+        set old [$iterm getNet]
+        if {$parity} {
+            if {$inverted eq ""} {
+                set inverted [eco_gate INVx1_ASAP7_75t_R [list A $net]]
+            }
+            eco_connect [$iterm getInst] SI $inverted
+        } else {
+            eco_connect [$iterm getInst] SI $net
+        }
+        eco_sweep $old
+    }
     return $output
+}
+
+proc eco_scan_inputs_behind {net parity} {
+    set found {}
+    foreach load [eco_loads $net] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "SI"} {
+            lappend found [list $load $parity]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                set flip [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+                set found [concat $found [eco_scan_inputs_behind $next $flip]]
+            }
+        }
+    }
+    return $found
 }
 
 # A register's D pin takes a new net, and the gates that drove only it go.
