@@ -1152,7 +1152,8 @@ ACK FIFO, out-of-range flag, 4 registers  a copy of the ECN bit's FIFO logic, re
 The window's select is a gate on the stale register's output, between the
 register and the buffers that take it to the 64 window bits, so it adds one
 gate to an M-stage path that starts at two registers. The stale flag's own
-FIFO logic is moved back to the register's output.
+FIFO logic, and the scan input of the next flop in the chain, are moved
+back to the register's output.
 
 The compare reads the PSN from the op register's outputs and the expected
 count from the D pins of the context register, which take the forwarded

@@ -76,6 +76,20 @@ FIFO gates towards a 35-pin control net. The lanes' paths then met with
 over 24 ps, and the worst path became the copied FIFO logic of the
 out-of-range flag, at +19.6 ps. Hold was +15.5 ps.
 
+The project's scan shift check then failed on bank-eco-6, which
+equivalence cannot see, since it holds ``scan_en`` at 0::
+
+    FAIL chain 2 stops after \u_ctx.m_stale$_DFF_P_
+    FAIL 218 scan flops on no chain, such as u_ack_fifo.entries[0][100]$_DFFE_PP_
+
+The gate that zeroes the window had taken every load of the stale
+register's output, and the next flop of chain 2 read its scan input behind
+an inverter on that output, so the chain ran through the AND gate. Scan
+inputs behind a register's buffers and inverters now stay on its output,
+with their polarity. In bank-eco-7 all four chains shift, chain 2 with the
+new flop at 622 flops, and slack, frozen and equivalence read as in
+bank-eco-6 (+19.6 ps, +15.6 ps hold).
+
 Equivalence of each trial's netlist with the patched RTL was proved before
 its slack was read (``make eco-equiv``). The first attempt at the out-of-range
 flag's FIFO logic failed it: the copied gates read the op's ECN bit through
@@ -86,9 +100,9 @@ replaces.
 What the ECO changed
 --------------------
 
-In bank-eco-6 the stage added 51 cells and removed 6, the gates that drove
+In bank-eco-7 the stage added 51 cells and removed 6, the gates that drove
 the ACK FIFO's out-of-range flag, which the base design held at zero. No
-other cell moved. 112 nets were routed again, and 205 fillers gave way to
+other cell moved. 113 nets were routed again, and 205 fillers gave way to
 new cells. The swap to the low threshold resized cells in place and moved
 none. The
 frozen check held ports, pins, pin order, outline, clock tree and placement

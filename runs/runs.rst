@@ -78,6 +78,7 @@ bank-eco-4     rsp_bank ECO, compare in LVT                  -0.5   -0.5     +15
 bank-eco-5     rsp_bank ECO, new gates in LVT                +8.0   0        +15.6  -        0     -     rsp_bank_eco
 top-eco-1      rsp_top  sign-off, min period missed, stopped -2.1   -8.5     -      -        -     -     rsp_bank_eco
 bank-eco-6     rsp_bank ECO, write enable cones in LVT       +19.6  0        +15.5  -        0     -     rsp_bank_eco
+bank-eco-7     rsp_bank ECO, scan input off the window gate  +19.6  0        +15.6  -        0     -     rsp_bank_eco
 ============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
