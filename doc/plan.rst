@@ -1024,17 +1024,18 @@ slow corner with LVT and RVT cells, before scan and layout. The top was
 synthesized with the partitions as black boxes, and its count includes the
 register block. The corrected planned size adds the SRAM hold buffers as
 estimated, about 1,200 per bank and 900 in the sequencer. The last column
-gives the placed cells of the signed-off partitions (bank-signoff-6 and
-cseq-signoff-2), after scan, clock tree and repair, as the partition sign-off
-record counts them.
+gives the placed cells of the signed-off layouts of release 1.0 (bank-signoff-10,
+cseq-signoff-6, top-signoff-7), after scan, clock tree and repair, as
+sign-off counts them, without taps, ties and fill. The top's count is its
+own cells, and the block's is four banks, the sequencer and the top.
 
 =================== ======== =============== ========= ================== ======
 Level               Estimate First synthesis Registers Planned, corrected Placed
 =================== ======== =============== ========= ================== ======
 bank (each of four) 20,000   7,022           2,443     about 8,200        10,904
 sequencer           19,000   6,884           1,805     about 7,800        9,059
-top, own logic      14,000   about 11,800    3,723     about 11,800       -
-block (24 SRAMs)    113,000  about 46,800              about 52,500       -
+top, own logic      14,000   about 11,800    3,723     about 11,800       17,477
+block (24 SRAMs)    113,000  about 46,800              about 52,500       70,152
 =================== ======== =============== ========= ================== ======
 
 The partitions came out above their corrected sizes, although their SRAMs
@@ -1042,8 +1043,12 @@ needed fewer hold buffers than estimated (848 and 272, see Floorplan). The
 bank's clock stage added 132 clock buffers and 350 hold buffers besides
 those of the SRAMs, and the repair on extracted wires 97 more; in the
 sequencer these were 99, 85 and 68 (the partition clock-tree and routing
-records). The top's records give its own cells as 3,081 um² in top-route-7
-(the runs record), with taps and without fill, but not their count.
+records). The top's own cells grew from 13,060 in synthesis to 17,477, most
+of them repair buffers on the wires between the partitions (the top's
+routing record counts them by kind). The second revision's bank has 45
+cells more (51 added, 6 removed). The block comes to 62% of the
+requirements' estimate, because the bank is far smaller than estimated and
+no logic is added to reach a size.
 
 The sign-off limits set ``cells`` to 16,400 for the bank, 15,600 for the
 sequencer and 28,000 for the top, twice the corrected planned sizes (and, at
