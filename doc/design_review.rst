@@ -287,6 +287,21 @@ that covers the finding. Results are kept in the runs table, not here.
      - low
      - The ECO's netlist is also proved equal to the patched RTL itself.
      - ``make eco-equiv`` and sign-off's rtl check of the second revision.
+   * - DR-22
+     - The top's own cells grew from 13,070 synthesized to 21,715 in the
+       final netlist, and the top was signed off with +9.7 ps of hold
+       slack. Counted by kind, hold buffers were 272; the growth was 3,843
+       buffers kept by the timing-driven placement pass while the cells
+       still lay bunched, and 3,374 from repair_design on global routes that
+       already met timing, most in the channels.
+     - low
+     - The timing-driven placement pass keeps none of its buffers, and the
+       repairs on the global routes leave out repair_design. The hold
+       buffers follow from the minimum input delay of 0 on the wide input
+       ports and the repair's margin, and were left.
+     - ``scripts/cell_kinds.py`` on the final layouts (the top's routing
+       record, top-route-10 and -11): 17,477 placed cells at the top, and
+       sign-off of the rebuilt top at +48.2 ps setup and +12.1 ps hold.
    * - DR-23
      - The completion delay bound of 48 cycles rested on an estimate of
        about 37 that was said to leave out the cycles in which a release

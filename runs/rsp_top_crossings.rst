@@ -45,7 +45,19 @@ the synchronizer reads it. The top's sign-off configuration takes this one
 path under scheme ``other`` with that reason, ahead of the reset entry, and
 it is printed as not verified. Catching the pulse in a set-type two-flop
 reset synchronizer on ``fab_clk``, ahead of ``u_down_sync``, would let the
-check verify the path, and that change is left to the register block.
+check verify the path.
+
+That change was made later (the design review, DR-15). The raw reset now
+goes to ``u_regs.u_fabric.u_down_rst_sync``, a reset synchronizer on
+``fab_clk`` whose output sets the flag, so ``core_rst_n`` reaches reset
+synchronizers alone. The ``other`` entry for the flag is gone, and the
+reset entry names the three synchronizers. The whole sign-off of the
+rebuilt top (top-signoff-6, in the working tree, and top-signoff-7, in the
+release run) passed the check with only the shift-mode bypass and the
+constant record bits taken on their reasons::
+
+    PASS  crossings    9 of 9 items passed
+            note: listed with a reason, and not verified: other/core_rst_n, static/u_cseq.rel_data[60]
 
 Result
 ------
@@ -59,6 +71,7 @@ top-place-2         PASS, 10 of 10 flag path listed under ``other``
 top-place-3         PASS, 10 of 10 the same, with port buffers
 top-place-4         PASS, 10 of 10 the same, registered open bits
 top-route-6         PASS, 10 of 10 the same, in a whole sign-off run
+top-signoff-6       PASS, 9 of 9   reset synchronizer on ``fab_clk``, verified
 =================== ============== ===================================
 
 The check was run with ``-D layout=detail_place``, because the default

@@ -76,6 +76,9 @@ bank-eco-2     rsp_bank ECO, window select in M              -41.1  -122.5   +15
 bank-eco-3     rsp_bank ECO, compare by AND and OR           -12.6  -24.0    +15.6  -        -     -     rsp_bank_eco
 bank-eco-4     rsp_bank ECO, compare in LVT                  -0.5   -0.5     +15.6  -        -     -     rsp_bank_eco
 bank-eco-5     rsp_bank ECO, new gates in LVT                +8.0   0        +15.6  -        0     -     rsp_bank_eco
+bank-signoff-9 rsp_bank make signoff, working tree, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
+cseq-signoff-5 rsp_cseq make signoff, working tree, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
+top-signoff-6  rsp_top  make signoff, working tree, PASS     +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 top-eco-1      rsp_top  sign-off, min period missed, stopped -2.1   -8.5     -      -        -     -     rsp_bank_eco
 bank-eco-6     rsp_bank ECO, write enable cones in LVT       +19.6  0        +15.5  -        0     -     rsp_bank_eco
 bank-eco-7     rsp_bank ECO, scan input off the window gate  +19.6  0        +15.6  -        0     -     rsp_bank_eco
