@@ -103,3 +103,9 @@ own-checks-eco: $(ECO_SOURCE)/rtl.key
 	@$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) NETLIST_rsp_bank=$(ECO_BANK)/final.v \
 		CHECK_RTL_TOP="$(ECO_RTL_rsp_top)" CHECK_PARTITION_RTL="$(ECO_PARTITION_RTL)" \
 		FLAT_SOURCE=$(ECO_FLAT_SOURCE) BENCH_PLUSARGS=+eco
+
+# picture of the ECO's new cells in the bank
+runs/rsp_bank_eco.png: $(ECO_BANK)/final.odb flow/stages/eco_image.tcl
+	@$(call level_env,rsp_bank) DEF=$(ECO_BANK)/final.def IMAGE=$(ECO_BANK)/eco.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/stages/eco_image.tcl > $(ECO_BANK)/logs/eco_image.log 2>&1
+	@convert $(ECO_BANK)/eco.png -resize 800x -colors 64 $@

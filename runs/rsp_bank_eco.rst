@@ -111,5 +111,11 @@ added and moved read 51 against 200. The new flop joined the scan chain
 between ``u_ctx.m_qualified`` and ``u_check.m_data[26]``, on the clock leaf
 of ``u_ctx.m_qualified``.
 
+The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
+the new cells alone: the compare and the qualifiers under the context
+SRAM, and the ACK flags' logic near the output FIFO to the south.
+
+.. image:: rsp_bank_eco.png
+
 The sign-off of the second revision's bank, with every check, is in the run
 table and the top's sign-off record.
