@@ -104,12 +104,12 @@ top-ir-estimate: $(BUILD)/rsp_top/floorplan.odb flow/rsp_top/ir_estimate.tcl
 		> $(ESTIMATE_DIR)/estimate.log 2>&1 || { tail -5 $(ESTIMATE_DIR)/estimate.log; exit 1; }
 	@echo "$(ESTIMATE): $(GRID_SETTINGS)"; grep -E '^(Net|Percentage drop)' $(ESTIMATE_DIR)/estimate.log
 
-# The top's sign-off configuration carries the floorplan's bumps as power
-# sources: top-power-sources writes them there, check-power-sources fails
-# when they differ.
+# The top's sign-off settings, which both revisions share, carry the
+# floorplan's bumps as power sources: top-power-sources writes them there,
+# check-power-sources fails when they differ.
 .PHONY: top-power-sources check-power-sources
 top-power-sources: $(BUILD)/rsp_top/floorplan.odb
-	python3 scripts/power_sources.py --write $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.toml
+	python3 scripts/power_sources.py --write $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.common.toml
 
 check-power-sources: $(BUILD)/rsp_top/floorplan.odb
-	python3 scripts/power_sources.py $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.toml
+	python3 scripts/power_sources.py $(BUILD)/rsp_top/power_sources.toml signoff/rsp_top.common.toml
