@@ -162,3 +162,42 @@ runs/signoff.csv did not change. The mutants check caught 30 of 30 drawn
 mutants at every level, with 18 of 20 in the bank's control logic. The own
 checks passed in the same run, the target table included, and flat timing
 gave the figures of the own checks' record.
+
+Release 1.0
+-----------
+
+The release run was ``make signoff`` on a clean checkout of commit 8fa2d86,
+which carries the core reset's synchronizer into the fabric half (DR-15),
+the top's flow without the repair buffers (DR-22), the completion delay
+test (DR-23) and the second revision. It rebuilt both revisions to GDS and
+signed off every level of both, in this order:
+
+================== ============ ===== ===== ======= ====== ========
+Run                Level        Setup Hold  IR drop Cells  Verdict
+================== ============ ===== ===== ======= ====== ========
+bank-signoff-10    rsp_bank     +24.5 +15.6 0.45%   10,904 PASS, 28
+cseq-signoff-6     rsp_cseq     +37.6 +15.5 0.20%   9,059  PASS, 28
+top-signoff-7      rsp_top      +48.2 +12.1 1.70%   17,477 PASS, 29
+bank-eco-signoff-1 rsp_bank_eco +19.6 +15.6 0.45%   10,949 PASS, 29
+top-eco-signoff-1  rsp_top_eco  +48.2 +12.1 1.70%   17,477 PASS, 30
+================== ============ ===== ===== ======= ====== ========
+
+Slack is in ps, the IR drop the worse rail, and the cells the level's own
+placed cells. The last column counts the checks passed; the rest had
+nothing to judge (antenna, rebuilt, faults and record, and frozen and levels
+where they do not apply). The second revision's top passed its frozen check
+against the base top's routed database and its levels check on
+bank-eco-signoff-1. The base partitions' figures are those of bank-signoff-8
+and cseq-signoff-4, since their RTL and flow did not change, and the top's
+slack grew by 1.8 ps of setup and 2.4 ps of hold with the repair change.
+
+The run's make target still failed, on one step: the check that the top's
+sign-off settings hold the floorplan's bumps looked for them in the file
+that no longer has them, since the settings moved into a file that both
+revisions include. It was pointed at that file (commit 49b4b37) and then
+passed on the release build::
+
+    power_sources: pass, signoff/rsp_top.common.toml has the floorplan's bumps
+
+The own checks and the hand-off views of both revisions were built in the
+same run (the own checks record, top-handoff-2).

@@ -16,73 +16,79 @@ and top-route-1 to -5), of copies of their routed databases (top-place-5,
 top-clock-3 and top-route-6), and as the views and GDS that the partitions
 hand over (from top-place-6 on).
 
-============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
-Run            Level    Stage reached                        WNS    TNS      Hold   Overflow DRC   Area  Record
-============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
-top-place-0    rsp_top  detailed placement, no repair        -167.5 -2,082.2 -27.9  0        -     3,033 rsp_top_place
-top-place-1    rsp_top  detailed placement, repair           +33.9  0        -28.4  0        -     2,890 rsp_top_place
-top-place-2    rsp_top  detailed placement, repair           +76.1  0        -28.2  0        -     2,895 rsp_top_place
-top-place-3    rsp_top  detailed placement, repair           +50.6  0        -6.6   0        -     2,899 rsp_top_place
-top-place-4    rsp_top  detailed placement, repair           +65.3  0        -4.3   0        -     2,901 rsp_top_place
-top-clock-1    rsp_top  clock tree, stopped                  -806.0 -9,210.9 -255.9 -        -     -     rsp_top_clock
-top-clock-2    rsp_top  clock tree and repair                +40.4  0        +10.0  -        -     2,827 rsp_top_clock
-top-route-1    rsp_top  global route                         +54.6  0        +10.2  1        -     3,077 rsp_top_route
-top-route-2    rsp_top  fill                                 +71.5  0        -2.2   0        0     3,095 rsp_top_route
-top-route-3    rsp_top  fill, sign-off timing                +36.1  0        +11.7  0        0     3,095 rsp_top_route
-top-route-4    rsp_top  fill, sign-off timing                +39.7  0        +12.2  0        0     3,117 rsp_top_route
-top-route-5    rsp_top  fill                                 +68.9  0        +0.9   0        0     3,081 rsp_top_route
-top-place-5    rsp_top  detailed placement, repair           +73.2  0        +22.0  0        -     2,886 rsp_top_place
-top-clock-3    rsp_top  clock tree and repair                +59.0  0        +10.0  -        -     -     rsp_top_clock
-top-route-6    rsp_top  fill, whole sign-off                 +45.9  0        +12.7  0        0     3,075 rsp_top_route
-top-place-6    rsp_top  detailed placement, repair           +72.7  0        +26.6  0        -     2,893 rsp_top_place
-top-clock-4    rsp_top  clock tree and repair                +49.7  0        +10.1  -        -     -     rsp_top_clock
-top-route-7    rsp_top  GDS, whole sign-off                  +33.1  0        +13.4  0        0     3,081 rsp_top_route
-bank-clock-1   rsp_bank clock tree, SRAMs off a leaf         +29.2  0        +9.8   -        -     1,730 partitions_clock
-bank-clock-2   rsp_bank clock tree, buffer in the strip      +27.1  0        +10.1  -        -     -     partitions_clock
-bank-clock-3   rsp_bank clock tree, SRAMs off the root       +28.5  0        +10.0  -        -     -     partitions_clock
-bank-clock-4   rsp_bank clock tree, SRAM branch              +27.4  0        +10.3  -        -     -     partitions_clock
-bank-clock-5   rsp_bank clock tree, branch from the port     +14.6  0        +10.1  -        -     -     partitions_clock
-bank-clock-6   rsp_bank clock tree, SRAM branch, BUFx16f     +27.4  0        +10.1  -        -     -     partitions_clock
-cseq-clock-1   rsp_cseq clock tree, stopped in legalization  -      -        -      -        -     -     partitions_clock
-cseq-clock-3   rsp_cseq clock tree and repair                -13.8  -27.3    +10.1  -        -     -     partitions_clock
-bank-route-1   rsp_bank global route, detailed route stopped +26.3  0        +10.1  0        -     -     partitions_route
-bank-route-2   rsp_bank detailed route                       +27.7  0        +14.1  0        2,060 -     partitions_route
-cseq-route-2   rsp_cseq detailed route                       +52.7  0        +16.2  0        1,260 -     partitions_route
-cseq-route-3   rsp_cseq detailed route                       +36.7  0        +14.1  1        0     1,437 partitions_route
-bank-route-3   rsp_bank fill                                 +25.8  0        +13.4  0        0     1,765 partitions_route
-cseq-route-4   rsp_cseq fill                                 +36.1  0        +14.6  0        0     1,437 partitions_route
-bank-signoff-2 rsp_bank sign-off, whole                      +25.4  0        +10.5  0        0     -     partitions_signoff
-bank-signoff-4 rsp_bank sign-off, whole                      +24.5  0        +15.6  0        0     1,765 partitions_signoff
-cseq-signoff-1 rsp_cseq sign-off, whole                      +37.6  0        +15.5  0        0     1,437 partitions_signoff
-bank-signoff-5 rsp_bank sign-off, whole, recorded            +24.5  0        +15.6  0        0     1,765 partitions_signoff
-bank-signoff-6 rsp_bank sign-off, whole, PASS                +24.5  0        +15.6  0        0     1,765 partitions_signoff
-cseq-signoff-2 rsp_cseq sign-off, whole, PASS                +37.6  0        +15.5  0        0     1,437 partitions_signoff
-top-signoff-1  rsp_top  sign-off, whole, IR drop missed      +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
-top-signoff-2  rsp_top  sign-off, whole, bumps 35 um         +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
-top-route-8    rsp_top  detailed route, M8/M9 at 4 um        -      -        -      0        239   -     rsp_top_signoff
-top-route-9    rsp_top  GDS, denser grid                     +75.5  0        +2.0   0        0     -     rsp_top_signoff
-top-signoff-3  rsp_top  sign-off, stopped by a restart       -      -        -      -        -     -     rsp_top_signoff
-bank-signoff-7 rsp_bank make signoff, clean checkout, PASS   +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
-cseq-signoff-3 rsp_cseq make signoff, clean checkout, PASS   +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
-top-signoff-4  rsp_top  make signoff, clean checkout, PASS   +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
-bank-signoff-8 rsp_bank make signoff, final commit, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
-cseq-signoff-4 rsp_cseq make signoff, final commit, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
-top-signoff-5  rsp_top  make signoff, final commit, PASS     +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
-top-handoff-1  rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
-top-route-10   rsp_top  GDS, no repair at global route       +46.4  0        +11.4  0        0     2,854 rsp_top_route
-top-route-11   rsp_top  GDS, also no placement buffers kept  +48.8  0        +13.5  0        0     2,804 rsp_top_route
-bank-eco-1     rsp_bank ECO, sign-off slack                  -69.9  -330.2   +15.6  -        -     -     rsp_bank_eco
-bank-eco-2     rsp_bank ECO, window select in M              -41.1  -122.5   +15.6  -        -     -     rsp_bank_eco
-bank-eco-3     rsp_bank ECO, compare by AND and OR           -12.6  -24.0    +15.6  -        -     -     rsp_bank_eco
-bank-eco-4     rsp_bank ECO, compare in LVT                  -0.5   -0.5     +15.6  -        -     -     rsp_bank_eco
-bank-eco-5     rsp_bank ECO, new gates in LVT                +8.0   0        +15.6  -        0     -     rsp_bank_eco
-bank-signoff-9 rsp_bank make signoff, working tree, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
-cseq-signoff-5 rsp_cseq make signoff, working tree, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
-top-signoff-6  rsp_top  make signoff, working tree, PASS     +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
-top-eco-1      rsp_top  sign-off, min period missed, stopped -2.1   -8.5     -      -        -     -     rsp_bank_eco
-bank-eco-6     rsp_bank ECO, write enable cones in LVT       +19.6  0        +15.5  -        0     -     rsp_bank_eco
-bank-eco-7     rsp_bank ECO, scan input off the window gate  +19.6  0        +15.6  -        0     -     rsp_bank_eco
-============== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
+==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
+Run                  Level    Stage reached                        WNS    TNS      Hold   Overflow DRC   Area  Record
+==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
+top-place-0          rsp_top  detailed placement, no repair        -167.5 -2,082.2 -27.9  0        -     3,033 rsp_top_place
+top-place-1          rsp_top  detailed placement, repair           +33.9  0        -28.4  0        -     2,890 rsp_top_place
+top-place-2          rsp_top  detailed placement, repair           +76.1  0        -28.2  0        -     2,895 rsp_top_place
+top-place-3          rsp_top  detailed placement, repair           +50.6  0        -6.6   0        -     2,899 rsp_top_place
+top-place-4          rsp_top  detailed placement, repair           +65.3  0        -4.3   0        -     2,901 rsp_top_place
+top-clock-1          rsp_top  clock tree, stopped                  -806.0 -9,210.9 -255.9 -        -     -     rsp_top_clock
+top-clock-2          rsp_top  clock tree and repair                +40.4  0        +10.0  -        -     2,827 rsp_top_clock
+top-route-1          rsp_top  global route                         +54.6  0        +10.2  1        -     3,077 rsp_top_route
+top-route-2          rsp_top  fill                                 +71.5  0        -2.2   0        0     3,095 rsp_top_route
+top-route-3          rsp_top  fill, sign-off timing                +36.1  0        +11.7  0        0     3,095 rsp_top_route
+top-route-4          rsp_top  fill, sign-off timing                +39.7  0        +12.2  0        0     3,117 rsp_top_route
+top-route-5          rsp_top  fill                                 +68.9  0        +0.9   0        0     3,081 rsp_top_route
+top-place-5          rsp_top  detailed placement, repair           +73.2  0        +22.0  0        -     2,886 rsp_top_place
+top-clock-3          rsp_top  clock tree and repair                +59.0  0        +10.0  -        -     -     rsp_top_clock
+top-route-6          rsp_top  fill, whole sign-off                 +45.9  0        +12.7  0        0     3,075 rsp_top_route
+top-place-6          rsp_top  detailed placement, repair           +72.7  0        +26.6  0        -     2,893 rsp_top_place
+top-clock-4          rsp_top  clock tree and repair                +49.7  0        +10.1  -        -     -     rsp_top_clock
+top-route-7          rsp_top  GDS, whole sign-off                  +33.1  0        +13.4  0        0     3,081 rsp_top_route
+bank-clock-1         rsp_bank clock tree, SRAMs off a leaf         +29.2  0        +9.8   -        -     1,730 partitions_clock
+bank-clock-2         rsp_bank clock tree, buffer in the strip      +27.1  0        +10.1  -        -     -     partitions_clock
+bank-clock-3         rsp_bank clock tree, SRAMs off the root       +28.5  0        +10.0  -        -     -     partitions_clock
+bank-clock-4         rsp_bank clock tree, SRAM branch              +27.4  0        +10.3  -        -     -     partitions_clock
+bank-clock-5         rsp_bank clock tree, branch from the port     +14.6  0        +10.1  -        -     -     partitions_clock
+bank-clock-6         rsp_bank clock tree, SRAM branch, BUFx16f     +27.4  0        +10.1  -        -     -     partitions_clock
+cseq-clock-1         rsp_cseq clock tree, stopped in legalization  -      -        -      -        -     -     partitions_clock
+cseq-clock-3         rsp_cseq clock tree and repair                -13.8  -27.3    +10.1  -        -     -     partitions_clock
+bank-route-1         rsp_bank global route, detailed route stopped +26.3  0        +10.1  0        -     -     partitions_route
+bank-route-2         rsp_bank detailed route                       +27.7  0        +14.1  0        2,060 -     partitions_route
+cseq-route-2         rsp_cseq detailed route                       +52.7  0        +16.2  0        1,260 -     partitions_route
+cseq-route-3         rsp_cseq detailed route                       +36.7  0        +14.1  1        0     1,437 partitions_route
+bank-route-3         rsp_bank fill                                 +25.8  0        +13.4  0        0     1,765 partitions_route
+cseq-route-4         rsp_cseq fill                                 +36.1  0        +14.6  0        0     1,437 partitions_route
+bank-signoff-2       rsp_bank sign-off, whole                      +25.4  0        +10.5  0        0     -     partitions_signoff
+bank-signoff-4       rsp_bank sign-off, whole                      +24.5  0        +15.6  0        0     1,765 partitions_signoff
+cseq-signoff-1       rsp_cseq sign-off, whole                      +37.6  0        +15.5  0        0     1,437 partitions_signoff
+bank-signoff-5       rsp_bank sign-off, whole, recorded            +24.5  0        +15.6  0        0     1,765 partitions_signoff
+bank-signoff-6       rsp_bank sign-off, whole, PASS                +24.5  0        +15.6  0        0     1,765 partitions_signoff
+cseq-signoff-2       rsp_cseq sign-off, whole, PASS                +37.6  0        +15.5  0        0     1,437 partitions_signoff
+top-signoff-1        rsp_top  sign-off, whole, IR drop missed      +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
+top-signoff-2        rsp_top  sign-off, whole, bumps 35 um         +44.1  0        +10.6  0        0     2,925 rsp_top_signoff
+top-route-8          rsp_top  detailed route, M8/M9 at 4 um        -      -        -      0        239   -     rsp_top_signoff
+top-route-9          rsp_top  GDS, denser grid                     +75.5  0        +2.0   0        0     -     rsp_top_signoff
+top-signoff-3        rsp_top  sign-off, stopped by a restart       -      -        -      -        -     -     rsp_top_signoff
+bank-signoff-7       rsp_bank make signoff, clean checkout, PASS   +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
+cseq-signoff-3       rsp_cseq make signoff, clean checkout, PASS   +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
+top-signoff-4        rsp_top  make signoff, clean checkout, PASS   +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
+bank-signoff-8       rsp_bank make signoff, final commit, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
+cseq-signoff-4       rsp_cseq make signoff, final commit, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
+top-signoff-5        rsp_top  make signoff, final commit, PASS     +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
+top-handoff-1        rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
+top-route-10         rsp_top  GDS, no repair at global route       +46.4  0        +11.4  0        0     2,854 rsp_top_route
+top-route-11         rsp_top  GDS, also no placement buffers kept  +48.8  0        +13.5  0        0     2,804 rsp_top_route
+bank-eco-1           rsp_bank ECO, sign-off slack                  -69.9  -330.2   +15.6  -        -     -     rsp_bank_eco
+bank-eco-2           rsp_bank ECO, window select in M              -41.1  -122.5   +15.6  -        -     -     rsp_bank_eco
+bank-eco-3           rsp_bank ECO, compare by AND and OR           -12.6  -24.0    +15.6  -        -     -     rsp_bank_eco
+bank-eco-4           rsp_bank ECO, compare in LVT                  -0.5   -0.5     +15.6  -        -     -     rsp_bank_eco
+bank-eco-5           rsp_bank ECO, new gates in LVT                +8.0   0        +15.6  -        0     -     rsp_bank_eco
+bank-signoff-9       rsp_bank make signoff, working tree, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
+cseq-signoff-5       rsp_cseq make signoff, working tree, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
+top-signoff-6        rsp_top  make signoff, working tree, PASS     +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+top-eco-1            rsp_top  sign-off, min period missed, stopped -2.1   -8.5     -      -        -     -     rsp_bank_eco
+bank-eco-6           rsp_bank ECO, write enable cones in LVT       +19.6  0        +15.5  -        0     -     rsp_bank_eco
+bank-eco-7           rsp_bank ECO, scan input off the window gate  +19.6  0        +15.6  -        0     -     rsp_bank_eco
+bank-signoff-10      rsp_bank release: make signoff, clean, PASS   +24.5  0        +15.6  0        0     1,715 rsp_top_signoff
+cseq-signoff-6       rsp_cseq release: make signoff, clean, PASS   +37.6  0        +15.5  0        0     1,377 rsp_top_signoff
+top-signoff-7        rsp_top  release: make signoff, clean, PASS   +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-eco-signoff-1   rsp_bank release: second revision, PASS       +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
+top-eco-signoff-1    rsp_top  release: second revision, PASS       +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+top-handoff-2        rsp_top  release: hand-off, both revisions    +48.2  0        +12.1  -        -     -     handoff_timing
+==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
 gives their SRAM arrivals and hold buffers. Their areas were not recorded.
