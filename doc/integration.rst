@@ -12,9 +12,11 @@ register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-1 (the hand-off timing record) unless another run
-is named. That run timed the base layouts of the last whole sign-off
-(top-signoff-5).
+hand-off run top-handoff-2 (the hand-off timing record) unless another run
+is named. That run ended the release run, ``make signoff`` on a clean
+checkout of commit 8fa2d86, which signed off both revisions (top-signoff-7
+and top-eco-signoff-1 for the block). Its timing reports came out identical
+for the two revisions.
 
 Placement
 ---------
@@ -134,16 +136,17 @@ inside each partition (see the design review, DR-11). The drop in the
 package and the chip's own grid up to the bumps comes on top and is not part
 of these shares.
 
-========== ============== ============== ======== ==============================
+========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
-========== ============== ============== ======== ==============================
-block      1.64%          1.70%          2.5%     top-signoff-4
-bank       0.45%          0.43%          0.5%     bank-signoff-3, same in -6
-sequencer  0.20%          0.18%          0.5%     cseq-signoff-2
-========== ============== ============== ======== ==============================
+========== ============== ============== ======== ========================================
+block      1.64%          1.70%          2.5%     top-signoff-7, same in top-eco-signoff-1
+bank       0.45%          0.43%          0.5%     bank-signoff-10, same in bank-eco-signoff-1
+sequencer  0.18%          0.20%          0.5%     cseq-signoff-6
+========== ============== ============== ======== ========================================
 
-The block draws 221.2 mW at the testbench workload, all levels together
-(top-signoff-4), so two copies draw about 442 mW.
+The block draws 220.9 mW at the testbench workload, all levels together, in
+the base revision (top-signoff-7) and 221.0 mW in the second
+(top-eco-signoff-1), so two copies draw about 442 mW.
 
 Clocks
 ------
@@ -151,20 +154,22 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           265.2 (259.2 to 270.6)     156.7 (148.9 to 163.9)
-fab_clk  1666.6 ps     5 ns           82.7 (81.4 to 83.6)        44.1 (43.4 to 44.8)
+core_clk 833.3 ps      5 ns           262.4 (254.9 to 268.0)     157.2 (153.7 to 162.1)
+fab_clk  1666.6 ps     5 ns           68.9 (68.0 to 69.3)        38.2 (37.5 to 38.7)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
-3,671 ``core_clk`` and 84 ``fab_clk`` registers, the mean of early and late
-with the range in brackets. The registers of the four banks and the
-sequencer see ``core_clk`` at a mean of 255.6 to 261.6 ps at the slow
-corner, 3.6 to 9.6 ps before the top's registers (flat timing in the own
-checks record). The top's tree is balanced against the partitions' own
-trees, whose delay their timing models carry (the top's clock-tree
-record). The block's timing model carries its insertion delay as clock tree
-path arcs, so a chip clock tree can balance each copy's clock pins against
-the chip's own registers.
+3,671 ``core_clk`` and 86 ``fab_clk`` registers, the mean of early and late
+with the range in brackets. It is the same in both revisions, because the
+top's database is the base one. The registers of the four banks see
+``core_clk`` at a mean of 251.9 to 253.7 ps at the slow corner, 8.7 to
+10.5 ps before the top's registers, and those of the sequencer at 264.5 ps,
+2.1 ps after them (flat timing of ``make own-checks`` and ``make
+own-checks-eco`` in the release run, equal for the two revisions). The
+top's tree is balanced against the partitions' own trees, whose delay their
+timing models carry (the top's clock-tree record). The block's timing model
+carries its insertion delay as clock tree path arcs, so a chip clock tree
+can balance each copy's clock pins against the chip's own registers.
 
 The clocks are asynchronous to each other. The register handshake needs
 ``core_clk`` to run at least as fast as ``fab_clk`` (the interface
@@ -231,24 +236,25 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers, which sign-off holds within 30 ps of the mean (7.1 ps on
-``core_clk`` and 1.3 ps on ``fab_clk`` in top-signoff-4). The block takes
-its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is
-what the block leaves at its worst port path of each interface, in ps,
-setup at the slow corner and hold at the fast one.
+registers. These stay within the 30 ps target of the mean (7.4 ps on
+``core_clk`` and 0.9 ps on ``fab_clk`` at the slow corner in top-signoff-7
+and top-eco-signoff-1). The block takes its inputs from a
+``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is what the block
+leaves at its worst port path of each interface, in ps, setup at the slow
+corner and hold at the fast one. Both revisions have the same slacks.
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +73.9     +43.0     +13.9    +39.9
-message posts        west  core_clk  335 ps   +253.9    +155.7    +15.1    +81.9
-ACKs                 east  core_clk  375 ps   +80.2     +53.1     +29.3    +67.8
-completions          east  core_clk  415 ps   +63.5     +119.0    +23.9    +59.2
-AHB-Lite             south fab_clk   750 ps   +570.6    +642.9    +9.6     +47.4
-bus reset            south fab_clk   750 ps   +704.6              +12.1
-scan, chains 0 to 22 south core_clk  333.4 ps +93.1     +84.7     +19.8    +51.4
-scan, chain 23       south fab_clk   666.7 ps +704.5    +666.2    +66.8    +110.1
+receive descriptors  west  core_clk  540 ps   +51.6     +50.3     +18.1    +49.0
+message posts        west  core_clk  335 ps   +248.1    +179.7    +22.8    +74.9
+ACKs                 east  core_clk  375 ps   +125.2    +161.5    +33.7    +58.4
+completions          east  core_clk  415 ps   +105.9    +165.2    +26.8    +51.1
+AHB-Lite             south fab_clk   750 ps   +582.7    +661.2    +13.6    +53.8
+bus reset            south fab_clk   750 ps   +684.0              +25.0
+scan, chains 0 to 22 south core_clk  333.4 ps +145.9    +117.9    +23.6    +43.4
+scan, chain 23       south fab_clk   666.7 ps +744.0    +705.3    +51.0    +95.9
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -260,33 +266,48 @@ which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
 ``cpl_tready`` reach the load enable of their output register through one
 gate (the interface specification, section Ports).
 
+Sign-off counts the ``core_clk`` budgets from another register at the mean
+arrival than the hand-off timing does, and it gives the outputs on
+``core_clk`` 9 to 28 ps more setup slack and 13 to 16 ps more hold slack
+than the table (``rxd_ready`` +78.2 ps of setup in top-signoff-7). The
+inputs and the ``fab_clk`` ports agree within 5 ps (the hand-off timing
+record).
+
+Inside the block the worst setup path has +48.1 ps at the slow corner,
+between two bits of an event counter (``u_regs.u_core.count``), and the
+worst hold path +12.1 ps at the fast corner, into a scan input of the ACK
+output buffer (``u_ack_merge``).
+
 Scan
 ----
 
 Scan is mux-D, with 24 chains, each with its own ``scan_in`` and
-``scan_out`` bit. The lengths are traced from the final netlists (the scan
-shift check of the top-handoff-1 build, which also shifted a pattern
-through every chain at its traced length):
+``scan_out`` bit. The lengths are traced from the final netlists of each
+revision (the scan shift check of ``make own-checks`` and ``make
+own-checks-eco`` in the release run, which also shifted a pattern through
+every chain at its traced length):
 
 ========== ============= =========== ============================= ============================
 Chains     Owner         Clock       Length (flops)                Polarity
 ========== ============= =========== ============================= ============================
-0 to 15    bank b owns   core_clk    621 each                      inverted
-           4b to 4b+3
+0 to 15    bank b owns   core_clk    621 each, but 622 in chain    inverted, but chain 4b+2 of
+           4b to 4b+3                4b+2 of the second revision   the second revision is not
 16 to 19   sequencer     core_clk    451, 451, 451, 452            16 to 18 inverted, 19 not
 20 to 22   top           core_clk    1,222, 1,222, 1,223           20 and 21 not, 22 inverted
 23         top           fab_clk     69                            inverted
 ========== ============= =========== ============================= ============================
 
-The chains hold 15,477 flops. The kit's scan flop has only an inverted
-output, so some chains shift out the complement of what was shifted in, as
-the table gives. In ``shift`` the tester drives both clocks at 200 MHz with
-``scan_en`` and ``scan_mode`` high, so a load of the longest chain takes
-1,223 cycles, 6.1 us. The shift mode met setup with more than 1.2 ns to spare and hold
-with +9.6 ps at the fast corner. No chain mixes the two clocks or ends on a
-synchronizer's first stage, and the slave's flops that ``fab_rst_n`` resets
-asynchronously have no scan version and stay off the chains (the
-specification, section Test).
+The chains hold 15,477 flops in the base revision and 15,481 in the second,
+where the ECO's new flop joins chain 2 of each bank (chains 2, 6, 10 and 14
+of the block). The kit's scan flop has only an inverted output, so some
+chains shift out the complement of what was shifted in, as the table gives,
+and the new flop reverses the polarity of its chain. In ``shift`` the
+tester drives both clocks at 200 MHz with ``scan_en`` and ``scan_mode``
+high, so a load of the longest chain takes 1,223 cycles, 6.1 us. The shift
+mode met setup with more than 1.2 ns to spare and hold with +12.1 ps at the
+fast corner. No chain mixes the two clocks or ends on a synchronizer's first
+stage, and the slave's flops that ``fab_rst_n`` resets asynchronously have
+no scan version and stay off the chains (the specification, section Test).
 
 Revisions
 ---------
@@ -311,13 +332,20 @@ Differs between the revisions                    The same in both
 ``gds/rsp_top.gds`` and ``gds/rsp_bank.gds``     ``lef/``, ``sdc/``, pin order
 ``netlist/rsp_bank.v``                           every ``rsp_cseq`` file
 ``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
-``spef/rsp_bank_*.spef``, timing reports         ``spef/rsp_top_*.spef``
+``spef/rsp_bank_*.spef``                         ``spef/rsp_top_*.spef``
+``inputs.txt``                                   timing reports
 ================================================ ===============================
 
-To pick a revision, take its whole folder, ``build/handoff/base`` or
-``build/handoff/eco``, and never files of both. ``inputs.txt`` in each names
-the sign-off runs that it rests on. The second revision's folder had not
-been built when these notes were written.
+The top's parasitics were extracted again by the second revision's sign-off
+and differ only in the date in their header, and the pin order differs only
+in its comment line, which names its folder.
+
+To pick a revision, take its whole folder, ``build/handoff/base`` for the
+base revision or ``build/handoff/eco`` for the second, and never files of
+both. The release run built both folders (top-handoff-2). ``inputs.txt``
+in each names the sign-off reports that it rests on: those of
+bank-signoff-10, cseq-signoff-6 and top-signoff-7 for the base revision, and
+of bank-eco-signoff-1, cseq-signoff-6 and top-eco-signoff-1 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

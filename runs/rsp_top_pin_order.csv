@@ -1,4 +1,4 @@
-# rsp_top pin order, written by scripts/pin_order.py build/rsp_top/final.def --output build/handoff/base/rsp_top_pin_order.csv
+# rsp_top pin order, written by scripts/pin_order.py build/rsp_top/final.def --output runs/rsp_top_pin_order.csv
 name,direction,edge,layer,x_um,y_um
 ack_valid,output,east,M4,305.706,10.764
 ack_ready,input,east,M4,305.706,11.244

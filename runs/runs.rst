@@ -68,7 +68,7 @@ top-signoff-4        rsp_top  make signoff, clean checkout, PASS   +46.4  0     
 bank-signoff-8       rsp_bank make signoff, final commit, PASS     +24.5  0        +15.6  0        0     1,765 rsp_top_signoff
 cseq-signoff-4       rsp_cseq make signoff, final commit, PASS     +37.6  0        +15.5  0        0     1,437 rsp_top_signoff
 top-signoff-5        rsp_top  make signoff, final commit, PASS     +46.4  0        +9.7   0        0     2,936 rsp_top_signoff
-top-handoff-1        rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_base_timing
+top-handoff-1        rsp_top  hand-off views and timing, base      +42.6  0        +9.6   -        -     -     handoff_timing
 top-route-10         rsp_top  GDS, no repair at global route       +46.4  0        +11.4  0        0     2,854 rsp_top_route
 top-route-11         rsp_top  GDS, also no placement buffers kept  +48.8  0        +13.5  0        0     2,804 rsp_top_route
 bank-eco-1           rsp_bank ECO, sign-off slack                  -69.9  -330.2   +15.6  -        -     -     rsp_bank_eco
@@ -87,7 +87,7 @@ cseq-signoff-6       rsp_cseq release: make signoff, clean, PASS   +37.6  0     
 top-signoff-7        rsp_top  release: make signoff, clean, PASS   +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 bank-eco-signoff-1   rsp_bank release: second revision, PASS       +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
 top-eco-signoff-1    rsp_top  release: second revision, PASS       +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
-top-handoff-2        rsp_top  release: hand-off, both revisions    +48.2  0        +12.1  -        -     -     handoff_timing
+top-handoff-2        rsp_top  release: hand-off, both revisions    +48.1  0        +12.1  -        -     -     handoff_timing
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
