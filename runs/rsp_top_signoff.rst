@@ -201,3 +201,15 @@ passed on the release build::
 
 The own checks and the hand-off views of both revisions were built in the
 same run (the own checks record, top-handoff-2).
+
+The release bars were then run at every level of both revisions on the
+same build, each with its own output folder (``signoff run CONFIG
+--release --out build/release/NAME``). Every run gave SIGNOFF PASS, and its
+record check held the figures within 2% of ``runs/signoff.csv``::
+
+    SIGNOFF PASS rsp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_cseq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rsp_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+

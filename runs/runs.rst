@@ -88,6 +88,11 @@ top-signoff-7        rsp_top  release: make signoff, clean, PASS   +48.2  0     
 bank-eco-signoff-1   rsp_bank release: second revision, PASS       +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
 top-eco-signoff-1    rsp_top  release: second revision, PASS       +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 top-handoff-2        rsp_top  release: hand-off, both revisions    +48.1  0        +12.1  -        -     -     handoff_timing
+bank-release-1       rsp_bank release bars, PASS                   +24.5  0        +15.6  0        0     1,715 rsp_top_signoff
+cseq-release-1       rsp_cseq release bars, PASS                   +37.6  0        +15.5  0        0     1,377 rsp_top_signoff
+top-release-1        rsp_top  release bars, PASS                   +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-eco-release-1   rsp_bank release bars, second revision, PASS  +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
+top-eco-release-1    rsp_top  release bars, second revision, PASS  +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

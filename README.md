@@ -17,72 +17,96 @@ verification works from is [doc/interface.rst](doc/interface.rst), the
 design review table is [doc/design_review.rst](doc/design_review.rst), and
 what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
-![Top level after placement](runs/rsp_top_place.png)
-
 ![Top level after routing, M3 to M7](runs/rsp_top_route.png)
 
 ## Status
 
-The base revision has been taken from RTL to GDS at every level and is
-signed off: `make signoff` on a clean checkout rebuilt all three levels and
-each gave SIGNOFF PASS (bank-signoff-7, cseq-signoff-3, top-signoff-4), and
-again at the final commit with byte-identical layouts (bank-signoff-8,
-cseq-signoff-4, top-signoff-5).
-The top's static IR drop, its last miss, was closed with a denser grid
-(M7 straps at 5.4 um, M8 and M9 at 5.2 um): 1.64% on VDD and 1.70% on VSS
-against 2.5%. The second revision (the functional ECO) has not been started.
+Release 1.0 hands over two revisions. The base revision follows the
+current transport. In the second revision a descriptor whose PSN is at or
+beyond its message's expected count sets no bit, counts nothing, is ACKed
+with the out-of-range flag and a zero window, and marks its completion
+record errored (the specification, section Second revision (ECO)). The
+second revision is made by an ECO on the signed-off base bank: 51 cells
+added, 6 removed, none moved (`make eco`, the ECO's run record). The
+sequencer's sign-off serves both revisions, because it is the same
+database, and the top's own database is the base one, which the second
+revision's frozen check holds.
 
-* Closed: specification, interface and design review; the two Murphi models;
-  RTL at full size; the self-checking testbench (12 runs, 100% line and
-  branch coverage, mutant bars met); constraints by mode and level; the flow
-  through placement, clock tree, routing, GDS and partition views at every
-  level; sign-off of every level; the project's own checks (scan shift,
-  four-state start, flat timing, targets), which pass on the sign-off
-  netlists (run records under `runs/`).
-* Open: the locked planned sizes (40,000, 38,000 and 28,000 cells) are twice
-  the requirements' estimates. The first synthesis came in well below both
-  (see the specification, section Size), and the difference stands in
-  `signoff/pending` rather than being mended by padding.
-* Open: two mutants survive in the bank. They change two of the issue
-  stage's registers only in cycles in which nothing reads them, so no test
-  can catch them (the specification, section Testbench runs); this is a
-  reading of the RTL, not a proof. Every other mutant drawn at the three
-  levels is caught.
-* Open: the fabric half's core-down flag is checked by the crossings check
-  under scheme `other`, not verified (see the crossings record).
+`make signoff` on a clean checkout of commit 8fa2d86 rebuilt both
+revisions to GDS and gave SIGNOFF PASS at every level of both
+(bank-signoff-10, cseq-signoff-6, top-signoff-7, bank-eco-signoff-1,
+top-eco-signoff-1), with the project's own checks passing on both and the
+hand-off views built (top-handoff-2). The make target itself failed one
+step, the check that the top's settings hold the floorplan's bumps, which
+still looked in the file that the bumps had left when the top's settings
+were split between the revisions; pointed at the right file (commit
+49b4b37), it passed on the release build. Then `signoff run CONFIG --release`, each
+with its own output folder, gave SIGNOFF PASS at every level of both
+revisions on the same build (bank-release-1, cseq-release-1,
+top-release-1, bank-eco-release-1, top-eco-release-1), with the recorded
+figures checked as well, so no release bar fails.
+
+* Closed: specification, interface, design review and the review of the
+  ECO plan; the two Murphi models; RTL at full size; the self-checking
+  testbench (12 sign-off runs, 100% line and branch coverage, mutant bars
+  met) on both revisions; constraints by mode and level; the flow from
+  synthesis to GDS and partition views at every level; the ECO stage; the
+  sign-off of both revisions; the project's own checks (scan shift,
+  four-state start, flat timing, targets) on both; the hand-off views and
+  integration notes.
+* Closed since the base revision was first signed off: the core reset
+  reaches the fabric half through a reset synchronizer, so the crossings
+  check verifies it (the design review, DR-15); the top's own cells fell
+  from 21,715 to 17,477 by leaving out two repair steps that only added
+  buffers (DR-22, the top's routing record); the completion delay's worst
+  case is derived, 34 cycles, and tested (DR-23).
+* Open: two mutants survive in the bank. A cycle-by-cycle comparison over
+  the twelve runs found no difference at any bank port; they change only
+  the SRAM write data while the write enable is low, which no test at the
+  ports can see (DR-24).
+* Open: the derived completion bound of 34 cycles is an upper bound; the
+  longest delay found was 28 cycles.
+* Open: the core reset pin in `shift` mode is taken under crossing scheme
+  `other` with a written reason (the scan bypass passes the pin straight
+  through), so the crossings check prints it as not verified.
 * Open: the SRAMs have only typical-corner timing views and an empty GDS in
-  the kit, so every figure that includes them is an estimate.
+  the kit, so every figure that includes them is an estimate, and DRC and
+  LVS see the SRAMs only by their LEF pins.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
-  changed once since, for a failing testbench run (the specification,
-  section RTL freeze). Later RTL changes need a reason from a report, a
-  review or a failing test, and CI runs the coverage check at every level.
+  changed twice since, for a failing testbench run and for the crossings
+  check (the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures name the run that made them (run records under `runs/`). SRAM
-paths rest on the kit's typical-only SRAM views, so every figure that
-includes them is an estimate.
+Figures name the run that made them (run records under `runs/`), all from
+the release run at commit 8fa2d86. SRAM paths rest on the kit's
+typical-only SRAM views, so every figure that includes them is an
+estimate. The second revision changes only the bank; its sequencer is the
+base one.
 
-| target (requirements) | limit | rsp_bank | rsp_cseq | rsp_top | run |
-|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +46.4 ps | bank-signoff-7, cseq-signoff-3, top-signoff-4 (the same in -8, -4, -5) |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +9.7 ps | same |
-| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 7.1 ps (`core_clk`), 1.3 ps (`fab_clk`) | same |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 1.64% VDD, 1.70% VSS | same |
-| SLVT share of cells | 28% | 0% | 0% | 0% | synthesis, `make targets` |
-| starting utilization | 52% / 54% | 52.1% | 54.0% | | floorplan, `make targets` |
-| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | top-signoff-4, `make targets` |
-| descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
-| ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | testbench `one_message` |
-| descriptor to ACK without contention | 10 cycles | | | 8 cycles | testbench `latency` |
-| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | same as slack |
-| placed cells (estimate 20,000 / 19,000 / 14,000) | | 10,904 | 9,059 | top's own cells 2,936.4 um² | same as slack |
-| power at the workload | | 46.4 mW | 24.5 mW | 221.2 mW, all levels | same as slack |
+| target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
+|---|---|---|---|---|---|---|
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +48.2 ps | +19.6 ps | +48.2 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +12.1 ps | +15.6 ps | +12.1 ps |
+| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 7.4 ps (`core_clk`), 0.9 ps (`fab_clk`) | 4.3 ps | 7.4 ps (`core_clk`), 0.9 ps (`fab_clk`) |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 1.64% VDD, 1.70% VSS | 0.45% | 1.64% VDD, 1.70% VSS |
+| SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
+| starting utilization | 52% / 54% | 52.1% | 54.0% | | as base | |
+| die area (frozen outline) | 4,940 / 7,465 / 55,100 um² | 4,934 um² | 7,459 um² | 55,062 um² | 4,934 um² | 55,062 um² |
+| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | | as base |
+| descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
+| ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
+| descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 10,904 | 9,059 | 17,477 own, 70,152 block | 10,949 | 70,332 block |
+| cells added and moved by the ECO | 200 | | | | 51 and 0 | |
+| power at the workload | | 46.4 mW | 24.5 mW | 220.9 mW all levels | 46.4 mW | 221.0 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-(+42.6 ps) and hold (+9.6 ps) in both modes at both corners (`make
-own-checks` in the same `make signoff` run).
+and hold in both modes at both corners on both revisions (+48.1 ps setup
+and +12.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
+the release run), since the worst paths are the top's own.
 
 ## Building and testing
 
@@ -90,7 +114,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at every level,
+It runs the sign-off command's lock, design and bench checks at every level
+of both revisions (with coverage and mutants on the base),
 takes the bank through global placement with its flow checks, proves that
 netlist equal to the RTL, runs the early sign-off on every level and shows
 that the project's own checks fail on their bad inputs.
@@ -106,7 +131,10 @@ that the project's own checks fail on their bad inputs.
 | `make bench-probes` | every testbench run with the RTL probes on (part of `make ci`) |
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, with `GRID_SETTINGS` replacing the setup's grid values |
 | `make top-power-sources` | writes the floorplan's bumps into the top's sign-off configuration (`make signoff` checks them) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command (its figures go to `runs/signoff.csv`) and the project's own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command at every level of both (its figures go to `runs/signoff.csv`), the project's own checks on both and the hand-off |
+| `make eco` | the second revision's bank: the patched RTL, its synthesis and the ECO stage on the routed base bank, to GDS |
+| `make eco-equiv` | proves the ECO's netlist equal to the patched RTL |
+| `make own-checks-eco` | the project's own checks on the second revision |
 | `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -130,8 +158,9 @@ which also holds their command lines. `make model` needs the Debian package
 | `tb/` | self-checking top-level testbench and reference model |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | layout scripts: a library, the stages, and setup, floorplan, clock and ECO files per block |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `flow/` | layout scripts: a library, the stages (the ECO stage among them), and setup, floorplan, clock and ECO files per block |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `eco/` | the second revision's RTL patch, which make applies to a copy of the RTL |
 | `scripts/` | the project's own checks |
 | `tests/` | testbenches of the own checks, and bad inputs in `tests/cases/` |
 | `runs/` | table of runs, run records, report excerpts and layout pictures |
