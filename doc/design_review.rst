@@ -332,8 +332,10 @@ that covers the finding. Results are kept in the runs table, not here.
      - low
      - Placed cells are counted at every level, by kind, and summed for the
        block.
-     - ``scripts/cell_kinds.py`` on the final layouts, in the README's
-       target table.
+     - Sign-off's placed-cell counts of the release run (bank-signoff-10,
+       cseq-signoff-6, top-signoff-7, bank-eco-signoff-1) in the README's
+       target table and the specification's size table, and
+       ``scripts/cell_kinds.py`` for the count by kind.
 
 Model findings
 --------------
