@@ -43,7 +43,7 @@ ci-early: $(BUILD)/rsp_bank/global_place.odb $(BUILD)/rsp_cseq/synth.v $(BUILD)/
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := $(LEVELS) $(ECO_CONFIGS)
 .PHONY: signoff
-signoff: final top-final eco eco-views eco-top-gds eco-designs
+signoff: final top-final eco eco-changes eco-views eco-top-gds eco-designs
 	@failed=""; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	for config in $(SIGNOFF_CONFIGS); do \

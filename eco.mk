@@ -10,13 +10,14 @@ ECO_RTL_rsp_bank := $(call eco_rtl,$(RTL_rsp_bank))
 ECO_RTL_rsp_top := $(call eco_rtl,$(RTL_rsp_top))
 ECO_BANK := $(ECO)/rsp_bank
 
-.PHONY: eco-rtl eco-designs eco-synth eco eco-views eco-top-gds
+.PHONY: eco-rtl eco-designs eco-synth eco eco-views eco-top-gds eco-changes
 eco-rtl: $(ECO_SOURCE)/rtl.key
 eco-designs: $(ECO)/designs/rsp_bank.json $(ECO)/designs/design.json
 eco-synth: $(ECO_BANK)/synth.v
 eco: $(ECO_BANK)/final.gds
 eco-views: $(ECO_BANK)/views/rsp_bank.lef $(foreach c,$(VIEW_CORNERS),$(ECO_BANK)/views/rsp_bank_$(c).lib)
 eco-top-gds: $(ECO)/rsp_top/final.gds $(ECO)/rsp_top/final.def
+eco-changes: $(ECO_BANK)/reports/eco_changes.txt
 
 # patched copy of the RTL
 $(ECO_SOURCE)/rtl.key: $(RTL_rsp_top) $(ECO_PATCH) FORCE
@@ -56,6 +57,15 @@ $(ECO_BANK)/final.odb: $(ECO_BANK)/eco.key
 		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
 	@grep '^ECO:\|^eco:' $(ECO_BANK)/logs/eco.log
 $(foreach f,final.def final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
+
+# Cells added, removed, resized and moved against the base bank, and the
+# resized ones by the cone of each register whose write enable changed
+ECO_CONES := u_lane0.m_write$$_DFF_P_ u_lane1.m_write$$_DFF_P_ u_lane2.m_write$$_DFF_P_ u_lane3.m_write$$_DFF_P_ \
+	u_ctx.m_qualified$$_DFF_P_ u_ctx.m_out_of_range$$_DFF_P_
+$(ECO_BANK)/reports/eco_changes.txt: $(BUILD)/rsp_bank/final.def $(ECO_BANK)/final.def $(ECO_BANK)/final.v scripts/eco_changes.py
+	@python3 scripts/eco_changes.py $(BUILD)/rsp_bank/final.def $(ECO_BANK)/final.def --netlist $(ECO_BANK)/final.v \
+		$(foreach r,$(ECO_CONES),--cone '$(r)') > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@ && head -3 $@
 
 $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb flow/stages/gds.py
 	@echo "GDS of the patched rsp_bank"

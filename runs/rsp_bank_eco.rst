@@ -103,9 +103,36 @@ What the ECO changed
 In bank-eco-7 the stage added 51 cells and removed 6, the gates that drove
 the ACK FIFO's out-of-range flag, which the base design held at zero. No
 other cell moved. 113 nets were routed again, and 205 fillers gave way to
-new cells. The swap to the low threshold resized cells in place and moved
-none. The
-frozen check held ports, pins, pin order, outline, clock tree and placement
+new cells. The swap to the low threshold resized 304 base cells in place
+and moved none. ``make eco-changes`` counts them against the base bank's
+layout, here on the layouts of the release run at commit 8fa2d86
+(``scripts/eco_changes.py``, report
+``build/eco/rsp_bank/reports/eco_changes.txt``), by the next-state cone of
+each register whose write enable the ECO changed:
+
+::
+
+    added 51, removed 6, resized 304, moved 0 (placed logic, without fill, taps and end caps)
+    resized to another size or function: 0; to another threshold only: 304
+    thresholds: 304 R to L
+
+    register                                   cone  resized
+    u_lane0.m_write$_DFF_P_                     348      298
+    u_lane1.m_write$_DFF_P_                     349      299
+    u_lane2.m_write$_DFF_P_                     348      297
+    u_lane3.m_write$_DFF_P_                     348      298
+    u_ctx.m_qualified$_DFF_P_                   339      292
+    u_ctx.m_out_of_range$_DFF_P_                340      292
+    all cones, each resized cell once                    304
+
+The cones overlap almost entirely, because all six read the PSN compare
+against the expected count. 292 of the resized cells sit in every cone, 4
+in the four lanes' write enables alone and 8 in one lane's alone. Every
+resized cell keeps its function, drive and footprint and only changes from
+the regular to the low threshold. The 200-cell rule of the requirements
+counts cells added or moved, so it reads 51 (the goal ``eco_cells`` in the
+second revision's sign-off), and the 304 resized cells are not part of it.
+The frozen check held ports, pins, pin order, outline, clock tree and placement
 with the new flop and the six removed gates excepted, and the goal on cells
 added and moved read 51 against 200. The new flop joined the scan chain
 between ``u_ctx.m_qualified`` and ``u_check.m_data[26]``, on the clock leaf

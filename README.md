@@ -27,7 +27,8 @@ beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
 second revision is made by an ECO on the signed-off base bank: 51 cells
-added, 6 removed, none moved (`make eco`, the ECO's run record). The
+added, 6 removed, 304 resized in place to the low threshold, none moved
+(`make eco` and `make eco-changes`, the ECO's run record). The
 sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
@@ -99,7 +100,7 @@ base one.
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 10,904 | 9,059 | 17,477 own, 70,152 block | 10,949 | 70,332 block |
-| cells added and moved by the ECO | 200 | | | | 51 and 0 | |
+| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 51 added, 0 moved (6 removed, 304 resized) | |
 | power at the workload | | 46.4 mW | 24.5 mW | 220.9 mW all levels | 46.4 mW | 221.0 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
