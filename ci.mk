@@ -5,7 +5,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-docs ci-signoff ci-early
 
-ci: ci-lock ci-docs ci-signoff bench-probes ci-flow ci-early test-checks test-own-checks
+ci: ci-lock ci-docs ci-signoff bench-probes prove-reset-bypass ci-flow ci-early test-checks test-own-checks
 	@echo "ci: every check passed"
 
 ci-lock:

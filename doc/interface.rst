@@ -330,6 +330,25 @@ on ``fab_clk`` that ``core_rst_n`` sets at once, so it sees a reset of any
 length, also a pulse shorter than a ``fab_clk`` cycle. It sees the reset end
 within seven ``fab_clk`` cycles after ``core_rst_n`` rises.
 
+With ``scan_mode`` high, that synchronizer passes ``core_rst_n`` straight
+through as well, so it lets go as soon as ``core_rst_n`` rises instead of two
+``fab_clk`` edges later. After a reset during which ``fab_clk`` rose three
+times or more, the fabric half sees the reset end at the third rising edge of
+``fab_clk`` after ``core_rst_n`` rises. The response to a register access
+around the release is then fixed by the edge of its address phase:
+
+* At one of the last five rising edges of ``fab_clk`` while ``core_rst_n``
+  is low, or at any edge after it rises, the access is carried out and ends
+  OKAY.
+* At an earlier edge of the reset, the access ends with ERROR, because the
+  fabric half has seen the reset for seven cycles by then. At the first edge
+  of the reset either response is correct.
+
+For example, if ``core_rst_n`` rises between edges 20 and 21, a read at
+edge 15 ends with ERROR and reads at edges 16 to 21 return their data.
+These rules hold when ``core_rst_n`` rises between two rising edges of
+``fab_clk`` and away from both, as the tester drives it.
+
 ``fab_rst_n`` is the AHB-Lite bus reset, released synchronously to
 ``fab_clk``. It resets the slave and its half of the handshake
 asynchronously. From the first instant of the reset the slave drives
@@ -417,7 +436,8 @@ follows:
   more wait states than usual, because the fabric half first waits until it
   has seen the reset end and the acknowledge stay low for seven cycles.
 * For an access whose address phase comes in the last seven ``fab_clk``
-  cycles of a core reset, either response is correct.
+  cycles of a core reset, either response is correct. With ``scan_mode``
+  high the rule in Resets is stricter.
 * A CLEAR that ends with ERROR because of a core reset may or may not have
   taken effect. If it did, it took effect within the first few ``core_clk``
   cycles after the core left reset.

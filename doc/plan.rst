@@ -427,7 +427,8 @@ The fabric half learns of a core reset through a third synchronizer of the
 same kind, ``u_regs.u_fabric.u_down_rst_sync`` on ``fab_clk``, so the raw
 ``core_rst_n`` reaches reset synchronizers and nothing else. Its output sets
 the fabric half's core-down flag at once and lets it go two ``fab_clk`` edges
-after ``core_rst_n`` rises. The flag holds until the fabric half has seen it
+after ``core_rst_n`` rises, or at once with ``scan_mode`` high, where its
+bypass passes the pin. The flag holds until the fabric half has seen it
 through the 2-flop synchronizer ``u_down_sync``, so a reset pulse of any
 length is seen, also one that falls between two ``fab_clk`` edges. The flag
 is set at any time, so only ``u_down_sync`` reads it.
@@ -550,7 +551,10 @@ ready_toggle           ``ack_ready`` and ``cpl_tready`` with single-cycle drops,
                        falls in the cycle in which each buffer fills, under traffic on every
                        bank
 reset_first_access     each reset alone in traffic, and an access in the first cycle after it
-                       (DR-6)
+                       (DR-6). Then, with ``scan_mode`` high, a read at each of the last nine
+                       ``fab_clk`` edges of a core reset and at the first edge after it, with
+                       the release at two points of the cycle. The reads at the last five
+                       edges and after must return their data, the earlier ones ERROR
 reset_pending          each reset during a pending register access (DR-7)
 fabric_reset_pulse     ``fab_rst_n`` pulses of one and three cycles at every offset 0 to 12 of
                        a read, then a read of another register at once, at nine phases of
@@ -606,19 +610,36 @@ runs draw a packet that must count below its message's count, since the
 second revision counts no other. The base runs draw the same numbers as
 before, so they are unchanged.
 
-Every mutant that sign-off drew at the three levels is caught by these
-runs except two in the bank. Both load ``u_issue``'s ``r_lane_select`` or
-``r_same_row_w`` in every cycle instead of only when an op issues. The
-registers then change in bubble cycles, in which ``r_valid`` is low, so no
-lane or context write happens, the M stage pushes no ACK and no report, and
-no forwarding path takes the value. What changes is the write data at the
-SRAM pins while their write enable is low: the lane SRAMs' in the M cycle of
-a bubble and the context SRAM's in its W cycle. The SRAMs ignore it, and the
-base design itself drives unknown data there at times. A cycle-by-cycle
-comparison of bank 0 with each mutant over the twelve runs found no
-difference at any bank port. Sign-off's proof counts the SRAM pins as
-outputs, so it does not clear these two, and no test at the ports can catch
-them.
+Every mutant that sign-off drew at the three levels is caught by these runs
+except two in the bank and one at the top. The two in the bank load
+``u_issue``'s ``r_lane_select`` or ``r_same_row_w`` in every cycle instead
+of only when an op issues. The registers then change in bubble cycles, in
+which ``r_valid`` is low, so no lane or context write happens, the M stage
+pushes no ACK and no report, and no forwarding path takes the value. What
+changes is the write data at the SRAM pins while their write enable is low:
+the lane SRAMs' in the M cycle of a bubble and the context SRAM's in its W
+cycle. The SRAMs ignore it, and the base design itself drives unknown data
+there at times. A cycle-by-cycle comparison of bank 0 with each mutant over
+the twelve runs found no difference at any bank port. Sign-off's proof
+counts the SRAM pins as outputs, so it does not clear these two, and no test
+at the ports can catch them.
+
+The top's survivor holds ``scan_mode`` at 0 in ``!scan_mode`` of
+``u_regs.u_fabric.u_down_rst_sync``, so ``test_off`` is always 1 and the
+bypass gives ``(scan_mode & arst_n) | stage2``. With ``scan_mode`` low that
+is the original. With it high ``stage2`` adds nothing, because it is cleared
+asynchronously whenever ``arst_n`` is low, so the mutant is equivalent to
+the RTL. Sign-off's own check does not clear it.
+``make prove-reset-bypass``, which CI runs, proves the synchronizer and the
+mutant equivalent with the cell's function taken from the kit's Liberty. It
+models the asynchronous clear two ways and starts from zeros and from an
+unknown state, and it fails on a copy with ``scan_mode`` stuck at 0 in the
+bypass's AND term. Since it proves the module, it covers the same change in
+the other two synchronizers too. No test at the ports can catch this mutant.
+What the bypass itself shows at the ports, a fabric half that sees a core
+reset end two edges sooner in test mode, is checked by
+``reset_first_access``, which fails on a copy whose fabric synchronizer has
+lost its bypass.
 
 Floorplan
 ---------

@@ -30,7 +30,7 @@ top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/
 	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
 
 .PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
-	bench-figures targets test-own-checks
+	bench-figures targets test-own-checks prove-reset-bypass
 
 # The target table reads the flat timing report, so it comes last.
 own-checks: scan-shift xcheck flat-timing
@@ -157,6 +157,15 @@ targets: bench-figures
 		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
 		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE)
 
+# Sign-off keeps the mutant with scan_mode stuck at 0 in the reset
+# synchronizer's test_off as a survivor. This proof reads the bypass cell's
+# function from the kit's Liberty and shows the mutant equivalent to the RTL.
+RESET_BYPASS_LIBERTY = $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+
+prove-reset-bypass:
+	@scripts/reset_bypass_equivalence.sh $(OWN)/reset_bypass $(RESET_BYPASS_LIBERTY) rtl/rsp_reset_sync.sv \
+		-e "s/!scan_mode/!1'b0/"
+
 # Each check must fail on its bad input in tests/cases: exit 1 for a failed
 # check, 2 for one that cannot run.
 TEST_OWN = $(OWN)/tests
@@ -198,6 +207,12 @@ test-own-checks:
 	@$(call expect_status,1,python3 scripts/pin_order.py tests/cases/pin_order_off_edge.def)
 	@echo "pin order, no DEF"
 	@$(call expect_status,2,python3 scripts/pin_order.py tests/cases/no_such_layout.def)
+	@echo "reset bypass proof, scan_mode stuck at 0 in the bypass term"
+	@$(call expect_status,1,scripts/reset_bypass_equivalence.sh $(TEST_OWN)/reset_bypass $(RESET_BYPASS_LIBERTY) \
+		rtl/rsp_reset_sync.sv -f tests/cases/reset_bypass_stuck.sed)
+	@echo "reset bypass proof, no Liberty"
+	@$(call expect_status,2,scripts/reset_bypass_equivalence.sh $(TEST_OWN)/reset_bypass_none \
+		tests/cases/no_such_liberty.lib rtl/rsp_reset_sync.sv -f tests/cases/reset_bypass_stuck.sed)
 	@echo "hand-off inputs, a sign-off run on another layout"
 	@$(call expect_status,1,python3 scripts/handoff_inputs.py --revision case --list $(TEST_OWN)/handoff_inputs.txt \
 		--verdicts PASS --read tests/cases/handoff_signoff_report.json=tests/cases/pin_order_off_edge.def)

@@ -61,10 +61,14 @@ figures checked as well, so no release bar fails.
   from 21,715 to 17,477 by leaving out two repair steps that only added
   buffers (DR-22, the top's routing record); the completion delay's worst
   case is derived, 34 cycles, and tested (DR-23).
-* Open: two mutants survive in the bank. A cycle-by-cycle comparison over
-  the twelve runs found no difference at any bank port; they change only
-  the SRAM write data while the write enable is low, which no test at the
-  ports can see (DR-24).
+* Open: three mutants survive, two in the bank and one at the top. For the
+  two in the bank a cycle-by-cycle comparison over the twelve runs found no
+  difference at any bank port; they change only the SRAM write data while
+  the write enable is low, which no test at the ports can see (DR-24). The
+  one at the top holds `scan_mode` at 0 in `!scan_mode` of the fabric half's
+  reset synchronizer. It is equivalent to the RTL, as
+  `make prove-reset-bypass` proves, so no test at the ports can catch it
+  either.
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
