@@ -35,12 +35,16 @@ handoff_partition_libs = $(foreach p,$(PARTITIONS),$($(1)_LAYOUT_$(p))/views/$(p
 handoff_gds = $(if $(filter rsp_top,$(2)),$($(1)_TOP_GDS),$($(1)_LAYOUT_$(2))/final.gds)
 handoff_mode = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
+handoff_level = $(word 1,$(subst ., ,$(1)))
+handoff_level_mode = $(word 2,$(subst ., ,$(1)))
+handoff_level_corner = $(word 3,$(subst ., ,$(1)))
+mode_title_func = functional mode
+mode_title_shift = scan shift mode
 
 # Files handed over as they are, as pairs of DESTINATION=SOURCE
 handoff_copies = $(foreach l,$(LEVELS),gds/$(l).gds=$(call handoff_gds,$(1),$(l)) \
 		netlist/$(l).v=$($(1)_LAYOUT_$(l))/final.v \
-		$(foreach c,$(VIEW_CORNERS),spef/$(l)_$(c).spef=$($(1)_SIGNOFF_$(l))/parasitics/$(c).spef) \
-		$(foreach m,$(HANDOFF_MODES),sdc/$(l).$(m).sdc=constraints/$(l).$(m).sdc)) \
+		$(foreach c,$(VIEW_CORNERS),spef/$(l)_$(c).spef=$($(1)_SIGNOFF_$(l))/parasitics/$(c).spef)) \
 	$(foreach p,$(PARTITIONS),lef/$(p).lef=$($(1)_LAYOUT_$(p))/views/$(p).lef \
 		$(foreach c,$(VIEW_CORNERS),lib/$(p)_$(c).lib=$($(1)_LAYOUT_$(p))/views/$(p)_$(c).lib))
 copy_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
@@ -57,6 +61,7 @@ define handoff_revision
 $(1)_COPIES := $(call handoff_copies,$(1))
 $(1)_COPIED := $$(addprefix $(HANDOFF)/$(1)/,$$(call copy_destinations,$$($(1)_COPIES)))
 $(1)_VIEWS := $(HANDOFF)/$(1)/lef/rsp_top.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/lib/rsp_top_$(c).lib)
+$(1)_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/sdc/$(l).$(m).$(c).sdc)))
 $(1)_REPORTS := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/$(1)/timing/$(m).$(c).ports.rpt))
 
 # Every input must be there, each level's sign-off must have read the
@@ -73,6 +78,22 @@ $(HANDOFF)/$(1)/inputs.txt: FORCE
 $$($(1)_COPIED): $(HANDOFF)/$(1)/%: $(HANDOFF)/$(1)/inputs.txt
 	@mkdir -p $$(@D)
 	@cp $$(call copy_source,$$*,$$($(1)_COPIES)) $$@
+
+# Each level's constraints for one mode and corner, with the port budgets'
+# reference registers resolved to those of sign-off's timing run, so that
+# the file reads in any SDC timer on its own. Every file is then checked
+# against the handed-over netlist and the cell libraries.
+$(HANDOFF)/$(1)/sdc/%.sdc: $(HANDOFF)/$(1)/inputs.txt scripts/handoff_sdc.py scripts/check_handoff_sdc.py \
+		| $$($(1)_COPIED)
+	@mkdir -p $$(@D)
+	@python3 scripts/handoff_sdc.py constraints/$$(call handoff_level,$$*).$$(call handoff_level_mode,$$*).sdc \
+		--effective $$($(1)_SIGNOFF_$$(call handoff_level,$$*))/timing/$$(call handoff_level_mode,$$*)/$$(call handoff_level_corner,$$*)/effective.sdc \
+		--title "$$(call handoff_level,$$*), $$(mode_title_$$(call handoff_level_mode,$$*)), $$(call handoff_level_corner,$$*) corner (ps, fF)" \
+		--output $$@.part
+	@python3 scripts/check_handoff_sdc.py $$@.part --netlist $(HANDOFF)/$(1)/netlist/$$(call handoff_level,$$*).v \
+		--top $$(call handoff_level,$$*) --liberty $$(call corner_libs,$$(VT_$$(call handoff_level,$$*)),$$(call handoff_level_corner,$$*)) \
+		$$(foreach p,$(PARTITIONS),$(HANDOFF)/$(1)/lib/$$(p)_$$(call handoff_level_corner,$$*).lib)
+	@mv $$@.part $$@
 
 # The view scripts read final.odb and final.spef from their results
 # folder, so each session gets a folder of links to the top's database and
@@ -100,11 +121,12 @@ $(HANDOFF)/$(1)/lib/rsp_top_%.lib: $(HANDOFF)/$(1)/inputs.txt $(HANDOFF)/rsp_top
 
 # Worst paths and port budgets of the top in one mode at one corner, on
 # its layout with the partitions' views and sign-off's parasitics
-$(HANDOFF)/$(1)/timing/%.ports.rpt: $(HANDOFF)/$(1)/inputs.txt scripts/handoff_timing.tcl
+$(HANDOFF)/$(1)/timing/%.ports.rpt: $(HANDOFF)/$(1)/inputs.txt scripts/handoff_timing.tcl \
+		$(HANDOFF)/$(1)/sdc/rsp_top.%.sdc
 	@echo "timing of rsp_top, $$(call handoff_mode,$$*) at $$(call handoff_corner,$$*), $(1)"
 	@mkdir -p $(HANDOFF)/work/$(1) $$(@D)
 	@OUT=$$(@D) MODE=$$(call handoff_mode,$$*) CORNER=$$(call handoff_corner,$$*) \
-		DATABASE=$($(1)_LAYOUT_rsp_top)/final.odb SDC=constraints/rsp_top.$$(call handoff_mode,$$*).sdc \
+		DATABASE=$($(1)_LAYOUT_rsp_top)/final.odb SDC=$(HANDOFF)/$(1)/sdc/rsp_top.$$*.sdc \
 		LIBS="$$(call corner_libs,$(VT_rsp_top),$$(call handoff_corner,$$*)) \
 			$$(call handoff_partition_libs,$(1),$$(call handoff_corner,$$*))" \
 		SPEF=$($(1)_SIGNOFF_rsp_top)/parasitics/$$(call handoff_corner,$$*).spef \
@@ -115,7 +137,8 @@ $(HANDOFF)/$(1)/rsp_top_pin_order.csv: $(HANDOFF)/$(1)/inputs.txt scripts/pin_or
 	@python3 scripts/pin_order.py $($(1)_LAYOUT_rsp_top)/final.def --output $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_COPIED) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv
+handoff-$(1): $$($(1)_COPIED) $$($(1)_SDCS) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv
+	@rm -f $$(filter-out $$($(1)_SDCS),$$(wildcard $(HANDOFF)/$(1)/sdc/*))
 	@cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files in $(HANDOFF)/$(1)"
 endef

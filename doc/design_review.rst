@@ -336,6 +336,57 @@ that covers the finding. Results are kept in the runs table, not here.
        cseq-signoff-6, top-signoff-7, bank-eco-signoff-1) in the README's
        target table and the specification's size table, and
        ``scripts/cell_kinds.py`` for the count by kind.
+   * - DR-26
+     - Every whole sign-off run of the top, in both revisions, kept a
+       surviving mutant that no document listed: ``scan_mode`` held at 0 in
+       ``!scan_mode`` of ``u_regs.u_fabric.u_down_rst_sync``, so
+       ``test_off`` is always 1. The specification and README said that
+       every drawn mutant was caught except two in the bank, and the
+       interface specification did not say what the fabric half sees of a
+       core reset while ``scan_mode`` is high.
+     - low
+     - None in the design. The mutant's bypass gives
+       ``(scan_mode & arst_n) | stage2``, and ``stage2`` is cleared whenever
+       ``arst_n`` is low, so it is equivalent to the RTL. The interface
+       specification (Resets) now states that in test mode the fabric half
+       sees a core reset end at the third ``fab_clk`` edge after the
+       release, and that an access at one of the last five edges of the
+       reset is carried out. The specification and README list the
+       survivor.
+     - ``make prove-reset-bypass`` in CI, which fails on ``scan_mode``
+       stuck at 0 in the AND term. Testbench run ``reset_first_access``,
+       whose test-mode reads fail on a copy whose fabric synchronizer has
+       lost its bypass.
+   * - DR-27
+     - The handed-over SDC files sourced the sign-off command's helper by its
+       install path and chose their reference registers as they were read,
+       so a chip timer without the helper could not read them, and the
+       hand-off's own timing picked other registers than sign-off. Sign-off
+       read the ``core_clk`` outputs 9 to 28 ps better than the hand-off,
+       which was not traced.
+     - medium
+     - Each handed-over SDC is written for one level, mode and corner with
+       the reference pins that sign-off used, and is checked to read as
+       plain SDC that sources nothing and names only objects of the
+       handed-over netlist and the kit's libraries. The hand-off's timing
+       reads these files. The difference that remains is the timers': the
+       router's timer takes the reference register's early arrival for
+       setup and removes the pessimism of the shared clock path, sign-off's
+       takes the late arrival and removes none. The integration notes give
+       the hand-off's stricter figures.
+     - ``make handoff`` (``scripts/handoff_sdc.py`` and
+       ``scripts/check_handoff_sdc.py``, which fails on a source command, an
+       unknown pin, port or library cell in test-own-checks). The hand-off
+       timing record traces ``rxd_ready`` in both timers.
+   * - DR-28
+     - The ECO record said that the swap of the changed write enables' cones
+       to the low threshold resized cells in place, with no count.
+     - low
+     - ``make eco-changes`` counts the second revision's cells against the
+       base bank: 51 added, 6 removed, 304 resized (regular to low
+       threshold, same footprint), 0 moved, and the resized ones by cone.
+       The 200-cell rule counts added and moved cells, 51.
+     - The ECO record and the README's ECO row.
 
 Model findings
 --------------

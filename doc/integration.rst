@@ -80,8 +80,10 @@ and ``build/handoff/eco``, with the same files in each:
    * - ``spef/*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
      - sign-off's extracted parasitics of each level. The kit has one set of
        extraction rules, so the three corners' files are equal.
-   * - ``sdc/*.func.sdc``, ``sdc/*.shift.sdc``
-     - the constraints of each level in both modes
+   * - ``sdc/LEVEL.MODE.CORNER.sdc``
+     - the constraints of each level in both modes at each corner, with
+       the registers that the port budgets count from named, as sign-off
+       found them at that corner
    * - ``timing/*.rpt``
      - worst setup and hold paths and port budgets of the block in each mode
        at the slow and fast corners
@@ -96,11 +98,28 @@ and ``build/handoff/eco``, with the same files in each:
 For flat timing at the chip, link ``rsp_top.v`` with the partitions'
 netlists and read each partition's parasitics for each of its instances.
 
-The constraints place each port budget at the register nearest the mean
-clock arrival, which they find through the SDC helper of the project's
-sign-off command (``at_mean_arrival``). A chip flow without that helper
-can give the same budgets against the clock alone by adding the mean
-insertion delay of the clock (see Clocks) to each input and output delay.
+Each port budget counts from the clock arrival at the register nearest
+the mean arrival of its clock (``-reference_pin``). The project's own
+constraints find that register as they are read, with a helper of the
+sign-off command, so it can differ from corner to corner. The handed-over
+files name the register that sign-off used for that level, mode and
+corner, and need no other file. ``make handoff`` writes them
+(``scripts/handoff_sdc.py``) and checks that each reads as plain SDC,
+sources nothing and names only ports, pins, clocks and cells of the
+handed-over netlist and the kit's libraries (``scripts/check_handoff_sdc.py``).
+They keep the project's units, ps and fF.
+
+Timers differ in how they read an output delay with a reference pin. The
+router's timer, which writes the hand-off's reports, times the reference
+register's clock like a capturing clock: its early arrival for setup, its
+late arrival for hold, and it removes the pessimism of the clock path that
+the reference register shares with the launching register. Sign-off's
+timer takes the late arrival for setup and the early one for hold and
+removes no pessimism. At the slow corner the reference register's early and
+late arrivals are 39.2 ps apart, so sign-off reads the ``core_clk`` outputs
+9 to 28 ps better in setup and 10 to 16 ps better in hold at the fast
+corner (the hand-off timing record). The table under Port budgets
+gives the stricter reading, the hand-off's.
 
 The block's timing model leaves out exceptions given with ``-to``, which
 the bounds between ``core_clk`` and ``fab_clk`` use, so its arcs between the
@@ -228,8 +247,9 @@ end within seven ``fab_clk`` cycles after ``core_rst_n`` rises (the
 interface specification, section Resets).
 
 With ``scan_mode`` high the reset synchronizers pass ``core_rst_n``
-straight through, so that the tester controls the reset. ``scan_mode`` must
-not change while the core is out of reset.
+straight through, so that the tester controls the reset, and the fabric
+half sees a core reset end at the third ``fab_clk`` edge after the release.
+``scan_mode`` must not change while the core is out of reset.
 
 Port budgets
 ------------
@@ -266,12 +286,11 @@ which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
 ``cpl_tready`` reach the load enable of their output register through one
 gate (the interface specification, section Ports).
 
-Sign-off counts the ``core_clk`` budgets from another register at the mean
-arrival than the hand-off timing does, and it gives the outputs on
-``core_clk`` 9 to 28 ps more setup slack and 13 to 16 ps more hold slack
-than the table (``rxd_ready`` +78.2 ps of setup in top-signoff-7). The
-inputs and the ``fab_clk`` ports agree within 5 ps (the hand-off timing
-record).
+Sign-off reads the outputs on ``core_clk`` with more slack than the table,
+because its timer reads the reference register's clock the other way (see
+Views handed over): ``rxd_ready`` has +78.2 ps of setup in top-signoff-7 and
++50.9 ps here. The inputs and the ``fab_clk`` ports agree within 5 ps (the
+hand-off timing record).
 
 Inside the block the worst setup path has +48.1 ps at the slow corner,
 between two bits of an event counter (``u_regs.u_core.count``), and the
@@ -329,10 +348,11 @@ order and the top's netlist are the same in both revisions:
 ================================================ ===============================
 Differs between the revisions                    The same in both
 ================================================ ===============================
-``gds/rsp_top.gds`` and ``gds/rsp_bank.gds``     ``lef/``, ``sdc/``, pin order
+``gds/rsp_top.gds`` and ``gds/rsp_bank.gds``     ``lef/``, pin order
 ``netlist/rsp_bank.v``                           every ``rsp_cseq`` file
 ``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
 ``spef/rsp_bank_*.spef``                         ``spef/rsp_top_*.spef``
+``sdc/rsp_bank.*.sdc``                           ``sdc/rsp_top.*.sdc``
 ``inputs.txt``                                   timing reports
 ================================================ ===============================
 

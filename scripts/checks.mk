@@ -220,4 +220,16 @@ test-own-checks:
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"
 	@$(call expect_status,2,python3 scripts/cell_kinds.py tests/cases/no_such_layout.def > $(TEST_OWN)/cell_kinds_none.txt)
+	@echo "hand-off SDC, one that reads on its own"
+	@$(call expect_status,0,python3 scripts/check_handoff_sdc.py tests/cases/handoff_sdc_plain.sdc \
+		--netlist tests/cases/flat_top.v --top flat_top --liberty $(call corner_libs,RVT,TT) > $(TEST_OWN)/handoff_sdc_plain.txt)
+	@echo "hand-off SDC, one that sources the clock-arrival helper"
+	@$(call expect_status,2,python3 scripts/check_handoff_sdc.py tests/cases/handoff_sdc_sources.sdc \
+		--netlist tests/cases/flat_top.v --top flat_top)
+	@echo "hand-off SDC, a reference register and a port that the netlist does not have"
+	@$(call expect_status,1,python3 scripts/check_handoff_sdc.py tests/cases/handoff_sdc_stale_pin.sdc \
+		--netlist tests/cases/flat_top.v --top flat_top > $(TEST_OWN)/handoff_sdc_stale.txt)
+	@for fault in "get_pins t2/CLK" "get_ports data\[\*\]" "lib_cell BUFx2_ASAP7_75t_R"; do \
+		grep -q "$$fault: no such" $(TEST_OWN)/handoff_sdc_stale.txt || { echo "check_handoff_sdc: no '$$fault'"; exit 1; }; \
+	done
 	@echo "test-own-checks: every check failed on its bad input, as it must"

@@ -28,12 +28,9 @@ foreach lib $::env(LIBS) {
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 
-# The port budgets count from the register nearest the mean clock arrival,
-# which the sign-off helper picks as the SDC is read, once the tree is
-# marked as built.
-set ::clock_tree_built 1
+# The handed-over SDC names the registers that the port budgets count from
+# and propagates the clocks.
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # on-chip variation, and recovery and removal at the asynchronous resets
 set_operating_conditions -analysis_type on_chip_variation

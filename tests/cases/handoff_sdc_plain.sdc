@@ -1,0 +1,6 @@
+# flat_top, a handed-over SDC that reads on its own
+create_clock -name clk -period 500 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_delay -clock clk -reference_pin [get_pins {t1/CLK}] -max 200 [get_ports in]
+set_output_delay -clock clk -reference_pin [get_pins {t1/CLK}] -max 200 [get_ports out]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
