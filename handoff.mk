@@ -9,6 +9,13 @@ HANDOFF_TIMING_CORNERS := SS FF
 # run may add PARTIAL on the command line.
 HANDOFF_VERDICTS ?= PASS
 
+# The top's timing model turns the core reset's bound, a maximum delay that
+# ignores clock latency, into a setup arc without the clock's insertion, so
+# it reads that port about 250 ps better than the layout. The bound lies
+# inside the block, where sign-off checks it, so the model check notes the
+# port and does not fail it.
+MODEL_KNOWN := core_rst_n
+
 # base revision
 base_LAYOUT_rsp_bank = $(BUILD)/rsp_bank
 base_LAYOUT_rsp_cseq = $(BUILD)/rsp_cseq
@@ -133,11 +140,39 @@ $(HANDOFF)/$(1)/timing/%.ports.rpt: $(HANDOFF)/$(1)/inputs.txt scripts/handoff_t
 		$(call run_timing_session,scripts/handoff_timing.tcl,$(HANDOFF)/work/$(1)/timing_$$*.log) \
 		|| { tail -5 $(HANDOFF)/work/$(1)/timing_$$*.log; exit 1; }
 
+# The abstract against the layout it was written from
+$(HANDOFF)/work/$(1)/lef_layout.txt: $(HANDOFF)/$(1)/lef/rsp_top.lef scripts/lef_layout_compare.py
+	@mkdir -p $$(@D)
+	@python3 scripts/lef_layout_compare.py $(HANDOFF)/$(1)/lef/rsp_top.lef $($(1)_LAYOUT_rsp_top)/final.def > $$@.part \
+		|| { cat $$@.part; exit 1; }
+	@mv $$@.part $$@ && tail -n 1 $$@
+
+# Port slacks of the top's timing model against its layout with sign-off's
+# constraints, in the mode that the model is written for
+$(HANDOFF)/work/$(1)/model/%.compare.rpt: $(foreach c,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/$(1)/lib/rsp_top_$(c).lib) \
+		scripts/model_port_timing.tcl
+	@echo "timing model against layout, rsp_top, $$(call handoff_mode,$$*) at $$(call handoff_corner,$$*), $(1)"
+	@mkdir -p $$(@D)
+	@STEP=layout OUT=$$(@D) MODE=$$(call handoff_mode,$$*) CORNER=$$(call handoff_corner,$$*) \
+		SDC=$($(1)_SIGNOFF_rsp_top)/timing/$$(call handoff_mode,$$*)/$$(call handoff_corner,$$*)/effective.sdc \
+		LIBS="$$(call corner_libs,$(VT_rsp_top),$$(call handoff_corner,$$*)) \
+			$$(call handoff_partition_libs,$(1),$$(call handoff_corner,$$*))" \
+		NETLIST=$($(1)_LAYOUT_rsp_top)/final.v SPEF=$($(1)_SIGNOFF_rsp_top)/parasitics/$$(call handoff_corner,$$*).spef \
+		$$(call run_model_timing,$$(@D)/$$*.layout.log) || { tail -3 $$(@D)/$$*.layout.log; exit 1; }
+	@STEP=model OUT=$$(@D) MODE=$$(call handoff_mode,$$*) CORNER=$$(call handoff_corner,$$*) KNOWN="$(MODEL_KNOWN)" \
+		SDC=$($(1)_SIGNOFF_rsp_top)/timing/$$(call handoff_mode,$$*)/$$(call handoff_corner,$$*)/effective.sdc \
+		LIBS="$$(call corner_libs,$(VT_rsp_top),$$(call handoff_corner,$$*))" \
+		MODEL=$(HANDOFF)/$(1)/lib/rsp_top_$$(call handoff_corner,$$*).lib \
+		$$(call run_model_timing,$$(@D)/$$*.model.log); status=$$$$?; tail -n 1 $$(@D)/$$*.model.log; exit $$$$status
+
+$(1)_MODEL_CHECKS := $(foreach c,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/work/$(1)/model/func.$(c).compare.rpt)
+
 $(HANDOFF)/$(1)/rsp_top_pin_order.csv: $(HANDOFF)/$(1)/inputs.txt scripts/pin_order.py
 	@python3 scripts/pin_order.py $($(1)_LAYOUT_rsp_top)/final.def --output $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_COPIED) $$($(1)_SDCS) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv
+handoff-$(1): $$($(1)_COPIED) $$($(1)_SDCS) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv \
+		$(HANDOFF)/work/$(1)/lef_layout.txt $$($(1)_MODEL_CHECKS)
 	@rm -f $$(filter-out $$($(1)_SDCS),$$(wildcard $(HANDOFF)/$(1)/sdc/*))
 	@cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files in $(HANDOFF)/$(1)"

@@ -238,13 +238,120 @@ worst hold, func, FF             +9.6           +12.1
 revisions handed over            base           base and second
 ================================ ============== ==============
 
+Abstract and timing models against the layout
+---------------------------------------------
+
+``scripts/lef_layout_compare.py`` reads the top's abstract and the top's
+final DEF. It compares the outline (``SIZE`` and ``ORIGIN`` against
+``DIEAREA``), every pin's name, direction and use, its rectangles at their
+placement and orientation in database units, and the edge that each pin is
+on. ``write_abstract_lef -bloat_occupied_layers`` closes every occupied
+layer with one rectangle over the whole outline, so the check wants exactly
+that ``OBS`` on every layer that the DEF's nets, special nets, vias,
+blockages and fills use, and nothing smaller on any layer. Both revisions'
+abstracts agree with the top's layout:
+
+::
+
+    lef_layout_compare: rsp_top rsp_top.lef against build/rsp_top/final.def agree: 503 pins (501 signal: 0 north,
+        197 east, 140 south, 164 west; 2 supply), 618 pin shapes, OBS closes the 9 routed layers
+        M1/M2/M3/M4/M5/M6/M7/M8/M9 and also LVTN/LVTP/RVTN/RVTP
+
+The same line came out for the second revision, ``build/handoff/eco`` of
+top-handoff-2 against the DEF of that checkout, which is byte-identical to
+the work build's.
+
+``scripts/model_port_timing.tcl`` times the port paths of a timing model
+against the layout of the same revision in the open timer, in two sessions.
+The first reads the top's final netlist with the partitions' views of the
+corner, sign-off's parasitics of the top and sign-off's resolved
+constraints (``effective.sdc``). It writes the worst setup and hold slack
+of the paths that start or end at each port, and the early and late clock
+arrival at the two registers that the constraints name as reference pins.
+Its output slacks match sign-off's own (``sta.tsv``) to within 0.05 ps at
+both corners of the base revision.
+The second session places the model as the one instance of a wrapper and
+reads the same constraints, with two changes:
+
+* The model's arcs count from its clock pin and hold the clock insertion,
+  but the reference pins are inside it. Each external delay therefore
+  drops its ``-reference_pin`` and moves by that pin's arrival in the
+  layout, late for ``-max`` and early for ``-min``, at inputs and outputs
+  alike, because the timer takes the reference arrival on the path's own
+  side.
+* ``current_design`` is left out. The derates stay, because the model's
+  setup and hold arcs already carry them, but its clock-to-output arcs are
+  nominal. A trial session without them gave every output about 5% of its
+  path more slack on both sides (``ack_data[5]`` +250.4 ps of setup and
+  +181.3 ps of hold at the slow corner, against +227.6 and +159.8 ps in the
+  layout), while the inputs stayed within 0.5 ps.
+
+The clock ports are left out, since every register path runs through them.
+
+Largest difference of each group in the ``func`` mode, model minus layout,
+in ps:
+
+==================== === ===== ========= ============= ========= =============
+Group                Dir Ports Setup, SS Port          Hold, FF  Port
+==================== === ===== ========= ============= ========= =============
+receive descriptors  in  97    -0.7      rxd_data[56]  +0.6      rxd_data[42]
+\                    out 1     -0.4      rxd_ready     0.0       rxd_ready
+message posts        in  65    -0.6      post_data[6]  +0.4      post_data[6]
+\                    out 1     -0.1      post_ready    -0.1      post_ready
+ACKs                 in  1     -4.3      ack_ready     -2.2      ack_ready
+\                    out 129   +1.1      ack_valid     -0.1      ack_data[9]
+completions          in  1     -0.7      cpl_tready    +0.2      cpl_tready
+\                    out 66    -0.7      cpl_tdata[15] -0.1      cpl_tdata[0]
+registers            in  52    -0.3      ahb_hready    -3.2      ahb_hready
+\                    out 34    -0.5      ahb_hrdata[0] +0.4      ahb_hrdata[13]
+resets               in  2     +254.6    core_rst_n    -0.4      fab_rst_n
+scan                 in  26    -0.5      scan_in[22]   +0.4      scan_in[22]
+\                    out 24    -0.8      scan_out[1]   +0.2      scan_out[23]
+==================== === ===== ========= ============= ========= =============
+
+The base figures come from the work build's ``build/handoff/base``, whose
+abstract and models are byte-identical to those of top-handoff-2, against
+the work build's layout and its sign-off reports of the top. The second
+revision's come from ``build/handoff/eco`` of top-handoff-2 at commit
+8fa2d86, against top-eco-signoff-1. The two revisions give the same table
+at both corners, and their port slacks differ by at most 0.1 ps, at the
+scan ports of the banks' chains.
+
+One real difference stands out. The model turns the core reset's paths to
+its reset synchronizers into a setup arc on its clock pin, in which the
+clock insertion is already taken off. The constraints bound ``core_rst_n``
+with ``set_max_delay -ignore_clock_latency``, so in the layout the bound
+sees the whole path to the synchronizers (+287.1 ps at SS), while on the
+model it sees only the arc and reads +541.7 ps. A chip timing the block by
+its model gets 254.6 ps (SS) and 141.8 ps (FF) of slack on that bound that
+the layout does not have. The model warns of exceptions given with
+``-through`` or ``-to``. This one is given with ``-from`` and is not
+covered by the warning.
+
+The model is pessimistic at the inputs with the widest fan-out inside the
+block: ``ack_ready`` (-4.3 ps of setup at SS, -7.4 ps of hold at SS and
+-2.2 ps at FF) and ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans[1]``
+(-6.4 ps of hold at SS, -3.2 ps at FF). This errs on the safe side, and the
+cause was not traced. Every other port agrees within 1.1 ps, and the
+clock-crossing bounds that the model leaves out show at no port.
+
+In the ``shift`` mode the scan ports agree within 0.8 ps. The model was
+written from the ``func`` constraints with ``scan_mode`` at 0, so it has no
+path from ``core_rst_n`` through the reset synchronizers' bypass to
+``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid``. Those
+outputs read 224 to 455 ps more setup slack on the model in ``shift`` than
+in the layout, and ``core_rst_n`` 3.2 to 3.5 ns more, so the model is fit
+for the ``func`` mode only.
+
 Not run
 -------
 
-No reports were written at the typical corner, which sign-off timed. The
-top's LEF abstract and its three timing models are not judged against the
-layout by any check. The timing model session warns again that the models
-leave out exceptions given with ``-through`` or ``-to``, which the top's
+No reports were written at the typical corner, which sign-off timed, and
+the typical timing model was not compared with the layout. The abstract
+check does not see the kit cells' own layers inside the die, so the implant
+layers of its OBS are not judged. Neither check is part of ``make handoff``
+yet. The timing model session warns again that the models leave out
+exceptions given with ``-through`` or ``-to``, which the top's
 clock-crossing bounds use, so their arcs between the two clocks can be
 tighter than the layout's.
 

@@ -166,6 +166,11 @@ prove-reset-bypass:
 	@scripts/reset_bypass_equivalence.sh $(OWN)/reset_bypass $(RESET_BYPASS_LIBERTY) rtl/rsp_reset_sync.sv \
 		-e "s/!scan_mode/!1'b0/"
 
+# One session of the timing model check, in the open timer
+# $(call run_model_timing,LOG)
+run_model_timing = timeout $(CHECK_TIME_LIMIT) sta -no_init -no_splash -threads $(CHECK_THREADS) \
+	-exit scripts/model_port_timing.tcl > $(1) 2>&1
+
 # Each check must fail on its bad input in tests/cases: exit 1 for a failed
 # check, 2 for one that cannot run.
 TEST_OWN = $(OWN)/tests
@@ -232,4 +237,25 @@ test-own-checks:
 	@for fault in "get_pins t2/CLK" "get_ports data\[\*\]" "lib_cell BUFx2_ASAP7_75t_R"; do \
 		grep -q "$$fault: no such" $(TEST_OWN)/handoff_sdc_stale.txt || { echo "check_handoff_sdc: no '$$fault'"; exit 1; }; \
 	done
+	@echo "abstract against layout, the abstract of the same block"
+	@$(call expect_status,0,python3 scripts/lef_layout_compare.py tests/cases/lef_compare_block.lef tests/cases/lef_compare_block.def)
+	@echo "abstract against layout, a pin moved, one renamed, one on another layer and an OBS left out"
+	@$(call expect_status,1,python3 scripts/lef_layout_compare.py tests/cases/lef_compare_stale.lef tests/cases/lef_compare_block.def \
+		> $(TEST_OWN)/lef_compare.txt)
+	@for fault in "pin sel is in the abstract" "pin data_in: abstract" "pin data_out: on M6" "routes on M3"; do \
+		grep -q "$$fault" $(TEST_OWN)/lef_compare.txt || { echo "lef_layout_compare: no '$$fault'"; exit 1; }; \
+	done
+	@echo "abstract against layout, no DEF"
+	@$(call expect_status,2,python3 scripts/lef_layout_compare.py tests/cases/lef_compare_block.lef tests/cases/no_such_layout.def)
+	@echo "timing model against layout, an input whose model arc is 200 ps short of the layout"
+	@rm -rf $(TEST_OWN)/model && mkdir -p $(TEST_OWN)/model
+	@cp tests/cases/model_ports.layout.tsv $(TEST_OWN)/model/func.SS.layout.tsv
+	@cp tests/cases/model_ports.references.tsv $(TEST_OWN)/model/func.SS.references.tsv
+	@$(call expect_status,1,STEP=model MODE=func CORNER=SS OUT=$(TEST_OWN)/model LIBS="" MODEL=tests/cases/model_ports.lib \
+		SDC=tests/cases/model_ports.sdc $(call run_model_timing,$(TEST_OWN)/model/session.log))
+	@grep -q "^FAIL rxd_valid setup" $(TEST_OWN)/model/func.SS.compare.rpt || { echo "model_port_timing: no failed rxd_valid"; exit 1; }
+	@echo "timing model against layout, no layout slacks"
+	@rm $(TEST_OWN)/model/func.SS.layout.tsv
+	@$(call expect_status,2,STEP=model MODE=func CORNER=SS OUT=$(TEST_OWN)/model LIBS="" MODEL=tests/cases/model_ports.lib \
+		SDC=tests/cases/model_ports.sdc $(call run_model_timing,$(TEST_OWN)/model/session.log))
 	@echo "test-own-checks: every check failed on its bad input, as it must"
