@@ -387,6 +387,23 @@ that covers the finding. Results are kept in the runs table, not here.
        threshold, same footprint), 0 moved, and the resized ones by cone.
        The 200-cell rule counts added and moved cells, 51.
      - The ECO record and the README's ECO row.
+   * - DR-29
+     - The hand-off timing record said that the top's LEF abstract and its
+       three timing models were judged against the layout by no check.
+     - low
+     - ``scripts/lef_layout_compare.py`` holds each revision's abstract to
+       the top's final DEF (outline, every pin's name, direction, use,
+       shapes, layer and edge, and the OBS on every layer in use); both
+       agree. ``scripts/model_port_timing.tcl`` times the SS and FF models'
+       port paths against the layout with sign-off's constraints and fails
+       where the model reads a port better by over 2 ps. Every port agrees
+       within 1.1 ps but four wide inputs, which the model reads up to
+       7.4 ps worse, and ``core_rst_n``, whose bound it reads about 250 ps
+       better because the bound ignores clock latency. That port is noted
+       with its reason, and the integration notes say so.
+     - ``make handoff`` (top-handoff-3), and test-own-checks, where both
+       checks fail on a stale abstract, a short model arc and a missing
+       input.
 
 Model findings
 --------------

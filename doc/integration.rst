@@ -12,10 +12,10 @@ register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-2 (the hand-off timing record) unless another run
-is named. That run ended the release run, ``make signoff`` on a clean
-checkout of commit 8fa2d86, which signed off both revisions (top-signoff-7
-and top-eco-signoff-1 for the block). Its timing reports came out identical
+hand-off run top-handoff-3 (the hand-off timing record) unless another run
+is named. That run ended the release run of release 1.0.1, ``make signoff``
+on a clean checkout of commit 676f182, which signed off both revisions
+(top-signoff-8 and top-eco-signoff-2 for the block). Its timing reports came out identical
 for the two revisions.
 
 Placement
@@ -116,8 +116,8 @@ late arrival for hold, and it removes the pessimism of the clock path that
 the reference register shares with the launching register. Sign-off's
 timer takes the late arrival for setup and the early one for hold and
 removes no pessimism. At the slow corner the reference register's early and
-late arrivals are 39.2 ps apart, so sign-off reads the ``core_clk`` outputs
-9 to 28 ps better in setup and 10 to 16 ps better in hold at the fast
+late arrivals are 39.3 ps apart, so sign-off reads the ``core_clk`` outputs
+19 to 28 ps better in setup, and 10 to 16 ps better in hold at the fast
 corner (the hand-off timing record). The table under Port budgets
 gives the stricter reading, the hand-off's.
 
@@ -125,6 +125,18 @@ The block's timing model leaves out exceptions given with ``-to``, which
 the bounds between ``core_clk`` and ``fab_clk`` use, so its arcs between the
 two clocks can be tighter than the layout's. Those paths end inside the
 block and reach no port.
+
+The block's timing models were checked against the layout in the ``func``
+mode at SS and FF, with sign-off's constraints (``make handoff``, the
+hand-off timing record). Every port agrees within 1.1 ps, and four wide
+inputs read up to 7.4 ps worse on the model, except ``core_rst_n``: its
+bound inside the block ignores clock latency, and the model has taken the
+clock's insertion off that arc, so it reads the bound about 250 ps better
+than the layout. The models' clock-to-output arcs carry no on-chip
+variation, so a chip session must set the 5% derates of the block's SDC to
+read the outputs as the layout does. The models are not fit for ``shift``,
+because they were written with ``scan_mode`` at 0 and have no path from
+``core_rst_n`` to the ready and valid outputs.
 
 Supplies and power grid
 -----------------------
@@ -158,14 +170,14 @@ of these shares.
 ========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
 ========== ============== ============== ======== ========================================
-block      1.64%          1.70%          2.5%     top-signoff-7, same in top-eco-signoff-1
-bank       0.45%          0.43%          0.5%     bank-signoff-10, same in bank-eco-signoff-1
-sequencer  0.18%          0.20%          0.5%     cseq-signoff-6
+block      1.64%          1.70%          2.5%     top-signoff-8, same in top-eco-signoff-2
+bank       0.45%          0.43%          0.5%     bank-signoff-11, same in bank-eco-signoff-2
+sequencer  0.18%          0.20%          0.5%     cseq-signoff-7
 ========== ============== ============== ======== ========================================
 
 The block draws 220.9 mW at the testbench workload, all levels together, in
-the base revision (top-signoff-7) and 221.0 mW in the second
-(top-eco-signoff-1), so two copies draw about 442 mW.
+the base revision (top-signoff-8) and 221.0 mW in the second
+(top-eco-signoff-2), so two copies draw about 442 mW.
 
 Clocks
 ------
@@ -257,8 +269,8 @@ Port budgets
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
 registers. These stay within the 30 ps target of the mean (7.4 ps on
-``core_clk`` and 0.9 ps on ``fab_clk`` at the slow corner in top-signoff-7
-and top-eco-signoff-1). The block takes its inputs from a
+``core_clk`` and 0.9 ps on ``fab_clk`` at the slow corner in top-signoff-8
+and top-eco-signoff-2). The block takes its inputs from a
 ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is what the block
 leaves at its worst port path of each interface, in ps, setup at the slow
 corner and hold at the fast one. Both revisions have the same slacks.
@@ -267,13 +279,13 @@ corner and hold at the fast one. Both revisions have the same slacks.
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +51.6     +50.3     +18.1    +49.0
-message posts        west  core_clk  335 ps   +248.1    +179.7    +22.8    +74.9
-ACKs                 east  core_clk  375 ps   +125.2    +161.5    +33.7    +58.4
-completions          east  core_clk  415 ps   +105.9    +165.2    +26.8    +51.1
+receive descriptors  west  core_clk  540 ps   +52.4     +50.9     +17.8    +48.7
+message posts        west  core_clk  335 ps   +248.8    +180.4    +22.5    +74.7
+ACKs                 east  core_clk  375 ps   +126.0    +164.9    +33.4    +59.2
+completions          east  core_clk  415 ps   +106.6    +151.6    +26.6    +53.8
 AHB-Lite             south fab_clk   750 ps   +582.7    +661.2    +13.6    +53.8
 bus reset            south fab_clk   750 ps   +684.0              +25.0
-scan, chains 0 to 22 south core_clk  333.4 ps +145.9    +117.9    +23.6    +43.4
+scan, chains 0 to 22 south core_clk  333.4 ps +146.7    +118.5    +23.3    +43.2
 scan, chain 23       south fab_clk   666.7 ps +744.0    +705.3    +51.0    +95.9
 ==================== ===== ========= ======== ========= ========= ======== =========
 
@@ -288,7 +300,7 @@ gate (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +78.2 ps of setup in top-signoff-7 and
+Views handed over): ``rxd_ready`` has +78.2 ps of setup in top-signoff-8 and
 +50.9 ps here. The inputs and the ``fab_clk`` ports agree within 5 ps (the
 hand-off timing record).
 
@@ -362,10 +374,10 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. The release run built both folders (top-handoff-2). ``inputs.txt``
+both. The release run built both folders (top-handoff-3). ``inputs.txt``
 in each names the sign-off reports that it rests on: those of
-bank-signoff-10, cseq-signoff-6 and top-signoff-7 for the base revision, and
-of bank-eco-signoff-1, cseq-signoff-6 and top-eco-signoff-1 for the second.
+bank-signoff-11, cseq-signoff-7 and top-signoff-8 for the base revision, and
+of bank-eco-signoff-2, cseq-signoff-7 and top-eco-signoff-2 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

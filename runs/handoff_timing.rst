@@ -1,32 +1,68 @@
 Hand-off timing of both revisions
 =================================
 
-The release run, ``make signoff`` on a clean checkout of commit 8fa2d86,
-ended with ``make handoff`` (top-handoff-2). It wrote one folder for each
+Release 1.0.1, ``make signoff`` on a clean checkout of commit 676f182,
+ended with ``make handoff`` (top-handoff-3). It wrote one folder for each
 revision, ``build/handoff/base`` and ``build/handoff/eco``, from the layouts
 and sign-off runs of that checkout. Every sign-off run that the folders rest
-on ended SIGNOFF PASS (bank-signoff-10, cseq-signoff-6 and top-signoff-7 for
-the base revision, bank-eco-signoff-1, cseq-signoff-6 and top-eco-signoff-1
+on ended SIGNOFF PASS (bank-signoff-11, cseq-signoff-7 and top-signoff-8 for
+the base revision, bank-eco-signoff-2, cseq-signoff-7 and top-eco-signoff-2
 for the second), so the hand-off took them with its default verdicts:
 
 ::
 
-    pin_order: 501 signal pins (0 north, 197 east, 140 south, 164 west); supply pins, not listed: VDD, VSS
-    handoff-base: 47 files in build/handoff/base
-    pin_order: 501 signal pins (0 north, 197 east, 140 south, 164 west); supply pins, not listed: VDD, VSS
-    handoff-eco: 47 files in build/handoff/eco
+    lef_layout_compare: rsp_top rsp_top.lef against build/rsp_top/final.def agree: 503 pins (501 signal: 0 north,
+        197 east, 140 south, 164 west; 2 supply), 618 pin shapes, OBS closes the 9 routed layers
+        M1/M2/M3/M4/M5/M6/M7/M8/M9 and also LVTN/LVTP/RVTN/RVTP
+    model_port_timing: func at SS, 827 port checks, 0 better in the model by over 2.0 ps or constrained on one side only, 6 noted
+    model_port_timing: func at FF, 827 port checks, 0 better in the model by over 2.0 ps or constrained on one side only, 5 noted
+    handoff-base: 59 files in build/handoff/base
+    handoff-eco: 59 files in build/handoff/eco
 
-The excerpts below come from ``timing/*.rpt`` in the two folders, which
-``make handoff`` writes with ``scripts/handoff_timing.tcl``. Each report is
-one timing session per mode and corner on the top's final database, with
-the partitions' Liberty views of that corner and sign-off's extracted
-parasitics of the top. The second revision's sessions read the same top
-database with the second revision's bank views and the parasitics of
-top-eco-signoff-1. All twelve reports of the second revision came out
-byte-identical to the base revision's, so every excerpt holds for both.
+The layouts are those of release 1.0 (top-handoff-2, commit 8fa2d86): every
+final DEF is byte-identical, and the GDS files differ only in their dates.
+What changed is the handed-over SDC and the checks of the abstract and the
+timing models, below.
 
-This record replaces that of top-handoff-1, which had the base revision
-only, on the layouts of top-signoff-5.
+The excerpts come from ``timing/*.rpt`` in the two folders, which ``make
+handoff`` writes with ``scripts/handoff_timing.tcl``. Each report is one
+timing session of the router's timer per mode and corner on the top's final
+database, with the partitions' Liberty views of that corner, sign-off's
+extracted parasitics of the top and the handed-over SDC of that mode and
+corner. The second revision's sessions read the same top database with the
+second revision's bank views and the parasitics of top-eco-signoff-2. All
+twelve reports of the second revision came out byte-identical to the base
+revision's, so every excerpt holds for both.
+
+Handed-over constraints
+-----------------------
+
+Each level's SDC is now handed over for each mode at each corner
+(``sdc/LEVEL.MODE.CORNER.sdc``, 18 files a revision). ``scripts/handoff_sdc.py``
+reads the project's constraints with the clock-arrival helper replaced by
+the reference pins that sign-off's timing run used for that level, mode
+and corner, and writes every command out with its loops and variables
+resolved and the clocks propagated. ``scripts/check_handoff_sdc.py`` then
+reads each file as plain SDC, with only ``set``, ``list`` and ``expr``
+beside the SDC commands, and fails on a sourced file or on a port, pin,
+clock or library cell that the handed-over netlist and the kit's libraries
+do not have. All 36 files passed. The reference registers of the top are the
+same in both modes and both revisions:
+
+====== ========== ==============================================================
+Corner Clock      Reference register (clock pin)
+====== ========== ==============================================================
+SS     core_clk   ``u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]``
+SS     fab_clk    ``u_regs.u_fabric.ahb_hrdata[12]``
+TT     core_clk   ``u_cpl_out.u_out_skid.out_data[4]``
+TT     fab_clk    ``u_regs.u_fabric.access_addr[7]``
+FF     core_clk   ``u_cpr_merge.u_merge.g_bank[3].u_skid.spare_data[10]``
+FF     fab_clk    ``u_regs.u_fabric.ahb_hrdata[8]``
+====== ========== ==============================================================
+
+The bank's SDC names another register at TT and FF in the second revision
+than in the base one, so ``sdc/rsp_bank.*.TT.sdc`` and ``*.FF.sdc`` differ
+between the folders. All other SDC files are the same in both.
 
 Worst paths
 -----------
@@ -59,7 +95,7 @@ each, in ps:
    * - func
      - SS
      - recovery
-     - +300.2
+     - +300.9
      - ``core_rst_n``
      - ``u_east_rst_sync.stage2``
    * - func
@@ -83,7 +119,7 @@ each, in ps:
    * - shift
      - SS
      - bounded delay
-     - +1,254.0
+     - +1,254.7
      - ``core_rst_n``
      - ``post_ready``
    * - shift
@@ -118,8 +154,8 @@ The hold path is a scan link with no gate on it, from ``func.FF.hold.rpt``::
                             7.3  162.5   library hold time
                                   12.1   slack (MET)
 
-Sign-off read the same two paths at +48.2 ps and +12.1 ps (top-signoff-7
-and top-eco-signoff-1), and flat timing read +48.1 ps and +12.1 ps on both
+Sign-off read the same two paths at +48.2 ps and +12.1 ps (top-signoff-8
+and top-eco-signoff-2), and flat timing read +48.1 ps and +12.1 ps on both
 revisions (``make own-checks`` and ``make own-checks-eco``).
 
 Port budgets
@@ -130,20 +166,20 @@ Setup at the slow corner, from ``func.SS.ports.rpt``:
 ::
 
     group                  dir    ports  side     delay    slack  register
-    receive descriptors    input     97  max      540.0     51.6  u_ingress.u_rxd_input.pin_data_q[36]$_DFF_P_/D
-    receive descriptors    output     1  max      540.0     50.3  u_core_rst_sync.stage2$_DFF_PN0_
-    message posts          input     65  max      335.0    248.1  u_ingress.u_post_input.pin_data_q[1]$_DFF_P_/D
-    message posts          output     1  max      335.0    179.7  u_core_rst_sync.stage2$_DFF_PN0_
-    ACKs                   input      1  max      375.0    125.2  u_ack_merge.u_merge.u_out_skid.out_data[42]$_DFFE_PP_/D
-    ACKs                   output   129  max      375.0    161.5  u_ack_merge.u_merge.u_out_skid.out_data[122]$_DFFE_PP_
-    completions            input      1  max      415.0    105.9  u_cpl_out.u_out_skid.out_data[56]$_DFFE_PP_/D
-    completions            output    66  max      415.0    165.2  u_east_rst_sync.stage2$_DFF_PN0_
+    receive descriptors    input     97  max      540.0     52.4  u_ingress.u_rxd_input.pin_data_q[36]$_DFF_P_/D
+    receive descriptors    output     1  max      540.0     50.9  u_core_rst_sync.stage2$_DFF_PN0_
+    message posts          input     65  max      335.0    248.8  u_ingress.u_post_input.pin_data_q[1]$_DFF_P_/D
+    message posts          output     1  max      335.0    180.4  u_core_rst_sync.stage2$_DFF_PN0_
+    ACKs                   input      1  max      375.0    126.0  u_ack_merge.u_merge.u_out_skid.out_data[42]$_DFFE_PP_/D
+    ACKs                   output   129  max      375.0    164.9  u_ack_merge.u_merge.u_out_skid.out_data[95]$_DFFE_PP_
+    completions            input      1  max      415.0    106.6  u_cpl_out.u_out_skid.out_data[56]$_DFFE_PP_/D
+    completions            output    66  max      415.0    151.6  u_cpl_out.u_out_skid.out_data[29]$_DFFE_PP_
     registers              input     52  max      750.0    582.7  u_regs.u_fabric.access_write$_DFFE_PP_/D
     registers              output    34  max      750.0    661.2  u_regs.u_fabric.ahb_hrdata[12]$_DFFE_PP_
     bus reset              input      1  max      750.0    684.0  u_regs.u_fabric.state[1]$_DFFE_PN0P_/RESETN
-    core reset             input      1  max        0.0    300.2  u_east_rst_sync.stage2$_DFF_PN0_/RESETN
-    scan, core_clk chains  input     23  max      333.4    145.9  u_bank1/scan_in[2]
-    scan, core_clk chains  output    23  max      333.4    117.9  u_bank0
+    core reset             input      1  max        0.0    300.9  u_east_rst_sync.stage2$_DFF_PN0_/RESETN
+    scan, core_clk chains  input     23  max      333.4    146.7  u_bank1/scan_in[2]
+    scan, core_clk chains  output    23  max      333.4    118.5  u_bank0
     scan, fab_clk chain    input      1  max      666.7    744.0  u_regs.u_fabric.ahb_hrdata[4]$_DFFE_PP_/SI
     scan, fab_clk chain    output     1  max      666.7    705.3  u_regs.u_fabric.ahb_hrdata[12]$_DFFE_PP_
 
@@ -152,47 +188,79 @@ Hold at the fast corner, from ``func.FF.ports.rpt``:
 ::
 
     group                  dir    ports  side     delay    slack  register
-    receive descriptors    input     97  min        0.0     18.1  u_ingress.u_rxd_input.pin_data_q[21]$_DFF_P_/D
-    receive descriptors    output     1  min        0.0     49.0  u_ingress.u_rxd_input.pin_ready$_SDFF_PP0_
-    message posts          input     65  min        0.0     22.8  u_ingress.u_post_input.pin_data_q[38]$_DFF_P_/D
-    message posts          output     1  min        0.0     74.9  u_ingress.u_post_input.pin_ready$_SDFF_PP0_
-    ACKs                   input      1  min        0.0     33.7  u_ack_merge.u_merge.u_out_skid.out_data[66]$_DFFE_PP_/D
-    ACKs                   output   129  min        0.0     58.4  u_ack_merge.u_merge.u_out_skid.out_data[83]$_DFFE_PP_
-    completions            input      1  min        0.0     26.8  u_cpl_out.u_out_skid.out_valid$_DFFE_PP_/D
-    completions            output    66  min        0.0     51.1  u_cpl_out.u_out_skid.out_data[1]$_DFFE_PP_
+    receive descriptors    input     97  min        0.0     17.8  u_ingress.u_rxd_input.pin_data_q[21]$_DFF_P_/D
+    receive descriptors    output     1  min        0.0     48.7  u_ingress.u_rxd_input.pin_ready$_SDFF_PP0_
+    message posts          input     65  min        0.0     22.5  u_ingress.u_post_input.pin_data_q[38]$_DFF_P_/D
+    message posts          output     1  min        0.0     74.7  u_ingress.u_post_input.pin_ready$_SDFF_PP0_
+    ACKs                   input      1  min        0.0     33.4  u_ack_merge.u_merge.u_out_skid.out_data[66]$_DFFE_PP_/D
+    ACKs                   output   129  min        0.0     59.2  u_ack_merge.u_merge.u_out_skid.out_data[21]$_DFFE_PP_
+    completions            input      1  min        0.0     26.6  u_cpl_out.u_out_skid.out_valid$_DFFE_PP_/D
+    completions            output    66  min        0.0     53.8  u_cpl_out.u_out_skid.out_data[1]$_DFFE_PP_
     registers              input     52  min        0.0     13.6  u_regs.u_fabric.access_size[2]$_DFFE_PP_/D
     registers              output    34  min        0.0     53.8  u_regs.u_fabric.ahb_hrdata[25]$_DFFE_PP_
     bus reset              input      1  min        0.0     25.0  u_regs.u_fabric.error_second$_DFF_PN0_/RESETN
-    scan, core_clk chains  input     23  min        0.0     23.6  u_ack_merge.u_merge.u_out_skid.out_valid$_DFFE_PP_/SI
-    scan, core_clk chains  output    23  min        0.0     43.4  u_bank3
+    scan, core_clk chains  input     23  min        0.0     23.3  u_ack_merge.u_merge.u_out_skid.out_valid$_DFFE_PP_/SI
+    scan, core_clk chains  output    23  min        0.0     43.2  u_bank3
     scan, fab_clk chain    input      1  min        0.0     51.0  u_regs.u_fabric.ahb_hrdata[4]$_DFFE_PP_/SI
     scan, fab_clk chain    output     1  min        0.0     95.9  u_regs.u_fabric.ahb_hrdata[12]$_DFFE_PP_
 
 In ``shift`` every functional port has 3,000 ps and keeps more than
-1.25 ns of setup slack, and the hold slacks are those of ``func``.
+1.25 ns of setup slack, and the hold slacks are those of ``func``. Against
+top-handoff-2 the figures moved because the reports now count from
+sign-off's reference registers, by 13.6 ps at the completion outputs, whose
+registers shared more of the clock tree with the earlier reference register
+in ``u_cpl_out``, and by at most 3.4 ps elsewhere.
 
-Sign-off's own port paths of the top (top-signoff-7, the same in
-top-eco-signoff-1) differ from these at the ``core_clk`` outputs:
+Ports against sign-off
+----------------------
 
-===================== ====== ============== ============== ============ ============
-Group                 Dir    Setup, SS,     Setup, SS,     Hold, FF,    Hold, FF,
-                             hand-off       sign-off       hand-off     sign-off
-===================== ====== ============== ============== ============ ============
-receive descriptors   out    +50.3          +78.2          +49.0        +64.8
-message posts         out    +179.7         +207.6         +74.9        +90.7
-ACKs                  out    +161.5         +184.3         +58.4        +71.1
-completions           out    +165.2         +173.8         +51.1        +63.8
-scan, core_clk chains out    +117.9         +146.0         +43.4        +59.2
-===================== ====== ============== ============== ============ ============
+Sign-off's own port paths of the top (top-signoff-8, the same in
+top-eco-signoff-2) still read the ``core_clk`` outputs better than the
+hand-off, with the same reference registers:
 
-The two sessions count the ``core_clk`` budgets from different registers
-nearest the mean arrival, ``u_cpl_out.u_out_skid.out_data[16]`` here and
-``u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]`` in sign-off at the
-slow corner, at 262.4 and 262.5 ps. Because setup and hold move together, we
-take the difference to come from the clock path that each of them shares
-with the launching registers, but this was not traced further. The inputs
-and the ``fab_clk`` ports agree within 5 ps, and where sign-off gives the
-lower figure it is by at most 0.3 ps. Integration gets the hand-off's
+===================== ====== ========= ========= ========= =========
+Group                 Dir    Setup SS  Setup SS  Hold FF   Hold FF
+                             hand-off  sign-off  hand-off  sign-off
+===================== ====== ========= ========= ========= =========
+receive descriptors   out    +50.9     +78.2     +48.7     +64.8
+message posts         out    +180.4    +207.6    +74.7     +90.7
+ACKs                  out    +164.9    +184.3    +59.2     +71.1
+completions           out    +151.6    +173.8    +53.8     +63.8
+scan, core_clk chains out    +118.5    +146.0    +43.2     +59.2
+===================== ====== ========= ========= ========= =========
+
+The cause is how the two timers read an output delay with a reference pin.
+We traced ``rxd_ready`` in a session of each timer on the top's final DEF,
+sign-off's parasitics and the handed-over SDC of that corner, with
+``report_checks -to rxd_ready -format full_clock_expanded``. The router's
+timer, which writes the hand-off's reports, treats the reference register's
+clock like a capturing clock. It takes its early arrival for setup and its
+late one for hold, and removes the pessimism of the clock path that the
+reference register shares with the launching register (up to
+``clkbuf_1_0_0_core_clk`` here). The timer that sign-off runs takes the late
+arrival for setup and the early one for hold, and removes none. Setup at
+the slow corner, launched by ``u_core_rst_sync.stage2``:
+
+::
+
+    router's timer
+       1076.1 ^ u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK
+         11.8 1062.9   clock reconvergence pessimism
+                50.9   slack (MET)
+    sign-off's timer
+       1115.4 ^ u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK
+          0.0 1090.4   clock reconvergence pessimism
+                78.2   slack (MET)
+
+The reference register's clock arrives between 242.8 and 282.1 ps after the
+edge, 39.3 ps apart, and the shared path is worth 11.8 ps, which leaves the
+27.3 ps between the two slacks. At the fast corner the arrivals are 22.4 ps
+apart and the shared path is worth 6.4 ps, which gives the 16.1 ps of hold.
+The other outputs share more or less of the tree with the reference
+register, hence 19 to 28 ps of setup and 10 to 16 ps of hold. At the inputs
+the reference arrival is the launching clock in both timers, so they agree
+within 5 ps, and the ``fab_clk`` ports, whose tree is shallow, within
+3 ps. The hand-off's reading is the stricter one, and integration gets its
 figures.
 
 Clocks
@@ -203,9 +271,9 @@ ports reports, with their mode and corner put in front):
 
 ::
 
-    func.SS   core_clk      262.4  u_cpl_out.u_out_skid.out_data[16]$_DFFE_PP_/CLK
+    func.SS   core_clk      262.4  u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK
     func.SS   fab_clk        68.9  u_regs.u_fabric.ahb_hrdata[12]$_DFFE_PP_/CLK
-    func.FF   core_clk      157.2  u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[48]$_DFFE_PP_/CLK
+    func.FF   core_clk      157.2  u_cpr_merge.u_merge.g_bank[3].u_skid.spare_data[10]$_DFFE_PP_/CLK
     func.FF   fab_clk        38.1  u_regs.u_fabric.ahb_hrdata[8]$_DFFE_PP_/CLK
 
 Clock arrival at the top's own registers, mean of early and late, in ps,
@@ -224,19 +292,21 @@ The partitions' clock pins see ``core_clk`` after 146.1 to 148.1 ps (banks)
 and 162.6 ps (sequencer) at the slow corner, and 89.7 to 91.8 ps and
 98.8 ps at the fast one.
 
-Against top-handoff-1, on the top that has since been rebuilt without its
-repair buffers and with two more ``fab_clk`` flops (top-signoff-6):
+Against the earlier hand-offs (top-handoff-1 on the layouts of
+top-signoff-5, before the top was rebuilt without its repair buffers and
+with two more ``fab_clk`` flops):
 
-================================ ============== ==============
-Figure                           top-handoff-1  top-handoff-2
-================================ ============== ==============
-worst setup, func, SS            +42.6          +48.1
-worst hold, func, FF             +9.6           +12.1
-``core_clk`` insertion, SS       265.2          262.4
-``fab_clk`` insertion, SS        82.7           68.9
-``fab_clk`` registers            84             86
-revisions handed over            base           base and second
-================================ ============== ==============
+================================ ============= ============= =============
+Figure                           top-handoff-1 top-handoff-2 top-handoff-3
+================================ ============= ============= =============
+worst setup, func, SS            +42.6         +48.1         +48.1
+worst hold, func, FF             +9.6          +12.1         +12.1
+``core_clk`` insertion, SS       265.2         262.4         262.4
+``fab_clk`` insertion, SS        82.7          68.9          68.9
+``fab_clk`` registers            84            86            86
+revisions handed over            base          both          both
+SDC reference registers          at reading    at reading    sign-off's
+================================ ============= ============= =============
 
 Abstract and timing models against the layout
 ---------------------------------------------
@@ -248,18 +318,10 @@ placement and orientation in database units, and the edge that each pin is
 on. ``write_abstract_lef -bloat_occupied_layers`` closes every occupied
 layer with one rectangle over the whole outline, so the check wants exactly
 that ``OBS`` on every layer that the DEF's nets, special nets, vias,
-blockages and fills use, and nothing smaller on any layer. Both revisions'
-abstracts agree with the top's layout:
-
-::
-
-    lef_layout_compare: rsp_top rsp_top.lef against build/rsp_top/final.def agree: 503 pins (501 signal: 0 north,
-        197 east, 140 south, 164 west; 2 supply), 618 pin shapes, OBS closes the 9 routed layers
-        M1/M2/M3/M4/M5/M6/M7/M8/M9 and also LVTN/LVTP/RVTN/RVTP
-
-The same line came out for the second revision, ``build/handoff/eco`` of
-top-handoff-2 against the DEF of that checkout, which is byte-identical to
-the work build's.
+blockages and fills use, and nothing smaller on any layer. ``make
+handoff`` runs it on each revision's abstract, and both agree with the top's
+layout (the line above). It fails on a pin moved, renamed or on another
+layer, and on a layer the abstract leaves open (test-own-checks).
 
 ``scripts/model_port_timing.tcl`` times the port paths of a timing model
 against the layout of the same revision in the open timer, in two sessions.
@@ -287,6 +349,12 @@ reads the same constraints, with two changes:
   layout), while the inputs stayed within 0.5 ps.
 
 The clock ports are left out, since every register path runs through them.
+``make handoff`` runs the check in the ``func`` mode at SS and FF on both
+revisions. It fails where the model reads a port better than the layout by
+more than 2 ps, or constrains a port that the layout leaves free, and
+notes a port that the model reads worse, which is safe. ``core_rst_n`` is
+noted too, for the reason below, which ``handoff.mk`` gives beside the
+port's name.
 
 Largest difference of each group in the ``func`` mode, model minus layout,
 in ps:
@@ -309,13 +377,10 @@ scan                 in  26    -0.5      scan_in[22]   +0.4      scan_in[22]
 \                    out 24    -0.8      scan_out[1]   +0.2      scan_out[23]
 ==================== === ===== ========= ============= ========= =============
 
-The base figures come from the work build's ``build/handoff/base``, whose
-abstract and models are byte-identical to those of top-handoff-2, against
-the work build's layout and its sign-off reports of the top. The second
-revision's come from ``build/handoff/eco`` of top-handoff-2 at commit
-8fa2d86, against top-eco-signoff-1. The two revisions give the same table
-at both corners, and their port slacks differ by at most 0.1 ps, at the
-scan ports of the banks' chains.
+The figures come from top-handoff-3, against top-signoff-8 for the base
+revision and top-eco-signoff-2 for the second. The two revisions' compare
+reports are byte-identical at both corners, and their port slacks differ by
+at most 0.1 ps, at the scan ports of the banks' chains.
 
 One real difference stands out. The model turns the core reset's paths to
 its reset synchronizers into a setup arc on its clock pin, in which the
@@ -335,7 +400,8 @@ block: ``ack_ready`` (-4.3 ps of setup at SS, -7.4 ps of hold at SS and
 cause was not traced. Every other port agrees within 1.1 ps, and the
 clock-crossing bounds that the model leaves out show at no port.
 
-In the ``shift`` mode the scan ports agree within 0.8 ps. The model was
+In the ``shift`` mode, which a trial session compared before the check
+joined ``make handoff``, the scan ports agree within 0.8 ps. The model was
 written from the ``func`` constraints with ``scan_mode`` at 0, so it has no
 path from ``core_rst_n`` through the reset synchronizers' bypass to
 ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid``. Those
@@ -347,13 +413,15 @@ Not run
 -------
 
 No reports were written at the typical corner, which sign-off timed, and
-the typical timing model was not compared with the layout. The abstract
-check does not see the kit cells' own layers inside the die, so the implant
-layers of its OBS are not judged. Neither check is part of ``make handoff``
-yet. The timing model session warns again that the models leave out
+the typical timing model was not compared with the layout, nor any model in
+the ``shift`` mode by ``make handoff``. The abstract check does not see the
+kit cells' own layers inside the die, so the implant layers of its OBS are
+not judged, and it reads the layers of the tech LEF's vias only through
+the wires at their ends. The cause of the models' pessimism at the four
+wide inputs was not traced. The timing model session warns again that the models leave out
 exceptions given with ``-through`` or ``-to``, which the top's
 clock-crossing bounds use, so their arcs between the two clocks can be
 tighter than the layout's.
 
-The release run's make target failed on one step outside the hand-off, the
-check of the top's bumps, which the top's sign-off record describes.
+The trace of the two timers was run by hand, one session each at SS and
+FF, and is not part of ``make handoff``.

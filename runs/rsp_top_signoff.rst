@@ -213,3 +213,45 @@ record check held the figures within 2% of ``runs/signoff.csv``::
     SIGNOFF PASS rsp_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rsp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 was ``make signoff`` on a clean checkout of commit 676f182. It
+changed no RTL, constraint or layout script, only the testbench (a test-mode
+check of the fabric half in ``reset_first_access``), the hand-off and the
+project's own checks. It rebuilt both revisions to GDS in 57 minutes, and
+every final DEF came out byte-identical to release 1.0 and every GDS the same
+but for its dates. Every level of both revisions gave SIGNOFF PASS with the
+figures of release 1.0, and ``runs/signoff.csv`` was rewritten unchanged:
+
+================== ============ ===== ===== ======= ====== ========
+Run                Level        Setup Hold  IR drop Cells  Verdict
+================== ============ ===== ===== ======= ====== ========
+bank-signoff-11    rsp_bank     +24.5 +15.6 0.45%   10,904 PASS, 28
+cseq-signoff-7     rsp_cseq     +37.6 +15.5 0.20%   9,059  PASS, 28
+top-signoff-8      rsp_top      +48.2 +12.1 1.70%   17,477 PASS, 29
+bank-eco-signoff-2 rsp_bank_eco +19.6 +15.6 0.45%   10,949 PASS, 29
+top-eco-signoff-2  rsp_top_eco  +48.2 +12.1 1.70%   17,477 PASS, 30
+================== ============ ===== ===== ======= ====== ========
+
+The mutants check kept the same survivors as before, two in the bank and
+one at the top, which the specification's testbench section lists::
+
+    note: survivor 10 (all): rtl/rsp_reset_sync.sv:23: u_regs.u_fabric.u_down_rst_sync.scan_mode stuck at 0 in '!scan_mode', in the logic of u_regs.u_fabric.u_down_rst_sync.test_off
+
+This time every step of the make target passed, the own checks of both
+revisions and the hand-off with its new checks included (the own checks
+record, top-handoff-3). The release bars were then run at every level of
+both revisions on the same build, each with its own output folder
+(``signoff run CONFIG --release --out build/release/NAME``):
+
+Every run gave SIGNOFF PASS, and its record check held the figures within
+2% of ``runs/signoff.csv`` (bank-release-2, cseq-release-2, top-release-2,
+bank-eco-release-2, top-eco-release-2)::
+
+    SIGNOFF PASS rsp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_cseq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rsp_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+

@@ -93,6 +93,17 @@ cseq-release-1       rsp_cseq release bars, PASS                   +37.6  0     
 top-release-1        rsp_top  release bars, PASS                   +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 bank-eco-release-1   rsp_bank release bars, second revision, PASS  +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
 top-eco-release-1    rsp_top  release bars, second revision, PASS  +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-signoff-11      rsp_bank release 1.0.1: make signoff, PASS    +24.5  0        +15.6  0        0     1,715 rsp_top_signoff
+cseq-signoff-7       rsp_cseq release 1.0.1: make signoff, PASS    +37.6  0        +15.5  0        0     1,377 rsp_top_signoff
+top-signoff-8        rsp_top  release 1.0.1: make signoff, PASS    +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-eco-signoff-2   rsp_bank release 1.0.1: second revision, PASS +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
+top-eco-signoff-2    rsp_top  release 1.0.1: second revision, PASS +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+top-handoff-3        rsp_top  release 1.0.1: hand-off, checked     +48.1  0        +12.1  -        -     -     handoff_timing
+bank-release-2       rsp_bank 1.0.1 bars, PASS                     +24.5  0        +15.6  0        0     1,715 rsp_top_signoff
+cseq-release-2       rsp_cseq 1.0.1 bars, PASS                     +37.6  0        +15.5  0        0     1,377 rsp_top_signoff
+top-release-2        rsp_top  1.0.1 bars, PASS                     +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-eco-release-2   rsp_bank 1.0.1 bars, second revision, PASS    +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
+top-eco-release-2    rsp_top  1.0.1 bars, second revision, PASS    +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

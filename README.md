@@ -21,7 +21,7 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 hands over two revisions. The base revision follows the
+Release 1.0.1 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
@@ -33,19 +33,33 @@ sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 8fa2d86 rebuilt both
-revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-10, cseq-signoff-6, top-signoff-7, bank-eco-signoff-1,
-top-eco-signoff-1), with the project's own checks passing on both and the
-hand-off views built (top-handoff-2). The make target itself failed one
-step, the check that the top's settings hold the floorplan's bumps, which
-still looked in the file that the bumps had left when the top's settings
-were split between the revisions; pointed at the right file (commit
-49b4b37), it passed on the release build. Then `signoff run CONFIG --release`, each
-with its own output folder, gave SIGNOFF PASS at every level of both
-revisions on the same build (bank-release-1, cseq-release-1,
-top-release-1, bank-eco-release-1, top-eco-release-1), with the recorded
-figures checked as well, so no release bar fails.
+`make signoff` on a clean checkout of commit 676f182 rebuilt both
+revisions to GDS in 57 minutes and gave SIGNOFF PASS at every level of
+both (bank-signoff-11, cseq-signoff-7, top-signoff-8, bank-eco-signoff-2,
+top-eco-signoff-2), with the project's own checks passing on both and the
+hand-off folders built and checked (top-handoff-3). Then `signoff run
+CONFIG --release`, each with its own output folder, gave SIGNOFF PASS at
+every level of both revisions on the same build (bank-release-2,
+cseq-release-2, top-release-2, bank-eco-release-2, top-eco-release-2), so
+no release bar fails.
+
+Since release 1.0 (commit 8fa2d86) no layout has changed: every final DEF
+is byte-identical, the GDS files differ only in their dates, and every
+sign-off figure is the same. What changed:
+
+* The handed-over SDC files read on their own. Each is written for one
+  level, mode and corner with the reference registers that sign-off used,
+  and a check holds it to plain SDC and to the objects of the handed-over
+  netlist (DR-27). The remaining 10 to 28 ps between the hand-off's and
+  sign-off's `core_clk` output slacks is traced to the two timers' reading
+  of a reference pin (the hand-off timing record).
+* The top's abstract is checked against its layout, and its SS and FF
+  timing models against the layout's port slacks with sign-off's
+  constraints, in `make handoff` (DR-29).
+* The interface specification states what the fabric half sees of a core
+  reset with `scan_mode` high, and a testbench run checks it. The top's
+  surviving mutant is proved equivalent to the RTL (DR-26).
+* The ECO's resized cells are counted, 304, by cone (DR-28).
 
 * Closed: specification, interface, design review and the review of the
   ECO plan; the two Murphi models; RTL at full size; the self-checking
@@ -77,6 +91,14 @@ figures checked as well, so no release bar fails.
 * Open: the SRAMs have only typical-corner timing views and an empty GDS in
   the kit, so every figure that includes them is an estimate, and DRC and
   LVS see the SRAMs only by their LEF pins.
+* Open: the top's timing model reads the core reset's bound about 250 ps
+  better than the layout, since the bound ignores clock latency and the
+  model has taken the clock's insertion off; the model check notes that
+  port, and the model is checked in `func` only (the hand-off timing
+  record). Sign-off's timer reads the `core_clk` outputs 10 to 28 ps better
+  than the router's, which the hand-off reports use.
+* Open: sign-off's DRC runs on the windows that the command draws, 118 of
+  the top's 589.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
   changed twice since, for a failing testbench run and for the crossings
   check (the specification, section RTL freeze).
@@ -84,7 +106,8 @@ figures checked as well, so no release bar fails.
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 8fa2d86. SRAM paths rest on the kit's
+the release run at commit 676f182 (release 1.0.1), whose figures equal
+those of release 1.0. SRAM paths rest on the kit's
 typical-only SRAM views, so every figure that includes them is an
 estimate. The second revision changes only the bank; its sequencer is the
 base one.
@@ -122,8 +145,9 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design and bench checks at every level
 of both revisions (with coverage and mutants on the base),
 takes the bank through global placement with its flow checks, proves that
-netlist equal to the RTL, runs the early sign-off on every level and shows
-that the project's own checks fail on their bad inputs.
+netlist equal to the RTL, proves the reset synchronizer equal to its
+surviving mutant, runs the early sign-off on every level and shows that the
+project's own checks fail on their bad inputs.
 
 | command | what it builds or runs |
 |---|---|
@@ -139,8 +163,10 @@ that the project's own checks fail on their bad inputs.
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command at every level of both (its figures go to `runs/signoff.csv`), the project's own checks on both and the hand-off |
 | `make eco` | the second revision's bank: the patched RTL, its synthesis and the ECO stage on the routed base bank, to GDS |
 | `make eco-equiv` | proves the ECO's netlist equal to the patched RTL |
+| `make eco-changes` | counts the cells that the ECO added, removed, resized and moved against the base bank |
+| `make prove-reset-bypass` | proves the reset synchronizer equal to its copy with `test_off` held at 1 (part of `make ci`) |
 | `make own-checks-eco` | the project's own checks on the second revision |
-| `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results |
+| `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results, with the SDC, abstract and timing model checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
