@@ -181,3 +181,30 @@ $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(r))))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# The timers' reading of an output delay with a reference pin: rxd_ready of
+# the base revision in the router's timer and in the OpenROAD that sign-off
+# runs, setup at SS and hold at FF, on the same DEF, parasitics and
+# handed-over SDC. Outside make handoff; the hand-off timing record quotes it.
+TRACE = $(HANDOFF)/work/trace
+trace_env = LEFS="$(TECH_LEF) $(call cell_lefs,$(VT_rsp_top)) $(call handoff_partition_lefs,base)" \
+	LIBS="$(call corner_libs,$(VT_rsp_top),$(1)) $(call handoff_partition_libs,base,$(1))" \
+	DEF=$(base_LAYOUT_rsp_top)/final.def SPEF=$(base_SIGNOFF_rsp_top)/parasitics/$(1).spef \
+	SDC=$(HANDOFF)/base/sdc/rsp_top.func.$(1).sdc PORT=rxd_ready SIDE=$(2)
+
+.PHONY: handoff-trace
+handoff-trace: $(foreach c,SS FF,$(HANDOFF)/base/sdc/rsp_top.func.$(c).sdc)
+	@mkdir -p $(TRACE)
+	@for corner in SS FF; do \
+		side=$$( [ $$corner = SS ] && echo max || echo min ); \
+		$(call trace_env,$${corner},$${side}) OUT=$(TRACE)/router.$$corner.rpt \
+			$(call run_timing_session,scripts/reference_pin_trace.tcl,$(TRACE)/router.$$corner.log) \
+			|| { tail -3 $(TRACE)/router.$$corner.log; exit 1; }; \
+		echo "router's timer, $$corner: $$(grep '^reference_pin_trace' $(TRACE)/router.$$corner.log)"; \
+		$(call trace_env,$${corner},$${side}) OUT=$(TRACE)/signoff.$$corner.rpt \
+			timeout $(CHECK_TIME_LIMIT) openroad -no_init -no_splash -threads $(CHECK_THREADS) \
+			-exit scripts/reference_pin_trace.tcl > $(TRACE)/signoff.$$corner.log 2>&1 \
+			|| { tail -3 $(TRACE)/signoff.$$corner.log; exit 1; }; \
+		echo "sign-off's timer, $$corner: $$(grep '^reference_pin_trace' $(TRACE)/signoff.$$corner.log)"; \
+	done
+

@@ -230,29 +230,24 @@ scan, core_clk chains out    +118.5    +146.0    +43.2     +59.2
 ===================== ====== ========= ========= ========= =========
 
 The cause is how the two timers read an output delay with a reference pin.
-We traced ``rxd_ready`` in a session of each timer on the top's final DEF,
-sign-off's parasitics and the handed-over SDC of that corner, with
-``report_checks -to rxd_ready -format full_clock_expanded``. The router's
-timer, which writes the hand-off's reports, treats the reference register's
+``make handoff-trace`` times ``rxd_ready`` in a session of each timer on the
+top's final DEF, sign-off's parasitics and the handed-over SDC of that
+corner (``scripts/reference_pin_trace.tcl``, with ``report_checks -to
+rxd_ready -format full_clock_expanded``)::
+
+    router's timer, SS: rxd_ready max: reference clock at 1076.1 u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK, pessimism removed 11.8, slack 50.9
+    sign-off's timer, SS: rxd_ready max: reference clock at 1115.4 u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK, pessimism removed 0.0, slack 78.2
+    router's timer, FF: rxd_ready min: reference clock at 168.4 u_cpr_merge.u_merge.g_bank[3].u_skid.spare_data[10]$_DFFE_PP_/CLK, pessimism removed -6.4, slack 48.7
+    sign-off's timer, FF: rxd_ready min: reference clock at 146.0 u_cpr_merge.u_merge.g_bank[3].u_skid.spare_data[10]$_DFFE_PP_/CLK, pessimism removed 0.0, slack 64.8
+
+The router's timer, which writes the hand-off's reports, treats the reference register's
 clock like a capturing clock. It takes its early arrival for setup and its
 late one for hold, and removes the pessimism of the clock path that the
 reference register shares with the launching register (up to
 ``clkbuf_1_0_0_core_clk`` here). The timer that sign-off runs takes the late
-arrival for setup and the early one for hold, and removes none. Setup at
-the slow corner, launched by ``u_core_rst_sync.stage2``:
-
-::
-
-    router's timer
-       1076.1 ^ u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK
-         11.8 1062.9   clock reconvergence pessimism
-                50.9   slack (MET)
-    sign-off's timer
-       1115.4 ^ u_cpr_merge.u_merge.g_bank[2].u_skid.spare_data[56]$_DFFE_PP_/CLK
-          0.0 1090.4   clock reconvergence pessimism
-                78.2   slack (MET)
-
-The reference register's clock arrives between 242.8 and 282.1 ps after the
+arrival for setup and the early one for hold, and removes none. At the
+slow corner the setup path is launched by ``u_core_rst_sync.stage2``. The
+reference register's clock arrives between 242.8 and 282.1 ps after the
 edge, 39.3 ps apart, and the shared path is worth 11.8 ps, which leaves the
 27.3 ps between the two slacks. At the fast corner the arrivals are 22.4 ps
 apart and the shared path is worth 6.4 ps, which gives the 16.1 ps of hold.
@@ -423,5 +418,6 @@ exceptions given with ``-through`` or ``-to``, which the top's
 clock-crossing bounds use, so their arcs between the two clocks can be
 tighter than the layout's.
 
-The trace of the two timers was run by hand, one session each at SS and
-FF, and is not part of ``make handoff``.
+The timers' trace (``make handoff-trace``) covers ``rxd_ready`` alone and is
+not part of ``make handoff``. The other outputs' differences come from
+comparing the two timers' reports, not from a trace of each.
