@@ -36,9 +36,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFH* DFFL* DHL* DLL*
 
 # levels
-RTL_rsp_bank := $(addprefix rtl/,rsp_pkg.sv rsp_rf64x64.sv rsp_bank_queue.sv rsp_bank_issue.sv \
+RTL_rsp_bank := $(addprefix rtl/,rsp_pkg.sv rsp_clock_gate.sv rsp_rf64x64.sv rsp_bank_queue.sv rsp_bank_issue.sv \
 	rsp_bank_ctx.sv rsp_bank_lane.sv rsp_bank_check.sv rsp_bank_fifo.sv rsp_bank.sv)
-RTL_rsp_cseq := $(addprefix rtl/,rsp_pkg.sv rsp_skid.sv rsp_ram256x64.sv rsp_cseq_lane.sv \
+RTL_rsp_cseq := $(addprefix rtl/,rsp_pkg.sv rsp_clock_gate.sv rsp_skid.sv rsp_ram256x64.sv rsp_cseq_lane.sv \
 	rsp_cseq_flags.sv rsp_cseq_release.sv rsp_cseq_outbuf.sv rsp_cseq.sv)
 RTL_rsp_top := rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

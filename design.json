@@ -2,6 +2,7 @@
   "top": "rsp_top",
   "files": [
     "rtl/rsp_pkg.sv",
+    "rtl/rsp_clock_gate.sv",
     "rtl/rsp_ack_merge.sv",
     "rtl/rsp_bank.sv",
     "rtl/rsp_bank_check.sv",

@@ -2,6 +2,7 @@
   "top": "rsp_bank",
   "files": [
     "rtl/rsp_pkg.sv",
+    "rtl/rsp_clock_gate.sv",
     "rtl/rsp_rf64x64.sv",
     "rtl/rsp_bank_queue.sv",
     "rtl/rsp_bank_issue.sv",

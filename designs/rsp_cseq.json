@@ -2,6 +2,7 @@
   "top": "rsp_cseq",
   "files": [
     "rtl/rsp_pkg.sv",
+    "rtl/rsp_clock_gate.sv",
     "rtl/rsp_skid.sv",
     "rtl/rsp_ram256x64.sv",
     "rtl/rsp_cseq_lane.sv",

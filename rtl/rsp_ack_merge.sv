@@ -5,6 +5,7 @@ module rsp_ack_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [3:0]            bank_ack_valid,
   output logic [3:0]            bank_ack_ready,
   input  logic [3:0][BACK_W-1:0] bank_ack_data,
@@ -33,6 +34,7 @@ module rsp_ack_merge
   ) u_merge (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .port_rst_n(rst_n),
     .in_valid(bank_ack_valid),
     .in_ready(bank_ack_ready),

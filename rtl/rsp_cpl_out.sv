@@ -5,6 +5,7 @@ module rsp_cpl_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             rel_valid,
   output logic             rel_ready,
   input  logic [REC_W-1:0] rel_data,
@@ -33,6 +34,7 @@ module rsp_cpl_out
   ) u_rel_skid (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .in_valid(rel_valid),
     .in_ready(rel_ready),
     .in_data(rel_data),
@@ -47,6 +49,7 @@ module rsp_cpl_out
   ) u_out_skid (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .in_valid(held_valid),
     .in_ready(held_ready),
     .in_data(held_data),

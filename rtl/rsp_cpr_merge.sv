@@ -5,6 +5,7 @@ module rsp_cpr_merge
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic [3:0]             bank_cpr_valid,
   output logic [3:0]             bank_cpr_ready,
   input  logic [3:0][BCPR_W-1:0] bank_cpr_data,
@@ -31,6 +32,7 @@ module rsp_cpr_merge
   ) u_merge (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .port_rst_n(rst_n),
     .in_valid(bank_cpr_valid),
     .in_ready(bank_cpr_ready),

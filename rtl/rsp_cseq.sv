@@ -56,6 +56,7 @@ module rsp_cseq (
   ) u_input (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable(scan_en),
     .in_valid  (cpr_valid),
     .in_ready  (cpr_ready),
     .in_data   (cpr_data),
@@ -198,7 +199,7 @@ module rsp_cseq (
 
   // scan chains are stitched in layout
   assign scan_out = 4'b0000;
-  assign unused = ^{scan_en, scan_mode, scan_in, read_data[0][63:60], read_data[1][63:60],
+  assign unused = ^{scan_mode, scan_in, read_data[0][63:60], read_data[1][63:60],
                     read_data[2][63:60], read_data[3][63:60]};
 
 endmodule

@@ -5,6 +5,7 @@ module rsp_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -17,9 +18,16 @@ module rsp_skid #(
   logic [WIDTH-1:0] spare_data;
   logic             in_fire;
   logic             out_fire;
+  logic             out_load;
+  logic             out_clk;
+  logic             spare_clk;
 
   assign in_fire = in_valid && in_ready;
   assign out_fire = out_valid && out_ready;
+
+  // The data registers load only for a new beat, so an idle buffer is not
+  // clocked. Their value while the entry is empty is never used.
+  assign out_load = (out_fire || !out_valid) && (spare_valid || in_fire);
 
   // main entry drives the output
   always_ff @(posedge clk) begin
@@ -30,10 +38,15 @@ module rsp_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_fire || !out_valid) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
+  rsp_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
   // spare entry catches a beat when the output stalls
@@ -47,10 +60,15 @@ module rsp_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      spare_data <= in_data;
-    end
+  rsp_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(in_fire),
+    .test_enable(test_enable),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   assign in_ready = !spare_valid;

@@ -203,6 +203,7 @@ module rsp_top
   rsp_ack_merge u_ack_merge (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .bank_ack_valid(bank_ack_valid),
     .bank_ack_ready(bank_ack_ready),
     .bank_ack_data(bank_ack_data),
@@ -225,6 +226,7 @@ module rsp_top
   rsp_cpr_merge u_cpr_merge (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .bank_cpr_valid(bank_cpr_valid),
     .bank_cpr_ready(bank_cpr_ready),
     .bank_cpr_data(bank_cpr_data),
@@ -261,6 +263,7 @@ module rsp_top
   rsp_cpl_out u_cpl_out (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_data(rel_data),

@@ -9,6 +9,7 @@ module rsp_top_merge #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 port_rst_n,
   input  logic [3:0]           in_valid,
   output logic [3:0]           in_ready,
@@ -31,6 +32,7 @@ module rsp_top_merge #(
     ) u_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .in_valid(in_valid[b]),
       .in_ready(in_ready[b]),
       .in_data(in_data[b]),
@@ -90,6 +92,7 @@ module rsp_top_merge #(
   ) u_out_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(pass_valid),
     .in_ready(room),
     .in_data(pass_data),
