@@ -20,14 +20,17 @@ module rsp_skid #(
   logic             out_fire;
   logic             out_load;
   logic             out_clk;
+  logic             spare_load;
   logic             spare_clk;
 
   assign in_fire = in_valid && in_ready;
   assign out_fire = out_valid && out_ready;
 
   // The data registers load only for a new beat, so an idle buffer is not
-  // clocked. Their value while the entry is empty is never used.
-  assign out_load = (out_fire || !out_valid) && (spare_valid || in_fire);
+  // clocked. Their value while the entry is empty is never used. They also
+  // load during reset, so that they leave it with a known value.
+  assign out_load = ((out_fire || !out_valid) && (spare_valid || in_fire)) || !rst_n;
+  assign spare_load = in_fire || !rst_n;
 
   // main entry drives the output
   always_ff @(posedge clk) begin
@@ -62,7 +65,7 @@ module rsp_skid #(
 
   rsp_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(in_fire),
+    .enable(spare_load),
     .test_enable(test_enable),
     .gated_clk(spare_clk)
   );

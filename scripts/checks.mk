@@ -8,8 +8,11 @@ CHECK_THREADS = $(THREADS)
 CHECK_TIME_LIMIT := 1200
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv
-# The reset synchronizer instantiates a kit cell for its scan bypass.
-KIT_CELLS_IN_RTL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+# The reset synchronizer instantiates a kit cell for its scan bypass, and
+# the clock gate wrapper the kit's integrated gate, whose latch primitive
+# the buffer file defines.
+KIT_CELLS_IN_RTL := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 BENCH_FILES := tb/rsp_ref_model.sv tb/rsp_tb.sv
 
 # What the checks read, which the second revision replaces (see eco.mk)
@@ -30,7 +33,7 @@ top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/
 	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
 
 .PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
-	bench-figures targets test-own-checks prove-reset-bypass
+	bench-figures targets test-own-checks prove-reset-bypass gate-shares
 
 # The target table reads the flat timing report, so it comes last.
 own-checks: scan-shift xcheck flat-timing
@@ -171,6 +174,15 @@ prove-reset-bypass:
 run_model_timing = timeout $(CHECK_TIME_LIMIT) sta -no_init -no_splash -threads $(CHECK_THREADS) \
 	-exit scripts/model_port_timing.tcl > $(1) 2>&1
 
+# clock gates of each level, with their enables' share of the sign-off
+# workload, from sign-off's activity of the final netlist
+gate-shares: $(foreach l,$(LEVELS),gate-shares-$(l))
+
+gate-shares-%:
+	@mkdir -p $(OWN)/gates
+	@python3 scripts/gate_shares.py --level $* --netlist "$(call level_netlist,$*)" \
+		--activity $(FLAT_SOURCE)/$*/activity/activity.tcl -o $(OWN)/gates/$*.tsv
+
 # Each check must fail on its bad input in tests/cases: exit 1 for a failed
 # check, 2 for one that cannot run.
 TEST_OWN = $(OWN)/tests
@@ -221,6 +233,13 @@ test-own-checks:
 	@echo "hand-off inputs, a sign-off run on another layout"
 	@$(call expect_status,1,python3 scripts/handoff_inputs.py --revision case --list $(TEST_OWN)/handoff_inputs.txt \
 		--verdicts PASS --read tests/cases/handoff_signoff_report.json=tests/cases/pin_order_off_edge.def)
+	@echo "gate shares, a gate whose enable has no activity"
+	@$(call expect_status,2,python3 scripts/gate_shares.py --level gate_case --netlist tests/cases/gate_shares.v \
+		--activity tests/cases/gate_shares_no_enable.tcl -o $(TEST_OWN)/gate_shares.tsv)
+	@echo "gate shares, one gate and two flops behind a leaf buffer"
+	@python3 scripts/gate_shares.py --level gate_case --netlist tests/cases/gate_shares.v \
+		--activity tests/cases/gate_shares_activity.tcl -o $(TEST_OWN)/gate_shares.tsv
+	@grep -q "^u_gate.u_cell	2	0	0.2500	0.2500$$" $(TEST_OWN)/gate_shares.tsv || { echo "gate shares: wrong row"; exit 1; }
 	@echo "cell kinds, a cell that no rule takes"
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"
