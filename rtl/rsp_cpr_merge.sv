@@ -53,10 +53,17 @@ module rsp_cpr_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_valid) begin
-      slot_clear_slot <= pass_slot;
-    end
+  logic clear_clk;
+
+  rsp_clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(pass_valid),
+    .test_enable(test_enable),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    slot_clear_slot <= pass_slot;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module rsp_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  rxd_valid,
   output logic                  rxd_ready,
@@ -59,6 +60,7 @@ module rsp_ingress
   ) u_rxd_input (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .port_rst_n(rst_n),
     .pin_valid(rxd_valid),
     .pin_ready(rxd_ready),
@@ -92,6 +94,7 @@ module rsp_ingress
   ) u_post_input (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_enable(test_enable),
     .port_rst_n(rst_n),
     .pin_valid(post_valid),
     .pin_ready(post_ready),
@@ -125,7 +128,16 @@ module rsp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clear_clk;
+
+  rsp_clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(slot_clear_valid),
+    .test_enable(test_enable),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     clear_slot <= slot_clear_slot;
   end
 
@@ -158,6 +170,7 @@ module rsp_ingress
   logic [1:0]  check_bank;
   logic        check_move;
   logic        check_load;
+  logic        check_clk;
   logic        post_set;
 
   logic [7:0]  head_slot;
@@ -199,15 +212,22 @@ module rsp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_load) begin
-      check_slot <= head_slot;
-      check_gen <= post_head[POST_GEN_LO +: 16];
-      check_count <= head_count;
-      check_ctag <= post_head[POST_CTAG_LO +: 16];
-      check_open <= head_open;
-      check_count_ok <= head_count_ok;
-    end
+  // The check words load only with a new post. Their value while
+  // check_valid is low is never used.
+  rsp_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(post_take),
+    .test_enable(test_enable),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_slot <= head_slot;
+    check_gen <= post_head[POST_GEN_LO +: 16];
+    check_count <= head_count;
+    check_ctag <= post_head[POST_CTAG_LO +: 16];
+    check_open <= head_open;
+    check_count_ok <= head_count_ok;
   end
 
   // CSN allocation
@@ -218,11 +238,19 @@ module rsp_ingress
   logic        reserved_at_limit;
   logic        reserved_near_limit;
   logic        reserved_full;
+  logic        csn_clk;
 
-  always_ff @(posedge clk) begin
+  rsp_clock_gate u_csn_gate (
+    .clk(clk),
+    .enable(post_set || !local_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(csn_clk)
+  );
+
+  always_ff @(posedge csn_clk) begin
     if (!local_rst_n) begin
       next_csn <= '0;
-    end else if (post_set) begin
+    end else begin
       next_csn <= next_csn + 10'd1;
     end
   end
@@ -236,14 +264,25 @@ module rsp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The set slot shares the CSN gate. It also loads during reset, which is
+  // harmless because it is read only with set_valid.
+  always_ff @(posedge csn_clk) begin
     set_slot <= check_slot;
   end
 
-  always_ff @(posedge clk) begin
+  logic outstanding_clk;
+
+  rsp_clock_gate u_outstanding_gate (
+    .clk(clk),
+    .enable((set_valid != csn_returned) || !local_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(outstanding_clk)
+  );
+
+  always_ff @(posedge outstanding_clk) begin
     if (!local_rst_n) begin
       outstanding_csns <= '0;
-    end else if (set_valid != csn_returned) begin
+    end else begin
       outstanding_csns <= set_valid ? outstanding_csns + 11'd1 : outstanding_csns - 11'd1;
     end
   end
@@ -273,7 +312,17 @@ module rsp_ingress
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // ring credit count, clocked only when a term of its sum is set
+  logic reserved_clk;
+
+  rsp_clock_gate u_reserved_gate (
+    .clk(clk),
+    .enable(post_beat || csn_returned || event_post_reject || !local_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(reserved_clk)
+  );
+
+  always_ff @(posedge reserved_clk) begin
     if (!local_rst_n) begin
       reserved <= '0;
     end else begin
@@ -294,10 +343,19 @@ module rsp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic open_count_clk;
+
+  rsp_clock_gate u_open_count_gate (
+    .clk(clk),
+    .enable((set_valid != clear_valid) || !local_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(open_count_clk)
+  );
+
+  always_ff @(posedge open_count_clk) begin
     if (!local_rst_n) begin
       open_slots <= '0;
-    end else if (set_valid != clear_valid) begin
+    end else begin
       open_slots <= set_valid ? open_slots + 9'd1 : open_slots - 9'd1;
     end
   end
@@ -339,6 +397,7 @@ module rsp_ingress
   logic [3:0]           park_old;
   logic [3:0]           park_room;
   logic [3:0]           park_load;
+  logic [3:0]           park_clk;
   logic [3:0]           park_go;
   logic [3:0]           desc_wants;
   logic [3:0]           desc_to;
@@ -349,7 +408,7 @@ module rsp_ingress
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_park
     assign desc_wants[b] = desc_valid && (desc_bank == 2'(b));
     assign park_room[b] = !park_valid[b] || (credit_ok[b] && !desc_wants[b]);
-    assign park_load[b] = post_set && (check_bank == 2'(b));
+    assign park_load[b] = check_valid && check_accept && (check_bank == 2'(b)) && park_room[b];
     assign park_go[b] = park_valid[b] && credit_ok[b] && !desc_to[b];
 
     always_ff @(posedge clk) begin
@@ -360,13 +419,22 @@ module rsp_ingress
       end
     end
 
-    // Loaded whenever it may take a post, because park_valid tells whether
-    // the word is one. This keeps the late accept off 58 enables.
-    always_ff @(posedge clk) begin
-      if (park_room[b]) begin
-        park_op[b] <= post_op;
-      end
+    // This is post_set for this bank, written out so that the enable does
+    // not go through the bank select of park_room.
+    rsp_clock_gate u_park_gate (
+      .clk(clk),
+      .enable(park_load[b]),
+      .test_enable(test_enable),
+      .gated_clk(park_clk[b])
+    );
+
+    logic [OP_W-1:0] parked_op;
+
+    always_ff @(posedge park_clk[b]) begin
+      parked_op <= post_op;
     end
+
+    assign park_op[b] = parked_op;
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
@@ -428,10 +496,17 @@ module rsp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (post_beat) begin
-      last_post_slot <= post_held_data[0][POST_SLOT_LO +: 8];
-    end
+  logic last_post_clk;
+
+  rsp_clock_gate u_last_post_gate (
+    .clk(clk),
+    .enable(post_beat),
+    .test_enable(test_enable),
+    .gated_clk(last_post_clk)
+  );
+
+  always_ff @(posedge last_post_clk) begin
+    last_post_slot <= post_held_data[0][POST_SLOT_LO +: 8];
   end
 
   assign pin_open_known = last_post_slot == post_held_data[0][POST_SLOT_LO +: 8];
@@ -468,6 +543,8 @@ module rsp_ingress
   end
 
   // op registers
+  logic [3:0] op_clk;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_op
     assign send[b] = desc_to[b] || park_go[b];
 
@@ -479,11 +556,20 @@ module rsp_ingress
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (send[b]) begin
-        op_data[b] <= desc_to[b] ? desc_op : park_op[b];
-      end
+    rsp_clock_gate u_op_gate (
+      .clk(clk),
+      .enable(send[b]),
+      .test_enable(test_enable),
+      .gated_clk(op_clk[b])
+    );
+
+    logic [OP_W-1:0] op_word;
+
+    always_ff @(posedge op_clk[b]) begin
+      op_word <= desc_to[b] ? desc_op : park_op[b];
     end
+
+    assign op_data[b] = op_word;
   end
 
   // events

@@ -9,6 +9,7 @@ module rsp_ingress_input #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  port_rst_n,
   input  logic                  pin_valid,
   output logic                  pin_ready,
@@ -34,6 +35,9 @@ module rsp_ingress_input #(
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             ready_next;
+  logic             first_load;
+  logic             first_clk;
+  logic             second_clk;
 
   // pin register
   always_ff @(posedge clk) begin
@@ -69,19 +73,31 @@ module rsp_ingress_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_valid && head_take) begin
-      first_data <= second_data;
-    end else if (beat && (first_valid == head_take)) begin
-      first_data <= pin_data_q;
-    end
+  // An empty first entry takes every beat, also one that leaves at once,
+  // because its word is not read until first_valid is set.
+  assign first_load = first_valid ? head_take : beat;
+
+  rsp_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_load),
+    .test_enable(test_enable),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_data <= second_valid ? second_data : pin_data_q;
   end
 
   // Loaded on every beat, because it is read only once second_valid is set.
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      second_data <= pin_data_q;
-    end
+  rsp_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(beat),
+    .test_enable(test_enable),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= pin_data_q;
   end
 
   // Ready counts the beat that may already sit at the pin, so the buffer never

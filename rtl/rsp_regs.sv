@@ -5,6 +5,7 @@ module rsp_regs (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_arst_n,
+  input  logic        test_enable,
   input  logic        scan_mode,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -31,6 +32,7 @@ module rsp_regs (
   rsp_regs_fabric u_fabric (
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_rst_n),
+    .test_enable   (test_enable),
     .core_arst_n   (core_arst_n),
     .scan_mode     (scan_mode),
     .ahb_hsel      (ahb_hsel),
@@ -54,6 +56,7 @@ module rsp_regs (
   rsp_regs_core u_core (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .test_enable      (test_enable),
     .req              (req),
     .req_addr         (req_addr),
     .req_write        (req_write),

@@ -6,6 +6,7 @@
 module rsp_regs_core (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        req,
   input  logic [9:0]  req_addr,
   input  logic        req_write,
@@ -37,6 +38,10 @@ module rsp_regs_core (
   logic [31:0]      read_value;
   logic [31:0]      status;
   logic             unused;
+  logic             capture;
+  logic             access_clk;
+  logic             rdata_clk;
+  logic [7:0]       count_clk;
 
   rsp_sync2 u_req_sync (
     .clk (core_clk),
@@ -80,12 +85,19 @@ module rsp_regs_core (
   end
 
   // request words, held by the fabric side while req is up
-  always_ff @(posedge core_clk) begin
-    if (state == IDLE && req_sync) begin
-      access_addr <= req_addr;
-      access_write <= req_write;
-      access_mask <= req_wdata[7:0];
-    end
+  assign capture = state == IDLE && req_sync;
+
+  rsp_clock_gate u_access_gate (
+    .clk(core_clk),
+    .enable(capture),
+    .test_enable(test_enable),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= req_addr;
+    access_write <= req_write;
+    access_mask <= req_wdata[7:0];
   end
 
   assign execute = state == EXECUTE && req_sync;
@@ -110,26 +122,37 @@ module rsp_regs_core (
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
-    if (execute) begin
-      ack_rdata <= access_write ? 32'd0 : read_value;
-    end
+  rsp_clock_gate u_rdata_gate (
+    .clk(core_clk),
+    .enable(execute),
+    .test_enable(test_enable),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    ack_rdata <= access_write ? 32'd0 : read_value;
   end
 
   // counters
   assign clear_mask = (execute && access_write && {access_addr, 2'b00} == REG_CLEAR) ? access_mask : 8'd0;
 
-  // An event in the cycle of its clear is counted after the clear.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      count <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (clear_mask[i]) begin
-          count[i] <= 32'(event_pulse[i]);
-        end else begin
-          count[i] <= count[i] + 32'(event_pulse[i]);
-        end
+  // A counter is clocked only for its event, its clear or the reset. An
+  // event in the cycle of its clear is counted after the clear.
+  for (genvar i = 0; i < 8; i++) begin : g_count
+    rsp_clock_gate u_count_gate (
+      .clk(core_clk),
+      .enable(event_pulse[i] || clear_mask[i] || !core_rst_n),
+      .test_enable(test_enable),
+      .gated_clk(count_clk[i])
+    );
+
+    always_ff @(posedge count_clk[i]) begin
+      if (!core_rst_n) begin
+        count[i] <= '0;
+      end else if (clear_mask[i]) begin
+        count[i] <= 32'(event_pulse[i]);
+      end else begin
+        count[i] <= count[i] + 32'd1;
       end
     end
   end

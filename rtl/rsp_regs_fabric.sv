@@ -7,6 +7,7 @@
 module rsp_regs_fabric (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        test_enable,
   input  logic        core_arst_n,
   input  logic        scan_mode,
   input  logic        ahb_hsel,
@@ -64,6 +65,9 @@ module rsp_regs_fabric (
   logic        access_done;
   logic        access_start;
   logic        unused;
+  logic        address_clk;
+  logic        request_clk;
+  logic        rdata_clk;
 
   // The raw core reset reaches only this synchronizer, which sets the flag at
   // once and releases it two fab_clk edges after the reset ends. The flag is
@@ -101,22 +105,34 @@ module rsp_regs_fabric (
   // address phase
   assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
-  always_ff @(posedge fab_clk) begin
-    if (transfer) begin
-      access_addr <= ahb_haddr[11:2];
-      access_write <= ahb_hwrite;
-      access_size <= ahb_hsize;
-    end
+  // The enable comes straight from the bus pins, which arrive at 45% of the
+  // period, so the gate has most of the cycle.
+  rsp_clock_gate u_address_gate (
+    .clk(fab_clk),
+    .enable(transfer),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    access_addr <= ahb_haddr[11:2];
+    access_write <= ahb_hwrite;
+    access_size <= ahb_hsize;
   end
 
   // The request words change only when a request starts. The core may still
   // take a request that a fabric reset cut, for two of its edges, and a
   // transfer seen during the reset must not change what it reads then.
-  always_ff @(posedge fab_clk) begin
-    if (access_start) begin
-      req_addr <= access_addr;
-      req_write <= access_write;
-    end
+  rsp_clock_gate u_request_gate (
+    .clk(fab_clk),
+    .enable(access_start),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr <= access_addr;
+    req_write <= access_write;
   end
 
   // data phase
@@ -154,10 +170,8 @@ module rsp_regs_fabric (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (access_start) begin
-      req_wdata <= ahb_hwdata;
-    end
+  always_ff @(posedge request_clk) begin
+    req_wdata <= ahb_hwdata;
   end
 
   // responses
@@ -181,10 +195,15 @@ module rsp_regs_fabric (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (access_done) begin
-      ahb_hrdata <= ack_rdata;
-    end
+  rsp_clock_gate u_rdata_gate (
+    .clk(fab_clk),
+    .enable(access_done),
+    .test_enable(test_enable),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    ahb_hrdata <= ack_rdata;
   end
 
   // handshake

@@ -95,6 +95,7 @@ module rsp_top
   rsp_ingress u_ingress (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .rxd_valid(rxd_valid),
     .rxd_ready(rxd_ready_int),
     .rxd_data(rxd_data[57:0]),
@@ -284,6 +285,7 @@ module rsp_top
     .core_clk(core_clk),
     .core_rst_n(rst_n),
     .core_arst_n(core_rst_n),
+    .test_enable(scan_en),
     .scan_mode(scan_mode),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
