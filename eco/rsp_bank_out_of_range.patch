@@ -9,7 +9,7 @@ diff -ru a/rtl/rsp_bank.sv b/rtl/rsp_bank.sv
    logic               m_done;
    logic [63:0]        m_next;
    logic               ack_push;
-@@ -127,6 +128,7 @@
+@@ -130,6 +131,7 @@
      .r_post        (r_post),
      .r_row         (r_row),
      .r_generation  (r_data[OP_GEN_LO +: 16]),
@@ -17,7 +17,7 @@ diff -ru a/rtl/rsp_bank.sv b/rtl/rsp_bank.sv
      .r_row_valid   (r_row_valid),
      .r_same_row_m  (r_same_row_m),
      .r_same_row_w  (r_same_row_w),
-@@ -136,6 +138,7 @@
+@@ -139,6 +141,7 @@
      .m_context     (m_context),
      .m_qualified   (m_qualified),
      .m_stale       (m_stale),
@@ -25,7 +25,7 @@ diff -ru a/rtl/rsp_bank.sv b/rtl/rsp_bank.sv
      .m_done        (m_done)
    );
  
-@@ -219,6 +222,7 @@
+@@ -227,6 +230,7 @@
      .m_context      (m_context),
      .m_qualified    (m_qualified),
      .m_stale        (m_stale),
@@ -36,7 +36,7 @@ diff -ru a/rtl/rsp_bank.sv b/rtl/rsp_bank.sv
 diff -ru a/rtl/rsp_bank_check.sv b/rtl/rsp_bank_check.sv
 --- a/rtl/rsp_bank_check.sv
 +++ b/rtl/rsp_bank_check.sv
-@@ -18,6 +18,7 @@
+@@ -19,6 +19,7 @@
    input  logic [63:0]                m_context,
    input  logic                       m_qualified,
    input  logic                       m_stale,
@@ -44,7 +44,7 @@ diff -ru a/rtl/rsp_bank_check.sv b/rtl/rsp_bank_check.sv
    input  logic                       m_done,
    output logic [63:0]                m_next,
  
-@@ -77,14 +78,12 @@
+@@ -84,14 +85,12 @@
    assign hit = lane_hit[lane];
    assign mask = 64'd1 << psn[5:0];
  
@@ -62,7 +62,7 @@ diff -ru a/rtl/rsp_bank_check.sv b/rtl/rsp_bank_check.sv
    assign received = m_context[CTX_RECEIVED_LO +: 9];
    assign received_next = received + 9'd1;
    assign completes = descriptor && count_enable && received_next == m_context[CTX_EXPECTED_LO +: 9];
-@@ -113,9 +112,10 @@
+@@ -120,9 +119,10 @@
    end
  
    // The window keeps the op's bit only where the op wrote it, so a duplicate
@@ -75,7 +75,7 @@ diff -ru a/rtl/rsp_bank_check.sv b/rtl/rsp_bank_check.sv
        window = '0;
      end else if (m_qualified || hit) begin
        window = word;
-@@ -151,7 +151,7 @@
+@@ -158,7 +158,7 @@
      report_data[BCPR_ROW_LO +: 6] = row;
      report_data[BCPR_GEN_LO +: 16] = generation;
      report_data[BCPR_COUNT_LO +: 9] = received_next;
@@ -87,7 +87,7 @@ diff -ru a/rtl/rsp_bank_check.sv b/rtl/rsp_bank_check.sv
 diff -ru a/rtl/rsp_bank_ctx.sv b/rtl/rsp_bank_ctx.sv
 --- a/rtl/rsp_bank_ctx.sv
 +++ b/rtl/rsp_bank_ctx.sv
-@@ -17,6 +17,7 @@
+@@ -18,6 +18,7 @@
    input  logic        r_post,
    input  logic [5:0]  r_row,
    input  logic [15:0] r_generation,
@@ -95,7 +95,7 @@ diff -ru a/rtl/rsp_bank_ctx.sv b/rtl/rsp_bank_ctx.sv
    input  logic        r_row_valid,
    input  logic        r_same_row_m,
    input  logic        r_same_row_w,
-@@ -28,6 +29,7 @@
+@@ -29,6 +30,7 @@
    output logic [63:0] m_context,
    output logic        m_qualified,
    output logic        m_stale,
@@ -103,7 +103,7 @@ diff -ru a/rtl/rsp_bank_ctx.sv b/rtl/rsp_bank_ctx.sv
    output logic        m_done
  );
  
-@@ -84,9 +86,8 @@
+@@ -89,9 +91,8 @@
    assign open = known && state == STATE_OPEN;
    assign done = known && state == STATE_DONE;
  
@@ -115,8 +115,8 @@ diff -ru a/rtl/rsp_bank_ctx.sv b/rtl/rsp_bank_ctx.sv
  
    // write qualifier of the bitmap lanes
    assign r_qualified = open && r_in_range;
-@@ -94,6 +95,7 @@
-   always_ff @(posedge clk) begin
+@@ -107,6 +108,7 @@
+   always_ff @(posedge m_clk) begin
      m_context <= stored;
      m_qualified <= r_qualified;
 +    m_out_of_range <= open && !r_in_range;

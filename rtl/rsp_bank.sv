@@ -77,15 +77,16 @@ module rsp_bank #(
   rsp_bank_queue #(
     .DEPTH (DEPTH)
   ) u_queue (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .port_rst_n (core_rst_n),
-    .op_valid   (op_valid),
-    .op_data    (op_data),
-    .issue      (issue),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .op_credit  (op_credit)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .port_rst_n  (core_rst_n),
+    .op_valid    (op_valid),
+    .op_data     (op_data),
+    .issue       (issue),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .op_credit   (op_credit)
   );
 
   // S stage
@@ -95,6 +96,7 @@ module rsp_bank #(
   ) u_issue (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .issue          (issue),
@@ -121,6 +123,7 @@ module rsp_bank #(
   rsp_bank_ctx u_ctx (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (context_read),
     .read_row      (read_row),
     .r_valid       (r_valid),
@@ -143,6 +146,7 @@ module rsp_bank #(
   rsp_bank_lane u_lane0 (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (lane_read[0]),
     .read_row     (read_row),
     .r_valid      (r_valid),
@@ -160,6 +164,7 @@ module rsp_bank #(
   rsp_bank_lane u_lane1 (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (lane_read[1]),
     .read_row     (read_row),
     .r_valid      (r_valid),
@@ -177,6 +182,7 @@ module rsp_bank #(
   rsp_bank_lane u_lane2 (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (lane_read[2]),
     .read_row     (read_row),
     .r_valid      (r_valid),
@@ -194,6 +200,7 @@ module rsp_bank #(
   rsp_bank_lane u_lane3 (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (lane_read[3]),
     .read_row     (read_row),
     .r_valid      (r_valid),
@@ -212,6 +219,7 @@ module rsp_bank #(
   rsp_bank_check u_check (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .r_valid        (r_valid),
     .r_data         (r_data),
     .lane_word      (m_word),
@@ -233,30 +241,32 @@ module rsp_bank #(
     .WIDTH (BACK_W),
     .DEPTH (ACK_DEPTH)
   ) u_ack_fifo (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .port_rst_n(core_rst_n),
-    .push      (ack_push),
-    .push_data (ack_push_data),
-    .pop       (ack_pop),
-    .out_valid (ack_valid),
-    .out_ready (ack_ready),
-    .out_data  (ack_data)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .port_rst_n  (core_rst_n),
+    .push        (ack_push),
+    .push_data   (ack_push_data),
+    .pop         (ack_pop),
+    .out_valid   (ack_valid),
+    .out_ready   (ack_ready),
+    .out_data    (ack_data)
   );
 
   rsp_bank_fifo #(
     .WIDTH (BCPR_W),
     .DEPTH (REPORT_DEPTH)
   ) u_report_fifo (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .port_rst_n(core_rst_n),
-    .push      (report_push),
-    .push_data (report_push_data),
-    .pop       (report_pop),
-    .out_valid (cpr_valid),
-    .out_ready (cpr_ready),
-    .out_data  (cpr_data)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .port_rst_n  (core_rst_n),
+    .push        (report_push),
+    .push_data   (report_push_data),
+    .pop         (report_pop),
+    .out_valid   (cpr_valid),
+    .out_ready   (cpr_ready),
+    .out_data    (cpr_data)
   );
 
 endmodule

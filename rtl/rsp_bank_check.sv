@@ -7,6 +7,7 @@
 module rsp_bank_check (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // R stage
   input  logic                       r_valid,
@@ -49,6 +50,7 @@ module rsp_bank_check (
   logic [8:0]      received;
   logic [8:0]      received_next;
   logic            completes;
+  logic            m_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,10 +60,15 @@ module rsp_bank_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_valid) begin
-      m_data <= r_data;
-    end
+  rsp_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (test_enable),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
+    m_data <= r_data;
   end
 
   // op fields

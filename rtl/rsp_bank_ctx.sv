@@ -7,6 +7,7 @@
 module rsp_bank_ctx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // S stage
   input  logic        read_enable,
@@ -50,9 +51,13 @@ module rsp_bank_ctx (
   logic [63:0] w_context;
   logic        w2_write;
   logic [63:0] w2_context;
+  logic        m_clk;
+  logic        w_clk;
+  logic        w2_clk;
 
   rsp_rf64x64 u_ram (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable),
     .read_addr    (read_row),
     .read_data    (read_data),
@@ -91,7 +96,15 @@ module rsp_bank_ctx (
   // write qualifier of the bitmap lanes
   assign r_qualified = open && r_in_range;
 
-  always_ff @(posedge clk) begin
+  // M registers, loaded by every op
+  rsp_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (test_enable),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
     m_context <= stored;
     m_qualified <= r_qualified;
     m_stale <= !(open || done);
@@ -120,9 +133,28 @@ module rsp_bank_ctx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write and last-write words, loaded only by an op that writes, since
+  // nothing reads them while their valid is low
+  rsp_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (m_write),
+    .test_enable (test_enable),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     w_row <= m_row;
     w_context <= m_next;
+  end
+
+  rsp_clock_gate u_w2_gate (
+    .clk         (clk),
+    .enable      (w_write),
+    .test_enable (test_enable),
+    .gated_clk   (w2_clk)
+  );
+
+  always_ff @(posedge w2_clk) begin
     w2_context <= w_context;
   end
 

@@ -8,6 +8,7 @@ module rsp_bank_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             port_rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -29,6 +30,9 @@ module rsp_bank_fifo #(
   logic               direct;
   logic               store;
   logic               refill;
+  logic               out_load;
+  logic               out_clk;
+  logic [RING-1:0]    entry_clk;
 
   function automatic logic [RING-1:0] next_place(input logic [RING-1:0] place);
     return {place[RING-2:0], place[RING-1]};
@@ -51,20 +55,31 @@ module rsp_bank_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (direct) begin
-      out_data <= push_data;
-    end else if (refill) begin
-      out_data <= ring_head;
-    end
+  // output data, whose gate takes out_ready from the pin through pop
+  assign out_load = direct || refill;
+
+  rsp_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= direct ? push_data : ring_head;
   end
 
   // ring, with one-hot places
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < RING; entry++) begin
-      if (store && write_place[entry]) begin
-        entries[entry] <= push_data;
-      end
+  for (genvar entry = 0; entry < RING; entry++) begin : g_entry
+    rsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store && write_place[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entries[entry] <= push_data;
     end
   end
 

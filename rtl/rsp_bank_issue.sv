@@ -11,6 +11,7 @@ module rsp_bank_issue #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   // queue head
   input  logic                     head_valid,
@@ -53,6 +54,9 @@ module rsp_bank_issue #(
   logic [5:0]                r_row;
   logic [5:0]                m_row;
   logic [5:0]                w_row;
+  logic                      r_clk;
+  logic                      row_valid_load;
+  logic                      row_valid_clk;
 
   assign head_post = head_data[OP_POST_BIT];
   assign head_row = head_data[OP_ROW_LO +: 6];
@@ -92,26 +96,41 @@ module rsp_bank_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      r_data <= head_data;
-      r_same_row_m <= head_row == r_row;
-      r_same_row_w <= head_row == m_row;
-      r_same_row_w2 <= head_row == w_row;
-      for (int lane = 0; lane < 4; lane++) begin
-        r_lane_select[lane] <= !head_post && head_lane == 2'(lane);
-      end
+  rsp_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_data <= head_data;
+    r_same_row_m <= head_row == r_row;
+    r_same_row_w <= head_row == m_row;
+    r_same_row_w2 <= head_row == w_row;
+    for (int lane = 0; lane < 4; lane++) begin
+      r_lane_select[lane] <= !head_post && head_lane == 2'(lane);
     end
   end
 
   assign r_row = r_data[OP_ROW_LO +: 6];
 
-  // row-valid register
-  always_ff @(posedge clk) begin
+  // Row-valid register. Its gate opens for a post in R and during reset,
+  // which clears it.
+  assign row_valid_load = (r_valid && r_data[OP_POST_BIT]) || !rst_n;
+
+  rsp_clock_gate u_row_valid_gate (
+    .clk         (clk),
+    .enable      (row_valid_load),
+    .test_enable (test_enable),
+    .gated_clk   (row_valid_clk)
+  );
+
+  always_ff @(posedge row_valid_clk) begin
     if (!rst_n) begin
       row_valid <= '0;
-    end else if (r_valid && r_data[OP_POST_BIT]) begin
-      row_valid[r_row] <= 1'b1;
+    end else begin
+      row_valid <= row_valid | (64'd1 << r_row);
     end
   end
 

@@ -7,6 +7,7 @@
 module rsp_bank_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // S stage
   input  logic        read_enable,
@@ -38,9 +39,13 @@ module rsp_bank_lane (
   logic [63:0] m_write_data;
   logic        w_write;
   logic [63:0] w_word;
+  logic        m_load;
+  logic        m_clk;
+  logic        w_clk;
 
   rsp_rf64x64 u_ram (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable),
     .read_addr    (read_row),
     .read_data    (read_data),
@@ -68,7 +73,18 @@ module rsp_bank_lane (
   // set the packet's bit
   assign mask = r_select ? (64'd1 << r_bit) : '0;
 
-  always_ff @(posedge clk) begin
+  // M word, loaded only for an op of this lane. Other lanes' descriptors
+  // leave it alone, because no write, forwarding or ACK reads it for them.
+  assign m_load = r_valid && (r_post || r_select);
+
+  rsp_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (m_load),
+    .test_enable (test_enable),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
     m_word <= stored | mask;
     m_hit <= |(stored & mask);
     m_row <= r_row;
@@ -95,7 +111,14 @@ module rsp_bank_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsp_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (m_write),
+    .test_enable (test_enable),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     w_word <= m_write_data;
   end
 

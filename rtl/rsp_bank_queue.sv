@@ -8,6 +8,7 @@ module rsp_bank_queue #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     port_rst_n,
   input  logic                     op_valid,
   input  logic [rsp_pkg::OP_W-1:0] op_data,
@@ -29,6 +30,11 @@ module rsp_bank_queue #(
   logic             empty;
   logic             push;
   logic             pop;
+  logic             in_clk;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] entry_clk;
+  logic             filled_load;
+  logic             filled_clk;
 
   // input register
   always_ff @(posedge clk) begin
@@ -39,7 +45,16 @@ module rsp_bank_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input data register loads only with a valid op. Its enable comes
+  // straight from the op_valid pin, so the gate must sit beside the pin.
+  rsp_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (test_enable),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= op_data;
   end
 
@@ -63,24 +78,57 @@ module rsp_bank_queue #(
     above[DEPTH-1] = in_data;
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (pop && push && newest[entry]) begin
-        entries[entry] <= in_data;
-      end else if (pop) begin
+  // An entry is clocked only when it holds an op after the edge and that op
+  // moves or arrives. A shift leaves the entries above the newest alone,
+  // because their contents are not used while they are empty.
+  always_comb begin
+    if (pop && push) begin
+      load = filled;
+    end else if (pop) begin
+      load = filled >> 1;
+    end else if (push) begin
+      load = first_free;
+    end else begin
+      load = '0;
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    rsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    // A pop alone never clocks the newest entry, so on a pop the newest
+    // entry takes the push and every other entry the one above it.
+    always_ff @(posedge entry_clk[entry]) begin
+      if (pop && !newest[entry]) begin
         entries[entry] <= above[entry];
-      end else if (push && first_free[entry]) begin
+      end else begin
         entries[entry] <= in_data;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Fill marks. The gate opens for a change and during reset, which clears
+  // them.
+  assign filled_load = push != pop || !rst_n;
+
+  rsp_clock_gate u_filled_gate (
+    .clk         (clk),
+    .enable      (filled_load),
+    .test_enable (test_enable),
+    .gated_clk   (filled_clk)
+  );
+
+  always_ff @(posedge filled_clk) begin
     if (!rst_n) begin
       filled <= '0;
-    end else if (push && !pop) begin
+    end else if (push) begin
       filled <= {filled[DEPTH-2:0], 1'b1};
-    end else if (pop && !push) begin
+    end else begin
       filled <= {1'b0, filled[DEPTH-1:1]};
     end
   end

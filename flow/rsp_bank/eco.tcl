@@ -18,7 +18,7 @@ proc next_state {name} {
 # that the context register takes in R.
 set psn_n {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lappend psn_n [value_n "u_issue.r_data\[[expr {23 + $bit}]\]\$_DFFE_PP_"]
+    lappend psn_n [value_n "u_issue.r_data\[[expr {23 + $bit}]\]\$_DFF_P_"]
 }
 set expected {}
 for {set bit 0} {$bit < 9} {incr bit} {
@@ -63,7 +63,7 @@ proc in_range {} {
 }
 
 # write qualifier: the bitmap lanes write a post, or a qualified op in range
-set post [eco_gate INVx1_ASAP7_75t_L [list A [value_n {u_issue.r_data[0]$_DFFE_PP_}]]]
+set post [eco_gate INVx1_ASAP7_75t_L [list A [value_n {u_issue.r_data[0]$_DFF_P_}]]]
 foreach pair {{0 1} {2 3}} {
     set in_range_of_pair [in_range]
     foreach lane $pair {
@@ -87,11 +87,11 @@ set out_of_range [eco_gate INVx2_ASAP7_75t_R [list A $out_of_range_n]]
 # errored bit of the context left behind by a descriptor, written in W and
 # forwarded from M
 set descriptor_out_of_range_n [eco_gate NAND2x1_ASAP7_75t_R \
-    [list A [value_n {u_check.m_data[0]$_DFFE_PP_}] B $out_of_range]]
+    [list A [value_n {u_check.m_data[0]$_DFF_P_}] B $out_of_range]]
 set descriptor_out_of_range [eco_gate INVx1_ASAP7_75t_R [list A $descriptor_out_of_range_n]]
 set written [eco_inst {u_ctx.w_context[46]$_DFF_P_}]
 eco_replace_d $written [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $written D] B $descriptor_out_of_range]]
-set forwarded_errored [eco_gate NOR3x1_ASAP7_75t_R [list A [value_n {u_issue.r_same_row_m$_DFFE_PP_}] \
+set forwarded_errored [eco_gate NOR3x1_ASAP7_75t_R [list A [value_n {u_issue.r_same_row_m$_DFF_P_}] \
     B [value_n {u_ctx.m_write$_DFF_P_}] C $descriptor_out_of_range_n]]
 set forwarded [eco_inst {u_ctx.m_context[46]$_DFF_P_}]
 eco_replace_d $forwarded [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $forwarded D] B $forwarded_errored]]
@@ -101,9 +101,9 @@ eco_replace_d $forwarded [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $forwarded
 # flag's own logic goes back to the register alone. The out-of-range flag
 # takes the logic of an ECN bit, which also comes straight from a register.
 proc ack_slice {bit} {
-    set flops [list [eco_inst "u_ack_fifo.out_data\[$bit\]\$_DFFE_PP_"]]
+    set flops [list [eco_inst "u_ack_fifo.out_data\[$bit\]\$_DFF_P_"]]
     for {set entry 0} {$entry < 3} {incr entry} {
-        lappend flops [eco_inst "u_ack_fifo.entries\[$entry\]\[$bit\]\$_DFFE_PP_"]
+        lappend flops [eco_inst "u_ack_fifo.entries\[$entry\]\[$bit\]\$_DFF_P_"]
     }
     return $flops
 }
@@ -116,7 +116,7 @@ if {$moved == 0} {
 }
 puts "ECO: $moved inputs of the stale flag's slice read the stale register again"
 eco_clone_slice [ack_slice 118] [ack_slice 123] \
-    [list [value_n {u_check.m_data[31]$_DFFE_PP_}] $out_of_range_n]
+    [list [value_n {u_check.m_data[31]$_DFF_P_}] $out_of_range_n]
 
 # Every new gate is of the low threshold, since most of them sit on the R
 # stage's path from the context forwarding, and so is every gate of the
