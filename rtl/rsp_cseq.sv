@@ -81,6 +81,7 @@ module rsp_cseq (
   rsp_cseq_lane u_lane0 (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .read_enable (read_enable[0]),
     .read_row    (read_row),
     .read_data   (read_data[0]),
@@ -94,6 +95,7 @@ module rsp_cseq (
   rsp_cseq_lane u_lane1 (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .read_enable (read_enable[1]),
     .read_row    (read_row),
     .read_data   (read_data[1]),
@@ -107,6 +109,7 @@ module rsp_cseq (
   rsp_cseq_lane u_lane2 (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .read_enable (read_enable[2]),
     .read_row    (read_row),
     .read_data   (read_data[2]),
@@ -120,6 +123,7 @@ module rsp_cseq (
   rsp_cseq_lane u_lane3 (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .read_enable (read_enable[3]),
     .read_row    (read_row),
     .read_data   (read_data[3]),
@@ -134,6 +138,7 @@ module rsp_cseq (
   rsp_cseq_flags u_flags (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .set_valid    (set_valid),
     .set_row      (set_row),
     .clear_valid  (read_enable),
@@ -148,6 +153,7 @@ module rsp_cseq (
   rsp_cseq_release u_release (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .test_enable        (scan_en),
     .set_valid          (set_valid),
     .set_row            (set_row),
     .fetch_result_valid (fetch_result_valid),
@@ -187,6 +193,7 @@ module rsp_cseq (
   rsp_cseq_outbuf u_output (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .push        (data_valid),
     .push_record (data_record),
     .out_valid   (rel_valid),

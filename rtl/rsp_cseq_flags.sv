@@ -6,6 +6,7 @@
 module rsp_cseq_flags (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [3:0]      set_valid,
   input  logic [3:0][7:0] set_row,
   input  logic [3:0]      clear_valid,
@@ -16,8 +17,9 @@ module rsp_cseq_flags (
   output logic [3:0]      result_flags
 );
 
-  logic [255:0][3:0] flags;
+  logic [15:0]       block_load;
   logic [255:0]      clear_select;
+  logic              clear_any;
   logic [15:0][3:0]  block_flags;
   logic [15:0][3:0]  stage_flags;
   logic              stage_valid;
@@ -25,24 +27,53 @@ module rsp_cseq_flags (
   logic [3:0]        stage_snoop;
   logic [3:0]        fetch_snoop;
   logic [3:0]        result_snoop;
+  logic              stage_clk;
 
   // flag array
+  // A block of 16 rows is clocked only in reset and when a set or the clear
+  // falls in it. Each flag still keeps its own set and clear terms.
+  assign clear_any = |clear_valid;
+
+  always_comb begin
+    for (int block = 0; block < 16; block++) begin
+      block_load[block] = !rst_n || (clear_any && clear_row[7:4] == 4'(block));
+      for (int s = 0; s < 4; s++) begin
+        block_load[block] = block_load[block] || (set_valid[s] && set_row[s][7:4] == 4'(block));
+      end
+    end
+  end
+
   always_comb begin
     clear_select = '0;
     clear_select[clear_row] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flags <= '0;
-    end else begin
-      for (int row = 0; row < 256; row++) begin
-        for (int s = 0; s < 4; s++) begin
-          flags[row][s] <= (set_valid[s] && set_row[s] == 8'(row))
-                           || (flags[row][s] && !(clear_valid[s] && clear_select[row]));
+  for (genvar block = 0; block < 16; block++) begin : g_block
+    logic [15:0][3:0] flags;
+    logic             flags_clk;
+
+    rsp_clock_gate u_gate (
+      .clk(clk),
+      .enable(block_load[block]),
+      .test_enable(test_enable),
+      .gated_clk(flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int s = 0; s < 4; s++) begin
+            flags[offset][s] <= (set_valid[s] && set_row[s] == {4'(block), 4'(offset)})
+                                || (flags[offset][s] && !(clear_valid[s] && clear_select[{4'(block), 4'(offset)}]));
+          end
         end
       end
     end
+
+    // fetch stage 1: this block's row
+    assign block_flags[block] = flags[fetch_row[3:0]];
   end
 
   // set requests that the fetch would miss
@@ -50,13 +81,6 @@ module rsp_cseq_flags (
     for (int s = 0; s < 4; s++) begin
       fetch_snoop[s] = set_valid[s] && set_row[s] == fetch_row;
       result_snoop[s] = set_valid[s] && set_row[s] == stage_row;
-    end
-  end
-
-  // fetch stage 1: one row of each block of 16
-  always_comb begin
-    for (int block = 0; block < 16; block++) begin
-      block_flags[block] = flags[{4'(block), fetch_row[3:0]}];
     end
   end
 
@@ -68,12 +92,17 @@ module rsp_cseq_flags (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      stage_flags <= block_flags;
-      stage_row <= fetch_row;
-      stage_snoop <= fetch_snoop;
-    end
+  rsp_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(fetch_valid),
+    .test_enable(test_enable),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_flags <= block_flags;
+    stage_row <= fetch_row;
+    stage_snoop <= fetch_snoop;
   end
 
   // fetch stage 2: the block

@@ -5,6 +5,7 @@
 module rsp_cseq_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [7:0]  read_row,
   output logic [63:0] read_data,
@@ -29,6 +30,8 @@ module rsp_cseq_lane (
   logic [7:0]  ram_addr;
   logic [59:0] write_record;
   logic [7:0]  write_row;
+  logic        hold_clk;
+  logic        set_clk;
 
   assign hold_row = hold_record[REC_CSN_LO+2 +: 8];
   assign head_row = head_record[REC_CSN_LO+2 +: 8];
@@ -48,10 +51,15 @@ module rsp_cseq_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_hold) begin
-      hold_record <= head_record;
-    end
+  rsp_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(load_hold),
+    .test_enable(test_enable),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_record <= head_record;
   end
 
   // SRAM port
@@ -63,6 +71,7 @@ module rsp_cseq_lane (
 
   rsp_ram256x64 u_ram (
     .clk          (clk),
+    .test_enable  (test_enable),
     .enable       (ram_enable),
     .write_enable (ram_write),
     .addr         (ram_addr),
@@ -79,10 +88,15 @@ module rsp_cseq_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ram_write) begin
-      set_row <= write_row;
-    end
+  rsp_clock_gate u_set_gate (
+    .clk(clk),
+    .enable(ram_write),
+    .test_enable(test_enable),
+    .gated_clk(set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    set_row <= write_row;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module rsp_cseq_outbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        push,
   input  logic [59:0] push_record,
   output logic        out_valid,
@@ -20,6 +21,9 @@ module rsp_cseq_outbuf (
   logic             bypass;
   logic             store_push;
   logic [59:0]      store_out;
+  logic             out_load;
+  logic             out_clk;
+  logic [2:0]       store_load;
 
   assign out_free = !out_valid || out_ready;
   assign store_empty = store_count == 2'd0;
@@ -44,21 +48,43 @@ module rsp_cseq_outbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_store) begin
-      out_record <= store_out;
-    end else if (bypass) begin
-      out_record <= push_record;
-    end
+  // The gate's enable follows rel_ready, a port input, and sees its clock one
+  // tree stage early. The data select does not wait for rel_ready.
+  assign out_load = take_store || bypass;
+
+  rsp_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_record <= store_empty ? push_record : store_out;
   end
 
   // entries behind it
   // The tail entry is always free when a record arrives, so we write it even
-  // when the record goes straight to the output register.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[store_tail] <= push_record;
+  // when the record goes straight to the output register. This keeps rel_ready
+  // out of the entries' enables.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_store
+    logic [59:0] record;
+    logic        record_clk;
+
+    assign store_load[entry] = push && store_tail == 2'(entry);
+
+    rsp_clock_gate u_gate (
+      .clk(clk),
+      .enable(store_load[entry]),
+      .test_enable(test_enable),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= push_record;
     end
+
+    assign store[entry] = record;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@
 module rsp_cseq_release (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [3:0]      set_valid,
   input  logic [3:0][7:0] set_row,
   input  logic            fetch_result_valid,
@@ -28,6 +29,11 @@ module rsp_cseq_release (
   logic [3:0] next_snoop;
   logic       last_column;
   logic       release_now;
+  logic       row_step;
+  logic       column_load;
+  logic       column_clk;
+  logic       row_load;
+  logic       row_clk;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -40,18 +46,42 @@ module rsp_cseq_release (
   assign last_column = column == 2'd3;
   assign release_now = row_flags[column] && !pending[2] && (next_valid || !last_column);
 
+  assign row_step = release_now && last_column;
+
   // pointer
-  always_ff @(posedge clk) begin
+  // Both gates also open in reset, which the pointer's synchronous reset needs.
+  assign column_load = release_now || !rst_n;
+  assign row_load = row_step || !rst_n;
+
+  rsp_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(column_load),
+    .test_enable(test_enable),
+    .gated_clk(column_clk)
+  );
+
+  rsp_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (!rst_n) begin
       column <= 2'd0;
+    end else begin
+      column <= column + 2'd1;
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (!rst_n) begin
       row <= 8'd0;
       next_row <= 8'd1;
-    end else if (release_now) begin
-      column <= column + 2'd1;
-      if (last_column) begin
-        row <= next_row;
-        next_row <= next_row + 8'd1;
-      end
+    end else begin
+      row <= next_row;
+      next_row <= next_row + 8'd1;
     end
   end
 
@@ -59,7 +89,7 @@ module rsp_cseq_release (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_flags <= 4'd0;
-    end else if (release_now && last_column) begin
+    end else if (row_step) begin
       row_flags <= next_flags | next_snoop;
     end else begin
       row_flags <= (row_flags | row_snoop) & ~(4'(release_now) << column);
@@ -71,7 +101,7 @@ module rsp_cseq_release (
     if (!rst_n) begin
       next_flags <= 4'd0;
       next_valid <= 1'b1;
-    end else if (release_now && last_column) begin
+    end else if (row_step) begin
       next_valid <= 1'b0;
     end else if (fetch_result_valid) begin
       next_flags <= fetch_result_flags;
@@ -86,14 +116,12 @@ module rsp_cseq_release (
     if (!rst_n) begin
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= release_now && last_column;
+      fetch_valid <= row_step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_now && last_column) begin
-      fetch_row <= next_row + 8'd1;
-    end
+  always_ff @(posedge row_clk) begin
+    fetch_row <= next_row + 8'd1;
   end
 
   // SRAM read, which also clears the flag in the array
@@ -105,10 +133,8 @@ module rsp_cseq_release (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_now) begin
-      read_row <= row;
-    end
+  always_ff @(posedge column_clk) begin
+    read_row <= row;
   end
 
   // records read but not yet taken from the output buffer
