@@ -478,12 +478,17 @@ asynchronously, the core-down flag and the flops of the three reset
 synchronizers have no scan version in the kit and stay off the chains, so
 chain 23 holds the other ``fab_clk`` flops. Each partition's chains reach
 top ports directly, with no top flop between. ``scan_mode`` makes the reset
-synchronizers pass their pin straight through, also to the core-down flag,
-and turns on the test enables of the clock gates. The bypass is an AO22 kit
-cell instantiated in the synchronizer, because synthesis had merged a plain
-mux into a form in which the raw reset reached every load in functional
-mode. Clock gates are the kit's
-ICG behind a wrapper.
+synchronizers pass their pin straight through, also to the core-down flag.
+The bypass is an AO22 kit cell instantiated in the synchronizer, because
+synthesis had merged a plain mux into a form in which the raw reset reached
+every load in functional mode.
+
+Clock gates are the kit's integrated gate (ICG) behind the wrapper
+``rsp_clock_gate``, and their test enable is ``scan_en``. While ``scan_en`` is
+high every gate is open, so shift clocks every flop of every chain. In
+capture, with ``scan_en`` low, each gate follows its functional enable, so a
+gated flop captures only where its enable is high in that cycle, as in
+functional mode. The gating table in section Clock gating lists the groups.
 
 Testbench runs
 ~~~~~~~~~~~~~~

@@ -37,4 +37,4 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "scan_mode holds reset synchronizers and clock-gate test enables in test, and the partition has neither: it keeps the port so that every partition offers the top the same scan interface"
+reason = "scan_mode holds the reset synchronizers in test, and the partition has none (its clock gates take their test enable from scan_en): it keeps the port so that every partition offers the top the same scan interface"
