@@ -21,7 +21,7 @@ module rsp_bank_fifo #(
   localparam int RING = DEPTH - 1;
   localparam int COUNT_W = $clog2(RING + 1);
 
-  logic [WIDTH-1:0]   entries [RING];
+  logic [RING-1:0][WIDTH-1:0] entries;
   logic [RING-1:0]    read_place;
   logic [RING-1:0]    write_place;
   logic [COUNT_W-1:0] count;
@@ -78,9 +78,13 @@ module rsp_bank_fifo #(
       .gated_clk   (entry_clk[entry])
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge entry_clk[entry]) begin
-      entries[entry] <= push_data;
+      data <= push_data;
     end
+
+    assign entries[entry] = data;
   end
 
   always_comb begin

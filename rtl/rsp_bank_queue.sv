@@ -22,7 +22,7 @@ module rsp_bank_queue #(
 
   logic             in_valid;
   logic [OP_W-1:0]  in_data;
-  logic [OP_W-1:0]  entries [DEPTH];
+  logic [DEPTH-1:0][OP_W-1:0] entries;
   logic [DEPTH-1:0] filled;
   logic [DEPTH-1:0] newest;
   logic [DEPTH-1:0] first_free;
@@ -101,15 +101,19 @@ module rsp_bank_queue #(
       .gated_clk   (entry_clk[entry])
     );
 
+    logic [OP_W-1:0] op;
+
     // A pop alone never clocks the newest entry, so on a pop the newest
     // entry takes the push and every other entry the one above it.
     always_ff @(posedge entry_clk[entry]) begin
       if (pop && !newest[entry]) begin
-        entries[entry] <= above[entry];
+        op <= above[entry];
       end else begin
-        entries[entry] <= in_data;
+        op <= in_data;
       end
     end
+
+    assign entries[entry] = op;
   end
 
   // Fill marks. The gate opens for a change and during reset, which clears
