@@ -252,6 +252,21 @@ test-checks: $(BUILD)/rsp_bank/synth.v
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@echo "test-checks: every check failed on its bad input, as it must"
 
+# a script of one's own in a level's layout environment, for reports:
+# make tcl-rsp_bank SCRIPT=FILE
+tcl-%:
+	@$(call level_env,$*) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT)
+
+# clock arrivals by sink class and corner at a partition stage (STAGE, by
+# default clock): make clock-arrivals-rsp_bank STAGE=final
+STAGE ?= clock
+clock-arrivals-%: $(BUILD)/%/$(STAGE).odb
+	@for corner in slow fast; do \
+		$(call level_env,$*) STAGE=$(STAGE) CORNER=$$corner REPORT=$(BUILD)/$*/reports/$(STAGE).arrivals.$$corner.txt \
+			$(call run_stage,flow/stages/clock_arrivals.tcl,$(BUILD)/$*/logs/$(STAGE).arrivals.$$corner.log) || exit 1; \
+		cat $(BUILD)/$*/reports/$(STAGE).arrivals.$$corner.txt; \
+	done
+
 # pictures of the placed and routed partitions
 images: $(foreach l,$(PARTITIONS),runs/$(l)_place.png runs/$(l)_route.png)
 
@@ -286,6 +301,7 @@ model:
 
 include top.mk
 include scripts/checks.mk
+include scripts/power.mk
 include eco.mk
 include handoff.mk
 include ci.mk

@@ -166,6 +166,7 @@ project's own checks fail on their bad inputs.
 | `make eco-changes` | counts the cells that the ECO added, removed, resized and moved against the base bank |
 | `make prove-reset-bypass` | proves the reset synchronizer equal to its copy with `test_off` held at 1 (part of `make ci`) |
 | `make own-checks-eco` | the project's own checks on the second revision |
+| `make power` | power by group of every level and the block: at the workload from sign-off's tables (`make power-workload`), at idle from a simulation of the final netlists (`make idle-power`), and at the workload again in the project's own power session (`make power-crosscheck`); `BUILD=` names the build whose sign-off runs it reads |
 | `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results, with the SDC, abstract and timing model checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
