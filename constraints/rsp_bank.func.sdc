@@ -27,11 +27,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port budgets. Every port is registered next to its pin, so the partition
 # keeps 40% of the period for its side and leaves 500 ps (60%) to the
 # channel and the far end.
+# An input's -min is the earliest arrival that the top's layout gives at
+# its pins at the fast corner over all four banks, less 10 ps for a rebuilt top.
 set core_mean [at_mean_arrival core_clk]
 
 # op interface
 set_input_delay {*}$core_mean -max 500 [get_ports {op_valid op_data[*]}]
-set_input_delay {*}$core_mean -min 0 [get_ports {op_valid op_data[*]}]
+set_input_delay {*}$core_mean -min 30 [get_ports {op_valid op_data[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports op_credit]
 set_output_delay {*}$core_mean -min 0 [get_ports op_credit]
 
@@ -39,15 +41,17 @@ set_output_delay {*}$core_mean -min 0 [get_ports op_credit]
 set_output_delay {*}$core_mean -max 500 [get_ports {ack_valid ack_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports ack_ready]
-set_input_delay {*}$core_mean -min 0 [get_ports ack_ready]
+set_input_delay {*}$core_mean -min 120 [get_ports ack_ready]
 
 # completion reports
 set_output_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {cpr_valid cpr_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports cpr_ready]
-set_input_delay {*}$core_mean -min 0 [get_ports cpr_ready]
+set_input_delay {*}$core_mean -min 85 [get_ports cpr_ready]
 
-# reset, synchronized in the top and registered again here
+# Reset, synchronized in the top and registered again here. In shift the
+# top's synchronizer passes its pin straight through, so the reset keeps
+# no hold budget in either mode.
 set_input_delay {*}$core_mean -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 

@@ -27,11 +27,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Port budgets. Every port is registered next to its pin, so the partition
 # keeps 40% of the period for its side and leaves 500 ps (60%) to the
 # channel and the far end.
+# An input's -min is the earliest arrival that the top's layout gives at
+# its pins at the fast corner, less 10 ps for a rebuilt top.
 set core_mean [at_mean_arrival core_clk]
 
 # completion reports from the top's merge
 set_input_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]
-set_input_delay {*}$core_mean -min 0 [get_ports {cpr_valid cpr_data[*]}]
+set_input_delay {*}$core_mean -min 20 [get_ports {cpr_valid cpr_data[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports cpr_ready]
 set_output_delay {*}$core_mean -min 0 [get_ports cpr_ready]
 
@@ -39,9 +41,11 @@ set_output_delay {*}$core_mean -min 0 [get_ports cpr_ready]
 set_output_delay {*}$core_mean -max 500 [get_ports {rel_valid rel_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {rel_valid rel_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports rel_ready]
-set_input_delay {*}$core_mean -min 0 [get_ports rel_ready]
+set_input_delay {*}$core_mean -min 40 [get_ports rel_ready]
 
-# reset, synchronized in the top and registered again here
+# Reset, synchronized in the top and registered again here. In shift the
+# top's synchronizer passes its pin straight through, so the reset keeps
+# no hold budget in either mode.
 set_input_delay {*}$core_mean -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 

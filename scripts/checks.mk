@@ -33,7 +33,7 @@ top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/
 	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
 
 .PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
-	bench-figures targets test-own-checks prove-reset-bypass gate-shares
+	bench-figures targets test-own-checks prove-reset-bypass gate-shares hold-buffers
 
 # The target table reads the flat timing report, so it comes last.
 own-checks: scan-shift xcheck flat-timing
@@ -125,6 +125,16 @@ flat-timing-placed:
 			|| { echo "placed stand-in of $$level: failed, see $(OWN)/flat/placed/$$level.log"; exit 2; }; \
 	done
 	$(call flat_timing,$(OWN)/flat/placed,$(OWN)/flat/placed-timing,ideal,the placed layouts with estimated parasitics)
+
+# Hold buffers of each partition by the endpoints they serve, at the stage
+# named by HOLD_STAGE (clock, global_route, detail_route or final)
+HOLD_STAGE ?= final
+HOLD_LEFS = $(addprefix --lef ,$(call cell_lefs,LVT RVT) $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef)
+
+hold-buffers:
+	@for level in $(PARTITIONS); do \
+		python3 scripts/hold_buffers.py $(BUILD)/$$level/$(HOLD_STAGE).def $(HOLD_LEFS) || exit $$?; \
+	done
 
 # The testbench's runs with its internal probes (RSP_TB_PROBES), which look
 # inside the RTL and so stay out of the sign-off runs on netlists
@@ -244,6 +254,12 @@ test-own-checks:
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"
 	@$(call expect_status,2,python3 scripts/cell_kinds.py tests/cases/no_such_layout.def > $(TEST_OWN)/cell_kinds_none.txt)
+	@echo "hold buffers, a net that does not parse"
+	@$(call expect_status,2,python3 scripts/hold_buffers.py tests/cases/hold_buffers_unparsed.def $(HOLD_LEFS) \
+		> $(TEST_OWN)/hold_buffers_unparsed.txt)
+	@echo "hold buffers, a cell that no LEF has"
+	@$(call expect_status,2,python3 scripts/hold_buffers.py tests/cases/hold_buffers_unknown_cell.def $(HOLD_LEFS) \
+		> $(TEST_OWN)/hold_buffers_unknown.txt)
 	@echo "hand-off SDC, one that reads on its own"
 	@$(call expect_status,0,python3 scripts/check_handoff_sdc.py tests/cases/handoff_sdc_plain.sdc \
 		--netlist tests/cases/flat_top.v --top flat_top --liberty $(call corner_libs,RVT,TT) > $(TEST_OWN)/handoff_sdc_plain.txt)

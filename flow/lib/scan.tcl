@@ -221,3 +221,124 @@ proc buffer_scan_enable {port fanout buffer} {
         incr level
     }
 }
+
+# Once the tree is built, the chains are stitched again so that the flops
+# of each clock leaf follow each other. A shift path then runs between two
+# flops of one leaf net, with no skew to repair for hold. The leaves are
+# taken west to east by their centres and cut into chains of equal length,
+# each walked up its west half and down its east half as before. The scan
+# output buffers stay and move to their chain's new last flop.
+proc restitch_scan_chains_by_leaf {chains inputs outputs no_end} {
+    set old_nets {}
+    set leaves [dict create]
+    foreach inst [scan_flops] {
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend leaves [$net getName] [list $inst {*}[centre $inst]]
+    }
+    set ordered {}
+    dict for {net flops} $leaves {
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]
+        lappend ordered [list $x $y $flops]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+
+    set total [llength [scan_flops]]
+    set flops {}
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set size [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+        set band {}
+        set count 0
+        while {$count < $size} {
+            if {![llength $flops]} {
+                set flops [lindex $ordered $start 2]
+                incr start
+            }
+            set take [expr {min($size - $count, [llength $flops])}]
+            lappend band [lrange $flops 0 [expr {$take - 1}]]
+            set flops [lrange $flops $take end]
+            incr count $take
+        }
+        set order [leaf_walk $band]
+        set order [move_end_off_synchronizers $order $no_end]
+        lappend old_nets {*}[restitch_chain $order [lindex $inputs $chain] [lindex $outputs $chain]]
+        puts "scan chain $chain by leaf: [llength $order] flops in [llength $band] leaf runs"
+    }
+
+    # A buffer or inverter that repair had put between a flop and the next
+    # scan input may now drive nothing.
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver ne "" && !$loads && ![$net getBTermCount]
+            && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            remove_dead_driver $driver
+            incr removed
+        }
+    }
+    puts "scan: $removed buffers left without load removed"
+}
+
+# Leaf runs ({inst x y} lists) of one chain in walking order: the runs in
+# the west half go north, those in the east half come back south, and the
+# flops of each run follow the same direction.
+proc leaf_walk {band} {
+    set runs [lmap run $band {
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 1}]] / [llength $run]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 2}]] / [llength $run]}]
+        list $x $y $run
+    }]
+    set runs [lsort -integer -index 0 $runs]
+    set half [expr {[llength $runs] / 2}]
+    set order {}
+    foreach {part direction} [list [lrange $runs 0 [expr {$half - 1}]] -increasing [lrange $runs $half end] -decreasing] {
+        foreach run [lsort -integer $direction -index 1 $part] {
+            foreach flop [lsort -integer $direction -index 2 [lindex $run 2]] {
+                lappend order [lindex $flop 0]
+            }
+        }
+    }
+    return $order
+}
+
+proc restitch_chain {order input output} {
+    set block [ord::get_db_block]
+    set previous [port_net $input]
+    set old_nets {}
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            lappend old_nets [$si getNet]
+        }
+        $si disconnect
+        $si connect $previous
+        set previous [net_of $inst QN]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    if {![regexp {\[([0-9]+)\]$} $output -> index]} {
+        error "scan output $output has no index"
+    }
+    set buffer [$block findInst "scan_out_buffer_$index"]
+    if {$buffer eq "NULL"} {
+        error "no scan output buffer for $output"
+    }
+    set in [$buffer findITerm A]
+    $in disconnect
+    $in connect $previous
+    lassign [centre [lindex $order end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $old_nets
+}

@@ -103,7 +103,7 @@ eco_replace_d $forwarded [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $forwarded
 proc ack_slice {bit} {
     set flops [list [eco_inst "u_ack_fifo.out_data\[$bit\]\$_DFF_P_"]]
     for {set entry 0} {$entry < 3} {incr entry} {
-        lappend flops [eco_inst "u_ack_fifo.entries\[$entry\]\[$bit\]\$_DFF_P_"]
+        lappend flops [eco_inst "u_ack_fifo.g_entry\[$entry\].data\[$bit\]\$_DFF_P_"]
     }
     return $flops
 }

@@ -9,18 +9,32 @@ set clock_cluster_diameter 12
 set clock_max_skew 20
 set clock_max_slew 45
 
-# The SRAMs stay off the tree while it is built, and then hang on a branch
-# of their own from its root net: a buffer below the SRAM row drives one
-# buffer beside each SRAM's clock pin, 42 um up the macro's west edge.
+# The SRAMs' clock gates stay off the tree while it is built, and then hang
+# on a branch of their own from the clock port's net, whose buffers are
+# placed for it: a small one beside the root buffer and a strong one in the
+# strip of an SRAM in the middle of the row, which drives the gates. Each
+# gate stands beside its SRAM's clock pin, 42 um up the macro's west edge,
+# behind a buffer that drives the pin.
 set sram_clock_pins {clk}
-set sram_branch_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_buffer BUFx6f_ASAP7_75t_L
+set sram_branch_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_gate_master ICG*
+set gate_clock_pin CLK
 
 # repair
+# The SDC that the repairs read holds sign-off's 8 ps of hold uncertainty,
+# so the hold margins cover only how much better the placement estimate
+# reads than sign-off does: at most 3 ps at registers and up to 10 ps at
+# SRAM inputs, whose wires into the strips it reads longest. Behind the
+# tree hold is repaired only where it fails, because a margin of zero or
+# more also pads every endpoint that meets hold narrowly, some 150 buffers
+# that sign-off does not need.
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 15
-set hold_margin 10
-set sram_hold_margin 12
+set hold_margin 4
+set routed_hold_margin -0.01
+set sram_hold_margin 4
 set sram_hold_buffer BUFx2_ASAP7_75t_R
 set sram_hold_setup_cost 70
 set sram_hold_rounds 8

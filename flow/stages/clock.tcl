@@ -11,13 +11,25 @@ source $::env(FLOW_DIR)/$::level/clock.tcl
 set block [ord::get_db_block]
 set srams [insts_of_master $sram_master]
 
-# SRAM clock pins off the clock net
+# Each SRAM clock pin is driven by a clock gate of its own, whose clock
+# input stays off the clock net while the tree is built.
 set sram_clock_net ""
+set sram_gates {}
 foreach inst $srams {
     foreach pin $sram_clock_pins {
-        set iterm [$inst findITerm $pin]
+        set gate ""
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![string match $sram_gate_master [[$gate getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        set iterm [$gate findITerm $gate_clock_pin]
         set sram_clock_net [$iterm getNet]
         $iterm disconnect
+        lappend sram_gates [list $inst $pin $gate]
     }
 }
 
@@ -26,6 +38,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[hook clock_tree_options $clock_max_skew $clock_max_slew]
+restitch_scan_chains_by_leaf $scan_chains $scan_inputs $scan_outputs $synchronizer_first_stages
 
 # The pin-access strips are opened to the SRAMs' own clock and hold
 # buffers alone: the hard blockages in front of the pins give way to
@@ -60,45 +73,52 @@ foreach inst $srams {
     dict set strips [$inst getName] $group
 }
 
-# The SRAMs' clock branch: a buffer on the root net of the register tree
-# stands below the middle of the SRAM row, and its net feeds a buffer in
-# each strip beside the SRAM's clock pins. The pins lie near the north end
-# of the macro's west edge, and from below the macro the wire to them alone
-# took 46 ps and left a slew of 112 ps at the slow corner.
-set root_net ""
+# The SRAMs' clock branch takes the clock from the root buffer's input, so
+# it has one stage less than a register path, whose leaves reach no farther
+# than the rows below the SRAMs. Its first buffer stands beside the root
+# buffer and loads the port's net with a small input only. The second
+# stands in the strip of the middle SRAM at the height of the clock pins,
+# and drives the SRAMs' clock gates along the row. Each gate stands in the
+# strip beside its pin, behind a buffer at the pin: the gate alone took
+# 88 ps into the pin's 25 fF at the fast corner.
+set root_buffer ""
 foreach iterm [$sram_clock_net getITerms] {
     if {[$iterm isInputSignal]} {
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-                set root_net [$output getNet]
-            }
-        }
+        set root_buffer [$iterm getInst]
     }
 }
-set sram_pins {}
-foreach inst $srams {
-    foreach pin $sram_clock_pins {
-        [$inst findITerm $pin] connect $root_net
-        lappend sram_pins [get_pins [$inst getName]/$pin]
-    }
-}
-set first [[lindex $srams 0] getBBox]
-set last [[lindex $srams end] getBBox]
-set x [microns [expr {([$first xMin] + [$last xMax]) / 2}]]
-set y [microns [expr {[$first yMin] - [dbu [expr {$macro_halo + 1.0}]]}]]
-insert_buffer -buffer_cell $sram_branch_buffer -load_pins $sram_pins -location [list $x $y] \
-    -buffer_name sram_clock_branch -net_name sram_clock_branch
-foreach inst $srams {
-    set pin_box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
-    set x [microns [expr {[$pin_box xMin] - [dbu 1.0]}]]
-    set y [microns [$pin_box yMin]]
-    set name [string map {. _} [$inst getName]]
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
-        -load_pins [lmap pin $sram_clock_pins {get_pins [$inst getName]/$pin}] \
-        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock]
+set loads {}
+foreach entry $sram_gates {
+    lassign $entry inst pin gate
+    set name [string map {. _} [$inst getName]]_$pin
+    set box [[$inst findITerm $pin] getBBox]
+    set y [expr {$core_y + ([$box yMin] - $core_y) / $row_height * $row_height}]
+    set location [list [microns [expr {[$box xMin] - [dbu 1.0]}]] [microns $y]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/$pin] \
+        -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
     [dict get $strips [$inst getName]] addInst [$block findInst [get_full_name $buffer]]
+    $gate setLocation [expr {[$box xMin] - [dbu 3.0] - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    [dict get $strips [$inst getName]] addInst $gate
+    [$gate findITerm $gate_clock_pin] connect $sram_clock_net
+    lappend loads [get_pins [$gate getName]/$gate_clock_pin]
 }
-puts "SRAM clocks: [llength $srams] buffers on a branch from [$root_net getName]"
+
+set centres [lmap inst $srams {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] $inst
+}]
+set middle [lindex [lsort -integer -index 0 $centres] [expr {[llength $centres] / 2}] 1]
+set box [[$middle findITerm [lindex $sram_clock_pins 0]] getBBox]
+set location [list [microns [expr {[$box xMin] - [dbu 2.0]}]] [microns [$box yMin]]]
+set buffer [insert_buffer -buffer_cell $sram_branch_buffer -load_pins $loads -location $location \
+    -buffer_name sram_clock_branch -net_name sram_clock_branch]
+[dict get $strips [$middle getName]] addInst [$block findInst [get_full_name $buffer]]
+
+lassign [$root_buffer getLocation] x y
+insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+    -location [list [microns $x] [microns $y]] -buffer_name sram_clock_tap -net_name sram_clock_tap
+puts "SRAM clocks: [llength $loads] clock gates on a branch from [$sram_clock_net getName]"
 
 # Behind the tree the port budgets count from the mean arrival at the
 # registers. The scan enable is left free while hold is repaired, so that
@@ -110,19 +130,20 @@ unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 report_corners clock_tree
 
-# An input that meets logic gets a buffer at its pin, which the repairs
-# keep. The others go straight into a register or a buffer tree.
+# Every input that does not go straight into buffers gets a buffer at its
+# pin, which the repairs keep. Sign-off asks for one at each switching
+# port, and with the inputs' hold budgets a hold buffer no longer stands
+# there on every input that feeds a register.
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
-    set logic 0
+    set unbuffered 0
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] && ![string match BUF* [$master getName]]} {
-            set logic 1
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set unbuffered 1
         }
     }
-    if {!$logic} continue
+    if {!$unbuffered} continue
     set pin [$bterm getBBox]
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \

@@ -14,7 +14,7 @@ detailed_route -output_drc $::reports/detail_route.drc.rpt -bottom_routing_layer
 
 # Timing is repaired again on extracted wires where the layout tool can
 # route its changes.
-hook routed_repair $setup_margin $hold_margin $rules
+hook routed_repair $setup_margin $routed_hold_margin $rules
 
 # The database is saved before extraction, which drops the router's
 # patches.

@@ -326,12 +326,15 @@ proc eco_clone_slice {sources targets leaf_map} {
             error "ECO: the slice of [[lindex $sources 0] getName] has a loop"
         }
     }
+    # A register behind a clock gate may read a leaf straight, through
+    # shared buffers or inverters only.
     foreach source $sources target $targets {
         set net [eco_net $source D]
-        if {![dict exists $map $net]} {
+        set mapped [eco_map_input $net map inverted]
+        if {$mapped eq $net} {
             error "ECO: [$source getName] has no logic of its own to copy"
         }
-        eco_replace_d $target [dict get $map $net]
+        eco_replace_d $target $mapped
     }
     puts "ECO: [llength $gates] gates copied from the slice of [[lindex $sources 0] getName]"
 }

@@ -21,7 +21,7 @@ report_corners global_route.first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 adopt_strip_buffers
 detailed_placement
 check_placement -verbose
