@@ -24,20 +24,25 @@ module rsp_cpl_out
     local_rst_n <= rst_n;
   end
 
-  logic             held_valid;
-  logic             held_ready;
-  logic [REC_W-1:0] held_data;
+  // The record's four top bits are zero by its field layout, so only the
+  // fields pass the buffers and the port drives the top bits low.
+  localparam int FIELD_W = REC_W - 4;
+
+  logic               held_valid;
+  logic               held_ready;
+  logic [FIELD_W-1:0] held_data;
+  logic               unused;
 
   // receiver side of the sequencer port
   rsp_skid #(
-    .WIDTH(REC_W)
+    .WIDTH(FIELD_W)
   ) u_rel_skid (
     .clk(clk),
     .rst_n(local_rst_n),
     .test_enable(test_enable),
     .in_valid(rel_valid),
     .in_ready(rel_ready),
-    .in_data(rel_data),
+    .in_data(rel_data[FIELD_W-1:0]),
     .out_valid(held_valid),
     .out_ready(held_ready),
     .out_data(held_data)
@@ -45,7 +50,7 @@ module rsp_cpl_out
 
   // port registers
   rsp_skid #(
-    .WIDTH(REC_W)
+    .WIDTH(FIELD_W)
   ) u_out_skid (
     .clk(clk),
     .rst_n(local_rst_n),
@@ -55,8 +60,11 @@ module rsp_cpl_out
     .in_data(held_data),
     .out_valid(cpl_tvalid),
     .out_ready(cpl_tready),
-    .out_data(cpl_tdata)
+    .out_data(cpl_tdata[FIELD_W-1:0])
   );
+
+  assign cpl_tdata[REC_W-1:FIELD_W] = '0;
+  assign unused = ^rel_data[REC_W-1:FIELD_W];
 
   // every record is a packet of one beat
   assign cpl_tlast = 1'b1;
