@@ -35,9 +35,10 @@ proc cell_area {} {
 
 # Core outline for a utilization (cells and macros over the core), in whole
 # sites and rows: square, unless the core must be wider, as for a row of
-# macros, and then as tall as the area needs. The die adds the margin on
-# every side, and the platform's tracks follow.
-proc size_core {site_name utilization min_width margin} {
+# macros, and then as tall as the area needs. A frozen outline gives its
+# sites and rows instead, and the utilization follows from them. The die
+# adds the margin on every side, and the platform's tracks follow.
+proc size_core {site_name utilization min_width margin {frozen {}}} {
     lassign [cell_area] std macro
     set area [expr {($std + $macro) / $utilization}]
     set site ""
@@ -51,8 +52,12 @@ proc size_core {site_name utilization min_width margin} {
     set width [expr {max(sqrt($area), $min_width)}]
     set sites [expr {int(ceil($width / $site_width))}]
     set rows [expr {round($area / ($sites * $site_width) / $row_height)}]
-    puts [format "core: cells %.1f um2, macros %.1f um2, %d sites by %d rows (%.2f x %.2f um)" \
-        $std $macro $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+    if {[llength $frozen]} {
+        lassign $frozen sites rows
+    }
+    puts [format "core: cells %.1f um2, macros %.1f um2, %d sites by %d rows (%.2f x %.2f um), utilization %.1f%%" \
+        $std $macro $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+        [expr {100.0 * ($std + $macro) / ($sites * $site_width * $rows * $row_height)}]]
     set width [expr {$sites * $site_width}]
     set height [expr {$rows * $row_height}]
     initialize_floorplan -site $site_name \

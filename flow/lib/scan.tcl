@@ -157,19 +157,26 @@ proc stitch_chain {band input output buffer no_end} {
     return $order
 }
 
+# The last flop of a chain is neither a synchronizer's first stage nor a
+# port register, whose output net would then carry the scan output's wire
+# and buffer too: a sequencer chain that ended on the register of cpr_ready
+# gave its scan output a 700 ps arc in the timing view.
 proc move_end_off_synchronizers {order no_end} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set name [[lindex $order $index] getName]
+        set inst [lindex $order $index]
+        set name [$inst getName]
         set first_stage 0
         foreach pattern $no_end {
             if {[string match $pattern $name]} {
                 set first_stage 1
             }
         }
-        if {!$first_stage} break
+        set output [$inst findITerm QN]
+        set port_register [expr {[$output getNet] ne "NULL" && [[$output getNet] getBTermCount] > 0}]
+        if {!$first_stage && !$port_register} break
     }
     if {$index < 0} {
-        error "every flop of a chain is a synchronizer's first stage"
+        error "every flop of a chain is a synchronizer's first stage or a port register"
     }
     set last [lindex $order $index]
     return [concat [lreplace $order $index $index] [list $last]]
@@ -222,16 +229,32 @@ proc buffer_scan_enable {port fanout buffer} {
     }
 }
 
+# The scan flops of one clock
+proc clock_scan_flops {clock} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach register [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $register]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
 # Once the tree is built, the chains are stitched again so that the flops
 # of each clock leaf follow each other. A shift path then runs between two
 # flops of one leaf net, with no skew to repair for hold. The leaves are
 # taken west to east by their centres and cut into chains of equal length,
 # each walked up its west half and down its east half as before. The scan
 # output buffers stay and move to their chain's new last flop.
-proc restitch_scan_chains_by_leaf {chains inputs outputs no_end} {
+proc restitch_scan_chains_by_leaf {chains inputs outputs no_end {flops_of_chains {}}} {
+    if {![llength $flops_of_chains]} {
+        set flops_of_chains [scan_flops]
+    }
     set old_nets {}
     set leaves [dict create]
-    foreach inst [scan_flops] {
+    foreach inst $flops_of_chains {
         set net [[$inst findITerm CLK] getNet]
         dict lappend leaves [$net getName] [list $inst {*}[centre $inst]]
     }
@@ -243,7 +266,7 @@ proc restitch_scan_chains_by_leaf {chains inputs outputs no_end} {
     }
     set ordered [lsort -integer -index 0 $ordered]
 
-    set total [llength [scan_flops]]
+    set total [llength $flops_of_chains]
     set flops {}
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {

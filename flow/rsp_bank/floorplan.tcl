@@ -1,9 +1,10 @@
 # rsp_bank: outline, SRAM row, keep-outs and pins
 
-# The core holds the cells at the starting utilization and is at least as
-# wide as the SRAM row with room at its ends.
+# The core keeps its frozen outline, which held the cells at the starting
+# utilization when it was first drawn and is as wide as the SRAM row with
+# room at its ends.
 set row [macro_row_width $sram_master [llength $sram_order] $pin_strip]
-size_core $site $core_utilization [expr {$row + 2 * $row_clearance}] $core_margin
+size_core $site $core_utilization [expr {$row + 2 * $row_clearance}] $core_margin $frozen_core
 
 place_macro_row $sram_master $sram_order $pin_strip
 align_macro_pins $sram_master M4

@@ -38,3 +38,9 @@ set sram_hold_margin 4
 set sram_hold_buffer BUFx2_ASAP7_75t_R
 set sram_hold_setup_cost 70
 set sram_hold_rounds 8
+
+# The general hold repair behind the tree may take the kit's delay cells,
+# each of which gives the delay of two or three buffers at the fast corner.
+# They stay barred elsewhere, the SRAM rounds included, whose setup cost
+# per buffer is set above.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

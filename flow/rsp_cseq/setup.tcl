@@ -4,6 +4,10 @@
 set site asap7sc7p5t
 set core_utilization 0.54
 set core_margin 0.54
+
+# The outline is frozen at release 1.0's, whose core held the cells of the
+# ungated design at the starting utilization: sites and rows of the core.
+set frozen_core {1720 290}
 set signal_layers M2-M6
 set clock_layers M2-M6
 set tap_cell TAPCELL_ASAP7_75t_R

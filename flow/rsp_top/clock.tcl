@@ -16,6 +16,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[hook clock_tree_options $clock_max_skew $clock_max_slew]
 
+# The chains of each clock are stitched again leaf by leaf, so that shift
+# paths run between flops of one leaf, as in the partitions.
+restitch_scan_chains_by_leaf [llength $core_chain_inputs] $core_chain_inputs $core_chain_outputs \
+    $synchronizer_first_stages [clock_scan_flops core_clk]
+restitch_scan_chains_by_leaf [llength $fabric_chain_inputs] $fabric_chain_inputs $fabric_chain_outputs \
+    $synchronizer_first_stages [clock_scan_flops fab_clk]
+
 # Behind the tree the port budgets count from the mean arrival at the
 # registers.
 estimate_parasitics -placement
@@ -26,7 +33,9 @@ report_corners clock_tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 connect_supplies
 detailed_placement
 check_placement -verbose

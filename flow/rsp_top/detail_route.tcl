@@ -16,7 +16,7 @@ detailed_route -output_drc $::reports/detail_route.drc.rpt -bottom_routing_layer
 # route its changes.
 extract_parasitics -ext_model_file $rules
 time_behind_tree
-hook routed_repair $setup_margin $hold_margin $rules
+hook routed_repair $setup_margin $routed_hold_margin $rules
 
 # The database is saved before extraction, which drops the router's
 # patches.

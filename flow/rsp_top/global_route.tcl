@@ -24,7 +24,7 @@ report_corners global_route.first
 # few nets still over a limit.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 connect_supplies
 detailed_placement
 check_placement -verbose

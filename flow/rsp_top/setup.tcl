@@ -89,7 +89,19 @@ set clock_cluster_size 20
 set clock_cluster_diameter 12
 set clock_max_skew 20
 set clock_max_slew 45
-set hold_margin 10
+
+# The SDC that the repairs read holds sign-off's 8 ps of hold uncertainty,
+# so the margin covers only how much better the placement estimate reads
+# than sign-off. Behind the tree hold is repaired only where it fails.
+set hold_margin 0
+set routed_hold_margin -0.01
+
+# The hold repair behind the tree may take the kit's delay cells, each of
+# which gives the delay of two or three buffers at the fast corner. Most
+# top hold buffers stand on the input ports, whose registers the deeper
+# tree of release 1.1 clocks later than the reference. The cells stay
+# barred elsewhere.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set clock_trunk_layers M4-M7
@@ -98,3 +110,4 @@ set routing_reserve 0.25
 # fill
 # Each threshold flavour fills its own gaps, since the implants differ.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+

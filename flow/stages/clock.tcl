@@ -152,6 +152,41 @@ foreach bterm [$block getBTerms] {
     puts "input [$bterm getName] buffered"
 }
 
+# Likewise an output whose net also feeds logic inside gets a buffer of its
+# own at its pin. Repair had put one there by chance before, but not on
+# cpr_ready once the chains were stitched again.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || !$loads || [string match BUF* [$driver getName]]} continue
+    set pin [$bterm getBBox]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    # The port keeps its net, so that the net keeps the port's name, and
+    # the driver and the loads inside move to a net of their own.
+    set inside [odb::dbNet_create $block ${name}_inside]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${name}_output]
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$pin xMin] [$pin yMax]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${name}_output]
+    puts "output [$bterm getName] buffered"
+}
+connect_supplies
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -199,7 +234,9 @@ for {set round 1} {$round <= $sram_hold_rounds} {incr round} {
 }
 puts "SRAM hold buffers: $added on [llength $inputs] inputs"
 
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 adopt_strip_buffers
 detailed_placement -report_file_name $::reports/clock.unplaced.txt
 check_placement -verbose
