@@ -455,6 +455,114 @@ first instant of the reset, and the slave leaves reset on the same edge as its
 master. What a reset of each domain alone does is specified in the interface
 specification, section Resets.
 
+Clock gating
+------------
+
+Most registers of the design hold their value on most cycles: a data word
+waits in a queue entry or a buffer, a pipeline word loads only for a valid
+op, a counter moves only on its event. Such a register group sits behind a
+clock gate, and the register itself loads on every edge of its gated clock,
+with no hold term of its own. A lost enable therefore changes what the
+design does, and the tests see it.
+
+Every gate is the wrapper ``rsp_clock_gate`` around the kit's integrated
+gate ``ICGx2_ASAP7_75t_R``, which latches its enable while the clock is low.
+Its test enable is ``scan_en`` (section Test). A group is gated when about
+eight or more flops load together. Narrower registers, single valid flops,
+the port registers that sample their pin on every edge and every
+synchronizer stay on the free clock. An enable is made as narrow as the
+function allows: a data word that nobody reads while its valid is low loads
+only with a new beat, so an idle design clocks almost nothing. Registers
+with a synchronous reset keep it and take ``!rst_n`` into their enable, and
+the skid buffers' data words also load during reset, so that they leave it
+with a known value for the four-state checks. Each SRAM clock pin has a
+gate of its own, opened by the port's enable (a register file's read or
+write enable, a RAM's chip enable). The SRAM ignores an edge without its
+enable, so it behaves as before at its pins, but its view charges every
+clock edge, 1.345 pJ a pin, which was most of the block's power.
+
+The tables give the groups of each level, with flop counts per instance.
+``make gate-shares`` gives each gate's flops and the share of the sign-off
+workload in which its enable is high, from sign-off's activity; the power
+record lists them.
+
+Bank (46 gates, 2,432 of 2,484 flops behind a gate):
+
+====================================== ======== ==========================================================
+Group                                  Flops    Enable
+====================================== ======== ==========================================================
+register file read clock, 5 SRAMs      SRAM pin the port's read enable
+register file write clock, 5 SRAMs     SRAM pin the port's write enable
+queue input word ``in_data``           58       a valid op at the pin (``op_valid``)
+queue entries, a gate each of 12       58       the entry holds an op after the edge that moves or arrives
+queue fill marks ``filled``            12       the fill changes, or reset
+issue word ``r_data`` and row compares 65       an op issues
+issue ``row_valid``                    64       a post in R, or reset
+context M word and flags               73       an op in R
+context W word, W2 word                70, 64   the op writes its context (M, W)
+lane M word, hit and row, 4 lanes      72       an op of this lane in R, or a post
+lane W word, 4 lanes                   64       the lane wrote at this edge
+check M data                           58       an op in R
+ACK and report FIFO output words       124, 58  a push straight out or a refill
+ACK and report FIFO entries, 3 each    124, 58  a push stored in that entry
+====================================== ======== ==========================================================
+
+Sequencer (37 gates, 1,766 of 1,805 flops):
+
+=============================== ======== =======================================
+Group                           Flops    Enable
+=============================== ======== =======================================
+record RAM clock, 4 SRAMs       SRAM pin the RAM's chip enable
+input skid words                60, 60   a new beat for each word, or reset
+lane hold record, 4 lanes       60       a record enters the holding register
+lane set row, 4 lanes           8        the lane's SRAM is written
+flags, 16 blocks of 16 rows     64       reset, or a set or clear in the block
+flag stage                      76       a row fetch
+release column and read row     10       a record is released, or reset
+release row, next and fetch row 24       the pointer leaves its row, or reset
+output record                   60       a record moves into the output register
+output store entries, 3         60       a record arrives for that entry
+=============================== ======== =======================================
+
+Each flag keeps its own set and clear terms, since the flags of a block do
+not load together. The block's gate stops their clock while no row of the
+block changes.
+
+Top's own logic (57 gates, 3,258 of 3,757 flops in synthesis):
+
+====================================== ============= ==================================
+Group                                  Flops         Enable
+====================================== ============= ==================================
+skid data words, 12 buffers            2 x 58 to 126 a new beat for each word, or reset
+ingress input buffers' words           58, 49        a new head word, every beat
+ingress check stage                    51            a post enters it
+next CSN and set slot                  18            a post is accepted, or reset
+outstanding CSNs, reserved, open slots 11, 11, 9     their events, or reset
+last post slot, slot clear             8, 8          a post beat, a slot clear
+parked post word, 4 banks              58            that bank's post is accepted
+op word to each of 4 banks             58            an op goes to that bank
+report merge's slot clear              8             a report wins the merge
+request words (``core_clk``)           19            a request is seen while idle
+read data (``core_clk``)               32            the access is carried out
+event counters, 8, a gate each         32            its event, its clear, or reset
+AHB address phase (``fab_clk``)        14            a transfer in its address phase
+request words (``fab_clk``)            19            a request starts
+``ahb_hrdata`` (``fab_clk``)           32            the access ends OKAY
+====================================== ============= ==================================
+
+The 256 open-slot flags stay on the free clock: each bit loads alone, and a
+gate shared by several bits would still need a hold term in every bit. With
+the pin registers (109 flops) they are most of the 499 top flops that still
+see every edge at idle. The fabric half's flops that ``fab_rst_n`` resets
+asynchronously have no scan version in the kit and stay as they were.
+
+A gate's enable must be set up before the gate's own clock edge, which
+comes a tree stage before its flops see theirs. Most enables come from a
+register through a few gates. A few come from partition inputs (``op_valid``
+in the bank, ``rel_ready`` through the output buffer in the sequencer) or,
+at the top, from the AHB pins, and their setup at the gates is timed with
+the other paths.
+
 Test
 ----
 

@@ -10,14 +10,15 @@ gds = "build/eco/rsp_bank/final.gds"
 # The ECO adds gates and one flop to the signed-off base layout and
 # reroutes the nets it touches. The outline, the pins and their order,
 # the ports, the clock tree and every cell of the base layout, the SRAMs
-# included, stay as they were, but for the new flop on the tree and the six
-# gates that fed the old out-of-range flag of the ACK FIFO, which the ECO
-# removes (their names come from synthesis, and the ECO's log lists them).
+# included, stay as they were, but for the new flop on the tree and the two
+# gates and three ties that fed the old out-of-range flag of the ACK FIFO,
+# which the ECO removes (their names come from synthesis, and the ECO's log
+# lists them).
 [frozen]
 start = "build/rsp_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_ctx.m_out_of_range*", "_12696_", "_12697_", "_12698_", "_12861_", "_13020_", "_13172_"]
-reason = "u_ctx.m_out_of_range is the ECO's new register, which joins an existing clock leaf; the six gates drove the ACK FIFO's out-of-range flag, which the base design held at zero and the ECO rebuilds"
+except = ["u_ctx.m_out_of_range*", "_11040_", "_11041_", "u_ack_fifo.g_entry*.data*123*_DFF_P__*"]
+reason = "u_ctx.m_out_of_range is the ECO's new register, which joins the gated clock leaf of m_qualified; the two gates and the three ties drove the ACK FIFO's out-of-range flag, which the base design held at zero and the ECO rebuilds"
 
 [[goal]]
 figure = "eco_cells"
