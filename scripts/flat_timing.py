@@ -29,7 +29,7 @@ def inputs(args):
 
 
 def read_results(path):
-    figures = {"clocks": []}
+    figures = {"clocks": [], "inputs": []}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
@@ -38,6 +38,8 @@ def read_results(path):
             figures[words[0]] = (float(words[1]), float(words[2]))
         elif words[0] == "clock" and len(words) == 7:
             figures["clocks"].append((words[1], words[2], int(words[3]), *map(float, words[4:])))
+        elif words[0] == "input" and len(words) == 4:
+            figures["inputs"].append((words[1], words[2], float(words[3])))
         elif words[0] not in ("mode", "corner"):
             raise ValueError(f"{path}: line not understood: {line}")
     if "setup" not in figures or "hold" not in figures:
@@ -67,6 +69,9 @@ def judge(args):
             for level, clock, count, low, high, mean in figures["clocks"]:
                 rows.append(f"     {mode:5} {corner:2} clock {clock} at {level}: {count} registers, "
                             f"insertion {low:.1f} to {high:.1f} ps, mean {mean:.1f}, spread {high - low:.1f}")
+            for instance, group, earliest in figures["inputs"]:
+                rows.append(f"     {mode:5} {corner:2} input {instance}/{group}: earliest {earliest:.1f} ps "
+                            "from the partition's mean clock arrival")
     print(f"flat timing of {args.label} ({out})")
     for row in rows:
         print(row)

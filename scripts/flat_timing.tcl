@@ -170,6 +170,45 @@ dict for {key times} $arrivals {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $results [format "clock %s %s %d %.1f %.1f %.1f" {*}$key [llength $times] $low $high $mean]
 }
+# Earliest arrival at each group of partition inputs, counted from that
+# partition's mean clock arrival at its registers: the figure from which
+# the inputs' minimum delays are budgeted.
+set means [dict create]
+dict for {key times} $arrivals {
+    lassign $key level clock
+    if {$level ne "top"} {
+        dict set means "$level $clock" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+}
+foreach instance $partitions {
+    set earliest [dict create]
+    foreach pin [get_pins $instance/*] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set port [lindex [split [get_full_name $pin] /] end]
+        regsub {\[[0-9]+\]$} $port {} group
+        # a pin held by case analysis, such as scan_mode, has no arrival
+        if {[catch {with_output_to_variable text {report_arrival -digits 3 $pin}}]} {
+            continue
+        }
+        foreach line [split $text \n] {
+            if {![regexp {^\s*\((\S+) (\^|v)\) (r|f)\s+(-?[0-9.]+):(-?[0-9.]+)} $line -> clock edge transition early late]} {
+                continue
+            }
+            if {$group eq $clock || ![dict exists $means "$instance $clock"]} {
+                continue
+            }
+            set time [expr {$early - [dict get $means "$instance $clock"]}]
+            if {![dict exists $earliest $group] || $time < [dict get $earliest $group]} {
+                dict set earliest $group $time
+            }
+        }
+    }
+    dict for {group time} $earliest {
+        puts $results [format "input %s %s %.1f" $instance $group $time]
+    }
+}
 close $results
 file rename -force $out/$mode.$corner.part $out/$mode.$corner.txt
 puts "flat_timing: $mode at $corner written to $out/$mode.$corner.txt"
