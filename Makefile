@@ -221,7 +221,7 @@ equiv: $(foreach l,$(PARTITIONS),equiv-$(l))
 equiv-%: $(BUILD)/%/global_place.odb
 	@echo "equivalence of $* after global placement"
 	@rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/in
-	@$(call write_reference,$*,$(macro_libs),scan_out,$(BUILD)/$*/equiv/in,$(RTL_$*))
+	@$(call write_reference,$*,$(call ss_libs,$(VT_$*)) $(macro_libs),scan_out,$(BUILD)/$*/equiv/in,$(RTL_$*))
 	@cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/equiv/in/stages
 	@python3 tools/drop_ports.py $(BUILD)/$*/global_place.v $(BUILD)/$*/equiv/in/net.v scan_out
 	@$(call write_equiv_job,$(BUILD)/$*/equiv,$*,$(call ss_libs,$(VT_$*)) $(macro_libs),$(CLOCKS_$*),scan_en)

@@ -35,8 +35,9 @@ ci-early: $(BUILD)/rsp_bank/global_place.odb $(BUILD)/rsp_cseq/synth.v $(BUILD)/
 	signoff run signoff/rsp_cseq.toml --early $(BUILD)/rsp_cseq/synth.v --out $(CI_OUT)/rsp_cseq.early
 	signoff run signoff/rsp_top.toml --early $(BUILD)/rsp_top/synth.v --out $(CI_OUT)/rsp_top.early
 
-# Both revisions to GDS, the sign-off command at each level of both, the
-# project's own checks on both and the hand-off views; outside CI. Every
+# Both revisions to GDS, the ECO's netlist proved equal to the patched RTL,
+# the sign-off command at each level of both, the project's own checks on
+# both and the hand-off views; outside CI. Every
 # step runs, and the target fails at the end if any of them failed. The
 # second revision's top needs its bank's run, so the order is fixed. The
 # sign-off runs write their figures to runs/signoff.csv.
@@ -46,6 +47,7 @@ SIGNOFF_CONFIGS := $(LEVELS) $(ECO_CONFIGS)
 signoff: final top-final eco eco-changes eco-views eco-top-gds eco-designs
 	@failed=""; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
+	$(MAKE) eco-equiv || failed="$$failed eco-equiv"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) || failed="$$failed $$config"; \
 	done; \

@@ -91,7 +91,7 @@ $(ECO)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(ECO_TO
 eco-equiv: $(ECO_BANK)/final.odb
 	@echo "equivalence of the patched rsp_bank after the ECO"
 	@rm -rf $(ECO_BANK)/equiv && mkdir -p $(ECO_BANK)/equiv/in
-	@$(call write_reference,rsp_bank,$(LIB_DIR)/fakeregfile_64x64.lib,scan_out,$(ECO_BANK)/equiv/in,$(ECO_RTL_rsp_bank))
+	@$(call write_reference,rsp_bank,$(call ss_libs,$(VT_rsp_bank)) $(LIB_DIR)/fakeregfile_64x64.lib,scan_out,$(ECO_BANK)/equiv/in,$(ECO_RTL_rsp_bank))
 	@cp -r $(ECO_BANK)/synth/stages $(ECO_BANK)/equiv/in/stages
 	@python3 tools/drop_ports.py $(ECO_BANK)/final.v $(ECO_BANK)/equiv/in/net.v scan_out
 	@$(call write_equiv_job,$(ECO_BANK)/equiv,rsp_bank,$(call ss_libs,$(VT_rsp_bank)) $(LIB_DIR)/fakeregfile_64x64.lib,$(CLOCKS_rsp_bank),scan_en)

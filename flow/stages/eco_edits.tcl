@@ -362,6 +362,23 @@ proc eco_substitute_leaf {flops old new} {
             incr moved
         }
     }
+
+    # A register behind a clock gate may read the leaf at its D pin, with
+    # no gate of its own in between.
+    foreach flop $flops {
+        set d [$flop findITerm D]
+        lassign [eco_trace_back [$d getNet]] net parity
+        if {$net ne $old} continue
+        if {$parity} {
+            if {$inverted eq ""} {
+                set inverted [eco_gate INVx1_ASAP7_75t_R [list A $new]]
+            }
+            eco_replace_d $flop $inverted
+        } else {
+            eco_replace_d $flop $new
+        }
+        incr moved
+    }
     return $moved
 }
 
