@@ -246,15 +246,29 @@ proc clock_scan_flops {clock} {
 # of each clock leaf follow each other. A shift path then runs between two
 # flops of one leaf net, with no skew to repair for hold. The leaves are
 # taken west to east by their centres and cut into chains of equal length,
-# each walked up its west half and down its east half as before. The scan
-# output buffers stay and move to their chain's new last flop.
-proc restitch_scan_chains_by_leaf {chains inputs outputs no_end {flops_of_chains {}}} {
+# each walked up its west half and down its east half as before. Each chain
+# keeps the last flop and scan output buffer of its first stitching, which
+# already keep off synchronizers' first stages and port registers.
+proc restitch_scan_chains_by_leaf {chains inputs outputs {flops_of_chains {}}} {
     if {![llength $flops_of_chains]} {
         set flops_of_chains [scan_flops]
+    }
+
+    # Each chain keeps its last flop, which drives its scan output buffer.
+    # Repair may have hung logic on that buffer's output, which a new last
+    # flop would then feed.
+    set ends {}
+    foreach output $outputs {
+        set end [scan_output_driver $output]
+        if {[lsearch -exact $flops_of_chains $end] < 0} {
+            error "the last flop of $output, [$end getName], is not among the chain's flops"
+        }
+        lappend ends $end
     }
     set old_nets {}
     set leaves [dict create]
     foreach inst $flops_of_chains {
+        if {[lsearch -exact $ends $inst] >= 0} continue
         set net [[$inst findITerm CLK] getNet]
         dict lappend leaves [$net getName] [list $inst {*}[centre $inst]]
     }
@@ -266,7 +280,7 @@ proc restitch_scan_chains_by_leaf {chains inputs outputs no_end {flops_of_chains
     }
     set ordered [lsort -integer -index 0 $ordered]
 
-    set total [llength $flops_of_chains]
+    set total [expr {[llength $flops_of_chains] - $chains}]
     set flops {}
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -283,10 +297,9 @@ proc restitch_scan_chains_by_leaf {chains inputs outputs no_end {flops_of_chains
             set flops [lrange $flops $take end]
             incr count $take
         }
-        set order [leaf_walk $band]
-        set order [move_end_off_synchronizers $order $no_end]
-        lappend old_nets {*}[restitch_chain $order [lindex $inputs $chain] [lindex $outputs $chain]]
-        puts "scan chain $chain by leaf: [llength $order] flops in [llength $band] leaf runs"
+        set order [concat [leaf_walk $band] [list [lindex $ends $chain]]]
+        lappend old_nets {*}[restitch_chain $order [lindex $inputs $chain]]
+        puts "scan chain $chain by leaf: [llength $order] flops in [llength $band] leaf runs and its last flop"
     }
 
     # A buffer or inverter that repair had put between a flop and the next
@@ -333,7 +346,35 @@ proc leaf_walk {band} {
     return $order
 }
 
-proc restitch_chain {order input output} {
+# The flop whose output the scan output buffer of a port takes
+proc scan_output_driver {output} {
+    if {![regexp {\[([0-9]+)\]$} $output -> index]} {
+        error "scan output $output has no index"
+    }
+    set buffer [[ord::get_db_block] findInst "scan_out_buffer_$index"]
+    if {$buffer eq "NULL"} {
+        error "no scan output buffer for $output"
+    }
+    # through the buffers and inverters that repair may have put in between
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "the scan output buffer of $output has no driver"
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc restitch_chain {order input} {
     set block [ord::get_db_block]
     set previous [port_net $input]
     set old_nets {}
@@ -350,18 +391,5 @@ proc restitch_chain {order input output} {
             [$inst findITerm QN] connect $previous
         }
     }
-    if {![regexp {\[([0-9]+)\]$} $output -> index]} {
-        error "scan output $output has no index"
-    }
-    set buffer [$block findInst "scan_out_buffer_$index"]
-    if {$buffer eq "NULL"} {
-        error "no scan output buffer for $output"
-    }
-    set in [$buffer findITerm A]
-    $in disconnect
-    $in connect $previous
-    lassign [centre [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     return $old_nets
 }

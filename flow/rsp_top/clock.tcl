@@ -19,9 +19,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The chains of each clock are stitched again leaf by leaf, so that shift
 # paths run between flops of one leaf, as in the partitions.
 restitch_scan_chains_by_leaf [llength $core_chain_inputs] $core_chain_inputs $core_chain_outputs \
-    $synchronizer_first_stages [clock_scan_flops core_clk]
+    [clock_scan_flops core_clk]
 restitch_scan_chains_by_leaf [llength $fabric_chain_inputs] $fabric_chain_inputs $fabric_chain_outputs \
-    $synchronizer_first_stages [clock_scan_flops fab_clk]
+    [clock_scan_flops fab_clk]
 
 # Behind the tree the port budgets count from the mean arrival at the
 # registers.

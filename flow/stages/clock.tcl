@@ -38,7 +38,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[hook clock_tree_options $clock_max_skew $clock_max_slew]
-restitch_scan_chains_by_leaf $scan_chains $scan_inputs $scan_outputs $synchronizer_first_stages
+restitch_scan_chains_by_leaf $scan_chains $scan_inputs $scan_outputs
 
 # The pin-access strips are opened to the SRAMs' own clock and hold
 # buffers alone: the hard blockages in front of the pins give way to
