@@ -404,6 +404,48 @@ that covers the finding. Results are kept in the runs table, not here.
      - ``make handoff`` (top-handoff-3), and test-own-checks, where both
        checks fail on a stale abstract, a short model arc and a missing
        input.
+   * - DR-30
+     - The specification said that ``scan_mode`` turns on the test enables
+       of the clock gates and that gates are the kit's ICG behind a wrapper,
+       but no register was gated: about 15,400 ``core_clk`` flops and every
+       SRAM clock pin saw every edge at 1.2 GHz, each enabled register
+       behind its own hold term, and the block drew 212.4 mW at idle
+       against 220.9 mW at the workload (release 1.0.1).
+     - high
+     - The wrapper ``rsp_clock_gate`` around ``ICGx2_ASAP7_75t_R``, with
+       ``scan_en`` as its test enable, gates every register group of about
+       eight flops or more that holds on some cycles (46 gates in the bank,
+       37 in the sequencer, 57 at the top), with the hold terms removed and
+       the enables narrowed to new beats, and each SRAM clock pin behind
+       its port's enable. The specification's section Clock gating lists
+       the groups; the section Test says what shift and capture see. The
+       trees are built through the gates, the SRAM gates hang on a branch
+       of their own, and the gating checks are timed with the other paths.
+     - Sign-off's bench, coverage and mutant checks at every level (five
+       survivors listed in ``tb/pending``), ``make xcheck`` and
+       ``make bench-probes`` (four-state), ``make scan-shift``,
+       ``make gate-shares`` and ``make power`` in the release run (the
+       power record).
+   * - DR-31
+     - About one cell in eight of each partition was a hold buffer: 1,420
+       in the bank and 491 in the sequencer (release 1.0.1), from SRAMs
+       clocked about 20 ps after the registers' mean, repair margins of 10
+       and 12 ps on top of sign-off's 8 ps hold uncertainty, partition
+       inputs with a minimum delay of 0 though a top register drives each,
+       and shift paths between flops of different clock leaves.
+     - medium
+     - Counted by endpoint class (``make hold-buffers``) and fixed at each
+       cause: the SRAM gates hang on a branch that starts at the clock pin,
+       which clocks them at or before the registers' mean at the slow
+       corner and within a few ps of it at the fast one; each partition
+       input's minimum delay is the top's earliest arrival at its pin at
+       the fast corner less 10 ps (the integration notes); the chains are
+       stitched again after the tree, leaf by leaf; the margins cover only
+       the placement estimate's measured error against sign-off; the
+       general hold repair may use the kit's delay cells. The top's own
+       hold buffers are counted the same way.
+     - ``make hold-buffers`` and flat timing in both modes in the release
+       run (the partition clock-tree record).
 
 Model findings
 --------------

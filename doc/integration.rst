@@ -377,6 +377,11 @@ mode met setup with more than 1.2 ns to spare and hold with +12.1 ps at the
 fast corner. No chain mixes the two clocks or ends on a synchronizer's first
 stage, and the slave's flops that ``fab_rst_n`` resets asynchronously have
 no scan version and stay off the chains (the specification, section Test).
+Every clock gate takes ``scan_en`` as its test enable, so in shift every
+flop of every chain is clocked. In capture, with ``scan_en`` low, a gated
+flop captures only where its gate's functional enable is high in that
+cycle, which pattern generation must model (the specification, section
+Clock gating, lists the gates and their enables).
 
 Revisions
 ---------

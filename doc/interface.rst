@@ -74,7 +74,9 @@ for ready, and once raised they stay high with their data unchanged until the
 beat transfers or a core reset comes. Its ready outputs come from registers
 and do not depend on valid. The responder takes whatever the inputs hold at a
 transfer edge, so it does not rely on the sender holding valid, but senders
-are expected to keep the same rule.
+are expected to keep the same rule. While a valid output is low its data
+outputs carry no meaning: they hold the last beat's data, or an unknown value
+from power-up until the first beat, and no check may rely on either.
 
 The completion port is AXI4-Stream. Every beat is one completion record with
 ``cpl_tlast`` high, and all eight bytes are valid.
@@ -394,7 +396,10 @@ transfer on the port it names, or for posts at the check. A CSN is
 outstanding from the acceptance of its post until its completion is
 delivered. STATUS and the counters are sampled at the ``core_clk`` edge at
 which the core half carries out the read, a few cycles after the address
-phase.
+phase. ``ahb_hrdata`` carries the read value in the data phase of the read,
+when ``ahb_hreadyout`` is high with OKAY; at any other time it holds the
+value of the last access that ended OKAY (zero after a write) and carries
+no meaning.
 
 ============================================ ==========================================
 Access                                       Response

@@ -473,9 +473,14 @@ the port registers that sample their pin on every edge and every
 synchronizer stay on the free clock. An enable is made as narrow as the
 function allows: a data word that nobody reads while its valid is low loads
 only with a new beat, so an idle design clocks almost nothing. Registers
-with a synchronous reset keep it and take ``!rst_n`` into their enable, and
-the skid buffers' data words also load during reset, so that they leave it
-with a known value for the four-state checks. Each SRAM clock pin has a
+with a synchronous reset keep it and take ``!rst_n`` into their enable. The
+skid buffers' data words also load during reset, from their sender: where
+the sender's word is known, as at the top's input buffers, they leave reset
+with it. Logic that selects by a field of such a word while its valid is low
+then stays known in the four-state runs, where it had gone unknown and made
+``post_ready`` and ``cpl_tvalid`` unknown. A word whose sender is unknown, as
+a bank FIFO's output word from power-up, stays unknown until its first beat,
+which no control output reads. Each SRAM clock pin has a
 gate of its own, opened by the port's enable (a register file's read or
 write enable, a RAM's chip enable). The SRAM ignores an edge without its
 enable, so it behaves as before at its pins, but its view charges every
@@ -526,7 +531,17 @@ output store entries, 3         60       a record arrives for that entry
 
 Each flag keeps its own set and clear terms, since the flags of a block do
 not load together. The block's gate stops their clock while no row of the
-block changes.
+block changes. The flag stage loads with a row fetch, as its hold term had
+it, and is read only in the cycle after the fetch, when the set requests of
+that cycle are merged in by the snoop.
+
+Every gated group keeps the load term that its hold term had, or a
+narrower one where the old term also loaded words that nobody reads (the
+tables name these). An enable that is too narrow loses data and the tests
+see it. One that is too wide changes nothing at the ports and only costs
+power, so mutants of that kind survive (``tb/pending``); the power figure
+in ``runs/signoff.csv``, which sign-off's record check holds within 2%,
+shows a gate that lost its effect.
 
 Top's own logic (57 gates, 3,258 of 3,757 flops in synthesis):
 
@@ -558,10 +573,22 @@ asynchronously have no scan version in the kit and stay as they were.
 
 A gate's enable must be set up before the gate's own clock edge, which
 comes a tree stage before its flops see theirs. Most enables come from a
-register through a few gates. A few come from partition inputs (``op_valid``
-in the bank, ``rel_ready`` through the output buffer in the sequencer) or,
-at the top, from the AHB pins, and their setup at the gates is timed with
-the other paths.
+register through a few gates. Some come from ports: in the bank
+``op_valid`` (the queue's input word) and ``ack_ready`` and ``cpr_ready``
+(the FIFOs' output words through their refill), in the sequencer
+``cpr_valid`` (the input skid words) and ``rel_ready`` (the output record),
+at the top the partitions' valids over the channels (the merges' skid
+words) and the AHB pins (the address phase). Sign-off times each gate's
+enable against the gate's own clock at every corner in both modes, like
+any other setup and hold check, so a port budget that leaves the gate too
+little time fails there.
+
+The synchronized core reset asserts at once, so a reset term in an enable
+can change at any point of the cycle, as it can at any register's reset
+input. Only the groups that the reset clears take it into their enable,
+and they are cleared again at every edge while the reset is held. The
+enables of the other groups, such as the register block's request words,
+come from registers and do not change until the next edge.
 
 Test
 ----
@@ -723,21 +750,25 @@ runs draw a packet that must count below its message's count, since the
 second revision counts no other. The base runs draw the same numbers as
 before, so they are unchanged.
 
-Every mutant that sign-off drew at the three levels is caught by these runs
-except two in the bank and one at the top. The two in the bank load
-``u_issue``'s ``r_lane_select`` or ``r_same_row_w`` in every cycle instead
-of only when an op issues. The registers then change in bubble cycles, in
-which ``r_valid`` is low, so no lane or context write happens, the M stage
-pushes no ACK and no report, and no forwarding path takes the value. What
-changes is the write data at the SRAM pins while their write enable is low:
-the lane SRAMs' in the M cycle of a bubble and the context SRAM's in its W
-cycle. The SRAMs ignore it, and the base design itself drives unknown data
-there at times. A cycle-by-cycle comparison of bank 0 with each mutant over
-the twelve runs found no difference at any bank port. Sign-off's proof
-counts the SRAM pins as outputs, so it does not clear these two, and no test
-at the ports can catch them.
+Sign-off draws its mutants from each expression's text, so the clock
+gating of release 1.1 drew a new set. Every mutant drawn at the three levels
+is caught by these runs except five, listed in ``tb/pending``: one in the
+bank, one in the sequencer and three at the top (29 of 30, 29 of 30 and 27
+of 30 of the general draw, every one of the control draw). Two change
+nothing at any port. The bank's holds the test enable of lane 2's SRAM read
+gate at 1, so the read clock runs while the read enable is low, which the
+register file ignores. One at the top lets a pop alone clock the newest
+queue entry of bank 2, which is empty after the pop and never read.
+Sign-off's prover did not settle either. Two are weaknesses of the locked
+testbench: the sequencer's holds a bit of lane 2's set row at 0 in one flag
+block's compare, which shows only when that lane writes a row of 80 to 95
+in the cycle that the block is clocked for a set or clear of its own, and
+one at the top holds bank 1's ``row_valid[32]`` at 1, which shows only for a
+descriptor to that row before its first post. The bench sends neither.
+The release 1.0 survivors (``u_issue``'s ``r_lane_select`` and
+``r_same_row_w`` loaded in every cycle) are no longer drawn.
 
-The top's survivor holds ``scan_mode`` at 0 in ``!scan_mode`` of
+The fifth survivor, at the top, holds ``scan_mode`` at 0 in ``!scan_mode`` of
 ``u_regs.u_fabric.u_down_rst_sync``, so ``test_off`` is always 1 and the
 bypass gives ``(scan_mode & arst_n) | stage2``. With ``scan_mode`` low that
 is the original. With it high ``stage2`` adds nothing, because it is cleared
@@ -938,23 +969,25 @@ row's end at the macro outwards.
 Through placement each strip is closed to logic by hard blockages, row by row
 between the end caps and ties fixed in it. The clock stage replaces them by
 exclusive regions over the whole rows beside each macro, whose groups hold
-only the strip's end caps and ties, the SRAM's clock buffer and the hold
-buffers of its inputs. A buffer that a later repair leaves in a strip joins
+only the strip's end caps and ties, the SRAM's clock gates and buffers and
+the hold buffers of its inputs. A buffer that a later repair leaves in a strip joins
 the strip's group before legalization. In cseq-clock-3 two general hold
 buffers in a strip were moved 30 um west by the legalizer and setup fell to
 -13.8 ps, and with the buffers in the group setup came back to +37.1 ps (the
 partition clock-tree record).
 
-The SRAMs are taken off the clock net while the partition's tree is built,
-and then get a branch of their own: one BUFx12f on the tree's root net, below
-the middle of the SRAM row, drives one buffer in each strip beside the
-SRAM's clock pins. That buffer is a BUFx16f in the bank (bank-clock-6) and a
-BUFx12f in the sequencer, as its clock script sets. In the bank the SRAMs are
-then clocked at 163 ps, about 20 ps after the registers' mean, which the hold
-buffers at their inputs pay for. Fed from the root net directly or from the
-clock port, the SRAMs came earlier, but the register tree became slower by
-about 30 ps and 45 ps (bank-clock-3 and bank-clock-5, the partition clock-tree
-record).
+Each SRAM clock pin is driven by its own clock gate (section Clock gating),
+and the gates are taken off the clock net while the partition's tree is
+built. They then get a branch of their own that starts at the clock pin: a
+BUFx6f beside the tree's root buffer, which loads the port's net with a
+small input only, a BUFx24 in the strip of the middle SRAM at the height of
+the clock pins, and in each strip the gate beside its pin, behind a BUFx12f
+that drives the pin's 25 fF. The gate alone took 88 ps into that load at
+the fast corner. The branch has one stage less than a register path, so in
+the bank the SRAMs are clocked before the registers' mean at the slow
+corner and within a few ps of it at the fast one. Behind the root net, as
+in release 1.0, they came about 20 ps after the mean. The partition
+clock-tree record gives the trials.
 
 The SRAM view asks for 50 ps hold on every input at every corner. At the fast
 corner a flop's clock to output is about 35 ps and a BUFx2 adds about 14 ps.
@@ -967,18 +1000,26 @@ and about 900 for the sequencer's four, whose SRAMs have 74 switching inputs
 each.
 
 The clock stage puts these buffers in itself, one per failing input and
-round, until every input meets hold by 12 ps at both corners, leaving out
-inputs whose setup slack could not pay for another buffer. The partition
-clock-tree record gives the counts of the final clock stage:
+round, until every input meets hold by a margin at both corners, leaving out
+inputs whose setup slack could not pay for another buffer; the general hold
+repair, which may use the kit's delay cells, takes the rest. The margin
+covers only how much better the placement estimate reads than sign-off at
+SRAM inputs, up to 10 ps in the bank, since sign-off's 8 ps hold uncertainty
+is in the constraints already. Counted by ``make hold-buffers`` on the
+routed partitions:
 
-========== ================ ================= =============
-Partition  Estimate         Built             Of estimate
-========== ================ ================= =============
-bank       about 1,200      848 on 390 inputs 71%
-sequencer  about 900        272 on 280 inputs 30%
-========== ================ ================= =============
+========== ================ ============================ ============================
+Partition  Estimate         Release 1.0.1                Release 1.1
+========== ================ ============================ ============================
+bank       about 1,200      1,139 at SRAM inputs         277 at SRAM inputs
+                            (848 from the rounds)        (232 from the rounds)
+sequencer  about 900        409 at SRAM inputs           149 at SRAM inputs
+                            (272 from the rounds)        (70 from the rounds)
+========== ================ ============================ ============================
 
-The bank's 848 are about one placed cell in thirteen (see Size).
+Each partition had 1,420 and 491 hold buffers in all in release 1.0.1, and
+282 and 191 in release 1.1, where the others stand at input ports (5 and
+42) and none at scan inputs.
 
 Timing budgets
 --------------
@@ -1010,9 +1051,12 @@ which ready is seen high, so ready must reach its enable in the same cycle.
 With a registered ready the output register would learn a cycle late that
 its beat had left, and it could then send only every second cycle.
 The ACK and completion budgets leave about 430 ps and 390 ps inside for that
-gate and its wire. The AHB-Lite address-phase inputs are loaded under the
-transfer decode (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``), which
-the 866.6 ps left inside allows easily.
+gate and its wire. Since release 1.1 the load enable is a clock gate's
+enable (section Clock gating), which must be set up before the gate's own
+clock edge, a tree stage before the register's, and sign-off times it so.
+The AHB-Lite address-phase registers are gated by the transfer decode
+(``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``), which the 866.6 ps
+left inside allows easily.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 clock insertion delay is not part of them, but a port register that the clock
@@ -1163,14 +1207,14 @@ cseq-signoff-6, top-signoff-7), after scan, clock tree and repair, as
 sign-off counts them, without taps, ties and fill. The top's count is its
 own cells, and the block's is four banks, the sequencer and the top.
 
-=================== ======== =============== ========= ================== ======
-Level               Estimate First synthesis Registers Planned, corrected Placed
-=================== ======== =============== ========= ================== ======
-bank (each of four) 20,000   7,022           2,443     about 8,200        10,904
-sequencer           19,000   6,884           1,805     about 7,800        9,059
-top, own logic      14,000   about 11,800    3,723     about 11,800       17,477
-block (24 SRAMs)    113,000  about 46,800              about 52,500       70,152
-=================== ======== =============== ========= ================== ======
+=================== ======== =============== ========= ================== ====== ============
+Level               Estimate First synthesis Registers Planned, corrected Placed Placed, 1.1
+=================== ======== =============== ========= ================== ====== ============
+bank (each of four) 20,000   7,022           2,443     about 8,200        10,904 8,475
+sequencer           19,000   6,884           1,805     about 7,800        9,059  8,331
+top, own logic      14,000   about 11,800    3,723     about 11,800       17,477 14,991
+block (24 SRAMs)    113,000  about 46,800              about 52,500       70,152 57,222
+=================== ======== =============== ========= ================== ====== ============
 
 The partitions came out above their corrected sizes, although their SRAMs
 needed fewer hold buffers than estimated (848 and 272, see Floorplan). The
@@ -1183,6 +1227,13 @@ routing record counts them by kind). The second revision's bank has 45
 cells more (51 added, 6 removed). The block comes to 62% of the
 requirements' estimate, because the bank is far smaller than estimated and
 no logic is added to reach a size.
+
+Release 1.1 gates the clocks (section Clock gating), which removes the hold
+muxes of the gated registers: synthesis gives 7,461 cells for the bank and
+7,111 for the sequencer. Its hold buffers fall with their causes (see
+Floorplan), and the last column counts them in. The outlines stay as drawn
+for release 1.0, so the starting utilization is now 49.0% in the bank and
+53.0% in the sequencer, below the 52% and 54% that sized them.
 
 The sign-off limits set ``cells`` to 16,400 for the bank, 15,600 for the
 sequencer and 28,000 for the top, twice the corrected planned sizes (and, at
@@ -1365,3 +1416,11 @@ a chain, and leaves the partitions as they were. A core reset is seen two
 ``fab_clk`` edges longer after a long reset. The runs ``core_reset_traffic``
 and ``core_reset_pulse`` were added for it, and the top's coverage stayed at
 every line and branch (747 and 326).
+
+The third change is release 1.1's clock gating (DR-30 and section Clock
+gating), for power. The enabled registers of every level lose their hold
+terms and are clocked through gates, the SRAM clock pins get gates of their
+own, and the completion port passes only the record's 60 field bits. Each
+level's coverage stayed at every line and branch (the top's 730 and 295
+after the change) and the mutant bars are met, with the survivors listed in
+``tb/pending``. Release 1.0.1 is rebuilt from commit 676f182.

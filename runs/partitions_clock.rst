@@ -114,3 +114,66 @@ hold, slow and fast            +34.5, +10.0 ps    +36.7, +10.9 ps
 The timer's register spread includes the 5% derates, early against late.
 The scan enable is left free while hold is repaired, so the shift paths
 from each scan output to the next scan input get their buffers too.
+
+Release 1.1: gated trees and fewer hold buffers
+-----------------------------------------------
+
+Release 1.1 counts the hold buffers of each routed partition by the class
+of endpoint that they serve (``make hold-buffers``) and fixes each class at
+its cause, and it gates the clocks (the specification, section Clock
+gating). Release 1.0.1 had, general and SRAM-round buffers together:
+
+========= =========== =========== =========== =============== =====
+Partition SRAM inputs Input ports Scan inputs Other registers All
+========= =========== =========== =========== =============== =====
+bank      291 + 848   199         80          2               1,420
+sequencer 137 + 272   14          13          55              491
+========= =========== =========== =========== =============== =====
+
+The first trials ran on the bank before its RTL was gated, at the clock
+stage, with the placement estimate. A negative figure is an SRAM clocked
+before the registers' mean, in ps:
+
+============= ======================================== ===== ============ ======================= ========== ============================
+Run           SRAM clock branch                        Setup Hold buffers SRAM against mean, slow fast       Registers' mean, slow / fast
+============= ======================================== ===== ============ ======================= ========== ============================
+bank-clock-6  root net, buffer below the row (1.0.1)   +29.1 1,198        +18 to +28              +18 to +27 124.2 / 72.5
+bank-clock-7  port net, BUFx12f by the root buffer     +29.8 848          -5 to -2                +7 to +10  131.4 / 75.3
+bank-clock-8  BUFx6f at the root, BUFx24 below the row +32.9 953          +10                     +11 to +15 126.5 / 72.9
+bank-clock-9  as -8, BUFx24 in the middle strip        +29.0 709          +5 to +8                +4 to +8   126.5 / 72.9
+bank-clock-10 as -9, BUFx12f at the root               +28.7 662          -2 to 0                 +2 to +6   131.4 / 75.3
+bank-clock-11 as -9, BUFx12 root, BUFx12f tap          +30.4 554          -15 to -12              -5 to -2   139.8 / 80.4
+bank-clock-12 as -9, BUFx12f per clock pin (kept)      +29.8 673          -1 to +5                +1 to +7   126.5 / 72.9
+============= ======================================== ===== ============ ======================= ========== ============================
+
+A stronger first buffer clocks the SRAMs earlier but loads the port's
+net, which its weak driver pays for across the whole register tree (-10 and
+-11). The kept branch (bank-clock-12) starts at a BUFx6f beside the root
+buffer. With it the chains stitched again leaf by leaf, the inputs' hold
+budgets and margins of 4 ps (10 ps at SRAM inputs), the routed bank came to
+375 hold buffers and the sequencer to 236, both passing sign-off's timing
+(bank-route-4 to -8 and cseq-route-5 to -9 in the runs table). Margins
+below 10 ps at the bank's SRAM inputs missed sign-off's hold by up to
+2.1 ps, because the estimate reads those inputs up to 9.9 ps better than
+sign-off (up to 14.4 ps in the sequencer).
+
+With the RTL gated, each SRAM clock pin is driven by its own gate. Behind
+the release 1.0.1 branch the gate alone drove the pin's 25 fF in 88 ps at
+the fast corner, and the SRAMs came 55 ps after the registers' mean
+(bank-clock-14, 1,182 SRAM-round and 652 other hold buffers). A stronger
+gate, ICGx8DC, took 100 ps (bank-clock-15). The gate with a BUFx16f after
+it came 12 ps late (bank-clock-16). On the kept branch of bank-clock-12,
+with the gate between the branch and the buffer at the pin, the routed bank
+had 229 hold buffers and passed sign-off's timing at +35.5 ps setup and
++4.4 ps hold (bank-route-9).
+
+The gated tree is one stage deeper than the ungated one: the registers'
+latency rose from 123 to 130 ps to about 166 to 172 ps in the tree builder's
+estimate. A stronger gate cell (ICGx4, bank-clock-18) and larger leaf
+clusters (32 sinks in 18 um, bank-clock-19) did not shorten it. The deeper
+partitions make the top's tree deeper too (see the top's routing record).
+
+Two changes followed at every level. The outlines are kept at release 1.0's,
+which the gated design had shrunk, and the general hold repair may use the
+kit's delay cells, each of which gives the delay of two or three buffers.
+The results of release 1.1 are in the release record.

@@ -255,3 +255,37 @@ is recorded in the top's sign-off record. The nets that end over a limit after g
 routing are mended by the layout tool's routed repair (its hook), and a
 tool without that step would leave them, so repair_design would then
 belong after detailed routing. 
+
+Release 1.1: the top with gated partitions
+------------------------------------------
+
+The gated partitions have trees one stage deeper, and the top's tree is
+balanced to their views, so the top's own registers came later too and
+the spread between the early and late arrivals grew. At the fast corner a
+descriptor pin register was clocked 31.7 ps (late) after the port budgets'
+reference register (early) in top-route-13::
+
+                        0.1699 ^ u_ingress.g_park[3].parked_op[4]$_DFF_P_/CLK   reference, early
+                        0.2016 ^ u_ingress.u_rxd_input.pin_data_q[7]$_DFF_P_/CLK capture, late
+
+With the inputs' minimum delay of 0 that the specification fixes, each
+input then needs about 30 ps of delay, and the top's hold buffers rose from
+329 to 365 (top-route-12, margin 4 ps), 363 with no margin (top-route-13,
+sign-off hold +0.6 ps) and 363 with the skew bound at 10 ps (top-route-14),
+339 of them on input ports. With the kit's delay cells open to the hold
+repair (top-route-15) they fell to 183, and sign-off read +37.5 ps setup and
++5.8 ps hold, with DRC clean.
+
+Two faults came from stitching the chains again after the tree, leaf by
+leaf. A sequencer chain ended on the register of ``cpr_ready``, whose net
+then also carried the scan output, and the sequencer's timing view gave
+``scan_out[0]`` a 700 ps arc, so the top's function mode missed setup by
+166 ps at ``scan_out[16]`` (top-route-16). No chain ends on a port register
+now. Then the top's detailed placement had hung the input of an inverter of
+the register block on the fabric chain's scan output buffer, and the second
+stitching moved that buffer to another flop: ``access_mask[5]`` of the core
+half took the fabric half's ``access_write``. Sign-off's rtl, equivalence,
+crossings and gate-level checks all failed on it (top-signoff-9, stopped).
+The chains now keep the last flop and scan output buffer of their first
+stitching. The top then had 157 hold buffers (top-route-17), and the
+release record gives its sign-off.

@@ -104,6 +104,36 @@ cseq-release-2       rsp_cseq 1.0.1 bars, PASS                     +37.6  0     
 top-release-2        rsp_top  1.0.1 bars, PASS                     +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
 bank-eco-release-2   rsp_bank 1.0.1 bars, second revision, PASS    +19.6  0        +15.6  0        0     1,720 rsp_top_signoff
 top-eco-release-2    rsp_top  1.0.1 bars, second revision, PASS    +48.2  0        +12.1  0        0     2,647 rsp_top_signoff
+bank-clock-7         rsp_bank clock tree, SRAM branch from port    +29.8  0        +10.0  -        -     -     partitions_clock
+bank-clock-8         rsp_bank clock tree, two-stage branch, row    +32.9  0        +10.0  -        -     -     partitions_clock
+bank-clock-9         rsp_bank clock tree, two-stage branch, strip  +29.0  0        +9.9   -        -     -     partitions_clock
+bank-clock-10        rsp_bank clock tree, strong tap buffer        +28.7  0        +10.0  -        -     -     partitions_clock
+bank-clock-11        rsp_bank clock tree, stronger root and tap    +30.4  0        +10.5  -        -     -     partitions_clock
+bank-clock-12        rsp_bank clock tree, kept SRAM branch         +29.8  0        +10.0  -        -     -     partitions_clock
+bank-route-4         rsp_bank fill, sign-off timing, 658 hold bufs +26.4  0        +5.7   0        0     -     partitions_clock
+bank-route-5         rsp_bank fill, sign-off electrical failed     -      -        -      0        0     -     partitions_clock
+bank-route-6         rsp_bank fill, sign-off hold missed           -      -        -2.1   0        0     -     partitions_clock
+bank-route-7         rsp_bank fill, sign-off hold missed           -      -        -0.9   0        0     -     partitions_clock
+bank-route-8         rsp_bank fill, sign-off timing, 375 hold bufs +22.2  0        +4.0   0        0     -     partitions_clock
+cseq-route-5         rsp_cseq fill, sign-off timing, 384 hold bufs -      0        +11.5  0        0     -     partitions_clock
+cseq-route-6         rsp_cseq fill, sign-off timing, 243 hold bufs -      0        +2.5   0        0     -     partitions_clock
+cseq-route-7         rsp_cseq fill, sign-off timing, 236 hold bufs +36.7  0        +2.8   0        0     -     partitions_clock
+cseq-route-8         rsp_cseq fill, sign-off timing, 260 hold bufs -      0        +3.7   0        0     -     partitions_clock
+cseq-route-9         rsp_cseq fill, sign-off timing, 315 hold bufs -      0        +3.9   0        0     -     partitions_clock
+bank-clock-14        rsp_bank gated: clock tree, gate at SRAM pin  +31.1  0        +9.8   -        -     -     partitions_clock
+bank-clock-15        rsp_bank gated: clock tree, ICGx8DC at pin    +27.0  0        +9.9   -        -     -     partitions_clock
+bank-clock-16        rsp_bank gated: clock tree, gate and buffer   +28.9  0        +10.0  -        -     -     partitions_clock
+bank-clock-17        rsp_bank gated: clock tree, BUFx16f at pin    +28.4  0        +10.0  -        -     -     partitions_clock
+bank-route-9         rsp_bank gated: fill, sign-off timing         +35.5  0        +4.4   0        0     -     partitions_clock
+bank-clock-18        rsp_bank gated: clock tree, ICGx4 gates       +37.2  0        +6.4   -        -     -     partitions_clock
+bank-clock-19        rsp_bank gated: clock tree, larger clusters   +33.0  0        +10.1  -        -     -     partitions_clock
+top-route-12         rsp_top  gated: fill, 365 hold buffers        +44.6  0        -7.0   0        0     -     rsp_top_route
+top-route-13         rsp_top  gated: fill, sign-off timing         +35.1  0        +0.6   0        0     -     rsp_top_route
+top-route-14         rsp_top  gated: fill, skew bound 10 ps        +72.6  0        -7.0   0        0     -     rsp_top_route
+top-route-15         rsp_top  gated: fill, delay cells, DRC        +37.5  0        +5.8   0        0     -     rsp_top_route
+top-route-16         rsp_top  gated: fill, scan_out[16] missed     -166.2 -166.2   -6.6   0        0     -     rsp_top_route
+top-signoff-9        rsp_top  make signoff, working tree, stopped  +41.1  0        +3.3   0        -     -     rsp_top_route
+top-route-17         rsp_top  gated: fill, 157 hold buffers        +69.2  0        -4.9   0        0     -     rsp_top_route
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
