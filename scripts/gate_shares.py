@@ -19,6 +19,9 @@ def read_activity(path):
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
+        # the file ends with the commands that apply the figures
+        if line.startswith("foreach ") and rates:
+            break
         match = ACTIVITY.match(line)
         if not match:
             raise CannotRun(f"{path}:{number}: unparsed line")
