@@ -168,7 +168,8 @@ targets: bench-figures
 		$(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(LEF_DIR)/fakeregfile_64x64.lef \
 			$(LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)) \
 		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
-		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE)
+		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE) \
+		--pending tb/pending
 
 # Sign-off keeps the mutant with scan_mode stuck at 0 in the reset
 # synchronizer's test_off as a survivor. This proof reads the bypass cell's
@@ -226,6 +227,12 @@ test-own-checks:
 	@for target in "channel width" "aspect ratio" "SLVT share"; do \
 		grep -E "^$$target .*FAIL$$" $(TEST_OWN)/targets.txt || { echo "targets: no failed $$target row"; exit 1; }; \
 	done
+	@echo "targets, a listed miss that does not fail"
+	@$(call expect_status,1,python3 scripts/targets.py --lef tests/cases/targets_partitions.lef \
+		--top-def tests/cases/targets_wide_channel.def --pending tests/cases/targets_pending_stale.txt \
+		> $(TEST_OWN)/targets_stale.txt)
+	@grep -q "listed but not failing: target/slvt-share/rsp_bank" $(TEST_OWN)/targets_stale.txt || \
+		{ echo "targets: no stale listing reported"; exit 1; }
 	@echo "power sources, a configuration whose VSS bumps moved"
 	@$(call expect_status,1,python3 scripts/power_sources.py tests/cases/power_sources.toml tests/cases/power_sources_stale.toml)
 	@echo "power sources, a floorplan fragment without sources"
