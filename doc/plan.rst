@@ -1018,8 +1018,8 @@ sequencer  about 900        409 at SRAM inputs           149 at SRAM inputs
 ========== ================ ============================ ============================
 
 Each partition had 1,420 and 491 hold buffers in all in release 1.0.1, and
-282 and 191 in release 1.1, where the others stand at input ports (5 and
-42) and none at scan inputs.
+282 and 192 in release 1.1, where the others stand at input ports (5 and
+43) and none at scan inputs.
 
 Timing budgets
 --------------
@@ -1178,7 +1178,11 @@ come to about 0.9%, against the 3%.
 The SRAM power that sign-off takes is 1.5 mW per 64x64 register file and
 1.8 mW per 256x64 RAM, which is 7.5 mW per bank, 7.2 mW for the sequencer and
 37.2 mW for the block. Sign-off puts the workload power at 46.4 mW per bank
-(bank-signoff-6) and 24.5 mW for the sequencer (cseq-signoff-2).
+(bank-signoff-6) and 24.5 mW for the sequencer (cseq-signoff-2). With the
+clocks gated (section Clock gating), release 1.1 draws 12.9 mW per bank
+(bank-signoff-12), 8.2 mW in the sequencer (cseq-signoff-8) and 65.9 mW in
+the block (top-signoff-10), and the static drops fall to 0.18%, 0.15% and
+0.48% (the release 1.1 record).
 
 SLVT cells may be at most 28% of the cells at each level. LVT cells are not
 limited.
@@ -1211,9 +1215,9 @@ own cells, and the block's is four banks, the sequencer and the top.
 Level               Estimate First synthesis Registers Planned, corrected Placed Placed, 1.1
 =================== ======== =============== ========= ================== ====== ============
 bank (each of four) 20,000   7,022           2,443     about 8,200        10,904 8,475
-sequencer           19,000   6,884           1,805     about 7,800        9,059  8,331
-top, own logic      14,000   about 11,800    3,723     about 11,800       17,477 14,991
-block (24 SRAMs)    113,000  about 46,800              about 52,500       70,152 57,222
+sequencer           19,000   6,884           1,805     about 7,800        9,059  8,327
+top, own logic      14,000   about 11,800    3,723     about 11,800       17,477 14,805
+block (24 SRAMs)    113,000  about 46,800              about 52,500       70,152 57,032
 =================== ======== =============== ========= ================== ====== ============
 
 The partitions came out above their corrected sizes, although their SRAMs
@@ -1353,20 +1357,27 @@ low-threshold gates: a bit term, a group of three bits and the last group,
 which is repeated for each pair of lanes and for the context lane. The
 lanes' write enables then take one gate more than in the base design, so
 every gate of the changed write enables' cones is swapped to the low
-threshold, which has the same footprint. In the last trial the bank's worst
-setup slack went from +24.5 ps (on a report FIFO path) to +19.6 ps, on the
-out-of-range flag's FIFO logic, and hold stayed at +15.5 ps.
+threshold, which has the same footprint. In the last trial of release 1.0
+the bank's worst setup slack went from +24.5 ps (on a report FIFO path) to
++19.6 ps, on the out-of-range flag's FIFO logic, and hold stayed at
++15.5 ps. On the gated base bank of release 1.1 the worst setup slack is
++32.1 ps before the ECO and +32.3 ps after it, and hold stays at +2.3 ps
+(bank-signoff-12 and bank-eco-signoff-3).
 
 The new cells start at the mean of the centres of the nets they connect,
 and the legalizer places them with every other cell held. The new flop is clocked
-from the clock leaf of ``m_qualified`` and joins its scan chain just behind
-it. Only the changed nets are routed again. The fillers under new cells are
+from the clock leaf of ``m_qualified``, which since release 1.1 is behind
+the context lane's M gate, opened by every op in R, the same enable as the
+new flop's in the patched RTL, and joins its scan chain just behind it.
+Behind their gates the ACK FIFO's entries read the stale flag at their D
+pins with no gate of their own, so those pins are moved back to the stale
+register too. Only the changed nets are routed again. The fillers under new cells are
 removed, the others keep their places and names, and the gaps left are
 filled again. The base layout has no spare cells, and none were needed: in
 the first trial every new cell found a place within 2 um of its start and
-no other cell moved. The ECO adds 51 cells and removes 6, against the limit
-of 200 added or moved, and the sequencer and the top's own logic do not
-change.
+no other cell moved. The ECO adds 45 cells and removes 5 on the gated base
+bank (51 and 6 in release 1.0), against the limit of 200 added or moved,
+and the sequencer and the top's own logic do not change.
 
 The patched RTL is synthesized as the reference for the register names and
 for sign-off's netlist comparison, and the ECO's netlist is also proved

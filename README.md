@@ -21,68 +21,95 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0.1 hands over two revisions. The base revision follows the
+Release 1.1 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
-second revision is made by an ECO on the signed-off base bank: 51 cells
-added, 6 removed, 304 resized in place to the low threshold, none moved
+second revision is made by an ECO on the signed-off base bank: 45 cells
+added, 5 removed, 329 resized in place to the low threshold, none moved
 (`make eco` and `make eco-changes`, the ECO's run record). The
 sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 676f182 rebuilt both
-revisions to GDS in 57 minutes and gave SIGNOFF PASS at every level of
-both (bank-signoff-11, cseq-signoff-7, top-signoff-8, bank-eco-signoff-2,
-top-eco-signoff-2), with the project's own checks passing on both and the
-hand-off folders built and checked (top-handoff-3). Then `signoff run
-CONFIG --release`, each with its own output folder, gave SIGNOFF PASS at
-every level of both revisions on the same build (bank-release-2,
-cseq-release-2, top-release-2, bank-eco-release-2, top-eco-release-2), so
-no release bar fails.
+`make signoff` on a clean checkout of commit 570444f rebuilt both
+revisions to GDS and gave SIGNOFF PASS at every level of both
+(bank-signoff-12, cseq-signoff-8, top-signoff-10, bank-eco-signoff-3,
+top-eco-signoff-3), with the ECO proved equal to its patched RTL, the
+project's own checks passing on both and the hand-off folders built and
+checked (top-handoff-4). Then `signoff run CONFIG --release`, each with its
+own output folder, gave SIGNOFF PASS at every level of both revisions on
+the same build (bank-release-3, cseq-release-3, top-release-3,
+bank-eco-release-3, top-eco-release-3). Release 1.0.1 is rebuilt from
+commit 676f182.
 
-Since release 1.0 (commit 8fa2d86) no layout has changed: every final DEF
-is byte-identical, the GDS files differ only in their dates, and every
-sign-off figure is the same. What changed:
+What changed since release 1.0.1, and why:
 
-* The handed-over SDC files read on their own. Each is written for one
-  level, mode and corner with the reference registers that sign-off used,
-  and a check holds it to plain SDC and to the objects of the handed-over
-  netlist (DR-27). The remaining 10 to 28 ps between the hand-off's and
-  sign-off's `core_clk` output slacks is traced to the two timers' reading
-  of a reference pin (the hand-off timing record).
-* The top's abstract is checked against its layout, and its SS and FF
-  timing models against the layout's port slacks with sign-off's
-  constraints, in `make handoff` (DR-29).
-* The interface specification states what the fabric half sees of a core
-  reset with `scan_mode` high, and a testbench run checks it. The top's
-  surviving mutant is proved equivalent to the RTL (DR-26).
-* The ECO's resized cells are counted, 304, by cone (DR-28).
+* Clock gating (DR-30). The specification called for clock gates behind a
+  wrapper, but no register was gated, so about 15,400 `core_clk` flops and
+  every SRAM clock pin saw every edge and the block drew 212.4 mW even at
+  idle. Every register group that holds on some cycles now loads through
+  a gate (`rtl/rsp_clock_gate.sv`, the kit's integrated gate with
+  `scan_en` as its test enable) with its hold term removed, and each SRAM
+  clock pin has a gate opened by its port's enable: 46 gates in the bank,
+  37 in the sequencer, 57 at the top, with 97.9%, 97.8% and 87% of the
+  flops behind them. The specification's section Clock gating lists the
+  groups, and the power record their enables' shares of the workload.
+  This is the RTL's third change since its freeze; the testbench did not
+  change.
+* Hold buffers (DR-31). Counted by endpoint class, they fell from 1,420 to
+  282 in the bank and from 491 to 192 in the sequencer, and the top's own
+  from 329 to 157: the SRAM gates hang on a branch that starts at the clock
+  pin, each partition input's minimum delay is budgeted from the top's
+  fastest arrival, the chains are stitched again leaf by leaf after the
+  tree, the repair margins cover only the estimate's measured error, and
+  the hold repair may use the kit's delay cells.
+* The partitions keep release 1.0's outlines, which the smaller gated
+  design would have shrunk, so their starting utilization is now 49.0% and
+  53.0%. The completion port passes only the record's 60 field bits.
+* A review of the gating change found nine points (the design review,
+  DR-30), all answered in the specification.
+
+| release 1.0.1 against 1.1 | 1.0.1 | 1.1 |
+|---|---|---|
+| block power at the workload (sign-off) | 220.9 mW | 65.9 mW |
+| bank, sequencer, top's own cells, at the workload | 46.4, 24.5, 10.9 mW | 12.9, 8.2, 6.2 mW |
+| block power at idle (`make idle-power`) | 212.4 mW | 43.9 mW |
+| logic at idle: clock network, registers, gates (SRAMs left out) | 30.1 mW | 3.6 mW |
+| bank, sequencer, top, logic at idle | 4.7, 3.7, 7.5 mW | 0.35, 0.33, 1.9 mW |
+| SRAMs at idle, Liberty part (fixed part 37.2 mW in both) | 145.1 mW | 3.1 mW (leakage) |
+| clock gates: bank, sequencer, top | none | 46, 37, 57 |
+| placed cells: bank, sequencer, top, block | 10,904, 9,059, 17,477, 70,152 | 8,475, 8,327, 14,805, 57,032 |
+| hold buffers, bank: SRAM inputs, ports, scan, other | 1,139, 199, 80, 2 | 277, 5, 0, 0 |
+| hold buffers, sequencer: SRAM inputs, ports, scan, other | 409, 14, 13, 55 | 149, 43, 0, 0 |
+| hold buffers, top: ports, scan, other | 228, 92, 9 | 138, 18, 1 |
+| setup slack: bank, sequencer, top | +24.5, +37.6, +48.2 ps | +32.1, +55.7, +35.5 ps |
+| hold slack: bank, sequencer, top | +15.6, +15.5, +12.1 ps | +2.3, +5.1, +4.1 ps |
+| static IR drop: bank, sequencer, top | 0.45%, 0.20%, 1.70% | 0.18%, 0.15%, 0.48% |
+
+Most of the power that gating saves is in the SRAMs: their timing views
+charge 1.345 pJ on every clock pin edge, whether the SRAM reads or writes
+or not, and the gated pins now see an edge only with their port's enable.
+A real SRAM that stops its own clock when idle would save less there; the
+logic's own figures are in the rows that leave the SRAMs out.
 
 * Closed: specification, interface, design review and the review of the
-  ECO plan; the two Murphi models; RTL at full size; the self-checking
-  testbench (12 sign-off runs, 100% line and branch coverage, mutant bars
-  met) on both revisions; constraints by mode and level; the flow from
-  synthesis to GDS and partition views at every level; the ECO stage; the
-  sign-off of both revisions; the project's own checks (scan shift,
-  four-state start, flat timing, targets) on both; the hand-off views and
-  integration notes.
-* Closed since the base revision was first signed off: the core reset
-  reaches the fabric half through a reset synchronizer, so the crossings
-  check verifies it (the design review, DR-15); the top's own cells fell
-  from 21,715 to 17,477 by leaving out two repair steps that only added
-  buffers (DR-22, the top's routing record); the completion delay's worst
-  case is derived, 34 cycles, and tested (DR-23).
-* Open: three mutants survive, two in the bank and one at the top. For the
-  two in the bank a cycle-by-cycle comparison over the twelve runs found no
-  difference at any bank port; they change only the SRAM write data while
-  the write enable is low, which no test at the ports can see (DR-24). The
-  one at the top holds `scan_mode` at 0 in `!scan_mode` of the fabric half's
-  reset synchronizer. It is equivalent to the RTL, as
-  `make prove-reset-bypass` proves, so no test at the ports can catch it
-  either.
+  ECO plan and of the clock gating; the two Murphi models; RTL at full
+  size; the self-checking testbench (12 sign-off runs, 100% line and
+  branch coverage, mutant bars met) on both revisions; constraints by mode
+  and level; the flow from synthesis to GDS and partition views at every
+  level; the ECO stage; the sign-off of both revisions; the project's own
+  checks (scan shift, four-state start, flat timing, targets) on both; the
+  hand-off views and integration notes.
+* Open: five mutants survive, listed in `tb/pending` with their reasons:
+  one in the bank (an SRAM read gate's test enable at 1, which changes
+  only power), one in the sequencer and one at the top that the locked
+  testbench does not provoke, one at the top that changes no output, and
+  the top's reset bypass, which `make prove-reset-bypass` proves
+  equivalent to the RTL.
+* Open: the starting utilization of 52% and 54% does not hold with the
+  outlines frozen: the gated partitions start at 49.0% and 53.0%.
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
@@ -95,46 +122,47 @@ sign-off figure is the same. What changed:
   better than the layout, since the bound ignores clock latency and the
   model has taken the clock's insertion off; the model check notes that
   port, and the model is checked in `func` only (the hand-off timing
-  record). Sign-off's timer reads the `core_clk` outputs 10 to 28 ps better
-  than the router's, which the hand-off reports use.
-* Open: sign-off's DRC runs on the windows that the command draws, 118 of
-  the top's 589.
+  record). Sign-off's timer reads the `core_clk` outputs better than the
+  router's, which the hand-off reports use.
+* Open: sign-off's DRC runs on the windows that the command draws.
+* Open: hold slack is thinner than in release 1.0.1 (+2.3 ps in the bank),
+  since the margins now cover only the estimate's measured error; flat
+  timing across the levels is the check that holds it in the block.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
-  changed twice since, for a failing testbench run and for the crossings
-  check (the specification, section RTL freeze).
+  changed three times since: for a failing testbench run, for the
+  crossings check and for the clock gating of release 1.1 (the
+  specification, section RTL freeze).
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 676f182 (release 1.0.1), whose figures equal
-those of release 1.0. SRAM paths rest on the kit's
-typical-only SRAM views, so every figure that includes them is an
+the release run at commit 570444f (release 1.1). SRAM paths rest on the
+kit's typical-only SRAM views, so every figure that includes them is an
 estimate. The second revision changes only the bank; its sequencer is the
 base one.
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +24.5 ps | +37.6 ps | +48.2 ps | +19.6 ps | +48.2 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +15.6 ps | +15.5 ps | +12.1 ps | +15.6 ps | +12.1 ps |
-| port registers from the mean clock arrival | 30 ps | 4.2 ps | 2.5 ps | 7.4 ps (`core_clk`), 0.9 ps (`fab_clk`) | 4.3 ps | 7.4 ps (`core_clk`), 0.9 ps (`fab_clk`) |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.45% | 0.20% | 1.64% VDD, 1.70% VSS | 0.45% | 1.64% VDD, 1.70% VSS |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +32.1 ps | +55.7 ps | +35.5 ps | +32.3 ps | TOPECO_SETUP |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.3 ps | +5.1 ps | +4.1 ps | +2.3 ps | TOPECO_HOLD |
+| port registers from the mean clock arrival | 30 ps | 5.2 ps | 7.2 ps | 14.0 ps | 5.2 ps | TOPECO_PORT |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | TOPECO_IR |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
-| starting utilization | 52% / 54% | 52.1% | 54.0% | | as base | |
+| starting utilization | 52% / 54% | 49.0% (outline frozen) | 53.0% (outline frozen) | | as base | |
 | die area (frozen outline) | 4,940 / 7,465 / 55,100 um² | 4,934 um² | 7,459 um² | 55,062 um² | 4,934 um² | 55,062 um² |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | | as base |
 | descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 10,904 | 9,059 | 17,477 own, 70,152 block | 10,949 | 70,332 block |
-| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 51 added, 0 moved (6 removed, 304 resized) | |
-| power at the workload | | 46.4 mW | 24.5 mW | 220.9 mW all levels | 46.4 mW | 221.0 mW all levels |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,475 | 8,327 | 14,805 own, 57,032 block | 8,518 | 57,204 block |
+| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 329 resized) | |
+| power at the workload | | 12.9 mW | 8.2 mW | 65.9 mW all levels | 12.9 mW | TOPECO_POWER all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+48.1 ps setup
-and +12.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
-the release run), since the worst paths are the top's own.
+and hold in both modes at both corners on both revisions (FLAT_FIGURES,
+`make own-checks` and `make own-checks-eco` in the release run).
 
 ## Building and testing
 
