@@ -41,7 +41,7 @@ set_output_delay {*}$core_mean -min 0 [get_ports op_credit]
 set_output_delay {*}$core_mean -max 500 [get_ports {ack_valid ack_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports ack_ready]
-set_input_delay {*}$core_mean -min 120 [get_ports ack_ready]
+set_input_delay {*}$core_mean -min 80 [get_ports ack_ready]
 
 # completion reports
 set_output_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]

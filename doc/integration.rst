@@ -315,37 +315,37 @@ Partition hold budgets
 Inside the block every partition input is driven by a top register through
 a channel, so it never changes right at the clock edge. Each input's
 ``-min`` input delay in the partitions' constraints is the earliest arrival
-that the top's layout gives at that pin, taken from flat timing of the
-release 1.0.1 layouts at the fast corner and counted from the mean clock
-arrival at that partition's registers, the earliest of the four banks for
-the bank. We keep back 10 ps for a rebuilt top and round down to 5 ps. The
-slow corner gives arrivals about twice as late, so the fast corner sets
-every budget. The partition's own timing counts the delay from its
-reference register's early clock, 4 to 6 ps before the mean, which adds
-that much to the 10 ps.
+that the top's layout gives at that pin at the fast corner, counted from the
+mean clock arrival at that partition's registers, the earliest of the four
+banks for the bank, less 10 ps kept back for a rebuilt top, rounded down to
+5 ps. Flat timing across the levels reports these arrivals for every mode
+and corner (``make flat-timing``). The budgets were first taken from the
+release 1.0.1 layouts. The top of release 1.1, whose tree the gated
+partitions made deeper, gives ``ack_ready`` of bank 3 its edge 41 ps
+earlier than before, so that budget was lowered from 120 ps to 80 ps; the
+bank's layout with the lower budget is the same, byte for byte, and its
+sign-off passes. The others still hold, with 7 ps and 6 ps left of the
+10 ps at the bank's op pins and the sequencer's report pins.
 
-=========================== ========================== ================= ======
-Partition inputs            Driven from                Earliest arrival  -min
-=========================== ========================== ================= ======
-bank ``op_valid``,          the ingress's op register  40.2 ps           30 ps
-``op_data``
-bank ``ack_ready``          the ACK merge              134.0 ps          120 ps
-bank ``cpr_ready``          the report merge           95.5 ps           85 ps
-sequencer ``cpr_valid``,    the report merge           34.0 ps           20 ps
-``cpr_data``
-sequencer ``rel_ready``     the completion port        50.1 ps           40 ps
-``core_rst_n``              the reset synchronizer     0 ps in shift     0 ps
-``scan_in``                 a top pin                  4.5 ps            0 ps
-=========================== ========================== ================= ======
+===================================== ========================= =============== ============= =====
+Partition inputs                      Driven from               Earliest, 1.0.1 Earliest, 1.1 -min
+===================================== ========================= =============== ============= =====
+bank ``op_valid``, ``op_data``        the ingress's op register 40.2 ps         37.2 ps       30 ps
+bank ``ack_ready``                    the ACK merge             134.0 ps        92.9 ps       80 ps
+bank ``cpr_ready``                    the report merge          95.5 ps         121.8 ps      85 ps
+sequencer ``cpr_valid``, ``cpr_data`` the report merge          34.0 ps         25.9 ps       20 ps
+sequencer ``rel_ready``               the completion port       50.1 ps         145.5 ps      40 ps
+``core_rst_n``                        the reset synchronizer    0 ps in shift   0 ps in shift 0 ps
+``scan_in``                           a top pin                 4.5 ps          1.8 ps        0 ps
+===================================== ========================= =============== ============= =====
 
 In ``shift`` the reset synchronizers pass ``core_rst_n`` straight through,
 so the reset keeps no budget in either mode, and ``scan_in`` comes from a
 top pin whose own ``-min`` is 0. Sign-off holds each partition's ``-min``
-to at most 15% of the period in the bank and 5% in the sequencer. A top
+to at most 11% of the period in the bank and 5% in the sequencer. A top
 that is rebuilt must give these pins no earlier arrival than the table's
-less 10 ps. Flat timing of the release top with partitions built to these
-budgets met hold in both modes at both corners, with 40.9 ps left through
-the bank's op pins and 41.2 ps through the sequencer's report pins.
+``-min``. Flat timing of release 1.1 met hold in both modes at both
+corners, by 4.1 ps at the worst endpoint.
 
 Scan
 ----
