@@ -12,11 +12,13 @@ register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-3 (the hand-off timing record) unless another run
-is named. That run ended the release run of release 1.0.1, ``make signoff``
-on a clean checkout of commit 676f182, which signed off both revisions
-(top-signoff-8 and top-eco-signoff-2 for the block). Its timing reports came out identical
-for the two revisions.
+hand-off run top-handoff-4 (the hand-off timing record) unless another run
+is named. That run rests on the release run of release 1.1, ``make
+signoff`` on a clean checkout of commit 570444f, which signed off both
+revisions (top-signoff-10 and top-eco-signoff-3 for the block), and was
+built again at commit 8825af5 after the bank's sign-off ran again. Its
+timing reports of the two revisions differ only in the hold slack of the
+banks' scan outputs, by 0.1 ps to 0.2 ps.
 
 Placement
 ---------
@@ -116,8 +118,8 @@ late arrival for hold, and it removes the pessimism of the clock path that
 the reference register shares with the launching register. Sign-off's
 timer takes the late arrival for setup and the early one for hold and
 removes no pessimism. At the slow corner the reference register's early and
-late arrivals are 39.3 ps apart, so sign-off reads the ``core_clk`` outputs
-19 to 28 ps better in setup, and 10 to 16 ps better in hold at the fast
+late arrivals are 50.6 ps apart, so sign-off reads the ``core_clk`` outputs
+15 to 39 ps better in setup, and 12 to 21 ps better in hold at the fast
 corner (the hand-off timing record). The table under Port budgets
 gives the stricter reading, the hand-off's.
 
@@ -128,11 +130,10 @@ block and reach no port.
 
 The block's timing models were checked against the layout in the ``func``
 mode at SS and FF, with sign-off's constraints (``make handoff``, the
-hand-off timing record). Every port agrees within 1.1 ps, and four wide
-inputs read up to 7.4 ps worse on the model, except ``core_rst_n``: its
-bound inside the block ignores clock latency, and the model has taken the
-clock's insertion off that arc, so it reads the bound about 250 ps better
-than the layout. The models' clock-to-output arcs carry no on-chip
+hand-off timing record). Every port agrees within 1.4 ps except
+``core_rst_n``: its bound inside the block ignores clock latency, and the
+model has taken the clock's insertion off that arc, so it reads the bound
+289 ps better than the layout at SS and 174 ps better at FF. The models' clock-to-output arcs carry no on-chip
 variation, so a chip session must set the 5% derates of the block's SDC to
 read the outputs as the layout does. The models are not fit for ``shift``,
 because they were written with ``scan_mode`` at 0 and have no path from
@@ -170,14 +171,14 @@ of these shares.
 ========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
 ========== ============== ============== ======== ========================================
-block      1.64%          1.70%          2.5%     top-signoff-8, same in top-eco-signoff-2
-bank       0.45%          0.43%          0.5%     bank-signoff-11, same in bank-eco-signoff-2
-sequencer  0.18%          0.20%          0.5%     cseq-signoff-7
+block      0.46%          0.48%          2.5%     top-signoff-10, same in top-eco-signoff-3
+bank       0.18%          0.17%          0.5%     bank-signoff-13, same in bank-eco-signoff-4
+sequencer  0.13%          0.15%          0.5%     cseq-signoff-8
 ========== ============== ============== ======== ========================================
 
-The block draws 220.9 mW at the testbench workload, all levels together, in
-the base revision (top-signoff-8) and 221.0 mW in the second
-(top-eco-signoff-2), so two copies draw about 442 mW.
+The block draws 65.9 mW at the testbench workload, all levels together, in
+both the base revision (top-signoff-10) and the second (top-eco-signoff-3),
+so two copies draw about 132 mW.
 
 Clocks
 ------
@@ -185,18 +186,20 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           262.4 (254.9 to 268.0)     157.2 (153.7 to 162.1)
-fab_clk  1666.6 ps     5 ns           68.9 (68.0 to 69.3)        38.2 (37.5 to 38.7)
+core_clk 833.3 ps      5 ns           318.5 (307.1 to 332.6)     191.3 (181.9 to 205.2)
+fab_clk  1666.6 ps     5 ns           133.5 (131.8 to 136.0)     72.8 (70.5 to 74.5)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
-3,671 ``core_clk`` and 86 ``fab_clk`` registers, the mean of early and late
+3,655 ``core_clk`` and 86 ``fab_clk`` registers, the mean of early and late
 with the range in brackets. It is the same in both revisions, because the
-top's database is the base one. The registers of the four banks see
-``core_clk`` at a mean of 251.9 to 253.7 ps at the slow corner, 8.7 to
-10.5 ps before the top's registers, and those of the sequencer at 264.5 ps,
-2.1 ps after them (flat timing of ``make own-checks`` and ``make
-own-checks-eco`` in the release run, equal for the two revisions). The
+top's database is the base one. Most registers sit behind a clock gate,
+which adds a stage to their branch (the specification, section Clock
+gating). The registers of the four banks see ``core_clk`` at a mean of
+314.4 to 320.4 ps at the slow corner, from 4.1 ps before to 1.9 ps after
+the top's registers, and those of the sequencer at 316.6 ps, 1.9 ps before
+them (flat timing of ``make own-checks`` and ``make own-checks-eco`` in the
+release run, equal for the two revisions to 0.1 ps). The
 top's tree is balanced against the partitions' own trees, whose delay their
 timing models carry (the top's clock-tree record). The block's timing model
 carries its insertion delay as clock tree path arcs, so a chip clock tree
@@ -268,25 +271,27 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers. These stay within the 30 ps target of the mean (7.4 ps on
-``core_clk`` and 0.9 ps on ``fab_clk`` at the slow corner in top-signoff-8
-and top-eco-signoff-2). The block takes its inputs from a
+registers. These stay within the 30 ps target of the mean (11.3 ps on
+``core_clk`` and 2.5 ps on ``fab_clk`` at the slow corner, and at most
+14.0 ps, on ``core_clk`` at the fast corner, in top-signoff-10 and
+top-eco-signoff-3). The block takes its inputs from a
 ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is what the block
 leaves at its worst port path of each interface, in ps, setup at the slow
-corner and hold at the fast one. Both revisions have the same slacks.
+corner and hold at the fast one. Both revisions have the same slacks, but
+for the hold of the ``core_clk`` scan outputs, 0.1 ps better in the second.
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +52.4     +50.9     +17.8    +48.7
-message posts        west  core_clk  335 ps   +248.8    +180.4    +22.5    +74.7
-ACKs                 east  core_clk  375 ps   +126.0    +164.9    +33.4    +59.2
-completions          east  core_clk  415 ps   +106.6    +151.6    +26.6    +53.8
-AHB-Lite             south fab_clk   750 ps   +582.7    +661.2    +13.6    +53.8
-bus reset            south fab_clk   750 ps   +684.0              +25.0
-scan, chains 0 to 22 south core_clk  333.4 ps +146.7    +118.5    +23.3    +43.2
-scan, chain 23       south fab_clk   666.7 ps +744.0    +705.3    +51.0    +95.9
+receive descriptors  west  core_clk  540 ps   +35.5     +51.0     +7.7     +37.7
+message posts        west  core_clk  335 ps   +242.2    +162.4    +5.9     +72.0
+ACKs                 east  core_clk  375 ps   +107.1    +131.3    +26.4    +33.3
+completions          east  core_clk  415 ps   +116.3    +121.9    +22.4    +36.9
+AHB-Lite             south fab_clk   750 ps   +608.1    +645.6    +4.1     +47.1
+bus reset            south fab_clk   750 ps   +657.6              +18.4
+scan, chains 0 to 22 south core_clk  333.4 ps +119.3    +135.2    +7.8     +43.3
+scan, chain 23       south fab_clk   666.7 ps +761.0    +696.9    +33.7    +85.0
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -295,19 +300,24 @@ is asynchronous and is bounded to one ``core_clk`` period inside the block.
 ``scan_en`` and ``scan_mode`` are static in each mode. The outputs
 ``rxd_ready`` and ``post_ready`` pass the reset gate after their register,
 which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
-``cpl_tready`` reach the load enable of their output register through one
-gate (the interface specification, section Ports).
+``cpl_tready`` reach the enable of their output register's clock gate
+through one or two gates (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +78.2 ps of setup in top-signoff-8 and
-+50.9 ps here. The inputs and the ``fab_clk`` ports agree within 5 ps (the
-hand-off timing record).
+Views handed over): ``rxd_ready`` has +90.0 ps of setup in top-signoff-10
+and +51.0 ps here. The inputs agree within 0.2 ps, and so do the
+``fab_clk`` ports but for the scan output of chain 23, which sign-off reads
+14.8 ps better in setup (the hand-off timing record).
 
-Inside the block the worst setup path has +48.1 ps at the slow corner,
-between two bits of an event counter (``u_regs.u_core.count``), and the
-worst hold path +12.1 ps at the fast corner, into a scan input of the ACK
-output buffer (``u_ack_merge``).
+The worst paths of the block are at its ports, in the table above. Between
+the top's own registers the worst setup path has +51.0 ps at the slow
+corner, between two bits of an event counter (``u_regs.u_core.count``), and
+the worst hold path +8.3 ps at the fast corner, a scan link from the ACK
+output buffer (``u_ack_merge``) into the report merge (``u_cpr_merge``),
+both in top-signoff-10. Flat timing across the levels found the worst
+``core_clk`` hold path inside the banks, +4.3 ps at the fast corner into an
+SRAM's inputs (``make own-checks`` in the release run).
 
 Partition hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -362,19 +372,21 @@ Chains     Owner         Clock       Length (flops)                Polarity
 0 to 15    bank b owns   core_clk    621 each, but 622 in chain    inverted, but chain 4b+2 of
            4b to 4b+3                4b+2 of the second revision   the second revision is not
 16 to 19   sequencer     core_clk    451, 451, 451, 452            16 to 18 inverted, 19 not
-20 to 22   top           core_clk    1,222, 1,222, 1,223           20 and 21 not, 22 inverted
+20 to 22   top           core_clk    1,217 each                    inverted
 23         top           fab_clk     69                            inverted
 ========== ============= =========== ============================= ============================
 
-The chains hold 15,477 flops in the base revision and 15,481 in the second,
+The chains hold 15,461 flops in the base revision and 15,465 in the second,
 where the ECO's new flop joins chain 2 of each bank (chains 2, 6, 10 and 14
 of the block). The kit's scan flop has only an inverted output, so some
 chains shift out the complement of what was shifted in, as the table gives,
-and the new flop reverses the polarity of its chain. In ``shift`` the
-tester drives both clocks at 200 MHz with ``scan_en`` and ``scan_mode``
-high, so a load of the longest chain takes 1,223 cycles, 6.1 us. The shift
-mode met setup with more than 1.2 ns to spare and hold with +12.1 ps at the
-fast corner. No chain mixes the two clocks or ends on a synchronizer's first
+and the new flop reverses the polarity of its chain. After the clock tree
+each chain is stitched again leaf by leaf, keeping its last flop, so the
+order of the flops within a chain follows the clock leaves (release 1.1).
+In ``shift`` the tester drives both clocks at 200 MHz with ``scan_en`` and
+``scan_mode`` high, so a load of the longest chain takes 1,217 cycles,
+6.1 us. The shift mode met setup with more than 1.1 ns to spare and hold
+with +4.1 ps at the fast corner (flat timing, release 1.1). No chain mixes the two clocks or ends on a synchronizer's first
 stage, and the slave's flops that ``fab_rst_n`` resets asynchronously have
 no scan version and stay off the chains (the specification, section Test).
 Every clock gate takes ``scan_en`` as its test enable, so in shift every
@@ -400,16 +412,17 @@ and the top's own layout is the base one, with its GDS merged again with
 the changed bank. So the pins, the outline, the LEF abstracts, the pin
 order and the top's netlist are the same in both revisions:
 
-================================================ ===============================
+================================================ ======================================
 Differs between the revisions                    The same in both
-================================================ ===============================
+================================================ ======================================
 ``gds/rsp_top.gds`` and ``gds/rsp_bank.gds``     ``lef/``, pin order
 ``netlist/rsp_bank.v``                           every ``rsp_cseq`` file
 ``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
 ``spef/rsp_bank_*.spef``                         ``spef/rsp_top_*.spef``
 ``sdc/rsp_bank.*.sdc``                           ``sdc/rsp_top.*.sdc``
-``inputs.txt``                                   timing reports
-================================================ ===============================
+``timing/*.ports.rpt``, by 0.2 ps at most        ``timing/*.setup.rpt``, ``*.hold.rpt``
+``inputs.txt``
+================================================ ======================================
 
 The top's parasitics were extracted again by the second revision's sign-off
 and differ only in the date in their header, and the pin order differs only
@@ -417,10 +430,11 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. The release run built both folders (top-handoff-3). ``inputs.txt``
-in each names the sign-off reports that it rests on: those of
-bank-signoff-11, cseq-signoff-7 and top-signoff-8 for the base revision, and
-of bank-eco-signoff-2, cseq-signoff-7 and top-eco-signoff-2 for the second.
+both. Both folders were built at commit 8825af5 on the release 1.1 build
+(top-handoff-4). ``inputs.txt`` in each names the sign-off reports that it
+rests on: those of bank-signoff-13, cseq-signoff-8 and top-signoff-10 for
+the base revision, and of bank-eco-signoff-4, cseq-signoff-8 and
+top-eco-signoff-3 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

@@ -421,3 +421,208 @@ tighter than the layout's.
 The timers' trace (``make handoff-trace``) covers ``rxd_ready`` alone and is
 not part of ``make handoff``. The other outputs' differences come from
 comparing the two timers' reports, not from a trace of each.
+
+Release 1.1
+-----------
+
+Release 1.1, ``make signoff`` on a clean checkout of commit 570444f, ended
+with ``make handoff`` as well. After the bank's hold budget on
+``ack_ready`` was lowered (commit 8825af5) the bank's sign-off of both
+revisions ran again on the same layout, and the folders were built again
+at that commit (top-handoff-4). They rest on bank-signoff-13, cseq-signoff-8
+and top-signoff-10 for the base revision and on bank-eco-signoff-4,
+cseq-signoff-8 and top-eco-signoff-3 for the second:
+
+::
+
+    lef_layout_compare: rsp_top rsp_top.lef against build/rsp_top/final.def agree: 503 pins (501 signal: 0 north,
+        197 east, 140 south, 164 west; 2 supply), 618 pin shapes, OBS closes the 9 routed layers
+        M1/M2/M3/M4/M5/M6/M7/M8/M9 and also LVTN/LVTP/RVTN/RVTP
+    model_port_timing: func at SS, 819 port checks, 0 better in the model by over 2.0 ps or constrained on one side only, 1 noted
+    model_port_timing: func at FF, 819 port checks, 0 better in the model by over 2.0 ps or constrained on one side only, 1 noted
+    handoff-base: 59 files in build/handoff/base
+    handoff-eco: 59 files in build/handoff/eco
+
+The lines are the same for both revisions, and all 36 handed-over SDC
+files passed their check. The method is the one above. The setup and hold
+reports of the two revisions are byte-identical, and the ports reports
+differ only in the hold slack of the banks' scan outputs (+43.3 ps in the
+base revision and +43.4 ps in the second at FF, +102.0 and +102.2 ps at
+SS). The bank's SDC now names another reference register in the second
+revision at all three corners. The top's reference registers are again the
+same in both modes and both revisions:
+
+====== ========== ==============================================================
+Corner Clock      Reference register (clock pin)
+====== ========== ==============================================================
+SS     core_clk   ``u_cpr_merge.u_merge.g_bank[3].u_skid.spare_data[41]``
+SS     fab_clk    ``u_regs.u_fabric.ahb_hrdata[1]``
+TT     core_clk   ``u_ingress.g_op[0].op_word[5]``
+TT     fab_clk    ``u_regs.u_fabric.ahb_hrdata[26]``
+FF     core_clk   ``u_cpr_merge.u_merge.last[1]``
+FF     fab_clk    ``u_regs.u_fabric.ahb_hrdata[9]``
+====== ========== ==============================================================
+
+What changed
+~~~~~~~~~~~~
+
+Three things moved the figures, all from the clock gating of release 1.1.
+
+* Clock gates. Most of the top's registers, those of the fabric slave
+  among them, now load through a clock gate with a small tree of its own
+  behind it, so a gated branch is deeper by the gate and its buffers. The
+  ``core_clk`` insertion at SS rose from 262.4 to 318.5 ps and the
+  ``fab_clk`` one from 68.9 to 133.5 ps.
+* Deeper trees. The gated partitions' own trees are deeper too, and the
+  top's tree is balanced against them, so the partitions' clock pins now
+  see ``core_clk`` later: 170.8 to 176.8 ps (banks) and 173.7 ps
+  (sequencer) at SS, against 146.1 to 148.1 and 162.6 ps, and 107.8 to
+  114.5 ps and 107.2 ps at FF, against 89.7 to 91.8 and 98.8 ps.
+* Port register spread. The ``core_clk`` port registers now sit up to
+  11.3 ps from the mean at SS and 14.0 ps at FF in top-signoff-10 (7.4 ps
+  at SS in top-signoff-8), and the reference registers at SS sit behind
+  gates. At SS the reference register's early and late arrivals are 293.2
+  and 343.8 ps, 50.6 ps apart (39.3 ps before), and at FF 177.9 and
+  204.7 ps, 26.8 ps apart (22.4 ps before), from the model check's
+  reference arrivals (``func.*.references.tsv``).
+
+The worst setup path of the block is now a port path. ``rxd_data[14]`` is
+launched at the reference register's late arrival and captured at
+``u_ingress.u_rxd_input.pin_data_q[14]``, whose clock arrives 40.3 ps
+earlier (303.5 ps), and it carries 114.5 ps of hold buffers, so it keeps
++35.5 ps. The worst hold paths are port paths as well, at the fast corner:
+``ahb_haddr[11]`` with +4.1 ps and ``post_data[25]`` with +5.9 ps. The hold
+margins of release 1.1 cover only the placement estimate's measured error
+(the release 1.1 record), so every hold slack is thinner.
+
+Worst path of each group, in ps:
+
+======= ====== ================= ========= =========================== =====================================
+Mode    Corner Check             Slack     From                        To
+======= ====== ================= ========= =========================== =====================================
+func    SS     setup, core_clk   +35.5     ``rxd_data[14]``            ``u_ingress.u_rxd_input.pin_data_q[14]``
+func    SS     setup, fab_clk    +608.1    ``ahb_hsel``                ``u_regs.u_fabric.down_wait[1]``
+func    SS     recovery          +170.0    ``core_rst_n``              ``u_east_rst_sync.stage2``
+func    FF     hold, core_clk    +5.9      ``post_data[25]``           ``u_ingress.u_post_input.pin_data_q[25]``
+func    FF     hold, fab_clk     +4.1      ``ahb_haddr[11]``           ``u_regs.u_fabric.access_addr[9]``
+func    FF     removal           +18.4     ``fab_rst_n``               ``u_regs.u_fabric.ahb_hresp``
+shift   SS     bounded delay     +1,167.3  ``core_rst_n``              ``cpl_tvalid``
+shift   FF     hold, core_clk    +5.9      ``post_data[25]``           ``u_ingress.u_post_input.pin_data_q[25]``
+======= ====== ================= ========= =========================== =====================================
+
+Between the top's own registers sign-off found +51.0 ps of setup at SS
+(``u_regs.u_core.count[163]`` to ``count[191]``) and +8.3 ps of hold at FF,
+a scan link from ``u_ack_merge.u_merge.u_out_skid.out_data[125]`` into
+``u_cpr_merge`` (top-signoff-10). These do not show in the hand-off's
+reports, which list three paths of each group. Flat timing read +35.6 ps of
+setup and +4.1 ps of hold on both revisions (``make own-checks`` and ``make
+own-checks-eco``).
+
+Ports of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of each group in the ``func`` mode, setup at SS from
+``func.SS.ports.rpt`` and hold at FF from ``func.FF.ports.rpt``, in ps:
+
+===================== ====== ========= ========= ========= =========
+Group                 Dir    Setup SS  Setup SS  Hold FF   Hold FF
+                             1.0.1     1.1       1.0.1     1.1
+===================== ====== ========= ========= ========= =========
+receive descriptors   in     +52.4     +35.5     +17.8     +7.7
+\                     out    +50.9     +51.0     +48.7     +37.7
+message posts         in     +248.8    +242.2    +22.5     +5.9
+\                     out    +180.4    +162.4    +74.7     +72.0
+ACKs                  in     +126.0    +107.1    +33.4     +26.4
+\                     out    +164.9    +131.3    +59.2     +33.3
+completions           in     +106.6    +116.3    +26.6     +22.4
+\                     out    +151.6    +121.9    +53.8     +36.9
+registers             in     +582.7    +608.1    +13.6     +4.1
+\                     out    +661.2    +645.6    +53.8     +47.1
+bus reset             in     +684.0    +657.6    +25.0     +18.4
+core reset            in     +300.9    +170.0
+scan, core_clk chains in     +146.7    +119.3    +23.3     +7.8
+\                     out    +118.5    +135.2    +43.2     +43.3
+scan, fab_clk chain   in     +744.0    +761.0    +51.0     +33.7
+\                     out    +705.3    +696.9    +95.9     +85.0
+===================== ====== ========= ========= ========= =========
+
+The ports reports of 1.1 also give each group's other side (hold at SS and
+setup at FF). In ``shift`` every functional port keeps more than 1.16 ns of
+setup slack at SS.
+
+Sign-off still reads the ``core_clk`` outputs better than the hand-off,
+now by more, because the reference register's early and late arrivals are
+further apart:
+
+===================== ====== ========= ========= ========= =========
+Group                 Dir    Setup SS  Setup SS  Hold FF   Hold FF
+                             hand-off  sign-off  hand-off  sign-off
+===================== ====== ========= ========= ========= =========
+receive descriptors   out    +51.0     +90.0     +37.7     +58.9
+message posts         out    +162.4    +201.2    +72.0     +93.2
+ACKs                  out    +131.3    +146.6    +33.3     +49.5
+completions           out    +121.9    +153.1    +36.9     +49.4
+scan, core_clk chains out    +135.2    +166.5    +43.3     +59.5
+===================== ====== ========= ========= ========= =========
+
+The sign-off figures are those of top-signoff-10 (``sta.tsv``), the same
+in top-eco-signoff-3. At the inputs the two timers agree within 0.2 ps. The
+``fab_clk`` ports agree within 0.2 ps too, but for the scan output of chain
+23, which sign-off reads 14.8 ps better in setup and 7.5 ps better in hold.
+
+Clocks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock arrival at the top's own registers, mean of early and late, in ps,
+the same in both modes and both revisions:
+
+====== ========== ========= ===== ===== =====
+Corner Clock      Registers Min   Mean  Max
+====== ========== ========= ===== ===== =====
+SS     core_clk   3,655     307.1 318.5 332.6
+SS     fab_clk    86        131.8 133.5 136.0
+FF     core_clk   3,655     181.9 191.3 205.2
+FF     fab_clk    86        70.5  72.8  74.5
+====== ========== ========= ===== ===== =====
+
+The budgets count from 318.6 ps (``core_clk``) and 133.5 ps (``fab_clk``)
+at SS and from 191.3 and 72.8 ps at FF, the mean arrivals at the reference
+registers.
+
+Models of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The abstract check agreed with the top's layout on both revisions, and the
+model check made 819 port checks at each corner (827 in 1.0.1) and noted
+only ``core_rst_n``. The models of 1.0.1 were pessimistic by up to 7.4 ps
+at four wide inputs. In 1.1 ``ack_ready`` agrees within 0.1 ps and the
+AHB-Lite inputs within 0.4 ps, and every port but ``core_rst_n`` agrees
+within 1.4 ps (``scan_in[22]``, setup at FF). The two revisions' compare
+reports are byte-identical. Largest differences, model minus layout, in ps:
+
+==================== === ===== ========= ============= ========= =============
+Group                Dir Ports Setup, SS Port          Hold, FF  Port
+==================== === ===== ========= ============= ========= =============
+receive descriptors  in  97    -0.7      rxd_data[27]  +0.5      rxd_data[27]
+\                    out 1     +0.7      rxd_ready     0.0       rxd_ready
+message posts        in  65    -0.2      post_data[25] -0.1      post_data[9]
+\                    out 1     +0.7      post_ready    0.0       post_ready
+ACKs                 in  1     0.0       ack_ready     0.0       ack_ready
+\                    out 129   -0.7      ack_data[43]  -0.3      ack_data[94]
+completions          in  1     0.0       cpl_tready    0.0       cpl_tready
+\                    out 66    +1.1      cpl_tvalid    -0.2      cpl_tdata[40]
+registers            in  52    -0.3      ahb_hwdata[7] -0.4      ahb_hready
+\                    out 34    -0.7      ahb_hrdata[1] +0.4      ahb_hrdata[11]
+resets               in  2     +288.8    core_rst_n    -0.4      fab_rst_n
+scan                 in  26    -1.0      scan_in[22]   +1.2      scan_in[22]
+\                    out 24    -0.8      scan_out[23]  -0.4      scan_out[7]
+==================== === ===== ========= ============= ========= =============
+
+The core reset's bound reads +170.1 ps in the layout and +458.9 ps on the
+model at SS, and +457.7 and +631.5 ps at FF, so a chip that times the block
+by its model gets 288.8 ps (SS) and 173.8 ps (FF) that the layout does not
+have, against 254.6 and 141.8 ps in 1.0.1.
+
+Not run in 1.1: ``make handoff-trace``, so the part of the outputs'
+difference that the shared clock path makes was not traced, reports at the
+typical corner, and the models in the ``shift`` mode.

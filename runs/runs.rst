@@ -134,6 +134,19 @@ top-route-15         rsp_top  gated: fill, delay cells, DRC        +37.5  0     
 top-route-16         rsp_top  gated: fill, scan_out[16] missed     -166.2 -166.2   -6.6   0        0     -     rsp_top_route
 top-signoff-9        rsp_top  make signoff, working tree, stopped  +41.1  0        +3.3   0        -     -     rsp_top_route
 top-route-17         rsp_top  gated: fill, 157 hold buffers        +69.2  0        -4.9   0        0     -     rsp_top_route
+bank-signoff-12      rsp_bank release 1.1: make signoff, PASS      +32.1  0        +2.3   0        0     -     release_1_1
+cseq-signoff-8       rsp_cseq release 1.1: make signoff, PASS      +55.7  0        +5.1   0        0     -     release_1_1
+top-signoff-10       rsp_top  release 1.1: make signoff, PASS      +35.5  0        +4.1   0        0     -     release_1_1
+bank-eco-signoff-3   rsp_bank release 1.1: second revision, PASS   +32.3  0        +2.3   0        0     -     release_1_1
+top-eco-signoff-3    rsp_top  release 1.1: second revision, PASS   +35.5  0        +4.1   0        0     -     release_1_1
+bank-signoff-13      rsp_bank release 1.1: ack_ready budget, PASS  +32.1  0        +2.3   0        0     -     release_1_1
+bank-eco-signoff-4   rsp_bank release 1.1: second revision, PASS   +32.3  0        +2.3   0        0     -     release_1_1
+top-handoff-4        rsp_top  release 1.1: hand-off, checked       +35.6  0        +4.1   -        -     -     handoff_timing
+bank-release-3       rsp_bank 1.1 bars, PASS                       +32.1  0        +2.3   0        0     -     release_1_1
+cseq-release-3       rsp_cseq 1.1 bars, PASS                       +55.7  0        +5.1   0        0     -     release_1_1
+top-release-3        rsp_top  1.1 bars, PASS                       +35.5  0        +4.1   0        0     -     release_1_1
+bank-eco-release-3   rsp_bank 1.1 bars, second revision, PASS      +32.3  0        +2.3   0        0     -     release_1_1
+top-eco-release-3    rsp_top  1.1 bars, second revision, PASS      +35.5  0        +4.1   0        0     -     release_1_1
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
