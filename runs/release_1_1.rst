@@ -120,3 +120,18 @@ The drop fell with the power.
 Not measured: glitch power (sign-off's activity comes from a run without
 cell delays), power at the slow and fast corners, and the second
 revision's idle power.
+
+Kept and not kept
+-----------------
+
+The outlines (4,934, 7,459 and 55,062 um²), the SRAMs' and partitions'
+places and the block's 501 pins are those of release 1.0.1, compared on
+the final DEFs and the abstracts of both builds. The partitions' own pins
+are not: the pin placer puts each group within its stretch of the edge by
+the netlist, and with the gated netlists 72 of the bank's 258 signal pins
+moved by 0.3 to 2.6 um and 62 of the sequencer's 140 by 1.3 um, each
+within its group's stretch. The top is routed to the new places. Placing
+each pin from a table of the release 1.0 places needs a rebuild of every
+level and was not done in this release. The bank's starting utilization is
+49.0% against 52% with its outline frozen, listed in ``tb/pending``.
+

@@ -117,6 +117,14 @@ logic's own figures are in the rows that leave the SRAMs out.
   equivalent to the RTL.
 * Open: the starting utilization of 52% and 54% does not hold with the
   outlines frozen: the gated partitions start at 49.0% and 53.0%.
+* Open: the outlines, the SRAM and partition places and the block's own
+  501 pins are those of release 1.0.1, but the partitions' pins are not:
+  the pin placer puts each group within its stretch of the edge by the
+  netlist, and with the gated netlists 72 of the bank's 258 signal pins
+  moved along its edge by 0.3 to 2.6 um and 62 of the sequencer's 140 by
+  1.3 um. The top was routed to the new places, so nothing is open at the
+  pins, but a fix that places each pin from a table of the release 1.0
+  places needs a rebuild of every level and was not made in this release.
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
