@@ -363,10 +363,13 @@ if {!$supply_faults} {
 # every scan enable pin fed from the scan_en port through buffers
 set flops {}
 set plain {}
+set gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend flops [$inst getName]
+    } elseif {[string match ICG* $master]} {
+        lappend gates [$inst getName]
     } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend plain "[$inst getName] ($master)"
     }
@@ -495,13 +498,19 @@ if {$inverted} {
     fail "$inverted scan enable pins get $scan_enable inverted"
     incr scan_faults
 }
-set unreached [expr {[llength $flops] - [dict size $reached]}]
+set unreached [llength [lmap flop $flops {if {[dict exists $reached $flop]} continue; set flop}]]
 if {$unreached} {
     fail "$unreached scan enable pins not fed from $scan_enable"
     incr scan_faults
 }
+# every clock gate opens in shift, with scan_en as its test enable
+set closed [lmap gate $gates {if {[dict exists $reached $gate]} continue; set gate}]
+if {[llength $closed]} {
+    fail "[llength $closed] clock gates whose test enable is not $scan_enable, such as [lindex $closed 0]"
+    incr scan_faults
+}
 if {!$scan_faults} {
-    pass "scan: [llength $flops] flops in $scan_chains chains of $lengths, scan enable to every flop"
+    pass "scan: [llength $flops] flops in $scan_chains chains of $lengths, scan enable to every flop and to the test enable of [llength $gates] clock gates"
 }
 
 if {$failures} {
