@@ -71,6 +71,15 @@ bank 2,432 of the 2,484 flops sit behind its 46 gates and in the sequencer
 cycles, the share of descriptors that it takes, and its FIFO entries in
 none, since the workload never stalls the ACK port.
 
+The gates stand by their flops. Measured on the final DEFs, the register
+gates of the bank (36) and the sequencer (33) sit 1.1 and 1.2 um from the
+centre of their flops at the median and 3.3 um at most. At the top the
+median is 1.2 um, but the gates of three of the merges' skid words stand
+18 to 78 um from the centre of their flops, because each word's bits sit
+along the channel by the pins that they come from, up to 148 um from the
+gate; the tree below each gate reaches them. The SRAM gates stand beside
+their pins. Sign-off's timing covers each gate's enable and its clock.
+
 Cells and hold buffers
 ----------------------
 
