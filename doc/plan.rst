@@ -486,48 +486,50 @@ write enable, a RAM's chip enable). The SRAM ignores an edge without its
 enable, so it behaves as before at its pins, but its view charges every
 clock edge, 1.345 pJ a pin, which was most of the block's power.
 
-The tables give the groups of each level, with flop counts per instance.
-``make gate-shares`` gives each gate's flops and the share of the sign-off
-workload in which its enable is high, from sign-off's activity; the power
-record lists them.
+The tables give the groups of each level, with flop counts per instance
+and the share of clock edges in which the group loads at the sign-off
+workload, from ``make gate-shares`` on sign-off's activity of the release
+1.1 netlists (bank-signoff-13, cseq-signoff-8, top-signoff-10). The
+workload sends a descriptor in nearly every cycle, spread over the four
+banks, and few posts and completions (about one cycle in 75).
 
 Bank (46 gates, 2,432 of 2,484 flops behind a gate):
 
-====================================== ======== ==========================================================
-Group                                  Flops    Enable
-====================================== ======== ==========================================================
-register file read clock, 5 SRAMs      SRAM pin the port's read enable
-register file write clock, 5 SRAMs     SRAM pin the port's write enable
-queue input word ``in_data``           58       a valid op at the pin (``op_valid``)
-queue entries, a gate each of 12       58       the entry holds an op after the edge that moves or arrives
-queue fill marks ``filled``            12       the fill changes, or reset
-issue word ``r_data`` and row compares 65       an op issues
-issue ``row_valid``                    64       a post in R, or reset
-context M word and flags               73       an op in R
-context W word, W2 word                70, 64   the op writes its context (M, W)
-lane M word, hit and row, 4 lanes      72       an op of this lane in R, or a post
-lane W word, 4 lanes                   64       the lane wrote at this edge
-check M data                           58       an op in R
-ACK and report FIFO output words       124, 58  a push straight out or a refill
-ACK and report FIFO entries, 3 each    124, 58  a push stored in that entry
-====================================== ======== ==========================================================
+====================================== ======== ========================================================== =====================
+Group                                  Flops    Enable                                                     Loads
+====================================== ======== ========================================================== =====================
+register file read clock, 5 SRAMs      SRAM pin the port's read enable                                     2 to 12%, context 26%
+register file write clock, 5 SRAMs     SRAM pin the port's write enable                                    3 to 12%, context 25%
+queue input word ``in_data``           58       a valid op at the pin (``op_valid``)                       26%
+queue entries, a gate each of 12       58       the entry holds an op after the edge that moves or arrives 0%
+queue fill marks ``filled``            12       the fill changes, or reset                                 0%
+issue word ``r_data`` and row compares 65       an op issues                                               26%
+issue ``row_valid``                    64       a post in R, or reset                                      0.4%
+context M word and flags               73       an op in R                                                 26%
+context W word, W2 word                70, 64   the op writes its context (M, W)                           25%
+lane M word, hit and row, 4 lanes      72       an op of this lane in R, or a post                         3 to 12%
+lane W word, 4 lanes                   64       the lane wrote at this edge                                3 to 12%
+check M data                           58       an op in R                                                 26%
+ACK and report FIFO output words       124, 58  a push straight out or a refill                            26%, 0.3%
+ACK and report FIFO entries, 3 each    124, 58  a push stored in that entry                                0%
+====================================== ======== ========================================================== =====================
 
 Sequencer (37 gates, 1,766 of 1,805 flops):
 
-=============================== ======== =======================================
-Group                           Flops    Enable
-=============================== ======== =======================================
-record RAM clock, 4 SRAMs       SRAM pin the RAM's chip enable
-input skid words                60, 60   a new beat for each word, or reset
-lane hold record, 4 lanes       60       a record enters the holding register
-lane set row, 4 lanes           8        the lane's SRAM is written
-flags, 16 blocks of 16 rows     64       reset, or a set or clear in the block
-flag stage                      76       a row fetch
-release column and read row     10       a record is released, or reset
-release row, next and fetch row 24       the pointer leaves its row, or reset
-output record                   60       a record moves into the output register
-output store entries, 3         60       a record arrives for that entry
-=============================== ======== =======================================
+=============================== ======== ======================================= =========
+Group                           Flops    Enable                                  Loads
+=============================== ======== ======================================= =========
+record RAM clock, 4 SRAMs       SRAM pin the RAM's chip enable                   0.7%
+input skid words                60, 60   a new beat for each word, or reset      1.3%
+lane hold record, 4 lanes       60       a record enters the holding register    0%
+lane set row, 4 lanes           8        the lane's SRAM is written              0.3%
+flags, 16 blocks of 16 rows     64       reset, or a set or clear in the block   0 to 0.3%
+flag stage                      76       a row fetch                             0.3%
+release column and read row     10       a record is released, or reset          1.3%
+release row, next and fetch row 24       the pointer leaves its row, or reset    0.4%
+output record                   60       a record moves into the output register 1.3%
+output store entries, 3         60       a record arrives for that entry         0 to 1.3%
+=============================== ======== ======================================= =========
 
 Each flag keeps its own set and clear terms, since the flags of a block do
 not load together. The block's gate stops their clock while no row of the
@@ -543,27 +545,27 @@ power, so mutants of that kind survive (``tb/pending``); the power figure
 in ``runs/signoff.csv``, which sign-off's record check holds within 2%,
 shows a gate that lost its effect.
 
-Top's own logic (57 gates, 3,258 of 3,757 flops in synthesis):
+Top's own logic (57 gates, 3,242 of 3,741 flops):
 
-====================================== ============= ==================================
-Group                                  Flops         Enable
-====================================== ============= ==================================
-skid data words, 12 buffers            2 x 58 to 126 a new beat for each word, or reset
-ingress input buffers' words           58, 49        a new head word, every beat
-ingress check stage                    51            a post enters it
-next CSN and set slot                  18            a post is accepted, or reset
-outstanding CSNs, reserved, open slots 11, 11, 9     their events, or reset
-last post slot, slot clear             8, 8          a post beat, a slot clear
-parked post word, 4 banks              58            that bank's post is accepted
-op word to each of 4 banks             58            an op goes to that bank
-report merge's slot clear              8             a report wins the merge
-request words (``core_clk``)           19            a request is seen while idle
-read data (``core_clk``)               32            the access is carried out
-event counters, 8, a gate each         32            its event, its clear, or reset
-AHB address phase (``fab_clk``)        14            a transfer in its address phase
-request words (``fab_clk``)            19            a request starts
-``ahb_hrdata`` (``fab_clk``)           32            the access ends OKAY
-====================================== ============= ==================================
+====================================== ============= ================================== ======================
+Group                                  Flops         Enable                             Loads
+====================================== ============= ================================== ======================
+skid data words, 12 buffers            2 x 58 to 126 a new beat for each word, or reset 0.4 to 99%
+ingress input buffers' words           58, 49        a new head word, every beat        99% (rxd), 1.3% (post)
+ingress check stage                    51            a post enters it                   1.3%
+next CSN and set slot                  18            a post is accepted, or reset       1.3%
+outstanding CSNs, reserved, open slots 11, 11, 9     their events, or reset             2.6%
+last post slot, slot clear             8, 8          a post beat, a slot clear          1.3%
+parked post word, 4 banks              58            that bank's post is accepted       0.3%
+op word to each of 4 banks             58            an op goes to that bank            24 to 26%
+report merge's slot clear              8             a report wins the merge            1.3%
+request words (``core_clk``)           19            a request is seen while idle       0%
+read data (``core_clk``)               32            the access is carried out          0%
+event counters, 8, a gate each         32            its event, its clear, or reset     0 to 99%
+AHB address phase (``fab_clk``)        14            a transfer in its address phase    0.1%
+request words (``fab_clk``)            19            a request starts                   0.1%
+``ahb_hrdata`` (``fab_clk``)           32            the access ends OKAY               0.1%
+====================================== ============= ================================== ======================
 
 The 256 open-slot flags stay on the free clock: each bit loads alone, and a
 gate shared by several bits would still need a hold term in every bit. With

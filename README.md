@@ -62,7 +62,7 @@ What changed since release 1.0.1, and why:
   clock pin has a gate opened by its port's enable: 46 gates in the bank,
   37 in the sequencer, 57 at the top, with 97.9%, 97.8% and 87% of the
   flops behind them. The specification's section Clock gating lists the
-  groups, and the power record their enables' shares of the workload.
+  groups with the share of the workload's clock edges in which each loads.
   This is the RTL's third change since its freeze; the testbench did not
   change.
 * Hold buffers (DR-31). Counted by endpoint class, they fell from 1,420 to
@@ -83,7 +83,7 @@ What changed since release 1.0.1, and why:
 | block power at the workload (sign-off) | 220.9 mW | 65.9 mW |
 | bank, sequencer, top's own cells, at the workload | 46.4, 24.5, 10.9 mW | 12.9, 8.2, 6.2 mW |
 | block power at idle (`make idle-power`) | 212.4 mW | 43.9 mW |
-| logic at idle: clock network, registers, gates (SRAMs left out) | 30.1 mW | 3.6 mW |
+| logic at idle: clock network, registers, combinational (SRAMs left out) | 30.1 mW | 3.6 mW |
 | bank, sequencer, top, logic at idle | 4.7, 3.7, 7.5 mW | 0.35, 0.33, 1.9 mW |
 | SRAMs at idle, Liberty part (fixed part 37.2 mW in both) | 145.1 mW | 3.1 mW (leakage) |
 | clock gates: bank, sequencer, top | none | 46, 37, 57 |
