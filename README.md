@@ -210,6 +210,9 @@ project's own checks fail on their bad inputs.
 | `make prove-reset-bypass` | proves the reset synchronizer equal to its copy with `test_off` held at 1 (part of `make ci`) |
 | `make own-checks-eco` | the project's own checks on the second revision |
 | `make power` | power by group of every level and the block: at the workload from sign-off's tables (`make power-workload`), at idle from a simulation of the final netlists (`make idle-power`), and at the workload again in the project's own power session (`make power-crosscheck`); `BUILD=` names the build whose sign-off runs it reads |
+| `make gate-shares` | each level's clock gates with their flops and the share of the sign-off workload in which each enable is high |
+| `make hold-buffers` | each partition's hold buffers by the class of endpoint that they serve (`HOLD_STAGE=` names the stage, by default the final one) |
+| `make clock-arrivals-LEVEL` | a partition stage's clock arrivals by sink class (gated and free registers, SRAM pins, gates) at each corner |
 | `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results, with the SDC, abstract and timing model checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -230,11 +233,11 @@ which also holds their command lines. `make model` needs the Debian package
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the two SRAMs with their LEF pin names |
-| `tb/` | self-checking top-level testbench and reference model |
+| `tb/` | self-checking top-level testbench and reference model (locked), the idle bench for power, and the list of open items (`tb/pending`) |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: a library, the stages (the ECO stage among them), and setup, floorplan, clock and ECO files per block |
-| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions and locked limits |
 | `eco/` | the second revision's RTL patch, which make applies to a copy of the RTL |
 | `scripts/` | the project's own checks |
 | `tests/` | testbenches of the own checks, and bad inputs in `tests/cases/` |
