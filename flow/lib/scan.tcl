@@ -346,17 +346,11 @@ proc leaf_walk {band} {
     return $order
 }
 
-# The flop whose output the scan output buffer of a port takes
+# The flop that drives a scan output port, found back from the port
+# through the buffers and inverters of the first stitching and of repair,
+# which may have replaced the scan output buffer
 proc scan_output_driver {output} {
-    if {![regexp {\[([0-9]+)\]$} $output -> index]} {
-        error "scan output $output has no index"
-    }
-    set buffer [[ord::get_db_block] findInst "scan_out_buffer_$index"]
-    if {$buffer eq "NULL"} {
-        error "no scan output buffer for $output"
-    }
-    # through the buffers and inverters that repair may have put in between
-    set net [[$buffer findITerm A] getNet]
+    set net [port_net $output]
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -365,7 +359,7 @@ proc scan_output_driver {output} {
             }
         }
         if {$driver eq ""} {
-            error "the scan output buffer of $output has no driver"
+            error "scan output $output has no driver"
         }
         if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             return $driver
