@@ -48,7 +48,7 @@ RULES = [
     ("timing buffers", r"^(rebuffer|split)\d+$", r"^(BUF|INV|CKINV)", "timing-driven placement and repair_timing"),
     ("logic rebuilt by repair", r"^remap\d+$", None, "repair_timing, logic rebuilt"),
     ("hold buffers", r"^hold\d+$", r"^(BUF|DLY|HB)", "repair_timing -hold"),
-    ("SRAM hold buffers", r"^sram_hold\d+$", r"^BUF", "clock stage, SRAM input hold rounds"),
+    ("SRAM hold buffers", r"^sram_hold\d+$", r"^(BUF|HB)", "clock stage, SRAM input hold rounds, some resized to delay cells"),
     ("logic", r"^_\d+_$", None, "synthesis, unnamed cells"),
     ("logic", r"\$_", None, "synthesis, registers under their RTL names"),
     ("logic", r"^u_\w+(\.\w+)+$", None, "kit cells instanced in the RTL"),
