@@ -82,9 +82,10 @@ endef
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 stage_inputs = $(FLOW_LIB) flow/stages/$(1).tcl flow/$(2)/setup.tcl $(wildcard flow/$(2)/$(1).tcl) \
+	$(if $(filter floorplan,$(1)),$(wildcard flow/$(2)/pins.csv)) \
 	constraints/$(2).func.sdc
 
-.PHONY: all synth floorplan place clock route final partition-views ci-flow equiv check-floorplan vt-share images \
+.PHONY: pin-tables all synth floorplan place clock route final partition-views ci-flow equiv check-floorplan vt-share images \
 	test-checks signoff-early tool-versions clean FORCE
 FORCE:
 
@@ -254,6 +255,16 @@ test-checks: $(BUILD)/rsp_bank/synth.v
 
 # a script of one's own in a level's layout environment, for reports:
 # make tcl-rsp_bank SCRIPT=FILE
+# Pin tables of the partitions, committed beside their settings: make
+# pin-tables after a change to the ports or the pin groups
+pin-tables: $(foreach l,$(PARTITIONS),pin-table-$(l))
+
+pin-table-%: $(BUILD)/%/synth.v
+	@mkdir -p $(BUILD)/$*/logs
+	@$(call level_env,$*) PIN_TABLE=flow/$*/pins.csv \
+		$(call run_stage,flow/stages/pin_table.tcl,$(BUILD)/$*/logs/pin_table.log)
+	@tail -1 $(BUILD)/$*/logs/pin_table.log
+
 tcl-%:
 	@$(call level_env,$*) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT)
 

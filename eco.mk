@@ -112,7 +112,8 @@ own-checks-eco: $(ECO_SOURCE)/rtl.key
 	@ln -s $(abspath $(BUILD)/signoff/rsp_top_eco) $(ECO_FLAT_SOURCE)/rsp_top
 	@$(MAKE) --no-print-directory own-checks OWN=$(ECO_OWN) NETLIST_rsp_bank=$(ECO_BANK)/final.v \
 		CHECK_RTL_TOP="$(ECO_RTL_rsp_top)" CHECK_PARTITION_RTL="$(ECO_PARTITION_RTL)" \
-		FLAT_SOURCE=$(ECO_FLAT_SOURCE) BENCH_PLUSARGS=+eco
+		FLAT_SOURCE=$(ECO_FLAT_SOURCE) BENCH_PLUSARGS=+eco \
+		PIN_LAYOUT_rsp_bank=$(ECO_BANK) PIN_TOP_LAYOUT=$(ECO)/rsp_top/final.def
 
 # picture of the ECO's new cells in the bank
 runs/rsp_bank_eco.png: $(ECO_BANK)/final.odb flow/stages/eco_image.tcl

@@ -33,11 +33,26 @@ top_layout = $(firstword $(wildcard $(BUILD)/rsp_top/final.def $(BUILD)/rsp_top/
 	$(BUILD)/rsp_top/global_place.def $(BUILD)/rsp_top/floorplan.def))
 
 .PHONY: bench-probes own-checks scan-shift xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing flat-timing-placed \
-	bench-figures targets test-own-checks prove-reset-bypass gate-shares hold-buffers
+	bench-figures targets test-own-checks prove-reset-bypass gate-shares hold-buffers check-pins
 
 # The target table reads the flat timing report, so it comes last.
-own-checks: scan-shift xcheck flat-timing
+own-checks: scan-shift xcheck flat-timing check-pins
 	@$(MAKE) --no-print-directory targets
+
+# partition pins against their tables: each partition's layout and
+# abstract, and the top that places them
+PIN_LAYOUT_rsp_bank = $(BUILD)/rsp_bank
+PIN_LAYOUT_rsp_cseq = $(BUILD)/rsp_cseq
+PIN_TOP_LAYOUT = $(BUILD)/rsp_top/final.def
+
+check-pins:
+	@mkdir -p $(OWN)
+	@for level in $(PARTITIONS); do \
+		case $$level in rsp_bank) layout=$(PIN_LAYOUT_rsp_bank);; rsp_cseq) layout=$(PIN_LAYOUT_rsp_cseq);; esac; \
+		python3 scripts/check_pins.py --table flow/$$level/pins.csv --macro $$level --def $$layout/final.def \
+			--lef $$layout/views/$$level.lef --top-def $(PIN_TOP_LAYOUT) > $(OWN)/pins.$$level.txt; \
+		status=$$?; tail -1 $(OWN)/pins.$$level.txt; [ $$status -eq 0 ] || exit $$status; \
+	done
 
 # scan shift
 # $(call scan_shift,LEVEL,OUT,NETLIST,PARTITIONS), PARTITIONS as MODULE=NETLIST
@@ -199,7 +214,7 @@ gate-shares-%:
 TEST_OWN = $(OWN)/tests
 expect_status = ( $(2) ); status=$$?; [ $$status -eq $(1) ] || { echo "exit $$status, expected $(1)"; exit 1; }
 
-test-own-checks:
+test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@rm -rf $(TEST_OWN) && mkdir -p $(TEST_OWN)
 	@echo "scan shift, a chain cut after its first flop"
 	@$(call expect_status,1,$(call scan_shift,scan_case,$(TEST_OWN)/scan_cut,tests/cases/scan_broken_chain.v))
@@ -237,6 +252,18 @@ test-own-checks:
 	@$(call expect_status,1,python3 scripts/power_sources.py tests/cases/power_sources.toml tests/cases/power_sources_stale.toml)
 	@echo "power sources, a floorplan fragment without sources"
 	@$(call expect_status,2,python3 scripts/power_sources.py tests/cases/power_sources_stale.toml tests/cases/power_sources_stale.toml)
+	@echo "partition pins, a table with one pin moved by a track"
+	@awk -F, 'BEGIN {OFS = ","} $$1 == "op_data[5]" {$$4 += 1; $$5 = sprintf("%.3f", $$5 + 0.048)} {print}' \
+		flow/rsp_bank/pins.csv > $(TEST_OWN)/pins_moved.csv
+	@$(call expect_status,1,python3 scripts/check_pins.py --table $(TEST_OWN)/pins_moved.csv --macro rsp_bank \
+		--def $(BUILD)/rsp_bank/floorplan.def > $(TEST_OWN)/pins_moved.txt)
+	@grep -q "FAIL .*pin op_data\[5\] on the bottom edge" $(TEST_OWN)/pins_moved.txt || { echo "check_pins: no moved op_data[5]"; exit 1; }
+	@echo "partition pins, the same table against its layout"
+	@$(call expect_status,0,python3 scripts/check_pins.py --table flow/rsp_bank/pins.csv --macro rsp_bank \
+		--def $(BUILD)/rsp_bank/floorplan.def > $(TEST_OWN)/pins_same.txt)
+	@echo "partition pins, no table"
+	@$(call expect_status,2,python3 scripts/check_pins.py --table tests/cases/no_such_table.csv --macro rsp_bank \
+		--def $(BUILD)/rsp_bank/floorplan.def)
 	@echo "pin order, a pin inside the die"
 	@$(call expect_status,1,python3 scripts/pin_order.py tests/cases/pin_order_off_edge.def)
 	@echo "pin order, no DEF"

@@ -35,10 +35,9 @@ proc cell_area {} {
 
 # Core outline for a utilization (cells and macros over the core), in whole
 # sites and rows: square, unless the core must be wider, as for a row of
-# macros, and then as tall as the area needs. A frozen outline gives its
-# sites and rows instead, and the utilization follows from them. The die
-# adds the margin on every side, and the platform's tracks follow.
-proc size_core {site_name utilization min_width margin {frozen {}}} {
+# macros, and then as tall as the area needs. The die adds the margin on
+# every side, and the platform's tracks follow.
+proc size_core {site_name utilization min_width margin} {
     lassign [cell_area] std macro
     set area [expr {($std + $macro) / $utilization}]
     set site ""
@@ -52,9 +51,6 @@ proc size_core {site_name utilization min_width margin {frozen {}}} {
     set width [expr {max(sqrt($area), $min_width)}]
     set sites [expr {int(ceil($width / $site_width))}]
     set rows [expr {round($area / ($sites * $site_width) / $row_height)}]
-    if {[llength $frozen]} {
-        lassign $frozen sites rows
-    }
     puts [format "core: cells %.1f um2, macros %.1f um2, %d sites by %d rows (%.2f x %.2f um), utilization %.1f%%" \
         $std $macro $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
         [expr {100.0 * ($std + $macro) / ($sites * $site_width * $rows * $row_height)}]]
@@ -208,33 +204,38 @@ proc compare_rows {first second} {
     expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}
 }
 
-# Pins of one edge, in groups along it, on the given horizontal and vertical
-# layers and at least spacing tracks apart. Each group is {from to
-# patterns}, from and to as shares of the edge, which keeps the corners
-# free.
-proc place_edge_pins {edge layers groups corner spacing} {
+# Pins from the partition's pin table (pin, edge, layer, track, offset),
+# each centred at its offset along the edge. Every signal port must have a
+# row, since the top routes to these places.
+proc place_table_pins {table size} {
     set die [[ord::get_db_block] getDieArea]
-    if {$edge in {top bottom}} {
-        set length [microns [$die dx]]
-    } else {
-        set length [microns [$die dy]]
-    }
-    foreach group $groups {
-        lassign $group from to patterns
-        set ports {}
-        foreach pattern $patterns {
-            set matched [get_ports $pattern]
-            if {![llength $matched]} {
-                error "pin group $pattern matches no port"
-            }
-            lappend ports {*}[lsort -dictionary [lmap port $matched {get_full_name $port}]]
+    set file [open $table]
+    set rows [split [read $file] \n]
+    close $file
+    set placed 0
+    foreach line $rows {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match pin,* $line]} continue
+        lassign [split $line ,] pin edge layer track offset
+        if {[llength [get_ports -quiet $pin]] != 1} {
+            error "pin table $table: no port $pin"
         }
-        set begin [expr {max($from * $length, $corner)}]
-        set end [expr {min($to * $length, $length - $corner)}]
-        set_io_pin_constraint -region $edge:$begin-$end -pin_names $ports -group -order
+        switch $edge {
+            bottom {set location [list $offset 0]}
+            top {set location [list $offset [microns [$die yMax]]]}
+            left {set location [list 0 $offset]}
+            right {set location [list [microns [$die xMax]] $offset]}
+            default {error "pin table $table: edge $edge of $pin"}
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr placed
     }
-    lassign $layers horizontal vertical
-    place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance $spacing -min_distance_in_tracks
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            error "port [$bterm getName] has no row in the pin table $table"
+        }
+    }
+    puts "pins placed from $table: $placed"
 }
 
 # The tie cells that hold SRAM inputs (the write masks) stand in the

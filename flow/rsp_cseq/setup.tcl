@@ -4,10 +4,6 @@
 set site asap7sc7p5t
 set core_utilization 0.54
 set core_margin 0.54
-
-# The outline is frozen at release 1.0's, whose core held the cells of the
-# ungated design at the starting utilization: sites and rows of the core.
-set frozen_core {1720 290}
 set signal_layers M2-M6
 set clock_layers M2-M6
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -24,7 +20,8 @@ set row_clearance 1.0
 set macro_orientations R0
 
 # Pins, in groups along one edge, each group in a stretch given as shares
-# of the edge from its west or south end
+# of the edge from its west or south end. The pin table is generated from
+# these groups (make pin-tables) and the floorplan places the pins from it.
 set pin_edge bottom
 set pin_layers {M4 M5}
 set pin_groups {
@@ -34,6 +31,7 @@ set pin_groups {
 }
 set pin_corner 2.0
 set pin_spacing 3
+set pin_size {0.024 0.084}
 
 # power grid: M6 straps, the M5 straps that take the rails down, and those
 # over the SRAMs
