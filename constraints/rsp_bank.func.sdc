@@ -33,7 +33,7 @@ set core_mean [at_mean_arrival core_clk]
 
 # op interface
 set_input_delay {*}$core_mean -max 500 [get_ports {op_valid op_data[*]}]
-set_input_delay {*}$core_mean -min 30 [get_ports {op_valid op_data[*]}]
+set_input_delay {*}$core_mean -min 15 [get_ports {op_valid op_data[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports op_credit]
 set_output_delay {*}$core_mean -min 0 [get_ports op_credit]
 
@@ -47,7 +47,7 @@ set_input_delay {*}$core_mean -min 80 [get_ports ack_ready]
 set_output_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {cpr_valid cpr_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports cpr_ready]
-set_input_delay {*}$core_mean -min 85 [get_ports cpr_ready]
+set_input_delay {*}$core_mean -min 100 [get_ports cpr_ready]
 
 # Reset, synchronized in the top and registered again here. In shift the
 # top's synchronizer passes its pin straight through, so the reset keeps
@@ -57,6 +57,8 @@ set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 
 # scan chains, which pass data only in shift
 set_input_delay {*}$core_mean -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_mean -min 0 [get_ports {scan_in[*]}]
+# The top's scan pins under banks 2 and 3 reach them a few ps ahead of
+# their registers' mean clock, so this budget is below zero.
+set_input_delay {*}$core_mean -min -15 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]

@@ -33,7 +33,7 @@ set core_mean [at_mean_arrival core_clk]
 
 # completion reports from the top's merge
 set_input_delay {*}$core_mean -max 500 [get_ports {cpr_valid cpr_data[*]}]
-set_input_delay {*}$core_mean -min 20 [get_ports {cpr_valid cpr_data[*]}]
+set_input_delay {*}$core_mean -min 15 [get_ports {cpr_valid cpr_data[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports cpr_ready]
 set_output_delay {*}$core_mean -min 0 [get_ports cpr_ready]
 
@@ -41,7 +41,7 @@ set_output_delay {*}$core_mean -min 0 [get_ports cpr_ready]
 set_output_delay {*}$core_mean -max 500 [get_ports {rel_valid rel_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {rel_valid rel_data[*]}]
 set_input_delay {*}$core_mean -max 500 [get_ports rel_ready]
-set_input_delay {*}$core_mean -min 40 [get_ports rel_ready]
+set_input_delay {*}$core_mean -min 75 [get_ports rel_ready]
 
 # Reset, synchronized in the top and registered again here. In shift the
 # top's synchronizer passes its pin straight through, so the reset keeps
@@ -51,6 +51,6 @@ set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 
 # scan chains, which pass data only in shift
 set_input_delay {*}$core_mean -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_mean -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_mean -min 10 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]

@@ -13,12 +13,12 @@ model = ["macros/fakeregfile_64x64.sv"]
 # Every partition port is registered next to its pin, so the partition keeps
 # 40% of the period for its side and leaves 60% to the channel and the far
 # end, in both modes. The inputs' hold budgets come from the top's layout,
-# the largest being 85 ps, within 11% of the functional period.
+# the largest being 100 ps, within 13% of the functional period.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-input_pct = [11, 60]
+input_pct = [13, 60]
 output_pct = [0, 60]
 
 [[mode]]
