@@ -237,6 +237,35 @@ def aspect(top_def):
     return measure
 
 
+# The top's white space: the core less the partitions, the channels (the
+# floorplan's placement blockages) and the top's own cells, fill left out.
+def white_space(top_def, sizes, sites, blocks):
+    def measure():
+        run = run_of(top_def)
+        layout = read_def(top_def)
+        text = Path(top_def).read_text(errors="replace")
+        scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+        section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+        if not section:
+            raise ValueError("no channel blockages")
+        channel = sum((int(x1) - int(x0)) * (int(y1) - int(y0)) / scale ** 2 for x0, y0, x1, y1 in
+                      re.findall(r"PLACEMENT .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)))
+        partitions = own = 0.0
+        for master, place in layout["components"].values():
+            if master not in sizes:
+                raise ValueError(f"no LEF size for {master}")
+            area = sizes[master][0] * sizes[master][1]
+            if master in blocks:
+                partitions += area
+            elif not master.startswith("FILLER"):
+                own += area
+        core = core_area(layout, sizes, sites, blocks)
+        left = core - partitions - channel - own
+        return (f"{left:.0f} um2 of {core:.0f} um2 core ({100 * left / core:.1f}%); partitions {partitions:.0f}, "
+                f"channels {channel:.0f}, own cells {own:.0f} um2"), True, run
+    return measure
+
+
 def read_clocks(path):
     clocks = {}
     for line in Path(path).read_text().splitlines():
@@ -352,6 +381,8 @@ def main():
         table.add("channel width", "rsp_top", f"at most {CHANNEL_MAX_UM:.0f} um", unmeasured(problem), args.top_def)
     table.add("aspect ratio", "rsp_top", f"about {ASPECT_RATIO}:1 (within {ASPECT_TOLERANCE})", aspect(args.top_def),
               args.top_def)
+
+    table.add("white space", "rsp_top", "recorded", white_space(args.top_def, sizes, sites, blocks), args.top_def)
 
     runs = bench_runs(args.bench)
     for test, (path, verdict, figures) in runs.items():
