@@ -55,3 +55,15 @@ signoff: final top-final eco eco-changes eco-views eco-top-gds eco-designs
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The release run's target tables of both revisions, copied into runs/:
+# make release-records RELEASE_BUILD=FOLDER, the build folder of the clean
+# checkout that ran make signoff
+.PHONY: release-records
+release-records:
+	@test -n "$(RELEASE_BUILD)" || { echo "release-records: RELEASE_BUILD is not set"; exit 2; }
+	@for table in own-checks/targets.rst own-checks-eco/targets.rst; do \
+		test -f $(RELEASE_BUILD)/$$table || { echo "release-records: no $(RELEASE_BUILD)/$$table"; exit 2; }; \
+	done
+	cp $(RELEASE_BUILD)/own-checks/targets.rst runs/targets.rst
+	cp $(RELEASE_BUILD)/own-checks-eco/targets.rst runs/targets_eco.rst

@@ -168,6 +168,7 @@ bench-probes:
 # targets
 BENCH_FIGURE_TESTS := workload one_message latency
 TARGETS_TABLE ?= $(OWN)/targets.rst
+TARGETS_RUN ?= the build of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain 2>/dev/null), with uncommitted changes)
 
 bench-figures:
 	@rm -rf $(OWN)/bench && mkdir -p $(OWN)/bench
@@ -184,7 +185,7 @@ targets: bench-figures
 			$(LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)) \
 		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
 		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE) \
-		--pending tb/pending
+		--run "$(TARGETS_RUN)" --pending tb/pending
 
 # Sign-off keeps the mutant with scan_mode stuck at 0 in the reset
 # synchronizer's test_off as a survivor. This proof reads the bypass cell's
