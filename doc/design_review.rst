@@ -446,6 +446,51 @@ that covers the finding. Results are kept in the runs table, not here.
        hold buffers are counted the same way.
      - ``make hold-buffers`` and flat timing in both modes in the release
        run (the partition clock-tree record).
+   * - DR-32
+     - The bank no longer started at the requirements' 52%. Release 1.1
+       kept release 1.0's outlines (240 and 290 rows) while clock gating
+       took the hold muxes out of the netlists, so the bank started at
+       49.0% and the sequencer at 53.0%, on the edge of the one-point
+       tolerance, and the block stood 5 um taller and 9 um wider than the
+       partitions need.
+     - high
+     - The floorplan sizes each partition's core again from its netlist's
+       cell and macro area at 52% and 54% (226 and 285 rows, the SRAM row
+       setting the width as before), with the SRAM row, strips, track
+       alignment and halos unchanged. The top's outline follows from the
+       new abstracts at 1.70:1 with 11.88 um and 11.50 um channels
+       (297.108 x 174.96 um), its bumps and the partitions' hold budgets
+       are derived again, and the block's pin groups move with its edges
+       (the integration notes).
+     - The target table (starting utilization 52.0% and 54.0%, aspect
+       ratio, channels, the top's white space) and sign-off's die-area
+       goals in the release 1.2 run (the release 1.2 record).
+   * - DR-33
+     - The partitions' pins followed each netlist: the pin placer puts a
+       group anywhere within its stretch, so with the gated netlists 72 of
+       the bank's 258 signal pins and 62 of the sequencer's 140 moved along
+       their edges, and the top had to be routed again to them.
+     - medium
+     - Each partition's pins come from a committed pin table (pin, edge,
+       layer, track, offset), written by ``make pin-tables`` from the pin
+       groups, each group centred in its stretch with its bits in index
+       order west to east. The floorplan places exactly these pins and
+       stops on a port without a row. The four banks share one table, and
+       the ECO stage, which starts from the routed bank, keeps every pin.
+     - ``make check-pins`` on both revisions (each partition's layout and
+       abstract, and the top that places them) in the release run, and
+       ``make test-own-checks``, where the check fails on a table with one
+       pin moved by a track.
+   * - DR-34
+     - Records that did not match the release: the committed target tables
+       still held release 1.0.1's figures (10,904 bank cells, 52.1%
+       starting utilization) while the README gave release 1.1's.
+     - low
+     - The target table names the build that it measured, and
+       ``make release-records`` copies the tables of both revisions from
+       the release run's build into ``runs/``. Each record that the README
+       cites names the run that made its figures.
+     - The target tables in ``runs/`` of the release 1.2 run.
 
 Model findings
 --------------

@@ -802,22 +802,34 @@ west (pin) side, with 1 um free at each end of the row. The macros are
 sets the core width, 5 x (8.36 + 6) + 2 = 73.8 um for the bank and
 4 x (16.72 + 6) + 2 = 92.88 um for the sequencer, rounded up to whole sites,
 and the area then sets the height. The die, which is the partition's
-abstract, adds 0.54 um on every side. The outlines are those of the
-signed-off layouts (bank-route-3 and cseq-route-4), and the routed
-utilization is the partition sign-off record's:
+abstract, adds 0.54 um on every side. The outlines below are those of
+release 1.2, sized from the gated netlists (bank-route-11 and
+cseq-route-11, the release 1.2 record). The routed utilization counts the
+cells without fill, and the macros, over the core:
 
-========== =========== ================ ================ ============
-Level      Starting    Core             Die              Utilization,
-           utilization                                   routed
-========== =========== ================ ================ ============
-bank       52%         73.82 x 64.80 um 74.90 x 65.88 um 61.4%
-sequencer  54%         92.88 x 78.30 um 93.96 x 79.38 um 58.4%
-========== =========== ================ ================ ============
+========== =========== ================ ================ ========== ============
+Level      Starting    Core             Die              Die area   Utilization,
+           utilization                                              routed
+========== =========== ================ ================ ========== ============
+bank       52.0%       73.82 x 61.02 um 74.90 x 62.10 um 4,651 um²  59.9%
+sequencer  54.0%       92.88 x 76.95 um 93.96 x 78.03 um 7,332 um²  58.3%
+========== =========== ================ ================ ========== ============
 
-The cores are 240 and 290 rows tall, taller than the 59.3 um and 74.1 um
-planned from the trial synthesis, because the flow's netlists carry more cell
-area (see Size). In both partitions the SRAM row sets the width and the area
-sets the height.
+The cores are 1,367 sites by 226 rows and 1,720 sites by 285 rows. In both
+partitions the SRAM row sets the width and the area sets the height.
+Releases 1.0 and 1.1 had cores of 240 and 290 rows, drawn for the ungated
+netlists, which the gated ones filled to only 49.0% and 53.0%.
+
+Each partition's pins come from its pin table (``flow/rsp_bank/pins.csv``
+and ``flow/rsp_cseq/pins.csv``), which gives every pin its edge, layer and
+M5 track. ``make pin-tables`` writes the tables from the pin groups of the
+layout settings: each group is packed at three M5 tracks (0.144 um) and
+centred in its stretch of the south edge, with its bits in index order from
+west to east. The floorplan places exactly these pins and stops on a port
+without a row, so the pins stay where the top expects them while the
+netlists change. The four banks share one table. ``make check-pins``
+compares each partition's layout and abstract, and the top that places
+them, with the tables (part of the own checks of both revisions).
 
 The SRAM row stands at the north edge of the core, lowered until the centres
 of the SRAMs' pins lie on M4 tracks. The pins are M4 bars 24 nm wide at a
@@ -845,15 +857,15 @@ completion port below it. The drawing gives die coordinates in um, rounded to
 
 ::
 
-       x  0     38.4        113.3  124.8       199.7  211.2         305.7
-   180.1  +--------+-----------+------+-----------+------+-------------+
-          |        | 13.5 strip|      | 13.5 strip|      |   u_cseq    |
-   166.1  |        +-----------+      +-----------+      |   pins S    |
+       x  0     29.8        104.7  116.2       191.1  202.6         297.1
+   175.0  +--------+-----------+------+-----------+------+-------------+
+          |        | 15.9 strip|      | 15.9 strip|      |   u_cseq    |
+   158.5  |        +-----------+      +-----------+      |   pins S    |
           |        |  u_bank0  |      |  u_bank1  |      |             |
           |        |  pins S   |      |  pins S   |      |             |
-   100.2  |        +-----------+------+-----------+------+-------------+
+    96.4  |        +-----------+------+-----------+------+-------------+
           |ingress |  channel A: ops of banks 0 and 1, their ACKs      |
-    88.3  |        +-----------+------+-----------+------+ ACK merge,  |
+    84.5  |        +-----------+------+-----------+------+ ACK merge,  |
           | W pins |  u_bank2  |      |  u_bank3  |      | report      |
           |        |  pins S   |      |  pins S   |      | merge,      |
           |        |           |      |           |      | cpl out,    |
@@ -869,38 +881,44 @@ rounded down to whole 0.27 um rows, 11.88 um. The partitions stand on a
 0.432 um grid, a common multiple of the site width and the M5 pitch, so that
 their pins fall on the top's M5 tracks, and the vertical channels between
 them, at most 12 um, come to 11.50 um. The north row takes the sequencer's
-79.38 um, and banks 0 and 1, at 65.88 um, leave a strip of 13.5 um above
-them. Height: 0.54 (margin) + 9.99 (south strip) + 11.88 (channel B) + 65.88
-(south row) + 11.88 (channel A) + 79.38 (north row) + 0.54 = 180.1 um. At
+78.03 um, and banks 0 and 1, at 62.10 um, leave a strip of 15.9 um above
+them. Height: 0.54 (margin) + 9.99 (south strip) + 11.88 (channel B) + 62.10
+(south row) + 11.88 (channel A) + 78.03 (north row) + 0.54 = 174.96 um. At
 1.7:1, with the sequencer placed on the 0.432 um grid at the east edge, the
-width is 305.7 um (1.70:1). The partitions and the vertical channels take
-74.90 + 11.50 + 74.90 + 11.50 + 93.96 = 266.8 um of it, and the ingress
-column gets the remaining 37.9 um.
+width is 297.108 um (1.70:1, 51,982 um²). The partitions and the vertical
+channels take 74.90 + 11.50 + 74.90 + 11.50 + 93.96 = 266.8 um of it, and
+the ingress column gets the remaining 29.3 um.
 
 The floorplan script derives this outline from the partitions' abstracts,
-and the figures are those of the abstracts that the finished partitions hand
-over, which the top takes from top-place-6 on, up to top-route-7. The
-partitions and channels leave about 19,900 um² of the core to the top's own
-logic, whose cells take 3,081 um² in top-route-7 (the runs record), so the
-top's outline is set by the partitions, the channels and the aspect ratio,
-not by its own logic. The first plan had a taller sequencer than the banks
-beside a channel that was drawn for the banks alone, which did not fit (see
-the design review, DR-10).
+and the figures are those of release 1.2 (top-route-19, the release 1.2
+record). Release 1.1 had 305.748 x 180.09 um with the taller partitions of
+that release. The height is set by the partitions' two rows, the channels
+and the south strip, and the width by the aspect ratio. Of the 51,473 um²
+core the partitions take 25,936 um², the six channel blockages 7,329 um²
+and the top's own cells 2,579 um², which leaves 15,629 um² (30.4%) of white
+space, most of it under the sequencer and in the strips above banks 0 and
+1. The top's own logic does not set the outline. The first plan had a
+taller sequencer than the banks beside a channel that was drawn for the
+banks alone, which did not fit (see the design review, DR-10).
 
 All four banks have the same orientation, with their pins on the south edge.
 Op pins are at the west end of that edge and ACK and report pins at its east
-end. At 0.192 um (four M5 tracks) a pin, the 186 east-bound pins take about
-36 um of the edge and the 60 op pins about 12 um. The sequencer has its pins
-on its south edge too, facing the merges across the east end of channel A.
+end. At 0.144 um (three M5 tracks) a pin, the 186 east-bound pins take
+26.6 um of the edge (43.36 to 70.00 um from the bank's west edge) and the 60
+op pins 8.5 um (8.03 to 16.52 um), with the clock, reset and scan pins
+between them (31.45 to 33.04 um). The sequencer has its pins on its south
+edge too, facing the merges across the east end of channel A: the reports
+from 15.42 to 24.20 um, clock, reset and scan from 45.28 to 46.86 um and
+the released records from 68.56 to 77.92 um (the pin tables).
 
 Top pins, each group spread evenly over its stretch of the edge:
 
 ====== ============================================= ===== ================ ============
 Edge   Interfaces                                    Pins  Length available Pitch
 ====== ============================================= ===== ================ ============
-west   descriptors, posts                            164   167.6 um         1.02 um
-east   ACKs, completions                             197   89.6 um          0.46 um
-south  AHB-Lite, clocks, resets, scan                140   264.8 um         1.9 um
+west   descriptors, posts                            164   162.4 um         0.99 um
+east   ACKs, completions                             197   85.9 um          0.44 um
+south  AHB-Lite, clocks, resets, scan                140   265.3 um         1.9 um
 ====== ============================================= ===== ================ ============
 
 The west pins run from the south strip to 2 um below the top edge. The east
@@ -950,9 +968,12 @@ credits that the merges and the completion port send back to the ingress
 they raise its east end to 382 (74%). A single channel for all four banks
 would have needed 744 signals at its east end (see the design review, DR-2).
 In top-route-1 the incremental update after the repairs left one track over
-at the east end of channel B. The stage now routes afresh after the repairs,
-and the top's global route ends without overflow, with its tightest area at
-93% of what detailed routing can fill (the top routing record).
+at the east end of channel B. The stage now routes afresh after the repairs.
+In release 1.2 the top's global route ends with six gcell edges one track
+over the capacity that it keeps for detailed routing, each with real tracks
+free, and its tightest area at 99% of what detailed routing can fill, at
+the east end of channel A beside bank 1's report pins (top-route-19, the
+release 1.2 record). Detailed routing ends with no marker.
 
 The 11.50 um vertical channels between the partitions carry the clocks,
 resets and scan of the partitions, 12 signals each, and the M7 tracks over
@@ -1237,9 +1258,10 @@ no logic is added to reach a size.
 Release 1.1 gates the clocks (section Clock gating), which removes the hold
 muxes of the gated registers: synthesis gives 7,461 cells for the bank and
 7,111 for the sequencer. Its hold buffers fall with their causes (see
-Floorplan), and the last column counts them in. The outlines stay as drawn
-for release 1.0, so the starting utilization is now 49.0% in the bank and
-53.0% in the sequencer, below the 52% and 54% that sized them.
+Floorplan), and the last column counts them in. Release 1.1 kept the
+outlines drawn for release 1.0, so its starting utilization was 49.0% in
+the bank and 53.0% in the sequencer. Release 1.2 sizes them again from the
+gated netlists, at 52.0% and 54.0% (see Floorplan).
 
 The sign-off limits set ``cells`` to 16,400 for the bank, 15,600 for the
 sequencer and 28,000 for the top, twice the corrected planned sizes (and, at
