@@ -24,10 +24,13 @@ $(BUILD)/rsp_top/floorplan.key: $(PARTITION_LEFS) $(PARTITION_LIBS) flow/rsp_top
 $(BUILD)/rsp_top/floorplan.odb: $(BUILD)/rsp_top/floorplan.key
 	$(call top_stage,flow/rsp_top/floorplan.tcl,floorplan)
 
-$(BUILD)/rsp_top/global_place.key: flow/rsp_top/global_place.tcl
+# Placement is timing-driven, so it reads the partitions' views too, and a
+# floorplan that comes out the same does not make them the same.
+$(BUILD)/rsp_top/global_place.key: flow/rsp_top/global_place.tcl $(PARTITION_LEFS) $(PARTITION_LIBS)
 $(BUILD)/rsp_top/global_place.odb: $(BUILD)/rsp_top/global_place.key
 	$(call top_stage,flow/rsp_top/global_place.tcl,global_place)
 
+$(BUILD)/rsp_top/detail_place.key: flow/rsp_top/detail_place.tcl $(PARTITION_LEFS) $(PARTITION_LIBS)
 $(BUILD)/rsp_top/detail_place.odb: $(BUILD)/rsp_top/detail_place.key
 	$(call top_stage,flow/rsp_top/detail_place.tcl,detail_place)
 
