@@ -3,9 +3,14 @@
 # tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The buffers between the root and the clock gates run in every cycle, also
+# at idle. On the shorter core of release 1.2 the builder drove the gates
+# through 13 BUFx12f, which raised a bank's idle logic power by 16%. Without
+# that size, and with clusters up to 20 um across, fewer and smaller
+# buffers stand there.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_cluster_diameter 12
+set clock_cluster_diameter 20
 set clock_max_skew 20
 set clock_max_slew 45
 
