@@ -168,7 +168,7 @@ bench-probes:
 # targets
 BENCH_FIGURE_TESTS := workload one_message latency
 TARGETS_TABLE ?= $(OWN)/targets.rst
-TARGETS_RUN ?= the build of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain 2>/dev/null), with uncommitted changes)
+TARGETS_RUN ?= the build of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain --untracked-files=no -- . ":!runs" 2>/dev/null), with uncommitted changes)
 
 bench-figures:
 	@rm -rf $(OWN)/bench && mkdir -p $(OWN)/bench
