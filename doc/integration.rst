@@ -5,20 +5,20 @@ Scallop-RSP is the receive responder of one 800 GbE port. The NIC carries
 one responder per port and has two ports, so the chip places the block
 twice, one copy for each port. A copy is a hard block, ``rsp_top``, with its
 four tracker banks and the completion sequencer inside it as hardened
-partitions. It is 305.748 x 180.09 um, routes its signals on M1 to M7 and
+partitions. It is 297.108 x 174.96 um, routes its signals on M1 to M7 and
 carries its power grid up to M9. The two copies share nothing inside. Each
 has its own ports, clock and reset pins, AHB-Lite slave with its 4 KB
 register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-4 (the hand-off timing record) unless another run
-is named. That run rests on the release run of release 1.1, ``make
-signoff`` on a clean checkout of commit 570444f, which signed off both
-revisions (top-signoff-10 and top-eco-signoff-3 for the block), and was
-built again at commit 8825af5 after the bank's sign-off ran again. Its
-timing reports of the two revisions differ only in the hold slack of the
-banks' scan outputs, by 0.1 ps to 0.2 ps.
+hand-off run top-handoff-6 (the hand-off timing record) unless another run
+is named. That run ended the release run of release 1.2, ``make signoff``
+on a clean checkout of commit 2ef2b2e, which signed off every level of
+both revisions (top-signoff-12 and top-eco-signoff-5 for the block,
+bank-signoff-15, bank-eco-signoff-6 and cseq-signoff-10 for the
+partitions). Its timing reports of the two revisions differ only in the
+slack of the banks' scan pins, by 0.1 ps to 0.4 ps.
 
 Placement
 ---------
@@ -29,9 +29,9 @@ layer:
 ====== =================================== ===== ===== ==========================
 Edge   Interfaces                          Pins  Layer Stretch of the edge
 ====== =================================== ===== ===== ==========================
-west   descriptors, posts                  164   M4    y = 10.96 to 177.47 um
-east   ACKs, completions                   197   M4    y = 10.76 to 99.95 um
-south  AHB-Lite, clocks, resets, scan      140   M5    x = 38.65 to 297.47 um
+west   descriptors, posts                  164   M4    y = 10.96 to 172.33 um
+east   ACKs, completions                   197   M4    y = 10.76 to 96.16 um
+south  AHB-Lite, clocks, resets, scan      140   M5    x = 30.01 to 288.83 um
 north  none
 ====== =================================== ===== ===== ==========================
 
@@ -40,6 +40,34 @@ hand-off (``rsp_top_pin_order.csv``), sorted by edge and position. The data
 flows west to east, so each copy wants its port's receive parser and host
 queue engine to the west and the transmit scheduler and host completion
 path to the east.
+
+Release 1.2 changes the outline and the pin positions. The partitions were
+sized again at their starting utilization, so the block shrank from
+305.748 x 180.09 um (55,062 um²) to 297.108 x 174.96 um (51,982 um²), still
+at 1.70:1. Every pin keeps its edge, layer and order within its group, and
+the groups are spread over their stretches as before, so they moved with
+the edges that they follow:
+
+====== ============================ ========================== ==========================
+Edge   Group                        Release 1.1                Release 1.2
+====== ============================ ========================== ==========================
+west   descriptors (98)             y = 10.96 to 94.86 um      y = 10.96 to 92.32 um
+west   posts (66)                   y = 95.92 to 177.47 um     y = 93.37 to 172.33 um
+east   ACKs (130)                   y = 10.76 to 70.04 um      y = 10.76 to 67.55 um
+east   completions (67)             y = 70.52 to 99.95 um      y = 67.98 to 96.16 um
+south  AHB-Lite, fabric clock       x = 38.65 to 75.71 um      x = 30.01 to 67.07 um
+       and reset (88)
+south  scan of banks 0 and 2 (16)   x = 77.05 to 112.19 um     x = 68.41 to 103.55 um
+south  clocks, reset and scan        x = 114.78 to 123.42 um    x = 106.14 to 114.78 um
+       controls of the core (4)
+south  scan of banks 1 and 3 (16)   x = 126.01 to 161.15 um    x = 117.37 to 152.51 um
+south  scan of the top (8)          x = 164.65 to 197.39 um    x = 156.01 to 188.75 um
+south  scan of the sequencer (8)    x = 217.02 to 297.47 um    x = 208.38 to 288.83 um
+====== ============================ ========================== ==========================
+
+The south groups moved 8.64 um west with the ingress column, which
+narrowed from 37.9 um to 29.3 um. The west and east groups start where
+they did and end lower, since the block is 5.13 um less tall.
 
 The LEF abstract states no ``SYMMETRY``, so it allows only the drawn
 orientation (``N``), and both copies are placed that way, side by side or
@@ -118,8 +146,8 @@ late arrival for hold, and it removes the pessimism of the clock path that
 the reference register shares with the launching register. Sign-off's
 timer takes the late arrival for setup and the early one for hold and
 removes no pessimism. At the slow corner the reference register's early and
-late arrivals are 50.6 ps apart, so sign-off reads the ``core_clk`` outputs
-15 to 39 ps better in setup, and 12 to 21 ps better in hold at the fast
+late arrivals are 49.5 ps apart, so sign-off reads the ``core_clk`` outputs
+18 to 38 ps better in setup, and 9 to 21 ps better in hold at the fast
 corner (the hand-off timing record). The table under Port budgets
 gives the stricter reading, the hand-off's.
 
@@ -130,10 +158,10 @@ block and reach no port.
 
 The block's timing models were checked against the layout in the ``func``
 mode at SS and FF, with sign-off's constraints (``make handoff``, the
-hand-off timing record). Every port agrees within 1.4 ps except
+hand-off timing record). Every port agrees within 1.0 ps except
 ``core_rst_n``: its bound inside the block ignores clock latency, and the
 model has taken the clock's insertion off that arc, so it reads the bound
-289 ps better than the layout at SS and 174 ps better at FF. The models' clock-to-output arcs carry no on-chip
+270 ps better than the layout at SS and 163 ps better at FF. The models' clock-to-output arcs carry no on-chip
 variation, so a chip session must set the 5% derates of the block's SDC to
 read the outputs as the layout does. The models are not fit for ``shift``,
 because they were written with ``scan_mode`` at 0 and have no path from
@@ -171,14 +199,14 @@ of these shares.
 ========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
 ========== ============== ============== ======== ========================================
-block      0.46%          0.48%          2.5%     top-signoff-10, same in top-eco-signoff-3
-bank       0.18%          0.17%          0.5%     bank-signoff-13, same in bank-eco-signoff-4
-sequencer  0.13%          0.15%          0.5%     cseq-signoff-8
+block      0.48%          0.43%          2.5%     top-signoff-12, same in top-eco-signoff-5
+bank       0.17%          0.18%          0.5%     bank-signoff-15, same in bank-eco-signoff-6
+sequencer  0.11%          0.15%          0.5%     cseq-signoff-10
 ========== ============== ============== ======== ========================================
 
-The block draws 65.9 mW at the testbench workload, all levels together, in
-both the base revision (top-signoff-10) and the second (top-eco-signoff-3),
-so two copies draw about 132 mW.
+The block draws 65.7 mW at the testbench workload, all levels together, in
+both the base revision (top-signoff-12) and the second (top-eco-signoff-5),
+so two copies draw about 131 mW.
 
 Clocks
 ------
@@ -186,8 +214,8 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           318.5 (307.1 to 332.6)     191.3 (181.9 to 205.2)
-fab_clk  1666.6 ps     5 ns           133.5 (131.8 to 136.0)     72.8 (70.5 to 74.5)
+core_clk 833.3 ps      5 ns           311.8 (291.5 to 327.0)     185.9 (174.8 to 194.0)
+fab_clk  1666.6 ps     5 ns           129.8 (126.0 to 131.9)     72.1 (71.1 to 73.1)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
@@ -196,10 +224,11 @@ with the range in brackets. It is the same in both revisions, because the
 top's database is the base one. Most registers sit behind a clock gate,
 which adds a stage to their branch (the specification, section Clock
 gating). The registers of the four banks see ``core_clk`` at a mean of
-314.4 to 320.4 ps at the slow corner, from 4.1 ps before to 1.9 ps after
-the top's registers, and those of the sequencer at 316.6 ps, 1.9 ps before
-them (flat timing of ``make own-checks`` and ``make own-checks-eco`` in the
-release run, equal for the two revisions to 0.1 ps). The
+306.2 to 323.8 ps at the slow corner, from 5.6 ps before to 12.0 ps after
+the top's registers, and those of the sequencer at 301.0 ps, 10.8 ps before
+them. These figures and the table come from flat timing of ``make
+own-checks`` and ``make own-checks-eco`` in the release run, which read
+the same means for the two revisions to within 0.2 ps. The
 top's tree is balanced against the partitions' own trees, whose delay their
 timing models carry (the top's clock-tree record). The block's timing model
 carries its insertion delay as clock tree path arcs, so a chip clock tree
@@ -271,27 +300,29 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers. These stay within the 30 ps target of the mean (11.3 ps on
-``core_clk`` and 2.5 ps on ``fab_clk`` at the slow corner, and at most
-14.0 ps, on ``core_clk`` at the fast corner, in top-signoff-10 and
-top-eco-signoff-3). The block takes its inputs from a
-``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The slack is what the block
-leaves at its worst port path of each interface, in ps, setup at the slow
-corner and hold at the fast one. Both revisions have the same slacks, but
-for the hold of the ``core_clk`` scan outputs, 0.1 ps better in the second.
+registers. These stay within the 30 ps target of the mean (20.4 ps on
+``core_clk`` and 3.9 ps on ``fab_clk`` at the slow corner, and 11.2 ps and
+1.1 ps at the fast corner, in top-signoff-12 and top-eco-signoff-5). The
+block takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF.
+The slack is what the block leaves at its worst port path of each
+interface, in ps, setup at the slow corner and hold at the fast one. Both
+revisions have the same slacks, but for the ``core_clk`` scan ports. The
+second revision reads their inputs 0.1 ps better in setup (+123.7 ps), and
+their outputs 0.1 ps worse in setup (+89.5 ps) and 0.2 ps better in hold
+(+43.5 ps).
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +35.5     +51.0     +7.7     +37.7
-message posts        west  core_clk  335 ps   +242.2    +162.4    +5.9     +72.0
-ACKs                 east  core_clk  375 ps   +107.1    +131.3    +26.4    +33.3
-completions          east  core_clk  415 ps   +116.3    +121.9    +22.4    +36.9
-AHB-Lite             south fab_clk   750 ps   +608.1    +645.6    +4.1     +47.1
-bus reset            south fab_clk   750 ps   +657.6              +18.4
-scan, chains 0 to 22 south core_clk  333.4 ps +119.3    +135.2    +7.8     +43.3
-scan, chain 23       south fab_clk   666.7 ps +761.0    +696.9    +33.7    +85.0
+receive descriptors  west  core_clk  540 ps   +54.9     +29.7     +3.8     +31.6
+message posts        west  core_clk  335 ps   +254.7    +126.0    +1.7     +69.0
+ACKs                 east  core_clk  375 ps   +111.2    +167.5    +25.2    +47.4
+completions          east  core_clk  415 ps   +127.2    +143.1    +18.4    +28.6
+AHB-Lite             south fab_clk   750 ps   +612.2    +643.5    +4.2     +46.9
+bus reset            south fab_clk   750 ps   +680.4              +15.7
+scan, chains 0 to 22 south core_clk  333.4 ps +123.6    +89.6     +5.1     +43.3
+scan, chain 23       south fab_clk   666.7 ps +718.8    +689.2    +50.8    +87.6
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -305,19 +336,24 @@ through one or two gates (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +90.0 ps of setup in top-signoff-10
-and +51.0 ps here. The inputs agree within 0.2 ps, and so do the
-``fab_clk`` ports but for the scan output of chain 23, which sign-off reads
-14.8 ps better in setup (the hand-off timing record).
+Views handed over): ``rxd_ready`` has +67.0 ps of setup in top-signoff-12
+and +29.7 ps here. The inputs agree within 0.1 ps. Sign-off reads the
+``fab_clk`` outputs better too, the register outputs by 15.3 ps in setup
+and 3.5 ps in hold, and the scan output of chain 23 by 15.2 ps and 7.6 ps
+(the hand-off timing record).
 
-The worst paths of the block are at its ports, in the table above. Between
-the top's own registers the worst setup path has +51.0 ps at the slow
-corner, between two bits of an event counter (``u_regs.u_core.count``), and
-the worst hold path +8.3 ps at the fast corner, a scan link from the ACK
-output buffer (``u_ack_merge``) into the report merge (``u_cpr_merge``),
-both in top-signoff-10. Flat timing across the levels found the worst
-``core_clk`` hold path inside the banks, +4.3 ps at the fast corner into an
-SRAM's inputs (``make own-checks`` in the release run).
+The worst paths of the block are at its ports, in the table above: setup
+at ``rxd_ready`` and hold at ``post_data[45]``. Between the top's own
+registers the worst setup path has +36.6 ps here and +37.2 ps in
+top-signoff-12, between two bits of an event counter
+(``u_regs.u_core.count``), and the worst hold path +5.9 ps at the fast
+corner, a scan link inside the ingress (``u_ingress``), in top-signoff-12.
+Flat timing across the levels found its worst paths at the same ports,
++2.1 ps of hold at ``post_data[45]`` and +36.0 ps of setup at
+``rxd_ready`` (``make own-checks`` and ``make own-checks-eco`` in the
+release run). Flat timing counts the budgets from the register that its
+own run finds nearest the mean (``u_ingress.g_op[0].op_word[11]`` at the
+slow corner), and it reads ``rxd_ready`` 6.3 ps better than the table.
 
 Partition hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,33 +365,37 @@ that the top's layout gives at that pin at the fast corner, counted from the
 mean clock arrival at that partition's registers, the earliest of the four
 banks for the bank, less 10 ps kept back for a rebuilt top, rounded down to
 5 ps. Flat timing across the levels reports these arrivals for every mode
-and corner (``make flat-timing``). The budgets were first taken from the
-release 1.0.1 layouts. The top of release 1.1, whose tree the gated
-partitions made deeper, gives ``ack_ready`` of bank 3 its edge 41 ps
-earlier than before, so that budget was lowered from 120 ps to 80 ps; the
-bank's layout with the lower budget is the same, byte for byte, and its
-sign-off passes. The others still hold, with 7 ps and 6 ps left of the
-10 ps at the bank's op pins and the sequencer's report pins.
+and corner (``make flat-timing``). Release 1.2 derives the budgets again
+from its own top. Its first two builds (top-route-18 and top-route-19,
+the release 1.2 record) gave the arrivals of the second and third columns,
+and each ``-min`` comes from the earlier of the two. The second build gave
+bank 3's ``ack_ready`` its edge 10.5 ps earlier than the first, which
+shows how far a rebuilt top can move an arrival. The release run's top
+(top-signoff-12) gives every pin a later arrival than its ``-min``, by
+9.6 ps at the least (``scan_in`` of bank 2), in both modes and both
+revisions.
 
-===================================== ========================= =============== ============= =====
-Partition inputs                      Driven from               Earliest, 1.0.1 Earliest, 1.1 -min
-===================================== ========================= =============== ============= =====
-bank ``op_valid``, ``op_data``        the ingress's op register 40.2 ps         37.2 ps       30 ps
-bank ``ack_ready``                    the ACK merge             134.0 ps        92.9 ps       80 ps
-bank ``cpr_ready``                    the report merge          95.5 ps         121.8 ps      85 ps
-sequencer ``cpr_valid``, ``cpr_data`` the report merge          34.0 ps         25.9 ps       20 ps
-sequencer ``rel_ready``               the completion port       50.1 ps         145.5 ps      40 ps
-``core_rst_n``                        the reset synchronizer    0 ps in shift   0 ps in shift 0 ps
-``scan_in``                           a top pin                 4.5 ps          1.8 ps        0 ps
-===================================== ========================= =============== ============= =====
+===================================== ========================= ============= ============= ============= ============= ========
+Partition inputs                      Driven from               Earliest, 1.1 Earliest, 1.2 Earliest, 1.2 Earliest, 1.2 -min,
+                                                                              first build   second build  release       1.1 / 1.2
+===================================== ========================= ============= ============= ============= ============= ========
+bank ``op_valid``, ``op_data``        the ingress's op register 37.2 ps       26.2 ps       28.7 ps       28.5 ps       30 / 15
+bank ``ack_ready``                    the ACK merge             92.9 ps       102.7 ps      92.2 ps       94.4 ps       80 / 80
+bank ``cpr_ready``                    the report merge          121.8 ps      113.7 ps      115.6 ps      129.1 ps      85 / 100
+sequencer ``cpr_valid``, ``cpr_data`` the report merge          25.9 ps       29.4 ps       29.1 ps       28.1 ps       20 / 15
+sequencer ``rel_ready``               the completion port       145.5 ps      85.8 ps       85.3 ps       126.4 ps      40 / 75
+``core_rst_n``                        the reset synchronizer    0 ps in shift 0 ps in shift 0 ps in shift 0 ps in shift 0 / 0
+bank ``scan_in``                      a top pin                 1.8 ps (all)  -2.8 ps       -3.8 ps       -5.4 ps       0 / -15
+sequencer ``scan_in``                 a top pin                 not recorded  22.1 ps       21.4 ps       25.2 ps       0 / 10
+===================================== ========================= ============= ============= ============= ============= ========
 
 In ``shift`` the reset synchronizers pass ``core_rst_n`` straight through,
-so the reset keeps no budget in either mode, and ``scan_in`` comes from a
-top pin whose own ``-min`` is 0. Sign-off holds each partition's ``-min``
-to at most 11% of the period in the bank and 5% in the sequencer. A top
-that is rebuilt must give these pins no earlier arrival than the table's
-``-min``. Flat timing of release 1.1 met hold in both modes at both
-corners, by 4.1 ps at the worst endpoint.
+so the reset keeps no budget in either mode. The top's scan pins under
+banks 2 and 3 reach them a few ps before their registers' mean clock, so
+the bank's ``scan_in`` budget is below zero. Sign-off holds each
+partition's ``-min`` to at most 13% of the period in the bank and 10% in
+the sequencer. A top that is rebuilt must give these pins no earlier
+arrival than the table's ``-min``.
 
 Scan
 ----
@@ -386,7 +426,7 @@ order of the flops within a chain follows the clock leaves (release 1.1).
 In ``shift`` the tester drives both clocks at 200 MHz with ``scan_en`` and
 ``scan_mode`` high, so a load of the longest chain takes 1,217 cycles,
 6.1 us. The shift mode met setup with more than 1.1 ns to spare and hold
-with +4.1 ps at the fast corner (flat timing, release 1.1). No chain mixes the two clocks or ends on a synchronizer's first
+with +2.1 ps at the fast corner (flat timing, release 1.2). No chain mixes the two clocks or ends on a synchronizer's first
 stage, and the slave's flops that ``fab_rst_n`` resets asynchronously have
 no scan version and stay off the chains (the specification, section Test).
 Every clock gate takes ``scan_en`` as its test enable, so in shift every
@@ -420,7 +460,7 @@ Differs between the revisions                    The same in both
 ``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
 ``spef/rsp_bank_*.spef``                         ``spef/rsp_top_*.spef``
 ``sdc/rsp_bank.*.sdc``                           ``sdc/rsp_top.*.sdc``
-``timing/*.ports.rpt``, by 0.2 ps at most        ``timing/*.setup.rpt``, ``*.hold.rpt``
+``timing/*.ports.rpt``, by 0.4 ps at most        ``timing/*.setup.rpt``, ``*.hold.rpt``
 ``inputs.txt``
 ================================================ ======================================
 
@@ -430,11 +470,11 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. Both folders were built at commit 8825af5 on the release 1.1 build
-(top-handoff-4). ``inputs.txt`` in each names the sign-off reports that it
-rests on: those of bank-signoff-13, cseq-signoff-8 and top-signoff-10 for
-the base revision, and of bank-eco-signoff-4, cseq-signoff-8 and
-top-eco-signoff-3 for the second.
+both. Both folders were built by the release run of release 1.2 at commit
+2ef2b2e (top-handoff-6). ``inputs.txt`` in each names the sign-off reports
+that it rests on: those of bank-signoff-15, cseq-signoff-10 and
+top-signoff-12 for the base revision, and of bank-eco-signoff-6,
+cseq-signoff-10 and top-eco-signoff-5 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

@@ -803,15 +803,15 @@ sets the core width, 5 x (8.36 + 6) + 2 = 73.8 um for the bank and
 4 x (16.72 + 6) + 2 = 92.88 um for the sequencer, rounded up to whole sites,
 and the area then sets the height. The die, which is the partition's
 abstract, adds 0.54 um on every side. The outlines below are those of
-release 1.2, sized from the gated netlists (bank-route-11 and
-cseq-route-11, the release 1.2 record). The routed utilization counts the
+release 1.2, sized from the gated netlists (bank-signoff-15 and
+cseq-signoff-10, the release 1.2 record). The routed utilization counts the
 cells without fill, and the macros, over the core:
 
 ========== =========== ================ ================ ========== ============
 Level      Starting    Core             Die              Die area   Utilization,
            utilization                                              routed
 ========== =========== ================ ================ ========== ============
-bank       52.0%       73.82 x 61.02 um 74.90 x 62.10 um 4,651 um²  59.9%
+bank       52.0%       73.82 x 61.02 um 74.90 x 62.10 um 4,651 um²  59.7%
 sequencer  54.0%       92.88 x 76.95 um 93.96 x 78.03 um 7,332 um²  58.3%
 ========== =========== ================ ================ ========== ============
 
@@ -890,12 +890,12 @@ channels take 74.90 + 11.50 + 74.90 + 11.50 + 93.96 = 266.8 um of it, and
 the ingress column gets the remaining 29.3 um.
 
 The floorplan script derives this outline from the partitions' abstracts,
-and the figures are those of release 1.2 (top-route-19, the release 1.2
-record). Release 1.1 had 305.748 x 180.09 um with the taller partitions of
+and the figures are those of release 1.2 (the release run, top-signoff-12,
+the release 1.2 record). Release 1.1 had 305.748 x 180.09 um with the taller partitions of
 that release. The height is set by the partitions' two rows, the channels
 and the south strip, and the width by the aspect ratio. Of the 51,473 um²
 core the partitions take 25,936 um², the six channel blockages 7,329 um²
-and the top's own cells 2,579 um², which leaves 15,629 um² (30.4%) of white
+and the top's own cells 2,558 um², which leaves 15,650 um² (30.4%) of white
 space, most of it under the sequencer and in the strips above banks 0 and
 1. The top's own logic does not set the outline. The first plan had a
 taller sequencer than the banks beside a channel that was drawn for the
@@ -969,10 +969,10 @@ they raise its east end to 382 (74%). A single channel for all four banks
 would have needed 744 signals at its east end (see the design review, DR-2).
 In top-route-1 the incremental update after the repairs left one track over
 at the east end of channel B. The stage now routes afresh after the repairs.
-In release 1.2 the top's global route ends with six gcell edges one track
+In release 1.2 the top's global route ends with two gcell edges one track
 over the capacity that it keeps for detailed routing, each with real tracks
-free, and its tightest area at 99% of what detailed routing can fill, at
-the east end of channel A beside bank 1's report pins (top-route-19, the
+free, and its tightest area at 100% of what detailed routing can fill, in
+the east region beside the merges (the release run, top-signoff-12, the
 release 1.2 record). Detailed routing ends with no marker.
 
 The 11.50 um vertical channels between the partitions carry the clocks,
@@ -1205,7 +1205,10 @@ The SRAM power that sign-off takes is 1.5 mW per 64x64 register file and
 clocks gated (section Clock gating), release 1.1 draws 12.9 mW per bank
 (bank-signoff-12), 8.2 mW in the sequencer (cseq-signoff-8) and 65.9 mW in
 the block (top-signoff-10), and the static drops fall to 0.18%, 0.15% and
-0.48% (the release 1.1 record).
+0.48% (the release 1.1 record). Release 1.2, with its smaller outlines,
+draws 12.87 mW per bank (bank-signoff-15), 8.16 mW in the sequencer
+(cseq-signoff-10) and 65.7 mW in the block (top-signoff-12), with the same
+drops (the release 1.2 record).
 
 SLVT cells may be at most 28% of the cells at each level. LVT cells are not
 limited.
