@@ -147,6 +147,39 @@ cseq-release-3       rsp_cseq 1.1 bars, PASS                       +55.7  0     
 top-release-3        rsp_top  1.1 bars, PASS                       +35.5  0        +4.1   0        0     -     release_1_1
 bank-eco-release-3   rsp_bank 1.1 bars, second revision, PASS      +32.3  0        +2.3   0        0     -     release_1_1
 top-eco-release-3    rsp_top  1.1 bars, second revision, PASS      +35.5  0        +4.1   0        0     -     release_1_1
+bank-route-10        rsp_bank release 1.2: outline at 52%, pins    +31.9  0        +6.7   1        0     -     release_1_2
+cseq-route-10        rsp_cseq release 1.2: outline at 54%, pins    +49.9  0        +6.2   3        0     -     release_1_2
+top-clock-5          rsp_top  release 1.2: stopped at the chains   -      -        -      -        -     -     release_1_2
+top-route-18         rsp_top  release 1.2: GDS, new outline        +50.3  0        +2.9   6        0     -     release_1_2
+bank-route-11        rsp_bank release 1.2: hold budgets derived    +32.8  0        +6.0   1        0     -     release_1_2
+cseq-route-11        rsp_cseq release 1.2: hold budgets derived    +49.1  0        +2.9   2        0     -     release_1_2
+top-route-19         rsp_top  release 1.2: GDS, old placement kept +65.3  0        +2.9   6        0     -     release_1_2
+bank-route-12        rsp_bank release 1.2: ack_ready budget 80 ps  +32.8  0        +6.0   1        0     -     release_1_2
+bank-signoff-14      rsp_bank release 1.2, first: make signoff     +32.8  0        +6.0   1        0     -     release_1_2
+cseq-signoff-9       rsp_cseq release 1.2, first: make signoff     +49.1  0        +2.9   2        0     -     release_1_2
+top-signoff-11       rsp_top  release 1.2, first: make signoff     +42.8  0        +1.7   2        0     -     release_1_2
+bank-eco-signoff-5   rsp_bank release 1.2, first: second revision  +32.0  0        +6.2   -        0     -     release_1_2
+top-eco-signoff-4    rsp_top  release 1.2, first: second revision  +42.8  0        +1.7   2        0     -     release_1_2
+top-handoff-5        rsp_top  release 1.2, first: hand-off         +42.1  0        +1.7   -        -     -     handoff_timing
+bank-release-4       rsp_bank release 1.2, first: bars, PASS       +32.8  0        +6.0   1        0     -     release_1_2
+cseq-release-4       rsp_cseq release 1.2, first: bars, PASS       +49.1  0        +2.9   2        0     -     release_1_2
+top-release-4        rsp_top  release 1.2, first: bars, PASS       +42.8  0        +1.7   2        0     -     release_1_2
+bank-eco-release-4   rsp_bank release 1.2, first: bars, PASS       +32.0  0        +6.2   -        0     -     release_1_2
+bank-clock-20        rsp_bank release 1.2: tree without BUFx12f    +30.0  0        +5.2   1        0     -     release_1_2
+bank-clock-21        rsp_bank release 1.2: tree of x4 and x6f      +29.3  0        +8.3   2        0     -     release_1_2
+bank-clock-22        rsp_bank release 1.2: clusters of 20 um       +32.5  0        +3.0   1        0     -     release_1_2
+bank-clock-23        rsp_bank release 1.2: both                    +31.8  0        +5.8   1        0     -     release_1_2
+bank-signoff-15      rsp_bank release 1.2: make signoff, PASS      +31.8  0        +5.8   1        0     -     release_1_2
+cseq-signoff-10      rsp_cseq release 1.2: make signoff, PASS      +49.1  0        +2.9   2        0     -     release_1_2
+top-signoff-12       rsp_top  release 1.2: make signoff, PASS      +37.2  0        +1.8   2        0     -     release_1_2
+bank-eco-signoff-6   rsp_bank release 1.2: second revision, PASS   +32.0  0        +5.9   -        0     -     release_1_2
+top-eco-signoff-5    rsp_top  release 1.2: second revision, PASS   +37.2  0        +1.8   2        0     -     release_1_2
+top-handoff-6        rsp_top  release 1.2: hand-off, checked       +29.7  0        +1.7   -        -     -     handoff_timing
+bank-release-5       rsp_bank 1.2 bars, PASS                       +31.8  0        +5.8   1        0     -     release_1_2
+cseq-release-5       rsp_cseq 1.2 bars, PASS                       +49.1  0        +2.9   2        0     -     release_1_2
+top-release-5        rsp_top  1.2 bars, PASS                       +37.2  0        +1.8   2        0     -     release_1_2
+bank-eco-release-5   rsp_bank 1.2 bars, second revision, PASS      +32.0  0        +5.9   -        0     -     release_1_2
+top-eco-release-5    rsp_top  1.2 bars, second revision, PASS      +37.2  0        +1.8   2        0     -     release_1_2
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
