@@ -1042,7 +1042,9 @@ sequencer  about 900        409 at SRAM inputs           149 at SRAM inputs
 
 Each partition had 1,420 and 491 hold buffers in all in release 1.0.1, and
 282 and 192 in release 1.1, where the others stand at input ports (5 and
-43) and none at scan inputs.
+43) and none at scan inputs. Release 1.2 has 310 and 225: 246 and 211 at
+SRAM inputs and 64 and 14 at input ports, after its partition hold
+budgets were derived again from the new top (the integration notes).
 
 Timing budgets
 --------------

@@ -21,110 +21,112 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 hands over two revisions. The base revision follows the
+Release 1.2 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
 second revision is made by an ECO on the signed-off base bank: 45 cells
-added, 5 removed, 329 resized in place to the low threshold, none moved
+added, 5 removed, 376 resized in place to the low threshold, none moved
 (`make eco` and `make eco-changes`, the ECO's run record). The
 sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 570444f rebuilt both
+`make signoff` on a clean checkout of commit 2ef2b2e rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-12, cseq-signoff-8, top-signoff-10, bank-eco-signoff-3,
-top-eco-signoff-3), with the ECO proved equal to its patched RTL and the
-hand-off folders built. The project's own checks passed on both but for
-one row of the target table, the bank's starting utilization, which is
-now listed in `tb/pending` (commit bb1eb31); run again on that build they
-pass with it listed. Flat timing of that build then showed that the top
-gives bank 3's `ack_ready` an earlier edge than the bank's hold budget
-assumed, so the budget was lowered (commit 8825af5). The bank rebuilds
-byte for byte the same with it, and on that build, at commit 8825af5, the
-bank's and the second bank's sign-off ran again (bank-signoff-13,
-bank-eco-signoff-4), the hand-off was built and checked again
-(top-handoff-4), and `signoff run CONFIG --release`, each with its own
-output folder, gave SIGNOFF PASS at every level of both revisions
-(bank-release-3, cseq-release-3, top-release-3, bank-eco-release-3,
-top-eco-release-3). Release 1.0.1 is rebuilt from commit 676f182.
+(bank-signoff-15, cseq-signoff-10, top-signoff-12, bank-eco-signoff-6,
+top-eco-signoff-5), with the ECO proved equal to its patched RTL, the
+project's own checks passing on both and the hand-off folders built
+(top-handoff-6). On that build `signoff run CONFIG --release`, each
+with its own output folder, gave SIGNOFF PASS at every level of both
+revisions (bank-release-5, cseq-release-5, top-release-5,
+bank-eco-release-5, top-eco-release-5). The figures below come from that
+run,
+the release 1.1 ones from the release build of commit 570444f. An earlier
+release run at commit 4243fe4 passed too, but its bank drew 16% more logic
+power at idle than release 1.1's, which the bank's clock tree now avoids
+(the release 1.2 record). Release 1.1 is rebuilt from commit f58ba5e,
+release 1.0.1 from commit 676f182.
 
-What changed since release 1.0.1, and why:
+What changed since release 1.1, and why:
 
-* Clock gating (DR-30). The specification called for clock gates behind a
-  wrapper, but no register was gated, so about 15,400 `core_clk` flops and
-  every SRAM clock pin saw every edge and the block drew 212.4 mW even at
-  idle. Every register group that holds on some cycles now loads through
-  a gate (`rtl/rsp_clock_gate.sv`, the kit's integrated gate with
-  `scan_en` as its test enable) with its hold term removed, and each SRAM
-  clock pin has a gate opened by its port's enable: 46 gates in the bank,
-  37 in the sequencer, 57 at the top, with 97.9%, 97.8% and 87% of the
-  flops behind them. The specification's section Clock gating lists the
-  groups with the share of the workload's clock edges in which each loads.
-  This is the RTL's third change since its freeze; the testbench did not
-  change.
-* Hold buffers (DR-31). Counted by endpoint class, they fell from 1,420 to
-  282 in the bank and from 491 to 192 in the sequencer, and the top's own
-  from 329 to 157: the SRAM gates hang on a branch that starts at the clock
-  pin, each partition input's minimum delay is budgeted from the top's
-  fastest arrival, the chains are stitched again leaf by leaf after the
-  tree, the repair margins cover only the estimate's measured error, and
-  the hold repair may use the kit's delay cells.
-* The partitions keep release 1.0's outlines, which the smaller gated
-  design would have shrunk, so their starting utilization is now 49.0% and
-  53.0%. The completion port passes only the record's 60 field bits.
-* A review of the gating change found nine points (the design review,
-  DR-30), all answered in the specification.
+* Outlines (DR-32). Release 1.1 kept release 1.0's partition outlines,
+  which the gated netlists filled to only 49.0% (bank) and 53.0%
+  (sequencer). The floorplan now sizes each core again from the netlist
+  at the requirements' 52% and 54%: 226 rows in the bank and 285 in the
+  sequencer, the SRAM row setting the width as before. The top follows
+  from the new abstracts at 1.70:1 and shrinks from 305.748 x 180.09 um to
+  297.108 x 174.96 um. Its bumps, the block's pin positions (the
+  integration notes, section Placement) and the partitions' hold budgets
+  were derived again from the new layouts.
+* Partition pins (DR-33). Each partition's pins now come from a committed
+  pin table (`flow/rsp_bank/pins.csv`, `flow/rsp_cseq/pins.csv`: pin, edge,
+  layer, track, offset), written by `make pin-tables` from the pin groups,
+  and the floorplan places exactly those. The four banks share one table.
+  `make check-pins` holds each partition's layout and abstract, and the
+  top that places them, to the tables in both revisions.
+* The bank's clock tree. On the shorter core the tree builder drove the
+  clock gates through BUFx12f, which clock in every cycle, and a bank's
+  logic drew 16% more at idle. The tree now uses no BUFx12f below its root
+  and leaf clusters up to 20 um across (the release 1.2 record gives the
+  three single trials).
+* Records (DR-34). The target tables in `runs/` are copied from the
+  release run (`make release-records`) and name the build that they
+  measured.
 
-| release 1.0.1 against 1.1 | 1.0.1 | 1.1 |
+| release 1.1 against 1.2 | 1.1 | 1.2 |
 |---|---|---|
-| block power at the workload (sign-off) | 220.9 mW | 65.9 mW |
-| bank, sequencer, top's own cells, at the workload | 46.4, 24.5, 10.9 mW | 12.9, 8.2, 6.2 mW |
-| block power at idle (`make idle-power`) | 212.4 mW | 43.9 mW |
-| logic at idle: clock network, registers, combinational (SRAMs left out) | 30.1 mW | 3.6 mW |
-| bank, sequencer, top, logic at idle | 4.7, 3.7, 7.5 mW | 0.35, 0.33, 1.9 mW |
-| SRAMs at idle, Liberty part (fixed part 37.2 mW in both) | 145.1 mW | 3.1 mW (leakage) |
-| clock gates: bank, sequencer, top | none | 46, 37, 57 |
-| placed cells: bank, sequencer, top, block | 10,904, 9,059, 17,477, 70,152 | 8,475, 8,327, 14,805, 57,032 |
-| hold buffers, bank: SRAM inputs, ports, scan, other | 1,139, 199, 80, 2 | 277, 5, 0, 0 |
-| hold buffers, sequencer: SRAM inputs, ports, scan, other | 409, 14, 13, 55 | 149, 43, 0, 0 |
-| hold buffers, top: ports, scan, other | 228, 92, 9 | 138, 18, 1 |
-| setup slack: bank, sequencer, top | +24.5, +37.6, +48.2 ps | +32.1, +55.7, +35.5 ps |
-| hold slack: bank, sequencer, top | +15.6, +15.5, +12.1 ps | +2.3, +5.1, +4.1 ps |
-| static IR drop: bank, sequencer, top | 0.45%, 0.20%, 1.70% | 0.18%, 0.15%, 0.48% |
+| bank outline: core, die | 1,367 x 240 sites and rows; 74.90 x 65.88 um, 4,934 um² | 1,367 x 226; 74.90 x 62.10 um, 4,651 um² |
+| sequencer outline: core, die | 1,720 x 290; 93.96 x 79.38 um, 7,459 um² | 1,720 x 285; 93.96 x 78.03 um, 7,332 um² |
+| top die | 305.748 x 180.09 um, 55,062 um² | 297.108 x 174.96 um, 51,982 um² |
+| starting utilization: bank, sequencer | 49.0%, 53.0% | 52.0%, 54.0% |
+| routed utilization (cells without fill, and macros): bank, sequencer, top | 56.4%, 57.3%, 54.5% | 59.7%, 58.3%, 55.4% |
+| top's white space (core less partitions, channels and own cells) | 17,341 um² (31.8%) | 15,650 um² (30.4%) |
+| placed cells: bank, sequencer, top | 8,475, 8,327, 14,805 | 8,445, 8,344, 14,932 |
+| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers | 7,356, 337, 329, 282, 171 | 7,369, 298, 280, 310, 188 |
+| sequencer cells, the same kinds | 7,036, 264, 693, 192, 142 | 7,042, 253, 669, 225, 155 |
+| top's own cells, the same kinds | 10,551, 598, 2,920, 157, 579 | 10,551, 547, 3,106, 148, 580 |
+| power at the workload: bank, sequencer, top's own cells, block | 12.89, 8.17, 6.2, 65.91 mW | 12.87, 8.16, 6.04, 65.68 mW |
+| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.352, 0.334, 1.879, 3.62 mW | 0.343, 0.319, 1.741, 3.43 mW |
+| block at idle | 43.9 mW | 43.7 mW |
+| setup slack: bank, sequencer, top | +32.1, +55.7, +35.5 ps | +31.8, +49.1, +37.2 ps |
+| hold slack: bank, sequencer, top | +2.3, +5.1, +4.1 ps | +5.8, +2.9, +1.8 ps |
+| flat timing across the levels, setup and hold | +35.6, +4.1 ps | +36.0, +2.1 ps |
+| hold buffers, bank: SRAM inputs, ports, scan, other | 277, 5, 0, 0 | 246, 64, 0, 0 |
+| hold buffers, sequencer: SRAM inputs, ports, scan, other | 149, 43, 0, 0 | 211, 14, 0, 0 |
+| hold buffers, top: ports, scan, other | 138, 18, 1 | 129, 18, 1 |
+| static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.18%, 0.15%, 0.48% |
 
-Most of the power that gating saves is in the SRAMs: their timing views
-charge 1.345 pJ on every clock pin edge, whether the SRAM reads or writes
-or not, and the gated pins now see an edge only with their port's enable.
-A real SRAM that stops its own clock when idle would save less there; the
-logic's own figures are in the rows that leave the SRAMs out.
+The hold buffers moved between classes because the partitions' input
+budgets were derived again from the new top: the bank's op pins lost
+15 ps of budget and got 59 more buffers, and the sequencer's release
+handshake gained 35 ps and lost 29. The rest follows from a new
+placement, since the constraints are an input of every stage.
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
   size; the self-checking testbench (12 sign-off runs, 100% line and
   branch coverage, mutant bars met) on both revisions; constraints by mode
   and level; the flow from synthesis to GDS and partition views at every
-  level; the ECO stage; the sign-off of both revisions; the project's own
-  checks (scan shift, four-state start, flat timing, targets) on both; the
-  hand-off views and integration notes.
+  level, with outlines at the starting utilization and pins from tables;
+  the ECO stage; the sign-off of both revisions; the project's own checks
+  (scan shift, four-state start, flat timing, partition pins, targets) on
+  both; the hand-off views and integration notes.
 * Open: five mutants survive, listed in `tb/pending` with their reasons:
   one in the bank (an SRAM read gate's test enable at 1, which changes
   only power), one in the sequencer and one at the top that the locked
   testbench does not provoke, one at the top that changes no output, and
   the top's reset bypass, which `make prove-reset-bypass` proves
   equivalent to the RTL.
-* Open: the starting utilization of 52% and 54% does not hold with the
-  outlines frozen: the gated partitions start at 49.0% and 53.0%.
-* Open: the outlines, the SRAM and partition places and the block's own
-  501 pins are those of release 1.0.1, but the partitions' pins are not:
-  the pin placer puts each group within its stretch of the edge by the
-  netlist, and with the gated netlists 72 of the bank's 258 signal pins
-  moved along its edge by 0.3 to 2.6 um and 62 of the sequencer's 140 by
-  1.3 um. The top was routed to the new places, so nothing is open at the
-  pins, but a fix that places each pin from a table of the release 1.0
-  places needs a rebuild of every level and was not made in this release.
+* Open: the pin tables are written from the pin groups of each
+  partition's settings, whose stretches were set by hand from the top's
+  floorplan (ops facing the ingress column, ACKs and reports facing the
+  merges). The generator does not read the top's floorplan, because that
+  is derived from the partitions' abstracts, which the tables shape.
+* Open: the top's white space is 30% of its core. The partitions' rows,
+  the channels and the aspect ratio of 1.7:1 set the outline, and the
+  top's own cells need only 2,558 um².
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
@@ -133,51 +135,55 @@ logic's own figures are in the rows that leave the SRAMs out.
 * Open: the SRAMs have only typical-corner timing views and an empty GDS in
   the kit, so every figure that includes them is an estimate, and DRC and
   LVS see the SRAMs only by their LEF pins.
-* Open: the top's timing model reads the core reset's bound about 290 ps
-  better than the layout, since the bound ignores clock latency and the
-  model has taken the clock's insertion off; the model check notes that
-  port, and the model is checked in `func` only (the hand-off timing
-  record). Sign-off's timer reads the `core_clk` outputs better than the
-  router's, which the hand-off reports use.
+* Open: the top's timing model reads the core reset's bound far better
+  than the layout, since the bound ignores clock latency and the model has
+  taken the clock's insertion off; the model check notes that port, and
+  the model is checked in `func` only (the hand-off timing record).
+  Sign-off's timer reads the `core_clk` outputs better than the router's,
+  which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
-* Open: hold slack is thinner than in release 1.0.1 (+2.3 ps in the bank),
-  since the margins now cover only the estimate's measured error; flat
-  timing across the levels is the check that holds it in the block.
+* Open: hold slack is thin (+1.8 ps at the top, +2.9 ps in the
+  sequencer), since the margins cover only the estimate's measured error;
+  flat timing across the levels is the check that holds it in the block.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
   changed three times since: for a failing testbench run, for the
   crossings check and for the clock gating of release 1.1 (the
-  specification, section RTL freeze).
+  specification, section RTL freeze). Release 1.2 changed no RTL.
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 570444f (release 1.1). SRAM paths rest on the
-kit's typical-only SRAM views, so every figure that includes them is an
-estimate. The second revision changes only the bank; its sequencer is the
-base one.
+the release run at commit 2ef2b2e (release 1.2, the release 1.2 record).
+SRAM paths rest on the kit's typical-only SRAM views, so every figure that
+includes them is an estimate. The second revision changes only the bank;
+its sequencer is the base one. The target tables of both revisions are
+`runs/targets.rst` and `runs/targets_eco.rst`.
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +32.1 ps | +55.7 ps | +35.5 ps | +32.3 ps | +35.5 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.3 ps | +5.1 ps | +4.1 ps | +2.3 ps | +4.1 ps |
-| port registers from the mean clock arrival | 30 ps | 5.2 ps | 7.2 ps | 14.0 ps | 5.2 ps | 14.0 ps |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +31.8 ps | +49.1 ps | +37.2 ps | +32.0 ps | +37.2 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +5.8 ps | +2.9 ps | +1.8 ps | +5.9 ps | +1.8 ps |
+| port registers from the mean clock arrival | 30 ps | 2.9 ps | 6.1 ps | 20.4 ps | 3.0 ps | 20.4 ps |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | 0.48% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
-| starting utilization | 52% / 54% | 49.0% (outline frozen) | 53.0% (outline frozen) | | as base | |
-| die area (frozen outline) | 4,940 / 7,465 / 55,100 um² | 4,934 um² | 7,459 um² | 55,062 um² | 4,934 um² | 55,062 um² |
+| starting utilization | 52% / 54% | 52.0% | 54.0% | | as base | |
+| die area | 4,720 / 7,380 / 53,000 um² | 4,651 um² | 7,332 um² | 51,982 um² | 4,651 um² | 51,982 um² |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | | as base |
+| partition pins as in the pin tables | every pin | 258 | 140 | 4 banks, 1 sequencer | 258 | as base |
 | descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,475 | 8,327 | 14,805 own, 57,032 block | 8,518 | 57,204 block |
-| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 329 resized) | |
-| power at the workload | | 12.9 mW | 8.2 mW | 65.9 mW all levels | 12.9 mW | 65.9 mW all levels |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,445 | 8,344 | 14,932 own, 57,056 block | 8,488 | 57,228 block |
+| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 376 resized) | |
+| power at the workload | | 12.87 mW | 8.16 mW | 65.7 mW all levels | 12.88 mW | 65.7 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+35.6 ps setup and +4.1 ps hold in both,
-`make own-checks` and `make own-checks-eco` in the release run).
+and hold in both modes at both corners on both revisions (+36.0 ps setup
+and +2.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
+the release run), and every partition input arrives later than its hold
+budget (the integration notes).
 
 ## Building and testing
 
@@ -211,6 +217,9 @@ project's own checks fail on their bad inputs.
 | `make own-checks-eco` | the project's own checks on the second revision |
 | `make power` | power by group of every level and the block: at the workload from sign-off's tables (`make power-workload`), at idle from a simulation of the final netlists (`make idle-power`), and at the workload again in the project's own power session (`make power-crosscheck`); `BUILD=` names the build whose sign-off runs it reads |
 | `make gate-shares` | each level's clock gates with their flops and the share of the sign-off workload in which each enable is high |
+| `make pin-tables` | writes each partition's pin table (`flow/LEVEL/pins.csv`) from its pin groups |
+| `make check-pins` | compares each partition's layout and abstract, and the top that places them, with the pin tables (part of `make own-checks`) |
+| `make release-records RELEASE_BUILD=DIR` | copies the target tables of both revisions from the release run's build into `runs/` |
 | `make hold-buffers` | each partition's hold buffers by the class of endpoint that they serve (`HOLD_STAGE=` names the stage, by default the final one) |
 | `make clock-arrivals-LEVEL` | a partition stage's clock arrivals by sink class (gated and free registers, SRAM pins, gates) at each corner |
 | `make handoff` | the hand-off to chip integration, one folder per revision under `build/handoff/` (`make handoff-base` or `make handoff-eco` for one), from the final layouts and the sign-off runs' results, with the SDC, abstract and timing model checks |
