@@ -8,12 +8,12 @@ The RTL and the testbench did not change. ``make signoff`` on a clean
 checkout of commit 2ef2b2e gave SIGNOFF PASS at every level of both
 revisions (bank-signoff-15, cseq-signoff-10, top-signoff-12,
 bank-eco-signoff-6, top-eco-signoff-5), with the project's own checks
-passing on both and the hand-off built (top-handoff-6). On that build ``signoff run CONFIG --release``, each
-with its own output folder, gave SIGNOFF PASS at every level of both
-revisions (bank-release-5, cseq-release-5, top-release-5,
-bank-eco-release-5, top-eco-release-5). Every
-figure that includes an SRAM rests on the kit's typical-only SRAM views and
-is an estimate.
+passing on both and the hand-off built (top-handoff-6). On that build
+``signoff run CONFIG --release``, each with its own output folder, gave
+SIGNOFF PASS at every level of both revisions (bank-release-5,
+cseq-release-5, top-release-5, bank-eco-release-5, top-eco-release-5).
+Every figure that includes an SRAM rests on the kit's typical-only SRAM
+views and is an estimate.
 
 An earlier release run, at commit 4243fe4, also passed at every level of
 both revisions (bank-signoff-14, cseq-signoff-9, top-signoff-11,
