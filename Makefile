@@ -94,7 +94,7 @@ all: place
 clock: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/clock.odb)
 route: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/detail_route.odb)
 final: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/final.gds)
-partition-views: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/views/$(l).lef \
+partition-views: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/views/$(l).lef $(BUILD)/$(l)/views/scan_chains.txt \
 	$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib))
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
@@ -181,6 +181,12 @@ define partition_views
 $(2)/views/$(1).lef: $(2)/final.odb flow/stages/abstract.tcl
 	@mkdir -p $$(@D); echo "abstract of $(2)"
 	@$$(call level_env,$(1)) RESULTS_DIR=$(2) $$(call run_stage,flow/stages/abstract.tcl,$(2)/logs/abstract.log)
+
+$(2)/views/scan_chains.txt: $(2)/final.odb scripts/scan_shift.py
+	@mkdir -p $$(@D)/scan; echo "scan chains of $(2)"
+	@python3 scripts/scan_shift.py trace --level $(1) --netlist $(2)/final.v --out $$(@D)/scan > $$(@D)/scan/trace.log \
+		|| { cat $$(@D)/scan/trace.log; exit 1; }
+	@cp $$(@D)/scan/chains.txt $$@
 
 $(2)/views/$(1)_%.lib: $(2)/final.odb $(BUILD)/$(1)/views/timing_model.sdc flow/stages/timing_model.tcl
 	@mkdir -p $$(@D); echo "timing model of $(2) at $$*"

@@ -7,6 +7,9 @@ CORNERS := SS TT FF
 # clock tree paths.
 PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
 PARTITION_LIBS := $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
+# The top balances its scan chains against the partitions' chains, which
+# are traced in their netlists.
+PARTITION_SCAN_TABLES := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/scan_chains.txt)
 
 .PHONY: top-place top-clock top-route top-final top-channels
 top-place: $(BUILD)/rsp_top/detail_place.odb
@@ -16,7 +19,8 @@ top-final: $(BUILD)/rsp_top/final.gds
 
 partition_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 TOP_VIEWS = MACRO_LEFS="$(PARTITION_LEFS)" MACRO_LIBS="$(call partition_libs,SS)" \
-	FAST_MACRO_LIBS="$(call partition_libs,FF)" TYPICAL_MACRO_LIBS="$(call partition_libs,TT)"
+	FAST_MACRO_LIBS="$(call partition_libs,FF)" TYPICAL_MACRO_LIBS="$(call partition_libs,TT)" \
+	PARTITION_SCAN_CHAINS="$(foreach p,$(PARTITIONS),$(p)=$(BUILD)/$(p)/views/scan_chains.txt)"
 top_stage = @mkdir -p $(BUILD)/rsp_top/logs $(BUILD)/rsp_top/reports; echo "$(2) of rsp_top"; \
 	$(call level_env,rsp_top) $(TOP_VIEWS) $(call run_stage,$(1),$(BUILD)/rsp_top/logs/$(2).log)
 
@@ -26,7 +30,8 @@ $(BUILD)/rsp_top/floorplan.odb: $(BUILD)/rsp_top/floorplan.key
 
 # Placement is timing-driven, so it reads the partitions' views too, and a
 # floorplan that comes out the same does not make them the same.
-$(BUILD)/rsp_top/global_place.key: flow/rsp_top/global_place.tcl $(PARTITION_LEFS) $(PARTITION_LIBS)
+$(BUILD)/rsp_top/global_place.key: flow/rsp_top/global_place.tcl flow/rsp_top/scan_segments.tcl \
+	$(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_SCAN_TABLES)
 $(BUILD)/rsp_top/global_place.odb: $(BUILD)/rsp_top/global_place.key
 	$(call top_stage,flow/rsp_top/global_place.tcl,global_place)
 
@@ -36,7 +41,7 @@ $(BUILD)/rsp_top/detail_place.odb: $(BUILD)/rsp_top/detail_place.key
 
 # Stages behind placement time the slow and fast corners, each with the
 # partitions' view of that corner.
-top_behind_place = $(FLOW_LIB) flow/rsp_top/setup.tcl flow/rsp_top/corners.tcl flow/stages/corners.tcl \
+top_behind_place = $(FLOW_LIB) flow/rsp_top/setup.tcl flow/rsp_top/corners.tcl flow/stages/corners.tcl flow/rsp_top/scan_segments.tcl \
 	constraints/rsp_top.func.sdc $(LAYOUT_HOOKS) $(PARTITION_LEFS) $(PARTITION_LIBS)
 top_key = $(call write_key,$(THREADS) $(VT_rsp_top) $(LAYOUT_DONT_USE))
 

@@ -61,4 +61,7 @@ set_input_delay {*}$core_mean -max 500 [get_ports {scan_in[*]}]
 # their registers' mean clock, so this budget is below zero.
 set_input_delay {*}$core_mean -min -15 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
+# A segment of the top's own flops takes each scan output. The -min is
+# the latest hold requirement that the top's layout gives there at the
+# fast corner over all four banks, plus 10 ps for a rebuilt top.
+set_output_delay {*}$core_mean -min -40 [get_ports {scan_out[*]}]

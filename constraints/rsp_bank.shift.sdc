@@ -25,7 +25,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Port budgets, 60% of the shift period as in functional mode. The top
-# wires each scan port straight to a top pin, and its own budget there is
+# wires each scan input straight from a top pin, whose own budget is
 # 2000 ps, which leaves 1000 ps for the wires between.
 # An input's -min is the earliest arrival that the top's layout gives at
 # its pins at the fast corner over all four banks, less 10 ps for a rebuilt top.
@@ -60,4 +60,7 @@ set_input_delay {*}$core_mean -max 3000 [get_ports {scan_in[*]}]
 # their registers' mean clock, so this budget is below zero.
 set_input_delay {*}$core_mean -min -15 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_mean -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
+# A segment of the top's own flops takes each scan output. The -min is
+# the latest hold requirement that the top's layout gives there at the
+# fast corner over all four banks, plus 10 ps for a rebuilt top.
+set_output_delay {*}$core_mean -min -40 [get_ports {scan_out[*]}]

@@ -53,4 +53,7 @@ set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 set_input_delay {*}$core_mean -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_mean -min 10 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_mean -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
+# A segment of the top's own flops takes each scan output. The -min is
+# the latest hold requirement that the top's layout gives there at the
+# fast corner, plus 10 ps for a rebuilt top.
+set_output_delay {*}$core_mean -min -35 [get_ports {scan_out[*]}]

@@ -42,8 +42,9 @@ set_input_delay {*}$fab_mean -min 0 $ahb_inputs
 set_output_delay {*}$fab_mean -max 3000 $ahb_outputs
 set_output_delay {*}$fab_mean -min 0 $ahb_outputs
 
-# Scan ports take 40% of the period here and leave the rest to the wires to
-# the partitions, whose scan pins take 60%. Chain 23 is the fabric chain.
+# Scan ports take 40% of the period here. The scan inputs of chains 0 to 19
+# run to their partitions' pins, which take the other 60%, and every scan
+# output leaves a flop of the top. Chain 23 is the fabric chain.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {

@@ -38,7 +38,7 @@ RULES = [
     ("port buffers", r"^\w+_input\d+$", r"^BUF", "clock stage, an input that meets logic"),
     ("port buffers", r"^\w+_output$", r"^BUF", "clock stage, an output behind a register or gate"),
     ("scan buffers", r"^scan_enable_buffer_\d+_\d+$", r"^BUF", "scan enable tree"),
-    ("scan buffers", r"^scan_out_buffer_\d+$", r"^BUF", "scan chain stitching"),
+    ("scan buffers", r"^scan_out_buffer_\d+$", r"^(BUF|HB)", "scan chain stitching, some resized to delay cells by hold repair"),
     ("clock buffers and inverters", r"^clk(buf|inv|load)_?\w*$", None, "clock_tree_synthesis"),
     ("clock buffers and inverters", r"^sram_clock_(branch|tap)\d+$", r"^BUF", "SRAM clock branch"),
     ("clock buffers and inverters", r"^\w+_clock\d+$", r"^BUF", "SRAM clock buffer in its strip"),

@@ -183,7 +183,7 @@ targets: bench-figures
 		$(foreach l,$(PARTITIONS),--synth $(l)=$(BUILD)/$(l)/synth.v --floorplan $(l)=$(BUILD)/$(l)/floorplan.def) \
 		$(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(LEF_DIR)/fakeregfile_64x64.lef \
 			$(LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)) \
-		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt \
+		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt --scan $(OWN)/scan/rsp_top/chains.txt \
 		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE) \
 		--run "$(TARGETS_RUN)" --pending tb/pending
 
@@ -236,11 +236,11 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@echo "flat timing, no layouts"
 	@$(call expect_status,2,python3 scripts/flat_timing.py inputs --source $(TEST_OWN)/no_layouts --levels $(LEVELS) \
 		--corners $(FLAT_CORNERS))
-	@echo "targets, a channel of 20 um, an aspect ratio of 1.2 and too many SLVT cells"
+	@echo "targets, a channel of 20 um, an aspect ratio of 1.2, too many SLVT cells and a scan chain of 701 flops"
 	@$(call expect_status,1,python3 scripts/targets.py --lef tests/cases/targets_partitions.lef \
 		--top-def tests/cases/targets_wide_channel.def --netlist rsp_bank=tests/cases/vt_share_over.v \
-		> $(TEST_OWN)/targets.txt)
-	@for target in "channel width" "aspect ratio" "SLVT share"; do \
+		--scan tests/cases/targets_long_chain.txt > $(TEST_OWN)/targets.txt)
+	@for target in "channel width" "aspect ratio" "SLVT share" "longest core_clk scan chain"; do \
 		grep -E "^$$target .*FAIL$$" $(TEST_OWN)/targets.txt || { echo "targets: no failed $$target row"; exit 1; }; \
 	done
 	@echo "targets, a listed miss that does not fail"

@@ -29,7 +29,7 @@ def inputs(args):
 
 
 def read_results(path):
-    figures = {"clocks": [], "inputs": []}
+    figures = {"clocks": [], "inputs": [], "outputs": []}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
@@ -40,6 +40,8 @@ def read_results(path):
             figures["clocks"].append((words[1], words[2], int(words[3]), *map(float, words[4:])))
         elif words[0] == "input" and len(words) == 4:
             figures["inputs"].append((words[1], words[2], float(words[3])))
+        elif words[0] == "output" and len(words) == 4:
+            figures["outputs"].append((words[1], words[2], float(words[3])))
         elif words[0] not in ("mode", "corner"):
             raise ValueError(f"{path}: line not understood: {line}")
     if "setup" not in figures or "hold" not in figures:
@@ -71,6 +73,9 @@ def judge(args):
                             f"insertion {low:.1f} to {high:.1f} ps, mean {mean:.1f}, spread {high - low:.1f}")
             for instance, group, earliest in figures["inputs"]:
                 rows.append(f"     {mode:5} {corner:2} input {instance}/{group}: earliest {earliest:.1f} ps "
+                            "from the partition's mean clock arrival")
+            for instance, group, latest in figures["outputs"]:
+                rows.append(f"     {mode:5} {corner:2} output {instance}/{group}: held until {latest:.1f} ps "
                             "from the partition's mean clock arrival")
     print(f"flat timing of {args.label} ({out})")
     for row in rows:

@@ -209,6 +209,28 @@ foreach instance $partitions {
         puts $results [format "input %s %s %.1f" $instance $group $time]
     }
 }
+# Latest hold requirement at each partition's scan outputs, which now feed
+# top flops, counted from that partition's mean clock arrival: the figure
+# from which the outputs' minimum delays are budgeted.
+foreach instance $partitions {
+    set latest ""
+    foreach pin [get_pins $instance/scan_out*] {
+        with_output_to_variable text {report_checks -through $pin -path_delay min -digits 3}
+        if {![regexp {(-?[0-9.]+)\s+data required time} $text -> required]} {
+            continue
+        }
+        if {![dict exists $means "$instance core_clk"]} {
+            stop "no clock arrival at the registers of $instance"
+        }
+        set time [expr {$required - [dict get $means "$instance core_clk"]}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    if {$latest ne ""} {
+        puts $results [format "output %s scan_out %.1f" $instance $latest]
+    }
+}
 close $results
 file rename -force $out/$mode.$corner.part $out/$mode.$corner.txt
 puts "flat_timing: $mode at $corner written to $out/$mode.$corner.txt"

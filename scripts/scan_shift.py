@@ -366,6 +366,8 @@ def prepare(args):
         for fault in faults:
             print(f"FAIL {fault}")
         return 1
+    if args.step == "trace":
+        return 0
 
     flavours = {FLAVOUR.search(m).group(1) for m in design.masters() if FLAVOUR.search(m)}
     models = write_cell_models(flavours, args.cell_models, out / "cells")
@@ -422,7 +424,7 @@ def judge(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["prepare", "judge"])
+    parser.add_argument("step", choices=["prepare", "trace", "judge"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", default="")
@@ -434,7 +436,7 @@ def main():
     parser.add_argument("--status", type=int, default=0)
     args = parser.parse_args()
     try:
-        return prepare(args) if args.step == "prepare" else judge(args)
+        return judge(args) if args.step == "judge" else prepare(args)
     except (CannotRun, OSError, ValueError, KeyError, IndexError) as problem:
         kind = "" if isinstance(problem, CannotRun) else f"{type(problem).__name__}: "
         print(f"FAIL {kind}{problem}")

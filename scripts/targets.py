@@ -21,6 +21,10 @@ ASPECT_TOLERANCE = 0.05
 PARTITION_SKEW_MAX_PS = 30.0
 LATENCY_MAX_CYCLES = 10
 RATE_MIN_MPPS = 1190.0
+CHAIN_MAX_FLOPS = 700
+SHIFT_MHZ = 200.0
+# chain 23 holds the fab_clk flops (the specification, section Test)
+FABRIC_CHAINS = {23}
 
 
 class Missing(Exception):
@@ -218,6 +222,30 @@ def channels(boxes):
     return found
 
 
+# Longest core_clk chain of the top, from the table that the scan shift
+# check traced in the final netlists; a load takes one shift cycle a flop.
+def longest_chain(path):
+    def measure():
+        run = run_of(path)
+        lengths = {}
+        for line in Path(path).read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6:
+                raise ValueError(f"line not understood: {line}")
+            lengths[int(words[0])] = int(words[1])
+        core = {chain: flops for chain, flops in lengths.items() if chain not in FABRIC_CHAINS}
+        if len(core) != 23:
+            raise ValueError(f"{len(core)} core_clk chains traced, 23 expected")
+        chain = max(core, key=core.get)
+        flops = core[chain]
+        load_us = flops / SHIFT_MHZ
+        return (f"{flops} flops (chain {chain}), load {load_us:.2f} us at {SHIFT_MHZ:.0f} MHz; "
+                f"shortest {min(core.values())}"), flops <= CHAIN_MAX_FLOPS, run
+    return measure
+
+
 def unmeasured(problem):
     def measure():
         raise Missing(str(problem))
@@ -343,6 +371,7 @@ def main():
     parser.add_argument("--top-def", default="")
     parser.add_argument("--flat", default="", help="results of flat timing, func mode at the slow corner")
     parser.add_argument("--bench", action="append", default=[], help="TEST=LOG of a testbench run")
+    parser.add_argument("--scan", default="", help="chain table of the top's scan shift check")
     parser.add_argument("--table", default="")
     parser.add_argument("--run", default="", help="the run that the table records, for its heading")
     parser.add_argument("--pending", default="", help="list of open items; a row keyed target/ROW/LEVEL is a listed miss")
@@ -384,6 +413,8 @@ def main():
               args.top_def)
 
     table.add("white space", "rsp_top", "recorded", white_space(args.top_def, sizes, sites, blocks), args.top_def)
+    table.add("longest core_clk scan chain", "rsp_top", f"at most {CHAIN_MAX_FLOPS} flops", longest_chain(args.scan),
+              args.scan)
 
     runs = bench_runs(args.bench)
     for test, (path, verdict, figures) in runs.items():

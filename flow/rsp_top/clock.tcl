@@ -17,9 +17,20 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[hook clock_tree_options $clock_max_skew $clock_max_slew]
 
 # The chains of each clock are stitched again leaf by leaf, so that shift
-# paths run between flops of one leaf, as in the partitions.
-restitch_scan_chains_by_leaf [llength $core_chain_inputs] $core_chain_inputs $core_chain_outputs \
-    [clock_scan_flops core_clk]
+# paths run between flops of one leaf, as in the partitions. The top's own
+# core_clk chains are those whose scan input reaches no partition.
+source $::env(FLOW_DIR)/rsp_top/scan_segments.tcl
+set own_inputs {}
+set own_outputs {}
+set own_flops {}
+foreach input $core_chain_inputs output $core_chain_outputs {
+    if {[scan_input_reaches_partition $input]} continue
+    lappend own_inputs $input
+    lappend own_outputs $output
+    lappend own_flops {*}[chain_flops_from [port_net $input]]
+}
+restitch_scan_chains_by_leaf [llength $own_inputs] $own_inputs $own_outputs $own_flops
+restitch_segments_by_leaf
 restitch_scan_chains_by_leaf [llength $fabric_chain_inputs] $fabric_chain_inputs $fabric_chain_outputs \
     [clock_scan_flops fab_clk]
 

@@ -72,9 +72,8 @@ foreach group [$block getGroups] {
 global_placement -density $place_density
 
 # The chains of each clock are stitched apart, so that no chain mixes
-# core_clk and fab_clk flops. The flops of a clock are split west to east
-# into bands, one per chain.
-proc stitch_clock_chains {clock inputs outputs} {
+# core_clk and fab_clk flops.
+proc clock_flops {clock} {
     set block [ord::get_db_block]
     set flops {}
     foreach register [all_registers -clock $clock -cells] {
@@ -82,20 +81,22 @@ proc stitch_clock_chains {clock inputs outputs} {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lappend flops [list $inst {*}[centre $inst]]
     }
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
-    set chains [llength $inputs]
-
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-        set order [stitch_chain $band [lindex $inputs $chain] [lindex $outputs $chain] \
-            $::scan_out_buffer $::synchronizer_first_stages]
-        puts "scan chain [lindex $inputs $chain] ($clock): [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
-    }
+    return $flops
 }
 
-stitch_clock_chains core_clk $core_chain_inputs $core_chain_outputs
-stitch_clock_chains fab_clk $fabric_chain_inputs $fabric_chain_outputs
+source $::env(FLOW_DIR)/rsp_top/scan_segments.tcl
+stitch_balanced_chains [clock_flops core_clk] $core_chain_inputs $core_chain_outputs \
+    $::env(PARTITION_SCAN_CHAINS) $scan_out_buffer $synchronizer_first_stages
+
+# the fab_clk chain, in bands west to east
+set flops [lsort -integer -index 1 [clock_flops fab_clk]]
+set chains [llength $fabric_chain_inputs]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * [llength $flops] / $chains}] [expr {($chain + 1) * [llength $flops] / $chains - 1}]]
+    set order [stitch_chain $band [lindex $fabric_chain_inputs $chain] [lindex $fabric_chain_outputs $chain] \
+        $scan_out_buffer $synchronizer_first_stages]
+    puts "scan chain [lindex $fabric_chain_inputs $chain] (fab_clk): [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
 buffer_scan_enable $scan_enable $scan_enable_fanout $scan_enable_buffer
 
 # A buffer at every port, which the repairs leave in place, so that no

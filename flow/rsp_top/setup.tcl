@@ -44,10 +44,15 @@ set bump_pitch 35.0
 set bump_pad 16.0
 set typical_supply 0.7
 
-# scan: three core_clk chains and one fab_clk chain of the top's own flops
+# scan: the 23 core_clk chains, of which 20 run through a partition and
+# then a segment of the top's own flops, and one fab_clk chain
 set scan_enable scan_en
-set core_chain_inputs {scan_in[20] scan_in[21] scan_in[22]}
-set core_chain_outputs {scan_out[20] scan_out[21] scan_out[22]}
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_chain_inputs "scan_in\[$chain\]"
+    lappend core_chain_outputs "scan_out\[$chain\]"
+}
 set fabric_chain_inputs {scan_in[23]}
 set fabric_chain_outputs {scan_out[23]}
 set scan_out_buffer BUFx2_ASAP7_75t_R
