@@ -14,6 +14,10 @@ SRAM_MODELS := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv
 KIT_CELLS_IN_RTL := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 BENCH_FILES := tb/rsp_ref_model.sv tb/rsp_tb.sv
+# The probe runs also hold every clock gate to its row of the gating
+# table. These files bind checkers inside the RTL, so sign-off's bench,
+# which must stay at the ports, does not read them.
+GATE_CHECK_FILES := tb/rsp_gate_check.sv tb/rsp_gate_bind_bank.sv tb/rsp_gate_bind_cseq.sv tb/rsp_gate_bind_top.sv
 
 # What the checks read, which the second revision replaces (see eco.mk)
 CHECK_RTL_TOP = $(RTL_rsp_top)
@@ -155,7 +159,7 @@ hold-buffers:
 # inside the RTL and so stay out of the sign-off runs on netlists
 bench-probes:
 	@rm -rf $(OWN)/probes && mkdir -p $(OWN)/probes
-	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(RTL_rsp_top) $(BENCH_FILES) > $(OWN)/probes/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(RTL_rsp_top) $(BENCH_FILES) $(GATE_CHECK_FILES) > $(OWN)/probes/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(OWN)/probes/runs.txt
 	@test -s $(OWN)/probes/runs.txt
 	@failed=0; run=0; while read -r args; do \
@@ -328,4 +332,20 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@rm $(TEST_OWN)/model/func.SS.layout.tsv
 	@$(call expect_status,2,STEP=model MODE=func CORNER=SS OUT=$(TEST_OWN)/model LIBS="" MODEL=tests/cases/model_ports.lib \
 		SDC=tests/cases/model_ports.sdc $(call run_model_timing,$(TEST_OWN)/model/session.log))
+	@echo "gate checks, the test enable of lane 2's SRAM read gate held at 1"
+	@rm -rf $(TEST_OWN)/gate_read && mkdir -p $(TEST_OWN)/gate_read && cp -r rtl $(TEST_OWN)/gate_read
+	@patch -s -p1 -d $(TEST_OWN)/gate_read < tests/cases/gate_lane2_read_test_held.patch
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(addprefix $(TEST_OWN)/gate_read/,$(RTL_rsp_top)) $(BENCH_FILES) \
+		$(GATE_CHECK_FILES) > $(TEST_OWN)/gate_read/files.f
+	@$(call expect_status,1,$(call run_four_state,$(TEST_OWN)/gate_read/files.f,rsp_tb,$(TEST_OWN)/gate_read/run.log,1,$(call sim_define,RSP_TB_PROBES) +test=latency))
+	@grep -q "u_lane2.u_ram.u_read_gate (.*): test enable high with scan_en low" $(TEST_OWN)/gate_read/run.log || \
+		{ echo "gate checks: no failed read gate in lane 2"; exit 1; }
+	@echo "gate checks, a pop alone clocking the newest entry of bank 2's queue"
+	@rm -rf $(TEST_OWN)/gate_queue && mkdir -p $(TEST_OWN)/gate_queue && cp -r rtl $(TEST_OWN)/gate_queue
+	@patch -s -p1 -d $(TEST_OWN)/gate_queue < tests/cases/gate_bank2_queue_push_held.patch
+	@printf '%s\n' $(SRAM_MODELS) $(KIT_CELLS_IN_RTL) $(addprefix $(TEST_OWN)/gate_queue/,$(RTL_rsp_top)) $(BENCH_FILES) \
+		$(GATE_CHECK_FILES) > $(TEST_OWN)/gate_queue/files.f
+	@$(call expect_status,1,$(call run_four_state,$(TEST_OWN)/gate_queue/files.f,rsp_tb,$(TEST_OWN)/gate_queue/run.log,1,$(call sim_define,RSP_TB_PROBES) +test=ready_toggle))
+	@grep -q "u_bank2.u_queue.g_entry\[[0-9]*\].u_gate (.*): gate opens without its condition" $(TEST_OWN)/gate_queue/run.log || \
+		{ echo "gate checks: no failed queue entry in bank 2"; exit 1; }
 	@echo "test-own-checks: every check failed on its bad input, as it must"
