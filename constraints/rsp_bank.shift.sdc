@@ -47,7 +47,7 @@ set_input_delay {*}$core_mean -min 80 [get_ports ack_ready]
 set_output_delay {*}$core_mean -max 3000 [get_ports {cpr_valid cpr_data[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {cpr_valid cpr_data[*]}]
 set_input_delay {*}$core_mean -max 3000 [get_ports cpr_ready]
-set_input_delay {*}$core_mean -min 100 [get_ports cpr_ready]
+set_input_delay {*}$core_mean -min 70 [get_ports cpr_ready]
 
 # Reset. In shift the top's synchronizer passes its pin straight through,
 # so it keeps no hold budget.

@@ -13,7 +13,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 # Every partition port is registered next to its pin, so the partition keeps
 # 40% of the period for its side and leaves 60% to the channel and the far
 # end, in both modes. The inputs' hold budgets come from the top's layout,
-# the largest being 100 ps, within 13% of the functional period.
+# the largest being 80 ps, within 13% of the functional period.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
