@@ -54,11 +54,11 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=one_message",
+      "+test=one_message +then=flag_coincidence",
       "+test=latency +then=release_collide",
       "+test=long_message +then=ready_toggle",
       "+test=completion_burst +then=completion_delay",
-      "+test=stale_mix",
+      "+test=stale_mix +then=stale_before_post",
       "+test=generation_reuse",
       "+test=post_collide +then=post_overtake",
       "+test=post_limits +then=core_reset_pulse",
