@@ -495,41 +495,121 @@ banks, and few posts and completions (about one cycle in 75).
 
 Bank (46 gates, 2,432 of 2,484 flops behind a gate):
 
-====================================== ======== ========================================================== =====================
-Group                                  Flops    Enable                                                     Loads
-====================================== ======== ========================================================== =====================
-register file read clock, 5 SRAMs      SRAM pin the port's read enable                                     2 to 12%, context 26%
-register file write clock, 5 SRAMs     SRAM pin the port's write enable                                    3 to 12%, context 25%
-queue input word ``in_data``           58       a valid op at the pin (``op_valid``)                       26%
-queue entries, a gate each of 12       58       the entry holds an op after the edge that moves or arrives 0%
-queue fill marks ``filled``            12       the fill changes, or reset                                 0%
-issue word ``r_data`` and row compares 65       an op issues                                               26%
-issue ``row_valid``                    64       a post in R, or reset                                      0.4%
-context M word and flags               73       an op in R                                                 26%
-context W word, W2 word                70, 64   the op writes its context (M, W)                           25%
-lane M word, hit and row, 4 lanes      72       an op of this lane in R, or a post                         3 to 12%
-lane W word, 4 lanes                   64       the lane wrote at this edge                                3 to 12%
-check M data                           58       an op in R                                                 26%
-ACK and report FIFO output words       124, 58  a push straight out or a refill                            26%, 0.3%
-ACK and report FIFO entries, 3 each    124, 58  a push stored in that entry                                0%
-====================================== ======== ========================================================== =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 46 18
+
+   * - Group
+     - Flops
+     - Enable
+     - Loads
+   * - register file read clock, 5 SRAMs
+     - SRAM pin
+     - a descriptor issues (a bitmap lane: one whose PSN bits 7:6 select the lane)
+     - 2 to 12%, context 26%
+   * - register file write clock, 5 SRAMs
+     - SRAM pin
+     - bitmap lane: the op in M is a post, or a descriptor of the lane with its write qualifier set; context: the op in W is a post, or a descriptor of an open slot
+     - 3 to 12%, context 25%
+   * - queue input word ``in_data``
+     - 58
+     - a valid op at the pin (``op_valid``)
+     - 26%
+   * - queue entries, a gate each of 12
+     - 58
+     - an op moves down into the entry or arrives in it from the input register, and the entry is filled after the edge
+     - 0%
+   * - queue fill marks ``filled``
+     - 12
+     - an op enters or leaves the queue, not both, or reset
+     - 0%
+   * - issue word ``r_data`` and row compares
+     - 65
+     - an op issues
+     - 26%
+   * - issue ``row_valid``
+     - 64
+     - a post in R, or reset
+     - 0.4%
+   * - context M word and flags
+     - 73
+     - an op in R
+     - 26%
+   * - context W word, W2 word
+     - 70, 64
+     - the op in M (W word) or in W (W2 word) writes its context: a post, or a descriptor of an open slot
+     - 25%
+   * - lane M word, hit and row, 4 lanes
+     - 72
+     - an op in R that is a post or a descriptor of this lane
+     - 3 to 12%
+   * - lane W word, 4 lanes
+     - 64
+     - the lane's SRAM is written at this edge
+     - 3 to 12%
+   * - check M data
+     - 58
+     - an op in R
+     - 26%
+   * - ACK and report FIFO output words
+     - 124, 58
+     - a push while the ring is empty and the output word is empty or taken, or a pop while the ring holds a beat
+     - 26%, 0.3%
+   * - ACK and report FIFO entries, 3 each
+     - 124, 58
+     - a push that cannot go to the output word, into the entry at the ring's tail
+     - 0%
 
 Sequencer (37 gates, 1,766 of 1,805 flops):
 
-=============================== ======== ======================================= =========
-Group                           Flops    Enable                                  Loads
-=============================== ======== ======================================= =========
-record RAM clock, 4 SRAMs       SRAM pin the RAM's chip enable                   0.7%
-input skid words                60, 60   a new beat for each word, or reset      1.3%
-lane hold record, 4 lanes       60       a record enters the holding register    0%
-lane set row, 4 lanes           8        the lane's SRAM is written              0.3%
-flags, 16 blocks of 16 rows     64       reset, or a set or clear in the block   0 to 0.3%
-flag stage                      76       a row fetch                             0.3%
-release column and read row     10       a record is released, or reset          1.3%
-release row, next and fetch row 24       the pointer leaves its row, or reset    0.4%
-output record                   60       a record moves into the output register 1.3%
-output store entries, 3         60       a record arrives for that entry         0 to 1.3%
-=============================== ======== ======================================= =========
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 46 18
+
+   * - Group
+     - Flops
+     - Enable
+     - Loads
+   * - record RAM clock, 4 SRAMs
+     - SRAM pin
+     - the RAM's chip enable: a release read or a record write
+     - 0.7%
+   * - input skid words
+     - 60, 60
+     - output word: a beat moves into it from the spare word or the input; spare word: every beat taken at the input; both in reset
+     - 1.3%
+   * - lane hold record, 4 lanes
+     - 60
+     - a record enters the holding register
+     - 0%
+   * - lane set row, 4 lanes
+     - 8
+     - the lane's SRAM is written
+     - 0.3%
+   * - flags, 16 blocks of 16 rows
+     - 64
+     - reset, or a set or clear names a row of the block
+     - 0 to 0.3%
+   * - flag stage
+     - 76
+     - a row fetch, in the cycle after the pointer leaves its row
+     - 0.3%
+   * - release column and read row
+     - 10
+     - a record is released, or reset
+     - 1.3%
+   * - release row, next and fetch row
+     - 24
+     - the pointer leaves its row, or reset
+     - 0.4%
+   * - output record
+     - 60
+     - a record moves into the output register
+     - 1.3%
+   * - output store entries, 3
+     - 60
+     - a record arrives while the entry is the tail, also one that goes straight to the output register
+     - 0 to 1.3%
 
 Each flag keeps its own set and clear terms, since the flags of a block do
 not load together. The block's gate stops their clock while no row of the
@@ -538,34 +618,121 @@ it, and is read only in the cycle after the fetch, when the set requests of
 that cycle are merged in by the snoop.
 
 Every gated group keeps the load term that its hold term had, or a
-narrower one where the old term also loaded words that nobody reads (the
-tables name these). An enable that is too narrow loses data and the tests
-see it. One that is too wide changes nothing at the ports and only costs
-power, so mutants of that kind survive (``tb/pending``); the power figure
-in ``runs/signoff.csv``, which sign-off's record check holds within 2%,
-shows a gate that lost its effect.
+narrower one where the old term also loaded words that nobody reads. A
+few enables stay wider than the function needs: a skid buffer's spare
+word and the output store's tail entry load with every beat that arrives,
+also one that goes straight on and is never read from them. An enable
+that is too narrow loses data and the tests see it. One that is too wide
+changes nothing at the ports and only costs power, so the testbench
+cannot see it at the ports.
+
+The probe runs therefore hold every gate to its row (``make
+bench-probes``). A checker is bound to each of the 278 gates of the block
+(``tb/rsp_gate_check.sv`` and one file of rows for the bank, the
+sequencer and the top). On every edge of the free clock with ``scan_en``
+low, it fails the run if the gate's test enable is high, if the gate
+opens while its row's condition is low, or if it stays shut while the
+condition holds. Each condition is worked out from the unit's own state
+and inputs, in the words of the row. For example, a queue entry's
+condition counts the queue's fill marks, its push and its pop, and the
+gate must open exactly when the entry is filled after the edge and its op
+moves down into it or arrives. A census pairs every ``rsp_clock_gate``
+instance with one check, so a gate without a row fails the run. A check
+that never saw known values also fails it. In all twelve runs every
+gate's enable equals its condition on every judged edge. The checkers
+bind inside the RTL, so sign-off's bench, which stays at the ports, does
+not read them, and sign-off's mutant runs, which simulate a flattened
+netlist, have no module to bind them to.
+
+Some conditions come close to the RTL's own terms, because the row names
+the signal (``op_valid``, an op in R) or the state that the enable reads
+(the issue rule, ``row_valid``). Such a check confirms the wiring and the
+gate's place, and a fault in the state itself is left to the tests at the
+ports. The descriptor input buffer's second word (58 flops) loads with
+every beat, in 99% of the workload's cycles, although its word is needed
+only when the first word is full. A load on a beat while the first word is
+full would serve, from a register and at no cost in timing. The RTL is
+frozen, so the row states what the RTL does, and the saving waits for a
+later change of the RTL.
 
 Top's own logic (57 gates, 3,242 of 3,741 flops):
 
-====================================== ============= ================================== ======================
-Group                                  Flops         Enable                             Loads
-====================================== ============= ================================== ======================
-skid data words, 12 buffers            2 x 58 to 126 a new beat for each word, or reset 0.4 to 99%
-ingress input buffers' words           58, 49        a new head word, every beat        99% (rxd), 1.3% (post)
-ingress check stage                    51            a post enters it                   1.3%
-next CSN and set slot                  18            a post is accepted, or reset       1.3%
-outstanding CSNs, reserved, open slots 11, 11, 9     their events, or reset             2.6%
-last post slot, slot clear             8, 8          a post beat, a slot clear          1.3%
-parked post word, 4 banks              58            that bank's post is accepted       0.3%
-op word to each of 4 banks             58            an op goes to that bank            24 to 26%
-report merge's slot clear              8             a report wins the merge            1.3%
-request words (``core_clk``)           19            a request is seen while idle       0%
-read data (``core_clk``)               32            the access is carried out          0%
-event counters, 8, a gate each         32            its event, its clear, or reset     0 to 99%
-AHB address phase (``fab_clk``)        14            a transfer in its address phase    0.1%
-request words (``fab_clk``)            19            a request starts                   0.1%
-``ahb_hrdata`` (``fab_clk``)           32            the access ends OKAY               0.1%
-====================================== ============= ================================== ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 46 18
+
+   * - Group
+     - Flops
+     - Enable
+     - Loads
+   * - skid data words, 12 buffers
+     - 2 x 58 to 126
+     - output word: a beat moves into it from the spare word or the input; spare word: every beat taken at the input; both in reset
+     - 0.4 to 99%
+   * - ingress input buffers' words
+     - 58, 49
+     - first word: a beat while it is empty, or its word leaves; second word: every beat
+     - 99% (rxd), 1.3% (post)
+   * - ingress check stage
+     - 51
+     - a post enters it
+     - 1.3%
+   * - next CSN and set slot
+     - 18
+     - a post passes the check into its bank's post register, or reset
+     - 1.3%
+   * - outstanding CSNs
+     - 11
+     - an accepted post or a delivered completion, not both, or reset
+     - 2.6% (the three)
+   * - reserved
+     - 11
+     - a post beat, a delivered completion or a rejected post's returned credit, or reset
+     - with the row above
+   * - open slots
+     - 9
+     - an accepted post or a slot clear, not both, or reset
+     - with the row above
+   * - last post slot, slot clear
+     - 8, 8
+     - a post beat, a slot clear
+     - 1.3%
+   * - parked post word, 4 banks
+     - 58
+     - a post of that bank passes the check into the bank's post register
+     - 0.3%
+   * - op word to each of 4 banks
+     - 58
+     - an op goes to that bank
+     - 24 to 26%
+   * - report merge's slot clear
+     - 8
+     - a report wins the merge
+     - 1.3%
+   * - request words (``core_clk``)
+     - 19
+     - a request is seen while idle
+     - 0%
+   * - read data (``core_clk``)
+     - 32
+     - an access is carried out, read or write (a write loads zero)
+     - 0%
+   * - event counters, 8, a gate each
+     - 32
+     - its event, a CLEAR write with its bit set, or reset
+     - 0 to 99%
+   * - AHB address phase (``fab_clk``)
+     - 14
+     - a NONSEQ or SEQ transfer with HSEL and HREADY, also while ``fab_rst_n`` is low
+     - 0.1%
+   * - request words (``fab_clk``)
+     - 19
+     - a request starts
+     - 0.1%
+   * - ``ahb_hrdata`` (``fab_clk``)
+     - 32
+     - a sent access ends OKAY on the core's acknowledge
+     - 0.1%
 
 The 256 open-slot flags stay on the free clock: each bit loads alone, and a
 gate shared by several bits would still need a hold term in every bit. With
@@ -599,26 +766,47 @@ Scan is mux-D. The flops are swapped for scan flops after the floorplan, and
 the chains are stitched by location after global placement. There are 24
 chains, each with its own ``scan_in`` and ``scan_out`` port.
 
-========================= ======== ===============================
-Owner                     Chains   Ports
-========================= ======== ===============================
-bank b (b = 0 to 3)       4 each   ``scan_in[4b+3:4b]``
-sequencer                 4        ``scan_in[19:16]``
-top, ``core_clk`` flops   3        ``scan_in[22:20]``
-top, ``fab_clk`` flops    1        ``scan_in[23]``
-========================= ======== ===============================
+================= ================================================ ======================== ========
+Chains            Flops, from ``scan_in`` to ``scan_out``           Ports                    Length
+================= ================================================ ======================== ========
+0 to 15           bank b's chain j (621), then 49 top flops        ``scan_in[4b+j]``        670
+16 to 19          the sequencer's chain j (451, 451, 451, 452),    ``scan_in[16+j]``        670
+                  then 219, 219, 219 and 218 top flops
+20 to 22          top ``core_clk`` flops                           ``scan_in[22:20]``       664
+23                top ``fab_clk`` flops                            ``scan_in[23]``          69
+================= ================================================ ======================== ========
 
-``scan_out`` uses the same indices. No chain mixes ``core_clk`` and
-``fab_clk`` flops, and no chain ends on a synchronizer's first stage, whose
-value may not have settled. The slave's flops that ``fab_rst_n`` resets
+``scan_out`` uses the same indices. A load takes as many shift cycles as the
+longest chain has flops, so the ``core_clk`` chains are balanced. The 15,392
+``core_clk`` flops over 23 chains give 670 a chain, and the top's 3,651 flops
+make up the difference. Behind each partition chain the top stitches a
+segment of its own flops that brings the chain to 670, and its three own
+chains share the rest. A segment takes the top flops nearest its
+partition's scan outputs, so bank 0 takes ingress flops in the west column,
+bank 1 and bank 3 the merges' skid words in the channels, bank 2 the event
+counters in the south strip, and the sequencer the merges and the
+completion port below it. The partitions' chains, pins and tables stay as
+they are, and so does the second revision's change inside the bank, which
+adds its flop to chain 2 of each bank (671 there). The segments stand
+behind the partitions and not ahead of them because sign-off's equivalence
+compares each partition's inputs with ``scan_en`` at 0, and the RTL wires
+the partitions' ``scan_in`` pins straight to the top's ports, while a scan
+output is not compared. Each partition's ``scan_out`` now feeds a top flop,
+so its minimum output delay is derived from the top's hold requirement there
+(section Partition ports).
+
+No chain mixes ``core_clk`` and ``fab_clk`` flops, and no chain ends on a
+synchronizer's first stage, whose value may not have settled. The segments
+leave the first stages to the top's own chains and end on no port register.
+The slave's flops that ``fab_rst_n`` resets
 asynchronously, the core-down flag and the flops of the three reset
 synchronizers have no scan version in the kit and stay off the chains, so
-chain 23 holds the other ``fab_clk`` flops. Each partition's chains reach
-top ports directly, with no top flop between. ``scan_mode`` makes the reset
+chain 23 holds the other ``fab_clk`` flops. ``scan_mode`` makes the reset
 synchronizers pass their pin straight through, also to the core-down flag.
 The bypass is an AO22 kit cell instantiated in the synchronizer, because
 synthesis had merged a plain mux into a form in which the raw reset reached
-every load in functional mode.
+every load in functional mode. After the clock tree each chain and each
+segment is stitched again leaf by leaf, keeping its last flop.
 
 Clock gates are the kit's integrated gate (ICG) behind the wrapper
 ``rsp_clock_gate``, and their test enable is ``scan_en``. While ``scan_en`` is
@@ -647,11 +835,12 @@ bank run out of report entries with ACK entries free.
 
 Sign-off runs every test below except ``out_of_range``. It allows twelve
 runs, so ``post_overtake``, ``ready_toggle``, ``fabric_reset_pulse``,
-``release_collide``, ``core_reset_traffic``, ``core_reset_pulse`` and
-``completion_delay`` follow ``post_collide``, ``long_message``,
-``reset_pending``, ``latency``, ``reset_first_access``, ``post_limits`` and
-``completion_burst`` in the same run (plusarg ``+then``), each after a reset
-of both domains. The second revision's
+``release_collide``, ``core_reset_traffic``, ``core_reset_pulse``,
+``completion_delay``, ``flag_coincidence`` and ``stale_before_post`` follow
+``post_collide``, ``long_message``, ``reset_pending``, ``latency``,
+``reset_first_access``, ``post_limits``, ``completion_burst``,
+``one_message`` and ``stale_mix`` in the same run (plusarg ``+then``), each
+after a reset of both domains. The second revision's
 sign-off adds ``+eco`` to every run and runs ``out_of_range`` after
 ``registers``, so the last run must keep a single test.
 
@@ -668,6 +857,14 @@ completion_burst       one-packet messages completing back to back in one bank, 
                        meeting at the merge, the ring wrapping (DR-5)
 stale_mix              stale and late duplicate descriptors back to back with live ones on
                        one row (DR-1)
+stale_before_post      descriptors to every slot before its first post, from the run's reset
+                       and after two core resets, with the generations of the open and done
+                       messages that each reset dropped and the SRAMs still hold. The first
+                       posts go in eight groups of rows, in turn forwards, backwards and
+                       forwards, and every slot not yet posted is tried again before each
+                       group, so each row is seen unposted while other rows of its bank
+                       hold messages. All these must be stale with a zero window, and the
+                       posted messages then complete as usual
 generation_reuse       slots reused while late packets of older generations arrive, and posts
                        racing the report merge (DR-9)
 post_collide           posts into a bank busy at full rate and the 16-cycle rule (DR-4)
@@ -688,6 +885,15 @@ completion_delay       the oldest message completes in bank 3 while 119 records 
                        report path backs up in every bank. Its completion must come within
                        34 cycles of its ACK, and the longest of the six trials must be at
                        least 26
+flag_coincidence       the release streams half a block of the sequencer's filled flags while
+                       one-packet messages complete in other blocks: every lane into every
+                       other block, and lane 2 into each row of 80 to 95 while block 1
+                       streams. The flag that a wrong row compare in the streamed block
+                       would set belongs to a message that is completed only once the
+                       release waits at it, so a flag set early releases a record too soon.
+                       With the probes the run fails unless every lane wrote into every block
+                       while each other block was read (960 cases), with that flag still
+                       held back
 ready_toggle           ``ack_ready`` and ``cpl_tready`` with single-cycle drops, alternation,
                        long stalls, and stalls of 1 to 24 cycles in turn so that a release
                        falls in the cycle in which each buffer fills, under traffic on every
@@ -754,23 +960,32 @@ before, so they are unchanged.
 
 Sign-off draws its mutants from each expression's text, so the clock
 gating of release 1.1 drew a new set. Every mutant drawn at the three levels
-is caught by these runs except five, listed in ``tb/pending``: one in the
-bank, one in the sequencer and three at the top (29 of 30, 29 of 30 and 27
-of 30 of the general draw, every one of the control draw). Two change
-nothing at any port. The bank's holds the test enable of lane 2's SRAM read
-gate at 1, so the read clock runs while the read enable is low, which the
-register file ignores. One at the top lets a pop alone clock the newest
-queue entry of bank 2, which is empty after the pop and never read.
-Sign-off's prover did not settle either. Two are weaknesses of the locked
-testbench: the sequencer's holds a bit of lane 2's set row at 0 in one flag
-block's compare, which shows only when that lane writes a row of 80 to 95
-in the cycle that the block is clocked for a set or clear of its own, and
-one at the top holds bank 1's ``row_valid[32]`` at 1, which shows only for a
-descriptor to that row before its first post. The bench sends neither.
-The release 1.0 survivors (``u_issue``'s ``r_lane_select`` and
-``r_same_row_w`` loaded in every cycle) are no longer drawn.
+is caught by these runs except three, listed in ``tb/pending``: one in the
+bank and two at the top (29 of 30, 30 of 30 and 28 of 30 of the general
+draw, every one of the control draw). Release 1.2 left five. The
+sequencer's held a bit of lane 2's set row at 0 in one flag block's
+compare, which shows only when that lane writes a row of 80 to 95 in a
+cycle in which the block is clocked for a change of its own, and one at
+the top held bank 1's ``row_valid[32]`` at 1 in the term that records a
+post, which shows only for a descriptor to that row before its first post,
+sent after another row of the bank was posted. ``flag_coincidence`` and
+``stale_before_post`` now make those cases for every lane, block, bank and
+row, and each fails on its mutant.
 
-The fifth survivor, at the top, holds ``scan_mode`` at 0 in ``!scan_mode`` of
+Two of the three change nothing at any port. The bank's holds the test
+enable of lane 2's SRAM read gate at 1, so the read clock runs while the
+read enable is low, which the register file ignores. One at the top lets a
+pop alone clock the newest queue entry of bank 2, which is empty after the
+pop and never read. Sign-off's prover did not settle either. The gate
+checks of the probe runs (section Clock gating) fail on both: ``make
+test-own-checks`` applies each to a copy of the RTL and sees the probe run
+fail with the gate's message. Sign-off's own mutant runs cannot use those
+checks, because its bench must stay at the ports and it simulates its
+mutants on a flattened netlist, so both stay survivors there. The release
+1.0 survivors (``u_issue``'s ``r_lane_select`` and ``r_same_row_w`` loaded
+in every cycle) are no longer drawn.
+
+The third survivor, at the top, holds ``scan_mode`` at 0 in ``!scan_mode`` of
 ``u_regs.u_fabric.u_down_rst_sync``, so ``test_off`` is always 1 and the
 bypass gives ``(scan_mode & arst_n) | stage2``. With ``scan_mode`` low that
 is the original. With it high ``stage2`` adds nothing, because it is cleared
@@ -1108,8 +1323,16 @@ ready input reaches its registers through a few gates). The partition keeps
 130 ps of it for an output (clock to output and a buffer) and about 60 ps for
 an input. The partition's ``core_rst_n`` input has the same budget. In
 ``shift`` every partition port has 3,000 ps, the same 60% of the 5 ns period,
-which leaves 1,000 ps for the top's wire between a partition scan port and its
-top pin.
+which leaves 1,000 ps for the top's wire between a partition scan input and
+its top pin, or a partition scan output and the first flop of its segment
+(section Test).
+
+The minimum delays come from the top's layout, at the fast corner, with
+10 ps kept for a rebuilt top: an input's is the earliest arrival that the
+top gives at the pin, and a scan output's is the latest hold requirement of
+the top flop that takes it, with the sign turned, so that the partition
+holds its scan outputs for 40 ps (bank) and 35 ps (sequencer) after its
+registers' mean clock. The integration notes give the figures.
 
 The top's side of a channel then has 500 ps. The longest channel wire runs
 from the ACK and report pins of bank 0 or 2 to the merges, about 180 um in
