@@ -3,9 +3,14 @@
 # tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 12
+# The buffers between the root and the 37 clock gates and 39 free flops run
+# in every cycle, also at idle. With clusters of up to 30 sinks and 20 um
+# across, and no BUFx12f below the root, fewer leaf buffers stand there:
+# the sequencer's logic drew 0.318 mW at idle, against 0.343 mW with
+# clusters of 20 and 12 um and 0.354 mW with clusters of 10.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 20
 set clock_max_skew 20
 set clock_max_slew 45
 
