@@ -8,7 +8,8 @@ the flow's own report. Up to detailed placement the clocks are ideal. Area
 is that of the level's own cells with taps and without fill, in um².
 Overflow is in tracks of the global route, and DRC counts the router's
 markers. A dash means that the run did not reach the stage that gives the
-figure.
+figure, and n.r. that the figure was not recorded. The release 1.3 runs
+give sign-off's slack (``--only slack,electrical`` for the trials).
 
 The partitions were taken into the top as views of their placement
 (top-place-0 to -4), of copies of their clock-stage databases (top-clock-2
@@ -180,6 +181,29 @@ cseq-release-5       rsp_cseq 1.2 bars, PASS                       +49.1  0     
 top-release-5        rsp_top  1.2 bars, PASS                       +37.2  0        +1.8   2        0     -     release_1_2
 bank-eco-release-5   rsp_bank 1.2 bars, second revision, PASS      +32.0  0        +5.9   -        0     -     release_1_2
 top-eco-release-5    rsp_top  1.2 bars, second revision, PASS      +37.2  0        +1.8   2        0     -     release_1_2
+top-route-20         rsp_top  release 1.3: chains balanced         +38.5  0        +0.5   n.r.     n.r.  -     release_1_3
+bank-route-13        rsp_bank release 1.3: scan outputs held 40 ps +33.5  0        +2.8   n.r.     n.r.  -     release_1_3
+cseq-route-12        rsp_cseq release 1.3: scan outputs held 35 ps +61.6  0        +2.6   n.r.     n.r.  -     release_1_3
+top-route-21         rsp_top  release 1.3: second top              +43.6  0        +2.8   n.r.     n.r.  -     release_1_3
+bank-route-14        rsp_bank release 1.3: cpr_ready budget 70 ps  +33.5  0        +2.8   n.r.     n.r.  -     release_1_3
+top-route-22         rsp_top  release 1.3: top on bank-route-14    +43.6  0        +2.8   n.r.     n.r.  -     release_1_3
+cseq-clock-4         rsp_cseq release 1.3: tree x4-x8, 20 um       +60.2  0        +3.4   n.r.     n.r.  -     release_1_3
+cseq-clock-5         rsp_cseq release 1.3: tree x4-x8              +49.8  0        +2.0   n.r.     n.r.  -     release_1_3
+cseq-clock-6         rsp_cseq release 1.3: clusters of 20 um       +50.3  0        +2.7   n.r.     n.r.  -     release_1_3
+cseq-clock-7         rsp_cseq release 1.3: 30 sinks, 20 um, x4-x8  +48.6  0        +2.9   n.r.     n.r.  -     release_1_3
+cseq-clock-8         rsp_cseq release 1.3: clusters of 10 sinks    +57.5  0        +4.8   n.r.     n.r.  -     release_1_3
+cseq-clock-9         rsp_cseq release 1.3: skew bound 30 ps        +62.1  0        +3.9   n.r.     n.r.  -     release_1_3
+bank-signoff-16      rsp_bank release 1.3: make signoff, PASS      +33.5  0        +2.8   1        0     -     release_1_3
+cseq-signoff-11      rsp_cseq release 1.3: make signoff, PASS      +48.6  0        +2.9   2        0     -     release_1_3
+top-signoff-13       rsp_top  release 1.3: make signoff, PASS      +41.7  0        +4.0   1        0     -     release_1_3
+bank-eco-signoff-7   rsp_bank release 1.3: second revision, PASS   +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-signoff-6    rsp_top  release 1.3: second revision, PASS   +41.7  0        +4.0   1        0     -     release_1_3
+top-handoff-7        rsp_top  release 1.3: hand-off, checked       +40.6  0        +3.9   -        -     -     handoff_timing
+bank-release-6       rsp_bank 1.3 bars, PASS                       +33.5  0        +2.8   1        0     -     release_1_3
+cseq-release-6       rsp_cseq 1.3 bars, PASS                       +48.6  0        +2.9   2        0     -     release_1_3
+top-release-6        rsp_top  1.3 bars, PASS                       +41.7  0        +4.0   1        0     -     release_1_3
+bank-eco-release-6   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-release-6    rsp_top  1.3 bars, second revision, PASS      +41.7  0        +4.0   1        0     -     release_1_3
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
