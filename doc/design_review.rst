@@ -491,6 +491,48 @@ that covers the finding. Results are kept in the runs table, not here.
        the release run's build into ``runs/``. Each record that the README
        cites names the run that made its figures.
      - The target tables in ``runs/`` of the release 1.2 run.
+   * - DR-35
+     - The scan load took twice the balanced time: the sixteen bank chains
+       held 621 flops, the sequencer's 451 and 452, but the top's three
+       ``core_clk`` chains 1,217 each, so every pattern shifted 1,217
+       cycles in and out (6.1 us at 200 MHz) where the 15,392 ``core_clk``
+       flops over 23 chains give about 670.
+     - medium
+     - The top stitches a segment of its own flops behind each partition
+       chain, between the partition's ``scan_out`` pin and the port, so
+       that every partition chain reaches 670 flops, and its own three
+       chains share the rest (664 each). Segments take the top flops
+       nearest their partition's scan outputs and leave synchronizer first
+       stages to the top's own chains. They stand behind the partitions
+       because equivalence compares the partitions' inputs with
+       ``scan_en`` at 0. The partitions' chains, pins and tables are
+       unchanged, and their scan outputs' minimum delays come from the new
+       top's hold requirement (the specification, sections Test and
+       Partition ports).
+     - The scan shift check of both revisions (all 24 chains shift at
+       their traced lengths) and the target table's longest chain in the
+       release 1.3 run (the release 1.3 record).
+   * - DR-36
+     - Four of sign-off's surviving mutants had no test that caught them.
+       Two came from cases that the bench never made (a flag block of the
+       sequencer clocked while a lane writes into another block, a
+       descriptor to a slot before its first post after other rows of the
+       bank were posted), and two changed only when a clock runs (an SRAM
+       read gate's test enable held at 1, a pop alone opening the newest
+       queue entry's gate).
+     - medium
+     - Two runs, ``flag_coincidence`` and ``stale_before_post``, make
+       those cases for every lane, block, bank and row. The probe runs
+       hold each of the 278 clock gates to its row of the gating table,
+       whose rows now state each enable exactly, and a census fails a
+       gate without a row. Sign-off's bench must stay at the ports and
+       its mutant runs simulate a flattened netlist, so the two gate
+       mutants stay listed there, with ``make test-own-checks`` showing
+       the probe runs fail on each.
+     - Sign-off's bench, coverage and mutant checks at every level in the
+       release 1.3 run (30 of 30 mutants caught in the sequencer, 28 of 30
+       at the top, 29 of 30 in the bank), ``make bench-probes`` and ``make
+       test-own-checks`` in CI.
 
 Model findings
 --------------

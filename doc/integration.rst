@@ -12,13 +12,12 @@ register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-6 (the hand-off timing record) unless another run
-is named. That run ended the release run of release 1.2, ``make signoff``
-on a clean checkout of commit 2ef2b2e, which signed off every level of
-both revisions (top-signoff-12 and top-eco-signoff-5 for the block,
-bank-signoff-15, bank-eco-signoff-6 and cseq-signoff-10 for the
-partitions). Its timing reports of the two revisions differ only in the
-slack of the banks' scan pins, by 0.1 ps to 0.4 ps.
+hand-off run top-handoff-7 (the hand-off timing record) unless another run
+is named. That run ended the release run of release 1.3, ``make signoff``
+on a clean checkout of commit 734ae4e, which signed off every level of
+both revisions (top-signoff-13 and top-eco-signoff-6 for the block,
+bank-signoff-16, bank-eco-signoff-7 and cseq-signoff-11 for the
+partitions).
 
 Placement
 ---------
@@ -199,14 +198,14 @@ of these shares.
 ========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
 ========== ============== ============== ======== ========================================
-block      0.48%          0.43%          2.5%     top-signoff-12, same in top-eco-signoff-5
-bank       0.17%          0.18%          0.5%     bank-signoff-15, same in bank-eco-signoff-6
-sequencer  0.11%          0.15%          0.5%     cseq-signoff-10
+block      0.48%          0.43%          2.5%     top-signoff-13, same in top-eco-signoff-6
+bank       0.17%          0.18%          0.5%     bank-signoff-16, same in bank-eco-signoff-7
+sequencer  0.11%          0.15%          0.5%     cseq-signoff-11
 ========== ============== ============== ======== ========================================
 
-The block draws 65.7 mW at the testbench workload, all levels together, in
-both the base revision (top-signoff-12) and the second (top-eco-signoff-5),
-so two copies draw about 131 mW.
+The block draws 65.8 mW at the testbench workload, all levels together, in
+both the base revision (top-signoff-13) and the second (top-eco-signoff-6),
+so two copies draw about 132 mW.
 
 Clocks
 ------
@@ -214,8 +213,8 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           311.8 (291.5 to 327.0)     185.9 (174.8 to 194.0)
-fab_clk  1666.6 ps     5 ns           129.8 (126.0 to 131.9)     72.1 (71.1 to 73.1)
+core_clk 833.3 ps      5 ns           336.1 (323.2 to 343.9)     197.5 (192.1 to 202.5)
+fab_clk  1666.6 ps     5 ns           140.9 (139.0 to 142.7)     78.5 (77.1 to 79.7)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
@@ -224,8 +223,8 @@ with the range in brackets. It is the same in both revisions, because the
 top's database is the base one. Most registers sit behind a clock gate,
 which adds a stage to their branch (the specification, section Clock
 gating). The registers of the four banks see ``core_clk`` at a mean of
-306.2 to 323.8 ps at the slow corner, from 5.6 ps before to 12.0 ps after
-the top's registers, and those of the sequencer at 301.0 ps, 10.8 ps before
+330.0 to 334.8 ps at the slow corner, from 6.1 ps to 1.3 ps before the
+top's registers, and those of the sequencer at 330.7 ps, 5.4 ps before
 them. These figures and the table come from flat timing of ``make
 own-checks`` and ``make own-checks-eco`` in the release run, which read
 the same means for the two revisions to within 0.2 ps. The
@@ -300,29 +299,26 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers. These stay within the 30 ps target of the mean (20.4 ps on
-``core_clk`` and 3.9 ps on ``fab_clk`` at the slow corner, and 11.2 ps and
-1.1 ps at the fast corner, in top-signoff-12 and top-eco-signoff-5). The
+registers. These stay within the 30 ps target of the mean (10.6 ps on
+``core_clk`` and 1.8 ps on ``fab_clk`` at the slow corner, and 4.4 ps and
+1.4 ps at the fast corner, in top-signoff-13 and top-eco-signoff-6). The
 block takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF.
 The slack is what the block leaves at its worst port path of each
 interface, in ps, setup at the slow corner and hold at the fast one. Both
-revisions have the same slacks, but for the ``core_clk`` scan ports. The
-second revision reads their inputs 0.1 ps better in setup (+123.7 ps), and
-their outputs 0.1 ps worse in setup (+89.5 ps) and 0.2 ps better in hold
-(+43.5 ps).
+revisions have the same slacks.
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +54.9     +29.7     +3.8     +31.6
-message posts        west  core_clk  335 ps   +254.7    +126.0    +1.7     +69.0
-ACKs                 east  core_clk  375 ps   +111.2    +167.5    +25.2    +47.4
-completions          east  core_clk  415 ps   +127.2    +143.1    +18.4    +28.6
-AHB-Lite             south fab_clk   750 ps   +612.2    +643.5    +4.2     +46.9
-bus reset            south fab_clk   750 ps   +680.4              +15.7
-scan, chains 0 to 22 south core_clk  333.4 ps +123.6    +89.6     +5.1     +43.3
-scan, chain 23       south fab_clk   666.7 ps +718.8    +689.2    +50.8    +87.6
+receive descriptors  west  core_clk  540 ps   +41.6     +40.6     +8.5     +44.6
+message posts        west  core_clk  335 ps   +230.6    +137.5    +3.9     +94.8
+ACKs                 east  core_clk  375 ps   +68.8     +166.4    +23.3    +34.6
+completions          east  core_clk  415 ps   +69.8     +118.8    +19.7    +27.5
+AHB-Lite             south fab_clk   750 ps   +617.0    +684.2    +4.8     +46.7
+bus reset            south fab_clk   750 ps   +617.4              +15.0
+scan, chains 0 to 22 south core_clk  333.4 ps +74.1     +158.1    +6.4     +50.3
+scan, chain 23       south fab_clk   666.7 ps +756.1    +649.4    +34.1    +100.5
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -336,24 +332,16 @@ through one or two gates (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +67.0 ps of setup in top-signoff-12
-and +29.7 ps here. The inputs agree within 0.1 ps. Sign-off reads the
-``fab_clk`` outputs better too, the register outputs by 15.3 ps in setup
-and 3.5 ps in hold, and the scan output of chain 23 by 15.2 ps and 7.6 ps
-(the hand-off timing record).
+Views handed over): ``rxd_ready`` has +80.3 ps of setup in top-signoff-13
+and +40.6 ps here.
 
 The worst paths of the block are at its ports, in the table above: setup
-at ``rxd_ready`` and hold at ``post_data[45]``. Between the top's own
-registers the worst setup path has +36.6 ps here and +37.2 ps in
-top-signoff-12, between two bits of an event counter
-(``u_regs.u_core.count``), and the worst hold path +5.9 ps at the fast
-corner, a scan link inside the ingress (``u_ingress``), in top-signoff-12.
-Flat timing across the levels found its worst paths at the same ports,
-+2.1 ps of hold at ``post_data[45]`` and +36.0 ps of setup at
-``rxd_ready`` (``make own-checks`` and ``make own-checks-eco`` in the
-release run). Flat timing counts the budgets from the register that its
-own run finds nearest the mean (``u_ingress.g_op[0].op_word[11]`` at the
-slow corner), and it reads ``rxd_ready`` 6.3 ps better than the table.
+at ``rxd_ready`` (here) or at ``rxd_data[57]`` (+41.7 ps in
+top-signoff-13), and hold at ``post_data[43]`` (+3.9 ps here, +4.0 ps in
+top-signoff-13). Flat timing across the levels met setup by +39.6 ps and
+hold by +3.1 ps in both modes (``make own-checks`` and ``make
+own-checks-eco`` in the release run). In ``shift`` every functional port
+keeps more than 1.6 ns of setup slack at SS.
 
 Partition hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,75 +353,114 @@ that the top's layout gives at that pin at the fast corner, counted from the
 mean clock arrival at that partition's registers, the earliest of the four
 banks for the bank, less 10 ps kept back for a rebuilt top, rounded down to
 5 ps. Flat timing across the levels reports these arrivals for every mode
-and corner (``make flat-timing``). Release 1.2 derives the budgets again
-from its own top. Its first two builds (top-route-18 and top-route-19,
-the release 1.2 record) gave the arrivals of the second and third columns,
-and each ``-min`` comes from the earlier of the two. The second build gave
-bank 3's ``ack_ready`` its edge 10.5 ps earlier than the first, which
-shows how far a rebuilt top can move an arrival. The release run's top
-(top-signoff-12) gives every pin a later arrival than its ``-min``, by
-9.6 ps at the least (``scan_in`` of bank 2), in both modes and both
-revisions.
+and corner (``make flat-timing``). Each budget comes from the earlier of
+the first two tops of the release that derived it: release 1.2 for most
+(top-route-18 and top-route-19), release 1.3 for the bank's
+``cpr_ready``, which the second top of release 1.3 (top-route-21) reached
+at 84.4 ps, below release 1.2's 100 ps. A rebuilt top moves an arrival by
+20 ps or more. The release run's top (top-signoff-13) gives every pin a
+later arrival than its ``-min``, by 11.8 ps at the least (``cpr_data`` of
+the sequencer), in both modes and both revisions.
 
-===================================== ========================= ============= ============= ============= ============= ========
-Partition inputs                      Driven from               Earliest, 1.1 Earliest, 1.2 Earliest, 1.2 Earliest, 1.2 -min,
-                                                                              first build   second build  release       1.1 / 1.2
-===================================== ========================= ============= ============= ============= ============= ========
-bank ``op_valid``, ``op_data``        the ingress's op register 37.2 ps       26.2 ps       28.7 ps       28.5 ps       30 / 15
-bank ``ack_ready``                    the ACK merge             92.9 ps       102.7 ps      92.2 ps       94.4 ps       80 / 80
-bank ``cpr_ready``                    the report merge          121.8 ps      113.7 ps      115.6 ps      129.1 ps      85 / 100
-sequencer ``cpr_valid``, ``cpr_data`` the report merge          25.9 ps       29.4 ps       29.1 ps       28.1 ps       20 / 15
-sequencer ``rel_ready``               the completion port       145.5 ps      85.8 ps       85.3 ps       126.4 ps      40 / 75
+===================================== ========================= ============= ============= ============= ============= ==========
+Partition inputs                      Driven from               Earliest, 1.2 Earliest, 1.3 Earliest, 1.3 Earliest, 1.3 -min,
+                                                                release       first build   second build  release       1.2 / 1.3
+===================================== ========================= ============= ============= ============= ============= ==========
+bank ``op_valid``, ``op_data``        the ingress's op register 28.5 ps       32.4 ps       30.8 ps       28.3 ps       15 / 15
+bank ``ack_ready``                    the ACK merge             94.4 ps       96.2 ps       104.4 ps      116.4 ps      80 / 80
+bank ``cpr_ready``                    the report merge          129.1 ps      106.7 ps      84.4 ps       107.4 ps      100 / 70
+sequencer ``cpr_valid``, ``cpr_data`` the report merge          28.1 ps       31.6 ps       33.5 ps       26.8 ps       15 / 15
+sequencer ``rel_ready``               the completion port       126.4 ps      77.1 ps       102.5 ps      124.3 ps      75 / 75
 ``core_rst_n``                        the reset synchronizer    0 ps in shift 0 ps in shift 0 ps in shift 0 ps in shift 0 / 0
-bank ``scan_in``                      a top pin                 1.8 ps (all)  -2.8 ps       -3.8 ps       -5.4 ps       0 / -15
-sequencer ``scan_in``                 a top pin                 not recorded  22.1 ps       21.4 ps       25.2 ps       0 / 10
-===================================== ========================= ============= ============= ============= ============= ========
+bank ``scan_in``                      a top pin                 -5.4 ps       1.0 ps        6.9 ps        2.9 ps        -15 / -15
+sequencer ``scan_in``                 a top pin                 25.2 ps       27.5 ps       27.9 ps       33.9 ps       10 / 10
+===================================== ========================= ============= ============= ============= ============= ==========
 
 In ``shift`` the reset synchronizers pass ``core_rst_n`` straight through,
 so the reset keeps no budget in either mode. The top's scan pins under
-banks 2 and 3 reach them a few ps before their registers' mean clock, so
-the bank's ``scan_in`` budget is below zero. Sign-off holds each
-partition's ``-min`` to at most 13% of the period in the bank and 10% in
-the sequencer. A top that is rebuilt must give these pins no earlier
-arrival than the table's ``-min``.
+banks 2 and 3 reach them close to their registers' mean clock, so the
+bank's ``scan_in`` budget is below zero. Sign-off holds each partition's
+``-min`` to at most 13% of the period in the bank and 10% in the
+sequencer.
+
+Since release 1.3 each partition's ``scan_out`` feeds the first flop of a
+segment of the top's own flops (section Scan). Its ``-min`` output delay is
+the latest hold requirement of that flop, counted from the partition's
+mean clock arrival, plus 10 ps, with the sign turned: the partition must
+hold its scan outputs that long after its registers' clock.
+
+====================== ============= ============= ============= ==========
+Partition outputs      Latest, 1.3   Latest, 1.3   Latest, 1.3   -min,
+                       first build   second build  release       1.2 / 1.3
+====================== ============= ============= ============= ==========
+bank ``scan_out``      26.4 ps       27.4 ps       25.8 ps       0 / -40
+sequencer ``scan_out`` 22.7 ps       24.0 ps       15.1 ps       0 / -35
+====================== ============= ============= ============= ==========
+
+A top that is rebuilt must give the inputs no earlier arrival than the
+first table's ``-min``, and require the scan outputs for no longer than
+the second's.
 
 Scan
 ----
 
 Scan is mux-D, with 24 chains, each with its own ``scan_in`` and
-``scan_out`` bit. The lengths are traced from the final netlists of each
+``scan_out`` bit. Each of the 20 partition chains runs from its
+``scan_in`` pin through the partition and then through a segment of the
+top's own flops to its ``scan_out`` pin, so that the ``core_clk`` chains
+are balanced. The lengths are traced from the final netlists of each
 revision (the scan shift check of ``make own-checks`` and ``make
 own-checks-eco`` in the release run, which also shifted a pattern through
 every chain at its traced length):
 
-========== ============= =========== ============================= ============================
-Chains     Owner         Clock       Length (flops)                Polarity
-========== ============= =========== ============================= ============================
-0 to 15    bank b owns   core_clk    621 each, but 622 in chain    inverted, but chain 4b+2 of
-           4b to 4b+3                4b+2 of the second revision   the second revision is not
-16 to 19   sequencer     core_clk    451, 451, 451, 452            16 to 18 inverted, 19 not
-20 to 22   top           core_clk    1,217 each                    inverted
-23         top           fab_clk     69                            inverted
-========== ============= =========== ============================= ============================
+========== ================================ =========== ================== ================== =================
+Chains     Owners, from scan_in to scan_out Clock       Length, 1.2        Length, 1.3        Polarity, 1.3
+========== ================================ =========== ================== ================== =================
+0 to 15    bank b's chain j (621 flops,     core_clk    621, but 622 in    670, but 671 in    not inverted, but
+           ports 4b+j), then 49 top flops               chain 4b+2 of the  chain 4b+2 of the  inverted in chain
+                                                        second revision    second revision    4b+2 of the second
+                                                                                              revision
+16 to 19   the sequencer's chain j (451,    core_clk    451, 451, 451, 452 670                not inverted
+           451, 451, 452), then 219, 219,
+           219 and 218 top flops
+20 to 22   top                              core_clk    1,217 each         664 each           not inverted
+23         top                              fab_clk     69                 69                 inverted
+========== ================================ =========== ================== ================== =================
 
 The chains hold 15,461 flops in the base revision and 15,465 in the second,
 where the ECO's new flop joins chain 2 of each bank (chains 2, 6, 10 and 14
-of the block). The kit's scan flop has only an inverted output, so some
-chains shift out the complement of what was shifted in, as the table gives,
-and the new flop reverses the polarity of its chain. After the clock tree
-each chain is stitched again leaf by leaf, keeping its last flop, so the
-order of the flops within a chain follows the clock leaves (release 1.1).
-In ``shift`` the tester drives both clocks at 200 MHz with ``scan_en`` and
-``scan_mode`` high, so a load of the longest chain takes 1,217 cycles,
-6.1 us. The shift mode met setup with more than 1.1 ns to spare and hold
-with +2.1 ps at the fast corner (flat timing, release 1.2). No chain mixes the two clocks or ends on a synchronizer's first
-stage, and the slave's flops that ``fab_rst_n`` resets asynchronously have
-no scan version and stay off the chains (the specification, section Test).
-Every clock gate takes ``scan_en`` as its test enable, so in shift every
-flop of every chain is clocked. In capture, with ``scan_en`` low, a gated
-flop captures only where its gate's functional enable is high in that
-cycle, which pattern generation must model (the specification, section
-Clock gating, lists the gates and their enables).
+of the block). The kit's scan flop has only an inverted output, so a chain
+with an odd number of flops shifts out the complement of what was shifted
+in, as the table gives. In ``shift`` the tester drives both clocks at
+200 MHz with ``scan_en`` and ``scan_mode`` high, so a load of the longest
+chain takes 670 cycles, 3.35 us (671 cycles in the second revision), where
+release 1.2 took 1,217 cycles, 6.1 us. Unloading takes as long, overlapped
+with the next load. The shift mode met setup with more than 1.1 ns to
+spare and hold with +3.1 ps at the fast corner (flat timing, release 1.3).
+
+A segment takes the top flops nearest its partition's scan outputs: ingress
+flops in the west column behind bank 0, the merges' skid words in the
+channels behind banks 1 and 3, the event counters in the south strip
+behind bank 2, and the merges and the completion port below the sequencer
+behind it. After the clock tree each chain and each segment is stitched
+again leaf by leaf, keeping its last flop, so the order of the flops
+within a chain follows the clock leaves. The segments stand behind the
+partitions, not ahead of them, because the equivalence of the top compares
+every partition input with ``scan_en`` at 0, and the RTL wires the
+partitions' ``scan_in`` pins straight to the block's ports. A scan output
+is not compared. A partition's ``scan_out`` now feeds a top flop, so its
+minimum output delay comes from the top's layout (section Partition hold
+budgets).
+
+No chain mixes the two clocks or ends on a synchronizer's first stage, and
+the segments leave those first stages to the top's own chains. The
+slave's flops that ``fab_rst_n`` resets asynchronously have no scan
+version and stay off the chains (the specification, section Test). Every
+clock gate takes ``scan_en`` as its test enable, so in shift every flop of
+every chain is clocked. In capture, with ``scan_en`` low, a gated flop
+captures only where its gate's functional enable is high in that cycle,
+which pattern generation must model (the specification, section Clock
+gating, lists the gates and their enables).
 
 Revisions
 ---------
@@ -470,11 +497,11 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. Both folders were built by the release run of release 1.2 at commit
-2ef2b2e (top-handoff-6). ``inputs.txt`` in each names the sign-off reports
-that it rests on: those of bank-signoff-15, cseq-signoff-10 and
-top-signoff-12 for the base revision, and of bank-eco-signoff-6,
-cseq-signoff-10 and top-eco-signoff-5 for the second.
+both. Both folders were built by the release run of release 1.3 at commit
+734ae4e (top-handoff-7). ``inputs.txt`` in each names the sign-off reports
+that it rests on: those of bank-signoff-16, cseq-signoff-11 and
+top-signoff-13 for the base revision, and of bank-eco-signoff-7,
+cseq-signoff-11 and top-eco-signoff-6 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

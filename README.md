@@ -21,104 +21,114 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 hands over two revisions. The base revision follows the
+Release 1.3 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
 second revision is made by an ECO on the signed-off base bank: 45 cells
-added, 5 removed, 376 resized in place to the low threshold, none moved
+added, 5 removed, 412 resized in place to the low threshold, none moved
 (`make eco` and `make eco-changes`, the ECO's run record). The
 sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 2ef2b2e rebuilt both
+`make signoff` on a clean checkout of commit 734ae4e rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-15, cseq-signoff-10, top-signoff-12, bank-eco-signoff-6,
-top-eco-signoff-5), with the ECO proved equal to its patched RTL, the
+(bank-signoff-16, cseq-signoff-11, top-signoff-13, bank-eco-signoff-7,
+top-eco-signoff-6), with the ECO proved equal to its patched RTL, the
 project's own checks passing on both and the hand-off folders built
-(top-handoff-6). On that build `signoff run CONFIG --release`, each
-with its own output folder, gave SIGNOFF PASS at every level of both
-revisions (bank-release-5, cseq-release-5, top-release-5,
-bank-eco-release-5, top-eco-release-5). The figures below come from that
-run,
-the release 1.1 ones from the release build of commit 570444f. An earlier
-release run at commit 4243fe4 passed too, but its bank drew 16% more logic
-power at idle than release 1.1's, which the bank's clock tree now avoids
-(the release 1.2 record). Release 1.1 is rebuilt from commit f58ba5e,
-release 1.0.1 from commit 676f182.
+(top-handoff-7). On that build `signoff run CONFIG --release`, each with
+its own output folder, gave SIGNOFF PASS at every level of both revisions
+(bank-release-6, cseq-release-6, top-release-6, bank-eco-release-6,
+top-eco-release-6). The figures below come from that run, the release 1.2
+ones from the release build of commit 2ef2b2e, from which release 1.2 is
+rebuilt (the release 1.3 record). The first `make signoff` on that
+checkout stopped when the disk filled and ran again on the same build.
 
-What changed since release 1.1, and why:
+What changed since release 1.2, and why:
 
-* Outlines (DR-32). Release 1.1 kept release 1.0's partition outlines,
-  which the gated netlists filled to only 49.0% (bank) and 53.0%
-  (sequencer). The floorplan now sizes each core again from the netlist
-  at the requirements' 52% and 54%: 226 rows in the bank and 285 in the
-  sequencer, the SRAM row setting the width as before. The top follows
-  from the new abstracts at 1.70:1 and shrinks from 305.748 x 180.09 um to
-  297.108 x 174.96 um. Its bumps, the block's pin positions (the
-  integration notes, section Placement) and the partitions' hold budgets
-  were derived again from the new layouts.
-* Partition pins (DR-33). Each partition's pins now come from a committed
-  pin table (`flow/rsp_bank/pins.csv`, `flow/rsp_cseq/pins.csv`: pin, edge,
-  layer, track, offset), written by `make pin-tables` from the pin groups,
-  and the floorplan places exactly those. The four banks share one table.
-  `make check-pins` holds each partition's layout and abstract, and the
-  top that places them, to the tables in both revisions.
-* The bank's clock tree. On the shorter core the tree builder drove the
-  clock gates through BUFx12f, which clock in every cycle, and a bank's
-  logic drew 16% more at idle. The tree now uses no BUFx12f below its root
-  and leaf clusters up to 20 um across (the release 1.2 record gives the
-  three single trials).
-* Records (DR-34). The target tables in `runs/` are copied from the
-  release run (`make release-records`) and name the build that they
-  measured.
+* Scan chains (DR-35). The top's three `core_clk` chains held 1,217 flops
+  each, so a load took twice the balanced time. The top now stitches a
+  segment of its own flops behind each of the 20 partition chains, from
+  the partition's `scan_out` pin to the port, so that every `core_clk`
+  chain holds 670 flops (664 for the top's own three, 671 in chain 2 of
+  each bank in the second revision). A load takes 3.35 us at 200 MHz
+  instead of 6.1 us. The partitions' chains, pins, tables and the ECO are
+  unchanged. The segments stand behind the partitions because the top's
+  equivalence compares the partitions' inputs with `scan_en` at 0. The
+  partitions' scan outputs now feed top flops, so their hold budgets were
+  derived from the new top (bank 40 ps, sequencer 35 ps), and the bank's
+  `cpr_ready` budget was derived again (70 ps), because the second new top
+  reached it 15.6 ps earlier than release 1.2's budget allowed.
+* Tests for the surviving mutants (DR-36). Two runs, `flag_coincidence`
+  and `stale_before_post`, make the cases that two survivors needed, for
+  every lane, block, bank and row. The probe runs (`make bench-probes`)
+  hold each of the 278 clock gates to its row of the gating table, whose
+  rows now state each enable exactly, and fail on the two gate mutants
+  that change no port (`make test-own-checks`). The testbench is no longer
+  locked.
+* The sequencer's clock tree. The new scan output budget placed the
+  sequencer anew, and its tree above the clock gates, which runs at idle,
+  grew: its logic drew 7.5% more at idle. Clusters of up to 30 sinks and
+  20 um, without BUFx12f below the root, bring it back to 0.318 mW (six
+  trials in the release 1.3 record).
 
-| release 1.1 against 1.2 | 1.1 | 1.2 |
+| release 1.2 against 1.3 | 1.2 | 1.3 |
 |---|---|---|
-| bank outline: core, die | 1,367 x 240 sites and rows; 74.90 x 65.88 um, 4,934 um² | 1,367 x 226; 74.90 x 62.10 um, 4,651 um² |
-| sequencer outline: core, die | 1,720 x 290; 93.96 x 79.38 um, 7,459 um² | 1,720 x 285; 93.96 x 78.03 um, 7,332 um² |
-| top die | 305.748 x 180.09 um, 55,062 um² | 297.108 x 174.96 um, 51,982 um² |
-| starting utilization: bank, sequencer | 49.0%, 53.0% | 52.0%, 54.0% |
-| routed utilization (cells without fill, and macros): bank, sequencer, top | 56.4%, 57.3%, 54.5% | 59.7%, 58.3%, 55.4% |
-| top's white space (core less partitions, channels and own cells) | 17,341 um² (31.8%) | 15,650 um² (30.4%) |
-| placed cells: bank, sequencer, top | 8,475, 8,327, 14,805 | 8,445, 8,344, 14,932 |
-| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers | 7,356, 337, 329, 282, 171 | 7,369, 298, 280, 310, 188 |
-| sequencer cells, the same kinds | 7,036, 264, 693, 192, 142 | 7,042, 253, 669, 225, 155 |
-| top's own cells, the same kinds | 10,551, 598, 2,920, 157, 579 | 10,551, 547, 3,106, 148, 580 |
-| power at the workload: bank, sequencer, top's own cells, block | 12.89, 8.17, 6.2, 65.91 mW | 12.87, 8.16, 6.04, 65.68 mW |
-| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.352, 0.334, 1.879, 3.62 mW | 0.343, 0.319, 1.741, 3.43 mW |
-| block at idle | 43.9 mW | 43.7 mW |
-| setup slack: bank, sequencer, top | +32.1, +55.7, +35.5 ps | +31.8, +49.1, +37.2 ps |
-| hold slack: bank, sequencer, top | +2.3, +5.1, +4.1 ps | +5.8, +2.9, +1.8 ps |
-| flat timing across the levels, setup and hold | +35.6, +4.1 ps | +36.0, +2.1 ps |
-| hold buffers, bank: SRAM inputs, ports, scan, other | 277, 5, 0, 0 | 246, 64, 0, 0 |
-| hold buffers, sequencer: SRAM inputs, ports, scan, other | 149, 43, 0, 0 | 211, 14, 0, 0 |
-| hold buffers, top: ports, scan, other | 138, 18, 1 | 129, 18, 1 |
+| longest `core_clk` scan chain, load at 200 MHz | 1,217 flops, 6.1 us | 670 flops, 3.35 us |
+| chains: bank, sequencer, top's own `core_clk`, `fab_clk` | 621; 451 to 452; 1,217; 69 | 621 + 49; 451 to 452 + 219 to 218; 664; 69 |
+| mutants caught, general draw: bank, sequencer, top | 29, 29, 27 of 30 | 29, 30, 28 of 30 |
+| mutants caught, control draw, each level | 20 of 20 | 20 of 20 |
+| testbench: runs, tests, line and branch coverage | 12, 19, 100% | 12, 21, 100% |
+| clock gates held to their rows in the probe runs | none | 278 of 278 |
+| flat timing, `shift` mode: setup at SS, hold at FF | +1,182.5, +2.1 ps | +1,118.6, +3.1 ps |
+| flat timing, `func` mode: setup at SS, hold at FF | +36.0, +2.1 ps | +39.6, +3.1 ps |
+| setup slack: bank, sequencer, top | +31.8, +49.1, +37.2 ps | +33.5, +48.6, +41.7 ps |
+| hold slack: bank, sequencer, top | +5.8, +2.9, +1.8 ps | +2.8, +2.9, +4.0 ps |
+| placed cells: bank, sequencer, top | 8,445, 8,344, 14,932 | 8,440, 8,263, 15,388 |
+| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers | 7,369, 298, 280, 310, 188 | 7,341, 306, 321, 284, 188 |
+| sequencer cells, the same kinds | 7,042, 253, 669, 225, 155 | 7,044, 227, 652, 184, 156 |
+| top's own cells, the same kinds | 10,551, 547, 3,106, 148, 580 | 10,551, 556, 3,537, 149, 595 |
+| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 6.04, 65.68 mW | 12.88, 8.15, 6.15, 65.80 mW |
+| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.319, 1.741, 3.43 mW | 0.343, 0.318, 1.794, 3.48 mW |
+| block at idle | 43.7 mW | 43.8 mW |
+| hold buffers, bank: SRAM inputs, ports, scan, other | 246, 64, 0, 0 | 223, 61, 0, 0 |
+| hold buffers, sequencer: SRAM inputs, ports, scan, other | 211, 14, 0, 0 | 157, 27, 0, 0 |
+| hold buffers, top: ports, scan, other | 129, 18, 1 | 148, 1, 0 |
 | static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.18%, 0.15%, 0.48% |
 
-The hold buffers moved between classes because the partitions' input
-budgets were derived again from the new top: the bank's op pins lost
-15 ps of budget and got 59 more buffers, and the sequencer's release
-handshake gained 35 ps and lost 29. The rest follows from a new
-placement, since the constraints are an input of every stage.
+The top has 456 more cells, most of them slew and timing buffers (1,301
+and 2,090, from 1,045 and 1,930): its segments' flops now drive the
+partitions' scan outputs on to the ports, and the timer holds those shift
+paths to the functional period too. The top's logic at idle is 3.0% above
+release 1.2's, over the 2% bar, because its tree above the clock gates
+came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
   size; the self-checking testbench (12 sign-off runs, 100% line and
-  branch coverage, mutant bars met) on both revisions; constraints by mode
+  branch coverage, mutant bars met) on both revisions, with every clock
+  gate held to its row in the probe runs; balanced scan chains (longest
+  670 flops); constraints by mode
   and level; the flow from synthesis to GDS and partition views at every
   level, with outlines at the starting utilization and pins from tables;
   the ECO stage; the sign-off of both revisions; the project's own checks
   (scan shift, four-state start, flat timing, partition pins, targets) on
   both; the hand-off views and integration notes.
-* Open: five mutants survive, listed in `tb/pending` with their reasons:
-  one in the bank (an SRAM read gate's test enable at 1, which changes
-  only power), one in the sequencer and one at the top that the locked
-  testbench does not provoke, one at the top that changes no output, and
-  the top's reset bypass, which `make prove-reset-bypass` proves
-  equivalent to the RTL.
+* Open: three of sign-off's mutants survive, listed in `tb/pending` with
+  their reasons: two that change no port (an SRAM read gate's test enable
+  at 1 in the bank, a pop alone opening a queue entry's gate at the top),
+  which the gate checks of the probe runs catch but sign-off's bench,
+  which must stay at the ports, cannot use, and the top's reset bypass,
+  which `make prove-reset-bypass` proves equivalent to the RTL.
+* Open (listed miss): the top's logic draws 1.794 mW at idle, 3.0% above
+  release 1.2's 1.741 mW against a bar of 2%. Its tree above the clock
+  gates, which runs in every cycle, came out larger on the new placement
+  (1,035 against 987 uW at idle); the block at idle is within the bar
+  (3.48 against 3.43 mW, +1.5%). The sequencer's tree met the same case
+  with larger leaf clusters, which the top has not been tried with in a
+  release run.
 * Open: the pin tables are written from the pin groups of each
   partition's settings, whose stretches were set by hand from the top's
   floorplan (ops facing the ingress column, ACKs and reports facing the
@@ -126,7 +136,7 @@ placement, since the constraints are an input of every stage.
   is derived from the partitions' abstracts, which the tables shape.
 * Open: the top's white space is 30% of its core. The partitions' rows,
   the channels and the aspect ratio of 1.7:1 set the outline, and the
-  top's own cells need only 2,558 um².
+  top's own cells need only 2,606 um².
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
@@ -142,18 +152,21 @@ placement, since the constraints are an input of every stage.
   Sign-off's timer reads the `core_clk` outputs better than the router's,
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
-* Open: hold slack is thin (+1.8 ps at the top, +2.9 ps in the
+* Open: hold slack is thin (+2.8 ps in the bank, +2.9 ps in the
   sequencer), since the margins cover only the estimate's measured error;
   flat timing across the levels is the check that holds it in the block.
+* Open: the top's scan paths are timed in `func` too, since the kit's scan
+  flop has no mode condition on its scan input, so the segments' shift
+  paths take repair buffers against the functional period.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
   changed three times since: for a failing testbench run, for the
   crossings check and for the clock gating of release 1.1 (the
-  specification, section RTL freeze). Release 1.2 changed no RTL.
+  specification, section RTL freeze). Releases 1.2 and 1.3 changed no RTL.
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 2ef2b2e (release 1.2, the release 1.2 record).
+the release run at commit 734ae4e (release 1.3, the release 1.3 record).
 SRAM paths rest on the kit's typical-only SRAM views, so every figure that
 includes them is an estimate. The second revision changes only the bank;
 its sequencer is the base one. The target tables of both revisions are
@@ -161,9 +174,9 @@ its sequencer is the base one. The target tables of both revisions are
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +31.8 ps | +49.1 ps | +37.2 ps | +32.0 ps | +37.2 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +5.8 ps | +2.9 ps | +1.8 ps | +5.9 ps | +1.8 ps |
-| port registers from the mean clock arrival | 30 ps | 2.9 ps | 6.1 ps | 20.4 ps | 3.0 ps | 20.4 ps |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +33.5 ps | +48.6 ps | +41.7 ps | +33.7 ps | +41.7 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.8 ps | +2.9 ps | +4.0 ps | +2.6 ps | +4.0 ps |
+| port registers from the mean clock arrival | 30 ps | 5.0 ps | 2.8 ps | 10.6 ps | 5.0 ps | 10.6 ps |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | 0.48% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
 | starting utilization | 52% / 54% | 52.0% | 54.0% | | as base | |
@@ -174,16 +187,18 @@ its sequencer is the base one. The target tables of both revisions are
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,445 | 8,344 | 14,932 own, 57,056 block | 8,488 | 57,228 block |
-| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 376 resized) | |
-| power at the workload | | 12.87 mW | 8.16 mW | 65.7 mW all levels | 12.88 mW | 65.7 mW all levels |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,440 | 8,263 | 15,388 own, 57,411 block | 8,483 | 57,583 block |
+| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 412 resized) | |
+| longest `core_clk` scan chain | 700 flops | 621 | 452 | 670, load 3.35 us | 622 | 671 |
+| power at the workload | | 12.88 mW | 8.15 mW | 65.8 mW all levels | 12.88 mW | 65.8 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+36.0 ps setup
-and +2.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
-the release run), and every partition input arrives later than its hold
-budget (the integration notes).
+and hold in both modes at both corners on both revisions (+39.6 ps setup
+and +3.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
+the release run), every partition input arrives later than its hold
+budget, and every partition scan output is required for less time than
+its budget holds it (the integration notes).
 
 ## Building and testing
 
@@ -205,8 +220,8 @@ project's own checks fail on their bad inputs.
 | `make top-place` | partition views, then the top through detailed placement |
 | `make top-images` | the top's placed and routed pictures in `runs/` |
 | `make model` | the two Murphi models (outside CI) |
-| `make own-checks` | scan shift, four-state start, flat timing and the target table |
-| `make bench-probes` | every testbench run with the RTL probes on (part of `make ci`) |
+| `make own-checks` | scan shift, four-state start, flat timing, partition pins and the target table (the longest scan chain among its rows) |
+| `make bench-probes` | every testbench run with the RTL probes on and every clock gate held to its row of the gating table (part of `make ci`) |
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, with `GRID_SETTINGS` replacing the setup's grid values |
 | `make top-power-sources` | writes the floorplan's bumps into the top's sign-off configuration (`make signoff` checks them) |
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command at every level of both (its figures go to `runs/signoff.csv`), the project's own checks on both and the hand-off |
@@ -242,7 +257,7 @@ which also holds their command lines. `make model` needs the Debian package
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the two SRAMs with their LEF pin names |
-| `tb/` | self-checking top-level testbench and reference model (locked), the idle bench for power, and the list of open items (`tb/pending`) |
+| `tb/` | self-checking top-level testbench and reference model, the clock gate checks of the probe runs, the idle bench for power, and the list of open items (`tb/pending`) |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: a library, the stages (the ECO stage among them), and setup, floorplan, clock and ECO files per block |
