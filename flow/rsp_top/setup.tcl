@@ -89,9 +89,14 @@ set setup_margin 20
 # clock trees, of both clocks, and the repairs behind them
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 12
+# Most of the top's tree runs at idle, since it reaches 499 free flops
+# besides the clock gates. Clusters of up to 30 sinks and 20 um across,
+# without BUFx12f below the root, need fewer leaf buffers, as in the
+# sequencer: the top's logic drew 1.525 mW at idle, against 1.794 mW with
+# clusters of 20 sinks and 12 um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 20
 set clock_max_skew 20
 set clock_max_slew 45
 
