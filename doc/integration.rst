@@ -12,11 +12,11 @@ register window, and scan chains.
 
 What the ports do is given in the interface specification, and this note
 covers what the chip needs around the block. Timing figures come from the
-hand-off run top-handoff-7 (the hand-off timing record) unless another run
+hand-off run top-handoff-8 (the hand-off timing record) unless another run
 is named. That run ended the release run of release 1.3, ``make signoff``
-on a clean checkout of commit 734ae4e, which signed off every level of
-both revisions (top-signoff-13 and top-eco-signoff-6 for the block,
-bank-signoff-16, bank-eco-signoff-7 and cseq-signoff-11 for the
+on a clean checkout of commit ce7fd08, which signed off every level of
+both revisions (top-signoff-14 and top-eco-signoff-7 for the block,
+bank-signoff-17, bank-eco-signoff-8 and cseq-signoff-12 for the
 partitions).
 
 Placement
@@ -198,14 +198,14 @@ of these shares.
 ========== ============== ============== ======== ========================================
 Level      VDD            VSS            Share    Run
 ========== ============== ============== ======== ========================================
-block      0.48%          0.43%          2.5%     top-signoff-13, same in top-eco-signoff-6
-bank       0.17%          0.18%          0.5%     bank-signoff-16, same in bank-eco-signoff-7
-sequencer  0.11%          0.15%          0.5%     cseq-signoff-11
+block      0.48%          0.43%          2.5%     top-signoff-14, same in top-eco-signoff-7
+bank       0.17%          0.18%          0.5%     bank-signoff-17, same in bank-eco-signoff-8
+sequencer  0.11%          0.15%          0.5%     cseq-signoff-12
 ========== ============== ============== ======== ========================================
 
-The block draws 65.8 mW at the testbench workload, all levels together, in
-both the base revision (top-signoff-13) and the second (top-eco-signoff-6),
-so two copies draw about 132 mW.
+The block draws 65.5 mW at the testbench workload, all levels together, in
+the base revision (top-signoff-14) and 65.6 mW in the second
+(top-eco-signoff-7), so two copies draw about 131 mW.
 
 Clocks
 ------
@@ -213,8 +213,8 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           336.1 (323.2 to 343.9)     197.5 (192.1 to 202.5)
-fab_clk  1666.6 ps     5 ns           140.9 (139.0 to 142.7)     78.5 (77.1 to 79.7)
+core_clk 833.3 ps      5 ns           349.8 (336.9 to 362.3)     199.9 (192.2 to 206.8)
+fab_clk  1666.6 ps     5 ns           135.5 (130.7 to 137.8)     74.4 (72.9 to 75.7)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
@@ -223,8 +223,8 @@ with the range in brackets. It is the same in both revisions, because the
 top's database is the base one. Most registers sit behind a clock gate,
 which adds a stage to their branch (the specification, section Clock
 gating). The registers of the four banks see ``core_clk`` at a mean of
-330.0 to 334.8 ps at the slow corner, from 6.1 ps to 1.3 ps before the
-top's registers, and those of the sequencer at 330.7 ps, 5.4 ps before
+341.9 to 357.0 ps at the slow corner, from 7.9 ps before to 7.2 ps after
+the top's registers, and those of the sequencer at 355.2 ps, 5.4 ps after
 them. These figures and the table come from flat timing of ``make
 own-checks`` and ``make own-checks-eco`` in the release run, which read
 the same means for the two revisions to within 0.2 ps. The
@@ -299,9 +299,9 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers. These stay within the 30 ps target of the mean (10.6 ps on
-``core_clk`` and 1.8 ps on ``fab_clk`` at the slow corner, and 4.4 ps and
-1.4 ps at the fast corner, in top-signoff-13 and top-eco-signoff-6). The
+registers. These stay within the 30 ps target of the mean (7.8 ps on
+``core_clk`` and 4.8 ps on ``fab_clk`` at the slow corner, and 4.7 ps and
+1.6 ps at the fast corner, in top-signoff-14 and top-eco-signoff-7). The
 block takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF.
 The slack is what the block leaves at its worst port path of each
 interface, in ps, setup at the slow corner and hold at the fast one. Both
@@ -311,14 +311,14 @@ revisions have the same slacks.
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +41.6     +40.6     +8.5     +44.6
-message posts        west  core_clk  335 ps   +230.6    +137.5    +3.9     +94.8
-ACKs                 east  core_clk  375 ps   +68.8     +166.4    +23.3    +34.6
-completions          east  core_clk  415 ps   +69.8     +118.8    +19.7    +27.5
-AHB-Lite             south fab_clk   750 ps   +617.0    +684.2    +4.8     +46.7
-bus reset            south fab_clk   750 ps   +617.4              +15.0
-scan, chains 0 to 22 south core_clk  333.4 ps +74.1     +158.1    +6.4     +50.3
-scan, chain 23       south fab_clk   666.7 ps +756.1    +649.4    +34.1    +100.5
+receive descriptors  west  core_clk  540 ps   +52.4     +69.5     +8.5     +28.2
+message posts        west  core_clk  335 ps   +222.6    +153.5    +2.4     +77.7
+ACKs                 east  core_clk  375 ps   +116.9    +124.7    +22.1    +39.4
+completions          east  core_clk  415 ps   +135.9    +150.2    +21.3    +35.0
+AHB-Lite             south fab_clk   750 ps   +616.5    +666.1    +4.3     +45.9
+bus reset            south fab_clk   750 ps   +662.9              +14.4
+scan, chains 0 to 22 south core_clk  333.4 ps +97.5     +140.2    +5.6     +42.5
+scan, chain 23       south fab_clk   666.7 ps +765.8    +667.9    +34.6    +105.8
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -332,16 +332,16 @@ through one or two gates (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +80.3 ps of setup in top-signoff-13
-and +40.6 ps here.
+Views handed over): ``rxd_ready`` has +93.3 ps of setup in top-signoff-14
+and +69.5 ps here.
 
 The worst paths of the block are at its ports, in the table above: setup
-at ``rxd_ready`` (here) or at ``rxd_data[57]`` (+41.7 ps in
-top-signoff-13), and hold at ``post_data[43]`` (+3.9 ps here, +4.0 ps in
-top-signoff-13). Flat timing across the levels met setup by +39.6 ps and
-hold by +3.1 ps in both modes (``make own-checks`` and ``make
-own-checks-eco`` in the release run). In ``shift`` every functional port
-keeps more than 1.6 ns of setup slack at SS.
+at ``rxd_data[57]`` (+52.4 ps here and in top-signoff-14), and hold at
+``post_data[43]`` (+2.4 ps here, +2.5 ps in top-signoff-14). Flat timing
+across the levels met setup by +48.5 ps and hold by +2.6 ps in both modes
+(``make own-checks`` and ``make own-checks-eco`` in the release run). In
+``shift`` every functional port keeps more than 1.19 ns of setup slack at
+SS.
 
 Partition hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -358,22 +358,27 @@ the first two tops of the release that derived it: release 1.2 for most
 (top-route-18 and top-route-19), release 1.3 for the bank's
 ``cpr_ready``, which the second top of release 1.3 (top-route-21) reached
 at 84.4 ps, below release 1.2's 100 ps. A rebuilt top moves an arrival by
-20 ps or more. The release run's top (top-signoff-13) gives every pin a
-later arrival than its ``-min``, by 11.8 ps at the least (``cpr_data`` of
-the sequencer), in both modes and both revisions.
+20 ps or more. The release run's top (top-signoff-14), whose clock tree
+was built again after the first release run of 1.3, gives every pin but
+one a later arrival than its ``-min``, by 6.8 ps at the least (``scan_in``
+of the sequencer, at 16.8 ps against 10 ps). The exception is bank 3's ``ack_ready``, at 68.7 ps
+against its 80 ps, 11.3 ps early, in both modes and both revisions.
+Flat timing still meets hold across the levels (+2.6 ps), so the bank's
+paths from that pin have the margin, but the budget is not honoured. It
+would be 55 ps by the rule, which needs the bank built again, and is open.
 
 ===================================== ========================= ============= ============= ============= ============= ==========
 Partition inputs                      Driven from               Earliest, 1.2 Earliest, 1.3 Earliest, 1.3 Earliest, 1.3 -min,
                                                                 release       first build   second build  release       1.2 / 1.3
 ===================================== ========================= ============= ============= ============= ============= ==========
-bank ``op_valid``, ``op_data``        the ingress's op register 28.5 ps       32.4 ps       30.8 ps       28.3 ps       15 / 15
-bank ``ack_ready``                    the ACK merge             94.4 ps       96.2 ps       104.4 ps      116.4 ps      80 / 80
-bank ``cpr_ready``                    the report merge          129.1 ps      106.7 ps      84.4 ps       107.4 ps      100 / 70
-sequencer ``cpr_valid``, ``cpr_data`` the report merge          28.1 ps       31.6 ps       33.5 ps       26.8 ps       15 / 15
-sequencer ``rel_ready``               the completion port       126.4 ps      77.1 ps       102.5 ps      124.3 ps      75 / 75
+bank ``op_valid``, ``op_data``        the ingress's op register 28.5 ps       32.4 ps       30.8 ps       29.2 ps       15 / 15
+bank ``ack_ready``                    the ACK merge             94.4 ps       96.2 ps       104.4 ps      68.7 ps       80 / 80
+bank ``cpr_ready``                    the report merge          129.1 ps      106.7 ps      84.4 ps       99.1 ps       100 / 70
+sequencer ``cpr_valid``, ``cpr_data`` the report merge          28.1 ps       31.6 ps       33.5 ps       23.0 ps       15 / 15
+sequencer ``rel_ready``               the completion port       126.4 ps      77.1 ps       102.5 ps      121.3 ps      75 / 75
 ``core_rst_n``                        the reset synchronizer    0 ps in shift 0 ps in shift 0 ps in shift 0 ps in shift 0 / 0
-bank ``scan_in``                      a top pin                 -5.4 ps       1.0 ps        6.9 ps        2.9 ps        -15 / -15
-sequencer ``scan_in``                 a top pin                 25.2 ps       27.5 ps       27.9 ps       33.9 ps       10 / 10
+bank ``scan_in``                      a top pin                 -5.4 ps       1.0 ps        6.9 ps        1.1 ps        -15 / -15
+sequencer ``scan_in``                 a top pin                 25.2 ps       27.5 ps       27.9 ps       16.8 ps       10 / 10
 ===================================== ========================= ============= ============= ============= ============= ==========
 
 In ``shift`` the reset synchronizers pass ``core_rst_n`` straight through,
@@ -393,13 +398,14 @@ hold its scan outputs that long after its registers' clock.
 Partition outputs      Latest, 1.3   Latest, 1.3   Latest, 1.3   -min,
                        first build   second build  release       1.2 / 1.3
 ====================== ============= ============= ============= ==========
-bank ``scan_out``      26.4 ps       27.4 ps       25.8 ps       0 / -40
-sequencer ``scan_out`` 22.7 ps       24.0 ps       15.1 ps       0 / -35
+bank ``scan_out``      26.4 ps       27.4 ps       19.5 ps       0 / -40
+sequencer ``scan_out`` 22.7 ps       24.0 ps       17.8 ps       0 / -35
 ====================== ============= ============= ============= ==========
 
 A top that is rebuilt must give the inputs no earlier arrival than the
 first table's ``-min``, and require the scan outputs for no longer than
-the second's.
+the second's. The release top misses the first for bank 3's ``ack_ready``
+(above).
 
 Scan
 ----
@@ -436,7 +442,7 @@ in, as the table gives. In ``shift`` the tester drives both clocks at
 chain takes 670 cycles, 3.35 us (671 cycles in the second revision), where
 release 1.2 took 1,217 cycles, 6.1 us. Unloading takes as long, overlapped
 with the next load. The shift mode met setup with more than 1.1 ns to
-spare and hold with +3.1 ps at the fast corner (flat timing, release 1.3).
+spare and hold with +2.6 ps at the fast corner (flat timing, release 1.3).
 
 A segment takes the top flops nearest its partition's scan outputs: ingress
 flops in the west column behind bank 0, the merges' skid words in the
@@ -498,10 +504,10 @@ in its comment line, which names its folder.
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
 both. Both folders were built by the release run of release 1.3 at commit
-734ae4e (top-handoff-7). ``inputs.txt`` in each names the sign-off reports
-that it rests on: those of bank-signoff-16, cseq-signoff-11 and
-top-signoff-13 for the base revision, and of bank-eco-signoff-7,
-cseq-signoff-11 and top-eco-signoff-6 for the second.
+ce7fd08 (top-handoff-8). ``inputs.txt`` in each names the sign-off reports
+that it rests on: those of bank-signoff-17, cseq-signoff-12 and
+top-signoff-14 for the base revision, and of bank-eco-signoff-8,
+cseq-signoff-12 and top-eco-signoff-7 for the second.
 
 What rests on typical-only SRAM views
 -------------------------------------

@@ -5,18 +5,25 @@ Release 1.3 balances the ``core_clk`` scan chains, so that a load takes
 670 shift cycles where release 1.2 took 1,217, and adds two testbench runs
 and a check on every clock gate, so that the mutants that sign-off's draw
 left alive are caught where a test can see them. The RTL did not change.
-``make signoff`` on a clean checkout of commit 734ae4e gave SIGNOFF PASS at
-every level of both revisions (bank-signoff-16, cseq-signoff-11,
-top-signoff-13, bank-eco-signoff-7, top-eco-signoff-6), with the project's
-own checks passing on both and the hand-off built (top-handoff-7). On that
+``make signoff`` on a clean checkout of commit ce7fd08 gave SIGNOFF PASS at
+every level of both revisions (bank-signoff-17, cseq-signoff-12,
+top-signoff-14, bank-eco-signoff-8, top-eco-signoff-7), with the project's
+own checks passing on both and the hand-off built (top-handoff-8). On that
 build ``signoff run CONFIG --release``, each with its own output folder,
-gave SIGNOFF PASS at every level of both revisions (bank-release-6,
-cseq-release-6, top-release-6, bank-eco-release-6, top-eco-release-6).
+gave SIGNOFF PASS at every level of both revisions (bank-release-7,
+cseq-release-7, top-release-7, bank-eco-release-7, top-eco-release-7).
 Every figure that includes an SRAM rests on the kit's typical-only SRAM
 views and is an estimate.
 
-The first ``make signoff`` on that checkout stopped during the second
-revision's top (top-eco-signoff-6 was not reached) when the disk filled
+An earlier release run, at commit 734ae4e, also passed at every level of
+both revisions (bank-signoff-16, cseq-signoff-11, top-signoff-13,
+bank-eco-signoff-7, top-eco-signoff-6, top-handoff-7), and so did its
+release bars (bank-release-6, cseq-release-6, top-release-6,
+bank-eco-release-6, top-eco-release-6). Its top's logic drew 3.0% more at
+idle than release 1.2's, so the top's clock tree was changed (below) and
+the release ran again. Its partitions and the second revision's bank are
+byte for byte those of the final run. The first ``make signoff`` on that
+checkout had stopped during the second revision's top when the disk filled
 with the scratch builds of the trials below; they were removed and the
 same target ran again on the same build.
 
@@ -78,6 +85,7 @@ cseq-clock-6  rsp_cseq tree: 20 um                             +50.3 +2.7 -     
 cseq-clock-7  rsp_cseq tree: 30 sinks, 20 um, no BUFx12f       +48.6 +2.9 -          -         184          0.318
 cseq-clock-8  rsp_cseq tree: 10 sinks                          +57.5 +4.8 -          -         144          0.354
 cseq-clock-9  rsp_cseq tree: skew bound 30 ps                  +62.1 +3.9 -          -         220          0.339
+top-clock-6   rsp_top  tree: 30 sinks, 20 um, no BUFx12f       +52.4 +2.5 +48.5      +2.6      n.r.         1.525
 ============= ======== ======================================= ===== ==== ========== ========= ============ ==========
 
 Slack is sign-off's (``--only slack,electrical``) in ps. Flat is ``make
@@ -85,7 +93,8 @@ flat-timing`` across the three levels, setup at SS and hold at FF. Idle
 logic is ``make idle-power`` for the level's logic (one bank, the
 sequencer, or the top's own cells), in mW. n.r. marks a figure that was
 not recorded. cseq-route-12 was measured at idle with bank-route-14 and top-route-22,
-and the sequencer trials with the same bank and top.
+and the sequencer trials with the same bank and top. top-clock-6 was
+measured with the partitions of the release run at 734ae4e.
 
 The second top gave bank 1's ``cpr_ready`` its earliest edge at 84.4 ps
 from the bank's mean clock, below the 100 ps budget of release 1.2 (the
@@ -109,6 +118,29 @@ setting of release 1.2 (no BUFx12f below the root, clusters of 20 um)
 0.340 mW, and clusters of up to 30 sinks and 20 um without BUFx12f
 0.318 mW, with the clock checks met. That setting (cseq-clock-7) is the
 sequencer's tree of the release.
+
+The top's tree
+--------------
+
+The release run at 734ae4e left the top's own logic at 1.794 mW at idle,
+3.0% above release 1.2's 1.741 mW. Most of the top's tree runs at idle,
+because besides the 57 clock gates it reaches the 499 flops that stay on
+the free clock, and on the new placement the tree came out with more leaf
+buffers: 1,035 uW at idle against 987 uW, with 87 BUFx4 and 23 BUFx12f
+toggling where release 1.2 had 46 and 17. The sequencer's setting (leaf
+clusters of up to 30 sinks and 20 um, no BUFx12f below the root), tried on
+the release's partitions (top-clock-6), took the top's logic at idle to
+1.525 mW with sign-off slack of +52.4 and +2.5 ps, flat timing of +48.5
+and +2.6 ps and the clock checks met, and is the top's tree of the
+release.
+
+Three trials started earlier on the release build itself were stopped,
+because they wrote the partitions' views and GDS of that build again while
+its release bars ran. The release checkout then wrote the views again in
+one process, byte for byte the same as the trials had left them, and the
+sequencer's GDS, which the trials had left deleted, before the sequencer's
+bar started. The bank's bar, during which its GDS was written again, ran a
+second time at the end. top-clock-6 ran in a copy of the build of its own.
 
 Tests
 -----
@@ -149,46 +181,42 @@ survivor 11 stays proved equivalent (``make prove-reset-bypass``).
 Release run
 -----------
 
-The sign-off figures of the release run, against release 1.2's release
-run (``runs/signoff.csv``):
+The sign-off figures of the release run at ce7fd08, against release 1.2's
+release run (``runs/signoff.csv``):
 
 ========================== =========== =========== =========== ===========
 Figure                     bank        sequencer   top         block
 ========================== =========== =========== =========== ===========
 setup slack, 1.2 / 1.3     +31.8 /     +49.1 /     +37.2 /
-                           +33.5 ps    +48.6 ps    +41.7 ps
+                           +33.5 ps    +48.6 ps    +52.4 ps
 hold slack, 1.2 / 1.3      +5.8 /      +2.9 /      +1.8 /
-                           +2.8 ps     +2.9 ps     +4.0 ps
+                           +2.8 ps     +2.9 ps     +2.5 ps
 static IR drop, worse rail 0.18% /     0.15% /     0.48% /
 1.2 / 1.3                  0.18%       0.15%       0.48%
 power at the workload,     12.87 /     8.16 /      6.04 /      65.68 /
-1.2 / 1.3                  12.88 mW    8.15 mW     6.15 mW     65.80 mW
+1.2 / 1.3                  12.88 mW    8.15 mW     5.87 mW     65.52 mW
 logic at idle, 1.2 / 1.3   0.343 /     0.319 /     1.741 /     3.43 /
-                           0.343 mW    0.318 mW    1.794 mW    3.48 mW
+                           0.343 mW    0.318 mW    1.525 mW    3.22 mW
 ========================== =========== =========== =========== ===========
 
 The top's own power at the workload and every idle figure come from ``make
 power`` on each release build. Power is within the bar of 2% above release
-1.2 at every level at the workload (the top's own cells +1.8%), and at
-idle everywhere but the top's own logic, which draws 3.0% more: its tree
-above the clock gates, which runs at idle, draws 1,035 uW against 987 uW,
-with more BUFx4 and BUFx12f in it on the new placement. This is a listed
-miss. Its tree was not tried with the sequencer's leaf clusters in a
-release run: three such trials started on the release build were stopped,
-because they wrote the partitions' views and GDS of the release build
-again while its release bars ran. The release checkout then wrote the
-views again in one process, byte for byte the same as the trials had left
-them, and the sequencer's GDS, which the trials had left deleted, before
-the sequencer's bar started. The bank's bar, during which its GDS was
-written again, ran a second time at the end (bank-release-6). The
-block draws 43.8 mW at idle (43.7 mW in 1.2).
+1.2 at every level, at the workload and at idle, and the block at idle
+draws 43.5 mW (43.7 mW in 1.2). The earlier run at 734ae4e had the same
+partitions and a top of +41.7 and +4.0 ps, whose own logic drew 6.15 mW at
+the workload and 1.794 mW at idle.
 
-Flat timing across the levels met setup by +39.6 ps (``func`` at SS) and
-hold by +3.1 ps (at FF) in both modes, on both revisions. The top gives
-every partition input a later arrival than its hold budget, by 11.8 ps at
-the least (``cpr_data`` of the sequencer), and requires each partition's
-scan outputs for at most 25.8 ps (bank 3), within the 40 ps and 35 ps that
-the partitions hold them (the integration notes). Every scan chain shifts
+Flat timing across the levels met setup by +48.5 ps (``func`` at SS) and
+hold by +2.6 ps (at FF) in both modes, on both revisions. The top requires
+each partition's scan outputs for at most 19.5 ps (bank 2), within the
+40 ps and 35 ps that the partitions hold them, and gives every partition
+input but one a later arrival than its hold budget, by 6.8 ps at the least
+(the sequencer's ``scan_in``). The exception is a listed miss: bank 3's
+``ack_ready`` comes at 68.7 ps from the bank's mean clock, 11.3 ps before
+its budget of 80 ps (116.4 ps in the run at 734ae4e, whose top had the
+old tree). Flat timing meets hold across the levels, so the bank's paths
+from the pin have the margin, but the budget is not honoured; the rule
+would give 55 ps, which needs the bank built again. Every scan chain shifts
 at its traced length, and no control output is unknown after reset. The
 target tables of both revisions (``runs/targets.rst`` and
 ``runs/targets_eco.rst``, copied by ``make release-records``) pass every
@@ -208,7 +236,7 @@ Endpoints                       Release 1.2   Release 1.3
 =============================== ============= =============
 bank: SRAM inputs, ports, scan  246, 64, 0    223, 61, 0
 sequencer: the same             211, 14, 0    157, 27, 0
-top: ports, scan, other         129, 18, 1    148, 1, 0
+top: ports, scan, other         129, 18, 1    142, 20, 1
 =============================== ============= =============
 
 Not run: the timers' trace of the hand-off (``make handoff-trace``). Every

@@ -193,17 +193,29 @@ cseq-clock-6         rsp_cseq release 1.3: clusters of 20 um       +50.3  0     
 cseq-clock-7         rsp_cseq release 1.3: 30 sinks, 20 um, x4-x8  +48.6  0        +2.9   n.r.     n.r.  -     release_1_3
 cseq-clock-8         rsp_cseq release 1.3: clusters of 10 sinks    +57.5  0        +4.8   n.r.     n.r.  -     release_1_3
 cseq-clock-9         rsp_cseq release 1.3: skew bound 30 ps        +62.1  0        +3.9   n.r.     n.r.  -     release_1_3
-bank-signoff-16      rsp_bank release 1.3: make signoff, PASS      +33.5  0        +2.8   1        0     -     release_1_3
-cseq-signoff-11      rsp_cseq release 1.3: make signoff, PASS      +48.6  0        +2.9   2        0     -     release_1_3
-top-signoff-13       rsp_top  release 1.3: make signoff, PASS      +41.7  0        +4.0   1        0     -     release_1_3
-bank-eco-signoff-7   rsp_bank release 1.3: second revision, PASS   +33.7  0        +2.6   -        0     -     release_1_3
-top-eco-signoff-6    rsp_top  release 1.3: second revision, PASS   +41.7  0        +4.0   1        0     -     release_1_3
-top-handoff-7        rsp_top  release 1.3: hand-off, checked       +40.6  0        +3.9   -        -     -     handoff_timing
-bank-release-6       rsp_bank 1.3 bars, PASS                       +33.5  0        +2.8   1        0     -     release_1_3
-cseq-release-6       rsp_cseq 1.3 bars, PASS                       +48.6  0        +2.9   2        0     -     release_1_3
-top-release-6        rsp_top  1.3 bars, PASS                       +41.7  0        +4.0   1        0     -     release_1_3
-bank-eco-release-6   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
-top-eco-release-6    rsp_top  1.3 bars, second revision, PASS      +41.7  0        +4.0   1        0     -     release_1_3
+bank-signoff-16      rsp_bank release 1.3, first: make signoff     +33.5  0        +2.8   1        0     -     release_1_3
+cseq-signoff-11      rsp_cseq release 1.3, first: make signoff     +48.6  0        +2.9   2        0     -     release_1_3
+top-signoff-13       rsp_top  release 1.3, first: make signoff     +41.7  0        +4.0   1        0     -     release_1_3
+bank-eco-signoff-7   rsp_bank release 1.3, first: second revision  +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-signoff-6    rsp_top  release 1.3, first: second revision  +41.7  0        +4.0   1        0     -     release_1_3
+top-handoff-7        rsp_top  release 1.3, first: hand-off         +40.6  0        +3.9   -        -     -     handoff_timing
+bank-release-6       rsp_bank release 1.3, first: bars, PASS       +33.5  0        +2.8   1        0     -     release_1_3
+cseq-release-6       rsp_cseq release 1.3, first: bars, PASS       +48.6  0        +2.9   2        0     -     release_1_3
+top-release-6        rsp_top  release 1.3, first: bars, PASS       +41.7  0        +4.0   1        0     -     release_1_3
+bank-eco-release-6   rsp_bank release 1.3, first: bars, PASS       +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-release-6    rsp_top  release 1.3, first: bars, PASS       +41.7  0        +4.0   1        0     -     release_1_3
+top-clock-6          rsp_top  release 1.3: tree of 30 sinks, 20 um +52.4  0        +2.5   n.r.     n.r.  -     release_1_3
+bank-signoff-17      rsp_bank release 1.3: make signoff, PASS      +33.5  0        +2.8   1        0     -     release_1_3
+cseq-signoff-12      rsp_cseq release 1.3: make signoff, PASS      +48.6  0        +2.9   2        0     -     release_1_3
+top-signoff-14       rsp_top  release 1.3: make signoff, PASS      +52.4  0        +2.5   5        0     -     release_1_3
+bank-eco-signoff-8   rsp_bank release 1.3: second revision, PASS   +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-signoff-7    rsp_top  release 1.3: second revision, PASS   +52.4  0        +2.5   5        0     -     release_1_3
+top-handoff-8        rsp_top  release 1.3: hand-off, checked       +52.4  0        +2.4   -        -     -     handoff_timing
+bank-release-7       rsp_bank 1.3 bars, PASS                       +33.5  0        +2.8   1        0     -     release_1_3
+cseq-release-7       rsp_cseq 1.3 bars, PASS                       +48.6  0        +2.9   2        0     -     release_1_3
+top-release-7        rsp_top  1.3 bars, PASS                       +52.4  0        +2.5   5        0     -     release_1_3
+bank-eco-release-7   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
+top-eco-release-7    rsp_top  1.3 bars, second revision, PASS      +52.4  0        +2.5   5        0     -     release_1_3
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -52,33 +52,33 @@ rsp_top,bench_ack_latency_cycles,8
 rsp_top,bench_ack_mpps,1200
 rsp_top,bench_cycles,44899
 rsp_top,bench_rx_mpps,1200
-rsp_top,cell_area_um2,2466.6
+rsp_top,cell_area_um2,2426.13
 rsp_top,core_area_um2,51473.3
 rsp_top,die_area_um2,51982
 rsp_top,excepted_endpoints,814
 rsp_top,exceptions,16
-rsp_top,hold_slack_ns,0.003964
+rsp_top,hold_slack_ns,0.002456
 rsp_top,max_delays_ns,5.8333
 rsp_top,period_ns,0.8333
-rsp_top,power_mw,65.8038
-rsp_top,setup_slack_ns,0.041665
+rsp_top,power_mw,65.5213
+rsp_top,setup_slack_ns,0.052398
 rsp_top,synth_cells,10614
 rsp_top,timed_endpoints,16225
-rsp_top,wire_length_um,191130
+rsp_top,wire_length_um,188175
 rsp_top_eco,bench_ack_latency_cycles,8
 rsp_top_eco,bench_ack_mpps,1200
 rsp_top_eco,bench_cycles,44899
 rsp_top_eco,bench_rx_mpps,1200
-rsp_top_eco,cell_area_um2,2466.6
+rsp_top_eco,cell_area_um2,2426.13
 rsp_top_eco,core_area_um2,51473.3
 rsp_top_eco,die_area_um2,51982
 rsp_top_eco,excepted_endpoints,814
 rsp_top_eco,exceptions,16
-rsp_top_eco,hold_slack_ns,0.003964
+rsp_top_eco,hold_slack_ns,0.002456
 rsp_top_eco,max_delays_ns,5.8333
 rsp_top_eco,period_ns,0.8333
-rsp_top_eco,power_mw,65.8365
-rsp_top_eco,setup_slack_ns,0.041665
+rsp_top_eco,power_mw,65.554
+rsp_top_eco,setup_slack_ns,0.052398
 rsp_top_eco,synth_cells,10614
 rsp_top_eco,timed_endpoints,16225
-rsp_top_eco,wire_length_um,191130
+rsp_top_eco,wire_length_um,188175

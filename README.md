@@ -33,18 +33,19 @@ sequencer's sign-off serves both revisions, because it is the same
 database, and the top's own database is the base one, which the second
 revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 734ae4e rebuilt both
+`make signoff` on a clean checkout of commit ce7fd08 rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-16, cseq-signoff-11, top-signoff-13, bank-eco-signoff-7,
-top-eco-signoff-6), with the ECO proved equal to its patched RTL, the
+(bank-signoff-17, cseq-signoff-12, top-signoff-14, bank-eco-signoff-8,
+top-eco-signoff-7), with the ECO proved equal to its patched RTL, the
 project's own checks passing on both and the hand-off folders built
-(top-handoff-7). On that build `signoff run CONFIG --release`, each with
+(top-handoff-8). On that build `signoff run CONFIG --release`, each with
 its own output folder, gave SIGNOFF PASS at every level of both revisions
-(bank-release-6, cseq-release-6, top-release-6, bank-eco-release-6,
-top-eco-release-6). The figures below come from that run, the release 1.2
+(bank-release-7, cseq-release-7, top-release-7, bank-eco-release-7,
+top-eco-release-7). The figures below come from that run, the release 1.2
 ones from the release build of commit 2ef2b2e, from which release 1.2 is
-rebuilt (the release 1.3 record). The first `make signoff` on that
-checkout stopped when the disk filled and ran again on the same build.
+rebuilt. An earlier release run at commit 734ae4e passed at every level
+and bar too, but its top's logic drew 3.0% more at idle than release
+1.2's, which the top's clock tree now avoids (the release 1.3 record).
 
 What changed since release 1.2, and why:
 
@@ -68,11 +69,14 @@ What changed since release 1.2, and why:
   rows now state each enable exactly, and fail on the two gate mutants
   that change no port (`make test-own-checks`). The testbench is no longer
   locked.
-* The sequencer's clock tree. The new scan output budget placed the
-  sequencer anew, and its tree above the clock gates, which runs at idle,
-  grew: its logic drew 7.5% more at idle. Clusters of up to 30 sinks and
-  20 um, without BUFx12f below the root, bring it back to 0.318 mW (six
-  trials in the release 1.3 record).
+* The sequencer's and the top's clock trees. The new scan output budget
+  placed the sequencer anew, and its tree above the clock gates, which
+  runs at idle, grew: its logic drew 7.5% more at idle. Clusters of up to
+  30 sinks and 20 um, without BUFx12f below the root, bring it back to
+  0.318 mW (six trials in the release 1.3 record). The top's tree came out
+  larger in the same way on its new placement (3.0% more at idle), and the
+  same setting takes its logic to 1.525 mW at idle, 12% below release
+  1.2's.
 
 | release 1.2 against 1.3 | 1.2 | 1.3 |
 |---|---|---|
@@ -82,28 +86,24 @@ What changed since release 1.2, and why:
 | mutants caught, control draw, each level | 20 of 20 | 20 of 20 |
 | testbench: runs, tests, line and branch coverage | 12, 19, 100% | 12, 21, 100% |
 | clock gates held to their rows in the probe runs | none | 278 of 278 |
-| flat timing, `shift` mode: setup at SS, hold at FF | +1,182.5, +2.1 ps | +1,118.6, +3.1 ps |
-| flat timing, `func` mode: setup at SS, hold at FF | +36.0, +2.1 ps | +39.6, +3.1 ps |
-| setup slack: bank, sequencer, top | +31.8, +49.1, +37.2 ps | +33.5, +48.6, +41.7 ps |
-| hold slack: bank, sequencer, top | +5.8, +2.9, +1.8 ps | +2.8, +2.9, +4.0 ps |
-| placed cells: bank, sequencer, top | 8,445, 8,344, 14,932 | 8,440, 8,263, 15,388 |
+| flat timing, `shift` mode: setup at SS, hold at FF | +1,182.5, +2.1 ps | +1,161.5, +2.6 ps |
+| flat timing, `func` mode: setup at SS, hold at FF | +36.0, +2.1 ps | +48.5, +2.6 ps |
+| setup slack: bank, sequencer, top | +31.8, +49.1, +37.2 ps | +33.5, +48.6, +52.4 ps |
+| hold slack: bank, sequencer, top | +5.8, +2.9, +1.8 ps | +2.8, +2.9, +2.5 ps |
+| placed cells: bank, sequencer, top | 8,445, 8,344, 14,932 | 8,440, 8,263, 14,938 |
 | bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers | 7,369, 298, 280, 310, 188 | 7,341, 306, 321, 284, 188 |
 | sequencer cells, the same kinds | 7,042, 253, 669, 225, 155 | 7,044, 227, 652, 184, 156 |
-| top's own cells, the same kinds | 10,551, 547, 3,106, 148, 580 | 10,551, 556, 3,537, 149, 595 |
-| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 6.04, 65.68 mW | 12.88, 8.15, 6.15, 65.80 mW |
-| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.319, 1.741, 3.43 mW | 0.343, 0.318, 1.794, 3.48 mW |
-| block at idle | 43.7 mW | 43.8 mW |
+| top's own cells, the same kinds | 10,551, 547, 3,106, 148, 580 | 10,551, 474, 3,164, 163, 586 |
+| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 6.04, 65.68 mW | 12.88, 8.15, 5.87, 65.52 mW |
+| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.319, 1.741, 3.43 mW | 0.343, 0.318, 1.525, 3.22 mW |
+| block at idle | 43.7 mW | 43.5 mW |
 | hold buffers, bank: SRAM inputs, ports, scan, other | 246, 64, 0, 0 | 223, 61, 0, 0 |
 | hold buffers, sequencer: SRAM inputs, ports, scan, other | 211, 14, 0, 0 | 157, 27, 0, 0 |
-| hold buffers, top: ports, scan, other | 129, 18, 1 | 148, 1, 0 |
+| hold buffers, top: ports, scan, other | 129, 18, 1 | 142, 20, 1 |
 | static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.18%, 0.15%, 0.48% |
 
-The top has 456 more cells, most of them slew and timing buffers (1,301
-and 2,090, from 1,045 and 1,930): its segments' flops now drive the
-partitions' scan outputs on to the ports, and the timer holds those shift
-paths to the functional period too. The top's logic at idle is 3.0% above
-release 1.2's, over the 2% bar, because its tree above the clock gates
-came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
+The partitions were placed anew with their scan outputs' budgets, so
+their hold buffers moved between classes, with fewer at the SRAM inputs.
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
@@ -122,13 +122,13 @@ came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
   which the gate checks of the probe runs catch but sign-off's bench,
   which must stay at the ports, cannot use, and the top's reset bypass,
   which `make prove-reset-bypass` proves equivalent to the RTL.
-* Open (listed miss): the top's logic draws 1.794 mW at idle, 3.0% above
-  release 1.2's 1.741 mW against a bar of 2%. Its tree above the clock
-  gates, which runs in every cycle, came out larger on the new placement
-  (1,035 against 987 uW at idle); the block at idle is within the bar
-  (3.48 against 3.43 mW, +1.5%). The sequencer's tree met the same case
-  with larger leaf clusters, which the top has not been tried with in a
-  release run.
+* Open (listed miss): the release top gives bank 3's `ack_ready` its
+  earliest edge 68.7 ps after the bank's mean clock at the fast corner,
+  11.3 ps before the bank's hold budget of 80 ps. Flat timing across the
+  levels still meets hold (+2.6 ps), so the bank's paths from that pin
+  have the margin, but the budget is not honoured. It was found in the
+  release run's flat timing after the top's clock tree changed; deriving
+  it again (55 ps) needs the bank built again.
 * Open: the pin tables are written from the pin groups of each
   partition's settings, whose stretches were set by hand from the top's
   floorplan (ops facing the ingress column, ACKs and reports facing the
@@ -136,7 +136,7 @@ came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
   is derived from the partitions' abstracts, which the tables shape.
 * Open: the top's white space is 30% of its core. The partitions' rows,
   the channels and the aspect ratio of 1.7:1 set the outline, and the
-  top's own cells need only 2,606 um².
+  top's own cells need only 2,565 um².
 * Open: the derived completion bound of 34 cycles is an upper bound; the
   longest delay found was 28 cycles.
 * Open: the core reset pin in `shift` mode is taken under crossing scheme
@@ -153,11 +153,11 @@ came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
 * Open: hold slack is thin (+2.8 ps in the bank, +2.9 ps in the
-  sequencer), since the margins cover only the estimate's measured error;
+  sequencer, +2.5 ps at the top), since the margins cover only the estimate's measured error;
   flat timing across the levels is the check that holds it in the block.
-* Open: the top's scan paths are timed in `func` too, since the kit's scan
-  flop has no mode condition on its scan input, so the segments' shift
-  paths take repair buffers against the functional period.
+* Open: the scan paths are timed in `func` too, since the kit's scan flop
+  has no mode condition on its scan input, so the segments' shift paths
+  are held to the functional period.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
   changed three times since: for a failing testbench run, for the
   crossings check and for the clock gating of release 1.1 (the
@@ -166,7 +166,7 @@ came out larger (1,035 against 987 uW); the block at idle is 1.5% above.
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 734ae4e (release 1.3, the release 1.3 record).
+the release run at commit ce7fd08 (release 1.3, the release 1.3 record).
 SRAM paths rest on the kit's typical-only SRAM views, so every figure that
 includes them is an estimate. The second revision changes only the bank;
 its sequencer is the base one. The target tables of both revisions are
@@ -174,9 +174,9 @@ its sequencer is the base one. The target tables of both revisions are
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +33.5 ps | +48.6 ps | +41.7 ps | +33.7 ps | +41.7 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.8 ps | +2.9 ps | +4.0 ps | +2.6 ps | +4.0 ps |
-| port registers from the mean clock arrival | 30 ps | 5.0 ps | 2.8 ps | 10.6 ps | 5.0 ps | 10.6 ps |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +33.5 ps | +48.6 ps | +52.4 ps | +33.7 ps | +52.4 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.8 ps | +2.9 ps | +2.5 ps | +2.6 ps | +2.5 ps |
+| port registers from the mean clock arrival | 30 ps | 5.0 ps | 2.8 ps | 7.8 ps | 5.0 ps | 7.8 ps |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | 0.48% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
 | starting utilization | 52% / 54% | 52.0% | 54.0% | | as base | |
@@ -187,18 +187,18 @@ its sequencer is the base one. The target tables of both revisions are
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,440 | 8,263 | 15,388 own, 57,411 block | 8,483 | 57,583 block |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,440 | 8,263 | 14,938 own, 56,961 block | 8,483 | 57,133 block |
 | cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 412 resized) | |
 | longest `core_clk` scan chain | 700 flops | 621 | 452 | 670, load 3.35 us | 622 | 671 |
-| power at the workload | | 12.88 mW | 8.15 mW | 65.8 mW all levels | 12.88 mW | 65.8 mW all levels |
+| power at the workload | | 12.88 mW | 8.15 mW | 65.5 mW all levels | 12.88 mW | 65.6 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+39.6 ps setup
-and +3.1 ps hold in both, `make own-checks` and `make own-checks-eco` in
-the release run), every partition input arrives later than its hold
-budget, and every partition scan output is required for less time than
-its budget holds it (the integration notes).
+and hold in both modes at both corners on both revisions (+48.5 ps setup
+and +2.6 ps hold in both, `make own-checks` and `make own-checks-eco` in
+the release run), every partition input but bank 3's `ack_ready` arrives
+later than its hold budget, and every partition scan output is required
+for less time than its budget holds it (the integration notes).
 
 ## Building and testing
 
