@@ -161,7 +161,7 @@ Testbench runs, describes both.
 Sign-off's checks at each level          Release 1.2   Release 1.3
 ======================================== ============= =============
 bench runs, tests                        12, 19        12, 21
-sign-off's simulation time, top          8.4 s         10.2 s
+sign-off's simulation time, top          8.4 s         8.7 s
 mutants caught, bank                     29 of 30      29 of 30
 mutants caught, sequencer                29 of 30      30 of 30
 mutants caught, top                      27 of 30      28 of 30

@@ -153,8 +153,9 @@ their hold buffers moved between classes, with fewer at the SRAM inputs.
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
 * Open: hold slack is thin (+2.8 ps in the bank, +2.9 ps in the
-  sequencer, +2.5 ps at the top), since the margins cover only the estimate's measured error;
-  flat timing across the levels is the check that holds it in the block.
+  sequencer, +2.5 ps at the top), since the margins cover only the
+  estimate's measured error; flat timing across the levels is the check
+  that holds it in the block.
 * Open: the scan paths are timed in `func` too, since the kit's scan flop
   has no mode condition on its scan input, so the segments' shift paths
   are held to the functional period.
