@@ -52,4 +52,17 @@ set synchronizer_first_stages {}
 
 # placement
 set place_density 0.65
+
+# Next-state cones built in the low threshold at detailed placement: the
+# bitmap lanes' write enables, the context lane's qualifier and the
+# expected count that the second revision compares the PSN with. The
+# second revision adds its in-range term in front of these registers from
+# spare cells, which cannot be resized.
+set low_threshold_cones {
+    u_lane0.m_write$_DFF_P_ u_lane1.m_write$_DFF_P_ u_lane2.m_write$_DFF_P_ u_lane3.m_write$_DFF_P_
+    u_ctx.m_qualified$_DFF_P_
+}
+for {set bit 0} {$bit < 9} {incr bit} {
+    lappend low_threshold_cones "u_ctx.m_context\[$bit\]\$_DFF_P_"
+}
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}
