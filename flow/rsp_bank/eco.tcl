@@ -1,13 +1,14 @@
-# rsp_bank: the second revision's out-of-range rule, as gates in front of
-# the registers whose next state changes
+# rsp_bank: the second revision's out-of-range rule, wired from the spare
+# cells in front of the registers whose next state changes
 
 set eco_patch eco/rsp_bank_out_of_range.patch
-set eco_cell_limit 200
+set eco_inverter INVx2_ASAP7_75t_L
 
 # Flops hold their RTL value and the kit's scan flops give it inverted on
-# QN, so a register's value is read from QN through the gates below.
+# QN, so a register's value is read from QN through the gates below, at
+# the end of its buffer tree.
 proc value_n {name} {
-    return [eco_net [eco_inst $name] QN]
+    return [eco_tap [eco_net [eco_inst $name] QN]]
 }
 
 proc next_state {name} {
@@ -25,81 +26,83 @@ for {set bit 0} {$bit < 9} {incr bit} {
     lappend expected [next_state "u_ctx.m_context\[$bit\]\$_DFF_P_"]
 }
 
-# in range: {0, PSN} < expected. The expected bits come late, through the
-# context forwarding, so they pass three low-threshold gates. With the PSN known early,
-# expected > PSN where some bit has expected 1 over PSN 0 and every higher
-# bit has expected 1 or PSN 0 (above, for bits, and covered).
-set above {}
-set covered {}
+# in range: {0, PSN} < expected
+# The expected bits come late, through the context forwarding, so the
+# compare is a tree of inverting gates of alternating polarity, four levels
+# deep. A bit is above where expected is 1 over PSN 0, and covered where
+# expected is 1 or PSN 0. PSN bit 8 is zero, so expected bit 8 joins the
+# term of bit 7, and bit 0 needs no covered term.
+set above_n {}
+set covered_n {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lappend above [eco_gate AND2x2_ASAP7_75t_L [list A [lindex $expected $bit] B [lindex $psn_n $bit]]]
-    lappend covered [eco_gate OR2x2_ASAP7_75t_L [list A [lindex $expected $bit] B [lindex $psn_n $bit]]]
+    set e [lindex $expected $bit]
+    set p [lindex $psn_n $bit]
+    if {$bit == 7} {
+        lappend above_n [eco_gate AOI21x1_ASAP7_75t_L [list A1 $e A2 $p B [lindex $expected 8]]]
+    } else {
+        lappend above_n [eco_gate NAND2x1_ASAP7_75t_L [list A $e B $p]]
+    }
+    lappend covered_n [expr {$bit ? [eco_gate NOR2x1_ASAP7_75t_L [list A $e B $p]] : ""}]
 }
 
-proc group_above {above covered high} {
-    set middle [expr {$high - 1}]
-    set low [expr {$high - 2}]
-    return [eco_gate AO322x2_ASAP7_75t_L [list A1 [lindex $covered $high] A2 [lindex $covered $middle] \
-        A3 [lindex $above $low] B1 [lindex $covered $high] B2 [lindex $above $middle] \
-        C1 [lindex $above $high] C2 [lindex $above $high]]]
+# pairs of bits
+set above_2 {}
+set covered_2 {}
+foreach low {0 2 4 6} {
+    set high [expr {$low + 1}]
+    lappend above_2 [eco_gate OAI21x1_ASAP7_75t_L [list A1 [lindex $covered_n $high] \
+        A2 [lindex $above_n $low] B [lindex $above_n $high]]]
+    lappend covered_2 [expr {$low ? [eco_gate NOR2x1_ASAP7_75t_L [list A [lindex $covered_n $high] \
+        B [lindex $covered_n $low]]] : ""}]
 }
 
-# PSN bit 8 is zero, so expected bit 8 alone puts the top group above.
-set above_low [group_above $above $covered 2]
-set above_middle [group_above $above $covered 5]
-set covered_middle [eco_gate AND3x1_ASAP7_75t_L [list A [lindex $covered 3] B [lindex $covered 4] \
-    C [lindex $covered 5]]]
-set above_high [eco_gate AO221x2_ASAP7_75t_L [list A1 [lindex $covered 7] A2 [lindex $above 6] \
-    B1 [lindex $above 7] B2 [lindex $above 7] C [lindex $expected 8]]]
-set covered_high [eco_gate AND2x2_ASAP7_75t_L [list A [lindex $covered 7] B [lindex $covered 6]]]
+# halves
+set above_low_n [eco_gate AOI21x1_ASAP7_75t_L [list A1 [lindex $covered_2 1] A2 [lindex $above_2 0] \
+    B [lindex $above_2 1]]]
+set above_high_n [eco_gate AOI21x1_ASAP7_75t_L [list A1 [lindex $covered_2 3] A2 [lindex $above_2 2] \
+    B [lindex $above_2 3]]]
+set covered_high_n [eco_gate NAND2x1_ASAP7_75t_L [list A [lindex $covered_2 3] B [lindex $covered_2 2]]]
 
 # The last gate is repeated for each pair of lanes and for the context
 # lane, which keeps each copy's wire short.
-proc in_range {} {
-    upvar #0 covered_high covered_high covered_middle covered_middle above_low above_low \
-        above_middle above_middle above_high above_high
-    return [eco_gate AO322x2_ASAP7_75t_L [list A1 $covered_high A2 $covered_middle A3 $above_low \
-        B1 $covered_high B2 $above_middle C1 $above_high C2 $above_high]]
-}
+set last [list A1 $covered_high_n A2 $above_low_n B $above_high_n]
+set out_of_range_at_r [eco_gate OA21x2_ASAP7_75t_L $last]
 
 # write qualifier: the bitmap lanes write a post, or a qualified op in range
-set post [eco_gate INVx1_ASAP7_75t_L [list A [value_n {u_issue.r_data[0]$_DFF_P_}]]]
+set post [eco_gate $eco_inverter [list A [value_n {u_issue.r_data[0]$_DFF_P_}]]]
 foreach pair {{0 1} {2 3}} {
-    set in_range_of_pair [in_range]
+    set in_range_of_pair [eco_gate OAI21x1_ASAP7_75t_L $last]
     foreach lane $pair {
         set flop [eco_inst "u_lane$lane.m_write\$_DFF_P_"]
         eco_replace_d $flop [eco_gate OA21x2_ASAP7_75t_L [list A1 $in_range_of_pair A2 $post B [eco_net $flop D]]]
     }
 }
-set in_range [in_range]
-set out_of_range_at_r [eco_gate INVx2_ASAP7_75t_L [list A $in_range]]
+set in_range [eco_gate OAI21x1_ASAP7_75t_L $last]
 set open [next_state {u_ctx.m_qualified$_DFF_P_}]
 set qualified [eco_inst {u_ctx.m_qualified$_DFF_P_}]
 eco_replace_d $qualified [eco_gate AND2x2_ASAP7_75t_L [list A $open B $in_range]]
 
-# the out-of-range register, in the context lane's chain
+# the out-of-range register, a spare flop on the clock leaf of m_qualified
 set out_of_range_next [eco_gate AND2x2_ASAP7_75t_L [list A $open B $out_of_range_at_r]]
-set out_of_range_flop [eco_scan_flop {u_ctx.m_out_of_range$_DFF_P_} SDFHx1_ASAP7_75t_R \
-    $out_of_range_next $qualified]
+set out_of_range_flop [eco_spare_flop {u_ctx.m_out_of_range$_DFF_P_} $out_of_range_next $qualified]
 set out_of_range_n [eco_net $out_of_range_flop QN]
-set out_of_range [eco_gate INVx2_ASAP7_75t_R [list A $out_of_range_n]]
+set out_of_range [eco_gate $eco_inverter [list A $out_of_range_n]]
 
 # errored bit of the context left behind by a descriptor, written in W and
 # forwarded from M
-set descriptor_out_of_range_n [eco_gate NAND2x1_ASAP7_75t_R \
-    [list A [value_n {u_check.m_data[0]$_DFF_P_}] B $out_of_range]]
-set descriptor_out_of_range [eco_gate INVx1_ASAP7_75t_R [list A $descriptor_out_of_range_n]]
+set descriptor [value_n {u_check.m_data[0]$_DFF_P_}]
 set written [eco_inst {u_ctx.w_context[46]$_DFF_P_}]
-eco_replace_d $written [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $written D] B $descriptor_out_of_range]]
-set forwarded_errored [eco_gate NOR3x1_ASAP7_75t_R [list A [value_n {u_issue.r_same_row_m$_DFF_P_}] \
-    B [value_n {u_ctx.m_write$_DFF_P_}] C $descriptor_out_of_range_n]]
+eco_replace_d $written [eco_gate AO21x1_ASAP7_75t_L [list A1 $descriptor A2 $out_of_range B [eco_net $written D]]]
+set forwarding [eco_gate NOR2x1_ASAP7_75t_L [list A [value_n {u_issue.r_same_row_m$_DFF_P_}] \
+    B [value_n {u_ctx.m_write$_DFF_P_}]]]
+set forwarding_descriptor [eco_gate AND2x2_ASAP7_75t_L [list A $forwarding B $descriptor]]
 set forwarded [eco_inst {u_ctx.m_context[46]$_DFF_P_}]
-eco_replace_d $forwarded [eco_gate OR2x2_ASAP7_75t_R [list A [eco_net $forwarded D] B $forwarded_errored]]
+eco_replace_d $forwarded [eco_gate AO21x1_ASAP7_75t_L [list A1 $forwarding_descriptor A2 $out_of_range \
+    B [eco_net $forwarded D]]]
 
 # ACK in the output FIFO. The window is zeroed where the op is stale or out
 # of range: every load of the stale register now reads both, and the stale
-# flag's own logic goes back to the register alone. The out-of-range flag
-# takes the logic of an ECN bit, which also comes straight from a register.
+# flag's own logic goes back to the register alone.
 proc ack_slice {bit} {
     set flops [list [eco_inst "u_ack_fifo.out_data\[$bit\]\$_DFF_P_"]]
     for {set entry 0} {$entry < 3} {incr entry} {
@@ -108,35 +111,69 @@ proc ack_slice {bit} {
     return $flops
 }
 
-set stale_n [value_n {u_ctx.m_stale$_DFF_P_}]
-set window_kept_n [eco_insert_after $stale_n AND2x2_ASAP7_75t_R A [list B $out_of_range_n]]
+set stale_n [eco_net [eco_inst {u_ctx.m_stale$_DFF_P_}] QN]
+set window_kept_n [eco_insert_after $stale_n AND2x2_ASAP7_75t_L A [list B $out_of_range_n]]
 set moved [eco_substitute_leaf [ack_slice 122] $window_kept_n $stale_n]
 if {$moved == 0} {
     error "ECO: the stale flag's slice does not read the stale register"
 }
 puts "ECO: $moved inputs of the stale flag's slice read the stale register again"
-eco_clone_slice [ack_slice 118] [ack_slice 123] \
-    [list [value_n {u_check.m_data[31]$_DFF_P_}] $out_of_range_n]
 
-# Every new gate is of the low threshold, since most of them sit on the R
-# stage's path from the context forwarding, and so is every gate of the
-# changed write enables' cones, which gives back what the added gate takes.
-# The low-threshold cells have the same footprints, so nothing moves.
-set faster $::eco_added
-foreach name {u_lane0.m_write$_DFF_P_ u_lane1.m_write$_DFF_P_ u_lane2.m_write$_DFF_P_ u_lane3.m_write$_DFF_P_
-        u_ctx.m_qualified$_DFF_P_ u_ctx.m_out_of_range$_DFF_P_} {
-    foreach inst [eco_cone [list [eco_inst $name]]] {
-        if {[lsearch -exact $faster $inst] < 0} {
-            lappend faster $inst
+# The out-of-range flag, which the base holds at zero, is built like the
+# ECN bit beside it: the ring entries take the flag at their D pins behind
+# their gates, and the output register takes the flag on a direct push and
+# the ring's head otherwise. The push select and its complement are those of
+# the ECN bit's output multiplexer, an AND-OR whose product with the ECN bit
+# holds the select and whose other product holds the complement beside the
+# ring's head. The repairs swap its like pins, so each pin is told by its net.
+set ecn_slice [ack_slice 118]
+set ecn_leaf [value_n {u_check.m_data[31]$_DFF_P_}]
+set ecn_own [eco_exclusive $ecn_slice]
+set ecn_mux [[eco_driver [eco_net [lindex $ecn_slice 0] D]] getInst]
+set products [dict create]
+foreach iterm [$ecn_mux getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [eco_driver $net]
+    if {[lindex [eco_trace_back $net] 0] eq [lindex [eco_trace_back $ecn_leaf] 0]} {
+        set role push
+    } elseif {$driver ne "NULL" && [lsearch -exact $ecn_own [$driver getInst]] >= 0} {
+        set role head
+    } else {
+        set role select
+    }
+    dict lappend products [string index [[$iterm getMTerm] getName] 0] [list $role $net]
+}
+set direct {}
+set direct_n {}
+dict for {product pins} $products {
+    set roles [lsort -unique [lmap pin $pins {lindex $pin 0}]]
+    foreach pin $pins {
+        lassign $pin role net
+        if {$role ne "select"} continue
+        if {"push" in $roles} {
+            lappend direct $net
+        } elseif {"head" in $roles} {
+            lappend direct_n $net
         }
     }
 }
-foreach inst $faster {
-    set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] && [regsub {_R$} $master _L fast]} {
-        set cell [[ord::get_db] findMaster $fast]
-        if {$cell ne "NULL"} {
-            $inst swapMaster $cell
-        }
-    }
+if {[dict size $products] != 2 || [llength $direct] != 1 || [llength $direct_n] != 1} {
+    error "ECO: the ECN bit's output multiplexer [$ecn_mux getName] is not a select of the push and the ring's head"
 }
+
+lassign [ack_slice 123] flag_output
+set head_n {}
+for {set entry 0} {$entry < 3} {incr entry} {
+    set flag_entry [eco_inst "u_ack_fifo.g_entry\[$entry\].data\[123\]\$_DFF_P_"]
+    set read_n [value_n "u_ack_fifo.read_place\[$entry\]\$_DFFE_PP_"]
+    set pins [list A1 [eco_net $flag_entry QN] A2 $read_n]
+    if {$entry == 0} {
+        set head_n [eco_gate OR2x2_ASAP7_75t_L [list A [eco_net $flag_entry QN] B $read_n]]
+    } else {
+        set head_n [eco_gate OA21x2_ASAP7_75t_L [concat $pins [list B $head_n]]]
+    }
+    eco_replace_d $flag_entry $out_of_range
+}
+set head [eco_gate $eco_inverter [list A $head_n]]
+eco_replace_d $flag_output [eco_gate AO22x1_ASAP7_75t_L [list A1 $direct A2 $out_of_range B1 $direct_n B2 $head]]

@@ -15,34 +15,12 @@ unset_case_analysis [get_ports $scan_enable]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# Fillers are taken out and put back where no new cell lands, under their
-# old names.
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-        odb::dbInst_destroy $inst
-    }
-}
-puts "ECO: [llength $fillers] fillers taken out"
-
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $routing_reserve
 global_route -start_incremental
 
 # the change
-source $::env(FLOW_DIR)/$::level/eco.tcl
-eco_place_new
-connect_supplies
-
-set added [llength $::eco_added]
-set removed [llength $::eco_removed]
-puts "ECO: $added cells added, $removed removed, [llength $::eco_touched_nets] nets changed"
-puts "ECO: removed [lsort $::eco_removed]"
-if {$added + $removed > $eco_cell_limit} {
-    flow_failure "ECO: $added cells added and $removed removed, over the limit of $eco_cell_limit"
-}
+eco_apply_edits $::env(FLOW_DIR)/$::level/eco.tcl
 
 # Wires of every changed net are routed again.
 foreach net $::eco_touched_nets {
@@ -55,33 +33,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
-# fill
-set filler_masters {}
-foreach entry $fillers {
-    lassign $entry name master x y orient
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    if {[lsearch -exact $filler_masters $master] < 0} {
-        lappend filler_masters $master
-    }
-}
-set overlapping 0
-foreach new $::eco_added {
-    set box [$new getBBox]
-    foreach inst [$block getInsts] {
-        if {![string match FILLER* [[$inst getMaster] getName]]} continue
-        set other [$inst getBBox]
-        if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
-            [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-            odb::dbInst_destroy $inst
-            incr overlapping
-        }
-    }
-}
-puts "ECO: $overlapping fillers gave way to new cells"
-filler_placement -prefix ECO_FILLER_ $filler_masters
 connect_supplies
 
 check_antennas -report_file $::reports/eco.antennas.txt
@@ -89,8 +40,17 @@ check_placement -verbose
 check_supplies 1
 finish_checks eco
 save_stage final
+set filler_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend filler_masters [$master getName]
+        }
+    }
+}
 write_verilog -remove_cells [concat $netlist_removed_cells $filler_masters] $::results/final.v
 
 extract_parasitics -ext_model_file $rules
 write_spef $::results/final.spef
 report_corners eco
+eco_report_endpoints $::results/final.spef $::reports/eco.endpoints.txt

@@ -1,9 +1,14 @@
-# Functional ECO on a routed database: gates added by hand in front of the
-# registers whose next state changes, found by their RTL names
+# Metal-only ECO on a routed database: the new logic is wired from the base
+# layout's spare cells, found by their names, and base gates that the change
+# no longer needs are tied off and become spares. No cell is added, moved,
+# removed or resized.
 
-set ::eco_added {}
-set ::eco_removed {}
 set ::eco_touched_nets {}
+set ::eco_used {}
+set ::eco_released {}
+set ::eco_endpoints {}
+set ::eco_flop_map [dict create]
+set ::eco_spare_ties [dict create]
 set ::eco_count 0
 
 proc eco_inst {name} {
@@ -28,37 +33,40 @@ proc eco_touch {net} {
     }
 }
 
+# A net left with its driver alone is taken off that driver and goes.
+proc eco_drop_if_dead {net} {
+    if {[llength [$net getBTerms]] || [$net getITermCount] > 1} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $kept
+    }
+    set position [lsearch -exact $::eco_touched_nets $net]
+    if {$position >= 0} {
+        set ::eco_touched_nets [lreplace $::eco_touched_nets $position $position]
+    }
+    odb::dbNet_destroy $net
+}
+
 proc eco_connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "ECO: [[$inst getMaster] getName] has no pin $pin"
     }
     set old [$iterm getNet]
+    if {$old eq $net} {
+        return
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
         eco_touch $old
     }
     $iterm connect $net
     eco_touch $net
-}
-
-# A new cell: pins is a list of pin and net pairs for its inputs, and the
-# output pin gets a new net, which is returned.
-proc eco_gate {master pins {output Y}} {
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL"} {
-        error "ECO: no cell $master"
-    }
-    set name "eco_[incr ::eco_count]"
-    set inst [odb::dbInst_create $block $cell $name]
-    lappend ::eco_added $inst
-    foreach {pin net} $pins {
-        eco_connect $inst $pin $net
-    }
-    set net [odb::dbNet_create $block "${name}_[string tolower $output]"]
-    eco_connect $inst $output $net
-    return $net
 }
 
 proc eco_driver {net} {
@@ -89,7 +97,256 @@ proc eco_is_register {inst} {
     return [expr {[$master isBlock] || [$master isSequential]}]
 }
 
-# A new cell between a net's driver and its functional loads: the net
+proc eco_is_tie_net {net} {
+    set driver [eco_driver $net]
+    return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# spare cells
+
+proc eco_spare_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+        return ""
+    }
+    return $master
+}
+
+# A spare gate is free while its signal inputs sit on tie nets and its
+# output is open; a spare flop while its D pin does.
+proc eco_spare_is_free {inst} {
+    if {[[$inst getMaster] isSequential]} {
+        set net [[$inst findITerm D] getNet]
+        return [expr {$net ne "NULL" && [eco_is_tie_net $net]}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[eco_is_supply $iterm]} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            return 0
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![eco_is_tie_net $net])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_spares {} {
+    if {![info exists ::eco_spare_cells]} {
+        set ::eco_spare_cells {}
+        set ::eco_tie_cells {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {![string match spare_* $name]} continue
+            if {[eco_spare_kind $inst] ne ""} {
+                lappend ::eco_spare_cells $inst
+            } elseif {[string match spare_g*_tielo $name]} {
+                lappend ::eco_tie_cells $inst
+            }
+        }
+    }
+    return $::eco_spare_cells
+}
+
+proc eco_free_spares {master} {
+    set free {}
+    foreach inst [eco_spares] {
+        if {[[$inst getMaster] getName] eq $master && [eco_spare_is_free $inst]} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+# Each net counts by its centre over the cells on it, so a wide control net
+# counts no more than a wire to one register.
+proc eco_net_centre {net skip} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $skip} continue
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+proc eco_target {nets skip} {
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        if {[eco_is_tie_net $net]} continue
+        set point [eco_net_centre $net $skip]
+        if {[llength $point]} {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+    }
+    if {![llength $xs]} {
+        error "ECO: a gate connects to nothing placed"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc eco_nearest {insts point} {
+    lassign $point x y
+    set best NULL
+    set best_distance 0
+    foreach inst $insts {
+        lassign [centre $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc eco_take {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [eco_is_tie_net $net]} {
+            dict set ::eco_spare_ties $inst $net
+            $net setDoNotTouch 0
+            break
+        }
+    }
+    lappend ::eco_used $inst
+}
+
+# A gate of the change: the nearest free spare of the kind, with pins a
+# list of input pin and net pairs. Its output gets a new net, which is
+# returned.
+proc eco_gate {master pins {output Y}} {
+    set nets {}
+    foreach {pin net} $pins {
+        lappend nets $net
+    }
+    set inst [eco_nearest [eco_free_spares $master] [eco_target $nets NULL]]
+    if {$inst eq "NULL"} {
+        error "ECO: no free spare $master"
+    }
+    eco_take $inst
+    foreach {pin net} $pins {
+        eco_connect $inst $pin $net
+    }
+    set net [odb::dbNet_create [ord::get_db_block] "eco_[incr ::eco_count]_[string tolower $output]"]
+    eco_connect $inst $output $net
+    return $net
+}
+
+# The tie-low net of the spare group nearest to a cell
+proc eco_nearest_tie_low {inst} {
+    eco_spares
+    set tie [eco_nearest $::eco_tie_cells [centre $inst]]
+    if {$tie eq "NULL"} {
+        error "ECO: no spare group's tie-low cell"
+    }
+    set net [[$tie findITerm L] getNet]
+    $net setDoNotTouch 0
+    return $net
+}
+
+# A base gate that the change no longer needs: its inputs go to the nearest
+# tie-low net and its output is left open.
+proc eco_release {inst} {
+    set tie [eco_nearest_tie_low $inst]
+    foreach iterm [$inst getITerms] {
+        if {[eco_is_supply $iterm] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            eco_touch $net
+            eco_drop_if_dead $net
+        } else {
+            eco_connect $inst [[$iterm getMTerm] getName] $tie
+        }
+    }
+    $inst setDoNotTouch 1
+    lappend ::eco_released $inst
+}
+
+# Each used spare gate is moved to the free spare of its kind nearest to
+# its nets, round by round, since its neighbours move too.
+proc eco_settle_spares {} {
+    for {set round 0} {$round < 4} {incr round} {
+        set moves 0
+        foreach inst $::eco_used {
+            if {[[$inst getMaster] isSequential]} continue
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {![eco_is_supply $iterm] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            set target [eco_target $nets $inst]
+            set best [eco_nearest [concat [list $inst] [eco_free_spares [[$inst getMaster] getName]]] $target]
+            if {$best eq $inst} continue
+            eco_move_spare $inst $best
+            incr moves
+        }
+        if {!$moves} break
+    }
+}
+
+proc eco_move_spare {from to} {
+    eco_take $to
+    set tie [dict get $::eco_spare_ties $from]
+    foreach iterm [$from getITerms] {
+        if {[eco_is_supply $iterm] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            [$to findITerm $pin] connect $net
+        } else {
+            eco_connect $to $pin $net
+            eco_connect $from $pin $tie
+        }
+    }
+    $from setDoNotTouch 1
+    set position [lsearch -exact $::eco_used $from]
+    set ::eco_used [lreplace $::eco_used $position $position]
+    dict unset ::eco_spare_ties $from
+}
+
+# A new register: a free spare flop on the clock leaf of a neighbour, so
+# the tree and the chains keep their sinks and links. Only its D pin
+# changes, and its tie cell is left open.
+proc eco_spare_flop {register d neighbour} {
+    set leaf [eco_net $neighbour CLK]
+    set candidates {}
+    foreach inst [eco_spares] {
+        if {[[$inst getMaster] isSequential] && [[$inst findITerm CLK] getNet] eq $leaf && [eco_spare_is_free $inst]} {
+            lappend candidates $inst
+        }
+    }
+    set inst [eco_nearest $candidates [eco_target [list $d] NULL]]
+    if {$inst eq "NULL"} {
+        error "ECO: no free spare flop on the clock leaf of [$neighbour getName]"
+    }
+    eco_take $inst
+    set tie [eco_net $inst D]
+    eco_connect $inst D $d
+    eco_drop_if_dead $tie
+    lappend ::eco_endpoints $inst
+    dict set ::eco_flop_map [$inst getName] $register
+    puts "ECO: $register is [$inst getName], on the clock leaf of [$neighbour getName]"
+    return $inst
+}
+
+# logic edits
+
+# A new gate between a net's driver and its functional loads: the net
 # feeds its pin, and its output takes the loads. Scan inputs that the net
 # reaches, directly or through buffers and inverters, are joined to the net
 # again with their polarity, so the chain keeps its path. Returns the new
@@ -97,17 +354,19 @@ proc eco_is_register {inst} {
 proc eco_insert_after {net master pin others} {
     set scan_inputs [eco_scan_inputs_behind $net 0]
     set output [eco_gate $master [concat [list $pin $net] $others]]
+    set gate [[eco_driver $output] getInst]
     foreach load [eco_loads $net] {
-        if {[$load getInst] eq [[lindex [$output getITerms] 0] getInst]} continue
+        if {[$load getInst] eq $gate || [[$load getMTerm] getName] eq "SI"} continue
         eco_connect [$load getInst] [[$load getMTerm] getName] $output
     }
     set inverted ""
     foreach entry $scan_inputs {
         lassign $entry iterm parity
         set old [$iterm getNet]
+        if {$old eq $net} continue
         if {$parity} {
             if {$inverted eq ""} {
-                set inverted [eco_gate INVx1_ASAP7_75t_R [list A $net]]
+                set inverted [eco_gate $::eco_inverter [list A $net]]
             }
             eco_connect [$iterm getInst] SI $inverted
         } else {
@@ -136,10 +395,12 @@ proc eco_scan_inputs_behind {net parity} {
     return $found
 }
 
-# A register's D pin takes a new net, and the gates that drove only it go.
+# A register's D pin takes a new net, and the gates that drove only it
+# become spares.
 proc eco_replace_d {flop net} {
     set old [eco_net $flop D]
     eco_connect $flop D $net
+    lappend ::eco_endpoints $flop
     eco_sweep $old
 }
 
@@ -152,26 +413,13 @@ proc eco_sweep {net} {
         set driver [eco_driver $net]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {[eco_is_register $inst]} continue
+        if {[eco_is_register $inst] || [string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend pending [$iterm getNet]
-                eco_touch [$iterm getNet]
             }
         }
-        lappend ::eco_removed [$inst getName]
-        set position [lsearch -exact $::eco_added $inst]
-        if {$position >= 0} {
-            set ::eco_added [lreplace $::eco_added $position $position]
-        }
-        odb::dbInst_destroy $inst
-        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-            set position [lsearch -exact $::eco_touched_nets $net]
-            if {$position >= 0} {
-                set ::eco_touched_nets [lreplace $::eco_touched_nets $position $position]
-            }
-            odb::dbNet_destroy $net
-        }
+        eco_release $inst
     }
 }
 
@@ -254,89 +502,32 @@ proc eco_trace_back {net} {
     return [list $net $parity]
 }
 
-# An input of a copied gate: a mapped net, or the mapped net behind a
-# shared buffer or inverter chain (inverted again where the chain inverts)
-proc eco_map_input {net map_name inverted_name} {
-    upvar $map_name map $inverted_name inverted
-    if {[dict exists $map $net]} {
-        return [dict get $map $net]
-    }
-    lassign [eco_trace_back $net] root parity
-    if {![dict exists $map $root]} {
-        return $net
-    }
-    set mapped [dict get $map $root]
-    if {!$parity} {
-        return $mapped
-    }
-    if {![dict exists $inverted $mapped]} {
-        dict set inverted $mapped [eco_gate INVx1_ASAP7_75t_R [list A $mapped]]
-    }
-    return [dict get $inverted $mapped]
-}
-
-# Copies the next-state logic of one slice of registers onto another, bit
-# for bit: the sources' own outputs become the targets' and each net of
-# leaf_map (old net, new net) is replaced. Gates shared with other slices
-# are used as they are. The targets' old logic is swept.
-proc eco_clone_slice {sources targets leaf_map} {
-    set map [dict create]
-    foreach source $sources target $targets {
-        dict set map [eco_net $source QN] [eco_net $target QN]
-    }
-    foreach {old new} $leaf_map {
-        dict set map $old $new
-    }
-    set gates [eco_exclusive $sources]
-    set inverted [dict create]
-
-    # Gates are copied from the leaves up, so every input is mapped first.
-    set copied [dict create]
-    while {[dict size $copied] < [llength $gates]} {
-        set progress 0
-        foreach inst $gates {
-            if {[dict exists $copied $inst]} continue
-            set ready 1
-            set pins {}
-            set output {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [eco_is_supply $iterm]} continue
-                set pin [[$iterm getMTerm] getName]
-                if {[$iterm isOutputSignal]} {
-                    set output $pin
-                    set out_net $net
-                    continue
-                }
-                set driver [eco_driver $net]
-                if {$driver ne "NULL" && [lsearch -exact $gates [$driver getInst]] >= 0} {
-                    if {![dict exists $map $net]} {
-                        set ready 0
-                        break
-                    }
-                }
-                lappend pins $pin [eco_map_input $net map inverted]
-            }
-            if {!$ready} continue
-            dict set map $out_net [eco_gate [[$inst getMaster] getName] $pins $output]
-            dict set copied $inst 1
-            set progress 1
+# The net of the same polarity at the far end of the buffers and inverters
+# that a register output drives, so that a new load does not slow the
+# register's own paths
+proc eco_tap {net} {
+    set best $net
+    set best_depth 0
+    set pending [list [list $net 0 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity depth
+        set pending [lrange $pending 1 end]
+        if {!$parity && $depth > $best_depth} {
+            set best $net
+            set best_depth $depth
         }
-        if {!$progress} {
-            error "ECO: the slice of [[lindex $sources 0] getName] has a loop"
+        foreach load [eco_loads $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            if {[string match spare_* [$inst getName]]} continue
+            set next [[$inst findITerm Y] getNet]
+            if {$next eq "NULL"} continue
+            set flip [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+            lappend pending [list $next $flip [expr {$depth + 1}]]
         }
     }
-    # A register behind a clock gate may read a leaf straight, through
-    # shared buffers or inverters only.
-    foreach source $sources target $targets {
-        set net [eco_net $source D]
-        set mapped [eco_map_input $net map inverted]
-        if {$mapped eq $net} {
-            error "ECO: [$source getName] has no logic of its own to copy"
-        }
-        eco_replace_d $target $mapped
-    }
-    puts "ECO: [llength $gates] gates copied from the slice of [[lindex $sources 0] getName]"
+    return $best
 }
 
 # Within the exclusive logic of the registers, every input that reads old
@@ -353,7 +544,7 @@ proc eco_substitute_leaf {flops old new} {
             if {$net ne $old} continue
             if {$parity} {
                 if {$inverted eq ""} {
-                    set inverted [eco_gate INVx1_ASAP7_75t_R [list A $new]]
+                    set inverted [eco_gate $::eco_inverter [list A $new]]
                 }
                 eco_connect $inst [[$iterm getMTerm] getName] $inverted
             } else {
@@ -371,7 +562,7 @@ proc eco_substitute_leaf {flops old new} {
         if {$net ne $old} continue
         if {$parity} {
             if {$inverted eq ""} {
-                set inverted [eco_gate INVx1_ASAP7_75t_R [list A $new]]
+                set inverted [eco_gate $::eco_inverter [list A $new]]
             }
             eco_replace_d $flop $inverted
         } else {
@@ -382,88 +573,123 @@ proc eco_substitute_leaf {flops old new} {
     return $moved
 }
 
-# A new scan flop clocked from the leaf of a neighbour, and put into the
-# neighbour's chain just behind it
-proc eco_scan_flop {name master d neighbour} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "ECO: cannot create $name"
-    }
-    lappend ::eco_added $inst
-    eco_connect $inst D $d
-    eco_connect $inst CLK [eco_net $neighbour CLK]
-    eco_connect $inst SE [eco_net $neighbour SE]
-    set qn [odb::dbNet_create $block "${name}_qn"]
-    eco_connect $inst QN $qn
+# checks and records
 
-    set chain [eco_net $neighbour QN]
-    set next {}
-    foreach load [eco_loads $chain] {
-        if {[[$load getMTerm] getName] eq "SI"} {
-            set next $load
-        }
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    if {$next eq ""} {
-        error "ECO: [$neighbour getName] drives no scan input directly"
-    }
-    eco_connect $inst SI $chain
-    eco_connect [$next getInst] SI $qn
-    puts "ECO: $name joins the chain between [$neighbour getName] and [[$next getInst] getName]"
-    return $inst
+    return $cells
 }
 
-# New cells start at the mean of the centres of the nets they connect to,
-# each net's centre taken over the cells placed on it, so that a wide
-# control net counts no more than the wire to the register. The legalizer
-# then places them with every other cell held.
-proc eco_place_new {} {
-    set placed [dict create]
-    for {set round 0} {$round < 4} {incr round} {
-        foreach inst $::eco_added {
-            set xs {}
-            set ys {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [eco_is_supply $iterm] || [$net getSigType] ne "SIGNAL"} continue
-                set net_xs {}
-                set net_ys {}
-                foreach other [$net getITerms] {
-                    set peer [$other getInst]
-                    if {$peer eq $inst} continue
-                    if {[lsearch -exact $::eco_added $peer] >= 0 && ![dict exists $placed $peer]} continue
-                    lassign [centre $peer] x y
-                    lappend net_xs $x
-                    lappend net_ys $y
-                }
-                if {![llength $net_xs]} continue
-                lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / double([llength $net_xs])}]
-                lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / double([llength $net_ys])}]
-            }
-            if {![llength $xs]} continue
-            set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-            set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            dict set placed $inst 1
+proc eco_check_cells {before} {
+    set after [eco_snapshot]
+    set counts [dict create added 0 removed 0 moved 0 resized 0]
+    dict for {name cell} $after {
+        if {![dict exists $before $name]} {
+            dict incr counts added
+            puts "ECO: added $name"
+            continue
+        }
+        lassign [dict get $before $name] master location orient
+        if {[lindex $cell 0] ne $master} {
+            dict incr counts resized
+            puts "ECO: resized $name"
+        }
+        if {[lrange $cell 1 2] ne [list $location $orient]} {
+            dict incr counts moved
+            puts "ECO: moved $name"
         }
     }
-    foreach inst $::eco_added {
-        if {![dict exists $placed $inst]} {
-            error "ECO: [$inst getName] connects to nothing placed"
+    dict for {name cell} $before {
+        if {![dict exists $after $name]} {
+            dict incr counts removed
+            puts "ECO: removed $name"
         }
     }
+    puts "ECO: [dict get $counts added] cells added, [dict get $counts removed] removed,\
+        [dict get $counts moved] moved, [dict get $counts resized] resized"
+    if {[tcl::mathop::+ {*}[dict values $counts]]} {
+        error "ECO: the change must keep every cell as it is"
+    }
+}
 
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[lsearch -exact $::eco_added $inst] >= 0} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+# At least half of each kind of spare must stay free, for a later change.
+proc eco_check_spares {file} {
+    set total [dict create]
+    set free [dict create]
+    foreach inst [eco_spares] {
+        set kind [eco_spare_kind $inst]
+        dict incr total $kind
+        dict incr free $kind [eco_spare_is_free $inst]
+    }
+    if {![dict size $total]} {
+        error "ECO: the layout has no spare cells"
+    }
+    set channel [open $file w]
+    puts $channel [format "%-22s %5s %5s %5s" kind spares used free]
+    set short {}
+    foreach kind [lsort [dict keys $total]] {
+        set count [dict get $total $kind]
+        set left [dict get $free $kind]
+        puts $channel [format "%-22s %5d %5d %5d" $kind $count [expr {$count - $left}] $left]
+        if {2 * $left < $count} {
+            lappend short "$kind ($left of $count free)"
         }
     }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+    puts $channel ""
+    foreach inst [lsort -command eco_by_name $::eco_used] {
+        puts $channel "used [$inst getName] [[$inst getMaster] getName]"
     }
+    foreach inst [lsort -command eco_by_name $::eco_released] {
+        puts $channel "tied off [$inst getName] [[$inst getMaster] getName]"
+    }
+    close $channel
+    puts "ECO: [llength $::eco_used] spares used, [llength $::eco_released] base cells tied off as spares"
+    if {[llength $short]} {
+        error "ECO: less than half of these spares stays free: [join $short {, }]"
+    }
+}
+
+proc eco_by_name {first second} {
+    return [string compare [$first getName] [$second getName]]
+}
+
+proc eco_write_map {file} {
+    set channel [open $file w]
+    foreach name [lsort [dict keys $::eco_flop_map]] {
+        puts $channel "$name [dict get $::eco_flop_map $name]"
+    }
+    close $channel
+}
+
+# Setup of every register whose D pin the change moved, with the registers
+# by their RTL names, on the extracted parasitics
+proc eco_report_endpoints {spef file} {
+    read_spef $spef
+    set channel [open $file w]
+    foreach flop [lsort -unique $::eco_endpoints] {
+        set name [$flop getName]
+        if {[dict exists $::eco_flop_map $name]} {
+            set name "[dict get $::eco_flop_map $name] ($name)"
+        }
+        set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "name == D"]
+        puts $channel [format "%8.1f  %s" [get_property $pin slack_max] $name]
+    }
+    puts $channel ""
+    puts $channel [report_text [list report_checks -path_delay max -scenes slow -group_path_count 3 \
+        -to [lmap flop [lsort -unique $::eco_endpoints] {get_pins [$flop getName]/D}] -fields {slew capacitance fanout} -digits 1]]
+    close $channel
+}
+
+# The change itself, from the level's script, and its checks
+proc eco_apply_edits {script} {
+    set before [eco_snapshot]
+    uplevel #0 [list source $script]
+    eco_settle_spares
+    eco_check_cells $before
+    eco_check_spares $::reports/eco_spares.txt
+    eco_write_map $::results/spare_map.txt
+    puts "ECO: [llength $::eco_touched_nets] nets changed"
 }

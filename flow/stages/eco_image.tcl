@@ -1,15 +1,24 @@
-# Picture of the ECO's cells in the bank: the SRAMs and the new cells only,
-# since the picture cannot highlight them among the others
+# Picture of the ECO's cells in the bank: the SRAMs and the spare cells
+# that the ECO used only, since the picture cannot highlight them among the
+# others
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(DEF)
 
+set used [dict create]
+set channel [open $::env(SPARES)]
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "used"} {
+        dict set used [lindex $line 1] 1
+    }
+}
+close $channel
+
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [string match eco_* $name] || [string match *m_out_of_range* $name]} continue
+    if {[[$inst getMaster] isBlock] || [dict exists $used [$inst getName]]} continue
     odb::dbInst_destroy $inst
 }
 foreach net [$block getNets] {
