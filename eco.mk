@@ -56,16 +56,20 @@ $(ECO_BANK)/final.odb: $(ECO_BANK)/eco.key
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_START=$(BUILD)/rsp_bank/final.odb \
 		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
 	@grep '^ECO:\|^eco:' $(ECO_BANK)/logs/eco.log
-$(foreach f,final.def final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
+$(foreach f,final.def final.v final.spef spare_map.txt,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
 
-# Cells added, removed, resized and moved against the base bank, and the
-# resized ones by the cone of each register whose write enable changed
+# Cells added, removed, resized and moved against the base bank, the spares
+# used and left free, and the cone of each register whose next state
+# changed. A new register is a spare flop, which the stage's map names.
+ECO_MAP := $(ECO_BANK)/spare_map.txt
 ECO_CONES := u_lane0.m_write$$_DFF_P_ u_lane1.m_write$$_DFF_P_ u_lane2.m_write$$_DFF_P_ u_lane3.m_write$$_DFF_P_ \
 	u_ctx.m_qualified$$_DFF_P_ u_ctx.m_out_of_range$$_DFF_P_
-$(ECO_BANK)/reports/eco_changes.txt: $(BUILD)/rsp_bank/final.def $(ECO_BANK)/final.def $(ECO_BANK)/final.v scripts/eco_changes.py
-	@python3 scripts/eco_changes.py $(BUILD)/rsp_bank/final.def $(ECO_BANK)/final.def --netlist $(ECO_BANK)/final.v \
+$(ECO_BANK)/reports/eco_changes.txt: $(BUILD)/rsp_bank/final.def $(BUILD)/rsp_bank/final.v $(ECO_BANK)/final.def \
+		$(ECO_BANK)/final.v $(ECO_MAP) scripts/eco_changes.py
+	@python3 scripts/eco_changes.py $(BUILD)/rsp_bank/final.def $(ECO_BANK)/final.def \
+		--base-netlist $(BUILD)/rsp_bank/final.v --netlist $(ECO_BANK)/final.v --map $(ECO_MAP) \
 		$(foreach r,$(ECO_CONES),--cone '$(r)') > $@.part || { cat $@.part; exit 1; }
-	@mv $@.part $@ && head -3 $@
+	@mv $@.part $@ && sed -n '1p;/^kinds/p' $@
 
 $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb flow/stages/gds.py
 	@echo "GDS of the patched rsp_bank"
@@ -86,14 +90,19 @@ $(ECO)/rsp_top/final.gds: $(BUILD)/rsp_top/final.odb flow/stages/gds.py $(ECO_TO
 	@mkdir -p $(ECO)/rsp_top/logs; echo "GDS of rsp_top with the patched rsp_bank"
 	@$(call write_gds,$(BUILD)/rsp_top/final.def,$@,$(call top_gds_lefs,$(PARTITION_LEFS)),$(ECO_TOP_GDS_SOURCES),$(ECO)/rsp_top/logs/gds.log)
 
-# equivalence of the ECO's netlist with the patched RTL
+# Equivalence of the ECO's netlist with the patched RTL. In the copy of the
+# netlist the spare flops that the ECO used take the names of their RTL
+# registers, so that the registers pair by name, and the free ones, which
+# drive scan inputs alone, are held out (tools/hold_out_spares.py says why).
 .PHONY: eco-equiv
 eco-equiv: $(ECO_BANK)/final.odb
 	@echo "equivalence of the patched rsp_bank after the ECO"
 	@rm -rf $(ECO_BANK)/equiv && mkdir -p $(ECO_BANK)/equiv/in
 	@$(call write_reference,rsp_bank,$(call ss_libs,$(VT_rsp_bank)) $(LIB_DIR)/fakeregfile_64x64.lib,scan_out,$(ECO_BANK)/equiv/in,$(ECO_RTL_rsp_bank))
 	@cp -r $(ECO_BANK)/synth/stages $(ECO_BANK)/equiv/in/stages
-	@python3 tools/drop_ports.py $(ECO_BANK)/final.v $(ECO_BANK)/equiv/in/net.v scan_out
+	@python3 tools/drop_ports.py $(ECO_BANK)/final.v $(ECO_BANK)/equiv/ports.v scan_out
+	@python3 scripts/spare_names.py $(ECO_MAP) $(ECO_BANK)/equiv/ports.v $(ECO_BANK)/equiv/named.v
+	@python3 tools/hold_out_spares.py $(ECO_BANK)/equiv/named.v $(ECO_BANK)/equiv/in/net.v
 	@$(call write_equiv_job,$(ECO_BANK)/equiv,rsp_bank,$(call ss_libs,$(VT_rsp_bank)) $(LIB_DIR)/fakeregfile_64x64.lib,$(CLOCKS_rsp_bank),scan_en)
 	@$(call run_equivalence,$(ECO_BANK)/equiv)
 
@@ -115,8 +124,9 @@ own-checks-eco: $(ECO_SOURCE)/rtl.key
 		FLAT_SOURCE=$(ECO_FLAT_SOURCE) BENCH_PLUSARGS=+eco \
 		PIN_LAYOUT_rsp_bank=$(ECO_BANK) PIN_TOP_LAYOUT=$(ECO)/rsp_top/final.def
 
-# picture of the ECO's new cells in the bank
+# picture of the spare cells that the ECO used in the bank
 runs/rsp_bank_eco.png: $(ECO_BANK)/final.odb flow/stages/eco_image.tcl
-	@$(call level_env,rsp_bank) DEF=$(ECO_BANK)/final.def IMAGE=$(ECO_BANK)/eco.png QT_QPA_PLATFORM=offscreen \
+	@$(call level_env,rsp_bank) DEF=$(ECO_BANK)/final.def SPARES=$(ECO_BANK)/reports/eco_spares.txt \
+		IMAGE=$(ECO_BANK)/eco.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/stages/eco_image.tcl > $(ECO_BANK)/logs/eco_image.log 2>&1
 	@convert $(ECO_BANK)/eco.png -resize 800x -colors 64 $@

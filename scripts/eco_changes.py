@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Cells that an ECO added, removed, resized and moved, against the base
-layout, with the resized ones counted by the register cone they sit in."""
+"""Cells that an ECO added, removed, resized and moved against the base
+layout, the spare cells that it used and left free by kind, and the base
+gates that it tied off. Registers built from spare flops are named through
+the ECO's map of spare flops to RTL registers."""
 
 import argparse
 import re
@@ -10,6 +12,8 @@ import sys
 OUTSIDE = re.compile(r"^(FILLER|TAPCELL)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L"}
+TIE = re.compile(r"^TIE")
+SPARE = re.compile(r"^spare_")
 
 
 class Fault(Exception):
@@ -67,6 +71,44 @@ def read_netlist(path):
     return instances
 
 
+def read_map(path):
+    """{RTL register: spare flop} of the ECO's map"""
+    registers = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise Fault(f"{path}:{number}: unparsed line: {line.strip()}")
+            registers[fields[1]] = fields[0]
+    return registers
+
+
+def drivers_of(instances):
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    return drivers
+
+
+def is_free(name, instances, drivers):
+    """a spare gate with its inputs on tie nets and its output open, or a
+    spare flop with its D pin on a tie net"""
+    cell, pins = instances[name]
+    tied = lambda net: TIE.match(instances.get(drivers.get(net), ("",))[0]) is not None
+    if REGISTER.match(cell):
+        return tied(pins.get("D"))
+    inputs = [net for pin, net in pins.items() if pin not in OUTPUT_PINS]
+    return not any(pin in OUTPUT_PINS for pin in pins) and all(tied(net) for net in inputs)
+
+
 def cone(register, instances, drivers):
     """gates of the register's next-state cone, back to registers, ports and macros"""
     if register not in instances:
@@ -90,20 +132,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the base layout's DEF")
     parser.add_argument("eco", help="the ECO layout's DEF")
+    parser.add_argument("--base-netlist", required=True, help="the base layout's netlist")
     parser.add_argument("--netlist", required=True, help="the ECO layout's netlist")
+    parser.add_argument("--map", required=True, help="the ECO's map of spare flops to RTL registers")
     parser.add_argument("--cone", action="append", default=[], metavar="REGISTER",
                         help="a register whose next-state cone the resized cells are counted by")
     args = parser.parse_args()
     try:
         base = {k: v for k, v in read_components(args.base).items() if not OUTSIDE.match(v[0])}
         eco = {k: v for k, v in read_components(args.eco).items() if not OUTSIDE.match(v[0])}
+        base_instances = read_netlist(args.base_netlist)
         instances = read_netlist(args.netlist)
-        drivers = {}
-        for name, (cell, pins) in instances.items():
-            for pin, net in pins.items():
-                if pin in OUTPUT_PINS:
-                    drivers[net] = name
-        cones = {register: cone(register, instances, drivers) for register in args.cone}
+        spare_flops = read_map(args.map)
+        drivers = drivers_of(instances)
+        cones = {register: cone(spare_flops.get(register, register), instances, drivers) for register in args.cone}
     except Fault as fault:
         print(f"FAIL eco_changes: {fault}")
         sys.exit(2)
@@ -113,39 +155,50 @@ def main():
     kept = set(base) & set(eco)
     resized = sorted(name for name in kept if base[name][0] != eco[name][0])
     moved = sorted(name for name in kept if base[name][1] != eco[name][1])
-    footprint = [name for name in resized
-                 if re.sub(r"_ASAP7_75t_\w+$", "", base[name][0]) != re.sub(r"_ASAP7_75t_\w+$", "", eco[name][0])]
 
     print(f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)} "
           f"(placed logic, without fill, taps and end caps)")
-    print(f"resized to another size or function: {len(footprint)}; to another threshold only: {len(resized) - len(footprint)}")
-    swaps = {}
-    for name in resized:
-        key = f"{base[name][0].split('_ASAP7_75t_')[1]} to {eco[name][0].split('_ASAP7_75t_')[1]}"
-        swaps[key] = swaps.get(key, 0) + 1
-    print("thresholds: " + ", ".join(f"{count} {key}" for key, count in sorted(swaps.items())))
+    for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+        for name in names:
+            print(f"  {label} {name}")
+
+    # spares by kind, ties aside
+    spares = sorted(name for name, (cell, pins) in instances.items() if SPARE.match(name) and not TIE.match(cell))
+    kinds = {}
+    for name in spares:
+        cell = instances[name][0]
+        total, free = kinds.get(cell, (0, 0))
+        kinds[cell] = (total + 1, free + is_free(name, instances, drivers))
+    print()
+    print(f"{'spare kind':24s} {'spares':>6s} {'used':>5s} {'free':>5s}")
+    for cell, (total, free) in sorted(kinds.items()):
+        print(f"{cell:24s} {total:6d} {total - free:5d} {free:5d}")
+    short = [cell for cell, (total, free) in kinds.items() if 2 * free < total]
+    print(f"kinds with less than half free: {len(short)}" + (f" ({', '.join(sorted(short))})" if short else ""))
+    print()
+    register_of = {flop: register for register, flop in spare_flops.items()}
+    for name in spares:
+        if not is_free(name, instances, drivers):
+            note = f" as {register_of[name]}" if name in register_of else ""
+            print(f"used {name} {instances[name][0]}{note}")
+    tied_off = []
+    for name, (cell, pins) in sorted(base_instances.items()):
+        if SPARE.match(name) or REGISTER.match(cell) or name not in instances:
+            continue
+        had_output = any(pin in OUTPUT_PINS for pin in pins)
+        has_output = any(pin in OUTPUT_PINS for pin in instances[name][1])
+        if had_output and not has_output:
+            tied_off.append(name)
+    for name in tied_off:
+        print(f"tied off {name} {instances[name][0]}")
+
     if cones:
         print()
         print(f"{'register':40s} {'cone':>6s} {'resized':>8s}")
-        counted = set()
         for register, gates in cones.items():
             inside = [name for name in resized if name in gates]
-            counted.update(inside)
-            print(f"{register:40s} {len(gates):6d} {len(inside):8d}")
-        print(f"{'all cones, each resized cell once':40s} {'':6s} {len(counted):8d}")
-        print()
-        print("resized cells by the cones that hold them")
-        shares = {}
-        for name in counted:
-            holders = tuple(register for register, gates in cones.items() if name in gates)
-            shares[holders] = shares.get(holders, 0) + 1
-        for holders, count in sorted(shares.items(), key=lambda item: (-len(item[0]), item[0])):
-            label = "every listed cone" if len(holders) == len(cones) else ", ".join(holders)
-            print(f"  {count:5d}  {label}")
-        outside = [name for name in resized if name not in counted]
-        print(f"{'in no listed cone':40s} {'':6s} {len(outside):8d}")
-        for name in outside:
-            print(f"  {name} {base[name][0]} to {eco[name][0]}")
+            label = f"{register} ({spare_flops[register]})" if register in spare_flops else register
+            print(f"{label:40s} {len(gates):6d} {len(inside):8d}")
 
 
 if __name__ == "__main__":
