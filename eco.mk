@@ -71,6 +71,13 @@ $(ECO_BANK)/reports/eco_changes.txt: $(BUILD)/rsp_bank/final.def $(BUILD)/rsp_ba
 		$(foreach r,$(ECO_CONES),--cone '$(r)') > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@ && sed -n '1p;/^kinds/p' $@
 
+# What the base pays at the typical corner for the low-threshold cones that
+# give the ECO its setup
+.PHONY: eco-base-leakage
+eco-base-leakage: $(BUILD)/rsp_bank/detail_place.odb scripts/threshold_leakage.py
+	@python3 scripts/threshold_leakage.py $(BUILD)/rsp_bank/reports/detail_place.low_threshold.txt \
+		$(call corner_libs,$(VT_rsp_bank),TT) | tee $(BUILD)/rsp_bank/reports/low_threshold_leakage.txt
+
 $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb flow/stages/gds.py
 	@echo "GDS of the patched rsp_bank"
 	@$(call write_gds,$(ECO_BANK)/final.def,$@,$(call partition_gds_lefs,rsp_bank),$(call kit_gds,rsp_bank),$(ECO_BANK)/logs/gds.log)
