@@ -85,7 +85,7 @@ stage_inputs = $(FLOW_LIB) flow/stages/$(1).tcl flow/$(2)/setup.tcl $(wildcard f
 	$(if $(filter floorplan,$(1)),$(wildcard flow/$(2)/pins.csv)) \
 	constraints/$(2).func.sdc
 
-.PHONY: pin-tables all synth floorplan place clock route final partition-views ci-flow equiv check-floorplan vt-share images \
+.PHONY: pin-tables all synth floorplan place clock route final partition-views ci-flow equiv check-floorplan vt-share images spare-images \
 	test-checks signoff-early tool-versions clean FORCE
 FORCE:
 
@@ -291,6 +291,15 @@ runs/%_place.png: $(BUILD)/%/detail_place.odb flow/stages/image.tcl
 	@echo "picture of $*"
 	@$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/stages/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+# pictures of each level's spare cells
+spare-images: $(foreach l,$(LEVELS),runs/$(l)_spares.png)
+
+$(LEVELS:%=runs/%_spares.png): runs/%_spares.png: $(BUILD)/%/final.odb flow/stages/spare_image.tcl
+	@echo "picture of the spare cells of $*"
+	@$(call level_env,$*) $(if $(filter rsp_top,$*),$(TOP_VIEWS)) DEF=$(BUILD)/$*/final.def IMAGE=$(BUILD)/$*/spares.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/stages/spare_image.tcl > $(BUILD)/$*/logs/spare_image.log 2>&1
+	@convert $(BUILD)/$*/spares.png -resize 800x -colors 64 $@
 
 # The routed picture is cut to 64 colours, which keeps it near 90 kB.
 $(PARTITIONS:%=runs/%_route.png): runs/%_route.png: $(BUILD)/%/detail_route.odb flow/stages/route_image.tcl

@@ -167,11 +167,20 @@ $(HANDOFF)/work/$(1)/model/%.compare.rpt: $(foreach c,$(HANDOFF_TIMING_CORNERS),
 
 $(1)_MODEL_CHECKS := $(foreach c,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/work/$(1)/model/func.$(c).compare.rpt)
 
+# Spare cells of each level: place and state, and for a flop its clock
+# leaf, gate and chain
+$(1)_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(1)/spares/$(l).csv)
+$(HANDOFF)/$(1)/spares/%.csv: $(HANDOFF)/$(1)/inputs.txt scripts/spare_table.py
+	@mkdir -p $$(@D)
+	@python3 scripts/spare_table.py $$($(1)_LAYOUT_$$*)/final.def --level $$* --output $$@.part \
+		--summary $(HANDOFF)/$(1)/spares/$$*.summary.txt
+	@mv $$@.part $$@
+
 $(HANDOFF)/$(1)/rsp_top_pin_order.csv: $(HANDOFF)/$(1)/inputs.txt scripts/pin_order.py
 	@python3 scripts/pin_order.py $($(1)_LAYOUT_rsp_top)/final.def --output $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_COPIED) $$($(1)_SDCS) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv \
+handoff-$(1): $$($(1)_COPIED) $$($(1)_SDCS) $$($(1)_VIEWS) $$($(1)_REPORTS) $(HANDOFF)/$(1)/rsp_top_pin_order.csv $$($(1)_SPARES) \
 		$(HANDOFF)/work/$(1)/lef_layout.txt $$($(1)_MODEL_CHECKS)
 	@rm -f $$(filter-out $$($(1)_SDCS),$$(wildcard $(HANDOFF)/$(1)/sdc/*))
 	@cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256

@@ -20,6 +20,7 @@ KINDS = [
     "timing buffers",
     "hold buffers",
     "SRAM hold buffers",
+    "spare cells",
     "ties",
     "taps and end caps",
     "macros",
@@ -33,6 +34,7 @@ RULES = [
     ("fill", None, r"^FILLER", "filler_placement"),
     ("taps and end caps", r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_", r"^TAPCELL", "tapcell, taps and end caps"),
     ("macros", None, None, "a master outside the kit's cells: partitions, SRAMs"),
+    ("spare cells", r"^spare_", None, "spare cells of global placement, with their ties"),
     ("ties", None, r"^TIE(HI|LO)", "synthesis, repair_tie_fanout, ties of SRAM inputs"),
     ("port buffers", r"^(input|output)\d+$", r"^(BUF|HB)", "buffer_ports, some resized to delay cells by hold repair"),
     ("port buffers", r"^\w+_input\d+$", r"^BUF", "clock stage, an input that meets logic"),
@@ -146,7 +148,7 @@ def main():
         if args.rules:
             for origin, number in sorted(origins.get(kind, {}).items()):
                 print(f"    {origin:58} {number:8d}")
-        if kind == "SRAM hold buffers":
+        if kind == "spare cells":
             print(f"{'placed cells':30} {placed:8d}")
     print(f"{'placed cells and ties':30} {placed + counts['ties']:8d}")
 

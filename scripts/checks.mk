@@ -289,6 +289,10 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@python3 scripts/gate_shares.py --level gate_case --netlist tests/cases/gate_shares.v \
 		--activity tests/cases/gate_shares_activity.tcl -o $(TEST_OWN)/gate_shares.tsv
 	@grep -q "^u_gate.u_cell	2	0	0.2500	0.2500$$" $(TEST_OWN)/gate_shares.tsv || { echo "gate shares: wrong row"; exit 1; }
+	@echo "spare table, a spare flop in no chain"
+	@$(call expect_status,1,python3 scripts/spare_table.py tests/cases/spare_table_no_chain.def --level spare_case \
+		--output $(TEST_OWN)/spares.csv --summary $(TEST_OWN)/spares.txt 2> $(TEST_OWN)/spares.log)
+	@grep -q "spare_ff01 reaches no scan output" $(TEST_OWN)/spares.log || { cat $(TEST_OWN)/spares.log; exit 1; }
 	@echo "cell kinds, a cell that no rule takes"
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"

@@ -70,6 +70,7 @@ foreach group [$block getGroups] {
 }
 
 global_placement -density $place_density
+insert_spare_flops $spare_flops $spare_flop $tie_low
 
 # The chains of each clock are stitched apart, so that no chain mixes
 # core_clk and fab_clk flops.
@@ -160,6 +161,8 @@ foreach blockage [$block getBlockages] {
 }
 estimate_parasitics -placement
 repair_design
+insert_spare_gates $spare_pitch $spare_clusters $spare_cells $tie_low $tie_high $spare_halo
+connect_supplies
 
 check_macros $macro_orientations
 check_supplies 0
