@@ -102,7 +102,7 @@ floorplan: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/floorplan.odb)
 place: $(foreach l,$(PARTITIONS),$(BUILD)/$(l)/detail_place.odb)
 
 # synthesis
-$(BUILD)/%/synth.key: $$(RTL_$$*) constraints/$$*.func.sdc tools/synth.tcl FORCE
+$(BUILD)/%/synth.key: $$(RTL_$$*) constraints/$$*.func.sdc tools/synth.tcl flow/$$*/spare_flops.txt scripts/spare_flops.py FORCE
 	$(call write_key,$(VT_$*) $(MACROS_$*) $(BOXES_$*) $(DONT_USE))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
@@ -113,7 +113,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@python3 scripts/vt_share.py --max $(SLVT_SHARE_MAX) $(BUILD)/$*/synth/$*.v > $(BUILD)/$*/synth/vt_share.txt \
 		|| { cat $(BUILD)/$*/synth/vt_share.txt; exit 1; }
 	@tail -1 $(BUILD)/$*/synth/vt_share.txt
-	@cp $(BUILD)/$*/synth/$*.v $@
+	@python3 scripts/spare_flops.py $(BUILD)/$*/synth/$*.v flow/$*/spare_flops.txt --output $@
 
 # layout stages
 layout_stage = @mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports; echo "$(1) of $*"; \

@@ -35,7 +35,8 @@ $(ECO)/designs/%.json: $$(if $$(filter design,$$*),design.json,designs/$$*.json)
 	python3 scripts/eco_design.py --rtl $(ECO_SOURCE)/rtl $< $@
 
 # synthesis of the patched bank, the reference for equivalence
-$(ECO_BANK)/synth.key: $(ECO_SOURCE)/rtl.key constraints/rsp_bank.func.sdc tools/synth.tcl FORCE
+$(ECO_BANK)/synth.key: $(ECO_SOURCE)/rtl.key constraints/rsp_bank.func.sdc tools/synth.tcl flow/rsp_bank/spare_flops.txt \
+		scripts/spare_flops.py FORCE
 	$(call write_key,$(VT_rsp_bank) $(MACROS_rsp_bank) $(DONT_USE))
 
 $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
@@ -44,7 +45,7 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) SYNTH_DIR=$(ECO_BANK)/synth RTL_FILES="$(ECO_RTL_rsp_bank)" \
 		$(call run_synthesis,$(ECO_BANK)/synth)
 	@$(call synthesis_summary,$(ECO_BANK)/synth)
-	@cp $(ECO_BANK)/synth/rsp_bank.v $@
+	@python3 scripts/spare_flops.py $(ECO_BANK)/synth/rsp_bank.v flow/rsp_bank/spare_flops.txt --output $@
 
 # the ECO stage, on the routed and filled bank
 $(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages/eco.tcl flow/stages/eco_edits.tcl \

@@ -1496,6 +1496,102 @@ sequencer and 28,000 for the top, twice the corrected planned sizes (and, at
 the top, twice its own estimate). This figure is a ceiling, not a planned
 size: sign-off holds the synthesized cells to at most 1.5 times it.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a logic change found after the
+base masks are made can be done in the metal and via layers alone. The
+second revision showed what such a change needs. Its out-of-range rule
+took a nine-bit compare beside the context lane, one more term in each
+bitmap lane's write enable, a new flag register behind the context lane's
+M gate, the errored bit of the context word in M and W and a new slice of
+the ACK FIFO. That is 45 gates and one flop, mostly two-input gates and
+AND-OR terms, all within about 20 um of the context lane and the lanes'
+M stage. The spare set follows from it.
+
+A group of spare gates holds the kinds below, all at the low threshold,
+so that a spare on a late path costs no speed. Low-threshold leakage is
+about ten times the regular one, but a group leaks about 9 nW at the
+typical corner (the kit's Liberty, mean over input states), 0.2 uW for a
+whole level, against the bank's idle logic power of 343 uW.
+
+==================== =============================== ======== =========================================
+Kind                 Cell                            In group Use
+==================== =============================== ======== =========================================
+inverter             ``INVx2_ASAP7_75t_L``            2        polarity, a flop's value from its QN
+buffer               ``BUFx2_ASAP7_75t_L``            1        a long new wire, or a delay for hold
+NAND2, NOR2          ``NAND2x1``, ``NOR2x1`` (_L)     2 each   bit terms of compares and decodes
+AND2, OR2            ``AND2x2``, ``OR2x2`` (_L)       1 each   enables and qualifiers
+AOI21, OAI21         ``AOI21x1``, ``OAI21x1`` (_L)    1 each   tree levels of a compare, enable terms
+AO21, OA21           ``AO21x1``, ``OA21x2`` (_L)      1 each   a term added to a register's next state
+AO22                 ``AO22x1_ASAP7_75t_L``           1        the multiplexer (the kit has no mux)
+XOR2                 ``XOR2x1_ASAP7_75t_L``           1        parity, counters, compares for equality
+tie low, tie high    ``TIELOx1``, ``TIEHIx1`` (_R)    1 each   hold the group's inputs, a new constant
+==================== =============================== ======== =========================================
+
+The drive is the kit's x1 or x2 size, the smallest that the layout's
+don't-use list leaves open, since a spare mostly drives one or two gates
+close by. Every input of a spare gate is on its group's tie-low net, and its
+output is left unconnected. The tie-high net has no load. Spare gates, ties
+and tie nets are marked don't-touch, so that repair neither removes nor
+sizes them.
+
+Spare flops are the kit's scan flop ``SDFHx1_ASAP7_75t_R``, with D on a
+tie-low cell of its own. A spare flop sits on an existing gated clock leaf
+and in a scan chain, so a change can use it without a new clock sink or
+chain link. On the free clock a flop's clock pin alone draws about 1 uW at
+idle, and the bank's idle bar allows 17 uW more than release 1.3. Behind a
+gate it clocks only with its group, so spare flops go only to gated groups
+that a late change is likely to extend. The second revision's new register
+loads with the context lane's M word, so the bank puts four spare flops on
+that gate's leaf.
+
+Spare flops are added to the synthesized netlist, each with its tie, on
+the clock net of a named register behind a gate. They are therefore
+registers of the equivalence reference as well, which pairs registers by
+name, and a flop that no reference holds is an undecided point there. From
+the floorplan on they are flops like any other: swapped for scan flops,
+placed beside their leaf, stitched by place and stitched again leaf by leaf
+after the tree. The floorplan sizes the core without them. Gate groups are
+inserted at global placement, after the repair of the placed wires, one at
+each point of a regular grid that no macro, halo, blockage or pin-access
+strip covers, and one more at the centre of each cluster's registers.
+Detailed placement then legalizes them next to their points.
+
+========== ===================== ============================================ ======= ======= ==================================================
+Level      Grid                  Clusters                                     Groups  Flops   Spare flops on the leaves of
+========== ===================== ============================================ ======= ======= ==================================================
+bank       15 um, 10 points      context lane (2), issue, check, the M stage   18      8       context M word (4), check M data (2),
+                                 of each bitmap lane                                           ACK FIFO output word (2)
+sequencer  18 um, 10 points      release (2), flag stage, output store         14      8       release fetch row (3), flag stage (2),
+                                                                                               output record (3)
+top        28 um, 18 points      ingress check (2), CSN and slot control,      25      16      ingress check (4), set slot (4),
+                                 ACK and report merge outputs, completion                      ACK merge output (4), completion port
+                                 port, core registers                                          release buffer (4)
+========== ===================== ============================================ ======= ======= ==================================================
+
+The clusters sit where the data flow makes changes likeliest: the compares
+and qualifiers of the bank's R and M stages beside the context SRAM, the
+bitmap lanes' write enables in front of their SRAMs, the sequencer's
+release pointer and flag stage, and the top's ingress checks, merge outputs
+and completion port, which hold the protocol's rules. The grid covers the
+rest, so that no cell lies more than about half a pitch from a group.
+
+Each bank has 322 spare cells (306 in gate groups, 8 flops and their ties),
+3.7% of its 8,781 placed cells, the sequencer 254 (3.0% of 8,530) and the
+top 457 (3.1% of 14,910). The spare flops lengthen the bank's chains from
+621 to 623 flops and the sequencer's to 453 or 454, so the longest
+``core_clk`` chain grows from 670 to 672 flops, within the 700 of section
+Test. The starting utilization is still that of the synthesized netlist
+against the core, 52.0% and 54.0%. The spares add 30.8 um2 of cells to a bank's
+core of 4,504 um2 and 24.7 um2 to the sequencer's 7,147 um2, 0.7 and 0.3
+points, and 44.8 um2 to the top.
+
+``make handoff`` writes each level's spare table into each revision's
+folder (``spares/LEVEL.csv``): instance, cell, kind, place, whether it is
+free, and for a flop its clock leaf, clock gate and chain with the number of
+flops behind it. ``make spare-images`` draws them.
+
 Second revision (ECO)
 ---------------------
 

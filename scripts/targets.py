@@ -136,9 +136,11 @@ def slvt(path):
     return measure
 
 
-# Cells and macros of the synthesized netlist, as the floorplan sized the core
+# Cells and macros of the synthesized netlist, as the floorplan sized the
+# core, and apart from them the spare flops that came with it
 def cell_area(path, sizes):
     area = 0.0
+    spares = 0.0
     unknown = set()
     for statement in vt_share.statements(Path(path).read_text()):
         words = statement.split()
@@ -150,13 +152,15 @@ def cell_area(path, sizes):
         if not match:
             raise ValueError(f"statement not understood: {statement[:60]}")
         master = match.group(1)
-        if master in sizes:
-            area += sizes[master][0] * sizes[master][1]
-        else:
+        if master not in sizes:
             unknown.add(master)
+        elif match.group(2).startswith("spare_"):
+            spares += sizes[master][0] * sizes[master][1]
+        else:
+            area += sizes[master][0] * sizes[master][1]
     if unknown:
         raise ValueError(f"no LEF size for {sorted(unknown)[:3]}")
-    return area
+    return area, spares
 
 
 # The core is the extent of the rows and of the macros, since the rows
@@ -176,9 +180,11 @@ def core_area(layout, sizes, sites, blocks):
 def start_utilization(level, synth, floorplan, sizes, sites, blocks):
     def measure():
         run = f"{run_of(synth)} in {run_of(floorplan)}"
-        share = cell_area(synth, sizes) / core_area(read_def(floorplan), sizes, sites, blocks)
+        area, spares = cell_area(synth, sizes)
+        share = area / core_area(read_def(floorplan), sizes, sites, blocks)
         target = START_UTILIZATION[level]
-        return f"{100 * share:.1f}%", abs(share - target) <= UTILIZATION_TOLERANCE, run
+        return (f"{100 * share:.1f}% (spare flops {spares:.1f} um2 beside)", abs(share - target) <= UTILIZATION_TOLERANCE,
+                run)
     return measure
 
 

@@ -18,10 +18,12 @@ proc insts_of_master {pattern} {
     return $found
 }
 
+# Spare flops stay out of the sizing, so the core follows the logic alone.
 proc cell_area {} {
     set std 0.0
     set macro 0.0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         set master [$inst getMaster]
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {

@@ -54,17 +54,15 @@ set synchronizer_first_stages {}
 set place_density 0.65
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}
 
-# spare cells: groups on a regular grid, more beside the context lane, the
-# issue and check stages and each lane's write enable, and spare flops on
-# gated leaves of the M stage and the ACK FIFO (specification, section
-# Spare cells)
+# spare gates: groups on a regular grid, more beside the context lane, the
+# issue and check stages and each lane's write enable (specification,
+# section Spare cells). The spare flops come with the netlist
+# (spare_flops.txt).
 set spare_cells {
     INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
     AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
     AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
 }
-set spare_flop SDFHx1_ASAP7_75t_R
 set spare_halo 1.0
 set spare_pitch {15.0 15.0}
 set spare_clusters {u_ctx.* 2 u_issue.* 1 u_check.* 1 u_lane0.m_* 1 u_lane1.m_* 1 u_lane2.m_* 1 u_lane3.m_* 1}
-set spare_flops {u_ctx.m_qualified$_DFF_P_ 4 u_check.m_data[0]$_DFF_P_ 2 u_ack_fifo.out_data[0]$_DFF_P_ 2}

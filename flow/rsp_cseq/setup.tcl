@@ -53,16 +53,14 @@ set synchronizer_first_stages {}
 set place_density 0.65
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}
 
-# spare cells: groups on a regular grid, more beside the release and flag
-# stages and the output store, and spare flops on their gated leaves
-# (specification, section Spare cells)
+# spare gates: groups on a regular grid, more beside the release and flag
+# stages and the output store (specification, section Spare cells). The
+# spare flops come with the netlist (spare_flops.txt).
 set spare_cells {
     INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
     AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
     AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
 }
-set spare_flop SDFHx1_ASAP7_75t_R
 set spare_halo 1.0
 set spare_pitch {18.0 18.0}
 set spare_clusters {u_release.* 2 u_flags.stage_* 1 u_output.* 1}
-set spare_flops {u_release.fetch_row[0]$_DFF_P_ 3 u_flags.stage_row[0]$_DFF_P_ 2 u_output.out_record[0]$_DFF_P_ 3}

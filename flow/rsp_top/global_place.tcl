@@ -70,7 +70,6 @@ foreach group [$block getGroups] {
 }
 
 global_placement -density $place_density
-insert_spare_flops $spare_flops $spare_flop $tie_low
 
 # The chains of each clock are stitched apart, so that no chain mixes
 # core_clk and fab_clk flops.

@@ -121,18 +121,16 @@ set routing_reserve 0.25
 # Each threshold flavour fills its own gaps, since the implants differ.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# spare cells: groups on a regular grid over the top's own area, more beside
+# spare gates: groups on a regular grid over the top's own area, more beside
 # the ingress check, the CSN and slot control, the merges' output buffers,
-# the completion port and the registers in the south strip, and spare flops
-# on gated leaves of the ingress, the ACK merge and the completion port
-# (specification, section Spare cells)
+# the completion port and the registers in the south strip (specification,
+# section Spare cells). The spare flops come with the netlist
+# (spare_flops.txt).
 set spare_cells {
     INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
     AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
     AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
 }
-set spare_flop SDFHx1_ASAP7_75t_R
 set spare_halo 1.0
 set spare_pitch {28.0 28.0}
 set spare_clusters {u_ingress.check_* 2 u_ingress.set_* 1 u_ack_merge.u_merge.u_out_skid.* 1 u_cpr_merge.u_merge.u_out_skid.* 1 u_cpl_out.* 1 u_regs.u_core.* 1}
-set spare_flops {u_ingress.check_slot[0]$_DFF_P_ 4 u_ingress.set_slot[0]$_DFF_P_ 4 u_ack_merge.u_merge.u_out_skid.out_data[0]$_DFF_P_ 4 u_cpl_out.u_rel_skid.out_data[0]$_DFF_P_ 4}

@@ -7,7 +7,6 @@ open_stage floorplan
 # The chains are stitched by place, so a first pass places the flops, and
 # the timing-driven pass goes on from there with the chains in.
 global_placement -density $place_density
-insert_spare_flops $spare_flops $spare_flop $tie_low
 stitch_scan_chains $scan_chains $scan_inputs $scan_outputs $scan_out_buffer $synchronizer_first_stages
 buffer_scan_enable $scan_enable $scan_enable_fanout $scan_enable_buffer
 connect_supplies
