@@ -188,6 +188,8 @@ targets: bench-figures
 		$(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(LEF_DIR)/fakeregfile_64x64.lef \
 			$(LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)) \
 		--top-def "$(top_layout)" --flat $(OWN)/flat/signoff/func.SS.txt --scan $(OWN)/scan/rsp_top/chains.txt \
+		--spares rsp_bank=$(PIN_LAYOUT_rsp_bank)/final.def --spares rsp_cseq=$(PIN_LAYOUT_rsp_cseq)/final.def \
+		--spares rsp_top=$(or $(PIN_TOP_LAYOUT),$(BUILD)/rsp_top/final.def) --spares-half-free rsp_bank \
 		$(foreach t,$(BENCH_FIGURE_TESTS),--bench $(t)=$(OWN)/bench/$(t).log) --table $(TARGETS_TABLE) \
 		--run "$(TARGETS_RUN)" --pending tb/pending
 
@@ -293,6 +295,10 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,python3 scripts/spare_table.py tests/cases/spare_table_no_chain.def --level spare_case \
 		--output $(TEST_OWN)/spares.csv --summary $(TEST_OWN)/spares.txt 2> $(TEST_OWN)/spares.log)
 	@grep -q "spare_ff01 reaches no scan output" $(TEST_OWN)/spares.log || { cat $(TEST_OWN)/spares.log; exit 1; }
+	@echo "targets, a level with spares of two kinds only"
+	@$(call expect_status,1,python3 scripts/targets.py --lef $(TECH_LEF) --spares rsp_bank=tests/cases/spare_table_few_kinds.def \
+		> $(TEST_OWN)/targets_spares.txt)
+	@grep -q "no and2, ao21" $(TEST_OWN)/targets_spares.txt || { cat $(TEST_OWN)/targets_spares.txt; exit 1; }
 	@echo "cell kinds, a cell that no rule takes"
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"

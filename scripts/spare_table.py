@@ -13,7 +13,7 @@ FILL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*$")
 KIND = re.compile(r"^([A-Z]+[0-9]*?)x\d")
 
 
-class Unparsed(Exception):
+class Unparsed(ValueError):
     pass
 
 

@@ -9,6 +9,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import vt_share  # noqa: E402
+import spare_table  # noqa: E402
+import cell_kinds  # noqa: E402
 
 SLVT_SHARE_MAX = 0.28
 START_UTILIZATION = {"rsp_bank": 0.52, "rsp_cseq": 0.54}
@@ -25,6 +27,10 @@ CHAIN_MAX_FLOPS = 700
 SHIFT_MHZ = 200.0
 # chain 23 holds the fab_clk flops (the specification, section Test)
 FABRIC_CHAINS = {23}
+# spare cells (the specification, section Spare cells)
+SPARE_SHARE = (0.02, 0.04)
+SPARE_KINDS = {"inv", "buf", "nand2", "nor2", "and2", "or2", "aoi21", "oai21", "ao21", "oa21", "ao22", "xor2",
+               "tielo", "tiehi", "sdfh"}
 
 
 class Missing(Exception):
@@ -185,6 +191,40 @@ def start_utilization(level, synth, floorplan, sizes, sites, blocks):
         target = START_UTILIZATION[level]
         return (f"{100 * share:.1f}% (spare flops {spares:.1f} um2 beside)", abs(share - target) <= UTILIZATION_TOLERANCE,
                 run)
+    return measure
+
+
+# Spare cells of a level against its placed cells as cell_kinds counts
+# them, every kind present, and where asked at least half of each kind free
+def spares_row(path, half_free):
+    def measure():
+        run = run_of(path)
+        components, nets = spare_table.read_def(path)
+        rows = spare_table.spare_table(components, nets)
+        placed = 0
+        for name, master, source in cell_kinds.components(path):
+            kind, origin = cell_kinds.classify(name, master, source)
+            if kind is None:
+                raise ValueError(f"{name} ({master}) matches no rule of cell_kinds")
+            placed += kind not in cell_kinds.OUTSIDE_TOTAL
+        share = len(rows) / placed if placed else 0.0
+        kinds = {row["kind"] for row in rows}
+        good = SPARE_SHARE[0] <= share <= SPARE_SHARE[1] and SPARE_KINDS <= kinds
+        text = f"{len(rows)} of {placed} placed cells, {100 * share:.1f}%"
+        missing = sorted(SPARE_KINDS - kinds)
+        if missing:
+            text += f", no {', '.join(missing)}"
+        if half_free:
+            scarce = []
+            for kind in sorted(kinds - {"tielo", "tiehi"}):
+                total = sum(1 for row in rows if row["kind"] == kind)
+                free = sum(1 for row in rows if row["kind"] == kind and row["state"] == "free")
+                if 2 * free < total:
+                    scarce.append(f"{kind} {free} of {total}")
+            used = sum(1 for row in rows if row["state"] == "used")
+            text += f", {used} used" + (f", under half free: {'; '.join(scarce)}" if scarce else ", half or more of each kind free")
+            good = good and not scarce
+        return text, good, run
     return measure
 
 
@@ -378,6 +418,8 @@ def main():
     parser.add_argument("--flat", default="", help="results of flat timing, func mode at the slow corner")
     parser.add_argument("--bench", action="append", default=[], help="TEST=LOG of a testbench run")
     parser.add_argument("--scan", default="", help="chain table of the top's scan shift check")
+    parser.add_argument("--spares", action="append", default=[], help="LEVEL=DEF of a final layout")
+    parser.add_argument("--spares-half-free", action="append", default=[], help="a level whose spares must stay half free")
     parser.add_argument("--table", default="")
     parser.add_argument("--run", default="", help="the run that the table records, for its heading")
     parser.add_argument("--pending", default="", help="list of open items; a row keyed target/ROW/LEVEL is a listed miss")
@@ -419,6 +461,12 @@ def main():
               args.top_def)
 
     table.add("white space", "rsp_top", "recorded", white_space(args.top_def, sizes, sites, blocks), args.top_def)
+    for entry in args.spares:
+        level, _, path = entry.partition("=")
+        target = f"{100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}% of placed cells, every kind"
+        if level in args.spares_half_free:
+            target += ", half of each kind free"
+        table.add("spare cells", level, target, spares_row(path, level in args.spares_half_free), path)
     table.add("longest core_clk scan chain", "rsp_top", f"at most {CHAIN_MAX_FLOPS} flops", longest_chain(args.scan),
               args.scan)
 
