@@ -468,6 +468,40 @@ captures only where its gate's functional enable is high in that cycle,
 which pattern generation must model (the specification, section Clock
 gating, lists the gates and their enables).
 
+Spare cells
+-----------
+
+Every level carries spare cells for a late change in the metal layers
+(the specification, section Spare cells). Each revision's hand-off holds a
+table of them for each level, ``spares/LEVEL.csv``, with the instance,
+cell, kind, place and state (free, used or tie), and for a flop its clock
+leaf, clock gate, chain and the number of flops behind it in the chain.
+``spares/LEVEL.summary.txt`` counts them by kind. The base revision has:
+
+============================== ========= ========= =========
+Kind                           Bank      Sequencer Top
+============================== ========= ========= =========
+inverter, NAND2, NOR2          36 each   28 each   50 each
+buffer, AND2, OR2, AOI21,      18 each   14 each   25 each
+OAI21, AO21, OA21, AO22, XOR2
+tie low, tie high              26, 18    22, 14    41, 25
+scan flop                      8         8         16
+total                          322       254       457
+share of placed cells          3.7%      3.0%      3.0%
+============================== ========= ========= =========
+
+All spare gates are of the low threshold. Their inputs are tied low and
+their outputs are open, so they take no part in timing, and a spare flop
+loads a constant 0. The spare flops sit behind clock gates, in the chains:
+in a bank four on the context lane's M gate, two on the check stage's M
+gate and two on the ACK FIFO's output word, in the sequencer three on the
+release row gate, two on the flag stage and three on the output record,
+and at the top four each on the ingress check, the CSN and slot control,
+the ACK merge's output word and the completion port's release buffer. A
+change that uses a spare keeps its instance name, so the tables of the two
+revisions differ only in the state column of the cells that the second
+revision used (section Revisions).
+
 Revisions
 ---------
 
