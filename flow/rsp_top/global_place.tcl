@@ -160,6 +160,8 @@ foreach blockage [$block getBlockages] {
 }
 estimate_parasitics -placement
 repair_design
+insert_spare_gates $spare_pitch $spare_clusters $spare_cells $tie_low $tie_high $spare_halo
+connect_supplies
 
 check_macros $macro_orientations
 check_supplies 0

@@ -15,6 +15,8 @@ estimate_parasitics -placement
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design
+insert_spare_gates $spare_pitch $spare_clusters $spare_cells $tie_low $tie_high $spare_halo
+connect_supplies
 
 # checks
 check_macros $macro_orientations
