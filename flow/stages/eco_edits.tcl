@@ -141,7 +141,7 @@ proc eco_spares {} {
             if {![string match spare_* $name]} continue
             if {[eco_spare_kind $inst] ne ""} {
                 lappend ::eco_spare_cells $inst
-            } elseif {[string match spare_g*_tielo $name]} {
+            } elseif {[string match spare_g* $name] && [string match TIELO* [[$inst getMaster] getName]]} {
                 lappend ::eco_tie_cells $inst
             }
         }
@@ -319,20 +319,51 @@ proc eco_move_spare {from to} {
     dict unset ::eco_spare_ties $from
 }
 
-# A new register: a free spare flop on the clock leaf of a neighbour, so
-# the tree and the chains keep their sinks and links. Only its D pin
-# changes, and its tie cell is left open.
+# The clock gate behind a clock net, through the tree's buffers, or the
+# net itself where no gate drives it
+proc eco_clock_source {net} {
+    while {1} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# A new register: a free spare flop clocked like a neighbour, on its leaf
+# or on another leaf of its clock gate, so that the tree and the chains
+# keep their sinks and links. Only its D pin changes, and its tie cell is
+# left open.
 proc eco_spare_flop {register d neighbour} {
     set leaf [eco_net $neighbour CLK]
-    set candidates {}
+    set source [eco_clock_source $leaf]
+    set same_leaf {}
+    set same_gate {}
     foreach inst [eco_spares] {
-        if {[[$inst getMaster] isSequential] && [[$inst findITerm CLK] getNet] eq $leaf && [eco_spare_is_free $inst]} {
-            lappend candidates $inst
+        if {![[$inst getMaster] isSequential] || ![eco_spare_is_free $inst]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq $leaf} {
+            lappend same_leaf $inst
+        } elseif {$clock ne "NULL" && [eco_clock_source $clock] eq $source} {
+            lappend same_gate $inst
         }
     }
-    set inst [eco_nearest $candidates [eco_target [list $d] NULL]]
+    set target [eco_target [list $d] NULL]
+    set inst [eco_nearest $same_leaf $target]
     if {$inst eq "NULL"} {
-        error "ECO: no free spare flop on the clock leaf of [$neighbour getName]"
+        set inst [eco_nearest $same_gate $target]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no free spare flop on the gated clock of [$neighbour getName]"
     }
     eco_take $inst
     set tie [eco_net $inst D]
@@ -340,7 +371,8 @@ proc eco_spare_flop {register d neighbour} {
     eco_drop_if_dead $tie
     lappend ::eco_endpoints $inst
     dict set ::eco_flop_map [$inst getName] $register
-    puts "ECO: $register is [$inst getName], on the clock leaf of [$neighbour getName]"
+    set clock [[$inst findITerm CLK] getNet]
+    puts "ECO: $register is [$inst getName], on the clock leaf [$clock getName] beside [$neighbour getName] on [$leaf getName]"
     return $inst
 }
 
