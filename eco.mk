@@ -14,7 +14,7 @@ ECO_BANK := $(ECO)/rsp_bank
 eco-rtl: $(ECO_SOURCE)/rtl.key
 eco-designs: $(ECO)/designs/rsp_bank.json $(ECO)/designs/design.json
 eco-synth: $(ECO_BANK)/synth.v
-eco: $(ECO_BANK)/final.gds
+eco: $(ECO_BANK)/final.gds $(ECO_BANK)/synth_spares.v
 eco-views: $(ECO_BANK)/views/rsp_bank.lef $(foreach c,$(VIEW_CORNERS),$(ECO_BANK)/views/rsp_bank_$(c).lib)
 eco-top-gds: $(ECO)/rsp_top/final.gds $(ECO)/rsp_top/final.def
 eco-changes: $(ECO_BANK)/reports/eco_changes.txt
@@ -71,6 +71,13 @@ $(ECO_BANK)/reports/eco_changes.txt: $(BUILD)/rsp_bank/final.def $(BUILD)/rsp_ba
 		--base-netlist $(BUILD)/rsp_bank/final.v --netlist $(ECO_BANK)/final.v --map $(ECO_MAP) \
 		$(foreach r,$(ECO_CONES),--cone '$(r)') > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@ && sed -n '1p;/^kinds/p' $@
+
+# Sign-off pairs registers by name with the synthesized netlist of the
+# patched RTL, which carries the spare flops as free ones. In its copy each
+# register that the ECO built from a spare flop takes that flop's name, and
+# the free copy of the flop goes with its tie cell.
+$(ECO_BANK)/synth_spares.v: $(ECO_BANK)/synth.v $(ECO_MAP) scripts/spare_names.py
+	@python3 scripts/spare_names.py --reference $(ECO_MAP) $(ECO_BANK)/synth.v $@
 
 # What the base pays at the typical corner for the low-threshold cones that
 # give the ECO its setup
