@@ -275,23 +275,62 @@ proc eco_release {inst} {
     lappend ::eco_released $inst
 }
 
-# Each used spare gate is moved to the free spare of its kind nearest to
-# its nets, round by round, since its neighbours move too.
+# The spares are then settled round by round: each used gate moves to a
+# free spare of its kind, or trades places with a used one, where that
+# shortens the distances from the spare to the centres of its nets.
+proc eco_signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![eco_is_supply $iterm] && $net ne "NULL" && ![eco_is_tie_net $net]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc eco_cost {inst site} {
+    lassign [centre $site] x y
+    set cost 0
+    foreach net [eco_signal_nets $inst] {
+        set point [eco_net_centre $net $inst]
+        if {[llength $point]} {
+            set cost [expr {$cost + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        }
+    }
+    return $cost
+}
+
 proc eco_settle_spares {} {
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         set moves 0
         foreach inst $::eco_used {
-            if {[[$inst getMaster] isSequential]} continue
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                if {![eco_is_supply $iterm] && [$iterm getNet] ne "NULL"} {
-                    lappend nets [$iterm getNet]
+            if {[lsearch -exact $::eco_used $inst] < 0 || [[$inst getMaster] isSequential]} continue
+            set master [[$inst getMaster] getName]
+            set here [eco_cost $inst $inst]
+            set best ""
+            set best_gain 0
+            foreach other [eco_free_spares $master] {
+                set gain [expr {$here - [eco_cost $inst $other]}]
+                if {$gain > $best_gain} {
+                    set best $other
+                    set best_gain $gain
                 }
             }
-            set target [eco_target $nets $inst]
-            set best [eco_nearest [concat [list $inst] [eco_free_spares [[$inst getMaster] getName]]] $target]
-            if {$best eq $inst} continue
-            eco_move_spare $inst $best
+            foreach other $::eco_used {
+                if {$other eq $inst || [[$other getMaster] getName] ne $master} continue
+                set gain [expr {$here + [eco_cost $other $other] - [eco_cost $inst $other] - [eco_cost $other $inst]}]
+                if {$gain > $best_gain} {
+                    set best $other
+                    set best_gain $gain
+                }
+            }
+            if {$best eq ""} continue
+            if {[lsearch -exact $::eco_used $best] >= 0} {
+                eco_trade_spares $inst $best
+            } else {
+                eco_move_spare $inst $best
+            }
             incr moves
         }
         if {!$moves} break
@@ -317,6 +356,29 @@ proc eco_move_spare {from to} {
     set position [lsearch -exact $::eco_used $from]
     set ::eco_used [lreplace $::eco_used $position $position]
     dict unset ::eco_spare_ties $from
+}
+
+proc eco_trade_spares {first second} {
+    set nets [dict create]
+    foreach inst [list $first $second] {
+        foreach iterm [$inst getITerms] {
+            if {[eco_is_supply $iterm] || [$iterm getNet] eq "NULL"} continue
+            dict set nets $inst [[$iterm getMTerm] getName] [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+    }
+    foreach {inst other} [list $first $second $second $first] {
+        dict for {pin net} [dict get $nets $other] {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            } else {
+                eco_connect $inst $pin $net
+            }
+        }
+    }
 }
 
 # The clock gate behind a clock net, through the tree's buffers, or the
