@@ -1670,8 +1670,11 @@ logic.
 ECO
 ~~~
 
-The ECO works on the routed, filled and signed-off base bank. It finds every
-object by its RTL register name and changes only the next-state logic of the
+The ECO works on the routed, filled and signed-off base bank and changes
+its metal and vias alone. The new logic is wired from the bank's spare cells
+(section Spare cells), the new register is a spare flop, and no cell of the
+base layout is added, moved, removed or resized. The ECO finds every object
+by its RTL register name and changes only the next-state logic of the
 registers whose function changes.
 
 ========================================= ==========================================================
@@ -1679,7 +1682,7 @@ Register                                  New next state, from the old one
 ========================================= ==========================================================
 ``u_lane0`` to ``u_lane3.m_write``        old and (post or in range)
 ``u_ctx.m_qualified``                     old and in range
-``u_ctx.m_out_of_range`` (new)            open and not in range, where open is the old next state
+``u_ctx.m_out_of_range`` (a spare flop)   open and not in range, where open is the old next state
                                           of ``m_qualified``
 ``u_ctx.m_write``, ``w_write``,           unchanged
 ``w2_write``
@@ -1687,60 +1690,127 @@ Register                                  New next state, from the old one
 ``u_ctx.m_context[46]``                   old or (M forwarding and descriptor in M and out of range)
 ACK FIFO, window, 256 registers           unchanged logic, with the stale register's output
                                           replaced by stale or out of range
-ACK FIFO, out-of-range flag, 4 registers  a copy of the ECN bit's FIFO logic, reading the new
-                                          register instead of the op's ECN bit
+ACK FIFO, out-of-range flag, 4 registers  the ECN bit's FIFO function on the new register: the
+                                          entries take the flag, the output register the flag on
+                                          a direct push and the ring's head otherwise
 ========================================= ==========================================================
 
-The window's select is a gate on the stale register's output, between the
-register and the buffers that take it to the 64 window bits, so it adds one
-gate to an M-stage path that starts at two registers. The stale flag's own
-FIFO logic, and the scan input of the next flop in the chain, are moved
-back to the register's output.
+Each new gate takes the free spare of its kind nearest to the mean of the
+centres of its nets. Its don't-touch mark is cleared, its inputs leave the
+group's tie-low net for their new nets, and its output gets a new net.
+When all gates are wired, the spares are settled: a gate moves to a free
+spare of its kind, or trades places with a used one, where that shortens
+the sum of distances from the spare to its nets' centres. Base gates that
+the change no longer needs are not removed. The two gates and three ties
+that held the ACK FIFO's out-of-range flag at zero get their inputs on the
+tie-low net of the nearest spare group and their outputs left open, and so
+become spares themselves.
 
 The compare reads the PSN from the op register's outputs and the expected
 count from the D pins of the context register, which take the forwarded
 word. The expected bits arrive last, about 650 ps after the clock at the
-slow corner when an op follows a post of its row, so they pass only three
-low-threshold gates: a bit term, a group of three bits and the last group,
-which is repeated for each pair of lanes and for the context lane. The
-lanes' write enables then take one gate more than in the base design, so
-every gate of the changed write enables' cones is swapped to the low
-threshold, which has the same footprint. In the last trial of release 1.0
-the bank's worst setup slack went from +24.5 ps (on a report FIFO path) to
-+19.6 ps, on the out-of-range flag's FIFO logic, and hold stayed at
-+15.5 ps. On the gated base bank of release 1.1 the worst setup slack is
-+32.1 ps before the ECO and +32.3 ps after it, and hold stays at +2.3 ps
-(bank-signoff-12 and bank-eco-signoff-3).
+slow corner when an op follows a post of its row, while the PSN is known
+early. The compare {0, PSN} < expected is therefore a tree of inverting
+spare gates of alternating polarity, four levels deep from an expected bit:
 
-The new cells start at the mean of the centres of the nets they connect,
-and the legalizer places them with every other cell held. The new flop is clocked
-from the clock leaf of ``m_qualified``, which since release 1.1 is behind
-the context lane's M gate, opened by every op in R, the same enable as the
-new flop's in the patched RTL, and joins its scan chain just behind it.
-Behind their gates the ACK FIFO's entries read the stale flag at their D
-pins with no gate of their own, so those pins are moved back to the stale
-register too. Only the changed nets are routed again. The fillers under new cells are
-removed, the others keep their places and names, and the gaps left are
-filled again. The base layout has no spare cells, and none were needed: in
-the first trial every new cell found a place within 2 um of its start and
-no other cell moved. The ECO adds 45 cells and removes 5 on the gated base
-bank (51 and 6 in release 1.0), against the limit of 200 added or moved,
-and the sequencer and the top's own logic do not change.
+* bit terms: a bit is above where expected is 1 over PSN 0 (NAND2, inverted)
+  and covered where expected is 1 or PSN 0 (NOR2, inverted). PSN bit 8 is
+  zero, so expected bit 8 joins the term of bit 7 in an AOI21, and bit 0
+  needs no covered term.
+* pairs of bits: above is OAI21 and covered NOR2, both true.
+* halves: above is AOI21 and covered NAND2, inverted again.
+* the whole: in range is an OAI21 of the halves, and out of range the OA21
+  of the same inputs.
+
+The last OAI21 is repeated for each pair of lanes and for the context lane,
+which keeps each copy's wire short. Each lane's write enable takes one OA21
+(old and (in range or post)), the qualifier and the new register's D pin one
+AND2 each with open.
+
+The window's select is an AND2 on the stale register's output, between the
+register and the buffers that take it to the 64 window bits, so it adds one
+gate to an M-stage path that starts at two registers. The stale flag's own
+FIFO logic, and the scan input of the next flop in the chain, are moved back
+to the register's output. The out-of-range flag's FIFO slice is built from
+spare kinds: an OR2 and two OA21 give the complement of the ring's head from
+the entries and the read places, an inverter the head, and an AO22 selects
+the flag on a direct push and the head otherwise. Its push select and the
+complement are taken from the ECN bit's output multiplexer, whose pins are
+told apart by their nets, since the repairs swap like pins. The errored bit
+takes two AO21 and the M forwarding term a NOR2 and an AND2.
+
+The new register ``u_ctx.m_out_of_range`` is one of the four spare flops
+behind the context lane's M gate, the clock gate of ``m_qualified``, which
+is opened by every op in R, the same enable as the new register's in the
+patched RTL. It sits on a leaf of that gate and in a scan chain, so only its
+D pin changes, and the tree and the chains keep their sinks and links. A
+used spare keeps its instance name, since a renamed cell counts as removed
+and added. The ECO stage therefore writes a map from each used spare flop to
+its RTL register, ``build/eco/rsp_bank/spare_map.txt``, one line each::
+
+    spare_ff04 u_ctx.m_out_of_range$_DFF_P_
+
+``make eco-changes`` reads it to name the cones of the changed registers,
+``make eco-equiv`` gives each used spare flop its register's name in the
+checker's copy of the netlist, and the reference of sign-off's equivalence
+check (``build/eco/rsp_bank/synth_spares.v``) is the patched netlist with
+each such register named as its spare flop and that flop's free copy left
+out.
+
+The stage fails if a cell would be added, moved, removed or resized, and if
+less than half of any spare kind of the bank stays free after the change,
+so that a second late change stays possible. The table gives the count of
+run bank-eco-10 (the run record Second revision of the bank: the ECO). Tie
+cells are not counted as a kind, since they are shared by their group.
+
+===================== ====== ==== ====
+Kind                  Spares Used Free
+===================== ====== ==== ====
+NAND2x1               36     8    28
+NOR2x1                36     11   25
+INVx2                 36     4    32
+AOI21x1               18     3    15
+OAI21x1               18     7    11
+OA21x2                18     7    11
+AND2x2                18     4    14
+AO21x1                18     2    16
+OR2x2                 18     1    17
+AO22x1                18     1    17
+BUFx2, XOR2x1         18     0    18
+SDFHx1 (spare flops)  8      1    7
+===================== ====== ==== ====
+
+The spare gates are of the low threshold, but they cannot be resized, and
+their wires are longer than those of a placed gate. The base therefore
+builds the cones that the change extends in the low threshold as well. The
+setting ``low_threshold_cones`` of the bank names the four lanes'
+``m_write``, ``m_qualified`` and the nine expected-count bits of
+``m_context``, and detailed placement swaps every gate of their next-state
+cones to the low-threshold cell of the same footprint and marks it
+don't-touch, so that the repairs behind the tree keep it. In the base of
+run bank-eco-10, 371 of the 428 cone cells were swapped (the others were of
+the low threshold already), which adds 0.36 uW of leakage at the typical
+corner (``make eco-base-leakage``, the kit's Liberty, mean over input
+states). The ECO stage judges its setup with the flow's timer on the
+extracted wires of the ECO (``eco.endpoints.txt``, every register whose D
+pin changed). There the worst ECO endpoint reads +7.4 ps at the slow
+corner, on a lane's write enable, against -15.6 ps for the same change on
+the base without the cones (bank-eco-8). Sign-off reads the ECO's endpoints
+more kindly than the flow's timer, and its worst setup slack of the second
+revision stays on a base path (bank-eco-10).
 
 The patched RTL is synthesized as the reference for the register names and
 for sign-off's netlist comparison, and the ECO's netlist is also proved
-equal to the patched RTL itself. Its cones are not copied whole: the
-expected count passes through the context forwarding multiplexers, and
-copying them would have added those too.
+equal to the patched RTL itself (``make eco-equiv``).
 
 The second revision has its own sign-off configuration with the same limits.
-Its frozen table holds ports, pins, pin order, outline, clock tree and the
-place of every base cell, the SRAMs included, against the base bank, with
-the new flop and the six removed gates excepted, and its goal is at most 200
-cells added or moved. Its testbench runs add ``+eco`` to every run and chain
-``out_of_range`` behind ``registers``, and the throughput and latency runs
-are measured on both revisions. The top's second revision is the base top's
-database with the second revision's bank views and GDS.
+Its frozen table holds ports, pins, pin order, outline, clock tree,
+placement and the base layers (the same cells in the same places, fill
+included) against the base bank, with no exception, and its goal is at most
+200 cells added or moved. Its testbench runs add ``+eco`` to every run and
+chain ``out_of_range`` behind ``registers``, and the throughput and latency
+runs are measured on both revisions. The top's second revision is the base
+top's database with the second revision's bank views and GDS.
 
 RTL freeze
 ----------

@@ -1,18 +1,133 @@
 Second revision of the bank: the ECO
 ====================================
 
-The ECO stage (``make eco``) opens the signed-off base bank, adds the
-out-of-range rule as gates in front of the registers whose next state
-changes, places the new cells with every other cell held, routes the
-changed nets again and fills. The specification's section Second revision
-(ECO) gives the change. The runs below were judged by the sign-off
+The ECO stage (``make eco``) opens the signed-off base bank and makes the
+out-of-range rule in its metal and vias alone. Since release 1.4 the new
+logic is wired from the bank's spare cells, the new register is a spare
+flop, and the base gates that the change no longer needs are tied off as
+spares. The stage then routes the changed nets again. The specification's
+section Second revision (ECO) gives the change. Up to release 1.3 the ECO
+added new cells and swapped the changed write enables' cones to the low
+threshold. Those trials follow the runs on the spare cells.
+
+Metal-only ECO on the spare cells
+---------------------------------
+
+The runs below were made in one build folder of commit 1c60d45
+(``/var/cache/scallop/h18a/build``): the base bank with the spare cells of
+commit 6dfd4e6 and the low-threshold cones, then the ECO.
+The ECO's routing step is still the incremental global and detailed route
+of release 1.3, so the masks that change were not judged here. Setup of
+the ECO's endpoints is read from the stage's own report
+(``reports/eco.endpoints.txt``), the flow's timer at the slow corner on the
+extracted wires, for every register whose D pin the ECO moved.
+
+The first run on the spare cells took, for each gate, the free spare of its
+kind nearest to the mean of its nets' centres. Its worst endpoint was a
+lane's write enable, whose path from the forwarded expected count passes
+the four levels of the compare and the lane's OA21. The spare NAND2 and
+NOR2 gates nearest the context lane are too few for the compare's bit
+terms, so the tree spills into groups 15 um away, where a NOR2x1 drives
+9 fF at a 116 ps slew. Settling the spares by the sum of distances to
+their nets, with trades between used spares of one kind, gained 2.7 ps.
+The same scripts on the spare base of commit 6dfd4e6, which has no
+low-threshold cones, missed by 15.6 ps. The path of the last run
+(bank-eco-10), in ns, with the gates as the report gives them, reads::
+
+     0.6486 ^ _08597_/Y (AO21x1_ASAP7_75t_L)          expected count bit, forwarded
+     0.6933 v spare_g08_nor2_2/Y (NOR2x1_ASAP7_75t_L)  bit term
+     0.7591 ^ spare_g07_nor2_1/Y (NOR2x1_ASAP7_75t_L)  pair of bits
+     0.8238 v spare_g17_nand2_2/Y (NAND2x1_ASAP7_75t_L) half
+     0.8832 ^ spare_g09_oai21_1/Y (OAI21x1_ASAP7_75t_L) whole, copy of lanes 2 and 3
+     0.9285 ^ spare_g17_oa21_1/Y (OA21x2_ASAP7_75t_L)  lane 2 write enable
+     7.4 slack (MET)
+
+============ =========================================== ============ ==============================
+Run          Base and spare choice                       Worst ECO    Endpoint
+                                                         endpoint
+============ =========================================== ============ ==============================
+bank-eco-8   base without the cones, settled spares      -15.6        ``u_lane1.m_write``
+bank-eco-9   base with the cones, nearest spares         +4.7         ``u_lane0.m_write``
+bank-eco-10  base with the cones, settled spares         +7.4         ``u_lane2.m_write``
+============ =========================================== ============ ==============================
+
+Sign-off's slack check on bank-eco-10 (``signoff run
+signoff/rsp_bank_eco.toml --only slack``) read the same endpoint at
++27.8 ps, and the revision's worst setup slack on a base path, the ACK
+FIFO's entry gate from ``ack_ready``::
+
+    figures: period_ns=0.8333 setup_slack_ns=0.023717 hold_slack_ns=0.006001
+
+The base bank of the same build read +22.7 ps and +6.0 ps in the same
+check. The cones hold 428 cells, of which 371 were swapped and 57 were of
+the low threshold already. They add 0.36 uW of leakage at the typical
+corner (``make eco-base-leakage``)::
+
+    371 cells swapped: leakage 41.21 nW before, 396.87 nW after, +355.66 nW
+
+In bank-eco-10 the stage used 49 spares and tied off 5 base cells, the two
+gates and three ties that held the ACK FIFO's out-of-range flag at zero. 101
+nets changed. ``make eco-changes`` read, against the base bank's layout::
+
+    added 0, removed 0, resized 0, moved 0 (placed logic, without fill, taps and end caps)
+    kinds with less than half free: 0
+
+========================= ====== ==== ====
+Spare kind                Spares Used Free
+========================= ====== ==== ====
+NAND2x1_ASAP7_75t_L       36     8    28
+NOR2x1_ASAP7_75t_L        36     11   25
+INVx2_ASAP7_75t_L         36     4    32
+AOI21x1_ASAP7_75t_L       18     3    15
+OAI21x1_ASAP7_75t_L       18     7    11
+OA21x2_ASAP7_75t_L        18     7    11
+AND2x2_ASAP7_75t_L        18     4    14
+AO21x1_ASAP7_75t_L        18     2    16
+OR2x2_ASAP7_75t_L         18     1    17
+AO22x1_ASAP7_75t_L        18     1    17
+BUFx2_ASAP7_75t_L         18     0    18
+XOR2x1_ASAP7_75t_L        18     0    18
+SDFHx1_ASAP7_75t_R        8      1    7
+========================= ====== ==== ====
+
+The new register is ``spare_ff04``, on a leaf of the context lane's M gate
+beside the leaf of ``m_qualified``, and the map reads
+``spare_ff04 u_ctx.m_out_of_range$_DFF_P_``. ``make eco-equiv`` proved the
+netlist equal to the patched RTL. The first attempt on a trial base failed
+it: the repairs had swapped the like pins of the ECN bit's output
+multiplexer, so the slice took the ring's head for the push select. The
+pins are now told apart by their nets. With the free spare flops in the
+netlist the checker then gave no answer, and it proved the netlist equal
+once they were held out (``tools/hold_out_spares.py``). Sign-off's own
+equivalence check failed with the patched netlist's synthesis as its
+reference, which holds the spare flops as free ones and pairs them by
+name::
+
+    fail registers: 1 of 2503 registers' next states differ from the synthesised netlist: spare_ff04
+
+It passed (6 of 6 items) once its reference named ``m_out_of_range`` as the
+spare flop and left that flop's free copy out (``synth_spares.v``). The
+frozen check passed (7 of 7 items) with ``base_layers``, ``placement`` and
+``clock_tree`` kept and no exception. The stage's router reported no DRC
+marker. The other checks of the second revision, the held metal layers
+among them, were not run on this build.
+
+The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
+the spares that bank-eco-10 used alone: the compare and the qualifiers in
+the groups below the context SRAM and its neighbours, the errored bit's
+terms further south, and the out-of-range flag's FIFO slice near the
+output FIFO at the south edge.
+
+.. image:: rsp_bank_eco.png
+
+Release 1.0 to 1.3: new cells
+-----------------------------
+
+The runs below were judged by the sign-off
 command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
 slack``) on each trial. The layout tool's own report at the end of the
 stage gave the base layout's figures to the tenth of a picosecond in every
 trial, so it did not time the new cells, and it was not used.
-
-Trials
-------
 
 The first trial followed the plan as first written: the PSN compare as a
 chain of AO21 gates, and the window zeroed by the stale register, whose
@@ -97,8 +212,8 @@ an inverter that other bits share, so the copy still took the ECN bit. The
 copy now follows shared buffers and inverters back to the register it
 replaces.
 
-What the ECO changed
---------------------
+What the ECO changed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In bank-eco-7 the stage added 51 cells and removed 6, the gates that drove
 the ACK FIFO's out-of-range flag, which the base design held at zero. No
@@ -137,12 +252,6 @@ with the new flop and the six removed gates excepted, and the goal on cells
 added and moved read 51 against 200. The new flop joined the scan chain
 between ``u_ctx.m_qualified`` and ``u_check.m_data[26]``, on the clock leaf
 of ``u_ctx.m_qualified``.
-
-The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
-the new cells alone: the compare and the qualifiers under the context
-SRAM, and the ACK flags' logic near the output FIFO to the south.
-
-.. image:: rsp_bank_eco.png
 
 The sign-off of the second revision's bank, with every check, is in the run
 table and the top's sign-off record.

@@ -216,6 +216,7 @@ cseq-release-7       rsp_cseq 1.3 bars, PASS                       +48.6  0     
 top-release-7        rsp_top  1.3 bars, PASS                       +52.4  0        +2.5   5        0     -     release_1_3
 bank-eco-release-7   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
 top-eco-release-7    rsp_top  1.3 bars, second revision, PASS      +52.4  0        +2.5   5        0     -     release_1_3
+bank-eco-10          rsp_bank ECO on spare cells, sign-off slack   +23.7  0        +6.0   -        0     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
