@@ -758,22 +758,42 @@ proc eco_write_map {file} {
     close $channel
 }
 
-# Setup of every register whose D pin the change moved, with the registers
-# by their RTL names, on the extracted parasitics
+# Setup of every register whose D pin the change moved, as the stage listed
+# them, with the spare flops by their RTL names, on the extracted wires. It
+# reads the stage's files, so a later session can report too.
 proc eco_report_endpoints {spef file} {
     read_spef $spef
-    set channel [open $file w]
-    foreach flop [lsort -unique $::eco_endpoints] {
-        set name [$flop getName]
-        if {[dict exists $::eco_flop_map $name]} {
-            set name "[dict get $::eco_flop_map $name] ($name)"
+    set names [dict create]
+    set channel [open $::results/spare_map.txt]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            dict set names [lindex $line 0] [lindex $line 1]
         }
-        set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "name == D"]
-        puts $channel [format "%8.1f  %s" [get_property $pin slack_max] $name]
+    }
+    close $channel
+    set channel [open $::results/eco_endpoints.txt]
+    set flops [split [string trim [read $channel]] \n]
+    close $channel
+
+    set pins {}
+    set channel [open $file w]
+    foreach flop $flops {
+        set pin [get_pins -of_objects [get_cells $flop] -filter "name == D"]
+        lappend pins $pin
+        set label [expr {[dict exists $names $flop] ? "[dict get $names $flop] ($flop)" : $flop}]
+        puts $channel [format "%8.1f  %s" [get_property $pin slack_max] $label]
     }
     puts $channel ""
     puts $channel [report_text [list report_checks -path_delay max -scenes slow -group_path_count 3 \
-        -to [lmap flop [lsort -unique $::eco_endpoints] {get_pins [$flop getName]/D}] -fields {slew capacitance fanout} -digits 1]]
+        -to $pins -fields {slew capacitance fanout} -digits 1]]
+    close $channel
+}
+
+proc eco_write_endpoints {file} {
+    set channel [open $file w]
+    foreach name [lsort -unique [lmap flop $::eco_endpoints {$flop getName}]] {
+        puts $channel $name
+    }
     close $channel
 }
 
@@ -785,5 +805,6 @@ proc eco_apply_edits {script} {
     eco_check_cells $before
     eco_check_spares $::reports/eco_spares.txt
     eco_write_map $::results/spare_map.txt
+    eco_write_endpoints $::results/eco_endpoints.txt
     puts "ECO: [llength $::eco_touched_nets] nets changed"
 }
