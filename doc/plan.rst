@@ -1698,7 +1698,9 @@ ACK FIFO, out-of-range flag, 4 registers  the ECN bit's FIFO function on the new
 Each new gate takes the free spare of its kind nearest to the mean of the
 centres of its nets. Its don't-touch mark is cleared, its inputs leave the
 group's tie-low net for their new nets, and its output gets a new net.
-When all gates are wired, the spares are settled: a gate moves to a free
+A register's value is read where its buffer tree ends, so that a new load
+does not slow the register's own paths. When all gates are wired, the
+spares are settled: a gate moves to a free
 spare of its kind, or trades places with a used one, where that shortens
 the sum of distances from the spare to its nets' centres. Base gates that
 the change no longer needs are not removed. The two gates and three ties

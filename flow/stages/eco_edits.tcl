@@ -1,7 +1,4 @@
-# Metal-only ECO on a routed database: the new logic is wired from the base
-# layout's spare cells, found by their names, and base gates that the change
-# no longer needs are tied off and become spares. No cell is added, moved,
-# removed or resized.
+# Metal-only ECO on a routed database, wired from the base layout's spare cells
 
 set ::eco_touched_nets {}
 set ::eco_used {}
@@ -275,7 +272,7 @@ proc eco_release {inst} {
     lappend ::eco_released $inst
 }
 
-# The spares are then settled round by round: each used gate moves to a
+# Used spares are settled round by round: each used gate moves to a
 # free spare of its kind, or trades places with a used one, where that
 # shortens the distances from the spare to the centres of its nets.
 proc eco_signal_nets {inst} {
