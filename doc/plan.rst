@@ -1700,9 +1700,9 @@ centres of its nets. Its don't-touch mark is cleared, its inputs leave the
 group's tie-low net for their new nets, and its output gets a new net.
 A register's value is read where its buffer tree ends, so that a new load
 does not slow the register's own paths. When all gates are wired, the
-spares are settled: a gate moves to a free
-spare of its kind, or trades places with a used one, where that shortens
-the sum of distances from the spare to its nets' centres. Base gates that
+spares are settled: a gate moves to a free spare of its kind, or trades
+places with a used one, where that shortens the sum of distances from the
+spare to its nets' centres. Base gates that
 the change no longer needs are not removed. The two gates and three ties
 that held the ACK FIFO's out-of-range flag at zero get their inputs on the
 tie-low net of the nearest spare group and their outputs left open, and so
