@@ -18,5 +18,7 @@ save_stage final
 write_verilog -remove_cells [concat $netlist_removed_cells $fill_cells] $::results/final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::results/final.spef
+read_corner_parasitics $::results/final.spef
 time_behind_tree
 report_corners final

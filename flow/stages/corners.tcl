@@ -45,6 +45,14 @@ proc report_text {command} {
     return $text
 }
 
+# The timer sees an extraction only once its SPEF is read. Sign-off times
+# every corner on one extraction, so the same file is read for each.
+proc read_corner_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Setup and hold of each corner, clock skew and latency
 proc report_corners {stage} {
     set summary {}

@@ -27,4 +27,9 @@ write_verilog -remove_cells [concat $netlist_removed_cells $filler_cells] $::res
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::results/final.spef
+read_corner_parasitics $::results/final.spef
+
+# The port budgets' reference register is picked as the SDC is read, so
+# the SDC is read again now that the wires count.
+read_constraints_behind_tree $::env(SDC)
 report_corners final
