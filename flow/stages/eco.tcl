@@ -93,4 +93,6 @@ write_verilog -remove_cells [concat $netlist_removed_cells $filler_masters] $::r
 
 extract_parasitics -ext_model_file $rules
 write_spef $::results/final.spef
+read_corner_parasitics $::results/final.spef
+read_constraints_behind_tree $::env(SDC)
 report_corners eco
