@@ -319,6 +319,7 @@ model:
 include top.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/correlation.mk
 include eco.mk
 include handoff.mk
 include ci.mk
