@@ -348,4 +348,16 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,$(call run_four_state,$(TEST_OWN)/gate_queue/files.f,rsp_tb,$(TEST_OWN)/gate_queue/run.log,1,$(call sim_define,RSP_TB_PROBES) +test=ready_toggle))
 	@grep -q "u_bank2.u_queue.g_entry\[[0-9]*\].u_gate (.*): gate opens without its condition" $(TEST_OWN)/gate_queue/run.log || \
 		{ echo "gate checks: no failed queue entry in bank 2"; exit 1; }
+	@echo "timing correlation, a sign-off slack that does not parse"
+	@$(call expect_status,2,python3 scripts/timing_correlation.py ends --signoff tests/cases/correlation_signoff \
+		--modes func --corners SS --out $(TEST_OWN)/correlation > $(TEST_OWN)/correlation_unparsed.txt)
+	@grep -q "sta.tsv:3: line not understood" $(TEST_OWN)/correlation_unparsed.txt || { echo "timing_correlation: no unparsed line"; exit 1; }
+	@echo "timing correlation, no sign-off report of the shift mode"
+	@$(call expect_status,2,python3 scripts/timing_correlation.py ends --signoff tests/cases/correlation_signoff \
+		--modes shift --corners SS --out $(TEST_OWN)/correlation)
+	@echo "timing correlation, no sign-off parasitics for the flow's session"
+	@$(call expect_status,2,$(call level_env,rsp_bank) STEP=time DATABASE=$(BUILD)/rsp_bank/floorplan.odb MODE=func CORNER=SS \
+		WIRES=tests/cases/correlation_signoff/parasitics/SS.spef REFERENCE_WIRES=1 CRPR=1 SRAM_DERATE=sdc \
+		ENDS=tests/cases/correlation_signoff/timing/func/SS/sta.tsv OUT=$(TEST_OWN)/correlation/func.SS.tsv \
+		$(call run_timing_session,scripts/timing_correlation.tcl,$(TEST_OWN)/correlation_session.log))
 	@echo "test-own-checks: every check failed on its bad input, as it must"
