@@ -216,6 +216,10 @@ cseq-release-7       rsp_cseq 1.3 bars, PASS                       +48.6  0     
 top-release-7        rsp_top  1.3 bars, PASS                       +52.4  0        +2.5   5        0     -     release_1_3
 bank-eco-release-7   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
 top-eco-release-7    rsp_top  1.3 bars, second revision, PASS      +52.4  0        +2.5   5        0     -     release_1_3
+bank-correlation-1   rsp_bank 1.3 layout, final report on wires    +30.7  0        +3.1   -        -     -     timing_correlation
+cseq-correlation-1   rsp_cseq 1.3 layout, final report on wires    +46.8  0        +2.8   -        -     -     timing_correlation
+top-correlation-1    rsp_top  1.3 layout, final report on wires    +48.2  0        +4.0   -        -     -     timing_correlation
+bank-eco-correl-1    rsp_bank 1.3 second revision, ECO report      +30.7  0        +3.1   -        -     -     timing_correlation
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
