@@ -1373,6 +1373,54 @@ the slow corner with the SRAM figure an estimate. Note that the context lane
 forwards the next word from M, which is built by M's count and completion
 logic in the same cycle, so that path is the sum of M's logic and R's compare.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The repairs read sign-off's constraints, uncertainties and derates
+included, so a margin only has to cover how much kinder the flow's own
+reading at that stage is than sign-off's. The margins are set in each
+level's clock settings, in ps:
+
+===================================================== ====== ========= =====
+Margin                                                Bank   Sequencer Top
+===================================================== ====== ========= =====
+setup, every setup repair                             15     15        20
+hold, the hold repair behind the tree                 4      4         0
+SRAM hold, the SRAM input rounds of the clock stage   10     4
+routed hold, the repairs on routed wires              -0.01  -0.01     -0.01
+===================================================== ====== ========= =====
+
+The first three serve the stages that time estimated wires, and follow from
+how those estimates read against sign-off (section SRAM pin access, clock
+and hold buffers). The routed hold margin serves the repairs that time the flow's own extraction,
+and the correlation record of the flow's timer with sign-off measures what
+it has to cover.
+
+On release 1.3's final databases, with the extraction read for each corner
+and the SDC read again on it, the flow's worst slack comes within 3.0 ps of
+sign-off's in the partitions and within 5.2 ps at the top, in every mode and
+corner. Of what remains, only the flow's extractor, which gives the nets
+about 10% more capacitance than sign-off's, makes the flow kinder than
+sign-off, and only in hold. Among the endpoints with less than 20 ps of hold
+slack at the fast corner it reads at most this much more hold slack:
+
+=============== ====== ========= =====
+Endpoints       Bank   Sequencer Top
+=============== ====== ========= =====
+SRAM inputs     4.3    2.0
+registers       1.4    1.3       3.2
+=============== ====== ========= =====
+
+In setup the flow reads every endpoint near the worst at least as harshly
+as sign-off at the slow and fast corners, so no setup margin is spent on
+the difference between the timers. A routed hold repair that stops at -0.01 ps can leave up to 4.3 ps
+of hold violation at sign-off in the bank, 2.0 ps in the sequencer and
+3.2 ps at the top, so the margin that the record gives is 4.5 ps in the
+partitions and 3.5 ps at the top. Release 1.3 repairs to -0.01 ps and met
+sign-off's hold with +2.5 to +2.9 ps. The margin stays until a rebuild of
+every level takes the new one, since it moves every repair behind it and
+its hold buffers count against the bars.
+
 Power
 -----
 
