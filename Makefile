@@ -176,6 +176,11 @@ $(PARTITION_DIRS:%=%/views/timing_model.sdc): $(BUILD)/%/views/timing_model.sdc:
 	@mkdir -p $(@D)
 	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 
+# The top's hold repair reads a budget view of each partition in place of
+# its own view as the early library of each corner. Its input hold checks
+# and early clock to output are the partition's hold budgets, counted from
+# the mean clock insertion at its registers, so that the top meets the
+# budgets that the partition was closed against.
 # $(call partition_views,LEVEL,FOLDER): views of the layout in FOLDER
 define partition_views
 $(2)/views/$(1).lef: $(2)/final.odb flow/stages/abstract.tcl
@@ -193,6 +198,19 @@ $(2)/views/$(1)_%.lib: $(2)/final.odb $(BUILD)/$(1)/views/timing_model.sdc flow/
 	@$$(call level_env,$(1)) RESULTS_DIR=$(2) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" \
 		SDC=$(BUILD)/$(1)/views/timing_model.sdc \
 		$$(call run_stage,flow/stages/timing_model.tcl,$(2)/logs/timing_model_$$*.log)
+
+$(2)/views/budget/$(1)_%.insertion: $(2)/final.odb $(BUILD)/$(1)/views/timing_model.sdc flow/stages/clock_insertion.tcl
+	@mkdir -p $$(@D); echo "clock insertion of $(2) at $$*"
+	@$$(call level_env,$(1)) RESULTS_DIR=$(2) CORNER=$$* CELL_LIBS="$$(call corner_libs,$(VT_$(1)),$$*)" \
+		SDC=$(BUILD)/$(1)/views/timing_model.sdc INSERTION=$$@.part \
+		$$(call run_stage,flow/stages/clock_insertion.tcl,$(2)/logs/clock_insertion_$$*.log)
+	@mv -f $$@.part $$@
+
+$(2)/views/budget/$(1)_%.lib: $(2)/views/$(1)_%.lib $(2)/views/budget/$(1)_%.insertion constraints/$(1).func.sdc \
+		constraints/rsp_top.func.sdc scripts/budget_view.py
+	@echo "budget view of $(2) at $$*"
+	@python3 scripts/budget_view.py --view $(2)/views/$(1)_$$*.lib --insertion $(2)/views/budget/$(1)_$$*.insertion \
+		--sdc constraints/$(1).func.sdc --top-sdc constraints/rsp_top.func.sdc -o $$@
 endef
 $(foreach l,$(PARTITIONS),$(eval $(call partition_views,$(l),$(BUILD)/$(l))))
 
