@@ -21,8 +21,18 @@ partition_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 TOP_VIEWS = MACRO_LEFS="$(PARTITION_LEFS)" MACRO_LIBS="$(call partition_libs,SS)" \
 	FAST_MACRO_LIBS="$(call partition_libs,FF)" TYPICAL_MACRO_LIBS="$(call partition_libs,TT)" \
 	PARTITION_SCAN_CHAINS="$(foreach p,$(PARTITIONS),$(p)=$(BUILD)/$(p)/views/scan_chains.txt)"
+# $(call top_stage,SCRIPT,STAGE[,SETTINGS])
 top_stage = @mkdir -p $(BUILD)/rsp_top/logs $(BUILD)/rsp_top/reports; echo "$(2) of rsp_top"; \
-	$(call level_env,rsp_top) $(TOP_VIEWS) $(call run_stage,$(1),$(BUILD)/rsp_top/logs/$(2).log)
+	$(call level_env,rsp_top) $(TOP_VIEWS) $(3) $(call run_stage,$(1),$(BUILD)/rsp_top/logs/$(2).log)
+
+# Hold at the partition pins is repaired to the partitions' hold budgets,
+# which their budget views carry (see the Makefile), on the extracted wires
+# of the detailed route. Repaired on the estimates of the earlier stages,
+# the same budgets took 506 hold buffers in all from the clock stage on and
+# 421 from global routing on, against 280 from the detailed route on.
+partition_budget_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/budget/$(p)_$(1).lib)
+PARTITION_BUDGET_LIBS := $(call partition_budget_libs,SS) $(call partition_budget_libs,FF)
+TOP_BUDGETS = BUDGET_MACRO_LIBS="$(call partition_budget_libs,SS)" FAST_BUDGET_MACRO_LIBS="$(call partition_budget_libs,FF)"
 
 $(BUILD)/rsp_top/floorplan.key: $(PARTITION_LEFS) $(PARTITION_LIBS) flow/rsp_top/power.tcl flow/rsp_top/floorplan.tcl
 $(BUILD)/rsp_top/floorplan.odb: $(BUILD)/rsp_top/floorplan.key
@@ -55,15 +65,17 @@ $(BUILD)/rsp_top/global_route.key: $(BUILD)/rsp_top/clock.odb flow/rsp_top/globa
 $(BUILD)/rsp_top/global_route.odb: $(BUILD)/rsp_top/global_route.key
 	$(call top_stage,flow/rsp_top/global_route.tcl,global_route)
 
-$(BUILD)/rsp_top/detail_route.key: $(BUILD)/rsp_top/global_route.odb flow/rsp_top/detail_route.tcl $(top_behind_place) FORCE
+$(BUILD)/rsp_top/detail_route.key: $(BUILD)/rsp_top/global_route.odb flow/rsp_top/detail_route.tcl $(top_behind_place) \
+		$(PARTITION_BUDGET_LIBS) FORCE
 	$(top_key)
 $(BUILD)/rsp_top/detail_route.odb: $(BUILD)/rsp_top/detail_route.key
-	$(call top_stage,flow/rsp_top/detail_route.tcl,detail_route)
+	$(call top_stage,flow/rsp_top/detail_route.tcl,detail_route,$(TOP_BUDGETS))
 
-$(BUILD)/rsp_top/final.key: $(BUILD)/rsp_top/detail_route.odb flow/rsp_top/final.tcl $(top_behind_place) FORCE
+$(BUILD)/rsp_top/final.key: $(BUILD)/rsp_top/detail_route.odb flow/rsp_top/final.tcl $(top_behind_place) \
+		$(PARTITION_BUDGET_LIBS) FORCE
 	$(top_key)
 $(BUILD)/rsp_top/final.odb: $(BUILD)/rsp_top/final.key
-	$(call top_stage,flow/rsp_top/final.tcl,final)
+	$(call top_stage,flow/rsp_top/final.tcl,final,$(TOP_BUDGETS))
 
 # GDS of the whole block: the top's cells from the kit, and each partition
 # from its own GDS. The SRAMs have no drawn view. The partitions' LEF paths

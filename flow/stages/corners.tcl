@@ -10,11 +10,32 @@ proc load_corner_libraries {{fast_macro_libs MACRO_LIBS}} {
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    foreach lib $::env(CELL_LIBS) {
         read_liberty -corner slow $lib
     }
-    foreach lib [concat $::env(FAST_CELL_LIBS) $::env($fast_macro_libs)] {
+    read_macro_views slow $::env(MACRO_LIBS) BUDGET_MACRO_LIBS
+    foreach lib $::env(FAST_CELL_LIBS) {
         read_liberty -corner fast $lib
+    }
+    read_macro_views fast $::env($fast_macro_libs) FAST_BUDGET_MACRO_LIBS
+}
+
+# Where the make include names budget views of the partitions, they are the
+# early libraries of the corner and the partitions' own views the late ones,
+# so that hold is repaired to the partitions' hold budgets and setup is timed
+# as before.
+proc read_macro_views {corner views budgets} {
+    if {![info exists ::env($budgets)] || $::env($budgets) eq ""} {
+        foreach lib $views {
+            read_liberty -corner $corner $lib
+        }
+        return
+    }
+    foreach lib $views {
+        read_liberty -corner $corner -max $lib
+    }
+    foreach lib $::env($budgets) {
+        read_liberty -corner $corner -min $lib
     }
 }
 
