@@ -125,7 +125,8 @@ define flat_timing
 		$(call run_timing_session,scripts/flat_timing.tcl,$(2)/$$mode.$$corner.log) \
 			|| echo "flat timing, $$mode at $$corner: session failed, see $(2)/$$mode.$$corner.log"; \
 	done; done
-	@python3 scripts/flat_timing.py judge --out $(2) --label "$(4)" --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	@python3 scripts/flat_timing.py judge --out $(2) --label "$(4)" --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--partitions $(FLAT_PARTITIONS) --constraints constraints
 endef
 
 flat-timing:
@@ -236,7 +237,26 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 		SDC=tests/cases/flat_too_fast.sdc TYPICAL_ONLY="" \
 		$(call run_timing_session,scripts/flat_timing.tcl,$(TEST_OWN)/flat/session.log)
 	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat --label "the bad case" \
-		--modes func --corners SS)
+		--modes func --corners SS --partitions u_part=flat_part --constraints tests/cases)
+	@echo "flat timing, a partition input that the top drives 99 ps after the clock, against a -min of 150 ps"
+	@mkdir -p $(TEST_OWN)/flat_budget && STEP=time OUT=$(TEST_OWN)/flat_budget MODE=func CORNER=SS CLOCKS=propagated \
+		TOP=flat_top LIBS="$(call check_libs,SS)" NETLISTS="tests/cases/flat_part.v tests/cases/flat_top.v" \
+		TOP_SPEF=tests/cases/flat_top.spef INSTANCE_SPEFS="u_part tests/cases/flat_part.spef" \
+		SDC=tests/cases/flat_budget.sdc TYPICAL_ONLY="" \
+		$(call run_timing_session,scripts/flat_timing.tcl,$(TEST_OWN)/flat_budget/session.log)
+	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the early input" \
+		--modes func --corners SS --partitions u_part=flat_part_early --constraints tests/cases > $(TEST_OWN)/flat_early.txt)
+	@grep -Eq "^FAIL func +SS input u_part/d: " $(TEST_OWN)/flat_early.txt || { echo "flat timing: no failed input u_part/d"; exit 1; }
+	@echo "flat timing, a partition output that a top flop needs held 14 ps after the clock, against a -min of 0 ps"
+	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the short hold" \
+		--modes func --corners SS --partitions u_part=flat_part_held --constraints tests/cases > $(TEST_OWN)/flat_held.txt)
+	@grep -Eq "^FAIL func +SS output u_part/q: " $(TEST_OWN)/flat_held.txt || { echo "flat timing: no failed output u_part/q"; exit 1; }
+	@echo "flat timing, the same case within its hold budgets"
+	@$(call expect_status,0,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the kept budgets" \
+		--modes func --corners SS --partitions u_part=flat_part --constraints tests/cases > $(TEST_OWN)/flat_kept.txt)
+	@echo "flat timing, a partition without hold budgets"
+	@$(call expect_status,2,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "no budgets" \
+		--modes func --corners SS --partitions u_part=no_such_partition --constraints tests/cases > $(TEST_OWN)/flat_none.txt)
 	@echo "flat timing, no layouts"
 	@$(call expect_status,2,python3 scripts/flat_timing.py inputs --source $(TEST_OWN)/no_layouts --levels $(LEVELS) \
 		--corners $(FLAT_CORNERS))

@@ -5,6 +5,8 @@ import sys
 import time
 from pathlib import Path
 
+from budget_view import Unreadable, read_budgets
+
 
 def inputs(args):
     needed = []
@@ -49,12 +51,28 @@ def read_results(path):
     return figures
 
 
+def partition_budgets(args, mode):
+    """Hold budgets of each partition instance in one mode, from its constraints of that mode."""
+    budgets = {}
+    for item in args.partitions:
+        instance, _, level = item.partition("=")
+        budgets[instance] = read_budgets(Path(args.constraints) / f"{level}.{mode}.sdc")
+    return budgets
+
+
 def judge(args):
     out = Path(args.out)
     rows = []
     faults = 0
+    misses = 0
     unread = 0
     for mode in args.modes:
+        try:
+            budgets = partition_budgets(args, mode)
+        except Unreadable as problem:
+            print(f"FAIL {mode}: {problem}")
+            unread += len(args.corners)
+            continue
         for corner in args.corners:
             path = out / f"{mode}.{corner}.txt"
             try:
@@ -71,22 +89,38 @@ def judge(args):
             for level, clock, count, low, high, mean in figures["clocks"]:
                 rows.append(f"     {mode:5} {corner:2} clock {clock} at {level}: {count} registers, "
                             f"insertion {low:.1f} to {high:.1f} ps, mean {mean:.1f}, spread {high - low:.1f}")
-            for instance, group, earliest in figures["inputs"]:
-                rows.append(f"     {mode:5} {corner:2} input {instance}/{group}: earliest {earliest:.1f} ps "
-                            "from the partition's mean clock arrival")
-            for instance, group, latest in figures["outputs"]:
-                rows.append(f"     {mode:5} {corner:2} output {instance}/{group}: held until {latest:.1f} ps "
-                            "from the partition's mean clock arrival")
+            # An input must arrive no earlier than its minimum input delay, and
+            # an output be required for no longer than its minimum output
+            # delay with the sign turned.
+            for kind, results in (("input", figures["inputs"]), ("output", figures["outputs"])):
+                for instance, group, time in results:
+                    budget = budgets.get(instance, {}).get(kind, {}).get(group)
+                    if budget is None:
+                        rows.append(f"FAIL {mode:5} {corner:2} {kind} {instance}/{group}: no hold budget")
+                        unread += 1
+                        continue
+                    if kind == "input":
+                        margin = time - budget
+                        text = f"earliest {time:.1f} ps against its -min of {budget:g} ps"
+                    else:
+                        held = 0.0 - budget
+                        margin = held - time
+                        text = f"required until {time:.1f} ps, held until {held:g} ps by its -min of {budget:g} ps"
+                    bad = margin < 0
+                    misses += bad
+                    rows.append(f"{'FAIL' if bad else 'pass'} {mode:5} {corner:2} {kind} {instance}/{group}: "
+                                f"{text} ({margin:+.1f} ps)")
     print(f"flat timing of {args.label} ({out})")
+    print("partition ports count from the partition's mean clock arrival at its registers")
     for row in rows:
         print(row)
     if unread:
-        print(f"flat timing: {unread} of {len(args.modes) * len(args.corners)} sessions left no result")
+        print(f"flat timing: {unread} results of {len(args.modes) * len(args.corners)} sessions could not be judged")
         return 2
-    if faults:
-        print(f"flat timing: {faults} negative slacks")
+    if faults or misses:
+        print(f"flat timing: {faults} negative slacks, {misses} partition ports outside their hold budgets")
         return 1
-    print("flat timing: setup and hold met in every mode at every corner")
+    print("flat timing: setup and hold met in every mode at every corner, and every partition port within its hold budget")
     return 0
 
 
@@ -100,6 +134,8 @@ def main():
     parser.add_argument("--modes", nargs="*", default=[])
     parser.add_argument("--corners", nargs="*", default=[])
     parser.add_argument("--sdc", nargs="*", default=[])
+    parser.add_argument("--partitions", nargs="*", default=[], help="INSTANCE=LEVEL for each partition instance")
+    parser.add_argument("--constraints", default="constraints", help="folder of LEVEL.MODE.sdc with the hold budgets")
     args = parser.parse_args()
     return inputs(args) if args.step == "inputs" else judge(args)
 

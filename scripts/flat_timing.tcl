@@ -209,26 +209,68 @@ foreach instance $partitions {
         puts $results [format "input %s %s %.1f" $instance $group $time]
     }
 }
-# Latest hold requirement at each partition's scan outputs, which now feed
-# top flops, counted from that partition's mean clock arrival: the figure
-# from which the outputs' minimum delays are budgeted.
-foreach instance $partitions {
-    set latest ""
-    foreach pin [get_pins $instance/scan_out*] {
-        with_output_to_variable text {report_checks -through $pin -path_delay min -digits 3}
+# Latest hold requirement at each group of partition outputs, counted from
+# that partition's mean clock arrival: the requirement of the top flop that
+# takes the output, less the least delay from the pin to it, wire included.
+# The pin is a hierarchical one and has no arrival of its own, so the delay
+# counts from the partition's driver of it, the last point of the path
+# inside the partition.
+proc pin_requirement {instance pin} {
+    set latest {}
+    foreach through {-rise_through -fall_through} {
+        with_output_to_variable text {report_checks $through $pin -path_delay min -digits 3}
         if {![regexp {(-?[0-9.]+)\s+data required time} $text -> required]} {
             continue
         }
-        if {![dict exists $means "$instance core_clk"]} {
-            stop "no clock arrival at the registers of $instance"
+        if {![regexp {Startpoint:[^\n]*(?:\n\s+\([^\n]*)?clocked by (\S+?)\)} $text -> clock]} {
+            stop "no launching clock in the path through [get_full_name $pin]"
         }
-        set time [expr {$required - [dict get $means "$instance core_clk"]}]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
+        set driver ""
+        set arrival ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)} $line -> time name]} {
+                if {[string match $instance/* $name]} {
+                    set driver $time
+                }
+            } elseif {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> arrival]} {
+                break
+            }
+        }
+        if {$driver eq "" || $arrival eq ""} {
+            stop "no driver or arrival in the path through [get_full_name $pin]"
+        }
+        set required [expr {$required - ($arrival - $driver)}]
+        if {![llength $latest] || $required > [lindex $latest 0]} {
+            set latest [list $required $clock]
         }
     }
-    if {$latest ne ""} {
-        puts $results [format "output %s scan_out %.1f" $instance $latest]
+    return $latest
+}
+# Ideal clocks give no mean arrival to count from.
+if {$propagated} {
+    foreach instance $partitions {
+        set latest [dict create]
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set found [pin_requirement $instance $pin]
+            if {![llength $found]} {
+                continue
+            }
+            lassign $found required clock
+            if {![dict exists $means "$instance $clock"]} {
+                stop "no $clock arrival at the registers of $instance"
+            }
+            regsub {\[[0-9]+\]$} [lindex [split [get_full_name $pin] /] end] {} group
+            set time [expr {$required - [dict get $means "$instance $clock"]}]
+            if {![dict exists $latest $group] || $time > [dict get $latest $group]} {
+                dict set latest $group $time
+            }
+        }
+        dict for {group time} $latest {
+            puts $results [format "output %s %s %.1f" $instance $group $time]
+        }
     }
 }
 close $results
