@@ -352,34 +352,25 @@ a channel, so it never changes right at the clock edge. Each input's
 that the top's layout gives at that pin at the fast corner, counted from the
 mean clock arrival at that partition's registers, the earliest of the four
 banks for the bank, less 10 ps kept back for a rebuilt top, rounded down to
-5 ps. Flat timing across the levels reports these arrivals for every mode
-and corner (``make flat-timing``). Each budget comes from the earlier of
-the first two tops of the release that derived it: release 1.2 for most
-(top-route-18 and top-route-19), release 1.3 for the bank's
-``cpr_ready``, which the second top of release 1.3 (top-route-21) reached
-at 84.4 ps, below release 1.2's 100 ps. A rebuilt top moves an arrival by
-20 ps or more. The release run's top (top-signoff-14), whose clock tree
-was built again after the first release run of 1.3, gives every pin but
-one a later arrival than its ``-min``, by 6.8 ps at the least (``scan_in``
-of the sequencer, at 16.8 ps against 10 ps). The exception is bank 3's ``ack_ready``, at 68.7 ps
-against its 80 ps, 11.3 ps early, in both modes and both revisions.
-Flat timing still meets hold across the levels (+2.6 ps), so the bank's
-paths from that pin have the margin, but the budget is not honoured. It
-would be 55 ps by the rule, which needs the bank built again, and is open.
+5 ps. Each budget comes from the earlier of the first two tops of the
+release that derived it: release 1.2 for most (top-route-18 and
+top-route-19), release 1.3 for the bank's ``cpr_ready``, which the second
+top of release 1.3 (top-route-21) reached at 84.4 ps, below release 1.2's
+100 ps. The table gives the arrivals from which they were derived:
 
-===================================== ========================= ============= ============= ============= ============= ==========
-Partition inputs                      Driven from               Earliest, 1.2 Earliest, 1.3 Earliest, 1.3 Earliest, 1.3 -min,
-                                                                release       first build   second build  release       1.2 / 1.3
-===================================== ========================= ============= ============= ============= ============= ==========
-bank ``op_valid``, ``op_data``        the ingress's op register 28.5 ps       32.4 ps       30.8 ps       29.2 ps       15 / 15
-bank ``ack_ready``                    the ACK merge             94.4 ps       96.2 ps       104.4 ps      68.7 ps       80 / 80
-bank ``cpr_ready``                    the report merge          129.1 ps      106.7 ps      84.4 ps       99.1 ps       100 / 70
-sequencer ``cpr_valid``, ``cpr_data`` the report merge          28.1 ps       31.6 ps       33.5 ps       23.0 ps       15 / 15
-sequencer ``rel_ready``               the completion port       126.4 ps      77.1 ps       102.5 ps      121.3 ps      75 / 75
-``core_rst_n``                        the reset synchronizer    0 ps in shift 0 ps in shift 0 ps in shift 0 ps in shift 0 / 0
-bank ``scan_in``                      a top pin                 -5.4 ps       1.0 ps        6.9 ps        1.1 ps        -15 / -15
-sequencer ``scan_in``                 a top pin                 25.2 ps       27.5 ps       27.9 ps       16.8 ps       10 / 10
-===================================== ========================= ============= ============= ============= ============= ==========
+===================================== ========================= ============= ============= ============= ==========
+Partition inputs                      Driven from               Earliest, 1.2 Earliest, 1.3 Earliest, 1.3 -min,
+                                                                release       first build   second build  1.2 / 1.3
+===================================== ========================= ============= ============= ============= ==========
+bank ``op_valid``, ``op_data``        the ingress's op register 28.5 ps       32.4 ps       30.8 ps       15 / 15
+bank ``ack_ready``                    the ACK merge             94.4 ps       96.2 ps       104.4 ps      80 / 80
+bank ``cpr_ready``                    the report merge          129.1 ps      106.7 ps      84.4 ps       100 / 70
+sequencer ``cpr_valid``, ``cpr_data`` the report merge          28.1 ps       31.6 ps       33.5 ps       15 / 15
+sequencer ``rel_ready``               the completion port       126.4 ps      77.1 ps       102.5 ps      75 / 75
+``core_rst_n``                        the reset synchronizer    0 ps in shift 0 ps in shift 0 ps in shift 0 / 0
+bank ``scan_in``                      a top pin                 -5.4 ps       1.0 ps        6.9 ps        -15 / -15
+sequencer ``scan_in``                 a top pin                 25.2 ps       27.5 ps       27.9 ps       10 / 10
+===================================== ========================= ============= ============= ============= ==========
 
 In ``shift`` the reset synchronizers pass ``core_rst_n`` straight through,
 so the reset keeps no budget in either mode. The top's scan pins under
@@ -388,24 +379,71 @@ bank's ``scan_in`` budget is below zero. Sign-off holds each partition's
 ``-min`` to at most 13% of the period in the bank and 10% in the
 sequencer.
 
-Since release 1.3 each partition's ``scan_out`` feeds the first flop of a
-segment of the top's own flops (section Scan). Its ``-min`` output delay is
-the latest hold requirement of that flop, counted from the partition's
-mean clock arrival, plus 10 ps, with the sign turned: the partition must
-hold its scan outputs that long after its registers' clock.
+Each partition output has a ``-min`` output delay too, which with the sign
+turned is how long the partition holds the output after its registers'
+mean clock. The data and handshake outputs hold for 0 ps, so a top flop
+that takes one must be satisfied by a change at that partition's mean
+clock. Since release 1.3 each partition's ``scan_out`` feeds the first flop
+of a segment of the top's own flops (section Scan), and its ``-min`` is the
+latest hold requirement of that flop, counted from the partition's mean
+clock arrival, plus 10 ps, with the sign turned: the bank holds its scan
+outputs for 40 ps and the sequencer for 35 ps. Release 1.3 derived these
+from requirements of 26.4 ps and 22.7 ps (first build) and 27.4 ps and
+24.0 ps (second build), read at the top flop.
 
-====================== ============= ============= ============= ==========
-Partition outputs      Latest, 1.3   Latest, 1.3   Latest, 1.3   -min,
-                       first build   second build  release       1.2 / 1.3
-====================== ============= ============= ============= ==========
-bank ``scan_out``      26.4 ps       27.4 ps       19.5 ps       0 / -40
-sequencer ``scan_out`` 22.7 ps       24.0 ps       17.8 ps       0 / -35
-====================== ============= ============= ============= ==========
+A rebuilt top moves an arrival by 20 ps or more, more than the 10 ps that
+a budget keeps back, so since release 1.4 the top keeps the budgets by
+construction. Its routed hold repair reads a budget view of each partition
+(the specification, section Partition ports), and flat timing (``make
+flat-timing``, and ``make own-checks-eco`` for the second revision) fails
+when an input arrives earlier than its ``-min`` or an output is required
+for longer than it is held, in every mode and corner. An output's
+requirement is that of the top flop less the least delay from the pin to
+it, wire included, so it is lower than the flop's own by the channel wire.
+The table gives the worst partition of each kind at both corners, counted
+from that partition's mean clock, for the release 1.3 top (the release
+run's layouts, top-signoff-14) and for the top rebuilt with its hold
+repair held to the budgets (a build of commit 3e7ad09 on the release 1.3
+partitions, the top's timing extracted by sign-off). Both modes and both
+revisions give the same figures, except that ``core_rst_n`` has no arrival
+in ``shift``.
 
-A top that is rebuilt must give the inputs no earlier arrival than the
-first table's ``-min``, and require the scan outputs for no longer than
-the second's. The release top misses the first for bank 3's ``ack_ready``
-(above).
+========================================= ========== ======================== ========================
+Partition port                            Budget     Release 1.3 top, FF / SS Rebuilt top, FF / SS
+========================================= ========== ======================== ========================
+bank ``op_valid``, ``op_data``            from 15    29.2 / 71.9 ps           30.7 / 75.8 ps
+bank ``ack_ready``                        from 80    **68.7** / 133.6 ps      93.1 / 177.7 ps
+bank ``cpr_ready``                        from 70    99.1 / 194.9 ps          99.1 / 194.9 ps
+bank ``core_rst_n``                       from 0     112.8 / 217.5 ps         112.8 / 217.5 ps
+bank ``scan_in``                          from -15   1.1 / 8.5 ps             2.5 / 11.6 ps
+sequencer ``cpr_valid``, ``cpr_data``     from 15    23.0 / 56.2 ps           23.0 / 56.2 ps
+sequencer ``rel_ready``                   from 75    121.3 / 247.6 ps         121.4 / 247.9 ps
+sequencer ``core_rst_n``                  from 0     182.7 / 344.1 ps         182.7 / 344.1 ps
+sequencer ``scan_in``                     from 10    16.8 / 39.1 ps           33.3 / 72.0 ps
+bank ``ack_valid``, ``ack_data``          until 0    -4.2 / -15.6 ps          -11.3 / -23.7 ps
+bank ``cpr_valid``, ``cpr_data``          until 0    -6.6 / -17.9 ps          -12.0 / -28.3 ps
+bank ``op_credit``                        until 0    -22.4 / -50.7 ps         -22.4 / -50.7 ps
+bank ``scan_out``                         until 40   12.8 / 28.1 ps           11.1 / 20.7 ps
+sequencer ``cpr_ready``                   until 0    -14.9 / -48.0 ps         -14.9 / -48.0 ps
+sequencer ``rel_valid``, ``rel_data``     until 0    **7.7** / **7.3** ps     -11.1 / -30.6 ps
+sequencer ``scan_out``                    until 35   -3.8 / -20.0 ps          -3.8 / -20.0 ps
+========================================= ========== ======================== ========================
+
+Inputs give the earliest arrival, which must not come before the budget,
+and outputs the latest requirement, which must not come after the time
+held. The release 1.3 top misses two budgets, both in bold. Bank 3's
+``ack_ready`` arrives 11.3 ps early. The sequencer's ``rel_data`` is
+required 7.7 ps after its mean clock, because the completion port's skid
+register that takes it is clocked through a clock gate, later than the
+sequencer's registers. Flat timing of release 1.3 reported only the scan
+outputs and judged no budget. The rebuilt top meets both, with 117 more
+hold buffers than the release top (280 against 163): 88 on the
+sequencer's released records, 23 on bank 3's ACK and report data, 4 in
+front of partition inputs and 2 elsewhere. Its sign-off timing gives
++50.6 ps of setup and +2.5 ps of hold, against +52.4 ps and +2.5 ps for
+the release top, and flat timing meets hold with +2.6 ps in both. No
+layout has shown a budget wrong, so every budget keeps its release 1.3
+value.
 
 Scan
 ----

@@ -1332,7 +1332,38 @@ The minimum delays come from the top's layout, at the fast corner, with
 top gives at the pin, and a scan output's is the latest hold requirement of
 the top flop that takes it, with the sign turned, so that the partition
 holds its scan outputs for 40 ps (bank) and 35 ps (sequencer) after its
-registers' mean clock. The integration notes give the figures.
+registers' mean clock. The other outputs have a ``-min`` of 0 ps, so they
+are held only until that mean clock. The integration notes give the
+figures.
+
+A budget keeps 10 ps back for a rebuilt top, but a rebuilt top moves an
+arrival by 20 ps or more, so the top keeps the budgets by construction. A
+partition's timing view gives the hold checks of its own registers from
+its clock pin and says nothing of the budgets. The top's hold repair on
+the routed wires therefore reads, for each partition and corner, a budget
+view as the early library in place of that view, while setup is timed on
+the partition's own view as before. In the budget view each input's hold
+check is the partition's mean clock insertion from its clock pin to its
+registers plus the input's ``-min``, and each output's early clock to
+output is that insertion plus the time the output is held, lengthened by
+the top's early derate, which the top applies to it like any cell delay.
+The insertion is measured on the finished partition at that corner for
+each clock slew at the pin. A repaired top thus gives every input an
+earliest arrival of at least the partition's mean register clock plus its
+``-min``, and requires every output (the top flop's requirement less the
+least delay from the pin to it) for no longer than that mean plus the
+time held. The top's 8 ps of hold uncertainty applies to these checks as
+to any other, so by the flow's own timing the repair keeps every input at
+least 8 ps clear of its budget.
+
+A minimum delay to the partition pins in the top's SDC would count from
+the top's clock port and replace the partition's own check at the pin, so
+it would have to be derived again from the top's tree after every rebuild,
+where a view follows the tree by itself. The clock and global routing
+stages repair to the partitions' own views: repaired on their estimates,
+the same budgets took 506 and 421 hold buffers at the top, against 280 on
+the routed wires. Flat timing across the levels fails when a partition
+port falls outside its budget in any mode, corner or revision.
 
 The top's side of a channel then has 500 ps. The longest channel wire runs
 from the ACK and report pins of bank 0 or 2 to the merges, about 180 um in
