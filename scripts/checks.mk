@@ -146,8 +146,9 @@ flat-timing-placed:
 	done
 	$(call flat_timing,$(OWN)/flat/placed,$(OWN)/flat/placed-timing,ideal,the placed layouts with estimated parasitics)
 
-# Hold buffers of each partition by the endpoints they serve, at the stage
-# named by HOLD_STAGE (clock, global_route, detail_route or final)
+# Hold buffers of each level by the endpoints they serve, at the stage
+# named by HOLD_STAGE (clock, global_route, detail_route or final). At the
+# top the partitions' inputs count as macro inputs.
 HOLD_STAGE ?= final
 HOLD_LEFS = $(addprefix --lef ,$(call cell_lefs,LVT RVT) $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef)
 
@@ -155,6 +156,7 @@ hold-buffers:
 	@for level in $(PARTITIONS); do \
 		python3 scripts/hold_buffers.py $(BUILD)/$$level/$(HOLD_STAGE).def $(HOLD_LEFS) || exit $$?; \
 	done
+	@python3 scripts/hold_buffers.py $(BUILD)/rsp_top/$(HOLD_STAGE).def $(HOLD_LEFS) $(addprefix --lef ,$(PARTITION_LEFS))
 
 # The testbench's runs with its internal probes (RSP_TB_PROBES), which look
 # inside the RTL and so stay out of the sign-off runs on netlists
