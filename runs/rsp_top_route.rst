@@ -289,3 +289,46 @@ crossings and gate-level checks all failed on it (top-signoff-9, stopped).
 The chains now keep the last flop and scan output buffer of their first
 stitching. The top then had 157 hold buffers (top-route-17), and the
 release record gives its sign-off.
+
+Release 1.4: hold repair to the partitions' hold budgets
+---------------------------------------------------------
+
+Flat timing now judges every partition port against its hold budget, and
+on the release 1.3 layouts (a clean build of commit ce7fd08) it failed on
+two, in both modes and both revisions::
+
+    FAIL func  FF input u_bank3/ack_ready: earliest 68.7 ps against its -min of 80 ps (-11.3 ps)
+    FAIL func  FF output u_cseq/rel_data: required until 7.7 ps, held until 0 ps by its -min of 0 ps (-7.7 ps)
+
+The top's hold repair now reads a budget view of each partition as the
+early library of each corner (the specification, section Partition
+ports). Four builds of the top on the release 1.3 partitions, from the
+clock stage on, tried where that repair starts. Setup and hold are the
+flow's after detailed routing, with the budgets, except for top-budget-4,
+whose top sign-off timed (``--only timing``):
+
+============= ===================================== ============ ================
+Run           Budget views read from                Hold buffers Setup / hold
+============= ===================================== ============ ================
+top-budget-1  the clock stage                       506          +45.7 / +4.4 ps
+top-budget-2  global routing, buffers only          751          +47.5 / +5.2 ps
+top-budget-3  global routing, with the delay cells  421          +46.2 / +3.7 ps
+top-budget-4  the routed repair                     280          +50.6 / +2.5 ps
+============= ===================================== ============ ================
+
+On the clock stage's placement estimates the repair found 265 failing
+endpoints and put in 492 hold buffers, and it also resized 14 channel
+repeaters and 12 timing buffers into delay cells, which the cell count did
+not know until its rules took them. At global routing 122 endpoints took
+555 buffers, or 238 with the delay cells. On the routed wires 65 endpoints
+took 117, and top-budget-1 had still left bank 1's report data 17.5 ps
+clear of hold at the fast corner, so most of the difference is repair on
+estimates. The flow keeps top-budget-4, whose 280 hold buffers (163 in
+release 1.3) stay within the top's bar of 329: 88 on the sequencer's
+released records, 23 on bank 3's ACK and report data and 4 in front of
+partition inputs are new. Flat timing on it passes in both modes, at both
+corners and in both revisions, with bank 3's ``ack_ready`` at 94.2 ps and
+the sequencer's ``rel_data`` required until -11.8 ps, and setup and hold
+across the levels as in release 1.3 (+48.5 ps and +2.6 ps). The whole
+sign-off of the rebuilt top was not run.
+

@@ -216,6 +216,10 @@ cseq-release-7       rsp_cseq 1.3 bars, PASS                       +48.6  0     
 top-release-7        rsp_top  1.3 bars, PASS                       +52.4  0        +2.5   5        0     -     release_1_3
 bank-eco-release-7   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
 top-eco-release-7    rsp_top  1.3 bars, second revision, PASS      +52.4  0        +2.5   5        0     -     release_1_3
+top-budget-1         rsp_top  GDS, budgets from the clock stage    +45.7  0        +4.4   n.r.     n.r.  -     rsp_top_route
+top-budget-2         rsp_top  GDS, budgets from global routing     +47.5  0        +5.2   n.r.     n.r.  -     rsp_top_route
+top-budget-3         rsp_top  GDS, the same with delay cells       +46.2  0        +3.7   n.r.     n.r.  -     rsp_top_route
+top-budget-4         rsp_top  GDS, budgets on routed wires         +50.6  0        +2.5   5        0     -     rsp_top_route
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
