@@ -403,8 +403,9 @@ it, wire included, so it is lower than the flop's own by the channel wire.
 The table gives the worst partition of each kind at both corners, counted
 from that partition's mean clock, for the release 1.3 top (the release
 run's layouts, top-signoff-14) and for the top rebuilt with its hold
-repair held to the budgets (a build of commit 3e7ad09 on the release 1.3
-partitions, the top's timing extracted by sign-off). Both modes and both
+repair held to the budgets (top-budget-4, a build of commit 3e7ad09 on the
+release 1.3 partitions, the top's timing extracted by sign-off, the top
+route record). Both modes and both
 revisions give the same figures, except that ``core_rst_n`` has no arrival
 in ``shift``.
 
