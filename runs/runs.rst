@@ -220,6 +220,10 @@ bank-correlation-1   rsp_bank 1.3 layout, final report on wires    +30.7  0     
 cseq-correlation-1   rsp_cseq 1.3 layout, final report on wires    +46.8  0        +2.8   -        -     -     timing_correlation
 top-correlation-1    rsp_top  1.3 layout, final report on wires    +48.2  0        +4.0   -        -     -     timing_correlation
 bank-eco-correl-1    rsp_bank 1.3 second revision, ECO report      +30.7  0        +3.1   -        -     -     timing_correlation
+top-budget-1         rsp_top  GDS, budgets from the clock stage    +45.7  0        +4.4   n.r.     n.r.  -     rsp_top_route
+top-budget-2         rsp_top  GDS, budgets from global routing     +47.5  0        +5.2   n.r.     n.r.  -     rsp_top_route
+top-budget-3         rsp_top  GDS, the same with delay cells       +46.2  0        +3.7   n.r.     n.r.  -     rsp_top_route
+top-budget-4         rsp_top  GDS, budgets on routed wires         +50.6  0        +2.5   5        0     -     rsp_top_route
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
