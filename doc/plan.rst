@@ -1448,9 +1448,15 @@ the difference between the timers. A routed hold repair that stops at -0.01 ps c
 of hold violation at sign-off in the bank, 2.0 ps in the sequencer and
 3.2 ps at the top, so the margin that the record gives is 4.5 ps in the
 partitions and 3.5 ps at the top. Release 1.3 repairs to -0.01 ps and met
-sign-off's hold with +2.5 to +2.9 ps. The margin stays until a rebuild of
-every level takes the new one, since it moves every repair behind it and
-its hold buffers count against the bars.
+sign-off's hold with +2.5 to +2.9 ps. A margin moves every repair behind it
+and its hold buffers count against the bars. On the release 1.4 partitions
+a routed hold margin of 4.5 ps took the bank from 339 to 510 hold buffers
+and the sequencer from 165 to 305, over its bar of 245, and 2.0 ps still
+gave the sequencer 303: any margin at or above zero also pads every
+endpoint that meets hold narrowly at the other corner. The routed hold
+margin therefore stays at -0.01 ps at every level, and sign-off's hold
+check, on the lighter extraction, is the one that holds the last few ps.
+The thin hold slack at sign-off is listed as open in the README.
 
 Power
 -----
