@@ -1332,7 +1332,38 @@ The minimum delays come from the top's layout, at the fast corner, with
 top gives at the pin, and a scan output's is the latest hold requirement of
 the top flop that takes it, with the sign turned, so that the partition
 holds its scan outputs for 40 ps (bank) and 35 ps (sequencer) after its
-registers' mean clock. The integration notes give the figures.
+registers' mean clock. The other outputs have a ``-min`` of 0 ps, so they
+are held only until that mean clock. The integration notes give the
+figures.
+
+A budget keeps 10 ps back for a rebuilt top, but a rebuilt top moves an
+arrival by 20 ps or more, so the top keeps the budgets by construction. A
+partition's timing view gives the hold checks of its own registers from
+its clock pin and says nothing of the budgets. The top's hold repair on
+the routed wires therefore reads, for each partition and corner, a budget
+view as the early library in place of that view, while setup is timed on
+the partition's own view as before. In the budget view each input's hold
+check is the partition's mean clock insertion from its clock pin to its
+registers plus the input's ``-min``, and each output's early clock to
+output is that insertion plus the time the output is held, lengthened by
+the top's early derate, which the top applies to it like any cell delay.
+The insertion is measured on the finished partition at that corner for
+each clock slew at the pin. A repaired top thus gives every input an
+earliest arrival of at least the partition's mean register clock plus its
+``-min``, and requires every output (the top flop's requirement less the
+least delay from the pin to it) for no longer than that mean plus the
+time held. The top's 8 ps of hold uncertainty applies to these checks as
+to any other, so by the flow's own timing the repair keeps every input at
+least 8 ps clear of its budget.
+
+A minimum delay to the partition pins in the top's SDC would count from
+the top's clock port and replace the partition's own check at the pin, so
+it would have to be derived again from the top's tree after every rebuild,
+where a view follows the tree by itself. The clock and global routing
+stages repair to the partitions' own views: repaired on their estimates,
+the same budgets took 506 and 421 hold buffers at the top, against 280 on
+the routed wires. Flat timing across the levels fails when a partition
+port falls outside its budget in any mode, corner or revision.
 
 The top's side of a channel then has 500 ps. The longest channel wire runs
 from the ACK and report pins of bank 0 or 2 to the merges, about 180 um in
@@ -1372,6 +1403,60 @@ generation compare and the wire to the lane write enables, about six gates at
 the slow corner with the SRAM figure an estimate. Note that the context lane
 forwards the next word from M, which is built by M's count and completion
 logic in the same cycle, so that path is the sum of M's logic and R's compare.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The repairs read sign-off's constraints, uncertainties and derates
+included, so a margin only has to cover how much kinder the flow's own
+reading at that stage is than sign-off's. The margins are set in each
+level's clock settings, in ps:
+
+===================================================== ====== ========= =====
+Margin                                                Bank   Sequencer Top
+===================================================== ====== ========= =====
+setup, every setup repair                             15     15        20
+hold, the hold repair behind the tree                 4      4         0
+SRAM hold, the SRAM input rounds of the clock stage   10     4
+routed hold, the repairs on routed wires              -0.01  -0.01     -0.01
+===================================================== ====== ========= =====
+
+The first three serve the stages that time estimated wires, and follow from
+how those estimates read against sign-off (section SRAM pin access, clock
+and hold buffers). The routed hold margin serves the repairs that time the flow's own extraction,
+and the correlation record of the flow's timer with sign-off measures what
+it has to cover.
+
+On release 1.3's final databases, with the extraction read for each corner
+and the SDC read again on it, the flow's worst slack comes within 3.0 ps of
+sign-off's in the partitions and within 5.2 ps at the top, in every mode and
+corner. Of what remains, only the flow's extractor, which gives the nets
+about 10% more capacitance than sign-off's, makes the flow kinder than
+sign-off, and only in hold. Among the endpoints with less than 20 ps of hold
+slack at the fast corner it reads at most this much more hold slack:
+
+=============== ====== ========= =====
+Endpoints       Bank   Sequencer Top
+=============== ====== ========= =====
+SRAM inputs     4.3    2.0
+registers       1.4    1.3       3.2
+=============== ====== ========= =====
+
+In setup the flow reads every endpoint near the worst at least as harshly
+as sign-off at the slow and fast corners, so no setup margin is spent on
+the difference between the timers. A routed hold repair that stops at -0.01 ps can leave up to 4.3 ps
+of hold violation at sign-off in the bank, 2.0 ps in the sequencer and
+3.2 ps at the top, so the margin that the record gives is 4.5 ps in the
+partitions and 3.5 ps at the top. Release 1.3 repairs to -0.01 ps and met
+sign-off's hold with +2.5 to +2.9 ps. A margin moves every repair behind it
+and its hold buffers count against the bars. On the release 1.4 partitions
+a routed hold margin of 4.5 ps took the bank from 339 to 510 hold buffers
+and the sequencer from 165 to 305, over its bar of 245, and 2.0 ps still
+gave the sequencer 303: any margin at or above zero also pads every
+endpoint that meets hold narrowly at the other corner. The routed hold
+margin therefore stays at -0.01 ps at every level, and sign-off's hold
+check, on the lighter extraction, is the one that holds the last few ps.
+The thin hold slack at sign-off is listed as open in the README.
 
 Power
 -----

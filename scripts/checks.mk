@@ -125,7 +125,8 @@ define flat_timing
 		$(call run_timing_session,scripts/flat_timing.tcl,$(2)/$$mode.$$corner.log) \
 			|| echo "flat timing, $$mode at $$corner: session failed, see $(2)/$$mode.$$corner.log"; \
 	done; done
-	@python3 scripts/flat_timing.py judge --out $(2) --label "$(4)" --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	@python3 scripts/flat_timing.py judge --out $(2) --label "$(4)" --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--partitions $(FLAT_PARTITIONS) --constraints constraints
 endef
 
 flat-timing:
@@ -145,8 +146,9 @@ flat-timing-placed:
 	done
 	$(call flat_timing,$(OWN)/flat/placed,$(OWN)/flat/placed-timing,ideal,the placed layouts with estimated parasitics)
 
-# Hold buffers of each partition by the endpoints they serve, at the stage
-# named by HOLD_STAGE (clock, global_route, detail_route or final)
+# Hold buffers of each level by the endpoints they serve, at the stage
+# named by HOLD_STAGE (clock, global_route, detail_route or final). At the
+# top the partitions' inputs count as macro inputs.
 HOLD_STAGE ?= final
 HOLD_LEFS = $(addprefix --lef ,$(call cell_lefs,LVT RVT) $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef)
 
@@ -154,6 +156,7 @@ hold-buffers:
 	@for level in $(PARTITIONS); do \
 		python3 scripts/hold_buffers.py $(BUILD)/$$level/$(HOLD_STAGE).def $(HOLD_LEFS) || exit $$?; \
 	done
+	@python3 scripts/hold_buffers.py $(BUILD)/rsp_top/$(HOLD_STAGE).def $(HOLD_LEFS) $(addprefix --lef ,$(PARTITION_LEFS))
 
 # The testbench's runs with its internal probes (RSP_TB_PROBES), which look
 # inside the RTL and so stay out of the sign-off runs on netlists
@@ -238,7 +241,26 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 		SDC=tests/cases/flat_too_fast.sdc TYPICAL_ONLY="" \
 		$(call run_timing_session,scripts/flat_timing.tcl,$(TEST_OWN)/flat/session.log)
 	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat --label "the bad case" \
-		--modes func --corners SS)
+		--modes func --corners SS --partitions u_part=flat_part --constraints tests/cases)
+	@echo "flat timing, a partition input that the top drives 99 ps after the clock, against a -min of 150 ps"
+	@mkdir -p $(TEST_OWN)/flat_budget && STEP=time OUT=$(TEST_OWN)/flat_budget MODE=func CORNER=SS CLOCKS=propagated \
+		TOP=flat_top LIBS="$(call check_libs,SS)" NETLISTS="tests/cases/flat_part.v tests/cases/flat_top.v" \
+		TOP_SPEF=tests/cases/flat_top.spef INSTANCE_SPEFS="u_part tests/cases/flat_part.spef" \
+		SDC=tests/cases/flat_budget.sdc TYPICAL_ONLY="" \
+		$(call run_timing_session,scripts/flat_timing.tcl,$(TEST_OWN)/flat_budget/session.log)
+	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the early input" \
+		--modes func --corners SS --partitions u_part=flat_part_early --constraints tests/cases > $(TEST_OWN)/flat_early.txt)
+	@grep -Eq "^FAIL func +SS input u_part/d: " $(TEST_OWN)/flat_early.txt || { echo "flat timing: no failed input u_part/d"; exit 1; }
+	@echo "flat timing, a partition output that a top flop needs held 14 ps after the clock, against a -min of 0 ps"
+	@$(call expect_status,1,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the short hold" \
+		--modes func --corners SS --partitions u_part=flat_part_held --constraints tests/cases > $(TEST_OWN)/flat_held.txt)
+	@grep -Eq "^FAIL func +SS output u_part/q: " $(TEST_OWN)/flat_held.txt || { echo "flat timing: no failed output u_part/q"; exit 1; }
+	@echo "flat timing, the same case within its hold budgets"
+	@$(call expect_status,0,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "the kept budgets" \
+		--modes func --corners SS --partitions u_part=flat_part --constraints tests/cases > $(TEST_OWN)/flat_kept.txt)
+	@echo "flat timing, a partition without hold budgets"
+	@$(call expect_status,2,python3 scripts/flat_timing.py judge --out $(TEST_OWN)/flat_budget --label "no budgets" \
+		--modes func --corners SS --partitions u_part=no_such_partition --constraints tests/cases > $(TEST_OWN)/flat_none.txt)
 	@echo "flat timing, no layouts"
 	@$(call expect_status,2,python3 scripts/flat_timing.py inputs --source $(TEST_OWN)/no_layouts --levels $(LEVELS) \
 		--corners $(FLAT_CORNERS))
@@ -358,4 +380,16 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,$(call run_four_state,$(TEST_OWN)/gate_queue/files.f,rsp_tb,$(TEST_OWN)/gate_queue/run.log,1,$(call sim_define,RSP_TB_PROBES) +test=ready_toggle))
 	@grep -q "u_bank2.u_queue.g_entry\[[0-9]*\].u_gate (.*): gate opens without its condition" $(TEST_OWN)/gate_queue/run.log || \
 		{ echo "gate checks: no failed queue entry in bank 2"; exit 1; }
+	@echo "timing correlation, a sign-off slack that does not parse"
+	@$(call expect_status,2,python3 scripts/timing_correlation.py ends --signoff tests/cases/correlation_signoff \
+		--modes func --corners SS --out $(TEST_OWN)/correlation > $(TEST_OWN)/correlation_unparsed.txt)
+	@grep -q "sta.tsv:3: line not understood" $(TEST_OWN)/correlation_unparsed.txt || { echo "timing_correlation: no unparsed line"; exit 1; }
+	@echo "timing correlation, no sign-off report of the shift mode"
+	@$(call expect_status,2,python3 scripts/timing_correlation.py ends --signoff tests/cases/correlation_signoff \
+		--modes shift --corners SS --out $(TEST_OWN)/correlation)
+	@echo "timing correlation, no sign-off parasitics for the flow's session"
+	@$(call expect_status,2,$(call level_env,rsp_bank) STEP=time DATABASE=$(BUILD)/rsp_bank/floorplan.odb MODE=func CORNER=SS \
+		WIRES=tests/cases/correlation_signoff/parasitics/SS.spef REFERENCE_WIRES=1 CRPR=1 SRAM_DERATE=sdc \
+		ENDS=tests/cases/correlation_signoff/timing/func/SS/sta.tsv OUT=$(TEST_OWN)/correlation/func.SS.tsv \
+		$(call run_timing_session,scripts/timing_correlation.tcl,$(TEST_OWN)/correlation_session.log))
 	@echo "test-own-checks: every check failed on its bad input, as it must"

@@ -756,10 +756,9 @@ proc eco_write_map {file} {
 }
 
 # Setup of every register whose D pin the change moved, as the stage listed
-# them, with the spare flops by their RTL names, on the extracted wires. It
-# reads the stage's files, so a later session can report too.
-proc eco_report_endpoints {spef file} {
-    read_spef $spef
+# them, with the spare flops by their RTL names. It reads the stage's files,
+# so a later session can report too.
+proc eco_report_endpoints {file} {
     set names [dict create]
     set channel [open $::results/spare_map.txt]
     foreach line [split [read $channel] \n] {
