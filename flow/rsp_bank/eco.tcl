@@ -63,21 +63,18 @@ set above_high_n [eco_gate AOI21x1_ASAP7_75t_L [list A1 [lindex $covered_2 3] A2
     B [lindex $above_2 3]]]
 set covered_high_n [eco_gate NAND2x1_ASAP7_75t_L [list A [lindex $covered_2 3] B [lindex $covered_2 2]]]
 
-# The last gate is repeated for each pair of lanes and for the context
-# lane, which keeps each copy's wire short.
-set last [list A1 $covered_high_n A2 $above_low_n B $above_high_n]
-set out_of_range_at_r [eco_gate OA21x2_ASAP7_75t_L $last]
+# One last gate serves the four lanes and the context lane. Copies of it
+# took the spares nearest the compare from its other levels, which cost more
+# than their shorter wires gave.
+set post [eco_gate $eco_inverter [list A [value_n {u_issue.r_data[0]$_DFF_P_}]]]
+set in_range [eco_gate OAI21x1_ASAP7_75t_L [list A1 $covered_high_n A2 $above_low_n B $above_high_n]]
 
 # write qualifier: the bitmap lanes write a post, or a qualified op in range
-set post [eco_gate $eco_inverter [list A [value_n {u_issue.r_data[0]$_DFF_P_}]]]
-foreach pair {{0 1} {2 3}} {
-    set in_range_of_pair [eco_gate OAI21x1_ASAP7_75t_L $last]
-    foreach lane $pair {
-        set flop [eco_inst "u_lane$lane.m_write\$_DFF_P_"]
-        eco_replace_d $flop [eco_gate OA21x2_ASAP7_75t_L [list A1 $in_range_of_pair A2 $post B [eco_net $flop D]]]
-    }
+for {set lane 0} {$lane < 4} {incr lane} {
+    set flop [eco_inst "u_lane$lane.m_write\$_DFF_P_"]
+    eco_replace_d $flop [eco_gate OA21x2_ASAP7_75t_L [list A1 $in_range A2 $post B [eco_net $flop D]]]
 }
-set in_range [eco_gate OAI21x1_ASAP7_75t_L $last]
+set out_of_range_at_r [eco_gate $eco_inverter [list A $in_range]]
 set open [next_state {u_ctx.m_qualified$_DFF_P_}]
 set qualified [eco_inst {u_ctx.m_qualified$_DFF_P_}]
 eco_replace_d $qualified [eco_gate AND2x2_ASAP7_75t_L [list A $open B $in_range]]
