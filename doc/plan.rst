@@ -1806,13 +1806,15 @@ spare gates of alternating polarity, four levels deep from an expected bit:
   needs no covered term.
 * pairs of bits: above is OAI21 and covered NOR2, both true.
 * halves: above is AOI21 and covered NAND2, inverted again.
-* the whole: in range is an OAI21 of the halves, and out of range the OA21
-  of the same inputs.
+* the whole: in range is an OAI21 of the halves.
 
-The last OAI21 is repeated for each pair of lanes and for the context lane,
-which keeps each copy's wire short. Each lane's write enable takes one OA21
-(old and (in range or post)), the qualifier and the new register's D pin one
-AND2 each with open.
+One OAI21 gives in range to the four lanes' write enables, each an OA21
+(old and (in range or post)), and to the qualifier's AND2 with open. An
+inverter on it gives out of range to the new register's AND2 with open.
+Copies of the last gate, one for each pair of lanes and one for the
+context lane, and an OA21 of its own for out of range shortened their own
+wires but took the spares nearest the compare from its other levels. With
+them the ECO's worst endpoint read 15 ps less.
 
 The window's select is an AND2 on the stale register's output, between the
 register and the buffers that take it to the 64 window bits, so it adds one
@@ -1847,7 +1849,7 @@ out.
 The stage fails if a cell would be added, moved, removed or resized, and if
 less than half of any spare kind of the bank stays free after the change,
 so that a second late change stays possible. The table gives the count of
-run bank-eco-10 (the run record Second revision of the bank: the ECO). Tie
+run bank-eco-13 (the run record Second revision of the bank: the ECO). Tie
 cells are not counted as a kind, since they are shared by their group.
 
 ===================== ====== ==== ====
@@ -1855,10 +1857,10 @@ Kind                  Spares Used Free
 ===================== ====== ==== ====
 NAND2x1               36     8    28
 NOR2x1                36     11   25
-INVx2                 36     4    32
+INVx2                 36     5    31
 AOI21x1               18     3    15
-OAI21x1               18     7    11
-OA21x2                18     7    11
+OAI21x1               18     5    13
+OA21x2                18     6    12
 AND2x2                18     4    14
 AO21x1                18     2    16
 OR2x2                 18     1    17
@@ -1875,16 +1877,17 @@ setting ``low_threshold_cones`` of the bank names the four lanes'
 ``m_context``, and detailed placement swaps every gate of their next-state
 cones to the low-threshold cell of the same footprint and marks it
 don't-touch, so that the repairs behind the tree keep it. In the base of
-run bank-eco-10, 371 of the 428 cone cells were swapped (the others were of
+run bank-eco-13, 371 of the 428 cone cells were swapped (the others were of
 the low threshold already), which adds 0.36 uW of leakage at the typical
 corner (``make eco-base-leakage``, the kit's Liberty, mean over input
 states). The ECO stage judges its setup with the flow's timer on the
 extracted wires of the ECO (``eco.endpoints.txt``, every register whose D
-pin changed). There the worst ECO endpoint reads +7.4 ps at the slow
-corner, on a lane's write enable, against -15.6 ps for the same change on
-the base without the cones (bank-eco-8). Sign-off reads the ECO's endpoints
-more kindly than the flow's timer, and its worst setup slack of the second
-revision stays on a base path (bank-eco-10).
+pin changed). There the worst ECO endpoint reads +22.7 ps at the slow
+corner, on a lane's write enable through the base's qualifier, against
++7.2 ps for the same change on the base without the cones (bank-eco-14).
+Sign-off reads the ECO's endpoints more kindly than the flow's timer, and
+its worst setup slack of the second revision stays on a base path
+(bank-eco-13).
 
 The patched RTL is synthesized as the reference for the register names and
 for sign-off's netlist comparison, and the ECO's netlist is also proved

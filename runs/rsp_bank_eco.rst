@@ -13,26 +13,27 @@ threshold. Those trials follow the runs on the spare cells.
 Metal-only ECO on the spare cells
 ---------------------------------
 
-The runs below were made in one build folder of commit 1c60d45
-(``/var/cache/scallop/h18a/build``): the base bank with the spare cells of
-commit 6dfd4e6 and the low-threshold cones, then the ECO.
-The ECO's routing step is still the incremental global and detailed route
-of release 1.3, so the masks that change were not judged here. Setup of
-the ECO's endpoints is read from the stage's own report
+These runs were made in one build folder (``/var/cache/scallop/h18a/build``)
+on the base bank with the spare cells of commit 6dfd4e6 and the
+low-threshold cones. bank-eco-8 to bank-eco-10 ran at commit 1c60d45, and
+bank-eco-11 to bank-eco-14 at commit 8dd14c9, after a merge of main that
+changed the flow's reports but left the base layout as it was (sign-off's
+slack of the base read the same before and after). bank-eco-11 and
+bank-eco-12 were trial edits of the ECO script that were not kept. The
+ECO's routing step is still the incremental global and detailed route of
+release 1.3, so the masks that change were not judged here. Setup of the
+ECO's endpoints is read from the stage's own report
 (``reports/eco.endpoints.txt``), the flow's timer at the slow corner on the
 extracted wires, for every register whose D pin the ECO moved.
 
-The first run on the spare cells took, for each gate, the free spare of its
-kind nearest to the mean of its nets' centres. Its worst endpoint was a
-lane's write enable, whose path from the forwarded expected count passes
-the four levels of the compare and the lane's OA21. The spare NAND2 and
-NOR2 gates nearest the context lane are too few for the compare's bit
-terms, so the tree spills into groups 15 um away, where a NOR2x1 drives
-9 fF at a 116 ps slew. Settling the spares by the sum of distances to
-their nets, with trades between used spares of one kind, gained 2.7 ps.
-The same scripts on the spare base of commit 6dfd4e6, which has no
-low-threshold cones, missed by 15.6 ps. The path of the last run
-(bank-eco-10), in ns, with the gates as the report gives them, reads::
+The first runs repeated the compare's last gate for each pair of lanes and
+for the context lane and took out of range from an OA21 of its own, as the
+new-cell ECO had done. Their worst endpoint was a lane's write enable,
+whose path from the forwarded expected count passes the four levels of the
+compare and the lane's OA21. A group holds one OAI21 and one OA21, so those
+copies took the spares nearest the context lane from the compare's other
+levels, and the tree spilled into groups 15 um away, where a NOR2x1 drove
+9 fF at a 116 ps slew (bank-eco-10)::
 
      0.6486 ^ _08597_/Y (AO21x1_ASAP7_75t_L)          expected count bit, forwarded
      0.6933 v spare_g08_nor2_2/Y (NOR2x1_ASAP7_75t_L)  bit term
@@ -42,21 +43,41 @@ low-threshold cones, missed by 15.6 ps. The path of the last run
      0.9285 ^ spare_g17_oa21_1/Y (OA21x2_ASAP7_75t_L)  lane 2 write enable
      7.4 slack (MET)
 
-============ =========================================== ============ ==============================
-Run          Base and spare choice                       Worst ECO    Endpoint
-                                                         endpoint
-============ =========================================== ============ ==============================
-bank-eco-8   base without the cones, settled spares      -15.6        ``u_lane1.m_write``
-bank-eco-9   base with the cones, nearest spares         +4.7         ``u_lane0.m_write``
-bank-eco-10  base with the cones, settled spares         +7.4         ``u_lane2.m_write``
-============ =========================================== ============ ==============================
+Settling the spares by the sum of distances to their nets, with trades
+between used spares of one kind, had gained 2.7 ps over the nearest free
+spares. Fewer gates near the compare gained more: an inverter for out of
+range, then one copy for two pairs of lanes, then a single last gate. In
+bank-eco-13 the compare is no longer on the worst path, which runs through
+the base's own qualifier to the lane's OA21::
 
-Sign-off's slack check on bank-eco-10 (``signoff run
-signoff/rsp_bank_eco.toml --only slack``) read the same endpoint at
-+27.8 ps, and the revision's worst setup slack on a base path, the ACK
-FIFO's entry gate from ``ack_ready``::
+     0.8797 ^ _12510_/Y (AND2x2_ASAP7_75t_L)           the base's write enable
+     0.9148 ^ spare_g12_oa21_1/Y (OA21x2_ASAP7_75t_L)  lane 3 write enable
+     22.7 slack (MET)
 
-    figures: period_ns=0.8333 setup_slack_ns=0.023717 hold_slack_ns=0.006001
+============ ================================================= ============ ==========================
+Run          Base, last gate and spare choice                  Worst ECO    Endpoint
+                                                               endpoint
+============ ================================================= ============ ==========================
+bank-eco-8   no cones, three copies, settled                   -15.6        ``u_lane1.m_write``
+bank-eco-9   cones, three copies, nearest free spares          +4.7         ``u_lane0.m_write``
+bank-eco-10  cones, three copies, settled                      +7.4         ``u_lane2.m_write``
+bank-eco-11  cones, three copies, out of range by an inverter  +12.9        ``u_lane2.m_write``
+bank-eco-12  cones, two copies                                 +18.1        ``u_lane1.m_write``
+bank-eco-13  cones, one last gate                              +22.7        ``u_lane3.m_write``
+bank-eco-14  no cones, one last gate                           +7.2         ``u_lane3.m_write``
+============ ================================================= ============ ==========================
+
+The runs without cones took the spare base of commit 6dfd4e6 as it is. The
+settling is greedy, and the order in which the script asks for the gates
+moves the result by a few ps: with the last gate and the out-of-range
+inverter asked for before the lanes' OA21, bank-eco-13 read +17.7 ps.
+
+Sign-off's slack check on bank-eco-13 (``signoff run
+signoff/rsp_bank_eco.toml --only slack``) read the worst ECO endpoint, the
+same write enable, at +36.6 ps, and the revision's worst setup slack on a
+base path, the ACK FIFO's entry gate from ``ack_ready``::
+
+    figures: period_ns=0.8333 setup_slack_ns=0.023073 hold_slack_ns=0.006026
 
 The base bank of the same build read +22.7 ps and +6.0 ps in the same
 check. The cones hold 428 cells, of which 371 were swapped and 57 were of
@@ -65,8 +86,8 @@ corner (``make eco-base-leakage``)::
 
     371 cells swapped: leakage 41.21 nW before, 396.87 nW after, +355.66 nW
 
-In bank-eco-10 the stage used 49 spares and tied off 5 base cells, the two
-gates and three ties that held the ACK FIFO's out-of-range flag at zero. 101
+In bank-eco-13 the stage used 47 spares and tied off 5 base cells, the two
+gates and three ties that held the ACK FIFO's out-of-range flag at zero. 98
 nets changed. ``make eco-changes`` read, against the base bank's layout::
 
     added 0, removed 0, resized 0, moved 0 (placed logic, without fill, taps and end caps)
@@ -77,10 +98,10 @@ Spare kind                Spares Used Free
 ========================= ====== ==== ====
 NAND2x1_ASAP7_75t_L       36     8    28
 NOR2x1_ASAP7_75t_L        36     11   25
-INVx2_ASAP7_75t_L         36     4    32
+INVx2_ASAP7_75t_L         36     5    31
 AOI21x1_ASAP7_75t_L       18     3    15
-OAI21x1_ASAP7_75t_L       18     7    11
-OA21x2_ASAP7_75t_L        18     7    11
+OAI21x1_ASAP7_75t_L       18     5    13
+OA21x2_ASAP7_75t_L        18     6    12
 AND2x2_ASAP7_75t_L        18     4    14
 AO21x1_ASAP7_75t_L        18     2    16
 OR2x2_ASAP7_75t_L         18     1    17
@@ -92,28 +113,29 @@ SDFHx1_ASAP7_75t_R        8      1    7
 
 The new register is ``spare_ff04``, on a leaf of the context lane's M gate
 beside the leaf of ``m_qualified``, and the map reads
-``spare_ff04 u_ctx.m_out_of_range$_DFF_P_``. ``make eco-equiv`` proved the
-netlist equal to the patched RTL. The first attempt on a trial base failed
-it: the repairs had swapped the like pins of the ECN bit's output
-multiplexer, so the slice took the ring's head for the push select. The
-pins are now told apart by their nets. With the free spare flops in the
-netlist the checker then gave no answer, and it proved the netlist equal
-once they were held out (``tools/hold_out_spares.py``). Sign-off's own
-equivalence check failed with the patched netlist's synthesis as its
-reference, which holds the spare flops as free ones and pairs them by
-name::
+``spare_ff04 u_ctx.m_out_of_range$_DFF_P_``. The four chains still shift
+623 flops each (``scripts/scan_shift.py trace`` on the ECO's netlist).
+``make eco-equiv`` proved the netlist equal to the patched RTL. The first
+attempt on a trial base failed it: the repairs had swapped the like pins of
+the ECN bit's output multiplexer, so the slice took the ring's head for the
+push select. The pins are now told apart by their nets. With the free spare
+flops in the netlist the checker then gave no answer, and it proved the
+netlist equal once they were held out (``tools/hold_out_spares.py``).
+Sign-off's own equivalence check failed with the patched netlist's
+synthesis as its reference, which holds the spare flops as free ones and
+pairs them by name (bank-eco-10)::
 
     fail registers: 1 of 2503 registers' next states differ from the synthesised netlist: spare_ff04
 
 It passed (6 of 6 items) once its reference named ``m_out_of_range`` as the
 spare flop and left that flop's free copy out (``synth_spares.v``). The
 frozen check passed (7 of 7 items) with ``base_layers``, ``placement`` and
-``clock_tree`` kept and no exception. The stage's router reported no DRC
-marker. The other checks of the second revision, the held metal layers
-among them, were not run on this build.
+``clock_tree`` kept and no exception. Both passed again on bank-eco-13. The
+stage's router reported no DRC marker. The other checks of the second
+revision, the held metal layers among them, were not run on this build.
 
 The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
-the spares that bank-eco-10 used alone: the compare and the qualifiers in
+the spares that the ECO used alone: the compare and the qualifiers in
 the groups below the context SRAM and its neighbours, the errored bit's
 terms further south, and the out-of-range flag's FIFO slice near the
 output FIFO at the south edge.

@@ -225,6 +225,7 @@ top-budget-2         rsp_top  GDS, budgets from global routing     +47.5  0     
 top-budget-3         rsp_top  GDS, the same with delay cells       +46.2  0        +3.7   n.r.     n.r.  -     rsp_top_route
 top-budget-4         rsp_top  GDS, budgets on routed wires         +50.6  0        +2.5   5        0     -     rsp_top_route
 bank-eco-10          rsp_bank ECO on spare cells, sign-off slack   +23.7  0        +6.0   -        0     -     rsp_bank_eco
+bank-eco-13          rsp_bank ECO on spares, one last gate         +23.1  0        +6.0   -        0     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
