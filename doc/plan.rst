@@ -1787,11 +1787,11 @@ A register's value is read where its buffer tree ends, so that a new load
 does not slow the register's own paths. When all gates are wired, the
 spares are settled: a gate moves to a free spare of its kind, or trades
 places with a used one, where that shortens the sum of distances from the
-spare to its nets' centres. Base gates that
-the change no longer needs are not removed. The two gates and three ties
-that held the ACK FIFO's out-of-range flag at zero get their inputs on the
-tie-low net of the nearest spare group and their outputs left open, and so
-become spares themselves.
+spare to its nets' centres. Base gates that the change no longer needs are
+not removed. The two gates and three ties that held the ACK FIFO's
+out-of-range flag at zero get their inputs on the tie-low net of the
+nearest spare group and their outputs left open, and so become spares
+themselves.
 
 The compare reads the PSN from the op register's outputs and the expected
 count from the D pins of the context register, which take the forwarded
@@ -1811,10 +1811,10 @@ spare gates of alternating polarity, four levels deep from an expected bit:
 One OAI21 gives in range to the four lanes' write enables, each an OA21
 (old and (in range or post)), and to the qualifier's AND2 with open. An
 inverter on it gives out of range to the new register's AND2 with open.
-Copies of the last gate, one for each pair of lanes and one for the
-context lane, and an OA21 of its own for out of range shortened their own
-wires but took the spares nearest the compare from its other levels. With
-them the ECO's worst endpoint read 15 ps less.
+Copies of the last gate for each pair of lanes and for the context lane,
+with an OA21 of its own for out of range, had shorter wires, but they took
+the spares nearest the compare from its other levels, and the ECO's worst
+endpoint read 15 ps less with them.
 
 The window's select is an AND2 on the stale register's output, between the
 register and the buffers that take it to the 64 window bits, so it adds one
