@@ -27,5 +27,7 @@ finish_checks detail_route
 save_stage detail_route
 
 extract_parasitics -ext_model_file $rules
+write_spef $::results/detail_route.spef
+read_corner_parasitics $::results/detail_route.spef
 time_behind_tree
 report_corners detail_route
