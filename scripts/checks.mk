@@ -348,4 +348,12 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,$(call run_four_state,$(TEST_OWN)/gate_queue/files.f,rsp_tb,$(TEST_OWN)/gate_queue/run.log,1,$(call sim_define,RSP_TB_PROBES) +test=ready_toggle))
 	@grep -q "u_bank2.u_queue.g_entry\[[0-9]*\].u_gate (.*): gate opens without its condition" $(TEST_OWN)/gate_queue/run.log || \
 		{ echo "gate checks: no failed queue entry in bank 2"; exit 1; }
+	@echo "ECO wiring, a net that the ECO did not change moved by a track"
+	@$(call expect_status,1,python3 scripts/eco_wiring.py tests/cases/eco_wiring_base.def tests/cases/eco_wiring_moved.def \
+		tests/cases/eco_wiring_nets.txt --tech-lef $(TECH_LEF) > $(TEST_OWN)/eco_wiring.txt)
+	@grep -q "^FAIL net a_y moved$$" $(TEST_OWN)/eco_wiring.txt || { echo "eco_wiring: no moved a_y"; exit 1; }
+	@grep -q "^masks changed: M1 V1 M2 V2 M3$$" $(TEST_OWN)/eco_wiring.txt || { echo "eco_wiring: wrong masks"; exit 1; }
+	@echo "ECO wiring, no ECO layout"
+	@$(call expect_status,2,python3 scripts/eco_wiring.py tests/cases/eco_wiring_base.def tests/cases/no_such_layout.def \
+		tests/cases/eco_wiring_nets.txt --tech-lef $(TECH_LEF) > $(TEST_OWN)/eco_wiring_none.txt)
 	@echo "test-own-checks: every check failed on its bad input, as it must"
