@@ -46,17 +46,59 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
 	@$(call synthesis_summary,$(ECO_BANK)/synth)
 	@cp $(ECO_BANK)/synth/rsp_bank.v $@
 
-# the ECO stage, on the routed and filled bank
+# The ECO on the routed and filled bank. The edit session changes the
+# connectivity and takes the changed nets' wires off. The router then sees
+# every other net as a special net, routes the changed nets alone, and
+# their new wires are spliced into the patched DEF, from which the final
+# database, netlist and parasitics are read.
 $(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages/eco.tcl flow/stages/eco_edits.tcl \
 		flow/rsp_bank/eco.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
 	$(call write_key,$(THREADS) $(VT_rsp_bank) $(LAYOUT_DONT_USE))
 
-$(ECO_BANK)/final.odb: $(ECO_BANK)/eco.key
-	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO of rsp_bank"
+$(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key
+	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO edits of rsp_bank"
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_START=$(BUILD)/rsp_bank/final.odb \
 		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
-	@grep '^ECO:\|^eco:' $(ECO_BANK)/logs/eco.log
-$(foreach f,final.def final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
+	@grep '^ECO:\|^eco' $(ECO_BANK)/logs/eco.log
+$(ECO_BANK)/eco_nets.txt: $(ECO_BANK)/eco_patched.def
+
+# Up to three passes: a pass that leaves violations releases the held nets
+# beside them for the next.
+ECO_RELEASE := $(ECO_BANK)/eco_release.txt
+ECO_DRC := $(ECO_BANK)/reports/eco_route.drc.rpt
+$(ECO_BANK)/eco_routed.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt scripts/eco_hold_nets.py \
+		scripts/eco_release.py scripts/def_nets.py flow/stages/eco_route.tcl flow/rsp_bank/eco_route.tcl \
+		flow/rsp_bank/global_route.tcl
+	@echo "ECO routing of rsp_bank"
+	@: > $(ECO_RELEASE); layers=$$(sed -n 's/^set eco_routing_layers //p' flow/rsp_bank/eco_route.tcl); \
+	for pass in 1 2 3; do \
+		python3 scripts/eco_hold_nets.py $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
+			-o $(ECO_BANK)/eco_held.def || exit 1; \
+		$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_HELD_DEF=$(ECO_BANK)/eco_held.def ECO_RELEASE=$(ECO_RELEASE) \
+			$(call run_stage,flow/stages/eco_route.tcl,$(ECO_BANK)/logs/eco_route.$$pass.log) || exit 1; \
+		grep '^eco_route' $(ECO_BANK)/logs/eco_route.$$pass.log; \
+		[ -s $(ECO_DRC) ] || break; \
+		[ $$pass -lt 3 ] || { echo "ECO routing: violations left after $$pass passes, see $(ECO_DRC)"; exit 1; }; \
+		python3 scripts/eco_release.py $< $(ECO_BANK)/eco_nets.txt $(ECO_DRC) $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
+			--layers $$layers || exit 1; \
+	done
+
+# The wiring check fails when a net that the ECO did not change differs
+# from the base in any byte, and lists the masks that the change needs.
+$(ECO_BANK)/final.def: $(ECO_BANK)/eco_routed.def scripts/eco_splice.py scripts/eco_wiring.py scripts/def_nets.py
+	@python3 scripts/eco_splice.py $(ECO_BANK)/eco_patched.def $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) -o $@.tmp
+	@python3 scripts/eco_wiring.py $(BUILD)/rsp_bank/final.def $@.tmp $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) \
+		--tech-lef $(TECH_LEF) \
+		> $(ECO_BANK)/reports/eco_masks.txt || { cat $(ECO_BANK)/reports/eco_masks.txt; exit 1; }
+	@tail -2 $(ECO_BANK)/reports/eco_masks.txt
+	@mv $@.tmp $@
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/final.def flow/stages/eco_final.tcl
+	@echo "final database of the patched rsp_bank"
+	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_FINAL_DEF=$< \
+		$(call run_stage,flow/stages/eco_final.tcl,$(ECO_BANK)/logs/eco_final.log)
+	@grep '^eco' $(ECO_BANK)/logs/eco_final.log
+$(foreach f,final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
 
 # Cells added, removed, resized and moved against the base bank, and the
 # resized ones by the cone of each register whose write enable changed

@@ -10,9 +10,7 @@ load_settings
 read_db $::env(ECO_START)
 read_constraints_behind_tree $::env(SDC)
 source $::env(FLOW_DIR)/$::level/clock.tcl
-source $::env(FLOW_DIR)/$::level/global_route.tcl
 unset_case_analysis [get_ports $scan_enable]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Fillers are taken out and put back where no new cell lands, under their
@@ -27,9 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fillers] fillers taken out"
 
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_global_routing_layer_adjustment $signal_layers $routing_reserve
-global_route -start_incremental
+set nets_before {}
+foreach net [$block getNets] {
+    lappend nets_before [$net getName]
+}
 
 # the change
 source $::env(FLOW_DIR)/$::level/eco.tcl
@@ -44,16 +43,13 @@ if {$added + $removed > $eco_cell_limit} {
     flow_failure "ECO: $added cells added and $removed removed, over the limit of $eco_cell_limit"
 }
 
-# Wires of every changed net are routed again.
+# The changed nets lose their wires here and are routed in a session of
+# their own, which holds every other net as it is.
 foreach net $::eco_touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
 
 # fill
 set filler_masters {}
@@ -84,13 +80,23 @@ puts "ECO: $overlapping fillers gave way to new cells"
 filler_placement -prefix ECO_FILLER_ $filler_masters
 connect_supplies
 
-check_antennas -report_file $::reports/eco.antennas.txt
 check_placement -verbose
 check_supplies 1
-finish_checks eco
-save_stage final
-write_verilog -remove_cells [concat $netlist_removed_cells $filler_masters] $::results/final.v
+finish_checks eco_edits
+write_def $::results/eco_patched.def
 
-extract_parasitics -ext_model_file $rules
-write_spef $::results/final.spef
-report_corners eco
+# changed and removed nets
+set nets_after [dict create]
+foreach net [$block getNets] {
+    dict set nets_after [$net getName] 1
+}
+set channel [open $::results/eco_nets.txt w]
+foreach net $::eco_touched_nets {
+    puts $channel "route [$net getName]"
+}
+foreach name $nets_before {
+    if {![dict exists $nets_after $name]} {
+        puts $channel "removed $name"
+    }
+}
+close $channel
