@@ -215,3 +215,123 @@ def shapes(net, header, statements, widths, rules):
         else:
             raise Unparsed("net %s: a statement that is not read: %s" % (net, " ".join(statement)))
     return found
+
+
+def _rect(values):
+    return tuple(round(float(value) * 1000) for value in values)
+
+
+def lef_macros(paths):
+    """Size and pin rectangles of every macro, in DEF units"""
+    macros = {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    macros[macro] = {"size": (0, 0), "pins": {}}
+                elif macro and words[0] == "SIZE":
+                    macros[macro]["size"] = _rect([words[1], words[3]])
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    macros[macro]["pins"][pin] = []
+                elif macro and words[0] == "OBS":
+                    pin = None
+                elif macro and words[0] == "LAYER":
+                    layer = words[1]
+                elif macro and pin and words[0] == "RECT":
+                    macros[macro]["pins"][pin].append((layer,) + _rect(words[1:5]))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return macros
+
+
+def lef_via_rects(path):
+    vias = {}
+    via = layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "VIA":
+                via = words[1]
+                vias[via] = []
+            elif via and words[0] == "LAYER":
+                layer = words[1]
+            elif via and words[0] == "RECT":
+                vias[via].append((layer,) + _rect(words[1:5]))
+            elif via and words[0] == "END" and words[1] == via:
+                via = None
+    return vias
+
+
+def def_via_rects(lines):
+    vias = {}
+    if section(lines, "VIAS") is None:
+        return vias
+    for name, text in entries(lines, "VIAS"):
+        found = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", " ".join(text))
+        if found:
+            vias[name] = [(layer, int(a), int(b), int(c), int(d)) for layer, a, b, c, d in found]
+    return vias
+
+
+def components(lines):
+    placed = {}
+    for name, text in entries(lines, "COMPONENTS"):
+        match = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(text))
+        if match:
+            placed[name] = (text[0].split()[2], int(match.group(1)), int(match.group(2)), match.group(3))
+    return placed
+
+
+def placed_rect(size, orient, x, y, rect):
+    width, height = size
+    x0, y0, x1, y1 = rect
+    if orient == "N":
+        box = (x0, y0, x1, y1)
+    elif orient == "S":
+        box = (width - x1, height - y1, width - x0, height - y0)
+    elif orient == "FS":
+        box = (x0, height - y1, x1, height - y0)
+    elif orient == "FN":
+        box = (width - x1, y0, width - x0, y1)
+    else:
+        raise Unparsed("orientation %s is not read" % orient)
+    return (x + box[0], y + box[1], x + box[2], y + box[3])
+
+
+def port_rects(lines):
+    """Rectangles of every port, by pin name"""
+    ports = {}
+    for name, text in entries(lines, "PINS"):
+        joined = " ".join(text)
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", joined)
+        match = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", joined)
+        if not match:
+            continue
+        x, y, orient = int(match.group(1)), int(match.group(2)), match.group(3)
+        if orient != "N":
+            raise Unparsed("port %s is turned %s" % (name, orient))
+        ports[name] = [(layer, x + int(a), y + int(b), x + int(c), y + int(d)) for layer, a, b, c, d in shapes]
+    return ports
+
+
+def statement_rects(shape, vias):
+    """Rectangles that a wiring shape draws, by layer"""
+    if shape[0] == "rect":
+        return [shape[1:]]
+    _, _, via, x, y = shape
+    if via not in vias:
+        raise Unparsed("via %s has no rectangles" % via)
+    return [(layer, x + x0, y + y0, x + x1, y + y1) for layer, x0, y0, x1, y1 in vias[via]]
+
+
+def touch(first, second):
+    return (first[0] == second[0] and first[1] <= second[3] and second[1] <= first[3] and
+            first[2] <= second[4] and second[2] <= first[4])

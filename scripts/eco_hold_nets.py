@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Turns every net of a patched DEF but the changed ones into a special net"""
 import argparse
+import json
 import sys
 
 import def_nets
@@ -35,6 +36,134 @@ def special_statement(shape):
     raise def_nets.Unparsed("a rectangle of odd width and height on %s at ( %d %d )" % (layer, x0, y0))
 
 
+class Layout:
+    """Pins and vias of a DEF, to find what a net's wires touch"""
+
+    def __init__(self, lines, lefs, tech_lef, base_lines):
+        self.macros = def_nets.lef_macros(lefs)
+        # cells that the ECO removed keep their base places for the pins
+        # that their nets lost
+        self.placed = dict(def_nets.components(base_lines), **def_nets.components(lines))
+        self.ports = def_nets.port_rects(lines)
+        self.vias = dict(def_nets.lef_via_rects(tech_lef), **def_nets.def_via_rects(lines))
+
+    def pin_rects(self, connection):
+        component, pin = connection.split()
+        if component == "PIN":
+            return self.ports[pin]
+        master, x, y, orient = self.placed[component]
+        macro = self.macros[master]
+        return [(layer,) + def_nets.placed_rect(macro["size"], orient, x, y, rect)
+                for layer, *rect in macro["pins"][pin]]
+
+
+# A changed net whose base wires reach above the ECO's layers keeps them
+# where they still serve it, so that the upper masks stay. The branch to
+# each pin that the net lost is taken off, from the pin back to the first
+# wire that serves another pin or reaches the upper layers. A net that then
+# falls apart, or whose wire to a lost pin also touches a kept one, is
+# routed again whole, as is every changed net that lies on the ECO's
+# layers alone.
+def keep_wiring(name, base_text, patched_text, layout, widths, rules, allowed):
+    header, statements = def_nets.split_entry(base_text)
+    before = set(def_nets.connections(header))
+    after = set(def_nets.connections(def_nets.split_entry(patched_text)[0]))
+    kept_pins = sorted(before & after)
+    lost = sorted(before - after)
+    if not statements or not kept_pins:
+        return None
+    shapes = def_nets.shapes(name, header, statements, widths, rules)
+    rects = [def_nets.statement_rects(shape, layout.vias) for shape in shapes]
+    if all(rect[0] in allowed for boxes in rects for rect in boxes):
+        return None
+    count = len(shapes)
+    neighbours = [set() for _ in range(count)]
+    for i in range(count):
+        for j in range(i + 1, count):
+            if any(def_nets.touch(a, b) for a in rects[i] for b in rects[j]):
+                neighbours[i].add(j)
+                neighbours[j].add(i)
+
+    def touching(pins):
+        found = {}
+        for pin in pins:
+            boxes = layout.pin_rects(pin)
+            found[pin] = {i for i in range(count) if any(def_nets.touch(a, b) for a in rects[i] for b in boxes)}
+        return found
+
+    on_kept = touching(kept_pins)
+    on_lost = touching(lost)
+    serving = set().union(*on_kept.values())
+    removed = set().union(*on_lost.values()) if lost else set()
+    if removed & serving:
+        return None
+
+    # Wires above the ECO's layers stay, and so do the shapes that they
+    # touch, so that a branch to a lost pin keeps its upper part as a stub.
+    upper = {i for i in range(count) if any(rect[0] not in allowed for rect in rects[i])}
+    protected = upper | {j for i in upper for j in neighbours[i]}
+    if removed & protected:
+        return None
+    patches = {i for i, statement in enumerate(statements) if "RECT" in statement}
+    pin_layers = {i: {box[0] for pin in kept_pins if i in on_kept[pin] for box in layout.pin_rects(pin)}
+                  for i in serving}
+
+    def dangling(i):
+        supports = [j for j in neighbours[i] - removed if j not in patches]
+        if shapes[i][0] == "via":
+            sides = {rect[0] for rect in rects[i] if rect[0].startswith("M")}
+            for side in sides:
+                held = side in pin_layers.get(i, ())
+                held = held or any(any(a[0] == side and def_nets.touch(a, b) for a in rects[i] for b in rects[j])
+                                   for j in supports)
+                if not held:
+                    return True
+            return False
+        return len(supports) + (1 if i in serving else 0) <= 1
+
+    pending = set()
+    for i in removed:
+        pending |= neighbours[i]
+    while pending:
+        i = pending.pop()
+        if i in removed or i in patches or i in protected:
+            continue
+        if dangling(i):
+            removed.add(i)
+            pending |= neighbours[i]
+    for i in patches:
+        if not any(j not in patches for j in neighbours[i] - removed):
+            removed.add(i)
+
+    # what the kept pins still reach
+    start = next(iter(on_kept[kept_pins[0]]), None)
+    if start is None or start in removed:
+        return None
+    reached = {start}
+    stack = [start]
+    while stack:
+        for j in neighbours[stack.pop()] - removed - reached:
+            reached.add(j)
+            stack.append(j)
+    if any(not (on_kept[pin] & reached) for pin in kept_pins):
+        return None
+    kept = sorted(reached)
+    return {"statements": [statements[i] for i in kept], "shapes": [shapes[i] for i in kept],
+            "pins": kept_pins, "gained": sorted(after - before), "header": header}
+
+
+tap_length = 300
+
+
+def tap_entry(name, shape):
+    """A port on one of a kept net's wires, for the router to reach"""
+    _, layer, x0, y0, x1, y1 = shape
+    return ["    - %s__eco_tap + NET %s + DIRECTION INPUT + USE SIGNAL" % (name, name),
+            "      + PORT",
+            "        + LAYER %s ( 0 0 ) ( %d %d )" % (layer, x1 - x0, y1 - y0),
+            "        + FIXED ( %d %d ) N ;" % (x0, y0)]
+
+
 def special_entry(name, header, shapes):
     header = list(header)
     for i, token in enumerate(header[:-1]):
@@ -54,6 +183,10 @@ def main():
     parser.add_argument("nets")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--release", help="held nets that are routed again, with their wires taken off")
+    parser.add_argument("--base", help="base DEF, whose wires of the changed nets are kept where they still serve")
+    parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the pins")
+    parser.add_argument("--layers", help="routing layers of the ECO, as M2-M4: where a tap may lie")
+    parser.add_argument("--kept", help="JSON of the kept wiring, for the splice")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -75,13 +208,60 @@ def main():
         print("eco_hold_nets: changed nets not in the DEF: %s" % " ".join(missing[:10]))
         return 2
 
+    kept = {}
+    try:
+        if args.base:
+            bottom, top = args.layers.split("-")
+            order = [layer for layer in widths if layer.startswith("M")]
+            allowed = set(order[:order.index(top) + 1]) | {"V%d" % i for i in range(1, order.index(top) + 1)}
+            base_lines = def_nets.read_lines(args.base)
+            base = dict(def_nets.entries(base_lines, "NETS"))
+            layout = Layout(lines, args.lef, args.tech_lef, base_lines)
+            patched = dict(nets)
+            for name in routed:
+                if name in base:
+                    result = keep_wiring(name, base[name], patched[name], layout, widths, rules, allowed)
+                    if result:
+                        kept[name] = result
+    except (OSError, KeyError, def_nets.Unparsed) as error:
+        print("eco_hold_nets: %s" % error)
+        return 2
+
     keep = set(routed) | set(released)
-    regular, special = [], []
+    regular, special, taps = [], [], []
     try:
         for name, text in nets:
             if name in released:
                 header, _ = def_nets.split_entry(text)
                 regular.append("    " + " ".join(header) + " ;")
+                continue
+            if name in kept:
+                result = kept[name]
+                header, _ = def_nets.split_entry(text)
+                attributes = header[header.index("+"):] if "+" in header else []
+                shapes = result["shapes"]
+                if not result["gained"]:
+                    special.extend(special_entry(name, header, shapes))
+                    continue
+                points = [layout.pin_rects(pin)[0][1:] for pin in result["gained"]]
+                x = sum(box[0] + box[2] for box in points) / (2 * len(points))
+                y = sum(box[1] + box[3] for box in points) / (2 * len(points))
+                # The router reaches the tap from above or below, so the tap
+                # is a wire long enough to have room beside its ends' vias.
+                candidates = [shape for shape in shapes if shape[0] == "rect" and shape[1] in allowed and
+                              shape[1] != "M1" and
+                              max(shape[4] - shape[2], shape[5] - shape[3]) >= tap_length]
+                if not candidates:
+                    del kept[name]
+                    regular.extend(text)
+                    continue
+                tap = min(candidates, key=lambda shape: max(shape[2] - x, 0, x - shape[4]) +
+                          max(shape[3] - y, 0, y - shape[5]))
+                taps.extend(tap_entry(name, tap))
+                held = ["-", name + "__eco_held"] + ["( %s )" % pin for pin in result["pins"]] + attributes
+                special.extend(special_entry(name, " ".join(held).split(), [shape for shape in shapes if shape != tap]))
+                regular.append("    - %s ( PIN %s__eco_tap ) %s %s ;" % (
+                    name, name, " ".join("( %s )" % pin for pin in result["gained"]), " ".join(attributes)))
                 continue
             if name in keep:
                 regular.extend(text)
@@ -92,19 +272,27 @@ def main():
     except def_nets.Unparsed as error:
         print("eco_hold_nets: %s" % error)
         return 2
+    to_route = len(keep) - sum(1 for result in kept.values() if not result["gained"])
+    held_kept = sum(1 for result in kept.values() if result["gained"])
 
     net_start, net_end = def_nets.section(lines, "NETS")
     special_start, special_end = def_nets.section(lines, "SPECIALNETS")
-    special_count = int(lines[special_start].split()[1]) + len(nets) - len(keep)
+    pin_start, pin_end = def_nets.section(lines, "PINS")
+    special_count = int(lines[special_start].split()[1]) + len(nets) - len(keep) + len(kept)
     out = []
     for index, line in enumerate(lines):
-        if index == special_start:
+        if index == pin_start:
+            out.append("PINS %d ;" % (int(line.split()[1]) + held_kept))
+        elif index == pin_end:
+            out.extend(taps)
+            out.append(line)
+        elif index == special_start:
             out.append("SPECIALNETS %d ;" % special_count)
         elif index == special_end:
             out.extend(special)
             out.append(line)
         elif index == net_start:
-            out.append("NETS %d ;" % len(keep))
+            out.append("NETS %d ;" % to_route)
         elif net_start < index < net_end:
             continue
         elif index == net_end:
@@ -114,8 +302,12 @@ def main():
             out.append(line)
     with open(args.output, "w") as handle:
         handle.write("\n".join(out))
-    print("eco_hold_nets: %d nets held as special nets, %d left to route, %d of them released" %
-          (len(nets) - len(keep), len(keep), len(released)))
+    if args.kept:
+        with open(args.kept, "w") as handle:
+            json.dump({name: {"statements": [" ".join(statement) for statement in result["statements"]],
+                              "gained": result["gained"]} for name, result in kept.items()}, handle, indent=1)
+    print("eco_hold_nets: %d nets held as special nets, %d changed nets keep their base wires where they still "
+          "serve, %d nets to route, %d of them released" % (len(nets) - len(keep), len(kept), to_route, len(released)))
     return 0
 
 

@@ -1,10 +1,24 @@
 #!/usr/bin/env python3
 """Puts the routed wiring of an ECO's changed nets into the patched DEF"""
 import argparse
+import json
 import sys
 
 import def_nets
 from eco_hold_nets import read_changed
+
+
+def compose(entry, statements):
+    """The patched entry's connections with the given wiring"""
+    header = [line for line in entry if not line.lstrip().startswith(("+ ROUTED", "NEW "))]
+    header[-1] = header[-1].rstrip()
+    if header[-1].endswith(";"):
+        header[-1] = header[-1][:-1].rstrip()
+    lines = list(header)
+    for index, statement in enumerate(statements):
+        lines.append("      %s %s" % ("+ ROUTED" if index == 0 else "NEW", " ".join(statement)))
+    lines[-1] += " ;"
+    return lines
 
 
 def main():
@@ -13,6 +27,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("nets")
     parser.add_argument("--release", help="held nets that were routed again")
+    parser.add_argument("--kept", help="JSON of the base wiring that changed nets keep")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -22,6 +37,10 @@ def main():
         names, _ = read_changed(args.nets)
         if args.release:
             names += read_changed(args.release)[0]
+        kept = {}
+        if args.kept:
+            with open(args.kept) as handle:
+                kept = json.load(handle)
         patched_nets = def_nets.entries(patched, "NETS")
         routed_nets = dict(def_nets.entries(routed_lines, "NETS"))
         routed_vias = dict(def_nets.entries(routed_lines, "VIAS")) if def_nets.section(routed_lines, "VIAS") else {}
@@ -37,20 +56,29 @@ def main():
     for name, text in patched_nets:
         if name not in changed:
             continue
+        header, _ = def_nets.split_entry(text)
+        statements = []
+        if name in kept:
+            statements = [statement.split() for statement in kept[name]["statements"]]
+            if not kept[name]["gained"]:
+                replaced[name] = compose(text, statements)
+                continue
+            expected = sorted(["PIN %s__eco_tap" % name] + kept[name]["gained"])
+        else:
+            expected = def_nets.connections(header)
         if name not in routed_nets:
             failures.append("net %s is not among the routed nets" % name)
             continue
-        header, _ = def_nets.split_entry(text)
-        routed_header, statements = def_nets.split_entry(routed_nets[name])
-        if def_nets.connections(header) != def_nets.connections(routed_header):
+        routed_header, routed_statements = def_nets.split_entry(routed_nets[name])
+        if def_nets.connections(routed_header) != expected:
             failures.append("net %s connects otherwise after routing" % name)
-        if len(def_nets.connections(header)) > 1 and not statements:
+        if len(expected) > 1 and not routed_statements:
             failures.append("net %s was not routed" % name)
-        for statement in statements:
+        for statement in routed_statements:
             via = statement[-1]
             if via in routed_vias and via not in patched_vias and via not in new_vias:
                 new_vias.append(via)
-        replaced[name] = routed_nets[name]
+        replaced[name] = compose(text, statements + routed_statements)
     if failures:
         for failure in failures:
             print("FAIL %s" % failure)
