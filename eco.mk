@@ -62,34 +62,41 @@ $(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key
 	@grep '^ECO:\|^eco' $(ECO_BANK)/logs/eco.log
 $(ECO_BANK)/eco_nets.txt: $(ECO_BANK)/eco_patched.def
 
-# Up to three passes: a pass that leaves violations releases the held nets
-# beside them for the next.
+# The changed nets keep their base wires where these still serve them: the
+# branches to lost pins come off, and the router joins each gained pin to
+# the kept wire. Up to three passes: the spliced DEF is checked over the
+# whole die, and where violations are left the held nets beside them are
+# released for the next pass. The wiring check then fails when a net that
+# the ECO did not change differs from the base in any byte, and lists the
+# masks that the change needs.
 ECO_RELEASE := $(ECO_BANK)/eco_release.txt
-ECO_DRC := $(ECO_BANK)/reports/eco_route.drc.rpt
-$(ECO_BANK)/eco_routed.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt scripts/eco_hold_nets.py \
-		scripts/eco_release.py scripts/def_nets.py flow/stages/eco_route.tcl flow/rsp_bank/eco_route.tcl \
-		flow/rsp_bank/global_route.tcl
+ECO_KEPT := $(ECO_BANK)/eco_kept.json
+ECO_DRC := $(ECO_BANK)/reports/eco.drc.rpt
+ECO_LEFS := $(call cell_lefs,$(VT_rsp_bank)) $(foreach m,$(MACROS_rsp_bank),$(LEF_DIR)/$(m).lef)
+$(ECO_BANK)/final.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt $(BUILD)/rsp_bank/final.def \
+		scripts/eco_hold_nets.py scripts/eco_release.py scripts/eco_splice.py scripts/eco_wiring.py scripts/def_nets.py \
+		flow/stages/eco_route.tcl flow/stages/eco_drc.tcl flow/rsp_bank/eco_route.tcl flow/rsp_bank/global_route.tcl
 	@echo "ECO routing of rsp_bank"
 	@: > $(ECO_RELEASE); layers=$$(sed -n 's/^set eco_routing_layers //p' flow/rsp_bank/eco_route.tcl); \
 	for pass in 1 2 3; do \
 		python3 scripts/eco_hold_nets.py $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
+			--base $(BUILD)/rsp_bank/final.def $(addprefix --lef ,$(ECO_LEFS)) --layers $$layers --kept $(ECO_KEPT) \
 			-o $(ECO_BANK)/eco_held.def || exit 1; \
 		$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_HELD_DEF=$(ECO_BANK)/eco_held.def ECO_RELEASE=$(ECO_RELEASE) \
 			$(call run_stage,flow/stages/eco_route.tcl,$(ECO_BANK)/logs/eco_route.$$pass.log) || exit 1; \
 		grep '^eco_route' $(ECO_BANK)/logs/eco_route.$$pass.log; \
+		python3 scripts/eco_splice.py $< $(ECO_BANK)/eco_routed.def $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) \
+			--kept $(ECO_KEPT) -o $@.tmp || exit 1; \
+		$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_CHECK_DEF=$@.tmp \
+			$(call run_stage,flow/stages/eco_drc.tcl,$(ECO_BANK)/logs/eco_drc.$$pass.log) || exit 1; \
+		grep '^eco_drc' $(ECO_BANK)/logs/eco_drc.$$pass.log; \
 		[ -s $(ECO_DRC) ] || break; \
 		[ $$pass -lt 3 ] || { echo "ECO routing: violations left after $$pass passes, see $(ECO_DRC)"; exit 1; }; \
 		python3 scripts/eco_release.py $< $(ECO_BANK)/eco_nets.txt $(ECO_DRC) $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
 			--layers $$layers || exit 1; \
 	done
-
-# The wiring check fails when a net that the ECO did not change differs
-# from the base in any byte, and lists the masks that the change needs.
-$(ECO_BANK)/final.def: $(ECO_BANK)/eco_routed.def scripts/eco_splice.py scripts/eco_wiring.py scripts/def_nets.py
-	@python3 scripts/eco_splice.py $(ECO_BANK)/eco_patched.def $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) -o $@.tmp
 	@python3 scripts/eco_wiring.py $(BUILD)/rsp_bank/final.def $@.tmp $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) \
-		--tech-lef $(TECH_LEF) \
-		> $(ECO_BANK)/reports/eco_masks.txt || { cat $(ECO_BANK)/reports/eco_masks.txt; exit 1; }
+		--tech-lef $(TECH_LEF) > $(ECO_BANK)/reports/eco_masks.txt || { cat $(ECO_BANK)/reports/eco_masks.txt; exit 1; }
 	@tail -2 $(ECO_BANK)/reports/eco_masks.txt
 	@mv $@.tmp $@
 

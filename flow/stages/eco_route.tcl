@@ -34,10 +34,36 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
 }
 puts "eco_route: [expr {min($round, $eco_route_rounds)}] rounds of detailed routing"
 
+# A changed net that keeps its base wires is routed here as a branch to a
+# tap on them, and the rest of its wires are held under a second name. The
+# router counts the branch against those wires, and the held wires cut at
+# the tap, as violations. The spliced layout is checked over the die
+# afterwards, where these are one net again.
 if {![file exists $drc_report]} {
     flow_failure "eco_route: the router wrote no DRC report"
-} elseif {[file size $drc_report] > 0} {
-    puts "eco_route: violations left, see $drc_report"
+} else {
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    set own 0
+    set cut 0
+    set other 0
+    foreach violation [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+            lappend names $name
+        }
+        set bases [lsort -unique [lmap name $names {regsub {__eco_held$} $name {}}]]
+        if {[llength $names] == 2 && [llength $bases] == 1} {
+            incr own
+        } elseif {[llength [lsearch -all $names *__eco_held]]} {
+            incr cut
+        } else {
+            incr other
+        }
+    }
+    puts "eco_route: $other violations left, besides $own of kept nets against their own held wires\
+        and $cut on held wires cut at a tap"
 }
 
 # Held nets that an earlier pass released because their wires crowded the
