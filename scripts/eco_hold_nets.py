@@ -98,10 +98,10 @@ def keep_wiring(name, base_text, patched_text, layout, widths, rules, allowed):
     if removed & serving:
         return None
 
-    # Wires above the ECO's layers stay, and so do the shapes that they
+    # Wires above the ECO's layers stay, and so do the wires that they
     # touch, so that a branch to a lost pin keeps its upper part as a stub.
     upper = {i for i in range(count) if any(rect[0] not in allowed for rect in rects[i])}
-    protected = upper | {j for i in upper for j in neighbours[i]}
+    protected = upper | {j for i in upper for j in neighbours[i] if shapes[j][0] == "rect"}
     if removed & protected:
         return None
     patches = {i for i, statement in enumerate(statements) if "RECT" in statement}
@@ -147,18 +147,75 @@ def keep_wiring(name, base_text, patched_text, layout, widths, rules, allowed):
             stack.append(j)
     if any(not (on_kept[pin] & reached) for pin in kept_pins):
         return None
-    kept = sorted(reached)
-    return {"statements": [statements[i] for i in kept], "shapes": [shapes[i] for i in kept],
+
+    # A piece that reached the kept pins only through a lost pin's cell
+    # stays where it lies above the ECO's layers, and the router joins it
+    # to the net again.
+    groups = {i: 0 for i in reached}
+    left = set(range(count)) - removed - reached
+    while left:
+        seed = left.pop()
+        piece = {seed}
+        stack = [seed]
+        while stack:
+            for j in neighbours[stack.pop()] & left:
+                left.discard(j)
+                piece.add(j)
+                stack.append(j)
+        if piece & upper:
+            group = max(groups.values()) + 1
+            groups.update({i: group for i in piece})
+    return {"items": [(statements[i], shapes[i], groups[i]) for i in sorted(groups)],
             "pins": kept_pins, "gained": sorted(after - before), "header": header}
 
 
 tap_length = 300
 
 
-def tap_entry(name, shape):
+def tap_candidates(shapes, allowed):
+    return [shape for shape in shapes if shape[0] == "rect" and shape[1] in allowed and shape[1] != "M1" and
+            max(shape[4] - shape[2], shape[5] - shape[3]) >= tap_length]
+
+
+def distance(shape, x, y):
+    return max(shape[2] - x, 0, x - shape[4]) + max(shape[3] - y, 0, y - shape[5])
+
+
+# Taps of a kept net: one on the wires that serve its kept pins, nearest
+# the pins it gained, and one on each upper piece to be joined again. The
+# router reaches a tap from above or below, so a tap is a wire long enough
+# to have room beside the vias at its ends. An upper piece without such a
+# wire is given up; a net with pins to reach and no tap is routed whole.
+def choose_taps(result, layout, allowed):
+    pieces = sorted({group for _, _, group in result["items"] if group})
+    for group in pieces:
+        if not tap_candidates([shape for _, shape, g in result["items"] if g == group], allowed):
+            result["items"] = [item for item in result["items"] if item[2] != group]
+    pieces = sorted({group for _, _, group in result["items"] if group})
+    if not result["gained"] and not pieces:
+        return []
+    trunk = tap_candidates([shape for _, shape, g in result["items"] if g == 0], allowed)
+    if not trunk:
+        return None
+    if result["gained"]:
+        points = [layout.pin_rects(pin)[0][1:] for pin in result["gained"]]
+    else:
+        points = [shape[2:] for _, shape, g in result["items"] if g and shape[0] == "rect"]
+    x = sum(box[0] + box[2] for box in points) / (2 * len(points))
+    y = sum(box[1] + box[3] for box in points) / (2 * len(points))
+    chosen = [min(trunk, key=lambda shape: distance(shape, x, y))]
+    x = (chosen[0][2] + chosen[0][4]) / 2
+    y = (chosen[0][3] + chosen[0][5]) / 2
+    for group in pieces:
+        candidates = tap_candidates([shape for _, shape, g in result["items"] if g == group], allowed)
+        chosen.append(min(candidates, key=lambda shape: distance(shape, x, y)))
+    return chosen
+
+
+def tap_entry(tap, name, shape):
     """A port on one of a kept net's wires, for the router to reach"""
     _, layer, x0, y0, x1, y1 = shape
-    return ["    - %s__eco_tap + NET %s + DIRECTION INPUT + USE SIGNAL" % (name, name),
+    return ["    - %s + NET %s + DIRECTION INPUT + USE SIGNAL" % (tap, name),
             "      + PORT",
             "        + LAYER %s ( 0 0 ) ( %d %d )" % (layer, x1 - x0, y1 - y0),
             "        + FIXED ( %d %d ) N ;" % (x0, y0)]
@@ -239,29 +296,27 @@ def main():
                 result = kept[name]
                 header, _ = def_nets.split_entry(text)
                 attributes = header[header.index("+"):] if "+" in header else []
-                shapes = result["shapes"]
-                if not result["gained"]:
-                    special.extend(special_entry(name, header, shapes))
-                    continue
-                points = [layout.pin_rects(pin)[0][1:] for pin in result["gained"]]
-                x = sum(box[0] + box[2] for box in points) / (2 * len(points))
-                y = sum(box[1] + box[3] for box in points) / (2 * len(points))
-                # The router reaches the tap from above or below, so the tap
-                # is a wire long enough to have room beside its ends' vias.
-                candidates = [shape for shape in shapes if shape[0] == "rect" and shape[1] in allowed and
-                              shape[1] != "M1" and
-                              max(shape[4] - shape[2], shape[5] - shape[3]) >= tap_length]
-                if not candidates:
+                taps_of_net = choose_taps(result, layout, allowed)
+                if taps_of_net is None:
                     del kept[name]
                     regular.extend(text)
                     continue
-                tap = min(candidates, key=lambda shape: max(shape[2] - x, 0, x - shape[4]) +
-                          max(shape[3] - y, 0, y - shape[5]))
-                taps.extend(tap_entry(name, tap))
+                shapes = [shape for _, shape, _ in result["items"]]
+                if not taps_of_net:
+                    special.extend(special_entry(name, header, shapes))
+                    continue
+                tap_names = []
+                for index, tap in enumerate(taps_of_net):
+                    tap_name = "%s__eco_tap%d" % (name, index)
+                    taps.extend(tap_entry(tap_name, name, tap))
+                    tap_names.append(tap_name)
                 held = ["-", name + "__eco_held"] + ["( %s )" % pin for pin in result["pins"]] + attributes
-                special.extend(special_entry(name, " ".join(held).split(), [shape for shape in shapes if shape != tap]))
-                regular.append("    - %s ( PIN %s__eco_tap ) %s %s ;" % (
-                    name, name, " ".join("( %s )" % pin for pin in result["gained"]), " ".join(attributes)))
+                special.extend(special_entry(name, " ".join(held).split(),
+                                             [shape for shape in shapes if shape not in taps_of_net]))
+                regular.append("    - %s %s %s %s ;" % (
+                    name, " ".join("( PIN %s )" % tap for tap in tap_names),
+                    " ".join("( %s )" % pin for pin in result["gained"]), " ".join(attributes)))
+                result["taps"] = tap_names
                 continue
             if name in keep:
                 regular.extend(text)
@@ -272,8 +327,8 @@ def main():
     except def_nets.Unparsed as error:
         print("eco_hold_nets: %s" % error)
         return 2
-    to_route = len(keep) - sum(1 for result in kept.values() if not result["gained"])
-    held_kept = sum(1 for result in kept.values() if result["gained"])
+    to_route = len(keep) - sum(1 for result in kept.values() if not result.get("taps"))
+    held_kept = sum(len(result.get("taps", [])) for result in kept.values())
 
     net_start, net_end = def_nets.section(lines, "NETS")
     special_start, special_end = def_nets.section(lines, "SPECIALNETS")
@@ -304,8 +359,10 @@ def main():
         handle.write("\n".join(out))
     if args.kept:
         with open(args.kept, "w") as handle:
-            json.dump({name: {"statements": [" ".join(statement) for statement in result["statements"]],
-                              "gained": result["gained"]} for name, result in kept.items()}, handle, indent=1)
+            json.dump({name: {"statements": [" ".join(statement) for statement, _, _ in result["items"]],
+                              "gained": result["gained"], "taps": result.get("taps", []),
+                              "pieces": len({group for _, _, group in result["items"] if group})}
+                       for name, result in kept.items()}, handle, indent=1)
     print("eco_hold_nets: %d nets held as special nets, %d changed nets keep their base wires where they still "
           "serve, %d nets to route, %d of them released" % (len(nets) - len(keep), len(kept), to_route, len(released)))
     return 0

@@ -60,10 +60,10 @@ def main():
         statements = []
         if name in kept:
             statements = [statement.split() for statement in kept[name]["statements"]]
-            if not kept[name]["gained"]:
+            if not kept[name]["taps"]:
                 replaced[name] = compose(text, statements)
                 continue
-            expected = sorted(["PIN %s__eco_tap" % name] + kept[name]["gained"])
+            expected = sorted(["PIN %s" % tap for tap in kept[name]["taps"]] + kept[name]["gained"])
         else:
             expected = def_nets.connections(header)
         if name not in routed_nets:
