@@ -19,10 +19,10 @@ start = "build/rsp_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_ctx.m_out_of_range*", "_11040_", "_11041_", "u_ack_fifo.g_entry*.data*123*_DFF_P__*"]
 reason = "u_ctx.m_out_of_range is the ECO's new register, which joins the gated clock leaf of m_qualified; the two gates and the three ties drove the ACK FIFO's out-of-range flag, which the base design held at zero and the ECO rebuilds"
-# Masks that the change leaves as they are. Every net that the ECO does
-# not change is held, the changed nets are routed on M2 to M4, and those
-# whose base wires reach higher keep them there.
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+# Masks that the change leaves as they are: every layer above M4. Every
+# net that the ECO does not change is held, the changed nets are routed on
+# M2 to M4, and those whose base wires reach higher keep them there.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "eco_cells"
