@@ -77,7 +77,8 @@ $(ECO_BANK)/final.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt $(BU
 		scripts/eco_hold_nets.py scripts/eco_release.py scripts/eco_splice.py scripts/eco_wiring.py scripts/def_nets.py \
 		flow/stages/eco_route.tcl flow/stages/eco_drc.tcl flow/rsp_bank/eco_route.tcl flow/rsp_bank/global_route.tcl
 	@echo "ECO routing of rsp_bank"
-	@: > $(ECO_RELEASE); layers=$$(sed -n 's/^set eco_routing_layers //p' flow/rsp_bank/eco_route.tcl); \
+	@rm -f $(ECO_BANK)/logs/eco_route.*.log $(ECO_BANK)/logs/eco_drc.*.log; : > $(ECO_RELEASE); \
+	layers=$$(sed -n 's/^set eco_routing_layers //p' flow/rsp_bank/eco_route.tcl); \
 	for pass in 1 2 3; do \
 		python3 scripts/eco_hold_nets.py $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
 			--base $(BUILD)/rsp_bank/final.def $(addprefix --lef ,$(ECO_LEFS)) --layers $$layers --kept $(ECO_KEPT) \

@@ -119,8 +119,8 @@ def main():
 
     print("nets held exactly: %d; changed and routed again: %d; removed: %d" % (held, len(routed), len(removed)))
     print("held nets released beside blocked pins: %d%s" % (len(released), "".join(" " + name for name in released)))
-    print("cells added: %d; removed: %d; moved or resized: %d" % (len(added_cells), len(removed_cells),
-                                                                 len(moved_cells)))
+    print("cells, fill included: %d added, %d removed, %d moved or resized" %
+          (len(added_cells), len(removed_cells), len(moved_cells)))
     print("%-5s %14s %12s  %s" % ("layer", "shapes taken", "shapes added", "mask"))
     changed_layers = []
     for layer in layers:
