@@ -1646,6 +1646,61 @@ cells added or moved. Its testbench runs add ``+eco`` to every run and chain
 are measured on both revisions. The top's second revision is the base top's
 database with the second revision's bank views and GDS.
 
+Routing of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The second revision is a metal-only change, so its routing may change only
+the nets whose connections the ECO changes, and every other net must keep
+its wires exactly. The router alone cannot do that: asked to route a few
+nets in the routed database, it also moves their neighbours and the clock
+trunks, and neither a fixed wire type nor ``dont_touch`` stops it. The
+stage therefore holds the other nets outside the router's reach:
+
+1. The edit session changes the connections, takes the changed nets' wires
+   off, and writes the patched DEF with the list of changed and removed
+   nets (``eco_patched.def``, ``eco_nets.txt``).
+2. ``scripts/eco_hold_nets.py`` writes every other net as a special net,
+   whose special wires are its base shapes: each segment with its real
+   width and end extensions, each via and each patch. A router session
+   reads that DEF with the LEFs (``flow/stages/eco_route.tcl``), keeps the
+   special nets as they are, and routes the changed nets alone, global
+   route first, on M2 to M4.
+3. ``scripts/eco_splice.py`` puts the new wires into the patched DEF as
+   ``final.def``, and the router's checker reads it over the whole die. The
+   final database, netlist and parasitics are read from that DEF.
+4. ``scripts/eco_wiring.py`` compares ``final.def`` with the base DEF. Every
+   net that the ECO did not change, the supply grid and the pins must be
+   the base's byte for byte. It also lists the masks that changed. The
+   second revision's frozen check holds every layer above M4.
+
+A changed net whose base wires stay on M4 and below is routed again whole,
+since that changes no mask that the change does not need anyway. A changed
+net whose base wires reach M5 or M6 (a buffered net that gains a load, for
+example) keeps them. The branch to each pin that it lost comes off, back to
+the first wire that serves another pin or reaches above M4. The router then
+joins each pin that the net gained to a tap on the kept wire. It also joins
+any upper piece that reached the net's other pins only through a lost
+pin's cell, from a tap of its own. In the router session the rest of such
+a net is held under a second name, so the router's own report counts the
+new branch against the net's own wires. The check over the spliced DEF,
+where they are one net again, is the one that counts.
+
+The masks that change are M1 to M4 with V1 to V3. M1 and V1 change wherever
+a pin gains or loses a via, since the via's M1 pad is drawn on the pin, and
+M2 to M4 carry the new wires. M4 is the lowest top layer that routes clean.
+With M2 and M3 alone, nine violations were left over the die after two
+passes, and no held net beside them could be released under the rule
+below.
+
+Two things can still disturb a net that the ECO does not change. New cells
+that land under base wires can find their pins covered, so where a pass
+leaves violations, the held nets beside them are released and routed again
+in the next pass. At most 20 are released, only nets on M4 and below that
+carry no clock, and the wiring check lists them. The held clock nets are
+special nets in the router session, so their non-default spacing is
+unknown there, and a new wire can come nearer a clock net than that rule
+asks while it keeps the LEF's spacing, which sign-off judges.
+
 RTL freeze
 ----------
 

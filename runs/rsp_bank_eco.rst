@@ -3,8 +3,8 @@ Second revision of the bank: the ECO
 
 The ECO stage (``make eco``) opens the signed-off base bank, adds the
 out-of-range rule as gates in front of the registers whose next state
-changes, places the new cells with every other cell held, routes the
-changed nets again and fills. The specification's section Second revision
+changes, places the new cells with every other cell held, fills, and
+routes the changed nets again with every other net held (last section). The specification's section Second revision
 (ECO) gives the change. The runs below were judged by the sign-off
 command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
 slack``) on each trial. The layout tool's own report at the end of the
@@ -146,3 +146,135 @@ SRAM, and the ACK flags' logic near the output FIFO to the south.
 
 The sign-off of the second revision's bank, with every check, is in the run
 table and the top's sign-off record.
+
+Routing with every other net held
+---------------------------------
+
+Up to release 1.3 the stage ended with an incremental global and detailed
+route on M2 to M6 in the edited database. That route also moved
+neighbouring nets and clock trunks, so the change touched every mask up to
+M6, and a metal-only revision could hold none of them. The stage now routes
+the changed nets in a session of their own, in which every other net is a
+special net with its base shapes, and splices their wires into the patched
+DEF (the specification's section Second revision (ECO), Routing of the
+change). The trials below ran on release 1.3's ECO connectivity, which
+still adds 45 cells and removes 5, in the build seeded from the release 1.3
+build of commit a8447bc. The stage is meant for the change made from spare
+cells, whose connectivity it reads in the same way.
+
+================= ================================================ =========== ======================
+Run               Change                                           Violations  Masks changed
+                                                                   left
+================= ================================================ =========== ======================
+bank-eco-route-1  the 90 changed nets routed again whole on M2     6, then 0   M1 to M6, V1 to V5
+                  to M4; 5 held nets released in a second pass
+bank-eco-route-2  as route-1 in one pass, on M2 to M5 and on M1    9 and 4     (not spliced)
+                  to M4
+bank-eco-route-3  every changed net with base wires keeps them     16, then 4  (failed)
+                  where they still serve; gained pins joined at a
+                  tap on them
+bank-eco-route-4  only the 14 changed nets whose base wires reach  9, then 0   M1 to M5, V1 to V4
+                  M5 or M6 keep them
+bank-eco-route-5  an upper piece that hung on a lost pin joined    12, then 0  M1 to M4, V1 to V3
+                  again from a tap of its own
+bank-eco-route-6  as route-5 on M2 to M3                           12, then 9  (failed)
+================= ================================================ =========== ======================
+
+Violations are the router's own count in route-1 and route-2, and from
+route-3 on those of the router's checker over the spliced die, after the
+first pass and after the last.
+
+In bank-eco-route-1 six violations stayed through three rounds of detailed
+routing, all at the pins of ``eco_20`` (an AO221x2 of the PSN compare),
+which the legalizer had put under four held M2 wires::
+
+    violation type: Short
+        srcs: net:_03675_ net:eco_15_y
+        bbox = (38.5870, 25.5240) - (38.5970, 25.5420) on Layer M2
+
+A higher top layer or M1 did not help (route-2), since the pins, not the
+tracks, were covered. The second pass released the held nets beside the
+violations (``_00067_``, ``_00249_``, ``_01424_``, ``_01802_``,
+``_02922_``) and routed clean. The changed nets' old wires then came off
+whole, and with them 360 shapes on M5, 99 on M6 and their V4 and V5 cuts,
+of the fourteen changed nets that reached that high. Six of these gain a
+load (``net334`` with 48 pins, ``scan_enable_0_56``), three trade one load
+for another and five lose loads, such as ``_05455_``, whose loads at the
+D pins of the ACK FIFO's three stale-flag entries go back to the stale
+register.
+
+Route-3 kept the wires of every changed net that had any (39 of 45), and
+took off only the branches to lost pins. Four violations stayed in the
+second pass, two cut spacings beside kept wires and two shorts at the tap
+of the changed clock leaf, all on nets that lie on M4 and below. Routing
+such nets again whole changes no mask that the change does not need
+anyway, so route-4 keeps only the fourteen nets that reach M5 or M6.
+Their branches to lost pins left two V4 cuts and three M5 shapes of
+``_05455_`` off, because its branch to the lost loads reached the rest of
+the net only through one of those loads' cells. Route-5 keeps that upper
+piece as a stub and joins it again, and no mask above M4 changes. Its first
+try kept a V3 cut beside the piece's M4 wire and left its M3 pad alone,
+below the minimum area::
+
+    violation type: Min Area
+        srcs: net:_05455_
+        bbox = (55.4400, 10.2670) - (55.4580, 10.3010) on Layer M3
+
+Only wires now stay for an upper wire's sake. Route-6 shows that M3 alone
+does not serve. The router's own report of its last
+pass holds 62 violations of kept nets against their own held wires and 15
+on held wires cut at a tap, which are not violations once the net is one
+again, and nothing else. Over the spliced die the router's checker found
+none.
+
+The run of record is bank-eco-route-5, remade whole by ``make eco
+eco-changes`` at commit 218cb3c in 51 s on four threads, for the edit
+session, two routing passes, the final database, the GDS and the change
+count. Detailed routing took 22 s of the first pass, in three rounds, and
+2 s of the second. Its wiring check (``build/eco/rsp_bank/reports/eco_masks.txt``)::
+
+    nets held exactly: 9113; changed and routed again: 90; removed: 5
+    held nets released beside blocked pins: 4 _00249_ _01424_ _01802_ _02922_
+    masks changed: M1 V1 M2 V2 M3 V3 M4
+    masks held: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+============================= =================== ===================
+Figure                        Incremental route   Changed nets alone
+                              (release 1.3)       (bank-eco-route-5)
+============================= =================== ===================
+nets that differ from base    650                 94 (90 changed, 4 released)
+masks changed                 M1 to M6, V1 to V5  M1 to M4, V1 to V3
+violations left by the router 0                   0 over the die
+check_antennas                0                   0
+============================= =================== ===================
+
+The first figure is the count of nets whose wires the incremental route took
+off, by its own log (GRT-1278). M1 and V1 change
+because each pin that gains or loses a connection gains or loses a V1 cut
+and its M1 pad. The four released nets lie on M2 to M4, beside the pins of
+new cells that the legalizer placed under base wires, and a change made
+from spare cells should release none. The router's checker also notes two
+places where a new wire lies within a clock net's non-default spacing, which
+the router session cannot see (the LEF's spacing is kept).
+
+Sign-off's checks were run one at a time on this layout
+(``signoff run signoff/rsp_bank_eco.toml --only CHECK``):
+
+========== ====== ===========================================================
+Check      Result Figures
+========== ====== ===========================================================
+frozen     PASS   V4 to V8 and M5 to M9 held, 0 changes each; 98 nets
+                  rerouted by its count
+routing    PASS   no open, no short, no rule of the LEF broken
+drc        PASS   36 of 56 windows
+lvs        PASS   metal and vias traced to the cells' pins
+antenna    N/A    the kit has no antenna rules
+slack      PASS   setup +33.3 ps, hold +2.7 ps (+33.7 and +2.6 ps after the
+                  incremental route, bank-eco-signoff-8)
+========== ====== ===========================================================
+
+The frozen table still excepts the new flop and the removed gates, and it
+does not keep ``base_layers``, which the ECO's added cells would fail until
+the change is made from spare cells. Equivalence, the rest of sign-off and
+the project's own checks, the scan shift among them, were not run on this
+layout. The route changes no connection that the edit session made.

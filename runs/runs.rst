@@ -216,6 +216,12 @@ cseq-release-7       rsp_cseq 1.3 bars, PASS                       +48.6  0     
 top-release-7        rsp_top  1.3 bars, PASS                       +52.4  0        +2.5   5        0     -     release_1_3
 bank-eco-release-7   rsp_bank 1.3 bars, second revision, PASS      +33.7  0        +2.6   -        0     -     release_1_3
 top-eco-release-7    rsp_top  1.3 bars, second revision, PASS      +52.4  0        +2.5   5        0     -     release_1_3
+bank-eco-route-1     rsp_bank ECO route, changed nets alone, M2-M4 n.r.   n.r.     n.r.   n.r.     0     -     rsp_bank_eco
+bank-eco-route-2     rsp_bank ECO route on M2-M5 and M1-M4, failed -      -        -      n.r.     9, 4  -     rsp_bank_eco
+bank-eco-route-3     rsp_bank ECO route, all base wires kept, fail -      -        -      n.r.     4     -     rsp_bank_eco
+bank-eco-route-4     rsp_bank ECO route, upper wires kept          n.r.   n.r.     n.r.   n.r.     0     -     rsp_bank_eco
+bank-eco-route-5     rsp_bank ECO route, upper pieces joined, PASS +33.3  0        +2.7   0        0     -     rsp_bank_eco
+bank-eco-route-6     rsp_bank ECO route on M2-M3, failed           -      -        -      n.r.     9     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
