@@ -224,6 +224,12 @@ top-budget-1         rsp_top  GDS, budgets from the clock stage    +45.7  0     
 top-budget-2         rsp_top  GDS, budgets from global routing     +47.5  0        +5.2   n.r.     n.r.  -     rsp_top_route
 top-budget-3         rsp_top  GDS, the same with delay cells       +46.2  0        +3.7   n.r.     n.r.  -     rsp_top_route
 top-budget-4         rsp_top  GDS, budgets on routed wires         +50.6  0        +2.5   5        0     -     rsp_top_route
+bank-eco-route-1     rsp_bank ECO route, changed nets alone, M2-M4 n.r.   n.r.     n.r.   n.r.     0     -     rsp_bank_eco
+bank-eco-route-2     rsp_bank ECO route on M2-M5 and M1-M4, failed -      -        -      n.r.     9, 4  -     rsp_bank_eco
+bank-eco-route-3     rsp_bank ECO route, all base wires kept, fail -      -        -      n.r.     4     -     rsp_bank_eco
+bank-eco-route-4     rsp_bank ECO route, upper wires kept          n.r.   n.r.     n.r.   n.r.     0     -     rsp_bank_eco
+bank-eco-route-5     rsp_bank ECO route, upper pieces joined, PASS +33.3  0        +2.7   0        0     -     rsp_bank_eco
+bank-eco-route-6     rsp_bank ECO route on M2-M3, failed           -      -        -      n.r.     9     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
