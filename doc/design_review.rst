@@ -533,6 +533,71 @@ that covers the finding. Results are kept in the runs table, not here.
        release 1.3 run (30 of 30 mutants caught in the sequencer, 28 of 30
        at the top, 29 of 30 in the bank), ``make bench-probes`` and ``make
        test-own-checks`` in CI.
+   * - DR-37
+     - The base layout had no spare cells. The second revision therefore
+       added 45 cells and resized 412 in the base layers, which takes a
+       full new mask set, and so would any fix found after the base masks
+       are made.
+     - high
+     - Every level carries spare gates of twelve kinds at the low
+       threshold, with ties, on a regular grid and in clusters beside the
+       logic that late changes touch, and spare flops on gated clock
+       leaves and in the chains (the specification, section Spare cells).
+       The spare flops come with the synthesized netlist, so equivalence
+       pairs them by name. Spare flops sit on gated leaves only, since on
+       a free leaf each would draw about 1 uW at idle (finding J4-2 of the
+       release 1.4 job's review). ``make handoff`` writes each level's
+       spare table.
+     - The target tables' spare cell rows and the idle power of every
+       level in the release 1.4 run (the release 1.4 record), sign-off's
+       equiv at every level, and the spare tables of both hand-off folders.
+   * - DR-38
+     - The second revision changed the base layers: cells added, removed
+       and swapped to the low threshold, and its incremental global and
+       detailed route up to M6 also moved neighbouring nets and clock
+       trunks, so no mask could be kept (finding J4-5).
+     - high
+     - The ECO builds its logic from the base bank's spare cells and
+       leaves every cell in place, with gates that it no longer needs tied
+       as spares. A used spare keeps its name, and the ECO writes a map
+       from each used spare flop to its RTL register, read by the
+       equivalence proof, the ECO stage and the change count (finding
+       J4-1). Only the changed nets are routed, in a session where every
+       other net is held as a special net with its base shapes, and their
+       wiring is spliced into the base DEF (the specification, section
+       Second revision (ECO)).
+     - Sign-off's frozen check of the second revision with
+       ``base_layers`` and the held layers, ``make eco-equiv``, sign-off's
+       equiv, ``make eco-changes`` and the ECO's wiring check in the
+       release 1.4 run.
+   * - DR-39
+     - A partition closed against a hold budget that its top did not
+       keep: the release 1.3 top gave bank 3's ``ack_ready`` its earliest
+       edge at 68.7 ps against the bank's 80 ps, and held the sequencer's
+       ``rel_data`` 7.7 ps past its budget. The partition views carry each
+       partition's own requirement, so the top never saw a budget (finding
+       J4-3).
+     - medium
+     - The top's routed hold repair reads budget views, in which each
+       partition input's hold check and each output's early clock to
+       output come from the budget and the partition's mean register clock
+       insertion at that corner. The budgets stay at release 1.3's values,
+       and flat timing judges outputs at the partition pin with the wire
+       to the top flop counted (finding J4-4).
+     - Flat timing of both revisions in the release 1.4 run, which fails
+       on a port outside its budget, and its two bad inputs in ``make
+       test-own-checks``.
+   * - DR-40
+     - The flow's own final timing read setup 5 to 26 ps kinder and hold 7
+       to 17 ps harsher than sign-off, and no record said why. The final
+       stage extracted its wires but timed without them.
+     - medium
+     - The final, routed and ECO stages read their extraction for each
+       corner and the constraints again on it. ``make
+       timing-correlation`` times sign-off's endpoints in the flow's timer
+       and splits the difference by cause. The repair margins are derived
+       from it (the specification, section Repair margins).
+     - The correlation record of the release 1.4 build.
 
 Model findings
 --------------
