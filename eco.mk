@@ -47,17 +47,67 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
 	@$(call synthesis_summary,$(ECO_BANK)/synth)
 	@python3 scripts/spare_flops.py $(ECO_BANK)/synth/rsp_bank.v flow/rsp_bank/spare_flops.txt --output $@
 
-# the ECO stage, on the routed and filled bank
+# The ECO on the routed and filled bank. The edit session changes the
+# connectivity and takes the changed nets' wires off. The router then sees
+# every other net as a special net, routes the changed nets alone, and
+# their new wires are spliced into the patched DEF, from which the final
+# database, netlist and parasitics are read.
 $(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages/eco.tcl flow/stages/eco_edits.tcl \
 		flow/rsp_bank/eco.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
 	$(call write_key,$(THREADS) $(VT_rsp_bank) $(LAYOUT_DONT_USE))
 
-$(ECO_BANK)/final.odb: $(ECO_BANK)/eco.key
-	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO of rsp_bank"
+$(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key
+	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO edits of rsp_bank"
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_START=$(BUILD)/rsp_bank/final.odb \
 		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
-	@grep '^ECO:\|^eco:' $(ECO_BANK)/logs/eco.log
-$(foreach f,final.def final.v final.spef spare_map.txt,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
+	@grep '^ECO:\|^eco' $(ECO_BANK)/logs/eco.log
+$(ECO_BANK)/eco_nets.txt $(ECO_BANK)/spare_map.txt $(ECO_BANK)/eco_endpoints.txt: $(ECO_BANK)/eco_patched.def
+
+# The changed nets keep their base wires where these still serve them: the
+# branches to lost pins come off, and the router joins each gained pin to
+# the kept wire. Up to three passes: the spliced DEF is checked over the
+# whole die, and where violations are left the held nets beside them are
+# released for the next pass. The wiring check then fails when a net that
+# the ECO did not change differs from the base in any byte, and lists the
+# masks that the change needs.
+ECO_RELEASE := $(ECO_BANK)/eco_release.txt
+ECO_KEPT := $(ECO_BANK)/eco_kept.json
+ECO_DRC := $(ECO_BANK)/reports/eco.drc.rpt
+ECO_LEFS := $(call cell_lefs,$(VT_rsp_bank)) $(foreach m,$(MACROS_rsp_bank),$(LEF_DIR)/$(m).lef)
+$(ECO_BANK)/final.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt $(BUILD)/rsp_bank/final.def \
+		scripts/eco_hold_nets.py scripts/eco_release.py scripts/eco_splice.py scripts/eco_wiring.py scripts/def_nets.py \
+		flow/stages/eco_route.tcl flow/stages/eco_drc.tcl flow/rsp_bank/eco_route.tcl flow/rsp_bank/global_route.tcl
+	@echo "ECO routing of rsp_bank"
+	@rm -f $(ECO_BANK)/logs/eco_route.*.log $(ECO_BANK)/logs/eco_drc.*.log; : > $(ECO_RELEASE); \
+	layers=$$(sed -n 's/^set eco_routing_layers //p' flow/rsp_bank/eco_route.tcl); \
+	for pass in 1 2 3; do \
+		python3 scripts/eco_hold_nets.py $< $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
+			--base $(BUILD)/rsp_bank/final.def $(addprefix --lef ,$(ECO_LEFS)) --layers $$layers --kept $(ECO_KEPT) \
+			-o $(ECO_BANK)/eco_held.def || exit 1; \
+		$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_HELD_DEF=$(ECO_BANK)/eco_held.def ECO_RELEASE=$(ECO_RELEASE) \
+			$(call run_stage,flow/stages/eco_route.tcl,$(ECO_BANK)/logs/eco_route.$$pass.log) || exit 1; \
+		grep '^eco_route' $(ECO_BANK)/logs/eco_route.$$pass.log; \
+		python3 scripts/eco_splice.py $< $(ECO_BANK)/eco_routed.def $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) \
+			--kept $(ECO_KEPT) -o $@.tmp || exit 1; \
+		$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_CHECK_DEF=$@.tmp \
+			$(call run_stage,flow/stages/eco_drc.tcl,$(ECO_BANK)/logs/eco_drc.$$pass.log) || exit 1; \
+		grep '^eco_drc' $(ECO_BANK)/logs/eco_drc.$$pass.log; \
+		[ -s $(ECO_DRC) ] || break; \
+		[ $$pass -lt 3 ] || { echo "ECO routing: violations left after $$pass passes, see $(ECO_DRC)"; exit 1; }; \
+		python3 scripts/eco_release.py $< $(ECO_BANK)/eco_nets.txt $(ECO_DRC) $(ECO_RELEASE) --tech-lef $(TECH_LEF) \
+			--layers $$layers || exit 1; \
+	done
+	@python3 scripts/eco_wiring.py $(BUILD)/rsp_bank/final.def $@.tmp $(ECO_BANK)/eco_nets.txt --release $(ECO_RELEASE) \
+		--tech-lef $(TECH_LEF) > $(ECO_BANK)/reports/eco_masks.txt || { cat $(ECO_BANK)/reports/eco_masks.txt; exit 1; }
+	@tail -2 $(ECO_BANK)/reports/eco_masks.txt
+	@mv $@.tmp $@
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/final.def flow/stages/eco_final.tcl
+	@echo "final database of the patched rsp_bank"
+	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_FINAL_DEF=$< \
+		$(call run_stage,flow/stages/eco_final.tcl,$(ECO_BANK)/logs/eco_final.log)
+	@grep '^eco' $(ECO_BANK)/logs/eco_final.log
+$(foreach f,final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
 
 # Cells added, removed, resized and moved against the base bank, the spares
 # used and left free, and the cone of each register whose next state

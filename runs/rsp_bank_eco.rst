@@ -54,99 +54,7 @@ the base's own qualifier to the lane's OA21::
      0.9148 ^ spare_g12_oa21_1/Y (OA21x2_ASAP7_75t_L)  lane 3 write enable
      22.7 slack (MET)
 
-============ ================================================= ============ ==========================
-Run          Base, last gate and spare choice                  Worst ECO    Endpoint
-                                                               endpoint
-============ ================================================= ============ ==========================
-bank-eco-8   no cones, three copies, settled                   -15.6        ``u_lane1.m_write``
-bank-eco-9   cones, three copies, nearest free spares          +4.7         ``u_lane0.m_write``
-bank-eco-10  cones, three copies, settled                      +7.4         ``u_lane2.m_write``
-bank-eco-11  cones, three copies, out of range by an inverter  +12.9        ``u_lane2.m_write``
-bank-eco-12  cones, two copies                                 +18.1        ``u_lane1.m_write``
-bank-eco-13  cones, one last gate                              +22.7        ``u_lane3.m_write``
-bank-eco-14  no cones, one last gate                           +7.2         ``u_lane3.m_write``
-============ ================================================= ============ ==========================
-
-The runs without cones took the spare base of commit 6dfd4e6 as it is. The
-settling is greedy, and the order in which the script asks for the gates
-moves the result by a few ps: with the last gate and the out-of-range
-inverter asked for before the lanes' OA21, bank-eco-13 read +17.7 ps.
-
-Sign-off's slack check on bank-eco-13 (``signoff run
-signoff/rsp_bank_eco.toml --only slack``) read the worst ECO endpoint, the
-same write enable, at +36.6 ps, and the revision's worst setup slack on a
-base path, the ACK FIFO's entry gate from ``ack_ready``::
-
-    figures: period_ns=0.8333 setup_slack_ns=0.023073 hold_slack_ns=0.006026
-
-The base bank of the same build read +22.7 ps and +6.0 ps in the same
-check. The cones hold 428 cells, of which 371 were swapped and 57 were of
-the low threshold already. They add 0.36 uW of leakage at the typical
-corner (``make eco-base-leakage``)::
-
-    371 cells swapped: leakage 41.21 nW before, 396.87 nW after, +355.66 nW
-
-In bank-eco-13 the stage used 47 spares and tied off 5 base cells, the two
-gates and three ties that held the ACK FIFO's out-of-range flag at zero. 98
-nets changed. ``make eco-changes`` read, against the base bank's layout::
-
-    added 0, removed 0, resized 0, moved 0 (placed logic, without fill, taps and end caps)
-    kinds with less than half free: 0
-
-========================= ====== ==== ====
-Spare kind                Spares Used Free
-========================= ====== ==== ====
-NAND2x1_ASAP7_75t_L       36     8    28
-NOR2x1_ASAP7_75t_L        36     11   25
-INVx2_ASAP7_75t_L         36     5    31
-AOI21x1_ASAP7_75t_L       18     3    15
-OAI21x1_ASAP7_75t_L       18     5    13
-OA21x2_ASAP7_75t_L        18     6    12
-AND2x2_ASAP7_75t_L        18     4    14
-AO21x1_ASAP7_75t_L        18     2    16
-OR2x2_ASAP7_75t_L         18     1    17
-AO22x1_ASAP7_75t_L        18     1    17
-BUFx2_ASAP7_75t_L         18     0    18
-XOR2x1_ASAP7_75t_L        18     0    18
-SDFHx1_ASAP7_75t_R        8      1    7
-========================= ====== ==== ====
-
-The new register is ``spare_ff04``, on a leaf of the context lane's M gate
-beside the leaf of ``m_qualified``, and the map reads
-``spare_ff04 u_ctx.m_out_of_range$_DFF_P_``. The four chains still shift
-623 flops each (``scripts/scan_shift.py trace`` on the ECO's netlist).
-``make eco-equiv`` proved the netlist equal to the patched RTL. The first
-attempt on a trial base failed it: the repairs had swapped the like pins of
-the ECN bit's output multiplexer, so the slice took the ring's head for the
-push select. The pins are now told apart by their nets. With the free spare
-flops in the netlist the checker then gave no answer, and it proved the
-netlist equal once they were held out (``tools/hold_out_spares.py``).
-Sign-off's own equivalence check failed with the patched netlist's
-synthesis as its reference, which holds the spare flops as free ones and
-pairs them by name (bank-eco-10)::
-
-    fail registers: 1 of 2503 registers' next states differ from the synthesised netlist: spare_ff04
-
-It passed (6 of 6 items) once its reference named ``m_out_of_range`` as the
-spare flop and left that flop's free copy out (``synth_spares.v``). The
-frozen check passed (7 of 7 items) with ``base_layers``, ``placement`` and
-``clock_tree`` kept and no exception. Both passed again on bank-eco-13. The
-stage's router reported no DRC marker. The other checks of the second
-revision, the held metal layers among them, were not run on this build.
-
-The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
-the spares that the ECO used alone: the compare and the qualifiers in
-the groups below the context SRAM and its neighbours, the errored bit's
-terms further south, and the out-of-range flag's FIFO slice near the
-output FIFO at the south edge.
-
-.. image:: rsp_bank_eco.png
-
-Release 1.0 to 1.3: new cells
------------------------------
-
-The runs below were judged by the sign-off
-command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
+============ ================================================= ============ ===================command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
 slack``) on each trial. The layout tool's own report at the end of the
 stage gave the base layout's figures to the tenth of a picosecond in every
 trial, so it did not time the new cells, and it was not used.
@@ -277,3 +185,135 @@ of ``u_ctx.m_qualified``.
 
 The sign-off of the second revision's bank, with every check, is in the run
 table and the top's sign-off record.
+
+Routing with every other net held
+---------------------------------
+
+Up to release 1.3 the stage ended with an incremental global and detailed
+route on M2 to M6 in the edited database. That route also moved
+neighbouring nets and clock trunks, so the change touched every mask up to
+M6, and a metal-only revision could hold none of them. The stage now routes
+the changed nets in a session of their own, in which every other net is a
+special net with its base shapes, and splices their wires into the patched
+DEF (the specification's section Second revision (ECO), Routing of the
+change). The trials below ran on release 1.3's ECO connectivity, which
+still adds 45 cells and removes 5, in the build seeded from the release 1.3
+build of commit a8447bc. The stage is meant for the change made from spare
+cells, whose connectivity it reads in the same way.
+
+================= ================================================ =========== ======================
+Run               Change                                           Violations  Masks changed
+                                                                   left
+================= ================================================ =========== ======================
+bank-eco-route-1  the 90 changed nets routed again whole on M2     6, then 0   M1 to M6, V1 to V5
+                  to M4; 5 held nets released in a second pass
+bank-eco-route-2  as route-1 in one pass, on M2 to M5 and on M1    9 and 4     (not spliced)
+                  to M4
+bank-eco-route-3  every changed net with base wires keeps them     16, then 4  (failed)
+                  where they still serve; gained pins joined at a
+                  tap on them
+bank-eco-route-4  only the 14 changed nets whose base wires reach  9, then 0   M1 to M5, V1 to V4
+                  M5 or M6 keep them
+bank-eco-route-5  an upper piece that hung on a lost pin joined    12, then 0  M1 to M4, V1 to V3
+                  again from a tap of its own
+bank-eco-route-6  as route-5 on M2 to M3                           12, then 9  (failed)
+================= ================================================ =========== ======================
+
+Violations are the router's own count in route-1 and route-2, and from
+route-3 on those of the router's checker over the spliced die, after the
+first pass and after the last.
+
+In bank-eco-route-1 six violations stayed through three rounds of detailed
+routing, all at the pins of ``eco_20`` (an AO221x2 of the PSN compare),
+which the legalizer had put under four held M2 wires::
+
+    violation type: Short
+        srcs: net:_03675_ net:eco_15_y
+        bbox = (38.5870, 25.5240) - (38.5970, 25.5420) on Layer M2
+
+A higher top layer or M1 did not help (route-2), since the pins, not the
+tracks, were covered. The second pass released the held nets beside the
+violations (``_00067_``, ``_00249_``, ``_01424_``, ``_01802_``,
+``_02922_``) and routed clean. The changed nets' old wires then came off
+whole, and with them 360 shapes on M5, 99 on M6 and their V4 and V5 cuts,
+of the fourteen changed nets that reached that high. Six of these gain a
+load (``net334`` with 48 pins, ``scan_enable_0_56``), three trade one load
+for another and five lose loads, such as ``_05455_``, whose loads at the
+D pins of the ACK FIFO's three stale-flag entries go back to the stale
+register.
+
+Route-3 kept the wires of every changed net that had any (39 of 45), and
+took off only the branches to lost pins. Four violations stayed in the
+second pass, two cut spacings beside kept wires and two shorts at the tap
+of the changed clock leaf, all on nets that lie on M4 and below. Routing
+such nets again whole changes no mask that the change does not need
+anyway, so route-4 keeps only the fourteen nets that reach M5 or M6.
+Their branches to lost pins left two V4 cuts and three M5 shapes of
+``_05455_`` off, because its branch to the lost loads reached the rest of
+the net only through one of those loads' cells. Route-5 keeps that upper
+piece as a stub and joins it again, and no mask above M4 changes. Its first
+try kept a V3 cut beside the piece's M4 wire and left its M3 pad alone,
+below the minimum area::
+
+    violation type: Min Area
+        srcs: net:_05455_
+        bbox = (55.4400, 10.2670) - (55.4580, 10.3010) on Layer M3
+
+Only wires now stay for an upper wire's sake. Route-6 shows that M3 alone
+does not serve. The router's own report of its last
+pass holds 62 violations of kept nets against their own held wires and 15
+on held wires cut at a tap, which are not violations once the net is one
+again, and nothing else. Over the spliced die the router's checker found
+none.
+
+The run of record is bank-eco-route-5, remade whole by ``make eco
+eco-changes`` at commit 218cb3c in 51 s on four threads, for the edit
+session, two routing passes, the final database, the GDS and the change
+count. Detailed routing took 22 s of the first pass, in three rounds, and
+2 s of the second. Its wiring check (``build/eco/rsp_bank/reports/eco_masks.txt``)::
+
+    nets held exactly: 9113; changed and routed again: 90; removed: 5
+    held nets released beside blocked pins: 4 _00249_ _01424_ _01802_ _02922_
+    masks changed: M1 V1 M2 V2 M3 V3 M4
+    masks held: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+============================= =================== ===================
+Figure                        Incremental route   Changed nets alone
+                              (release 1.3)       (bank-eco-route-5)
+============================= =================== ===================
+nets that differ from base    650                 94 (90 changed, 4 released)
+masks changed                 M1 to M6, V1 to V5  M1 to M4, V1 to V3
+violations left by the router 0                   0 over the die
+check_antennas                0                   0
+============================= =================== ===================
+
+The first figure is the count of nets whose wires the incremental route took
+off, by its own log (GRT-1278). M1 and V1 change
+because each pin that gains or loses a connection gains or loses a V1 cut
+and its M1 pad. The four released nets lie on M2 to M4, beside the pins of
+new cells that the legalizer placed under base wires, and a change made
+from spare cells should release none. The router's checker also notes two
+places where a new wire lies within a clock net's non-default spacing, which
+the router session cannot see (the LEF's spacing is kept).
+
+Sign-off's checks were run one at a time on this layout
+(``signoff run signoff/rsp_bank_eco.toml --only CHECK``):
+
+========== ====== ===========================================================
+Check      Result Figures
+========== ====== ===========================================================
+frozen     PASS   V4 to V8 and M5 to M9 held, 0 changes each; 98 nets
+                  rerouted by its count
+routing    PASS   no open, no short, no rule of the LEF broken
+drc        PASS   36 of 56 windows
+lvs        PASS   metal and vias traced to the cells' pins
+antenna    N/A    the kit has no antenna rules
+slack      PASS   setup +33.3 ps, hold +2.7 ps (+33.7 and +2.6 ps after the
+                  incremental route, bank-eco-signoff-8)
+========== ====== ===========================================================
+
+The frozen table still excepts the new flop and the removed gates, and it
+does not keep ``base_layers``, which the ECO's added cells would fail until
+the change is made from spare cells. Equivalence, the rest of sign-off and
+the project's own checks, the scan shift among them, were not run on this
+layout. The route changes no connection that the edit session made.

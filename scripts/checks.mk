@@ -392,4 +392,12 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 		WIRES=tests/cases/correlation_signoff/parasitics/SS.spef REFERENCE_WIRES=1 CRPR=1 SRAM_DERATE=sdc \
 		ENDS=tests/cases/correlation_signoff/timing/func/SS/sta.tsv OUT=$(TEST_OWN)/correlation/func.SS.tsv \
 		$(call run_timing_session,scripts/timing_correlation.tcl,$(TEST_OWN)/correlation_session.log))
+	@echo "ECO wiring, a net that the ECO did not change moved by a track"
+	@$(call expect_status,1,python3 scripts/eco_wiring.py tests/cases/eco_wiring_base.def tests/cases/eco_wiring_moved.def \
+		tests/cases/eco_wiring_nets.txt --tech-lef $(TECH_LEF) > $(TEST_OWN)/eco_wiring.txt)
+	@grep -q "^FAIL net a_y moved$$" $(TEST_OWN)/eco_wiring.txt || { echo "eco_wiring: no moved a_y"; exit 1; }
+	@grep -q "^masks changed: M1 V1 M2 V2 M3$$" $(TEST_OWN)/eco_wiring.txt || { echo "eco_wiring: wrong masks"; exit 1; }
+	@echo "ECO wiring, no ECO layout"
+	@$(call expect_status,2,python3 scripts/eco_wiring.py tests/cases/eco_wiring_base.def tests/cases/no_such_layout.def \
+		tests/cases/eco_wiring_nets.txt --tech-lef $(TECH_LEF) > $(TEST_OWN)/eco_wiring_none.txt)
 	@echo "test-own-checks: every check failed on its bad input, as it must"

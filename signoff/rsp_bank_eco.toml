@@ -15,6 +15,10 @@ gds = "build/eco/rsp_bank/final.gds"
 start = "build/rsp_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 reason = "a metal-only change: the new logic and register are spare cells of the base layout, and no cell is added, moved, removed or resized"
+# Masks that the change leaves as they are: every layer above M4. Every
+# net that the ECO does not change is held, the changed nets are routed on
+# M2 to M4, and those whose base wires reach higher keep them there.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "eco_cells"
