@@ -6,6 +6,7 @@ set ::eco_released {}
 set ::eco_endpoints {}
 set ::eco_flop_map [dict create]
 set ::eco_spare_ties [dict create]
+set ::eco_kept_inputs {}
 set ::eco_count 0
 
 proc eco_inst {name} {
@@ -253,8 +254,27 @@ proc eco_nearest_tie_low {inst} {
     return $net
 }
 
+# Whether a net's wires reach above the top layer that the ECO routes on
+proc eco_reaches_above {net} {
+    if {![info exists ::eco_top_level] || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $::eco_top_level} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A base gate that the change no longer needs: its inputs go to the nearest
-# tie-low net and its output is left open.
+# tie-low net and its output is left open. An input on a net whose wires
+# reach above the ECO's routing layers stays on it: the branch to the pin
+# would come off down to a via pad on the held layers, which alone is below
+# the minimum area and which no held mask can mend.
 proc eco_release {inst} {
     set tie [eco_nearest_tie_low $inst]
     foreach iterm [$inst getITerms] {
@@ -264,6 +284,8 @@ proc eco_release {inst} {
             $iterm disconnect
             eco_touch $net
             eco_drop_if_dead $net
+        } elseif {[eco_reaches_above $net]} {
+            lappend ::eco_kept_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
         } else {
             eco_connect $inst [[$iterm getMTerm] getName] $tie
         }
@@ -795,6 +817,12 @@ proc eco_write_endpoints {file} {
 
 # The change itself, from the level's script, and its checks
 proc eco_apply_edits {script} {
+    set routing $::env(FLOW_DIR)/$::level/eco_route.tcl
+    if {[file exists $routing]} {
+        uplevel #0 [list source $routing]
+        set top [lindex [split $::eco_routing_layers -] end]
+        set ::eco_top_level [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+    }
     set before [eco_snapshot]
     uplevel #0 [list source $script]
     eco_settle_spares
@@ -802,5 +830,8 @@ proc eco_apply_edits {script} {
     eco_check_spares $::reports/eco_spares.txt
     eco_write_map $::results/spare_map.txt
     eco_write_endpoints $::results/eco_endpoints.txt
+    if {[llength $::eco_kept_inputs]} {
+        puts "ECO: inputs of tied-off gates left on nets above the ECO's layers: [join $::eco_kept_inputs { }]"
+    }
     puts "ECO: [llength $::eco_touched_nets] nets changed"
 }
