@@ -98,6 +98,16 @@ def drivers_of(instances):
     return drivers
 
 
+def loads_of(instances):
+    """{net: number of input pins on it}"""
+    loads = {}
+    for cell, pins in instances.values():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads[net] = loads.get(net, 0) + 1
+    return loads
+
+
 def is_free(name, instances, drivers):
     """a spare gate with its inputs on tie nets and its output open, or a
     spare flop with its D pin on a tie net"""
@@ -181,13 +191,16 @@ def main():
         if not is_free(name, instances, drivers):
             note = f" as {register_of[name]}" if name in register_of else ""
             print(f"used {name} {instances[name][0]}{note}")
+    # base gates whose outputs drive nothing any more
+    base_loads = loads_of(base_instances)
+    loads = loads_of(instances)
     tied_off = []
     for name, (cell, pins) in sorted(base_instances.items()):
         if SPARE.match(name) or REGISTER.match(cell) or name not in instances:
             continue
-        had_output = any(pin in OUTPUT_PINS for pin in pins)
-        has_output = any(pin in OUTPUT_PINS for pin in instances[name][1])
-        if had_output and not has_output:
+        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+        now = [net for pin, net in instances[name][1].items() if pin in OUTPUT_PINS]
+        if any(base_loads.get(net) for net in outputs) and not any(loads.get(net) for net in now):
             tied_off.append(name)
     for name in tied_off:
         print(f"tied off {name} {instances[name][0]}")

@@ -31,9 +31,11 @@ proc eco_touch {net} {
     }
 }
 
-# A net left with its driver alone is taken off that driver and goes.
+# A net left with its driver alone is taken off that driver and goes. A tie
+# cell keeps its net, since a cell with no pin connected reads as removed
+# in the netlist that sign-off compares.
 proc eco_drop_if_dead {net} {
-    if {[llength [$net getBTerms]] || [$net getITermCount] > 1} {
+    if {[llength [$net getBTerms]] || [$net getITermCount] > 1 || [eco_is_tie_net $net]} {
         return
     }
     foreach iterm [$net getITerms] {
@@ -271,7 +273,7 @@ proc eco_reaches_above {net} {
 }
 
 # A base gate that the change no longer needs: its inputs go to the nearest
-# tie-low net and its output is left open. An input on a net whose wires
+# tie-low net and its output is left open (a tie cell keeps its net). An input on a net whose wires
 # reach above the ECO's routing layers stays on it: the branch to the pin
 # would come off down to a via pad on the held layers, which alone is below
 # the minimum area and which no held mask can mend.
@@ -281,9 +283,11 @@ proc eco_release {inst} {
         if {[eco_is_supply $iterm] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
-            $iterm disconnect
             eco_touch $net
-            eco_drop_if_dead $net
+            if {![eco_is_tie_net $net]} {
+                $iterm disconnect
+                eco_drop_if_dead $net
+            }
         } elseif {[eco_reaches_above $net]} {
             lappend ::eco_kept_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
         } else {
