@@ -1791,7 +1791,10 @@ spare to its nets' centres. Base gates that the change no longer needs are
 not removed. The two gates and three ties that held the ACK FIFO's
 out-of-range flag at zero get their inputs on the tie-low net of the
 nearest spare group and their outputs left open, and so become spares
-themselves.
+themselves. An input on a net whose wires reach above the ECO's routing
+layers stays on its net, because cutting its branch would leave a via pad
+on M4 below the minimum area, under a V4 cut that the held masks keep.
+Four inputs of those two gates stay so.
 
 The compare reads the PSN from the op register's outputs and the expected
 count from the D pins of the context register, which take the forwarded
@@ -1849,7 +1852,7 @@ out.
 The stage fails if a cell would be added, moved, removed or resized, and if
 less than half of any spare kind of the bank stays free after the change,
 so that a second late change stays possible. The table gives the count of
-run bank-eco-13 (the run record Second revision of the bank: the ECO). Tie
+run bank-eco-15 (the run record Second revision of the bank: the ECO). Tie
 cells are not counted as a kind, since they are shared by their group.
 
 ===================== ====== ==== ====
@@ -1877,17 +1880,19 @@ setting ``low_threshold_cones`` of the bank names the four lanes'
 ``m_context``, and detailed placement swaps every gate of their next-state
 cones to the low-threshold cell of the same footprint and marks it
 don't-touch, so that the repairs behind the tree keep it. In the base of
-run bank-eco-13, 371 of the 428 cone cells were swapped (the others were of
+run bank-eco-15, 371 of the 428 cone cells were swapped (the others were of
 the low threshold already), which adds 0.36 uW of leakage at the typical
 corner (``make eco-base-leakage``, the kit's Liberty, mean over input
 states). The ECO stage judges its setup with the flow's timer on the
 extracted wires of the ECO (``eco.endpoints.txt``, every register whose D
-pin changed). There the worst ECO endpoint reads +22.7 ps at the slow
-corner, on a lane's write enable through the base's qualifier, against
-+7.2 ps for the same change on the base without the cones (bank-eco-14).
-Sign-off reads the ECO's endpoints more kindly than the flow's timer, and
-its worst setup slack of the second revision stays on a base path
-(bank-eco-13).
+pin changed). With the changed nets routed alone on M2 to M4 (section
+Routing of the change) the worst ECO endpoint reads +13.7 ps at the slow
+corner, on a lane's write enable through the base's qualifier
+(bank-eco-15). With the incremental route up to M6 it read +22.7 ps, and
++7.2 ps for the same change on the base without the cones (bank-eco-13 and
+bank-eco-14). Sign-off reads the ECO's endpoints more kindly than the
+flow's timer, and its worst setup slack of the second revision stays on a
+base path.
 
 The patched RTL is synthesized as the reference for the register names and
 for sign-off's netlist comparison, and the ECO's netlist is also proved

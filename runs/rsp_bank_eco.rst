@@ -5,7 +5,8 @@ The ECO stage (``make eco``) opens the signed-off base bank and makes the
 out-of-range rule in its metal and vias alone. Since release 1.4 the new
 logic is wired from the bank's spare cells, the new register is a spare
 flop, and the base gates that the change no longer needs are tied off as
-spares. The stage then routes the changed nets again. The specification's
+spares. The stage then routes the changed nets alone with every other net
+held (section Routing with every other net held). The specification's
 section Second revision (ECO) gives the change. Up to release 1.3 the ECO
 added new cells and swapped the changed write enables' cones to the low
 threshold. Those trials follow the runs on the spare cells.
@@ -15,13 +16,14 @@ Metal-only ECO on the spare cells
 
 These runs were made in one build folder (``/var/cache/scallop/h18a/build``)
 on the base bank with the spare cells of commit 6dfd4e6 and the
-low-threshold cones. bank-eco-8 to bank-eco-10 ran at commit 1c60d45, and
+low-threshold cones. bank-eco-8 to bank-eco-10 ran at commit 1c60d45,
 bank-eco-11 to bank-eco-14 at commit 8dd14c9, after a merge of main that
 changed the flow's reports but left the base layout as it was (sign-off's
-slack of the base read the same before and after). bank-eco-11 and
-bank-eco-12 were trial edits of the ECO script that were not kept. The
-ECO's routing step is still the incremental global and detailed route of
-release 1.3, so the masks that change were not judged here. Setup of the
+slack of the base read the same before and after), and bank-eco-15 at
+commit 432b0bd, after the merge of the routing with every other net held.
+bank-eco-11 and bank-eco-12 were trial edits of the ECO script that were
+not kept. Up to bank-eco-14 the ECO's routing step was still the
+incremental global and detailed route of release 1.3. Setup of the
 ECO's endpoints is read from the stage's own report
 (``reports/eco.endpoints.txt``), the flow's timer at the slow corner on the
 extracted wires, for every register whose D pin the ECO moved.
@@ -54,7 +56,138 @@ the base's own qualifier to the lane's OA21::
      0.9148 ^ spare_g12_oa21_1/Y (OA21x2_ASAP7_75t_L)  lane 3 write enable
      22.7 slack (MET)
 
-============ ================================================= ============ ===================command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
+============ ================================================= ============ ==========================
+Run          Base, last gate and spare choice                  Worst ECO    Endpoint
+                                                               endpoint
+============ ================================================= ============ ==========================
+bank-eco-8   no cones, three copies, settled                   -15.6        ``u_lane1.m_write``
+bank-eco-9   cones, three copies, nearest free spares          +4.7         ``u_lane0.m_write``
+bank-eco-10  cones, three copies, settled                      +7.4         ``u_lane2.m_write``
+bank-eco-11  cones, three copies, out of range by an inverter  +12.9        ``u_lane2.m_write``
+bank-eco-12  cones, two copies                                 +18.1        ``u_lane1.m_write``
+bank-eco-13  cones, one last gate                              +22.7        ``u_lane3.m_write``
+bank-eco-14  no cones, one last gate                           +7.2         ``u_lane3.m_write``
+bank-eco-15  cones, one last gate, changed nets alone on M2-M4 +13.7        ``u_lane3.m_write``
+============ ================================================= ============ ==========================
+
+The runs without cones took the spare base of commit 6dfd4e6 as it is. The
+settling is greedy, and the order in which the script asks for the gates
+moves the result by a few ps: with the last gate and the out-of-range
+inverter asked for before the lanes' OA21, bank-eco-13 read +17.7 ps.
+
+Sign-off's slack check on bank-eco-13 (``signoff run
+signoff/rsp_bank_eco.toml --only slack``) read the worst ECO endpoint, the
+same write enable, at +36.6 ps, and the revision's worst setup slack on a
+base path, the ACK FIFO's entry gate from ``ack_ready``::
+
+    figures: period_ns=0.8333 setup_slack_ns=0.023073 hold_slack_ns=0.006026
+
+The base bank of the same build read +22.7 ps and +6.0 ps in the same
+check. The cones hold 428 cells, of which 371 were swapped and 57 were of
+the low threshold already. They add 0.36 uW of leakage at the typical
+corner (``make eco-base-leakage``)::
+
+    371 cells swapped: leakage 41.21 nW before, 396.87 nW after, +355.66 nW
+
+In bank-eco-13 the stage used 47 spares and tied off 5 base cells, the two
+gates and three ties that held the ACK FIFO's out-of-range flag at zero. 98
+nets changed. ``make eco-changes`` read, against the base bank's layout::
+
+    added 0, removed 0, resized 0, moved 0 (placed logic, without fill, taps and end caps)
+    kinds with less than half free: 0
+
+========================= ====== ==== ====
+Spare kind                Spares Used Free
+========================= ====== ==== ====
+NAND2x1_ASAP7_75t_L       36     8    28
+NOR2x1_ASAP7_75t_L        36     11   25
+INVx2_ASAP7_75t_L         36     5    31
+AOI21x1_ASAP7_75t_L       18     3    15
+OAI21x1_ASAP7_75t_L       18     5    13
+OA21x2_ASAP7_75t_L        18     6    12
+AND2x2_ASAP7_75t_L        18     4    14
+AO21x1_ASAP7_75t_L        18     2    16
+OR2x2_ASAP7_75t_L         18     1    17
+AO22x1_ASAP7_75t_L        18     1    17
+BUFx2_ASAP7_75t_L         18     0    18
+XOR2x1_ASAP7_75t_L        18     0    18
+SDFHx1_ASAP7_75t_R        8      1    7
+========================= ====== ==== ====
+
+The new register is ``spare_ff04``, on a leaf of the context lane's M gate
+beside the leaf of ``m_qualified``, and the map reads
+``spare_ff04 u_ctx.m_out_of_range$_DFF_P_``. The four chains still shift
+623 flops each (``scripts/scan_shift.py trace`` on the ECO's netlist).
+``make eco-equiv`` proved the netlist equal to the patched RTL. The first
+attempt on a trial base failed it: the repairs had swapped the like pins of
+the ECN bit's output multiplexer, so the slice took the ring's head for the
+push select. The pins are now told apart by their nets. With the free spare
+flops in the netlist the checker then gave no answer, and it proved the
+netlist equal once they were held out (``tools/hold_out_spares.py``).
+Sign-off's own equivalence check failed with the patched netlist's
+synthesis as its reference, which holds the spare flops as free ones and
+pairs them by name (bank-eco-10)::
+
+    fail registers: 1 of 2503 registers' next states differ from the synthesised netlist: spare_ff04
+
+It passed (6 of 6 items) once its reference named ``m_out_of_range`` as the
+spare flop and left that flop's free copy out (``synth_spares.v``). The
+frozen check passed (7 of 7 items) with ``base_layers``, ``placement`` and
+``clock_tree`` kept and no exception. Both passed again on bank-eco-13. The
+stage's router reported no DRC marker. The other checks of the second
+revision, the held metal layers among them, were not run on this build.
+
+The routing with every other net held, merged after bank-eco-14, first
+stopped on bank-eco-13's connectivity: a minimum-area fault on M4 of
+``net348``, a select net of the ACK FIFO's ring that lost the input of a
+tied-off gate and whose wires reach M6, was left after the second pass with
+no held net to release::
+
+    violation type: Min Area
+        srcs: net:net348
+        bbox = (58.1010, 2.9280) - (58.1770, 2.9520) on Layer M4
+
+The branch to the lost pin came off down to its via pad, which the held V4
+cut keeps. A tied-off gate's input on a net that reaches above M4 now stays
+on its net (four inputs of ``_11040_`` and ``_11041_``). Sign-off's frozen
+check then counted four cells as removed, the three ties of the old flag
+and the used spare flop's tie, whose outputs had been taken off their nets.
+They keep their nets now. bank-eco-15 routed clean over the die in two
+passes, with three held nets released beside pins (``_01934_``,
+``_06034_``, ``scan_enable_0_72``). Its wiring check
+(``reports/eco_masks.txt``) read::
+
+    nets held exactly: 9172; changed and routed again: 97; removed: 6
+    masks changed: M1 V1 M2 V2 M3 V3 M4
+    masks held: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+========== ====== ===================================================================
+Check      Result Figures
+========== ====== ===================================================================
+frozen     PASS   17 of 17 items, with V4 and M5 to M9 held: cells added, removed,
+                  resized and moved 0, nets rerouted 106
+equiv      PASS   6 of 6 items
+slack      PASS   setup +22.5 ps (the ACK FIFO's entry gate from ``ack_ready``),
+                  hold +6.0 ps, the worst ECO endpoint ``u_lane3.m_write`` +30.6 ps
+========== ====== ===================================================================
+
+``make eco-equiv`` proved bank-eco-15 equal to the patched RTL, the four
+chains shift 623 flops each, and the spares used are those of bank-eco-13.
+The other checks of the second revision were not run on this build.
+
+The picture (``make runs/rsp_bank_eco.png``) shows the bank's SRAMs and
+the spares that the ECO used alone: the compare and the qualifiers in
+the groups below the context SRAM and its neighbours, the errored bit's
+terms further south, and the out-of-range flag's FIFO slice near the
+output FIFO at the south edge.
+
+.. image:: rsp_bank_eco.png
+
+Release 1.0 to 1.3: new cells
+-----------------------------
+
+The runs below were judged by the sign-off
+command's slack check (``signoff run signoff/rsp_bank_eco.toml --only
 slack``) on each trial. The layout tool's own report at the end of the
 stage gave the base layout's figures to the tenth of a picosecond in every
 trial, so it did not time the new cells, and it was not used.

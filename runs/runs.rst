@@ -232,6 +232,7 @@ bank-eco-route-5     rsp_bank ECO route, upper pieces joined, PASS +33.3  0     
 bank-eco-route-6     rsp_bank ECO route on M2-M3, failed           -      -        -      n.r.     9     -     rsp_bank_eco
 bank-eco-10          rsp_bank ECO on spare cells, sign-off slack   +23.7  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-13          rsp_bank ECO on spares, one last gate         +23.1  0        +6.0   -        0     -     rsp_bank_eco
+bank-eco-15          rsp_bank ECO on spares, held-net routing      +22.5  0        +6.0   -        0     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
