@@ -53,7 +53,7 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.key
 # their new wires are spliced into the patched DEF, from which the final
 # database, netlist and parasitics are read.
 $(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages/eco.tcl flow/stages/eco_edits.tcl \
-		flow/rsp_bank/eco.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
+		flow/rsp_bank/eco.tcl flow/rsp_bank/eco_route.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
 	$(call write_key,$(THREADS) $(VT_rsp_bank) $(LAYOUT_DONT_USE))
 
 $(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key
