@@ -1452,8 +1452,9 @@ sign-off's hold with +2.5 to +2.9 ps. A margin moves every repair behind it
 and its hold buffers count against the bars. On the release 1.4 partitions
 a routed hold margin of 4.5 ps took the bank from 339 to 510 hold buffers
 and the sequencer from 165 to 305, over its bar of 245, and 2.0 ps still
-gave the sequencer 303: any margin at or above zero also pads every
-endpoint that meets hold narrowly at the other corner. The routed hold
+gave the sequencer 303. At the top 3.5 ps took the hold buffers from 256
+to 1,392. Any margin at or above zero also pads every endpoint that meets
+hold narrowly at the other corner. The routed hold
 margin therefore stays at -0.01 ps at every level, and sign-off's hold
 check, on the lighter extraction, is the one that holds the last few ps.
 The thin hold slack at sign-off is listed as open in the README.
