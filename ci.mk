@@ -53,6 +53,7 @@ signoff: final top-final eco eco-changes eco-views eco-top-gds eco-designs
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
+	$(MAKE) timing-correlation timing-correlation-eco || failed="$$failed timing-correlation"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

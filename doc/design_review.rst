@@ -599,6 +599,49 @@ that covers the finding. Results are kept in the runs table, not here.
        from it (the specification, section Repair margins).
      - The correlation record of the release 1.4 build.
 
+Release 1.4 job
+---------------
+
+The release 1.4 job (spare cells, the metal-only second revision, the
+partition hold budgets and the flow's timing against sign-off) was read
+against the requirements, the specification's sections on the ECO, test
+and clock gating, the ECO stage and the sign-off command's notes before it
+started. Its five findings changed the job and are covered here:
+
+======= ===================================================== ==========
+Finding Case                                                  Covered in
+======= ===================================================== ==========
+J4-1    a used spare flop keeps its name, so an equivalence    DR-38
+        proof that pairs registers by name finds no partner
+J4-2    spare flops on free clock leaves would draw about      DR-37
+        1 uW each at idle
+J4-3    the partition views carry the partition's own          DR-39
+        requirement, so the top never sees a budget
+J4-4    a budget check passes by arithmetic if budgets are     DR-39
+        lowered, and fails on every output at the top flop
+J4-5    held upper layers fail with an incremental route up    DR-38
+        to M6
+======= ===================================================== ==========
+
+The rows of the second revision's plan were read again for the metal-only
+change:
+
+* DR-8 asked for room for new cells in the lanes, the context lane and the
+  output FIFOs. The room is now spare cells, and the clusters of the bank
+  stand at those places (the specification, section Spare cells).
+* DR-18 put the compare on the R stage's critical path and swapped the
+  changed write enables' cones to the low threshold. A metal-only change
+  cannot resize, so the base builds those cones and the expected count's
+  in the low threshold, and the compare is a tree of inverting spare
+  gates four levels deep.
+* DR-19 excepted the new flop and the removed gates from the frozen table.
+  The frozen table of the second revision now holds the base layers and
+  the upper masks with no exception.
+* DR-21 and DR-28: the ECO's netlist is still proved against the patched
+  RTL, through the spare map, and ``make eco-changes`` counts no added,
+  removed, moved or resized cell.
+* The 200-cell goal of the requirements still holds; it now reads 0.
+
 Model findings
 --------------
 

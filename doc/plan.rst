@@ -769,25 +769,26 @@ chains, each with its own ``scan_in`` and ``scan_out`` port.
 ================= ================================================ ======================== ========
 Chains            Flops, from ``scan_in`` to ``scan_out``           Ports                    Length
 ================= ================================================ ======================== ========
-0 to 15           bank b's chain j (621), then 49 top flops        ``scan_in[4b+j]``        670
-16 to 19          the sequencer's chain j (451, 451, 451, 452),    ``scan_in[16+j]``        670
+0 to 15           bank b's chain j (623), then 49 top flops        ``scan_in[4b+j]``        672
+16 to 19          the sequencer's chain j (453, 453, 453, 454),    ``scan_in[16+j]``        672
                   then 219, 219, 219 and 218 top flops
-20 to 22          top ``core_clk`` flops                           ``scan_in[22:20]``       664
+20 to 22          top ``core_clk`` flops                           ``scan_in[22:20]``       669, 669, 670
 23                top ``fab_clk`` flops                            ``scan_in[23]``          69
 ================= ================================================ ======================== ========
 
 ``scan_out`` uses the same indices. A load takes as many shift cycles as the
-longest chain has flops, so the ``core_clk`` chains are balanced. The 15,392
-``core_clk`` flops over 23 chains give 670 a chain, and the top's 3,651 flops
+longest chain has flops, so the ``core_clk`` chains are balanced. The 15,448
+``core_clk`` flops over 23 chains give 672 a chain, and the top's 3,667 flops
 make up the difference. Behind each partition chain the top stitches a
-segment of its own flops that brings the chain to 670, and its three own
-chains share the rest. A segment takes the top flops nearest its
+segment of its own flops that brings the chain to 672, and its three own
+chains share the rest. The spare flops of every level (section Spare cells)
+are in the chains like any other flop. A segment takes the top flops nearest its
 partition's scan outputs, so bank 0 takes ingress flops in the west column,
 bank 1 and bank 3 the merges' skid words in the channels, bank 2 the event
 counters in the south strip, and the sequencer the merges and the
 completion port below it. The partitions' chains, pins and tables stay as
-they are, and so does the second revision's change inside the bank, which
-adds its flop to chain 2 of each bank (671 there). The segments stand
+they are. The second revision's new register is a spare flop that is
+already in a bank chain, so the chains are the same in both revisions. The segments stand
 behind the partitions and not ahead of them because sign-off's equivalence
 compares each partition's inputs with ``scan_en`` at 0, and the RTL wires
 the partitions' ``scan_in`` pins straight to the top's ports, while a scan
