@@ -56,10 +56,17 @@ $(ECO_BANK)/eco.key: $(BUILD)/rsp_bank/final.odb $(ECO_BANK)/synth.v flow/stages
 		flow/rsp_bank/eco.tcl flow/rsp_bank/eco_route.tcl flow/rsp_bank/clock.tcl $(call behind_place,eco,rsp_bank) FORCE
 	$(call write_key,$(THREADS) $(VT_rsp_bank) $(LAYOUT_DONT_USE))
 
-$(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key
+# spare gates whose pins the base wires leave without room for the router
+ECO_SPARE_ACCESS := $(ECO_BANK)/spare_access.txt
+$(ECO_SPARE_ACCESS): $(BUILD)/rsp_bank/final.def scripts/spare_access.py scripts/def_nets.py
+	@mkdir -p $(@D)
+	@python3 scripts/spare_access.py $< --tech-lef $(TECH_LEF) $(addprefix --lef ,$(call cell_lefs,$(VT_rsp_bank))) -o $@
+
+$(ECO_BANK)/eco_patched.def: $(ECO_BANK)/eco.key $(ECO_SPARE_ACCESS)
 	@mkdir -p $(ECO_BANK)/logs $(ECO_BANK)/reports; echo "ECO edits of rsp_bank"
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_START=$(BUILD)/rsp_bank/final.odb \
-		ECO_REFERENCE=$(ECO_BANK)/synth.v $(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
+		ECO_REFERENCE=$(ECO_BANK)/synth.v ECO_SPARE_ACCESS=$(ECO_SPARE_ACCESS) \
+		$(call run_stage,flow/stages/eco.tcl,$(ECO_BANK)/logs/eco.log)
 	@grep '^ECO:\|^eco' $(ECO_BANK)/logs/eco.log
 $(ECO_BANK)/eco_nets.txt $(ECO_BANK)/spare_map.txt $(ECO_BANK)/eco_endpoints.txt: $(ECO_BANK)/eco_patched.def
 
@@ -67,7 +74,8 @@ $(ECO_BANK)/eco_nets.txt $(ECO_BANK)/spare_map.txt $(ECO_BANK)/eco_endpoints.txt
 # branches to lost pins come off, and the router joins each gained pin to
 # the kept wire. Up to three passes: the spliced DEF is checked over the
 # whole die, and where violations are left the held nets beside them are
-# released for the next pass. The wiring check then fails when a net that
+# released for the next pass, which fails when the level's routing settings
+# allow fewer releases. The wiring check then fails when a net that
 # the ECO did not change differs from the base in any byte, and lists the
 # masks that the change needs.
 ECO_RELEASE := $(ECO_BANK)/eco_release.txt

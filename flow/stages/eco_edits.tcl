@@ -149,9 +149,30 @@ proc eco_spares {} {
     return $::eco_spare_cells
 }
 
+# Spare gates whose pins the base wires crowd, as scripts/spare_access.py
+# lists them. The router can reach such a gate only through wires that it
+# must not move, so the change takes another of the kind.
+proc eco_crowded_spares {} {
+    if {![info exists ::eco_crowded]} {
+        set ::eco_crowded [dict create]
+        if {[info exists ::env(ECO_SPARE_ACCESS)]} {
+            set channel [open $::env(ECO_SPARE_ACCESS)]
+            foreach line [split [read $channel] \n] {
+                if {[llength $line]} {
+                    dict set ::eco_crowded [lindex $line 0] 1
+                }
+            }
+            close $channel
+            puts "ECO: [dict size $::eco_crowded] spare gates passed over for crowded pins"
+        }
+    }
+    return $::eco_crowded
+}
+
 proc eco_free_spares {master} {
     set free {}
     foreach inst [eco_spares] {
+        if {[dict exists [eco_crowded_spares] [$inst getName]]} continue
         if {[[$inst getMaster] getName] eq $master && [eco_spare_is_free $inst]} {
             lappend free $inst
         }
