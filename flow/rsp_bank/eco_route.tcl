@@ -8,7 +8,7 @@ set eco_routing_layers M2-M4
 # from its wires.
 set eco_route_rounds 3
 
-# Cells added under the base wires can find their pins covered. A pass
-# that leaves violations then releases the held nets that crowd them, if
-# their wires lie on the routing layers above, and routes again.
-set eco_release_limit 20
+# Every net that the change leaves alone keeps its base wires, so a pass
+# that would release a held net beside a violation fails the stage. The
+# edit stage passes over spares whose pins the base wires crowd instead.
+set eco_release_limit 0
