@@ -1955,11 +1955,27 @@ With M2 and M3 alone, nine violations were left over the die after two
 passes, and no held net beside them could be released under the rule
 below.
 
-Two things can still disturb a net that the ECO does not change. New cells
-that land under base wires can find their pins covered, so where a pass
-leaves violations, the held nets beside them are released and routed again
-in the next pass. At most 20 are released, only nets on M4 and below that
-carry no clock, and the wiring check lists them. The held clock nets are
+A spare gate can sit under base wires that leave its pins too little room.
+The edit stage therefore passes over every spare gate whose pins the base
+wires crowd (``scripts/spare_access.py``, on the base bank's routed DEF).
+A pin is reached from M2, so it needs a track over it on which no other
+net's M2 comes within 45 nm, leaving the spare groups' tie nets out, which
+the change routes again. A spare is crowded where a pin has no such track,
+or where two of its pins are left with one and the same track, since two
+branches on one track can't keep the M2 end-of-line rule. Three of the
+bank's 270 spare gates are crowded. Before this rule, the ECO used one of
+them, ``spare_g04_ao22_1``, whose B1 and B2 pins share one free track
+under five held M2 wires, and the routing could close only by releasing
+three held nets beside it (bank-eco-15). With the rule the changed nets
+route clean in the first pass (bank-eco-16). The flow's worst ECO endpoint
+then reads +9.3 ps at the slow corner, on the same write enable, and
+sign-off's worst setup path of the second revision is the out-of-range
+flag's output register from ``ack_ready``, at +20.3 ps, whose AO22 now sits
+one group further away. The stage can still release
+the held nets beside a violation that a pass leaves, only nets on M4 and
+below that carry no clock, and the wiring check lists them. The bank's
+limit is 0 releases, so a release fails the stage, and every net that the
+change does not touch keeps its base wires. The held clock nets are
 special nets in the router session, so their non-default spacing is
 unknown there, and a new wire can come nearer a clock net than that rule
 asks while it keeps the LEF's spacing, which sign-off judges.

@@ -68,6 +68,7 @@ bank-eco-12  cones, two copies                                 +18.1        ``u_
 bank-eco-13  cones, one last gate                              +22.7        ``u_lane3.m_write``
 bank-eco-14  no cones, one last gate                           +7.2         ``u_lane3.m_write``
 bank-eco-15  cones, one last gate, changed nets alone on M2-M4 +13.7        ``u_lane3.m_write``
+bank-eco-16  as bank-eco-15, crowded spares passed over        +9.3         ``u_lane3.m_write``
 ============ ================================================= ============ ==========================
 
 The runs without cones took the spare base of commit 6dfd4e6 as it is. The
@@ -182,6 +183,102 @@ terms further south, and the out-of-range flag's FIFO slice near the
 output FIFO at the south edge.
 
 .. image:: rsp_bank_eco.png
+
+Spares with crowded pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+bank-eco-15 still routed three nets that the change does not touch. Its
+second pass overwrites the first pass's markers, so we ran the first pass
+again in a scratch folder of the same build (bank-eco-route-7). The three
+markers over the die are one end-of-line fault on M2 between two changed
+nets::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:_03387_ net:eco_45_y
+        bbox = (57.2810, 8.2440) - (57.3070, 8.2620) on Layer M2
+
+Both end on ``spare_g04_ao22_1``, the AO22 of the out-of-range flag's
+output register, ``_03387_`` on B1 (the ECN bit's select complement) and
+``eco_45_y`` on B2 (the ring's head). Five held M2 wires cross that spare
+(``_01934_``, ``scan_enable_0_72``, ``_06034_``, ``_02075_`` and
+``net343``), and they leave B1 and B2 a single free M2 track between them,
+at y = 8.253 um. Two branches on one track 54 nm apart can't keep the
+end-of-line rule, so the router needed the three held nets beside it
+moved.
+
+The edit stage now passes over such spares. ``scripts/spare_access.py``
+reads the base bank's routed DEF and, for each signal pin of each spare
+gate, counts the M2 tracks over the pin that no other net's M2 comes within
+45 nm of. The spare groups' tie nets don't count, since the change routes
+them again. A spare is crowded where a pin has no free track, or where two
+pins are left with one and the same track. Three of the 270 spare gates
+are crowded (``spare_g04_ao21_1``, ``spare_g04_ao22_1`` and
+``spare_g17_ao22_1``), and of the 46 spare gates that bank-eco-15 used,
+only ``spare_g04_ao22_1``. A pin with a single free track of its own
+routes clean, as three pins of used spares show (A of ``spare_g08_inv_2``,
+A2 of ``spare_g11_aoi21_1`` and B of ``spare_g11_nand2_1``). The bank's
+release limit is now 0, so that any release fails the routing step.
+
+bank-eco-16 is ``make eco eco-changes eco-equiv`` at commit 32a1939 in
+``/var/cache/scallop/h21/build``, seeded from a build of commit 8e854c0
+whose base bank it kept. The AO22 moved to ``spare_g03_ao22_1`` with its
+inverter to ``spare_g03_inv_1``, and the settling moved one AO21 of the
+errored bit from ``spare_g13_ao21_1`` to ``spare_g14_ao21_1``. The other 44
+spares are those of bank-eco-15. The first pass routed clean::
+
+    eco_route: 0 violations left, besides 54 of kept nets against their own held wires and 12 on held wires cut at a tap
+    eco_route: 0 held nets released, at most 0
+    eco_drc: 0 violations over the die
+    nets held exactly: 9175; changed and routed again: 101; removed: 2
+    held nets released beside blocked pins: 0
+
+======================== ============================ ===========================
+Figure                   bank-eco-15                  bank-eco-16
+======================== ============================ ===========================
+routing passes           2                            1
+held nets released       3                            0
+nets held exactly        9172                         9175
+masks changed            M1 to M4, V1 to V3           M1 to M4, V1 to V3
+cells added, removed,    0                            0
+moved, resized
+flow, worst ECO endpoint +13.7 ps ``u_lane3.m_write`` +9.3 ps ``u_lane3.m_write``
+flow, ``out_data[123]``  +41.1 ps                     +14.7 ps
+======================== ============================ ===========================
+
+The flow's figures are from ``reports/eco.endpoints.txt`` at the slow
+corner. The bank-eco-15 column is read from the build that seeded this one.
+The lane 3 path passes none of the moved spares. It lost 4.4 ps to its
+wires, half of it at ``u_issue.r_same_row_m``'s QN, whose net
+``_02460_`` is a changed net and, routed again among other neighbours, now
+loads the flop with 0.4 fF more. The out-of-range flag's output register
+lost 26 ps, since its AO22 now sits 15 um further west, in the next group
+of the grid. ``make eco-changes`` read 0 added, removed, resized and moved
+and no kind below half free (the AO22 has 17 of 18 free), and ``make
+eco-equiv`` read EQUIVALENT. Sign-off on bank-eco-16 (``signoff run
+signoff/rsp_bank_eco.toml --only frozen,routing,drc,lvs,equiv,slack``,
+in ``/var/cache/scallop/h21/so-1``)::
+
+    figures: wire_length_um=62749 period_ns=0.8333 setup_slack_ns=0.020321 hold_slack_ns=0.006048
+
+========== ====== ===================================================================
+Check      Result Figures
+========== ====== ===================================================================
+frozen     PASS   17 of 17 items, with V4 and M5 to M9 held: cells added, removed,
+                  resized and moved 0, nets rerouted 103
+routing    PASS   6 of 6 items: 0 of 9276 signal nets open, 0 shorts, 0 violations
+drc        PASS   3 of 3 items, 258 rules
+lvs        PASS   7 of 7 items
+equiv      PASS   6 of 6 items
+slack      PASS   setup +20.3 ps (``ack_ready`` to ``u_ack_fifo.out_data[123]``),
+                  hold +6.0 ps, ``u_lane3.m_write`` +25.4 ps
+========== ====== ===================================================================
+
+Sign-off's worst setup path of the second revision is now an ECO endpoint,
+``ack_ready`` to ``u_ack_fifo.out_data[123]`` through the moved AO22, at
++20.3 ps, against the base path at +22.5 ps in bank-eco-15. The lane
+write enables read +25.4 ps (``u_lane3.m_write``). The other checks of
+the second revision, the top's among them, were not run on bank-eco-16,
+and the picture above shows the spares of bank-eco-15.
 
 Release 1.0 to 1.3: new cells
 -----------------------------

@@ -233,6 +233,8 @@ bank-eco-route-6     rsp_bank ECO route on M2-M3, failed           -      -     
 bank-eco-10          rsp_bank ECO on spare cells, sign-off slack   +23.7  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-13          rsp_bank ECO on spares, one last gate         +23.1  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-15          rsp_bank ECO on spares, held-net routing      +22.5  0        +6.0   -        0     -     rsp_bank_eco
+bank-eco-route-7     rsp_bank ECO route, first pass of bank-eco-15 n.r.   n.r.     n.r.   n.r.     3     -     rsp_bank_eco
+bank-eco-16          rsp_bank ECO on spares, crowded ones skipped   +20.3  0        +6.0   -        0     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which
