@@ -217,7 +217,11 @@ are crowded (``spare_g04_ao21_1``, ``spare_g04_ao22_1`` and
 only ``spare_g04_ao22_1``. A pin with a single free track of its own
 routes clean, as three pins of used spares show (A of ``spare_g08_inv_2``,
 A2 of ``spare_g11_aoi21_1`` and B of ``spare_g11_nand2_1``). The bank's
-release limit is now 0, so that any release fails the routing step.
+release limit is now 0, so that any release fails the routing step. The
+second pass of bank-eco-15, run again from its patched DEF with its three
+releases (bank-eco-route-8), now stops there::
+
+    ERROR: eco_route: 3 held nets released, over the limit of 0
 
 bank-eco-16 is ``make eco eco-changes eco-equiv`` at commit 32a1939 in
 ``/var/cache/scallop/h21/build``, seeded from a build of commit 8e854c0

@@ -234,6 +234,7 @@ bank-eco-10          rsp_bank ECO on spare cells, sign-off slack   +23.7  0     
 bank-eco-13          rsp_bank ECO on spares, one last gate         +23.1  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-15          rsp_bank ECO on spares, held-net routing      +22.5  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-route-7     rsp_bank ECO route, first pass of bank-eco-15 n.r.   n.r.     n.r.   n.r.     3     -     rsp_bank_eco
+bank-eco-route-8     rsp_bank ECO route, 3 released, limit 0, fail -      -        -      n.r.     -     -     rsp_bank_eco
 bank-eco-16          rsp_bank ECO on spares, crowded ones skipped   +20.3  0        +6.0   -        0     -     rsp_bank_eco
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
