@@ -6,11 +6,15 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # The buffers between the root and the 37 clock gates and 39 free flops run
 # in every cycle, also at idle. With clusters of up to 30 sinks and 20 um
 # across, and no BUFx12f below the root, fewer leaf buffers stand there:
-# the sequencer's logic drew 0.318 mW at idle, against 0.343 mW with
-# clusters of 20 and 12 um and 0.354 mW with clusters of 10.
+# the sequencer's logic drew 0.318 mW at idle in release 1.3, against
+# 0.343 mW with clusters of 20 and 12 um. Placed again with the spare
+# cells, the same setting drew 0.346 mW, and clusters of 25 um 0.319 mW,
+# with registers clocked 7 ps earlier against the SRAMs at the fast
+# corner, which took the hold buffers from 165 to 261. A strong tap buffer
+# on the SRAM branch (below) gives 0.320 mW with 229.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_cluster_size 30
-set clock_cluster_diameter 20
+set clock_cluster_diameter 25
 set clock_max_skew 20
 set clock_max_slew 45
 
@@ -21,7 +25,7 @@ set clock_max_slew 45
 # gate stands beside its SRAM's clock pin, 42 um up the macro's west edge,
 # behind a buffer that drives the pin.
 set sram_clock_pins {clk}
-set sram_tap_buffer BUFx6f_ASAP7_75t_L
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
 set sram_branch_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_gate_master ICG*
