@@ -235,7 +235,22 @@ bank-eco-13          rsp_bank ECO on spares, one last gate         +23.1  0     
 bank-eco-15          rsp_bank ECO on spares, held-net routing      +22.5  0        +6.0   -        0     -     rsp_bank_eco
 bank-eco-route-7     rsp_bank ECO route, first pass of bank-eco-15 n.r.   n.r.     n.r.   n.r.     3     -     rsp_bank_eco
 bank-eco-route-8     rsp_bank ECO route, 3 released, limit 0, fail -      -        -      n.r.     -     -     rsp_bank_eco
-bank-eco-16          rsp_bank ECO on spares, crowded ones skipped   +20.3  0        +6.0   -        0     -     rsp_bank_eco
+bank-eco-16          rsp_bank ECO on spares, crowded ones skipped  +20.3  0        +6.0   -        0     -     rsp_bank_eco
+bank-spares-1        rsp_bank 1.4: spares at placement, equiv FAIL +28.9  0        +4.5   n.r.     0     -     release_1_4
+bank-spares-2        rsp_bank 1.4: spare flops synthesized         +35.4  0        +5.9   n.r.     0     -     release_1_4
+cseq-spares-1        rsp_cseq 1.4: spare flops synthesized         +44.8  0        +5.1   n.r.     0     -     release_1_4
+top-spares-1         rsp_top  1.4: spares at placement             +56.0  0        +0.6   n.r.     0     -     release_1_4
+top-spares-2         rsp_top  1.4: with the budget views           +56.0  0        +0.3   n.r.     0     -     release_1_4
+bank-route-15        rsp_bank 1.4: routed hold margin 4.5 ps       +33.4  0        +13.0  n.r.     n.r.  -     release_1_4
+cseq-route-13        rsp_cseq 1.4: routed hold margin 4.5 ps       +45.1  0        +4.4   n.r.     n.r.  -     release_1_4
+cseq-route-14        rsp_cseq 1.4: routed hold margin 2.0 ps       +44.6  0        +4.8   n.r.     n.r.  -     release_1_4
+top-route-23         rsp_top  1.4: routed hold margin 3.5 ps       +46.2  0        +7.0   n.r.     n.r.  -     release_1_4
+cseq-clock-10        rsp_cseq 1.4: tree of x4 and x6f only         +50.4  0        +6.1   n.r.     n.r.  -     release_1_4
+cseq-clock-11        rsp_cseq 1.4: clusters of 40 sinks, 25 um     +44.3  0        +4.1   n.r.     n.r.  -     release_1_4
+cseq-clock-12        rsp_cseq 1.4: clusters of 40 sinks, 20 um     +44.8  0        +5.1   n.r.     n.r.  -     release_1_4
+cseq-clock-13        rsp_cseq 1.4: clusters of 30 sinks, 25 um     +44.3  0        +4.1   n.r.     n.r.  -     release_1_4
+cseq-clock-14        rsp_cseq 1.4: 25 um and a BUFx12f SRAM tap    +42.7  0        +2.5   n.r.     n.r.  -     release_1_4
+cseq-clock-15        rsp_cseq 1.4: 25 um and BUFx16f SRAM buffers  +44.0  0        +3.8   n.r.     n.r.  -     release_1_4
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -20,7 +20,7 @@ set clock_max_slew 45
 
 # The SRAMs' clock gates stay off the tree while it is built, and then hang
 # on a branch of their own from the clock port's net, whose buffers are
-# placed for it: a small one beside the root buffer and a strong one in the
+# placed for it: a BUFx12f beside the root buffer and a strong one in the
 # strip of an SRAM in the middle of the row, which drives the gates. Each
 # gate stands beside its SRAM's clock pin, 42 um up the macro's west edge,
 # behind a buffer that drives the pin.
