@@ -110,11 +110,14 @@ $(ECO_BANK)/final.def: $(ECO_BANK)/eco_patched.def $(ECO_BANK)/eco_nets.txt $(BU
 	@tail -2 $(ECO_BANK)/reports/eco_masks.txt
 	@mv $@.tmp $@
 
-$(ECO_BANK)/final.odb: $(ECO_BANK)/final.def flow/stages/eco_final.tcl
+$(ECO_BANK)/final.odb: $(ECO_BANK)/final.def flow/stages/eco_final.tcl scripts/spef_open_nets.py
 	@echo "final database of the patched rsp_bank"
 	@$(call level_env,rsp_bank) RESULTS_DIR=$(ECO_BANK) ECO_FINAL_DEF=$< \
 		$(call run_stage,flow/stages/eco_final.tcl,$(ECO_BANK)/logs/eco_final.log)
 	@grep '^eco' $(ECO_BANK)/logs/eco_final.log
+	@python3 scripts/spef_open_nets.py $(ECO_BANK)/final.spef > $(ECO_BANK)/reports/eco_open_nets.txt || \
+		{ cat $(ECO_BANK)/reports/eco_open_nets.txt; rm -f $(ECO_BANK)/final.odb; exit 1; }
+	@tail -1 $(ECO_BANK)/reports/eco_open_nets.txt
 $(foreach f,final.v final.spef,$(ECO_BANK)/$(f)): $(ECO_BANK)/final.odb
 
 # Cells added, removed, resized and moved against the base bank, the spares

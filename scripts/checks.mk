@@ -321,6 +321,12 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,python3 scripts/targets.py --lef $(TECH_LEF) --spares rsp_bank=tests/cases/spare_table_few_kinds.def \
 		> $(TEST_OWN)/targets_spares.txt)
 	@grep -q "no and2, ao21" $(TEST_OWN)/targets_spares.txt || { cat $(TEST_OWN)/targets_spares.txt; exit 1; }
+	@echo "open nets, a SPEF whose branch to one load is apart from its driver"
+	@$(call expect_status,1,python3 scripts/spef_open_nets.py tests/cases/spef_open_net.spef > $(TEST_OWN)/spef_open.txt)
+	@grep -q "^FAIL branch_left_apart: " $(TEST_OWN)/spef_open.txt || { cat $(TEST_OWN)/spef_open.txt; exit 1; }
+	@grep -q "FAIL joined" $(TEST_OWN)/spef_open.txt && { echo "spef_open_nets: a whole net judged open"; exit 1; } || true
+	@echo "open nets, no SPEF"
+	@$(call expect_status,2,python3 scripts/spef_open_nets.py tests/cases/no_such_layout.spef > $(TEST_OWN)/spef_open_none.txt)
 	@echo "cell kinds, a cell that no rule takes"
 	@$(call expect_status,1,python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def > $(TEST_OWN)/cell_kinds.txt)
 	@echo "cell kinds, no layout"

@@ -2,6 +2,7 @@
 """Puts the routed wiring of an ECO's changed nets into the patched DEF"""
 import argparse
 import json
+import re
 import sys
 
 import def_nets
@@ -19,6 +20,78 @@ def compose(entry, statements):
         lines.append("      %s %s" % ("+ ROUTED" if index == 0 else "NEW", " ".join(statement)))
     lines[-1] += " ;"
     return lines
+
+
+def ends(statement):
+    """First and last point of a wiring statement, as (x, y)"""
+    points = []
+    x = y = None
+    index = 1
+    while index < len(statement):
+        if statement[index] == "(":
+            close = statement.index(")", index)
+            values = statement[index + 1:close]
+            if len(values) < 2:
+                raise def_nets.Unparsed("point %s" % " ".join(statement))
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            if statement[close + 1:close + 2] == ["RECT"]:
+                break
+            index = close + 1
+        else:
+            index += 1
+    if not points:
+        raise def_nets.Unparsed("statement without a point: %s" % " ".join(statement))
+    return points[0], points[-1]
+
+
+def reverse(statement):
+    """A two-point segment drawn from its other end"""
+    first, last = ends(statement)
+    return [statement[0], "(", str(last[0]), str(last[1]), ")", "(", str(first[0]), str(first[1]), ")"]
+
+
+# A path of the DEF joins the wires drawn before it only where it starts on
+# one of their points on its own layer, and a via on a point of either of
+# its layers. The router starts the branch that reaches a kept net's tap
+# inside the tap's wire, which is no point of the kept wiring, so the branch
+# was read as a piece of its own and extraction left it open. The branch's
+# statements are therefore ordered from a point of the kept wiring outwards,
+# a segment drawn backwards where only its end touches.
+def layers_of(statement):
+    match = re.match(r"^VIA(\d)(\d)", statement[-1])
+    if match and statement[-2] == ")":
+        return [statement[0], "M%s" % match.group(2)]
+    return [statement[0]]
+
+
+def touches(statement, known, point):
+    return any((layer,) + point in known for layer in layers_of(statement))
+
+
+def joined(kept, routed):
+    known = set()
+    for statement in kept:
+        for point in ends(statement):
+            known.update((layer,) + point for layer in layers_of(statement))
+    pending = list(routed)
+    ordered = []
+    while pending:
+        for index, statement in enumerate(pending):
+            first, last = ends(statement)
+            if touches(statement, known, first):
+                ordered.append(statement)
+                break
+            if last != first and len(statement) == 9 and touches(statement, known, last):
+                ordered.append(reverse(statement))
+                break
+        else:
+            return None
+        for point in ends(ordered[-1]):
+            known.update((layer,) + point for layer in layers_of(ordered[-1]))
+        del pending[index]
+    return ordered
 
 
 def main():
@@ -78,6 +151,12 @@ def main():
             via = statement[-1]
             if via in routed_vias and via not in patched_vias and via not in new_vias:
                 new_vias.append(via)
+        if statements:
+            branch = joined(statements, routed_statements)
+            if branch is None:
+                failures.append("net %s: its new wiring meets no point of its kept wiring" % name)
+                continue
+            routed_statements = branch
         replaced[name] = compose(text, statements + routed_statements)
     if failures:
         for failure in failures:
