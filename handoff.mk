@@ -36,8 +36,12 @@ eco_SIGNOFF_rsp_bank = $(BUILD)/signoff/rsp_bank_eco
 eco_SIGNOFF_rsp_cseq = $(BUILD)/signoff/rsp_cseq
 eco_SIGNOFF_rsp_top = $(BUILD)/signoff/rsp_top_eco
 
-# $(call handoff_partition_libs,REVISION,CORNER) and the like
-handoff_partition_lefs = $(foreach p,$(PARTITIONS),$($(1)_LAYOUT_$(p))/views/$(p).lef)
+# $(call handoff_partition_libs,REVISION,CORNER) and the like. The
+# abstracts are the base ones in both revisions: the ECO keeps the bank's
+# outline, pins and blockages, its own abstract lists the same statements
+# in another order, and the second revision's top is signed off with the
+# base abstract.
+handoff_partition_lefs = $(foreach p,$(PARTITIONS),$(base_LAYOUT_$(p))/views/$(p).lef)
 handoff_partition_libs = $(foreach p,$(PARTITIONS),$($(1)_LAYOUT_$(p))/views/$(p)_$(2).lib)
 handoff_gds = $(if $(filter rsp_top,$(2)),$($(1)_TOP_GDS),$($(1)_LAYOUT_$(2))/final.gds)
 handoff_mode = $(word 1,$(subst ., ,$(1)))
@@ -52,7 +56,7 @@ mode_title_shift = scan shift mode
 handoff_copies = $(foreach l,$(LEVELS),gds/$(l).gds=$(call handoff_gds,$(1),$(l)) \
 		netlist/$(l).v=$($(1)_LAYOUT_$(l))/final.v \
 		$(foreach c,$(VIEW_CORNERS),spef/$(l)_$(c).spef=$($(1)_SIGNOFF_$(l))/parasitics/$(c).spef)) \
-	$(foreach p,$(PARTITIONS),lef/$(p).lef=$($(1)_LAYOUT_$(p))/views/$(p).lef \
+	$(foreach p,$(PARTITIONS),lef/$(p).lef=$(base_LAYOUT_$(p))/views/$(p).lef \
 		$(foreach c,$(VIEW_CORNERS),lib/$(p)_$(c).lib=$($(1)_LAYOUT_$(p))/views/$(p)_$(c).lib))
 copy_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
 copy_sources = $(foreach pair,$(1),$(lastword $(subst =, ,$(pair))))
