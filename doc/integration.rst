@@ -402,32 +402,31 @@ requirement is that of the top flop less the least delay from the pin to
 it, wire included, so it is lower than the flop's own by the channel wire.
 The table gives the worst partition of each kind at both corners, counted
 from that partition's mean clock, for the release 1.3 top (the release
-run's layouts, top-signoff-14) and for the top rebuilt with its hold
-repair held to the budgets (top-budget-4, a build of commit 3e7ad09 on the
-release 1.3 partitions, the top's timing extracted by sign-off, the top
-route record). Both modes and both
-revisions give the same figures, except that ``core_rst_n`` has no arrival
-in ``shift``.
+run's layouts, top-signoff-14) and for the release 1.4 top (flat timing of
+``make own-checks`` in the release 1.4 run, on sign-off's extraction of
+every level). Both modes give the same figures, except that ``core_rst_n``
+has no arrival in ``shift``, and the second revision's differ by 0.7 ps at
+most.
 
 ========================================= ========== ======================== ========================
-Partition port                            Budget     Release 1.3 top, FF / SS Rebuilt top, FF / SS
+Partition port                            Budget     Release 1.3 top, FF / SS Release 1.4 top, FF / SS
 ========================================= ========== ======================== ========================
-bank ``op_valid``, ``op_data``            from 15    29.2 / 71.9 ps           30.7 / 75.8 ps
-bank ``ack_ready``                        from 80    **68.7** / 133.6 ps      93.1 / 177.7 ps
-bank ``cpr_ready``                        from 70    99.1 / 194.9 ps          99.1 / 194.9 ps
-bank ``core_rst_n``                       from 0     112.8 / 217.5 ps         112.8 / 217.5 ps
-bank ``scan_in``                          from -15   1.1 / 8.5 ps             2.5 / 11.6 ps
-sequencer ``cpr_valid``, ``cpr_data``     from 15    23.0 / 56.2 ps           23.0 / 56.2 ps
-sequencer ``rel_ready``                   from 75    121.3 / 247.6 ps         121.4 / 247.9 ps
-sequencer ``core_rst_n``                  from 0     182.7 / 344.1 ps         182.7 / 344.1 ps
-sequencer ``scan_in``                     from 10    16.8 / 39.1 ps           33.3 / 72.0 ps
-bank ``ack_valid``, ``ack_data``          until 0    -4.2 / -15.6 ps          -11.3 / -23.7 ps
-bank ``cpr_valid``, ``cpr_data``          until 0    -6.6 / -17.9 ps          -12.0 / -28.3 ps
-bank ``op_credit``                        until 0    -22.4 / -50.7 ps         -22.4 / -50.7 ps
-bank ``scan_out``                         until 40   12.8 / 28.1 ps           11.1 / 20.7 ps
-sequencer ``cpr_ready``                   until 0    -14.9 / -48.0 ps         -14.9 / -48.0 ps
-sequencer ``rel_valid``, ``rel_data``     until 0    **7.7** / **7.3** ps     -11.1 / -30.6 ps
-sequencer ``scan_out``                    until 35   -3.8 / -20.0 ps          -3.8 / -20.0 ps
+bank ``op_valid``, ``op_data``            from 15    29.2 / 71.9 ps           41.5 / 94.4 ps
+bank ``ack_ready``                        from 80    **68.7** / 133.6 ps      98.1 / 183.9 ps
+bank ``cpr_ready``                        from 70    99.1 / 194.9 ps          83.5 / 159.7 ps
+bank ``core_rst_n``                       from 0     112.8 / 217.5 ps         101.2 / 194.4 ps
+bank ``scan_in``                          from -15   1.1 / 8.5 ps             7.3 / 20.3 ps
+sequencer ``cpr_valid``, ``cpr_data``     from 15    23.0 / 56.2 ps           35.6 / 80.0 ps
+sequencer ``rel_ready``                   from 75    121.3 / 247.6 ps         100.5 / 201.2 ps
+sequencer ``core_rst_n``                  from 0     182.7 / 344.1 ps         171.6 / 319.6 ps
+sequencer ``scan_in``                     from 10    16.8 / 39.1 ps           34.7 / 71.3 ps
+bank ``ack_valid``, ``ack_data``          until 0    -4.2 / -15.6 ps          -12.6 / -32.0 ps
+bank ``cpr_valid``, ``cpr_data``          until 0    -6.6 / -17.9 ps          -10.9 / -29.5 ps
+bank ``op_credit``                        until 0    -22.4 / -50.7 ps         -23.5 / -70.4 ps
+bank ``scan_out``                         until 40   12.8 / 28.1 ps           16.1 / 15.0 ps
+sequencer ``cpr_ready``                   until 0    -14.9 / -48.0 ps         -18.1 / -52.8 ps
+sequencer ``rel_valid``, ``rel_data``     until 0    **7.7** / **7.3** ps     -10.6 / -32.8 ps
+sequencer ``scan_out``                    until 35   -3.8 / -20.0 ps          8.5 / 8.6 ps
 ========================================= ========== ======================== ========================
 
 Inputs give the earliest arrival, which must not come before the budget,
@@ -437,14 +436,18 @@ held. The release 1.3 top misses two budgets, both in bold. Bank 3's
 required 7.7 ps after its mean clock, because the completion port's skid
 register that takes it is clocked through a clock gate, later than the
 sequencer's registers. Flat timing of release 1.3 reported only the scan
-outputs and judged no budget. The rebuilt top meets both, with 117 more
-hold buffers than the release top (280 against 163): 88 on the
-sequencer's released records, 23 on bank 3's ACK and report data, 4 in
-front of partition inputs and 2 elsewhere. Its sign-off timing gives
-+50.6 ps of setup and +2.5 ps of hold, against +52.4 ps and +2.5 ps for
-the release top, and flat timing meets hold with +2.6 ps in both. No
-layout has shown a budget wrong, so every budget keeps its release 1.3
-value.
+outputs and judged no budget. The release 1.4 top meets every budget, the
+nearest being the bank's ``cpr_ready`` at 13.5 ps above its ``-min`` and
+the bank's ``scan_out``, required 23.9 ps less long than it is held. It
+takes 411 hold buffers, against 163 in release 1.3: 219 stand in front of
+top registers that take partition outputs, which the repair now counts as
+changing at their budget of 0 ps after the partition's mean clock, earlier
+than the partitions' own clock-to-output. The 411 exceed
+release 1.1's bar of 329 for the top's own hold buffers, a miss that the
+README lists. No layout has shown a budget wrong, so every budget keeps
+its release 1.3 value; a data output's budget derived from what the
+partitions hold would lift most of those buffers, but needs every level
+built again.
 
 Scan
 ----
@@ -459,29 +462,30 @@ own-checks-eco`` in the release run, which also shifted a pattern through
 every chain at its traced length):
 
 ========== ================================ =========== ================== ================== =================
-Chains     Owners, from scan_in to scan_out Clock       Length, 1.2        Length, 1.3        Polarity, 1.3
+Chains     Owners, from scan_in to scan_out Clock       Length, 1.3        Length, 1.4        Polarity, 1.4
 ========== ================================ =========== ================== ================== =================
-0 to 15    bank b's chain j (621 flops,     core_clk    621, but 622 in    670, but 671 in    not inverted, but
-           ports 4b+j), then 49 top flops               chain 4b+2 of the  chain 4b+2 of the  inverted in chain
-                                                        second revision    second revision    4b+2 of the second
-                                                                                              revision
-16 to 19   the sequencer's chain j (451,    core_clk    451, 451, 451, 452 670                not inverted
-           451, 451, 452), then 219, 219,
+0 to 15    bank b's chain j (623 flops,     core_clk    670, but 671 in    672                not inverted
+           ports 4b+j), then 49 top flops               chain 4b+2 of the
+                                                        second revision
+16 to 19   the sequencer's chain j (453,    core_clk    670                672                not inverted
+           453, 453, 454), then 219, 219,
            219 and 218 top flops
-20 to 22   top                              core_clk    1,217 each         664 each           not inverted
+20 to 22   top                              core_clk    664 each           669, 669, 670      inverted, inverted,
+                                                                                              not inverted
 23         top                              fab_clk     69                 69                 inverted
 ========== ================================ =========== ================== ================== =================
 
-The chains hold 15,461 flops in the base revision and 15,465 in the second,
-where the ECO's new flop joins chain 2 of each bank (chains 2, 6, 10 and 14
-of the block). The kit's scan flop has only an inverted output, so a chain
-with an odd number of flops shifts out the complement of what was shifted
-in, as the table gives. In ``shift`` the tester drives both clocks at
-200 MHz with ``scan_en`` and ``scan_mode`` high, so a load of the longest
-chain takes 670 cycles, 3.35 us (671 cycles in the second revision), where
-release 1.2 took 1,217 cycles, 6.1 us. Unloading takes as long, overlapped
-with the next load. The shift mode met setup with more than 1.1 ns to
-spare and hold with +2.6 ps at the fast corner (flat timing, release 1.3).
+The chains hold 15,517 flops in both revisions, the spare flops included
+(section Spare cells). The second revision's new register is a spare flop
+that was already in one of the bank's chains, so no chain changes. The kit's
+scan flop has only an inverted output, so a chain with an odd number of
+flops shifts out the complement of what was shifted in, as the table
+gives. In ``shift`` the tester drives both clocks at 200 MHz with
+``scan_en`` and ``scan_mode`` high, so a load of the longest chain takes
+672 cycles, 3.36 us, where release 1.3 took 670 cycles (671 in the second
+revision). Unloading takes as long, overlapped with the next load. The
+shift mode met setup with more than 1.1 ns to spare and hold with
++1.8 ps at the fast corner (flat timing, release 1.4).
 
 A segment takes the top flops nearest its partition's scan outputs: ingress
 flops in the west column behind bank 0, the merges' skid words in the
@@ -553,10 +557,13 @@ its bit and counts like any other, and the flag and the errored bit stay
 zero (the specification, section Second revision (ECO), and the interface
 specification, section Descriptor outcomes).
 
-Only the bank changes. Its macros, pins, outline and clock tree are frozen,
-and the top's own layout is the base one, with its GDS merged again with
-the changed bank. So the pins, the outline, the LEF abstracts, the pin
-order and the top's netlist are the same in both revisions:
+Only the bank changes, and only in its metal. The second revision wires its
+logic from the bank's spare cells, so every cell of the base bank, fill
+included, stands where it stood, and the masks that change are M1 to M4
+and V1 to V3 of the bank (the ECO's run record lists them). The top's own
+layout is the base one, with its GDS merged again with the changed bank.
+So the pins, the outline, the LEF abstracts, the pin order and the top's
+netlist are the same in both revisions:
 
 ================================================ ======================================
 Differs between the revisions                    The same in both
@@ -566,8 +573,8 @@ Differs between the revisions                    The same in both
 ``lib/rsp_bank_*.lib`` and ``lib/rsp_top_*.lib`` ``netlist/rsp_top.v``
 ``spef/rsp_bank_*.spef``                         ``spef/rsp_top_*.spef``
 ``sdc/rsp_bank.*.sdc``                           ``sdc/rsp_top.*.sdc``
-``timing/*.ports.rpt``, by 0.4 ps at most        ``timing/*.setup.rpt``, ``*.hold.rpt``
-``inputs.txt``
+``timing/*.ports.rpt``, by 0.1 ps at most        ``timing/*.setup.rpt``, ``*.hold.rpt``
+``inputs.txt``, ``spares/rsp_bank.*``            ``spares/rsp_cseq.*``, ``spares/rsp_top.*``
 ================================================ ======================================
 
 The top's parasitics were extracted again by the second revision's sign-off
@@ -576,11 +583,13 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. Both folders were built by the release run of release 1.3 at commit
-ce7fd08 (top-handoff-8). ``inputs.txt`` in each names the sign-off reports
-that it rests on: those of bank-signoff-17, cseq-signoff-12 and
-top-signoff-14 for the base revision, and of bank-eco-signoff-8,
-cseq-signoff-12 and top-eco-signoff-7 for the second.
+both. Both folders were built on the release build of release 1.4, made by
+``make signoff`` at commit 4578cb6 and ``make handoff`` at commit 127c683
+(top-handoff-9). ``inputs.txt`` in each names the sign-off reports that it
+rests on: those of bank-signoff-19, cseq-signoff-14 and top-signoff-16 for
+the base revision, and of bank-eco-signoff-10, cseq-signoff-14 and
+top-eco-signoff-8 for the second. Both revisions carry the base partition
+abstracts, with which both tops were signed off.
 
 What rests on typical-only SRAM views
 -------------------------------------

@@ -1599,8 +1599,10 @@ M stage. The spare set follows from it.
 A group of spare gates holds the kinds below, all at the low threshold,
 so that a spare on a late path costs no speed. Low-threshold leakage is
 about ten times the regular one, but a group leaks about 9 nW at the
-typical corner (the kit's Liberty, mean over input states), 0.2 uW for a
-whole level, against the bank's idle logic power of 343 uW.
+typical corner (the kit's Liberty, mean over input states). Sign-off's
+power check of the release 1.4 run gives 0.29 uW for a bank's spares,
+0.22 uW for the sequencer's and 0.40 uW for the top's, against a bank's
+idle logic power of 334 uW.
 
 ==================== =============================== ======== =========================================
 Kind                 Cell                            In group Use
@@ -1665,8 +1667,8 @@ and completion port, which hold the protocol's rules. The grid covers the
 rest, so that no cell lies more than about half a pitch from a group.
 
 Each bank has 322 spare cells (306 in gate groups, 8 flops and their ties),
-3.7% of its 8,781 placed cells, the sequencer 254 (3.0% of 8,530) and the
-top 457 (3.1% of 14,910). The spare flops lengthen the bank's chains from
+3.7% of its 8,770 placed cells, the sequencer 254 (3.0% of 8,592) and the
+top 457 (3.0% of 15,433), in the release 1.4 run. The spare flops lengthen the bank's chains from
 621 to 623 flops and the sequencer's to 453 or 454, so the longest
 ``core_clk`` chain grows from 670 to 672 flops, within the 700 of section
 Test. The starting utilization is still that of the synthesized netlist
@@ -1854,7 +1856,8 @@ out.
 The stage fails if a cell would be added, moved, removed or resized, and if
 less than half of any spare kind of the bank stays free after the change,
 so that a second late change stays possible. The table gives the count of
-run bank-eco-15 (the run record Second revision of the bank: the ECO). Tie
+the release 1.4 run, the same as bank-eco-15 and bank-eco-16 (the run
+record Second revision of the bank: the ECO). Tie
 cells are not counted as a kind, since they are shared by their group.
 
 ===================== ====== ==== ====
@@ -1888,13 +1891,16 @@ corner (``make eco-base-leakage``, the kit's Liberty, mean over input
 states). The ECO stage judges its setup with the flow's timer on the
 extracted wires of the ECO (``eco.endpoints.txt``, every register whose D
 pin changed). With the changed nets routed alone on M2 to M4 (section
-Routing of the change) the worst ECO endpoint reads +13.7 ps at the slow
-corner, on a lane's write enable through the base's qualifier
-(bank-eco-15). With the incremental route up to M6 it read +22.7 ps, and
-+7.2 ps for the same change on the base without the cones (bank-eco-13 and
+Routing of the change) and the spares with crowded pins passed over, the
+worst ECO endpoint reads +9.3 ps at the slow corner, on lane 3's write
+enable through the base's qualifier (bank-eco-16 and the release 1.4
+run). With the incremental route up to M6 it read +22.7 ps, and +7.2 ps
+for the same change on the base without the cones (bank-eco-13 and
 bank-eco-14). Sign-off reads the ECO's endpoints more kindly than the
-flow's timer, and its worst setup slack of the second revision stays on a
-base path.
+flow's timer: its worst setup path of the second revision runs from
+``ack_ready`` to ``u_ack_fifo.out_data[123]``, the out-of-range flag's
+FIFO output register that the ECO rebuilt, at +20.2 ps in the release run
+(bank-eco-signoff-10), against +22.7 ps on a base path of the base bank.
 
 The patched RTL is synthesized as the reference for the register names and
 for sign-off's netlist comparison, and the ECO's netlist is also proved

@@ -551,3 +551,40 @@ does not keep ``base_layers``, which the ECO's added cells would fail until
 the change is made from spare cells. Equivalence, the rest of sign-off and
 the project's own checks, the scan shift among them, were not run on this
 layout. The route changes no connection that the edit session made.
+
+Release 1.4 run
+---------------
+
+The release run at commit 4578cb6 made the second revision from the
+signed-off base bank of the same run, with the settings of bank-eco-16:
+47 spares used, 5 base cells tied off, 3 spare gates with crowded pins
+passed over, no cell added, removed, moved or resized, and no held net
+released. The first release run, at commit f8906b0, had routed the same
+nets, but its splice left the new branch of the kept net ``_00486_`` apart
+from the kept wiring in the DEF's reading, and sign-off's parasitics
+check failed on it (bank-eco-signoff-9, the release 1.4 record). The
+splice now orders such a branch from a point of the kept wiring, and the
+stage checks its extraction:
+
+::
+
+    eco_route: 0 held nets released, at most 0
+    eco_drc: 0 violations over the die
+    eco: slow setup 9.3 (0.0), slow hold 9.0 (0.0), fast setup 158.0 (0.0), fast hold 7.2 (0.0)
+    spef_open_nets: 9238 nets with resistors in build/eco/rsp_bank/final.spef, 0 open
+    masks changed: M1 V1 M2 V2 M3 V3 M4
+    masks held: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+Sign-off of the second revision's bank passed every check
+(bank-eco-signoff-10): frozen with ``base_layers`` and the held layers V4
+to M9 and no exception (cells added, removed, resized and moved 0, 103
+nets rerouted: the 101 changed and 2 that the change removed), equiv
+against the patched netlist named through the spare map, parasitics,
+routing, DRC and LVS, and slack +20.2 ps setup and +6.0 ps hold. The
+worst setup path runs from ``ack_ready`` to ``u_ack_fifo.out_data[123]``,
+the out-of-range flag's FIFO output register, whose AO22 spare stands in
+group 3, about 15 um from the one that bank-eco-15 took. ``make
+eco-equiv`` proved the ECO's netlist equal to the patched RTL. The spare
+table of the second revision's hand-off lists the 47 used spares, and at
+least half of each kind is free (OA21 12 of 18 the least).
+

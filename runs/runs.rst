@@ -251,6 +251,16 @@ cseq-clock-12        rsp_cseq 1.4: clusters of 40 sinks, 20 um     +44.8  0     
 cseq-clock-13        rsp_cseq 1.4: clusters of 30 sinks, 25 um     +44.3  0        +4.1   n.r.     n.r.  -     release_1_4
 cseq-clock-14        rsp_cseq 1.4: 25 um and a BUFx12f SRAM tap    +42.7  0        +2.5   n.r.     n.r.  -     release_1_4
 cseq-clock-15        rsp_cseq 1.4: 25 um and BUFx16f SRAM buffers  +44.0  0        +3.8   n.r.     n.r.  -     release_1_4
+bank-signoff-18      rsp_bank 1.4, first: make signoff, PASS       +22.7  0        +6.0   1        0     -     release_1_4
+cseq-signoff-13      rsp_cseq 1.4, first: make signoff, PASS       +42.7  0        +2.5   2        0     -     release_1_4
+top-signoff-15       rsp_top  1.4, first: make signoff, PASS       +33.1  0        +1.6   n.r.     0     -     release_1_4
+bank-eco-signoff-9   rsp_bank 1.4, first: parasitics FAIL          n.r.   n.r.     n.r.   -        0     -     release_1_4
+bank-signoff-19      rsp_bank 1.4: make signoff, PASS              +22.7  0        +6.0   1        0     -     release_1_4
+cseq-signoff-14      rsp_cseq 1.4: make signoff, PASS              +42.7  0        +2.5   2        0     -     release_1_4
+top-signoff-16       rsp_top  1.4: make signoff, PASS              +33.1  0        +1.6   n.r.     0     -     release_1_4
+bank-eco-signoff-10  rsp_bank 1.4: second revision, PASS           +20.2  0        +6.0   -        0     -     release_1_4
+top-eco-signoff-8    rsp_top  1.4: second revision, PASS           +33.1  0        +1.6   n.r.     0     -     release_1_4
+top-handoff-9        rsp_top  1.4: hand-off at 127c683, checked    n.r.   n.r.     n.r.   -        -     -     handoff_timing
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

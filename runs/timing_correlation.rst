@@ -175,11 +175,37 @@ Not covered
 - The top's stages leave the scan enable free, so its final report also
   times the shift paths at the functional clock. No worse endpoint came of
   it in this build.
-- The top's routed stage (its own script) still reports on bare wires and
-  picks its reference register before the wires count. The partitions'
-  global and detailed route stages pick it on bare wires too, before their
-  repairs. Neither was changed, because the change moves the repairs and
-  rebuilds every level.
-- The routed partition stage's new reading was not run, since the stage
-  routes. It is the final stage's.
-- The release 1.4 build has not been correlated yet.
+- The partitions' global and detailed route stages pick their reference
+  register on bare wires, before their repairs. This was not changed,
+  because it moves the repairs.
+
+Release 1.4
+-----------
+
+``make signoff`` of release 1.4 (commit 4578cb6) runs the step on every
+level and on the second revision's bank; its reports are
+``build/LEVEL/reports/correlation.txt`` of the release build. The top's
+routed stage now reads its extraction as the final stage does. Worst
+slack in ps, functional mode:
+
+============ ========================= ========================= ============================
+Level        Setup SS: sign-off, flow  Hold FF: sign-off, flow   Largest difference, any mode
+                                                                 and corner, and its cause
+============ ========================= ========================= ============================
+bank         +22.7, +20.2              +6.0, +7.1                2.4 ps, extraction
+sequencer    +42.7, +41.6              +3.3, +2.5                1.1 ps, extraction
+top          +33.1, +30.7              +1.6, +2.0                6.7 ps at FF setup, an output
+                                                                 port's reference clock
+second bank  +20.2, +9.3               +6.0, +7.2                10.9 ps at SS setup,
+                                                                 extraction of the ECO's wires
+============ ========================= ========================= ============================
+
+Of the differences over 5 ps, the top's comes from the output ports, as
+in release 1.3 (the flow reads the reference register's clock there more
+harshly), and the second bank's from the flow's extraction of the ECO's
+new wires on ``u_ack_fifo.out_data[123]`` and lane 3's write enable, which
+the step splits as 9.8 ps of extraction. Both make the flow the harsher,
+so the ECO stage's +9.3 ps understates sign-off's +20.2 ps. The figures
+before the fix of the final report, release 1.3's way of timing, read up
+to 18.5 ps harsher in hold and 17.4 ps kinder in setup on the same
+layouts (the column release 1.3 of each report).

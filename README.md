@@ -21,114 +21,141 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.3 hands over two revisions. The base revision follows the
+Release 1.4 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
-second revision is made by an ECO on the signed-off base bank: 45 cells
-added, 5 removed, 412 resized in place to the low threshold, none moved
-(`make eco` and `make eco-changes`, the ECO's run record). The
-sequencer's sign-off serves both revisions, because it is the same
-database, and the top's own database is the base one, which the second
-revision's frozen check holds.
+second revision is now a metal-only change on the signed-off base bank: its
+logic is wired from the bank's spare cells, no cell is added, moved,
+removed or resized, and only M1 to M4 and V1 to V3 change (`make eco`,
+`make eco-changes`, the ECO's run record). The sequencer's sign-off serves
+both revisions, because it is the same database, and the top's own
+database is the base one, which the second revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit ce7fd08 rebuilt both
+`make signoff` on a clean checkout of commit 4578cb6 rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-17, cseq-signoff-12, top-signoff-14, bank-eco-signoff-8,
-top-eco-signoff-7), with the ECO proved equal to its patched RTL, the
-project's own checks passing on both and the hand-off folders built
-(top-handoff-8). On that build `signoff run CONFIG --release`, each with
-its own output folder, gave SIGNOFF PASS at every level of both revisions
-(bank-release-7, cseq-release-7, top-release-7, bank-eco-release-7,
-top-eco-release-7). The figures below come from that run, the release 1.2
-ones from the release build of commit 2ef2b2e, from which release 1.2 is
-rebuilt. An earlier release run at commit 734ae4e passed at every level
-and bar too, but its top's logic drew 3.0% more at idle than release
-1.2's, which the top's clock tree now avoids (the release 1.3 record).
+(bank-signoff-19, cseq-signoff-14, top-signoff-16, bank-eco-signoff-10,
+top-eco-signoff-8), with the ECO proved equal to its patched RTL, the
+project's own checks passing on both (34 of 34 target rows on each) and
+the timing correlation written for every level. Its hand-off of the
+second revision stopped on its own input check, because it took the ECO's
+abstract of the bank while the second revision's top is signed off with
+the base one; commit 127c683 hands over the base abstracts in both
+revisions, and `make handoff` on the same build then built both folders
+(top-handoff-9). On that build `signoff run CONFIG --release`, each with
+its own output folder, gave «BARS». The figures below come from that run,
+the release 1.3 ones from the release build of commit ce7fd08, from which
+release 1.3 is rebuilt. An earlier release run at commit f8906b0 passed
+the base levels with the same figures (bank-signoff-18, cseq-signoff-13,
+top-signoff-15) but failed the second revision's parasitics check on one
+net whose new branch the splice had left apart from its kept wiring
+(bank-eco-signoff-9); the splice now joins such branches and the ECO
+stage checks its extraction for open nets (the release 1.4 record).
 
-What changed since release 1.2, and why:
+What changed since release 1.3, and why:
 
-* Scan chains (DR-35). The top's three `core_clk` chains held 1,217 flops
-  each, so a load took twice the balanced time. The top now stitches a
-  segment of its own flops behind each of the 20 partition chains, from
-  the partition's `scan_out` pin to the port, so that every `core_clk`
-  chain holds 670 flops (664 for the top's own three, 671 in chain 2 of
-  each bank in the second revision). A load takes 3.35 us at 200 MHz
-  instead of 6.1 us. The partitions' chains, pins, tables and the ECO are
-  unchanged. The segments stand behind the partitions because the top's
-  equivalence compares the partitions' inputs with `scan_en` at 0. The
-  partitions' scan outputs now feed top flops, so their hold budgets were
-  derived from the new top (bank 40 ps, sequencer 35 ps), and the bank's
-  `cpr_ready` budget was derived again (70 ps), because the second new top
-  reached it 15.6 ps earlier than release 1.2's budget allowed.
-* Tests for the surviving mutants (DR-36). Two runs, `flag_coincidence`
-  and `stale_before_post`, make the cases that two survivors needed, for
-  every lane, block, bank and row. The probe runs (`make bench-probes`)
-  hold each of the 278 clock gates to its row of the gating table, whose
-  rows now state each enable exactly, and fail on the two gate mutants
-  that change no port (`make test-own-checks`). The testbench is no longer
-  locked.
-* The sequencer's and the top's clock trees. The new scan output budget
-  placed the sequencer anew, and its tree above the clock gates, which
-  runs at idle, grew: its logic drew 7.5% more at idle. Clusters of up to
-  30 sinks and 20 um, without BUFx12f below the root, bring it back to
-  0.318 mW (six trials in the release 1.3 record). The top's tree came out
-  larger in the same way on its new placement (3.0% more at idle), and the
-  same setting takes its logic to 1.525 mW at idle, 12% below release
-  1.2's.
+* Spare cells (DR-37). The base layout had none, so the second revision
+  needed a full new mask set, as would any late fix. Every level now
+  carries groups of twelve kinds of low-threshold spare gates with their
+  ties, on a regular grid and in clusters beside the logic that late
+  changes touch, and spare scan flops on gated clock leaves and in the
+  chains: 322 cells in a bank (3.7% of its placed cells), 254 in the
+  sequencer (3.0%) and 457 at the top (3.0%). The spare flops come with
+  the synthesized netlist, so that equivalence pairs them by name, and sit
+  only behind clock gates, where they clock with their group. Each
+  revision's hand-off has a table of them (`spares/LEVEL.csv`).
+* The second revision as a metal-only ECO (DR-38). The ECO builds the
+  compare, the write enables, the new flag register and the FIFO slice
+  from 47 spare cells and ties off the 5 base gates that the change no
+  longer needs. The new register is a spare flop on the context lane's M
+  gate, which keeps its name; the ECO writes a map from it to its RTL
+  register, which the equivalence proof and the change count read. Only
+  the changed nets are routed, in a session where every other net is held
+  as a special net with its base shapes, so sign-off's frozen check holds
+  the base layers and every mask above M4. The base builds the cones that
+  the change extends in the low threshold, for 0.36 uW of leakage.
+* Partition hold budgets that the top honours (DR-39). The top's routed
+  hold repair reads budget views, in which each partition input's hold
+  check and each output's early clock to output come from its budget and
+  the partition's mean register clock insertion. The budgets stay at
+  release 1.3's values, and flat timing now fails when a partition port
+  is outside its budget, outputs judged at the partition pin.
+* The flow's timing correlated with sign-off (DR-40). The final, routed
+  and ECO stages extracted their wires but timed without them. They now
+  read the extraction for each corner, and `make timing-correlation`
+  times sign-off's endpoints in the flow's timer and splits the difference
+  by cause (the correlation record).
+* The sequencer's clock tree. Placed again with its spare cells, its
+  logic drew 8.8% more at idle with release 1.3's tree settings. Leaf
+  clusters of 25 um and a strong tap buffer on the SRAM branch bring it to
+  0.320 mW (cseq-clock-10 to -15 in the runs table).
 
-| release 1.2 against 1.3 | 1.2 | 1.3 |
+| release 1.3 against 1.4 | 1.3 | 1.4 |
 |---|---|---|
-| longest `core_clk` scan chain, load at 200 MHz | 1,217 flops, 6.1 us | 670 flops, 3.35 us |
-| chains: bank, sequencer, top's own `core_clk`, `fab_clk` | 621; 451 to 452; 1,217; 69 | 621 + 49; 451 to 452 + 219 to 218; 664; 69 |
-| mutants caught, general draw: bank, sequencer, top | 29, 29, 27 of 30 | 29, 30, 28 of 30 |
-| mutants caught, control draw, each level | 20 of 20 | 20 of 20 |
-| testbench: runs, tests, line and branch coverage | 12, 19, 100% | 12, 21, 100% |
-| clock gates held to their rows in the probe runs | none | 278 of 278 |
-| flat timing, `shift` mode: setup at SS, hold at FF | +1,182.5, +2.1 ps | +1,161.5, +2.6 ps |
-| flat timing, `func` mode: setup at SS, hold at FF | +36.0, +2.1 ps | +48.5, +2.6 ps |
-| setup slack: bank, sequencer, top | +31.8, +49.1, +37.2 ps | +33.5, +48.6, +52.4 ps |
-| hold slack: bank, sequencer, top | +5.8, +2.9, +1.8 ps | +2.8, +2.9, +2.5 ps |
-| placed cells: bank, sequencer, top | 8,445, 8,344, 14,932 | 8,440, 8,263, 14,938 |
-| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers | 7,369, 298, 280, 310, 188 | 7,341, 306, 321, 284, 188 |
-| sequencer cells, the same kinds | 7,042, 253, 669, 225, 155 | 7,044, 227, 652, 184, 156 |
-| top's own cells, the same kinds | 10,551, 547, 3,106, 148, 580 | 10,551, 474, 3,164, 163, 586 |
-| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 6.04, 65.68 mW | 12.88, 8.15, 5.87, 65.52 mW |
-| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.319, 1.741, 3.43 mW | 0.343, 0.318, 1.525, 3.22 mW |
-| block at idle | 43.7 mW | 43.5 mW |
-| hold buffers, bank: SRAM inputs, ports, scan, other | 246, 64, 0, 0 | 223, 61, 0, 0 |
-| hold buffers, sequencer: SRAM inputs, ports, scan, other | 211, 14, 0, 0 | 157, 27, 0, 0 |
-| hold buffers, top: ports, scan, other | 129, 18, 1 | 142, 20, 1 |
+| spare cells: bank, sequencer, top (share of placed cells) | none | 322, 254, 457 (3.7%, 3.0%, 3.0%) |
+| spare cells by kind, each of 18 / 14 / 25 groups | none | inverter 2, buffer 1, NAND2 2, NOR2 2, AND2 1, OR2 1, AOI21 1, OAI21 1, AO21 1, OA21 1, AO22 1, XOR2 1, tie low 1, tie high 1 |
+| spare scan flops: bank, sequencer, top | none | 8, 8, 16, all on gated leaves |
+| spares' leakage at the typical corner: bank, sequencer, top | none | 0.29, 0.22, 0.40 uW |
+| second revision: cells added, moved, removed, resized | 45, 0, 5, 412 | 0, 0, 0, 0 (47 spares used, 5 base cells tied off) |
+| second revision: masks changed | every layer | M1 to M4, V1 to V3 (V4 to M9 held, checked by sign-off) |
+| second revision: nets routed again | every net near the change, up to M6 | the 101 changed nets and 2 removed, no other |
+| bank spares free after the change, least of a kind | none | OA21 12 of 18, OAI21 13 of 18, NOR2 25 of 36 |
+| base leakage of the low-threshold cones for the change | none | 0.36 uW (371 cells) |
+| release top, earliest partition input against its budget (FF) | bank 3 `ack_ready` 68.7 ps against 80, missed | bank `cpr_ready` 83.5 ps against 70, every input met |
+| release top, latest partition output requirement against its hold (FF) | sequencer `rel_data` 7.7 ps past 0, missed | bank `scan_out` 16.1 ps against 40, every output met |
+| flow's final report against sign-off, largest difference in any mode and corner | setup +26.3, hold -18.5 ps (no wires) | bank 2.4, sequencer 1.1, top 6.7, second bank 10.9 ps (the correlation record) |
+| setup slack: bank, sequencer, top | +33.5, +48.6, +52.4 ps | +22.7, +42.7, +33.1 ps |
+| hold slack: bank, sequencer, top | +2.8, +2.9, +2.5 ps | +6.0, +2.5, +1.6 ps |
+| second revision's bank: setup, hold | +33.7, +2.6 ps | +20.2, +6.0 ps |
+| flat timing, `func` mode: setup at SS, hold at FF | +48.5, +2.6 ps | +32.8, +1.8 ps (second revision +25.3, +1.8) |
+| flat timing, `shift` mode: setup at SS, hold at FF | +1,161.5, +2.6 ps | +1,136.6, +1.8 ps |
+| longest `core_clk` scan chain, load at 200 MHz | 670 (671 second revision), 3.35 us | 672 in both, 3.36 us |
+| power at the workload: bank, sequencer, top's own cells, block | 12.88, 8.15, 5.87, 65.52 mW | 12.87, 8.16, 5.90, 65.53 mW |
+| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.318, 1.525, 3.22 mW | 0.334, 0.320, 1.547, 3.21 mW |
+| block at idle | 43.5 mW | 43.5 mW |
+| hold buffers, bank: SRAM inputs, ports, scan, other | 223, 61, 0, 0 | 279, 60, 0, 0 |
+| hold buffers, sequencer: SRAM inputs, ports, scan, other | 157, 27, 0, 0 | 182, 47, 0, 0 |
+| hold buffers, top: ports, scan, other registers | 142, 20, 1 | 166, 26, 219 (411, over the bar of 329) |
+| placed cells: bank, sequencer, top, block | 8,440, 8,263, 14,938, 56,961 | 8,770, 8,592, 15,433, 59,105 |
+| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers, spares | 7,341, 306, 321, 284, 188, 0 | 7,417, 295, 219, 339, 178, 322 |
+| sequencer cells, the same kinds | 7,044, 227, 652, 184, 156, 0 | 7,057, 233, 669, 229, 150, 254 |
+| top's own cells, the same kinds | 10,551, 474, 3,164, 163, 586, 0 | 10,551, 475, 2,939, 411, 600, 457 |
 | static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.18%, 0.15%, 0.48% |
-
-The partitions were placed anew with their scan outputs' budgets, so
-their hold buffers moved between classes, with fewer at the SRAM inputs.
+| mutants caught, general draw: bank, sequencer, top | 29, 30, 28 of 30 | 29, 30, 28 of 30 (control 20 of 20 each) |
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
   size; the self-checking testbench (12 sign-off runs, 100% line and
   branch coverage, mutant bars met) on both revisions, with every clock
   gate held to its row in the probe runs; balanced scan chains (longest
-  670 flops); constraints by mode
-  and level; the flow from synthesis to GDS and partition views at every
-  level, with outlines at the starting utilization and pins from tables;
-  the ECO stage; the sign-off of both revisions; the project's own checks
-  (scan shift, four-state start, flat timing, partition pins, targets) on
-  both; the hand-off views and integration notes.
+  672 flops); spare cells in every level, with their tables in the
+  hand-off; constraints by mode and level; the flow from synthesis to GDS
+  and partition views at every level, with outlines at the starting
+  utilization and pins from tables; the top's hold repair held to the
+  partitions' hold budgets; the metal-only ECO stage; the sign-off of both
+  revisions; the project's own checks (scan shift, four-state start, flat
+  timing with the hold budgets, partition pins, targets) on both; the
+  correlation of the flow's timer with sign-off; the hand-off views and
+  integration notes.
 * Open: three of sign-off's mutants survive, listed in `tb/pending` with
   their reasons: two that change no port (an SRAM read gate's test enable
   at 1 in the bank, a pop alone opening a queue entry's gate at the top),
   which the gate checks of the probe runs catch but sign-off's bench,
   which must stay at the ports, cannot use, and the top's reset bypass,
   which `make prove-reset-bypass` proves equivalent to the RTL.
-* Open (listed miss): the release top gives bank 3's `ack_ready` its
-  earliest edge 68.7 ps after the bank's mean clock at the fast corner,
-  11.3 ps before the bank's hold budget of 80 ps. Flat timing across the
-  levels still meets hold (+2.6 ps), so the bank's paths from that pin
-  have the margin, but the budget is not honoured. It was found in the
-  release run's flat timing after the top's clock tree changed; deriving
-  it again (55 ps) needs the bank built again.
+* Open (listed miss): the top holds 411 hold buffers against release
+  1.1's bar of 329. 219 of them stand in front of top registers that take
+  partition outputs: the top's hold repair now counts each output as
+  changing at its budget, which is 0 ps for the data and handshake
+  outputs, earlier than the partitions' own clock-to-output (the
+  integration notes). The budgets stay at release 1.3's values as the
+  release asked; an output budget derived from what the partitions hold
+  would need every level built again.
+* Open: the routed hold margin that the correlation derives (4.5 ps in the
+  partitions, 3.5 ps at the top) is not applied, since it took the
+  sequencer to 305 hold buffers and the top to 1,392 (the specification,
+  section Repair margins), so the last few ps of hold rest on sign-off.
 * Open: the pin tables are written from the pin groups of each
   partition's settings, whose stretches were set by hand from the top's
   floorplan (ops facing the ingress column, ACKs and reports facing the
@@ -152,54 +179,66 @@ their hold buffers moved between classes, with fewer at the SRAM inputs.
   Sign-off's timer reads the `core_clk` outputs better than the router's,
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
-* Open: hold slack is thin (+2.8 ps in the bank, +2.9 ps in the
-  sequencer, +2.5 ps at the top), since the margins cover only the
-  estimate's measured error; flat timing across the levels is the check
-  that holds it in the block.
+* Open: hold slack is thin (+6.0 ps in the bank, +2.5 ps in the
+  sequencer, +1.6 ps at the top, +1.8 ps in flat timing), since the
+  margins cover only the estimate's measured error; flat timing across the
+  levels is the check that holds it in the block.
+* Open: the second revision keeps four inputs of two tied-off base gates
+  on their nets, because those nets reach above M4 and cutting them would
+  leave an M4 pad below the minimum area under a held V4 cut; those gates
+  are therefore not free spares. The spare access filter
+  (`scripts/spare_access.py`) and the ECO's release limit were seen to
+  work only in the ECO's runs, not on a bad input of their own.
+* Open: the flow's timer reads the second revision's bank 10.9 ps harsher
+  in setup than sign-off, from its extraction of the ECO's new wires, and
+  the top up to 6.7 ps harsher at an output port (the correlation
+  record); both leave sign-off the kinder reading.
 * Open: the scan paths are timed in `func` too, since the kit's scan flop
   has no mode condition on its scan input, so the segments' shift paths
   are held to the functional period.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
   changed three times since: for a failing testbench run, for the
   crossings check and for the clock gating of release 1.1 (the
-  specification, section RTL freeze). Releases 1.2 and 1.3 changed no RTL.
+  specification, section RTL freeze). Releases 1.2 to 1.4 changed no RTL,
+  and the testbench is locked again for release 1.4.
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit ce7fd08 (release 1.3, the release 1.3 record).
+the release run at commit 4578cb6 (release 1.4, the release 1.4 record).
 SRAM paths rest on the kit's typical-only SRAM views, so every figure that
-includes them is an estimate. The second revision changes only the bank;
-its sequencer is the base one. The target tables of both revisions are
-`runs/targets.rst` and `runs/targets_eco.rst`.
+includes them is an estimate. The second revision changes only the bank's
+metal; its sequencer is the base one. The target tables of both revisions
+are `runs/targets.rst` and `runs/targets_eco.rst`.
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +33.5 ps | +48.6 ps | +52.4 ps | +33.7 ps | +52.4 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +2.8 ps | +2.9 ps | +2.5 ps | +2.6 ps | +2.5 ps |
-| port registers from the mean clock arrival | 30 ps | 5.0 ps | 2.8 ps | 7.8 ps | 5.0 ps | 7.8 ps |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +22.7 ps | +42.7 ps | +33.1 ps | +20.2 ps | +33.1 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +6.0 ps | +2.5 ps | +1.6 ps | +6.0 ps | +1.6 ps |
+| port registers from the mean clock arrival | 30 ps | 7.8 ps | 4.7 ps | 25.3 ps | 7.9 ps | 25.3 ps |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | 0.48% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
-| starting utilization | 52% / 54% | 52.0% | 54.0% | | as base | |
+| starting utilization (spare flops beside) | 52% / 54% | 52.0% (2.7 um²) | 54.0% (2.7 um²) | | as base | |
 | die area | 4,720 / 7,380 / 53,000 um² | 4,651 um² | 7,332 um² | 51,982 um² | 4,651 um² | 51,982 um² |
-| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.70:1, 11.88 um | | as base |
+| top aspect ratio, channel width | 1.7:1, 12 um | | | 1.698:1, 11.88 um | | as base |
 | partition pins as in the pin tables | every pin | 258 | 140 | 4 banks, 1 sequencer | 258 | as base |
+| spare cells, share of placed cells | 2 to 4% | 322, 3.7% | 254, 3.0% | 457, 3.0% | 47 used, each kind half free | as base |
 | descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,440 | 8,263 | 14,938 own, 56,961 block | 8,483 | 57,133 block |
-| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 45 added, 0 moved (5 removed, 412 resized) | |
-| longest `core_clk` scan chain | 700 flops | 621 | 452 | 670, load 3.35 us | 622 | 671 |
-| power at the workload | | 12.88 mW | 8.15 mW | 65.5 mW all levels | 12.88 mW | 65.6 mW all levels |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,770 | 8,592 | 15,433 own, 59,105 block | 8,770 | 59,105 block |
+| cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 0 added, 0 moved (0 removed, 0 resized) | |
+| longest `core_clk` scan chain | 700 flops | 623 | 454 | 672, load 3.36 us | 623 | 672 |
+| power at the workload | | 12.87 mW | 8.16 mW | 65.5 mW all levels | 12.88 mW | 65.6 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+48.5 ps setup
-and +2.6 ps hold in both, `make own-checks` and `make own-checks-eco` in
-the release run), every partition input but bank 3's `ack_ready` arrives
-later than its hold budget, and every partition scan output is required
-for less time than its budget holds it (the integration notes).
+and hold in both modes at both corners on both revisions (+32.8 ps setup
+and +1.8 ps hold in the base, +25.3 ps and +1.8 ps in the second revision,
+`make own-checks` and `make own-checks-eco` in the release run), and
+every partition input and output is within its hold budget in both
+modes, both corners and both revisions (the integration notes).
 
 ## Building and testing
 
@@ -225,10 +264,13 @@ project's own checks fail on their bad inputs.
 | `make bench-probes` | every testbench run with the RTL probes on and every clock gate held to its row of the gating table (part of `make ci`) |
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, with `GRID_SETTINGS` replacing the setup's grid values |
 | `make top-power-sources` | writes the floorplan's bumps into the top's sign-off configuration (`make signoff` checks them) |
-| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command at every level of both (its figures go to `runs/signoff.csv`), the project's own checks on both and the hand-off |
-| `make eco` | the second revision's bank: the patched RTL, its synthesis and the ECO stage on the routed base bank, to GDS |
+| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command at every level of both (its figures go to `runs/signoff.csv`), the project's own checks on both, the timing correlation and the hand-off (with each level's spare table) |
+| `make eco` | the second revision's bank: the patched RTL, its synthesis and the ECO stage on the routed base bank (edits on spare cells, the changed nets routed with every other net held), to GDS |
 | `make eco-equiv` | proves the ECO's netlist equal to the patched RTL |
-| `make eco-changes` | counts the cells that the ECO added, removed, resized and moved against the base bank |
+| `make eco-changes` | counts the cells that the ECO added, removed, resized and moved against the base bank, and the spares used and free by kind |
+| `make eco-base-leakage` | the leakage of the bank's low-threshold cones that the second revision extends |
+| `make timing-correlation` | each level's final database timed in the flow's timer at sign-off's endpoints, with the difference split by cause (`make timing-correlation-eco` for the second revision's bank) |
+| `make spare-images` | pictures of each level's spare cells in `runs/` |
 | `make prove-reset-bypass` | proves the reset synchronizer equal to its copy with `test_off` held at 1 (part of `make ci`) |
 | `make own-checks-eco` | the project's own checks on the second revision |
 | `make power` | power by group of every level and the block: at the workload from sign-off's tables (`make power-workload`), at idle from a simulation of the final netlists (`make idle-power`), and at the workload again in the project's own power session (`make power-crosscheck`); `BUILD=` names the build whose sign-off runs it reads |
