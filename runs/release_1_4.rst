@@ -182,8 +182,9 @@ Not run or open
   the budget views' 0-ps output budgets.
 * The routed hold margin that the correlation derives is not applied (the
   specification, section Repair margins).
-* ``scripts/spare_access.py`` and the ECO's release limit have no bad
-  input of their own in ``make test-own-checks``; the limit was seen to
-  stop a routing pass in bank-eco-route-8.
+* The ECO's release limit has no bad input of its own in ``make
+  test-own-checks``; it was seen to stop a routing pass in
+  bank-eco-route-8. ``scripts/spare_access.py`` is shown passing over a
+  crowded spare there (``tests/cases/spare_access_crowded.def``).
 * Four inputs of the two tied-off base gates stay on their nets above M4,
   so those gates are not free spares.

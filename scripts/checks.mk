@@ -321,6 +321,11 @@ test-own-checks: $(BUILD)/rsp_bank/floorplan.odb
 	@$(call expect_status,1,python3 scripts/targets.py --lef $(TECH_LEF) --spares rsp_bank=tests/cases/spare_table_few_kinds.def \
 		> $(TEST_OWN)/targets_spares.txt)
 	@grep -q "no and2, ao21" $(TEST_OWN)/targets_spares.txt || { cat $(TEST_OWN)/targets_spares.txt; exit 1; }
+	@echo "spare access, a spare gate under M2 wires on every track and one in the clear"
+	@python3 scripts/spare_access.py tests/cases/spare_access_crowded.def --tech-lef $(TECH_LEF) \
+		$(addprefix --lef ,$(call cell_lefs,LVT)) -o $(TEST_OWN)/spare_access.txt > $(TEST_OWN)/spare_access.log
+	@grep -q "^spare_g01_ao22_1 " $(TEST_OWN)/spare_access.txt || { echo "spare_access: the crowded AO22 is not listed"; exit 1; }
+	@! grep -q "^spare_g02_nand2_1 " $(TEST_OWN)/spare_access.txt || { echo "spare_access: the NAND2 in the clear is listed"; exit 1; }
 	@echo "open nets, a SPEF whose branch to one load is apart from its driver"
 	@$(call expect_status,1,python3 scripts/spef_open_nets.py tests/cases/spef_open_net.spef > $(TEST_OWN)/spef_open.txt)
 	@grep -q "^FAIL branch_left_apart: " $(TEST_OWN)/spef_open.txt || { cat $(TEST_OWN)/spef_open.txt; exit 1; }

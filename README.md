@@ -186,9 +186,10 @@ What changed since release 1.3, and why:
 * Open: the second revision keeps four inputs of two tied-off base gates
   on their nets, because those nets reach above M4 and cutting them would
   leave an M4 pad below the minimum area under a held V4 cut; those gates
-  are therefore not free spares. The spare access filter
-  (`scripts/spare_access.py`) and the ECO's release limit were seen to
-  work only in the ECO's runs, not on a bad input of their own.
+  are therefore not free spares. The ECO's limit of no released held net
+  was seen to stop a routing pass only in the ECO's runs
+  (bank-eco-route-8), not on a bad input of its own in `make
+  test-own-checks`.
 * Open: the flow's timer reads the second revision's bank 10.9 ps harsher
   in setup than sign-off, from its extraction of the ECO's new wires, and
   the top up to 6.7 ps harsher at an output port (the correlation
