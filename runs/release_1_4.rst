@@ -16,15 +16,17 @@ input check:
 
     FAIL handoff eco: sign-off of rsp_top_eco (build/signoff/rsp_top_eco) did not read build/eco/rsp_bank/views/rsp_bank.lef as it is now
 
-The second revision's top is signed off with the base bank's abstract,
-and the ECO's own abstract, written from a database read from the spliced
-DEF, lists the same statements with the supply pins in another place (the
-two files agree line for line once sorted). Commit 127c683 hands over the
-base abstracts in both revisions; it was pulled into the same checkout and
+The second revision's top is signed off with the base bank's abstract, and
+the ECO's own abstract, written from a database read from the spliced DEF,
+lists the same statements with the supply pins in another place (the two
+files agree line for line once sorted). Commit 127c683 hands over the base
+abstracts in both revisions; it was pulled into the same checkout and
 ``make handoff`` built both folders (top-handoff-9). On that build
 ``signoff run CONFIG --release``, each with its own output folder, gave
-«BARS». Every figure that includes an SRAM rests on the kit's typical-only
-SRAM views and is an estimate.
+SIGNOFF PASS at every level of both revisions (bank-release-8,
+cseq-release-8, top-release-8, bank-eco-release-8, top-eco-release-8).
+Every figure that includes an SRAM rests on the kit's typical-only SRAM
+views and is an estimate.
 
 A first release run at commit f8906b0 gave the same base levels
 (bank-signoff-18, cseq-signoff-13, top-signoff-15, byte for byte the same

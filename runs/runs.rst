@@ -261,6 +261,11 @@ top-signoff-16       rsp_top  1.4: make signoff, PASS              +33.1  0     
 bank-eco-signoff-10  rsp_bank 1.4: second revision, PASS           +20.2  0        +6.0   -        0     -     release_1_4
 top-eco-signoff-8    rsp_top  1.4: second revision, PASS           +33.1  0        +1.6   n.r.     0     -     release_1_4
 top-handoff-9        rsp_top  1.4: hand-off at 127c683, checked    n.r.   n.r.     n.r.   -        -     -     handoff_timing
+bank-release-8       rsp_bank 1.4 bars, PASS                       +22.7  0        +6.0   1        0     -     release_1_4
+cseq-release-8       rsp_cseq 1.4 bars, PASS                       +42.7  0        +2.5   2        0     -     release_1_4
+top-release-8        rsp_top  1.4 bars, PASS                       +33.1  0        +1.6   n.r.     0     -     release_1_4
+bank-eco-release-8   rsp_bank 1.4 bars, second revision, PASS      +20.2  0        +6.0   -        0     -     release_1_4
+top-eco-release-8    rsp_top  1.4 bars, second revision, PASS      +33.1  0        +1.6   n.r.     0     -     release_1_4
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -38,20 +38,22 @@ revisions to GDS and gave SIGNOFF PASS at every level of both
 (bank-signoff-19, cseq-signoff-14, top-signoff-16, bank-eco-signoff-10,
 top-eco-signoff-8), with the ECO proved equal to its patched RTL, the
 project's own checks passing on both (34 of 34 target rows on each) and
-the timing correlation written for every level. Its hand-off of the
-second revision stopped on its own input check, because it took the ECO's
+the timing correlation written for every level. Its hand-off of the second
+revision stopped on its own input check, because it took the ECO's
 abstract of the bank while the second revision's top is signed off with
 the base one; commit 127c683 hands over the base abstracts in both
 revisions, and `make handoff` on the same build then built both folders
 (top-handoff-9). On that build `signoff run CONFIG --release`, each with
-its own output folder, gave «BARS». The figures below come from that run,
-the release 1.3 ones from the release build of commit ce7fd08, from which
-release 1.3 is rebuilt. An earlier release run at commit f8906b0 passed
-the base levels with the same figures (bank-signoff-18, cseq-signoff-13,
-top-signoff-15) but failed the second revision's parasitics check on one
-net whose new branch the splice had left apart from its kept wiring
-(bank-eco-signoff-9); the splice now joins such branches and the ECO
-stage checks its extraction for open nets (the release 1.4 record).
+its own output folder, gave SIGNOFF PASS at every level of both revisions
+(bank-release-8, cseq-release-8, top-release-8, bank-eco-release-8,
+top-eco-release-8). The figures below come from that run, the release 1.3
+ones from the release build of commit ce7fd08, from which release 1.3 is
+rebuilt. An earlier release run at commit f8906b0 passed the base levels
+with the same figures (bank-signoff-18, cseq-signoff-13, top-signoff-15)
+but failed the second revision's parasitics check on one net whose new
+branch the splice had left apart from its kept wiring
+(bank-eco-signoff-9); the splice now joins such branches and the ECO stage
+checks its extraction for open nets (the release 1.4 record).
 
 What changed since release 1.3, and why:
 
