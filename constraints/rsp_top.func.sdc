@@ -81,9 +81,12 @@ set_output_delay {*}$fab_mean -min 0 [get_ports {scan_out[23]}]
 # The input delay only gives the pin a clock, so that no input is left
 # without one. The bound below replaces its setup check.
 set_input_delay {*}$core_mean 0 [get_ports core_rst_n]
-# The core reset asserts asynchronously, into the reset synchronizers (two
-# on core_clk, one on fab_clk) and the gates on the ready and valid outputs,
-# and is released through the synchronizers. Bounded to one core period.
+# The core reset asserts asynchronously into the first flop of the core_clk
+# reset synchronizer and into both flops of the fab_clk one, and the scan
+# bypasses that also take the pin are off in this mode. From the core_clk
+# synchronizer's second flop on, which takes the cleared first flop at an
+# edge, every path into the core logic and to the ready and valid outputs is
+# timed on core_clk. Bounded to one core period.
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports core_rst_n]
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -18,8 +18,10 @@ module rsp_ack_merge
   output logic                  event_out_of_range
 );
 
-  // local copy of the core reset
+  // Local copy of the core reset. It also gates ack_valid, so the port
+  // shows no ACK from the edge after which the merge is in reset.
   logic local_rst_n;
+  logic merged_valid;
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
@@ -39,7 +41,7 @@ module rsp_ack_merge
     .in_valid(bank_ack_valid),
     .in_ready(bank_ack_ready),
     .in_data(bank_ack_data),
-    .out_valid(ack_valid),
+    .out_valid(merged_valid),
     .out_ready(ack_ready),
     .out_data(merged_data),
     .pass_valid(),
@@ -47,6 +49,7 @@ module rsp_ack_merge
   );
   // verilator lint_on PINCONNECTEMPTY
 
+  assign ack_valid = merged_valid && local_rst_n;
   assign ack_data = {2'b00, merged_data};
 
   // counter events

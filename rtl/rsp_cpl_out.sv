@@ -17,8 +17,10 @@ module rsp_cpl_out
   output logic             event_completion
 );
 
-  // local copy of the core reset
+  // Local copy of the core reset. It also gates cpl_tvalid, so the port
+  // shows no completion from the edge after which this unit is in reset.
   logic local_rst_n;
+  logic out_valid;
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
@@ -58,11 +60,12 @@ module rsp_cpl_out
     .in_valid(held_valid),
     .in_ready(held_ready),
     .in_data(held_data),
-    .out_valid(cpl_tvalid),
+    .out_valid(out_valid),
     .out_ready(cpl_tready),
     .out_data(cpl_tdata[FIELD_W-1:0])
   );
 
+  assign cpl_tvalid = out_valid && local_rst_n;
   assign cpl_tdata[REC_W-1:FIELD_W] = '0;
   assign unused = ^rel_data[REC_W-1:FIELD_W];
 

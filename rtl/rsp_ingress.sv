@@ -1,8 +1,13 @@
 // Ingress: steers descriptors and message posts into one op stream per bank.
 // A descriptor goes straight to its bank's op register when the bank has a
-// credit. A post is checked against the open-slot vector and its count, takes
-// a CSN, and then waits in its bank's post register for a cycle in which no
-// descriptor goes to that bank, or for its sixteenth cycle of waiting.
+// credit. A post is checked against the open-slot vector and its count and
+// takes a CSN. It goes straight to its bank's op register in the cycle of its
+// check when the bank has a credit, holds no earlier post and receives no
+// descriptor of another slot; otherwise it waits in its bank's post register
+// for a cycle in which no descriptor goes to that bank, or for its sixteenth
+// cycle of waiting. A post whose check finds the check stage empty is checked
+// as it reaches the head of the post input, so a descriptor of its slot in the
+// same cycle waits one cycle, the post's own op cycle.
 module rsp_ingress
   import rsp_pkg::*;
 (
@@ -40,9 +45,11 @@ module rsp_ingress
     return (count != 9'd0) && (!count[8] || (count[7:0] == 8'd0));
   endfunction
 
-  // Local copy of the core reset, which keeps the synchronizer's own net
-  // light for the port gating in the top.
+  // Local copy of the core reset. It also gates the two ready outputs, so
+  // they show ready only at edges at which the ingress takes beats normally.
   logic local_rst_n;
+  logic rxd_pin_ready;
+  logic post_pin_ready;
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
@@ -63,7 +70,7 @@ module rsp_ingress
     .test_enable(test_enable),
     .port_rst_n(rst_n),
     .pin_valid(rxd_valid),
-    .pin_ready(rxd_ready),
+    .pin_ready(rxd_pin_ready),
     .pin_data(rxd_data),
     .ready_allow(1'b1),
     .beat(desc_beat),
@@ -97,7 +104,7 @@ module rsp_ingress
     .test_enable(test_enable),
     .port_rst_n(rst_n),
     .pin_valid(post_valid),
-    .pin_ready(post_ready),
+    .pin_ready(post_pin_ready),
     .pin_data(post_data),
     .ready_allow(post_allow),
     .beat(post_beat),
@@ -109,6 +116,9 @@ module rsp_ingress
     .flag_next(post_open_next),
     .held_flag(post_open)
   );
+
+  assign rxd_ready = rxd_pin_ready && local_rst_n;
+  assign post_ready = post_pin_ready && local_rst_n;
 
   // registered inputs from the east side and from the banks
   logic       clear_valid;
@@ -172,6 +182,10 @@ module rsp_ingress
   logic        check_load;
   logic        check_clk;
   logic        post_set;
+  logic        head_accept;
+  logic [1:0]  head_bank;
+  logic        head_sent;
+  logic        post_accepted;
 
   logic [7:0]  head_slot;
   logic [8:0]  head_count;
@@ -204,11 +218,18 @@ module rsp_ingress
   assign post_take = post_head_valid && check_load;
   assign post_set = check_move && check_accept;
 
+  // With the check stage empty, the head post is checked where it stands and
+  // goes straight to its bank when it can (head_go), without entering the
+  // stage. Otherwise it enters the stage, which its words load either way.
+  assign head_accept = post_head_valid && !check_valid && !head_open && head_count_ok;
+  assign head_bank = head_slot[1:0];
+  assign post_accepted = post_set || head_sent;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       check_valid <= 1'b0;
     end else if (check_load) begin
-      check_valid <= post_head_valid;
+      check_valid <= post_head_valid && !head_sent;
     end
   end
 
@@ -242,7 +263,7 @@ module rsp_ingress
 
   rsp_clock_gate u_csn_gate (
     .clk(clk),
-    .enable(post_set || !local_rst_n),
+    .enable(post_accepted || !local_rst_n),
     .test_enable(test_enable),
     .gated_clk(csn_clk)
   );
@@ -260,14 +281,15 @@ module rsp_ingress
     if (!local_rst_n) begin
       set_valid <= 1'b0;
     end else begin
-      set_valid <= post_set;
+      set_valid <= post_accepted;
     end
   end
 
   // The set slot shares the CSN gate. It also loads during reset, which is
-  // harmless because it is read only with set_valid.
+  // harmless because it is read only with set_valid. A post checked at the
+  // head is accepted only while the check stage is empty.
   always_ff @(posedge csn_clk) begin
-    set_slot <= check_slot;
+    set_slot <= check_valid ? check_slot : head_slot;
   end
 
   logic outstanding_clk;
@@ -306,9 +328,9 @@ module rsp_ingress
 
   always_comb begin
     case ({post_beat, csn_returned})
-      2'b10: post_allow = reserved_low || (reserved_near_limit && !post_ready);
-      2'b01: post_allow = !reserved_full || !post_ready;
-      default: post_allow = reserved_low || reserved_near_limit || (reserved_at_limit && !post_ready);
+      2'b10: post_allow = reserved_low || (reserved_near_limit && !post_pin_ready);
+      2'b01: post_allow = !reserved_full || !post_pin_ready;
+      default: post_allow = reserved_low || reserved_near_limit || (reserved_at_limit && !post_pin_ready);
     endcase
   end
 
@@ -360,8 +382,10 @@ module rsp_ingress
     end
   end
 
-  // post as a bank op
+  // post as a bank op, from the check stage and from the head
   logic [OP_W-1:0] post_op;
+  logic [OP_W-1:0] head_op;
+  logic [OP_W-1:0] direct_op;
 
   always_comb begin
     post_op = '0;
@@ -372,6 +396,20 @@ module rsp_ingress
     post_op[OP_CTAG_LO +: 16] = check_ctag;
     post_op[OP_CSN_LO +: 10] = next_csn;
   end
+
+  always_comb begin
+    head_op = '0;
+    head_op[OP_POST_BIT] = 1'b1;
+    head_op[OP_ROW_LO +: 6] = head_slot[7:2];
+    head_op[OP_GEN_LO +: 16] = post_head[POST_GEN_LO +: 16];
+    head_op[OP_COUNT_LO +: 9] = head_count;
+    head_op[OP_CTAG_LO +: 16] = post_head[POST_CTAG_LO +: 16];
+    head_op[OP_CSN_LO +: 10] = next_csn;
+  end
+
+  // A post that goes straight to its bank comes from the check stage when it
+  // holds one, else from the head.
+  assign direct_op = check_valid ? post_op : head_op;
 
   // bank credits
   logic [3:0][CREDIT_W-1:0] credit;
@@ -401,14 +439,28 @@ module rsp_ingress
   logic [3:0]           park_go;
   logic [3:0]           desc_wants;
   logic [3:0]           desc_to;
+  logic [3:0]           check_go;
+  logic [3:0]           head_go;
+  logic                 check_match;
+  logic                 desc_block;
 
-  // A post moves into a bank's register only when that register is empty or
-  // sure to leave. Checking for any descriptor of the bank, blocked or not,
-  // keeps the long descriptor decision off this path.
+  // An accepted post goes straight to its bank's op register when the bank
+  // holds no parked post, has a credit and receives no descriptor. A
+  // descriptor of the bank counts as received unless the post holds it back:
+  // for the check stage's post this is its own slot compare, which keeps the
+  // long descriptor decision off the post register's enable, and for the
+  // head's post the descriptor's block. Otherwise a post moves into its
+  // bank's register, but only when that register is empty or sure to leave.
+  // Checking for any descriptor of the bank, blocked or not, keeps the long
+  // descriptor decision off this path too.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_park
     assign desc_wants[b] = desc_valid && (desc_bank == 2'(b));
+    assign check_go[b] = check_valid && check_accept && (check_bank == 2'(b)) && !park_valid[b] && credit_ok[b]
+                      && (!desc_wants[b] || check_match);
+    assign head_go[b] = head_accept && (head_bank == 2'(b)) && !park_valid[b] && credit_ok[b]
+                     && (!desc_wants[b] || desc_block);
     assign park_room[b] = !park_valid[b] || (credit_ok[b] && !desc_wants[b]);
-    assign park_load[b] = check_valid && check_accept && (check_bank == 2'(b)) && park_room[b];
+    assign park_load[b] = check_valid && check_accept && (check_bank == 2'(b)) && park_room[b] && !check_go[b];
     assign park_go[b] = park_valid[b] && credit_ok[b] && !desc_to[b];
 
     always_ff @(posedge clk) begin
@@ -453,6 +505,7 @@ module rsp_ingress
   end
 
   assign check_move = check_valid && (!check_accept || park_room[check_bank]);
+  assign head_sent = |head_go;
 
   // A descriptor waits while a post of its slot that can be accepted is still
   // in the ingress, so a descriptor taken in the same cycle as its post or
@@ -462,8 +515,6 @@ module rsp_ingress
   logic [3:0] park_match;
   logic [2:0] input_match;
   logic [2:0] input_live;
-  logic       check_match;
-  logic       desc_block;
 
   // The open bits come from registers, because a lookup of the open-slot
   // vector in front of the descriptor decision was the top's longest path.
@@ -546,7 +597,7 @@ module rsp_ingress
   logic [3:0] op_clk;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_op
-    assign send[b] = desc_to[b] || park_go[b];
+    assign send[b] = desc_to[b] || park_go[b] || check_go[b] || head_go[b];
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
@@ -566,7 +617,7 @@ module rsp_ingress
     logic [OP_W-1:0] op_word;
 
     always_ff @(posedge op_clk[b]) begin
-      op_word <= desc_to[b] ? desc_op : park_op[b];
+      op_word <= desc_to[b] ? desc_op : (park_valid[b] ? park_op[b] : direct_op);
     end
 
     assign op_data[b] = op_word;
@@ -580,7 +631,7 @@ module rsp_ingress
       event_post_reject <= 1'b0;
     end else begin
       event_descriptor <= desc_beat;
-      event_post_accept <= post_set;
+      event_post_accept <= post_accepted;
       event_post_reject <= post_rejected;
     end
   end

@@ -1,5 +1,13 @@
-// Reset synchronizer: asserts at once, releases after two clock edges
-module rsp_reset_sync (
+// Reset synchronizer. The first flop clears at once, so a reset pulse of any
+// length is caught, and the reset releases after two clock edges.
+// SYNC_ASSERT = 1: only the first flop clears at once and the output flop
+// takes the cleared first flop at the next edge, so the output falls at a
+// clock edge too and every load of it sees a timed path. The output flop is
+// then the first to sample the asynchronous fall, and its loads the second.
+// SYNC_ASSERT = 0: both flops clear at once, so the output falls at once.
+module rsp_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic arst_n,
   input  logic scan_mode,
@@ -10,13 +18,27 @@ module rsp_reset_sync (
   logic stage2;
   logic test_off;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (SYNC_ASSERT) begin : g_sync_assert
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        stage1 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       stage2 <= stage1;
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
     end
   end
 

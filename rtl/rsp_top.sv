@@ -1,9 +1,9 @@
 // Scallop-RSP receive responder: ingress, four tracker banks, the completion
 // sequencer, the ACK and report merges, the completion port and the registers.
-// The core ready and valid outputs fall at once when core_rst_n asserts,
-// because they are gated by reset synchronizers, which clear at once. Each
-// die edge has its own, placed beside its pins: u_core_rst_sync gates the
-// west ports and resets the core logic, u_east_rst_sync gates the east ports.
+// The core reset synchronizer's output changes only at core_clk edges. Each
+// unit behind a core port registers it once more and gates its ready or
+// valid output with that register, so the output falls at the edge after
+// which the unit is in reset and rises only once the unit has left it.
 module rsp_top
   import rsp_pkg::*;
 (
@@ -60,28 +60,17 @@ module rsp_top
 
   // core reset
   logic rst_n;
-  logic east_rst_n;
 
-  rsp_reset_sync u_core_rst_sync (
+  rsp_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_rst_sync (
     .clk(core_clk),
     .arst_n(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n(rst_n)
   );
 
-  // Only the gates on ack_valid and cpl_tvalid read it. Both synchronizers
-  // release within one edge of each other, and these outputs come from
-  // registers that are still empty then, so the split shows at no port.
-  rsp_reset_sync u_east_rst_sync (
-    .clk(core_clk),
-    .arst_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(east_rst_n)
-  );
-
   // ingress
-  logic                 rxd_ready_int;
-  logic                 post_ready_int;
   logic [3:0]           op_valid;
   logic [3:0][OP_W-1:0] op_data;
   logic [3:0]           op_credit;
@@ -97,10 +86,10 @@ module rsp_top
     .rst_n(rst_n),
     .test_enable(scan_en),
     .rxd_valid(rxd_valid),
-    .rxd_ready(rxd_ready_int),
+    .rxd_ready(rxd_ready),
     .rxd_data(rxd_data[57:0]),
     .post_valid(post_valid),
-    .post_ready(post_ready_int),
+    .post_ready(post_ready),
     .post_data(post_data[48:0]),
     .op_valid(op_valid),
     .op_data(op_data),
@@ -114,9 +103,6 @@ module rsp_top
     .event_post_accept(event_pulse[5]),
     .event_post_reject(event_pulse[6])
   );
-
-  assign rxd_ready = rxd_ready_int && rst_n;
-  assign post_ready = post_ready_int && rst_n;
 
   // tracker banks
   logic [3:0]             bank_ack_valid;
@@ -199,8 +185,6 @@ module rsp_top
   );
 
   // ACK merge
-  logic ack_valid_int;
-
   rsp_ack_merge u_ack_merge (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -208,7 +192,7 @@ module rsp_top
     .bank_ack_valid(bank_ack_valid),
     .bank_ack_ready(bank_ack_ready),
     .bank_ack_data(bank_ack_data),
-    .ack_valid(ack_valid_int),
+    .ack_valid(ack_valid),
     .ack_ready(ack_ready),
     .ack_data(ack_data),
     .event_ack(event_pulse[1]),
@@ -216,8 +200,6 @@ module rsp_top
     .event_stale(event_pulse[3]),
     .event_out_of_range(event_pulse[4])
   );
-
-  assign ack_valid = ack_valid_int && east_rst_n;
 
   // report merge
   logic             cpr_valid;
@@ -259,8 +241,6 @@ module rsp_top
   );
 
   // completion port
-  logic cpl_tvalid_int;
-
   rsp_cpl_out u_cpl_out (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -268,15 +248,13 @@ module rsp_top
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_data(rel_data),
-    .cpl_tvalid(cpl_tvalid_int),
+    .cpl_tvalid(cpl_tvalid),
     .cpl_tready(cpl_tready),
     .cpl_tdata(cpl_tdata),
     .cpl_tlast(cpl_tlast),
     .csn_return(csn_return),
     .event_completion(event_pulse[7])
   );
-
-  assign cpl_tvalid = cpl_tvalid_int && east_rst_n;
 
   // registers
   rsp_regs u_regs (

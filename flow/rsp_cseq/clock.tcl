@@ -34,11 +34,10 @@ set gate_clock_pin CLK
 # repair
 # The SDC that the repairs read holds sign-off's 8 ps of hold uncertainty,
 # so the hold margins cover only how much better the placement estimate
-# reads than sign-off does: at most 3 ps at registers and up to 10 ps at
-# SRAM inputs, whose wires into the strips it reads longest. Behind the
-# tree hold is repaired only where it fails, because a margin of zero or
-# more also pads every endpoint that meets hold narrowly, some 150 buffers
-# that sign-off does not need.
+# reads than sign-off does: 4 ps at registers (hold_margin) and 4 ps at the
+# SRAM inputs (sram_hold_margin). Behind the tree hold is repaired only
+# where it fails, because a margin of zero or more also pads every endpoint
+# that meets hold narrowly, some 150 buffers that sign-off does not need.
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 15
 set hold_margin 4

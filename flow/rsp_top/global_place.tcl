@@ -116,36 +116,6 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Each reset synchronizer is held for good in a small box at the die edge,
-# level with the middle of the ports that it gates. The timer does not follow
-# the raw reset through the flops' clear to those ports, so without the box
-# the placer pulls the flops to the reset pin in the south strip.
-foreach {sync ports} $reset_sync_ports {
-    set ys {}
-    foreach port $ports {
-        set box [[$block findBTerm $port] getBBox]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        set x [$box xMin]
-    }
-    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-    set half [expr {[dbu $reset_sync_box] / 2}]
-    if {$x < ($core_x0 + $core_x1) / 2} {
-        set box [list $core_x0 [expr {$y - $half}] [expr {$core_x0 + 2 * $half}] [expr {$y + $half}]]
-    } else {
-        set box [list [expr {$core_x1 - 2 * $half}] [expr {$y - $half}] $core_x1 [expr {$y + $half}]]
-    }
-    set region [odb::dbRegion_create $block $sync]
-    odb::dbBox_create $region {*}$box
-    set group [odb::dbGroup_create $region $sync]
-    foreach inst [$block getInsts] {
-        if {[string match $sync.* [$inst getName]]} {
-            $group addInst $inst
-        }
-    }
-    puts [format "%s: %d cells held at (%.1f, %.1f) um" $sync [llength [$group getInsts]] \
-        [microns [lindex $box 0]] [microns $y]]
-}
-
 # The timing-driven pass weights nets by slack but keeps no buffers of its
 # own. Its buffers went in while the cells still lay bunched, and setup
 # repair took half of them out again. repair_design below buffers the

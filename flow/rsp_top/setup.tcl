@@ -65,23 +65,15 @@ set synchronizer_first_stages {u_regs.*_sync.stage1*}
 set place_density 0.65
 set unit_registers {
     ingress {u_ingress.* u_core_rst_sync.*}
-    east {u_ack_merge.* u_cpr_merge.* u_cpl_out.* u_east_rst_sync.*}
+    east {u_ack_merge.* u_cpr_merge.* u_cpl_out.*}
     south {u_regs.*}
 }
 set unit_net_limits {32 300}
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R}
 
-# Each reset synchronizer stands beside the ports that it gates, in a box of
-# this size (um) at the die edge.
-set reset_sync_ports {
-    u_core_rst_sync {rxd_ready post_ready}
-    u_east_rst_sync {ack_valid cpl_tvalid}
-}
-set reset_sync_box 6.0
-
 # The scan bypasses of the reset synchronizers are kit cells in the RTL, and
 # repair must neither rebuild nor merge them.
-set kept_cells {u_core_rst_sync.u_bypass u_east_rst_sync.u_bypass u_regs.u_fabric.u_down_rst_sync.u_bypass}
+set kept_cells {u_core_rst_sync.u_bypass u_regs.u_fabric.u_down_rst_sync.u_bypass}
 
 # setup repair after detailed placement
 set setup_margin 20
