@@ -59,12 +59,12 @@
       "+test=long_message +then=ready_toggle",
       "+test=completion_burst +then=completion_delay",
       "+test=stale_mix +then=stale_before_post",
-      "+test=generation_reuse +then=post_lead",
+      "+test=generation_reuse +then=core_reset_ports",
       "+test=post_collide +then=post_overtake",
       "+test=post_limits +then=core_reset_pulse",
       "+test=reset_first_access +then=core_reset_traffic",
       "+test=reset_pending +then=fabric_reset_pulse",
-      "+test=registers +then=core_reset_ports"
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
