@@ -598,6 +598,45 @@ that covers the finding. Results are kept in the runs table, not here.
        and splits the difference by cause. The repair margins are derived
        from it (the specification, section Repair margins).
      - The correlation record of the release 1.4 build.
+   * - DR-41
+     - A post in the same cycle as its slot's first descriptor cost the
+       receive port three cycles. With messages of 256 packets on four
+       slots in turn and each post at the edge of its first descriptor,
+       the descriptor waited while the post passed the check stage, its
+       bank's post register and the op register, the input buffer filled
+       and ``rxd_ready`` fell for three cycles: 1,186.1 Mpps against 1,190.
+       With the post one cycle ahead two cycles were lost (1,190.7 Mpps).
+     - medium
+     - A post that finds the check stage empty is checked at the head of
+       the post input, and an accepted post goes straight to its bank's op
+       register, from the head or from the check stage, when the bank has a
+       credit, no parked post and no descriptor of another slot. A
+       descriptor of the post's slot waits only for the post's own op
+       cycle. The open-slot lookup reaches the post's enables only.
+     - Testbench run ``one_message`` (posts in the same cycle as their
+       first descriptors and one cycle ahead, at most one cycle lost a
+       post, 1,190 Mpps), on both revisions.
+   * - DR-42
+     - The core ready and valid outputs were the AND of their register with
+       a reset synchronizer's output, which ``core_rst_n`` cleared at once.
+       In ``func`` they fell at the pin's fall plus the clear-to-output
+       delay, anywhere in the neighbours' setup and hold window, on a path
+       that no timing check saw. With ``scan_mode`` high, after a reset seen
+       by one edge, the gate opened at the release while the units were
+       still in reset at the next edge: a descriptor and a post were taken
+       and dropped, and an ACK and a completion from before the reset came
+       out again.
+     - medium
+     - The core synchronizer's second flop takes the cleared first flop at
+       an edge, so the core reset changes only at ``core_clk`` edges, and
+       each output is gated by the reset register of the unit behind it,
+       so it changes only on a timed ``core_clk`` path and shows ready or
+       valid only at edges at which its unit works normally. The pin
+       reaches only the synchronizers' first flops in ``func``.
+     - Testbench run ``core_reset_ports`` and the bench's checks at every
+       core reset (no output change away from a ``core_clk`` edge, low
+       after the reset's edge), on both revisions; sign-off's crossings and
+       timing.
 
 Release 1.4 job
 ---------------

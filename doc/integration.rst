@@ -163,8 +163,10 @@ model has taken the clock's insertion off that arc, so it reads the bound
 270 ps better than the layout at SS and 163 ps better at FF. The models' clock-to-output arcs carry no on-chip
 variation, so a chip session must set the 5% derates of the block's SDC to
 read the outputs as the layout does. The models are not fit for ``shift``,
-because they were written with ``scan_mode`` at 0 and have no path from
-``core_rst_n`` to the ready and valid outputs.
+because they were written with ``scan_mode`` at 0. They have no path from
+``core_rst_n`` to the ready and valid outputs, and in ``func`` the block has
+none either: each of those outputs comes from two ``core_clk`` registers,
+and the pin reaches only the synchronizers' first flops.
 
 Supplies and power grid
 -----------------------
@@ -244,14 +246,15 @@ Resets
 ------
 
 ``core_rst_n`` resets the core domain, which is everything but the AHB-Lite
-slave and the fabric half of the register handshake. It asserts
-asynchronously and is released inside the block through reset
-synchronizers. ``fab_rst_n`` is the AHB-Lite bus reset (HRESETn) and must be
+slave and the fabric half of the register handshake. It may fall and rise
+at any time: the block catches the fall at once and synchronizes both edges
+to ``core_clk``, so the reset takes effect at the second ``core_clk`` edge
+after the fall and ends through the synchronizer. ``fab_rst_n`` is the AHB-Lite bus reset (HRESETn) and must be
 released synchronously to ``fab_clk``, as the bus requires. The interface
 specification, section Resets, states what each reset alone does, so the
 chip may release the two in either order. The core logic samples its
-synchronized reset on ``core_clk``, so ``core_clk`` must run when
-``core_rst_n`` rises. ``rxd_ready`` and ``post_ready`` rise at the
+synchronized reset on ``core_clk``, so ``core_clk`` must rise twice after
+``core_rst_n`` falls and must run when ``core_rst_n`` rises. ``rxd_ready`` and ``post_ready`` rise at the
 fourth ``core_clk`` edge that samples ``core_rst_n`` high, and the first
 register access that is sure to complete has its address phase at the first
 rising edge of ``fab_clk`` after ``core_rst_n`` rises, or later. A register
@@ -268,9 +271,13 @@ What a reset of one domain alone does at the ports:
      - Core ports (``rxd_*``, ``post_*``, ``ack_*``, ``cpl_*``)
      - Register port (``ahb_*``)
    * - ``core_rst_n``
-     - ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid`` are
-       low from the first instant of the reset, so no transfer takes place.
-       Every message, ACK and completion in flight is dropped, every slot is
+     - The reset takes effect at the second ``core_clk`` edge after
+       ``core_rst_n`` falls (the first with ``scan_mode`` high). Up to and
+       at that edge the ports transfer normally; just after it
+       ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid`` are
+       low, so no transfer takes place while the logic behind them is in
+       reset. Each changes only at a rising edge of ``core_clk``. Every
+       message, ACK and completion in flight is dropped, every slot is
        idle, the ring is empty, the next CSN is 0 and every counter is
        clear. Descriptors of earlier messages are stale afterwards.
      - The slave keeps running. An access during the reset, or one whose
@@ -292,7 +299,11 @@ interface specification, section Resets).
 With ``scan_mode`` high the reset synchronizers pass ``core_rst_n``
 straight through, so that the tester controls the reset, and the fabric
 half sees a core reset end at the third ``fab_clk`` edge after the release.
-``scan_mode`` must not change while the core is out of reset.
+The core then takes ``core_rst_n`` at its clock edges, so a reset must stay
+low across at least one rising edge of ``core_clk``. ``scan_mode`` must not
+change while the core is out of reset. Either clock may stop only while its
+own domain's reset is low, and ``core_clk`` must rise twice after
+``core_rst_n`` falls before it stops.
 
 Port budgets
 ------------
@@ -324,9 +335,9 @@ scan, chain 23       south fab_clk   666.7 ps +765.8    +667.9    +34.6    +105.
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
 ``shift``), and in ``shift`` every other port has 3,000 ps. ``core_rst_n``
 is asynchronous and is bounded to one ``core_clk`` period inside the block.
-``scan_en`` and ``scan_mode`` are static in each mode. The outputs
-``rxd_ready`` and ``post_ready`` pass the reset gate after their register,
-which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
+``scan_en`` and ``scan_mode`` are static in each mode. The four core
+ready and valid outputs pass an AND with their unit's reset register after
+their own register, which makes ``rxd_ready`` the tightest output. ``ack_ready`` and
 ``cpl_tready`` reach the enable of their output register's clock gate
 through one or two gates (the interface specification, section Ports).
 

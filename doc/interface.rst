@@ -17,8 +17,9 @@ clock arrival at the port registers. Every input is captured in a register
 next to its pin, except that ``ack_ready`` and ``cpl_tready`` reach the load
 enable of their output register through one gate, and the AHB-Lite
 address-phase inputs are loaded under the transfer decode. Every output comes
-from a register, apart from the reset gate on the core valid and ready
-outputs (see Resets) and the constant bits. ``cpl_tlast`` is tied high, and
+from a register, apart from the constant bits, and the four core valid and
+ready outputs are each the AND of their register with the core reset
+register of the unit behind them (see Resets). ``cpl_tlast`` is tied high, and
 ``ack_data[127:126]`` and ``cpl_tdata[63:60]`` are tied low. Drivers are
 ``BUFx2_ASAP7_75t_R`` and loads 5 fF.
 
@@ -59,8 +60,15 @@ Port               Dir    Width Clock      Edge  Budget
 ================== ====== ===== ========== ===== ==========
 
 ``core_clk`` runs at 1.2 GHz and ``fab_clk`` at 600 MHz, and the two are
-asynchronous. In the ``shift`` mode the tester drives both at 200 MHz with
-``scan_en`` and ``scan_mode`` high, and in ``func`` both are low. Scan chains
+asynchronous. Either clock may stop only while its own domain's reset is
+low, and must run when that reset rises; ``core_clk`` must also rise twice
+after ``core_rst_n`` falls before it stops, so that the core reset takes
+effect (see Resets). The core domain works without ``fab_clk``, and with
+``core_clk`` stopped in a core reset every register access ends with ERROR
+and none hangs. In the ``shift`` mode the tester drives both clocks at
+200 MHz with ``scan_en`` and ``scan_mode`` high, and in ``func`` both are
+low. With ``scan_mode`` high and ``scan_en`` low the ports work as in
+``func``, except for what Resets says of ``scan_mode``. Scan chains
 0 to 15 belong to the banks (bank b owns chains 4b to 4b+3), 16 to 19 to the
 sequencer, 20 to 22 to the top's ``core_clk`` flops and 23 to its ``fab_clk``
 flops.
@@ -71,7 +79,7 @@ Handshakes
 On the valid and ready ports a beat transfers at a rising edge of
 ``core_clk`` at which both are high. The responder's valid outputs do not wait
 for ready, and once raised they stay high with their data unchanged until the
-beat transfers or a core reset comes. Its ready outputs come from registers
+beat transfers or a core reset takes effect. Its ready outputs come from registers
 and do not depend on valid. The responder takes whatever the inputs hold at a
 transfer edge, so it does not rely on the sender holding valid, but senders
 are expected to keep the same rule. While a valid output is low its data
@@ -157,7 +165,8 @@ Bits   Field          Meaning
 Descriptor outcomes
 -------------------
 
-Every accepted descriptor gets exactly one ACK. In its bank a slot is idle
+Every accepted descriptor gets exactly one ACK, unless a core reset drops it
+first. In its bank a slot is idle
 after reset, open from its post until its last packet arrives, and done after
 that. The outcome depends on the slot as left by every earlier op of the
 same bank, as if the ops were carried out one at a time in the order in which
@@ -238,12 +247,26 @@ about 16 ns, so the bound is about 1 ms.
 The ring holds 1,024 completions. Every post holds a ring credit from its
 transfer on the post port until it is rejected or its completion transfers on
 ``cpl_*``, and at most 1,024 credits are held at any time. ``post_ready`` is
-low whenever 1,024 are held. A rejected post gives its credit back a few
-cycles after its transfer, so ``post_ready`` can also be low for a cycle while
-a post that will be rejected still holds a credit. ``post_ready`` rises again
+low whenever 1,024 are held. ``post_ready`` rises again
 within four cycles after a completion transfers, provided the post input has
 room. A message that never completes holds back every later completion, and
 the ring then fills.
+
+A post is checked after every post before it: in the cycle in which it
+reaches the head of the post input if the check stage is empty then, and
+otherwise in the check stage. A post that passes the check goes to its bank
+in the same cycle if the bank has an op credit, holds no earlier post in its
+post register and receives no descriptor of another slot. Otherwise it moves
+into the bank's post register, and while that register still holds an
+earlier post it waits in the check stage, with every later post behind it.
+The post register empties when the bank has an op credit and a cycle
+without a descriptor, or after 16 cycles of waiting, so two posts to a busy
+bank can hold up the check of every later post for about 16 cycles, and for
+as long as that bank has no op credit while its ACKs are stalled. Until its
+check a post is not counted in ``COUNT_POST`` or ``COUNT_REJECT`` nor open in
+STATUS, and a post that will be rejected keeps its ring credit. A rejected
+post gives its credit back two cycles after its check, so ``post_ready`` can
+be low for as long as such a post waits.
 
 Where requests meet
 -------------------
@@ -264,23 +287,25 @@ resource. Where no rule is given below, the order is free.
   open at generation 5, a descriptor of generation 4 with PSN 9 followed at
   once by one of generation 5 with PSN 1 sets bit 1 only, and a later
   generation 5 descriptor with PSN 9 is a new packet.
-* A post and a descriptor for one bank in the same cycle: the descriptor goes
-  first and the post waits in the bank's post register. The post goes in the
-  bank's next cycle without a descriptor. A post that has waited 16 cycles
-  goes in the next cycle in which the bank has a credit, and the bank's
-  descriptors wait for that cycle.
+* A post and a descriptor of another slot of the same bank in the same
+  cycle: the descriptor goes first and the post waits in the bank's post
+  register. The post goes in the bank's next cycle without a descriptor. A
+  post that has waited 16 cycles goes in the next cycle in which the bank has
+  a credit, and the bank's descriptors wait for that cycle.
 * A post is carried out before every descriptor of its slot that is accepted
   at the receive port in the same cycle as the post or later, including those
   that reach the ingress while the post waits in its bank's post register. A
   post and a descriptor of one slot in the same cycle therefore give the
-  descriptor the new message. A descriptor accepted before its post may be
-  carried out before it, and it is then stale.
+  descriptor the new message: the post goes to the bank first, in that cycle
+  when it finds the check stage empty, and the descriptor one cycle later. A
+  descriptor accepted before its post may be carried out before it, and it
+  is then stale.
 * A post to an open slot, or with a count outside 1 to 256, is rejected as
   above, whatever traffic surrounds it. While a post with a legal count is
-  still in the post input, descriptors of its slot wait, because the open
-  check is made one stage later. A re-post to an open slot, which hosts never
-  send, therefore holds its slot's descriptors for up to two cycles until it
-  is rejected. Descriptors of other slots are not held.
+  still in the post input, descriptors of its slot wait, because their
+  decision does not wait for the post's open check. A re-post to an open
+  slot, which hosts never send, therefore holds its slot's descriptors for
+  up to two cycles until it is rejected. Descriptors of other slots are not held.
 * Completions of different messages are delivered in CSN order, whichever
   bank reports first.
 * An event in the same ``core_clk`` cycle as the clear of its counter is
@@ -292,10 +317,17 @@ Throughput and latency
 The receive port takes one descriptor per ``core_clk`` cycle and the ACK port
 delivers one ACK per cycle, 1.2 Gpps, also when every packet belongs to one
 message, as long as ``ack_ready`` stays high. A post costs its bank one
-cycle. It is taken from a cycle in which its bank receives no descriptor, and
-only a post that has waited 16 cycles pauses the descriptors, for one cycle.
-Re-posts to open slots, which hosts never send, are the exception given in
-Where requests meet.
+cycle. It is taken from a cycle in which its bank receives no descriptor: a
+descriptor of the post's own slot that comes while the post is still in the
+ingress waits, and the cycle that it waits is the post's. Otherwise only a
+post that has waited 16 cycles pauses the descriptors, for one cycle. So a
+post costs the receive port at most one cycle whatever its lead over the
+first descriptor of its message: with every packet on one message and
+messages of 256 packets, the port and the ACKs run at 256/257 of 1.2 Gpps,
+1,195.3 Mpps, when each post comes in the same cycle as its first
+descriptor, and at 1.2 Gpps when it comes a cycle or more ahead and its bank
+receives nothing else. Re-posts to open slots, which hosts never send, are
+the exception given in Where requests meet.
 The completion port delivers one completion per cycle when the completions
 are ready in CSN order. While ``cpl_tready`` stays high, the next completion in
 CSN order transfers at most 34 cycles after the later of two handshakes: the
@@ -313,19 +345,33 @@ Resets
 ------
 
 ``core_rst_n`` resets the core domain, which is everything but the AHB-Lite
-slave and the fabric half of the register handshake. It acts at once when it
-falls. ``rxd_ready``, ``post_ready``, ``ack_valid`` and ``cpl_tvalid`` go low
-at the first instant of the reset and stay low while it lasts, so no transfer
-takes place on these ports. ``rxd_ready`` and ``post_ready`` rise at the
-fourth ``core_clk`` edge that samples ``core_rst_n`` high, and a descriptor or
-post transferred at the next edge is taken normally. With ``scan_mode`` high
-the reset synchronizers pass ``core_rst_n`` straight through, so that the
-tester controls the reset, and the two ready outputs rise at the second edge
-instead. ``scan_mode`` must not change while the core is out of reset.
+slave and the fabric half of the register handshake. Its fall is caught at
+once, however short the pulse, and the reset takes effect in the core at the
+second rising edge of ``core_clk`` after ``core_rst_n`` falls, or at the
+third where the fall comes within a flop's setup and hold window of the
+first. Up to and at that edge the four core handshake ports work normally
+and their transfers count. Just after it ``rxd_ready``, ``post_ready``,
+``ack_valid`` and ``cpl_tvalid`` fall, and they stay low while the reset
+lasts, so no transfer takes place on these ports while the logic behind
+them is in reset. Each of the four changes only at a rising edge of
+``core_clk``, never at the fall of ``core_rst_n`` itself. ``rxd_ready`` and
+``post_ready`` rise at the fourth ``core_clk`` edge that samples
+``core_rst_n`` high, and a descriptor or post transferred at the next edge is
+taken normally; ``ack_valid`` and ``cpl_tvalid`` rise only for a new ACK or
+completion. With ``scan_mode`` high the reset synchronizers pass
+``core_rst_n`` straight through, so that the tester controls the reset: the
+core takes ``core_rst_n`` at its rising edges, the reset takes effect at the
+first edge that samples it low, the four outputs fall just after that edge,
+and the two ready outputs rise at the second edge after ``core_rst_n`` rises
+instead of the fourth. With ``scan_mode`` high ``core_rst_n`` must stay low
+across at least one rising edge of ``core_clk``: a shorter pulse resets
+nothing in the core, while the fabric half sees it and treats it as a core
+reset. ``scan_mode`` must not change while the core is out of reset.
 
 A reset of the core domain alone drops every message, ACK and completion in
-flight, makes every slot idle, empties the ring, sets the next CSN to 0 and
-clears every counter. Descriptors of messages posted before it are stale
+flight at the edge at which it takes effect, descriptors and posts taken up
+to that edge included, makes every slot idle, empties the ring, sets the
+next CSN to 0 and clears every counter. Descriptors of messages posted before it are stale
 afterwards. The fabric half keeps running, and register accesses behave as
 given in Registers. It learns of the core reset through a reset synchronizer
 on ``fab_clk`` that ``core_rst_n`` sets at once, so it sees a reset of any
@@ -415,7 +461,8 @@ any transfer while ``fab_rst_n`` is low      not taken, ``ahb_hreadyout`` high, 
 ============================================ ==========================================
 
 At the nominal clocks a word access takes 7 ``fab_clk`` cycles: the address
-phase, five wait states and the data cycle. The fabric half starts a request
+phase, five wait states and the data cycle, or one cycle more where a
+``fab_clk`` edge falls close to a ``core_clk`` edge. The fabric half starts a request
 only after the acknowledge of the previous one has fallen, so an access that
 follows the previous one within two cycles takes longer, and back-to-back
 reads take 9 cycles each. An access with a wrong size gets one wait state and
@@ -432,10 +479,14 @@ follows:
 * An access whose request had been sent to the core half ends with ERROR as
   soon as the fabric half sees the reset, unless the core's acknowledge had
   reached the fabric half first, in which case it completes normally.
-* An access whose address phase comes while ``core_rst_n`` is low, and
-  which meets the reset before its request is sent, ends with ERROR if the
-  fabric half still sees the reset seven ``fab_clk`` cycles later, so a long
-  core reset never hangs the bus.
+* An access that meets the reset before its request is sent, whether its
+  address phase comes while ``core_rst_n`` is low or came before the reset
+  with its request still waiting (for example right behind another access),
+  ends with ERROR if the fabric half still sees the reset seven ``fab_clk``
+  cycles after both its address phase and the fabric half's first sight of
+  the reset, so a long core reset never hangs the bus. Otherwise it is
+  carried out after the reset and ends OKAY, and a CLEAR among such accesses
+  clears after the reset.
 * An access whose address phase comes at the first rising edge of
   ``fab_clk`` after ``core_rst_n`` rises, or later, is carried out. It has
   more wait states than usual, because the fabric half first waits until it
@@ -444,8 +495,8 @@ follows:
   cycles of a core reset, either response is correct. With ``scan_mode``
   high the rule in Resets is stricter.
 * A CLEAR that ends with ERROR because of a core reset may or may not have
-  taken effect. If it did, it took effect within the first few ``core_clk``
-  cycles after the core left reset.
+  taken effect. If it did, it took effect after the core left reset and
+  before the next access is carried out.
 
 These rules hold for a core reset during which ``fab_clk`` rises, as in
 every reset of two ``fab_clk`` cycles or more. After a shorter pulse, which
@@ -458,7 +509,7 @@ Handshake after a reset. After a reset of either domain, that domain's half
 of the handshake waits until the other half's handshake signal is idle before
 it takes part again (see the design review, DR-7). The core half waits for
 the request to be low, and the fabric half for the acknowledge to stay low
-for seven ``fab_clk`` cycles. A request that was pending when the core reset
+for seven ``fab_clk`` cycles. A request already sent when the core reset
 came is therefore never carried out after it, and after a fabric reset the
 first access does not complete on an acknowledge meant for an earlier one.
 

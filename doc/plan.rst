@@ -64,10 +64,13 @@ The top's own logic consists of these units:
 * ``u_ingress`` (``rsp_ingress``). Each of the two input ports has a pin
   register with no logic in front of it and a two-entry buffer behind it
   (``rsp_ingress_input``). Descriptors go straight to their bank's op
-  register while the bank holds a credit. Posts pass a check stage that
-  rejects a post to an open slot or with a count outside 1 to 256, take a
-  CSN, and wait in a one-entry post register of their bank until the bank has
-  a cycle without a descriptor. The unit also holds the 256-bit open-slot
+  register while the bank holds a credit. A post is checked, rejected if
+  its slot is open or its count outside 1 to 256, and takes a CSN; it goes
+  straight to its bank's op register when the bank is free, and otherwise
+  waits in a one-entry post register of its bank until the bank has a cycle
+  without a descriptor. A post that finds the check stage empty is checked
+  at the head of the post input, otherwise in the check stage. The unit also
+  holds the 256-bit open-slot
   vector, the CSN allocator and the ring credit count. Every post holds a
   ring credit from its handshake until it is rejected or its completion is
   delivered, so a post that passes the check never waits for a CSN.
@@ -85,9 +88,9 @@ The top's own logic consists of these units:
   request and acknowledge handshake between the two clock domains. Every
   word access, also to ID and to unmapped addresses, is carried out by the
   core half, so the fabric half holds no register contents.
-* ``u_core_rst_sync`` and ``u_east_rst_sync`` (``rsp_reset_sync``), one
-  reset synchronizer at each die edge, and the synchronizers that give each
-  domain its view of the other's reset.
+* ``u_core_rst_sync`` (``rsp_reset_sync``), the core reset synchronizer,
+  and the synchronizers that give each domain its view of the other's
+  reset.
 
 The bank (``rsp_bank``) contains the op queue (``u_queue``), the issue control
 (``u_issue``), four bitmap lanes (``u_lane0`` to ``u_lane3``), the context
@@ -341,16 +344,26 @@ Posts. A post costs its bank one op cycle. It takes the first cycle in which
 no descriptor goes to its bank. If no such cycle comes within 16 cycles, the
 descriptors of that bank are held for one cycle and the post goes. Posts to a
 bank that receives no descriptor at that moment cost the port nothing (see the
-design review, DR-4). Without waiting, a post is in the pin register at its
-handshake edge (0), in the check stage at edge 1, in its bank's post register
-at edge 2 and in the bank's op register at edge 3.
+design review, DR-4). A post that finds the check stage empty is checked in
+the cycle in which it is at the head of the post input, with the open-slot
+lookup of the pin's post in front of the decision, and goes straight to its
+bank's op register in that cycle when the bank has a credit, holds no parked
+post and receives no descriptor of another slot: it is in the pin register
+at its handshake edge (0) and in the bank's op register at edge 1, as a
+descriptor is. Otherwise it enters the check stage at edge 1 and goes from
+there straight to the op register under the same terms, or into its bank's
+post register. A descriptor of its own slot in the same cycle waits one
+cycle, the post's own op cycle, so a post costs the receive port at most one
+cycle whatever its lead over its first descriptor (DR-41).
 
 Order of posts and descriptors. A descriptor waits in the ingress while a post
 of its slot that the check can accept sits in the post input, in the check
 stage or in its bank's post register. So a descriptor taken at the port in
 the same cycle as its slot's post, or later, always reaches the bank after the
 post. A descriptor taken before its post may reach the bank first and is then
-stale. The decision reads no 256-way lookup, which was the top's longest
+stale. The lookup in front of the post's decision reaches only the post's
+own enables (op register, CSN, the check stage's valid bit), never the
+descriptor's. The decision reads no 256-way lookup, which was the top's longest
 path after placement: each post in the input buffer carries its slot's open
 bit in a register that follows the vector's own set and clear, and the post
 at the pin uses the bit of the post before it when both have the same slot.
@@ -403,20 +416,26 @@ through a reset synchronizer on ``fab_clk`` (see below). The handshake needs
 ``core_clk`` to run at least as fast as ``fab_clk``, which holds in both
 modes (see the interface specification, section Registers).
 
-``core_rst_n`` asserts asynchronously and is released by ``u_core_rst_sync``
-two ``core_clk`` edges after it rises. A second synchronizer,
-``u_east_rst_sync``, sits at the east edge and gates ``ack_valid`` and
-``cpl_tvalid``, because one synchronizer could not reach both die edges
-within the output budgets (the top's placement record gives the paths). The logic uses the synchronized reset
-synchronously, because the kit's scan flops have no asynchronous reset. The
-ingress, the two merges, the completion port and each partition register it
-once more, so all of them leave reset at the third edge, and the core half of
-the register block takes it directly. Every core valid and ready output of
-the top is the AND of its register with the synchronizer's output, which
-clears at once, so these ports fall at the first instant of a core reset and
-no transfer is accepted by logic in reset. ``rxd_ready`` and ``post_ready``
-rise at the fourth edge after ``core_rst_n`` rises, one edge after the
-ingress has left reset.
+``core_rst_n`` is caught at once by ``u_core_rst_sync``, whose first flop it
+clears, so a pulse of any length is seen. The second flop takes the first at
+each ``core_clk`` edge, so the synchronized reset falls at the first edge
+after ``core_rst_n`` falls and rises two edges after it rises, always at an
+edge: the second flop is the first to sample the asynchronous fall, and
+every register that takes the synchronized reset is a second stage. The
+logic uses the synchronized reset synchronously, because the kit's scan
+flops have no asynchronous reset. The ingress, the two merges, the
+completion port and each partition register it once more, so all of them
+enter reset at the third edge after the fall and leave it at the third edge
+after the rise, and the core half of the register block takes it directly.
+Every core valid and ready output of the top is the AND of its register with
+the reset register of the unit behind it (the ingress for the two readies,
+the ACK merge for ``ack_valid``, the completion port for ``cpl_tvalid``), so
+each output changes only on a timed ``core_clk`` path, falls just after the
+second edge after ``core_rst_n`` falls, and shows ready or valid only at
+edges at which its unit works normally (DR-42). ``rxd_ready`` and
+``post_ready`` rise at the fourth edge after ``core_rst_n`` rises, one edge
+after the ingress has left reset. With ``scan_mode`` high the bypass passes
+the pin to the units' reset registers, which take it at each edge.
 
 The skid buffers inside the merges and at the partition inputs show ready
 while in reset. This is safe because every unit that sends into them leaves
@@ -679,7 +698,7 @@ Top's own logic (57 gates, 3,242 of 3,741 flops):
      - 1.3%
    * - next CSN and set slot
      - 18
-     - a post passes the check into its bank's post register, or reset
+     - a post passes the check into its bank's post register or straight to its bank, or reset
      - 1.3%
    * - outstanding CSNs
      - 11
@@ -699,7 +718,7 @@ Top's own logic (57 gates, 3,242 of 3,741 flops):
      - 1.3%
    * - parked post word, 4 banks
      - 58
-     - a post of that bank passes the check into the bank's post register
+     - a post of that bank passes the check and cannot go straight to the bank
      - 0.3%
    * - op word to each of 4 banks
      - 58
@@ -752,12 +771,12 @@ enable against the gate's own clock at every corner in both modes, like
 any other setup and hold check, so a port budget that leaves the gate too
 little time fails there.
 
-The synchronized core reset asserts at once, so a reset term in an enable
-can change at any point of the cycle, as it can at any register's reset
-input. Only the groups that the reset clears take it into their enable,
-and they are cleared again at every edge while the reset is held. The
-enables of the other groups, such as the register block's request words,
-come from registers and do not change until the next edge.
+The synchronized core reset changes only at ``core_clk`` edges, and a reset
+term in an enable comes from a unit's own register of it, so it is timed
+like any other enable term. Only the groups that the reset clears take it
+into their enable, and they are cleared again at every edge while the reset
+is held. The enables of the other groups, such as the register block's
+request words, come from registers and do not change until the next edge.
 
 Test
 ----
@@ -822,7 +841,11 @@ Testbench runs
 The testbench checks every ACK, completion and register read against the
 reference model, in order, holds the output ports to the valid and ready
 rule at every edge, and holds each completion to its delivery bound after
-the ACK that completed its message. Sign-off runs the same bench on the
+the ACK that completed its message. A core reset takes effect in the bench
+at the second ``core_clk`` edge after ``core_rst_n`` falls (the first with
+``scan_mode`` high): transfers up to that edge count, the four core ready and
+valid outputs must be low after it, and none of them may change at any time
+other than a rising edge of ``core_clk``. Sign-off runs the same bench on the
 netlists, so it works at the ports only. Compiled with the define
 ``RSP_TB_PROBES``, in RTL simulation, it also checks inside the design. At each partition port and each
 output port the sender's occupancy must fall on the edge of the beat itself,
@@ -837,11 +860,12 @@ bank run out of report entries with ACK entries free.
 Sign-off runs every test below except ``out_of_range``. It allows twelve
 runs, so ``post_overtake``, ``ready_toggle``, ``fabric_reset_pulse``,
 ``release_collide``, ``core_reset_traffic``, ``core_reset_pulse``,
-``completion_delay``, ``flag_coincidence`` and ``stale_before_post`` follow
-``post_collide``, ``long_message``, ``reset_pending``, ``latency``,
-``reset_first_access``, ``post_limits``, ``completion_burst``,
-``one_message`` and ``stale_mix`` in the same run (plusarg ``+then``), each
-after a reset of both domains. The second revision's
+``completion_delay``, ``flag_coincidence``, ``stale_before_post`` and
+``core_reset_ports`` follow ``post_collide``, ``long_message``,
+``reset_pending``, ``latency``, ``reset_first_access``, ``post_limits``,
+``completion_burst``, ``one_message``, ``stale_mix`` and
+``generation_reuse`` in the same run (plusarg ``+then``), each after a reset
+of both domains. The second revision's
 sign-off adds ``+eco`` to every run and runs ``out_of_range`` after
 ``registers``, so the last run must keep a single test.
 
@@ -850,7 +874,12 @@ Run                    What it shows
 ====================== =====================================================================
 workload               sustained mixed traffic on every bank, the throughput figures and the
                        power activity
-one_message            every packet on one message at full rate (DR-3)
+one_message            every packet on one message at full rate (DR-3): 24 messages of 256
+                       packets with each post well ahead, then twice 20 on four slots in
+                       turn, one per bank, with each post in the same cycle as its message's
+                       first descriptor and one cycle ahead (DR-41). Each of the three must
+                       reach 1,190 Mpps of descriptors and ACKs, and in the last two no post
+                       may cost more than one cycle; the figures are the lowest
 latency                descriptor to ACK without contention, exactly 8 cycles for every kind of
                        descriptor, against the limit of 10 (DR-12)
 long_message           256-packet messages under ACK and completion backpressure (DR-5)
@@ -868,6 +897,14 @@ stale_before_post      descriptors to every slot before its first post, from the
                        posted messages then complete as usual
 generation_reuse       slots reused while late packets of older generations arrive, and posts
                        racing the report merge (DR-9)
+core_reset_ports       16 core resets with all four core handshakes under way (ten completions
+                       streaming, stale descriptors, their ACKs and rejected posts in every
+                       cycle), core_rst_n falling at 16 points of the cycle, as a pulse or
+                       for up to three cycles: every port must transfer at the two edges up
+                       to the reset's and be low after it. Then, with ``scan_mode`` high, a
+                       reset seen by one edge with an ACK and a completion held at their
+                       ports and a descriptor and post offered from the release: nothing
+                       may transfer at the next edge and neither held beat come out (DR-42)
 post_collide           posts into a bank busy at full rate and the 16-cycle rule (DR-4)
 post_overtake          up to four posts of bank 0 held in the post register, the check stage
                        and both input entries by a busy bank, then the first descriptor of the
@@ -1303,14 +1340,17 @@ Port budgets count from the mean clock arrival at the port registers, so the
 clock insertion delay is not part of them, but a port register that the clock
 reaches later than the mean loses the difference. The receive port is the
 tight one, because the parser resolves headers late in its cycle. Its 268 ps
-must hold about 100 ps of clock to output at the slow corner, the reset gate
+must hold about 100 ps of clock to output at the slow corner, the reset AND
 on ``rxd_ready``, the output buffer and the wire to the pin, which leaves
 about 100 ps for skew and wire (an estimate). The input side needs only a
 buffer and the setup time of the pin register.
 
 In ``shift`` the top's scan ports have 2,000 ps input and output delay.
-``core_rst_n`` is asynchronous and goes only to the reset synchronizer, the
-port gates and the fabric half's core-reset flag. ``fab_rst_n`` is released
+``core_rst_n`` is asynchronous and goes only to the two reset synchronizers'
+flops that clear at once (the core one's first flop, the fabric half's
+two), whose second stages resolve it, and to their scan bypasses, which are
+off in ``func``. No path from the pin to a core output is left but through
+the core synchronizer's second flop, from which every path is timed. ``fab_rst_n`` is released
 synchronously to ``fab_clk``, and its release is timed like the AHB-Lite
 inputs, as recovery and removal at the slave's flops.
 
