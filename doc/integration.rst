@@ -453,12 +453,14 @@ the bank's ``scan_out``, required 23.9 ps less long than it is held. It
 takes 411 hold buffers, against 163 in release 1.3: 219 stand in front of
 top registers that take partition outputs, which the repair now counts as
 changing at their budget of 0 ps after the partition's mean clock, earlier
-than the partitions' own clock-to-output. The 411 exceed
-release 1.1's bar of 329 for the top's own hold buffers, a miss that the
-README lists. No layout has shown a budget wrong, so every budget keeps
-its release 1.3 value; a data output's budget derived from what the
-partitions hold would lift most of those buffers, but needs every level
-built again.
+than the partitions' own clock-to-output. The release 1.5 top, placed
+again with its new logic and the same budget views, meets every budget in
+both revisions (flat timing of the release 1.5 build): the nearest input
+is bank 2's ``scan_in`` at -0.9 ps at FF against its -15 ps, and the
+nearest output bank 3's ``cpr_data``, required until -7.6 ps at FF against
+the 0 ps it is held. It takes 283 hold buffers, within release 1.1's bar
+of 329 for the top. No layout has shown a budget wrong, so every budget
+keeps its release 1.3 value.
 
 Scan
 ----

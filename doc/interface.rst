@@ -252,9 +252,11 @@ within four cycles after a completion transfers, provided the post input has
 room. A message that never completes holds back every later completion, and
 the ring then fills.
 
-A post is checked after every post before it: in the cycle in which it
-reaches the head of the post input if the check stage is empty then, and
-otherwise in the check stage. A post that passes the check goes to its bank
+A post is checked after every post before it. A post that passes the
+check is checked in the cycle in which it reaches the head of the post
+input if the check stage is empty then, and otherwise in the check stage,
+the stage after the head; a post that fails it is always rejected in the
+check stage. A post that passes the check goes to its bank
 in the same cycle if the bank has an op credit, holds no earlier post in its
 post register and receives no descriptor of another slot. Otherwise it moves
 into the bank's post register, and while that register still holds an

@@ -2067,3 +2067,13 @@ own, and the completion port passes only the record's 60 field bits. Each
 level's coverage stayed at every line and branch (the top's 730 and 295
 after the change) and the mutant bars are met, with the survivors listed in
 ``tb/pending``. Release 1.0.1 is rebuilt from commit 676f182.
+
+The fourth change is release 1.5's, for two failing testbench cases, and
+touches only the top's own logic (``u_ingress``, the ACK merge, the
+completion port, the top and the core reset synchronizer). A post in the
+same cycle as its slot's first descriptor cost the receive port three
+cycles (DR-41), and the core ready and valid outputs fell on an untimed path
+at a core reset and, with ``scan_mode`` high, opened again while their units
+were still in reset (DR-42). The runs ``one_message`` (extended) and
+``core_reset_ports`` fail on the RTL before the change and pass after it.
+Release 1.4 is rebuilt from commit 4578cb6.

@@ -266,6 +266,20 @@ cseq-release-8       rsp_cseq 1.4 bars, PASS                       +42.7  0     
 top-release-8        rsp_top  1.4 bars, PASS                       +33.1  0        +1.6   n.r.     0     -     release_1_4
 bank-eco-release-8   rsp_bank 1.4 bars, second revision, PASS      +20.2  0        +6.0   -        0     -     release_1_4
 top-eco-release-8    rsp_top  1.4 bars, second revision, PASS      +33.1  0        +1.6   n.r.     0     -     release_1_4
+bank-signoff-20      rsp_bank 1.5, second: gatesim FAIL            +22.7  0        +6.0   1        0     -     release_1_5
+cseq-signoff-15      rsp_cseq 1.5, second: gatesim FAIL            +42.7  0        +2.5   2        0     -     release_1_5
+top-signoff-17       rsp_top  1.5, second: stopped in gatesim      n.r.   n.r.     n.r.   n.r.     n.r.  -     release_1_5
+bank-signoff-21      rsp_bank 1.5: make signoff, PASS              +22.7  0        +6.0   1        0     -     release_1_5
+cseq-signoff-16      rsp_cseq 1.5: make signoff, PASS              +42.7  0        +2.5   2        0     -     release_1_5
+top-signoff-18       rsp_top  1.5: make signoff, PASS              +40.1  0        +1.3   n.r.     0     -     release_1_5
+bank-eco-signoff-11  rsp_bank 1.5: second revision, PASS           +20.2  0        +6.0   -        0     -     release_1_5
+top-eco-signoff-9    rsp_top  1.5: second revision, PASS           +40.1  0        +1.3   n.r.     0     -     release_1_5
+top-handoff-10       rsp_top  1.5: hand-off at da536b9, checked    n.r.   n.r.     n.r.   -        -     -     handoff_timing
+bank-release-9       rsp_bank 1.5 bars, PASS                       +22.7  0        +6.0   1        0     -     release_1_5
+cseq-release-9       rsp_cseq 1.5 bars, PASS                       +42.7  0        +2.5   2        0     -     release_1_5
+top-release-9        rsp_top  1.5 bars, PASS                       +40.1  0        +1.3   n.r.     0     -     release_1_5
+bank-eco-release-9   rsp_bank 1.5 bars, second revision, PASS      +20.2  0        +6.0   -        0     -     release_1_5
+top-eco-release-9    rsp_top  1.5 bars, second revision, PASS      +40.1  0        +1.3   n.r.     0     -     release_1_5
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -209,3 +209,25 @@ so the ECO stage's +9.3 ps understates sign-off's +20.2 ps. The figures
 before the fix of the final report, release 1.3's way of timing, read up
 to 18.5 ps harsher in hold and 17.4 ps kinder in setup on the same
 layouts (the column release 1.3 of each report).
+
+Release 1.5
+-----------
+
+``make signoff`` of release 1.5 (commit da536b9) runs the step again; only
+the top's layout changed. Worst slack in ps, functional mode:
+
+============ ========================= ========================= ============================
+Level        Setup SS: sign-off, flow  Hold FF: sign-off, flow   Largest difference, any mode
+                                                                 and corner, and its cause
+============ ========================= ========================= ============================
+bank         +22.7, +20.2              +6.0, +7.1                2.4 ps, extraction
+sequencer    +42.7, +41.6              +3.3, +2.5                1.1 ps, extraction
+top          +40.1, +35.9              +1.3, +2.5                4.2 ps at SS setup
+second bank  +20.2, +9.3               +6.0, +7.2                10.9 ps at SS setup,
+                                                                 extraction of the ECO's wires
+============ ========================= ========================= ============================
+
+The top's largest difference is now under 5 ps; its split (the report's
+second table) gives 2.6 ps to extraction and 1.6 ps to the reference
+register's pick. The partitions' figures equal release 1.4's, since their
+layouts are the same.

@@ -21,110 +21,97 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.4 hands over two revisions. The base revision follows the
+Release 1.5 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
 record errored (the specification, section Second revision (ECO)). The
-second revision is now a metal-only change on the signed-off base bank: its
+second revision is a metal-only change on the signed-off base bank: its
 logic is wired from the bank's spare cells, no cell is added, moved,
 removed or resized, and only M1 to M4 and V1 to V3 change (`make eco`,
 `make eco-changes`, the ECO's run record). The sequencer's sign-off serves
 both revisions, because it is the same database, and the top's own
 database is the base one, which the second revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit 4578cb6 rebuilt both
+`make signoff` on a clean checkout of commit da536b9 rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-19, cseq-signoff-14, top-signoff-16, bank-eco-signoff-10,
-top-eco-signoff-8), with the ECO proved equal to its patched RTL, the
-project's own checks passing on both (34 of 34 target rows on each) and
-the timing correlation written for every level. Its hand-off of the second
-revision stopped on its own input check, because it took the ECO's
-abstract of the bank while the second revision's top is signed off with
-the base one; commit 127c683 hands over the base abstracts in both
-revisions, and `make handoff` on the same build then built both folders
-(top-handoff-9). On that build `signoff run CONFIG --release`, each with
-its own output folder, gave SIGNOFF PASS at every level of both revisions
-(bank-release-8, cseq-release-8, top-release-8, bank-eco-release-8,
-top-eco-release-8). The figures below come from that run, the release 1.3
-ones from the release build of commit ce7fd08, from which release 1.3 is
-rebuilt. An earlier release run at commit f8906b0 passed the base levels
-with the same figures (bank-signoff-18, cseq-signoff-13, top-signoff-15)
-but failed the second revision's parasitics check on one net whose new
-branch the splice had left apart from its kept wiring
-(bank-eco-signoff-9); the splice now joins such branches and the ECO stage
-checks its extraction for open nets (the release 1.4 record).
+(bank-signoff-21, cseq-signoff-16, top-signoff-18, bank-eco-signoff-11,
+top-eco-signoff-9), with the ECO proved equal to its patched RTL, the
+project's own checks passing on both (34 of 34 target rows on each), the
+timing correlation written for every level and the hand-off built for
+both revisions (top-handoff-10). On that build `signoff run CONFIG
+--release`, each with its own output folder, gave SIGNOFF PASS at every
+level of both revisions (bank-release-9, cseq-release-9, top-release-9,
+bank-eco-release-9, top-eco-release-9). The
+figures below come from that run, the release 1.4 ones from the release
+build of commit 4578cb6, from which release 1.4 is rebuilt. Two earlier
+runs of the job are in the release 1.5 record. The first, at commit
+c127438, was stopped in the bank's sign-off, because its bench put a
+second test behind the last run, to which the second revision's sign-off
+appends its own. The second, at c5043af, failed the netlist simulations
+of all three levels from random and all-ones starts (bank-signoff-20,
+cseq-signoff-15, top-signoff-17, stopped there): the core reset now acts
+two edges after `core_rst_n` falls, and the bench and the design's
+assertions judged the random state of those edges.
 
-What changed since release 1.3, and why:
+What changed since release 1.4, and why:
 
-* Spare cells (DR-37). The base layout had none, so the second revision
-  needed a full new mask set, as would any late fix. Every level now
-  carries groups of twelve kinds of low-threshold spare gates with their
-  ties, on a regular grid and in clusters beside the logic that late
-  changes touch, and spare scan flops on gated clock leaves and in the
-  chains: 322 cells in a bank (3.7% of its placed cells), 254 in the
-  sequencer (3.0%) and 457 at the top (3.0%). The spare flops come with
-  the synthesized netlist, so that equivalence pairs them by name, and sit
-  only behind clock gates, where they clock with their group. Each
-  revision's hand-off has a table of them (`spares/LEVEL.csv`).
-* The second revision as a metal-only ECO (DR-38). The ECO builds the
-  compare, the write enables, the new flag register and the FIFO slice
-  from 47 spare cells and ties off the 5 base gates that the change no
-  longer needs. The new register is a spare flop on the context lane's M
-  gate, which keeps its name; the ECO writes a map from it to its RTL
-  register, which the equivalence proof and the change count read. Only
-  the changed nets are routed, in a session where every other net is held
-  as a special net with its base shapes, so sign-off's frozen check holds
-  the base layers and every mask above M4. The base builds the cones that
-  the change extends in the low threshold, for 0.36 uW of leakage.
-* Partition hold budgets that the top honours (DR-39). The top's routed
-  hold repair reads budget views, in which each partition input's hold
-  check and each output's early clock to output come from its budget and
-  the partition's mean register clock insertion. The budgets stay at
-  release 1.3's values, and flat timing now fails when a partition port
-  is outside its budget, outputs judged at the partition pin.
-* The flow's timing correlated with sign-off (DR-40). The final, routed
-  and ECO stages extracted their wires but timed without them. They now
-  read the extraction for each corner, and `make timing-correlation`
-  times sign-off's endpoints in the flow's timer and splits the difference
-  by cause (the correlation record).
-* The sequencer's clock tree. Placed again with its spare cells, its
-  logic drew 8.8% more at idle with release 1.3's tree settings. Leaf
-  clusters of 25 um and a strong tap buffer on the SRAM branch bring it to
-  0.320 mW (cseq-clock-10 to -15 in the runs table).
+* A post no longer costs the receive port three cycles (DR-41). With each
+  post in the same cycle as the first descriptor of its message, the
+  descriptor waited while the post passed the check stage, its bank's post
+  register and the op register, so messages of 256 packets ran at 1,186.1
+  Mpps, below the requirements' 1,190. A post whose check finds the check
+  stage empty is now checked at the head of the post input, and an
+  accepted post goes straight to its bank's op register when the bank is
+  free; a descriptor of its slot waits only the post's own op cycle. The
+  same messages now run at 1,195.4 Mpps, 1,200.0 with each post one cycle
+  ahead (1,190.7 before), on both revisions (`one_message`).
+* The core ready and valid outputs change only on timed `core_clk` paths
+  (DR-42). They were the AND of their register with a reset
+  synchronizer's output, which `core_rst_n` cleared at once, so they fell
+  anywhere in the neighbours' setup and hold window, on a path that no
+  timing check saw; and with `scan_mode` high, after a reset seen by one
+  edge, they opened at the release while their units were still in reset,
+  so a descriptor and a post were taken and dropped and an ACK and a
+  completion from before the reset came out again. The core reset
+  synchronizer now takes the pin's fall at an edge, and each output is
+  gated by the reset register of the unit behind it: the outputs fall just
+  after the second `core_clk` edge after `core_rst_n` falls (the first
+  with `scan_mode` high), and the pin reaches only the synchronizers'
+  first flops. The east synchronizer is gone (`core_reset_ports`).
+* The interface specification says when a post is checked and when a
+  rejected post returns its credit, that `core_rst_n` must stay low across
+  a `core_clk` edge with `scan_mode` high, when a CLEAR cut by a core reset
+  takes effect, when either clock may stop, how `scan_mode` high with
+  `scan_en` low behaves, that an access can take one more cycle where the
+  clocks' edges meet, and how an access that meets a core reset before its
+  request is sent ends.
 
-| release 1.3 against 1.4 | 1.3 | 1.4 |
+| release 1.4 against 1.5 | 1.4 | 1.5 |
 |---|---|---|
-| spare cells: bank, sequencer, top (share of placed cells) | none | 322, 254, 457 (3.7%, 3.0%, 3.0%) |
-| spare cells by kind, each of 18 / 14 / 25 groups | none | inverter 2, buffer 1, NAND2 2, NOR2 2, AND2 1, OR2 1, AOI21 1, OAI21 1, AO21 1, OA21 1, AO22 1, XOR2 1, tie low 1, tie high 1 |
-| spare scan flops: bank, sequencer, top | none | 8, 8, 16, all on gated leaves |
-| spares' leakage at the typical corner: bank, sequencer, top | none | 0.29, 0.22, 0.40 uW |
-| second revision: cells added, moved, removed, resized | 45, 0, 5, 412 | 0, 0, 0, 0 (47 spares used, 5 base cells tied off) |
-| second revision: masks changed | every layer | M1 to M4, V1 to V3 (V4 to M9 held, checked by sign-off) |
-| second revision: nets routed again | every net near the change, up to M6 | the 101 changed nets and 2 removed, no other |
-| bank spares free after the change, least of a kind | none | OA21 12 of 18, OAI21 13 of 18, NOR2 25 of 36 |
-| base leakage of the low-threshold cones for the change | none | 0.36 uW (371 cells) |
-| release top, earliest partition input against its budget (FF) | bank 3 `ack_ready` 68.7 ps against 80, missed | bank `cpr_ready` 83.5 ps against 70, every input met |
-| release top, latest partition output requirement against its hold (FF) | sequencer `rel_data` 7.7 ps past 0, missed | bank `scan_out` 16.1 ps against 40, every output met |
-| flow's final report against sign-off, largest difference in any mode and corner | setup +26.3, hold -18.5 ps (no wires) | bank 2.4, sequencer 1.1, top 6.7, second bank 10.9 ps (the correlation record) |
-| setup slack: bank, sequencer, top | +33.5, +48.6, +52.4 ps | +22.7, +42.7, +33.1 ps |
-| hold slack: bank, sequencer, top | +2.8, +2.9, +2.5 ps | +6.0, +2.5, +1.6 ps |
-| second revision's bank: setup, hold | +33.7, +2.6 ps | +20.2, +6.0 ps |
-| flat timing, `func` mode: setup at SS, hold at FF | +48.5, +2.6 ps | +32.8, +1.8 ps (second revision +25.3, +1.8) |
-| flat timing, `shift` mode: setup at SS, hold at FF | +1,161.5, +2.6 ps | +1,136.6, +1.8 ps |
-| longest `core_clk` scan chain, load at 200 MHz | 670 (671 second revision), 3.35 us | 672 in both, 3.36 us |
-| power at the workload: bank, sequencer, top's own cells, block | 12.88, 8.15, 5.87, 65.52 mW | 12.87, 8.16, 5.90, 65.53 mW |
-| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.343, 0.318, 1.525, 3.22 mW | 0.334, 0.320, 1.547, 3.21 mW |
+| one message of 256 packets, post in the same cycle as its first descriptor: descriptors, ACKs | 1,186.1, 1,186.1 Mpps | 1,195.4, 1,195.4 Mpps |
+| the same, post one cycle ahead | 1,190.7 Mpps (two cycles a post) | 1,200.0 Mpps |
+| the same, posts well ahead | 1,198.3 Mpps | 1,200.0 Mpps |
+| core ready and valid outputs at a core reset | fall at the pin's fall, untimed | fall after the second `core_clk` edge, timed from a register |
+| core reset synchronizers on `core_clk` | 2 (west and east), both clear at once | 1, its second flop takes the first at an edge |
+| setup slack: bank, sequencer, top | +22.7, +42.7, +33.1 ps | +22.7, +42.7, +40.1 ps |
+| hold slack: bank, sequencer, top | +6.0, +2.5, +1.6 ps | +6.0, +2.5, +1.3 ps |
+| second revision's bank: setup, hold | +20.2, +6.0 ps | +20.2, +6.0 ps |
+| flat timing, `func` mode: setup at SS, hold at FF | +32.8, +1.8 ps (second revision +25.3, +1.8) | +38.5, +1.3 ps (second revision +25.3, +1.3) |
+| flat timing, `shift` mode: setup at SS, hold at FF | +1,136.6, +1.8 ps | +1,643.1, +1.3 ps |
+| release top, nearest partition input and output against their hold budgets (FF) | bank `cpr_ready` 83.5 ps against 70; bank `scan_out` 16.1 ps against 40 | bank 2 `scan_in` -0.9 ps against -15; bank 3 `cpr_data` required until -7.6 ps against 0 |
+| flow's final report against sign-off, largest difference | bank 2.4, sequencer 1.1, top 6.7, second bank 10.9 ps | bank 2.4, sequencer 1.1, top 4.2, second bank 10.9 ps |
+| top's port registers from the mean clock arrival | 25.3 ps | 18.9 ps |
+| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 5.90, 65.53 mW | 12.50, 8.16, 6.04, 64.20 mW |
+| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.334, 0.320, 1.547, 3.21 mW | 0.334, 0.320, 1.541, 3.20 mW |
 | block at idle | 43.5 mW | 43.5 mW |
-| hold buffers, bank: SRAM inputs, ports, scan, other | 223, 61, 0, 0 | 279, 60, 0, 0 |
-| hold buffers, sequencer: SRAM inputs, ports, scan, other | 157, 27, 0, 0 | 182, 47, 0, 0 |
-| hold buffers, top: ports, scan, other registers | 142, 20, 1 | 166, 26, 219 (411, over the bar of 329) |
-| placed cells: bank, sequencer, top, block | 8,440, 8,263, 14,938, 56,961 | 8,770, 8,592, 15,433, 59,105 |
-| bank cells: logic, clock buffers and gates, repair buffers, hold buffers, port and scan buffers, spares | 7,341, 306, 321, 284, 188, 0 | 7,417, 295, 219, 339, 178, 322 |
-| sequencer cells, the same kinds | 7,044, 227, 652, 184, 156, 0 | 7,057, 233, 669, 229, 150, 254 |
-| top's own cells, the same kinds | 10,551, 474, 3,164, 163, 586, 0 | 10,551, 475, 2,939, 411, 600, 457 |
-| static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.18%, 0.15%, 0.48% |
-| mutants caught, general draw: bank, sequencer, top | 29, 30, 28 of 30 | 29, 30, 28 of 30 (control 20 of 20 each) |
+| hold buffers: bank, sequencer, top | 339, 229, 411 (top over the bar of 329) | 339, 229, 283 |
+| top's hold buffers: ports, scan, other registers | 166, 26, 219 | 133, 23, 127 (4 of them classed as SRAM inputs) |
+| placed cells: bank, sequencer, top, block | 8,770, 8,592, 15,433, 59,105 | 8,770, 8,592, 15,766, 59,438 |
+| spare cells at the top (share of placed cells) | 457 (3.0%) | 457 (2.9%) |
+| static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.17%, 0.15%, 0.46% |
+| mutants caught, general draw: bank, sequencer, top | 29, 30, 28 of 30 (control 20 of 20 each) | 29, 30, 28 of 30 (control 20 of 20 each) |
+| testbench runs in sign-off | 12 (21 tests) | 12 (22 tests) |
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
@@ -146,14 +133,6 @@ What changed since release 1.3, and why:
   which the gate checks of the probe runs catch but sign-off's bench,
   which must stay at the ports, cannot use, and the top's reset bypass,
   which `make prove-reset-bypass` proves equivalent to the RTL.
-* Open (listed miss): the top holds 411 hold buffers against release
-  1.1's bar of 329. 219 of them stand in front of top registers that take
-  partition outputs: the top's hold repair now counts each output as
-  changing at its budget, which is 0 ps for the data and handshake
-  outputs, earlier than the partitions' own clock-to-output (the
-  integration notes). The budgets stay at release 1.3's values as the
-  release asked; an output budget derived from what the partitions hold
-  would need every level built again.
 * Open: the routed hold margin that the correlation derives (4.5 ps in the
   partitions, 3.5 ps at the top) is not applied, since it took the
   sequencer to 305 hold buffers and the top to 1,392 (the specification,
@@ -182,7 +161,7 @@ What changed since release 1.3, and why:
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
 * Open: hold slack is thin (+6.0 ps in the bank, +2.5 ps in the
-  sequencer, +1.6 ps at the top, +1.8 ps in flat timing), since the
+  sequencer, +1.3 ps at the top, +1.3 ps in flat timing), since the
   margins cover only the estimate's measured error; flat timing across the
   levels is the check that holds it in the block.
 * Open: the second revision keeps four inputs of two tied-off base gates
@@ -193,22 +172,31 @@ What changed since release 1.3, and why:
   (bank-eco-route-8), not on a bad input of its own in `make
   test-own-checks`.
 * Open: the flow's timer reads the second revision's bank 10.9 ps harsher
-  in setup than sign-off, from its extraction of the ECO's new wires, and
-  the top up to 6.7 ps harsher at an output port (the correlation
-  record); both leave sign-off the kinder reading.
+  in setup than sign-off, from its extraction of the ECO's new wires (the
+  correlation record); that leaves sign-off the kinder reading.
+* Open: the fall of `core_rst_n` reaches a core port through two flops,
+  the core synchronizer's second flop, which is the first to sample it,
+  and the unit's reset register, each with a full `core_clk` cycle to
+  settle. No resolution-time figure is computed for them, since the kit
+  gives no metastability data for its flops. The core reset now needs
+  `core_clk` to rise twice after `core_rst_n` falls (the integration
+  notes), and takes effect one edge later where the fall comes within the
+  second flop's setup and hold window.
 * Open: the scan paths are timed in `func` too, since the kit's scan flop
   has no mode condition on its scan input, so the segments' shift paths
   are held to the functional period.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
-  changed three times since: for a failing testbench run, for the
-  crossings check and for the clock gating of release 1.1 (the
-  specification, section RTL freeze). Releases 1.2 to 1.4 changed no RTL,
-  and the testbench is locked again for release 1.4.
+  changed four times since: for a failing testbench run, for the
+  crossings check, for the clock gating of release 1.1 and, in release
+  1.5, the top's own logic for two failing testbench cases (the
+  specification, section RTL freeze). Releases 1.2 to 1.4 changed no RTL.
+  Release 1.5 opened the testbench for its two cases; the banks' and the
+  sequencer's RTL did not change.
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit 4578cb6 (release 1.4, the release 1.4 record).
+the release run at commit da536b9 (release 1.5, the release 1.5 record).
 SRAM paths rest on the kit's typical-only SRAM views, so every figure that
 includes them is an estimate. The second revision changes only the bank's
 metal; its sequencer is the base one. The target tables of both revisions
@@ -216,29 +204,29 @@ are `runs/targets.rst` and `runs/targets_eco.rst`.
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +22.7 ps | +42.7 ps | +33.1 ps | +20.2 ps | +33.1 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +6.0 ps | +2.5 ps | +1.6 ps | +6.0 ps | +1.6 ps |
-| port registers from the mean clock arrival | 30 ps | 7.8 ps | 4.7 ps | 25.3 ps | 7.9 ps | 25.3 ps |
-| static IR drop (0.5% partitions, 2.5% top) | as given | 0.18% | 0.15% | 0.48% | 0.18% | 0.48% |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +22.7 ps | +42.7 ps | +40.1 ps | +20.2 ps | +40.1 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +6.0 ps | +2.5 ps | +1.3 ps | +6.0 ps | +1.3 ps |
+| port registers from the mean clock arrival | 30 ps | 7.8 ps | 4.7 ps | 18.9 ps | 7.9 ps | 18.9 ps |
+| static IR drop (0.5% partitions, 2.5% top) | as given | 0.17% | 0.15% | 0.46% | 0.17% | 0.46% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
 | starting utilization (spare flops beside) | 52% / 54% | 52.0% (2.7 um²) | 54.0% (2.7 um²) | | as base | |
 | die area | 4,720 / 7,380 / 53,000 um² | 4,651 um² | 7,332 um² | 51,982 um² | 4,651 um² | 51,982 um² |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.698:1, 11.88 um | | as base |
 | partition pins as in the pin tables | every pin | 258 | 140 | 4 banks, 1 sequencer | 258 | as base |
-| spare cells, share of placed cells | 2 to 4% | 322, 3.7% | 254, 3.0% | 457, 3.0% | 47 used, each kind half free | as base |
-| descriptors accepted, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
-| ACKs delivered, every packet on one message | 1,190 Mpps | | | 1,198.3 Mpps | | 1,198.3 Mpps |
+| spare cells, share of placed cells | 2 to 4% | 322, 3.7% | 254, 3.0% | 457, 2.9% | 47 used, each kind half free | as base |
+| descriptors accepted, every packet on one message, each post in the same cycle as its first descriptor (one cycle and more ahead) | 1,190 Mpps | | | 1,195.4 (1,200.0) Mpps | | 1,195.4 (1,200.0) Mpps |
+| ACKs delivered, the same | 1,190 Mpps | | | 1,195.4 (1,200.0) Mpps | | 1,195.4 (1,200.0) Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,770 | 8,592 | 15,433 own, 59,105 block | 8,770 | 59,105 block |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,770 | 8,592 | 15,766 own, 59,438 block | 8,770 | 59,438 block |
 | cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 0 added, 0 moved (0 removed, 0 resized) | |
 | longest `core_clk` scan chain | 700 flops | 623 | 454 | 672, load 3.36 us | 623 | 672 |
-| power at the workload | | 12.87 mW | 8.16 mW | 65.5 mW all levels | 12.88 mW | 65.6 mW all levels |
+| power at the workload | | 12.50 mW | 8.16 mW | 64.2 mW all levels | 12.51 mW | 64.2 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+32.8 ps setup
-and +1.8 ps hold in the base, +25.3 ps and +1.8 ps in the second revision,
+and hold in both modes at both corners on both revisions (+38.5 ps setup
+and +1.3 ps hold in the base, +25.3 ps and +1.3 ps in the second revision,
 `make own-checks` and `make own-checks-eco` in the release run), and
 every partition input and output is within its hold budget in both
 modes, both corners and both revisions (the integration notes).
