@@ -207,7 +207,8 @@ sequencer  0.11%          0.15%          0.5%     cseq-signoff-12
 
 The block draws 65.5 mW at the testbench workload, all levels together, in
 the base revision (top-signoff-14) and 65.6 mW in the second
-(top-eco-signoff-7), so two copies draw about 131 mW.
+(top-eco-signoff-7), so two copies draw about 131 mW. The release 1.5
+block draws 64.2 mW in both revisions (top-signoff-18, top-eco-signoff-9).
 
 Clocks
 ------
@@ -310,26 +311,26 @@ Port budgets
 
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
-registers. These stay within the 30 ps target of the mean (7.8 ps on
-``core_clk`` and 4.8 ps on ``fab_clk`` at the slow corner, and 4.7 ps and
-1.6 ps at the fast corner, in top-signoff-14 and top-eco-signoff-7). The
-block takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF.
-The slack is what the block leaves at its worst port path of each
-interface, in ps, setup at the slow corner and hold at the fast one. Both
-revisions have the same slacks.
+registers. These stay within the 30 ps target of the mean (sign-off's
+port skew, 18.9 ps in top-signoff-18 and top-eco-signoff-9). The block
+takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The
+slack is what the block leaves at its worst port path of each interface,
+in ps, setup at the slow corner and hold at the fast one, from the
+hand-off's ports reports of top-handoff-10 (the hand-off timing record).
+Both revisions have the same slacks within 0.1 ps.
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +52.4     +69.5     +8.5     +28.2
-message posts        west  core_clk  335 ps   +222.6    +153.5    +2.4     +77.7
-ACKs                 east  core_clk  375 ps   +116.9    +124.7    +22.1    +39.4
-completions          east  core_clk  415 ps   +135.9    +150.2    +21.3    +35.0
-AHB-Lite             south fab_clk   750 ps   +616.5    +666.1    +4.3     +45.9
-bus reset            south fab_clk   750 ps   +662.9              +14.4
-scan, chains 0 to 22 south core_clk  333.4 ps +97.5     +140.2    +5.6     +42.5
-scan, chain 23       south fab_clk   666.7 ps +765.8    +667.9    +34.6    +105.8
+receive descriptors  west  core_clk  540 ps   +40.1     +89.9     +8.1     +38.4
+message posts        west  core_clk  335 ps   +239.9    +198.6    +3.9     +68.8
+ACKs                 east  core_clk  375 ps   +111.4    +135.7    +14.9    +33.2
+completions          east  core_clk  415 ps   +63.0     +148.2    +21.9    +26.3
+AHB-Lite             south fab_clk   750 ps   +600.4    +667.9    +4.4     +39.8
+bus reset            south fab_clk   750 ps   +680.6              +13.8
+scan, chains 0 to 22 south core_clk  333.4 ps +137.6    +114.4    +8.9     +42.8
+scan, chain 23       south fab_clk   666.7 ps +777.0    +661.4    +28.5    +105.3
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -343,14 +344,16 @@ through one or two gates (the interface specification, section Ports).
 
 Sign-off reads the outputs on ``core_clk`` with more slack than the table,
 because its timer reads the reference register's clock the other way (see
-Views handed over): ``rxd_ready`` has +93.3 ps of setup in top-signoff-14
-and +69.5 ps here.
+Views handed over): in release 1.3 ``rxd_ready`` had +93.3 ps of setup in
+top-signoff-14 against +69.5 ps in the hand-off's report.
 
-The worst paths of the block are at its ports, in the table above: setup
-at ``rxd_data[57]`` (+52.4 ps here and in top-signoff-14), and hold at
-``post_data[43]`` (+2.4 ps here, +2.5 ps in top-signoff-14). Flat timing
-across the levels met setup by +48.5 ps and hold by +2.6 ps in both modes
-(``make own-checks`` and ``make own-checks-eco`` in the release run). In
+The worst setup path of the block is at its ports: ``rxd_data[28]`` (+40.1
+ps here and in top-signoff-18). The worst port hold path is at
+``post_data`` (+3.9 ps here); sign-off's worst hold, +1.3 ps in
+top-signoff-18, is inside the block, from the report merge's output buffer
+to the slot clear register. Flat timing across the levels met setup by
++38.5 ps and hold by +1.3 ps in the ``func`` mode (``make own-checks`` and
+``make own-checks-eco`` in the release 1.5 run). In
 ``shift`` every functional port keeps more than 1.19 ns of setup slack at
 SS.
 
@@ -596,12 +599,11 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. Both folders were built on the release build of release 1.4, made by
-``make signoff`` at commit 4578cb6 and ``make handoff`` at commit 127c683
-(top-handoff-9). ``inputs.txt`` in each names the sign-off reports that it
-rests on: those of bank-signoff-19, cseq-signoff-14 and top-signoff-16 for
-the base revision, and of bank-eco-signoff-10, cseq-signoff-14 and
-top-eco-signoff-8 for the second. Both revisions carry the base partition
+both. Both folders were built on the release build of release 1.5, made by
+``make signoff`` at commit da536b9 (top-handoff-10). ``inputs.txt`` in each
+names the sign-off reports that it rests on: those of bank-signoff-21,
+cseq-signoff-16 and top-signoff-18 for the base revision, and of
+bank-eco-signoff-11, cseq-signoff-16 and top-eco-signoff-9 for the second. Both revisions carry the base partition
 abstracts, with which both tops were signed off.
 
 What rests on typical-only SRAM views
