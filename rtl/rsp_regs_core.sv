@@ -42,6 +42,8 @@ module rsp_regs_core (
   logic             access_clk;
   logic             rdata_clk;
   logic [7:0]       count_clk;
+  logic             count_rst_n;
+  logic             count_reset;
 
   rsp_sync2 u_req_sync (
     .clk (core_clk),
@@ -134,6 +136,18 @@ module rsp_regs_core (
   end
 
   // counters
+  // The units that send the event pulses reset on their own register of the
+  // core reset, one edge after it, and until then still register the events
+  // of the transfers that they take. The counters therefore clear while
+  // either the core reset or a register of it is low, so that an event
+  // taken up to the edge at which a core reset takes effect is never counted
+  // after it, also when the reset is low for a single edge.
+  always_ff @(posedge core_clk) begin
+    count_rst_n <= core_rst_n;
+  end
+
+  assign count_reset = !core_rst_n || !count_rst_n;
+
   assign clear_mask = (execute && access_write && {access_addr, 2'b00} == REG_CLEAR) ? access_mask : 8'd0;
 
   // A counter is clocked only for its event, its clear or the reset. An
@@ -141,13 +155,13 @@ module rsp_regs_core (
   for (genvar i = 0; i < 8; i++) begin : g_count
     rsp_clock_gate u_count_gate (
       .clk(core_clk),
-      .enable(event_pulse[i] || clear_mask[i] || !core_rst_n),
+      .enable(event_pulse[i] || clear_mask[i] || count_reset),
       .test_enable(test_enable),
       .gated_clk(count_clk[i])
     );
 
     always_ff @(posedge count_clk[i]) begin
-      if (!core_rst_n) begin
+      if (count_reset) begin
         count[i] <= '0;
       end else if (clear_mask[i]) begin
         count[i] <= 32'(event_pulse[i]);
