@@ -107,14 +107,28 @@ buffer_ports
 set_dont_touch [get_cells $kept_cells]
 connect_supplies
 
-# The timing-driven pass goes on from there without the boxes, because the
-# buffers that it adds could join no unit and would be pushed out of them.
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
+# The timing-driven pass keeps every unit in its box as well. Without the
+# boxes it drew a few registers across the die, away from the clock gate of
+# their leaf (ingress post registers to the east merges, for example), and
+# the tree, balanced to its longest branch, came out some 70 ps deeper.
+# A cell that joined no unit (a port or scan enable buffer, a cell that
+# only the clock, reset or scan enable nets reach) joins the box in which
+# the first pass left it, and a cell in a channel stays free.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    lassign [centre $inst] x y
+    dict for {unit box} $unit_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            [$block findGroup $unit] addInst $inst
+            incr joined
+            break
+        }
+    }
 }
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
+puts "cells joined to the box in which they lie: $joined"
 
 # The timing-driven pass weights nets by slack but keeps no buffers of its
 # own. Its buffers went in while the cells still lay bunched, and setup
@@ -123,6 +137,12 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 global_placement -density $place_density -timing_driven -routability_driven -incremental \
     -keep_resize_below_overflow 0
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Repair may put repeaters into the channels from here on.
 foreach blockage [$block getBlockages] {
