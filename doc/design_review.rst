@@ -637,6 +637,30 @@ that covers the finding. Results are kept in the runs table, not here.
        core reset (no output change away from a ``core_clk`` edge, low
        after the reset's edge), on both revisions; sign-off's crossings and
        timing.
+   * - DR-43
+     - A core reset that held the synchronizer's output low for a single
+       edge left events in the counters: a pulse that no ``core_clk`` edge
+       samples in ``func``, or a reset low across one edge with
+       ``scan_mode`` high. The counters cleared on the synchronizer's
+       output at that edge, and one edge later counted the events that
+       the ingress, the ACK merge and the completion port had registered
+       there, since those units reset on their own register of the core
+       reset and still take transfers up to the edge at which the reset
+       takes effect. COUNT_DESC, COUNT_ACK, COUNT_STALE, COUNT_POST and
+       COUNT_CPL then read 1 with no transfer since the reset.
+     - low
+     - The counters keep their clear while either the core reset or a
+       register of it is low, in step with the units that send the event
+       pulses. No other state of the core domain resets on the
+       synchronizer's output and takes pulses or words from a unit that
+       resets one edge later: the banks, the sequencer and the top's units
+       each reset on their own register of it, and the register handshake,
+       the only other user, takes its request from the fabric half.
+     - Testbench run ``core_reset_ports`` (four resets that no edge
+       samples in ``func`` and three across one edge with ``scan_mode``
+       high, all four ports transferring at the edges up to the reset,
+       then every counter read at 0), on both revisions; the counters'
+       gate rows in the probe runs.
 
 Release 1.4 job
 ---------------

@@ -426,7 +426,12 @@ logic uses the synchronized reset synchronously, because the kit's scan
 flops have no asynchronous reset. The ingress, the two merges, the
 completion port and each partition register it once more, so all of them
 enter reset at the third edge after the fall and leave it at the third edge
-after the rise, and the core half of the register block takes it directly.
+after the rise. The core half of the register block takes it directly for
+its handshake, and its event counters clear while either it or a register
+of it is low, in step with the units that send the event pulses, so that an
+event that a unit registers at the edge at which a reset takes effect is
+never counted after it, also when the synchronized reset is low for a
+single edge (DR-43).
 Every core valid and ready output of the top is the AND of its register with
 the reset register of the unit behind it (the ingress for the two readies,
 the ACK merge for ``ack_valid``, the completion port for ``cpl_tvalid``), so
@@ -738,7 +743,8 @@ Top's own logic (57 gates, 3,242 of 3,741 flops):
      - 0%
    * - event counters, 8, a gate each
      - 32
-     - its event, a CLEAR write with its bit set, or reset
+     - its event, a CLEAR write with its bit set, or the core reset or its
+       register one edge later
      - 0 to 99%
    * - AHB address phase (``fab_clk``)
      - 14
@@ -904,7 +910,12 @@ core_reset_ports       16 core resets with all four core handshakes under way (t
                        to the reset's and be low after it. Then, with ``scan_mode`` high, a
                        reset seen by one edge with an ACK and a completion held at their
                        ports and a descriptor and post offered from the release: nothing
-                       may transfer at the next edge and neither held beat come out (DR-42)
+                       may transfer at the next edge and neither held beat come out (DR-42).
+                       Then seven resets with all four ports transferring at the edges up
+                       to the reset, each followed by a read of every register with no
+                       transfer since: four pulses that no core_clk edge samples in func
+                       and three resets low across one edge with ``scan_mode`` high. Every
+                       counter must read 0 (DR-43)
 post_collide           posts into a bank busy at full rate and the 16-cycle rule (DR-4)
 post_overtake          up to four posts of bank 0 held in the post register, the check stage
                        and both input entries by a busy bank, then the first descriptor of the
@@ -2077,3 +2088,11 @@ at a core reset and, with ``scan_mode`` high, opened again while their units
 were still in reset (DR-42). The runs ``one_message`` (extended) and
 ``core_reset_ports`` fail on the RTL before the change and pass after it.
 Release 1.4 is rebuilt from commit 4578cb6.
+
+The fifth change is release 1.6's, for a failing testbench case, and
+touches only the core half of the register block: a core reset that held
+the synchronized reset low for a single edge left events in the counters
+(DR-43). The counters now keep their clear while a register of the core
+reset is low as well, which adds one flop to the top's core domain. The
+run ``core_reset_ports`` (extended) fails on the RTL before the change and
+passes after it. Release 1.5 is rebuilt from commit da536b9.
