@@ -207,8 +207,9 @@ sequencer  0.11%          0.15%          0.5%     cseq-signoff-12
 
 The block draws 65.5 mW at the testbench workload, all levels together, in
 the base revision (top-signoff-14) and 65.6 mW in the second
-(top-eco-signoff-7), so two copies draw about 131 mW. The release 1.5
-block draws 64.2 mW in both revisions (top-signoff-18, top-eco-signoff-9).
+(top-eco-signoff-7), so two copies draw about 131 mW. The release 1.6
+block draws 64.3 mW in the base revision and 64.4 mW in the second
+(top-signoff-20, top-eco-signoff-11).
 
 Clocks
 ------
@@ -216,21 +217,21 @@ Clocks
 ======== ============= ============== ========================== ==========================
 Clock    Period, func  Period, shift  Insertion at SS (ps)       Insertion at FF (ps)
 ======== ============= ============== ========================== ==========================
-core_clk 833.3 ps      5 ns           349.8 (336.9 to 362.3)     199.9 (192.2 to 206.8)
-fab_clk  1666.6 ps     5 ns           135.5 (130.7 to 137.8)     74.4 (72.9 to 75.7)
+core_clk 833.3 ps      5 ns           325.0 (315.5 to 332.7)     188.1 (182.2 to 192.6)
+fab_clk  1666.6 ps     5 ns           133.9 (132.8 to 134.7)     74.1 (72.9 to 74.8)
 ======== ============= ============== ========================== ==========================
 
 The insertion delay is the clock arrival from the clock pin at the top's
-3,655 ``core_clk`` and 86 ``fab_clk`` registers, the mean of early and late
+3,670 ``core_clk`` and 86 ``fab_clk`` registers, the mean of early and late
 with the range in brackets. It is the same in both revisions, because the
 top's database is the base one. Most registers sit behind a clock gate,
 which adds a stage to their branch (the specification, section Clock
 gating). The registers of the four banks see ``core_clk`` at a mean of
-341.9 to 357.0 ps at the slow corner, from 7.9 ps before to 7.2 ps after
-the top's registers, and those of the sequencer at 355.2 ps, 5.4 ps after
+321.3 to 325.2 ps at the slow corner, from 3.7 ps before to 0.2 ps after
+the top's registers, and those of the sequencer at 317.7 ps, 7.3 ps before
 them. These figures and the table come from flat timing of ``make
-own-checks`` and ``make own-checks-eco`` in the release run, which read
-the same means for the two revisions to within 0.2 ps. The
+own-checks`` and ``make own-checks-eco`` in the release 1.6 run, which
+read the same means for the two revisions to within 0.2 ps. The
 top's tree is balanced against the partitions' own trees, whose delay their
 timing models carry (the top's clock-tree record). The block's timing model
 carries its insertion delay as clock tree path arcs, so a chip clock tree
@@ -312,25 +313,25 @@ Port budgets
 Each budget is both the input and the output delay of its interface in the
 ``func`` mode, counted from the mean clock arrival at the block's port
 registers. These stay within the 30 ps target of the mean (sign-off's
-port skew, 18.9 ps in top-signoff-18 and top-eco-signoff-9). The block
+port skew, 8.7 ps in top-signoff-20 and top-eco-signoff-11). The block
 takes its inputs from a ``BUFx2_ASAP7_75t_R`` driver and drives 5 fF. The
 slack is what the block leaves at its worst port path of each interface,
 in ps, setup at the slow corner and hold at the fast one, from the
-hand-off's ports reports of top-handoff-10 (the hand-off timing record).
-Both revisions have the same slacks within 0.1 ps.
+hand-off's ports reports of top-handoff-12 (the hand-off timing record).
+Both revisions have the same slacks within 0.2 ps.
 
 ==================== ===== ========= ======== ========= ========= ======== =========
 Interface            Edge  Clock     Budget   Setup, in Setup,    Hold, in Hold,
                                                         out                out
 ==================== ===== ========= ======== ========= ========= ======== =========
-receive descriptors  west  core_clk  540 ps   +40.1     +89.9     +8.1     +38.4
-message posts        west  core_clk  335 ps   +239.9    +198.6    +3.9     +68.8
-ACKs                 east  core_clk  375 ps   +111.4    +135.7    +14.9    +33.2
-completions          east  core_clk  415 ps   +63.0     +148.2    +21.9    +26.3
-AHB-Lite             south fab_clk   750 ps   +600.4    +667.9    +4.4     +39.8
-bus reset            south fab_clk   750 ps   +680.6              +13.8
-scan, chains 0 to 22 south core_clk  333.4 ps +137.6    +114.4    +8.9     +42.8
-scan, chain 23       south fab_clk   666.7 ps +777.0    +661.4    +28.5    +105.3
+receive descriptors  west  core_clk  540 ps   +38.5     +46.6     +3.9     +50.0
+message posts        west  core_clk  335 ps   +234.7    +180.4    +7.4     +66.0
+ACKs                 east  core_clk  375 ps   +83.4     +116.3    +26.8    +58.7
+completions          east  core_clk  415 ps   +110.2    +150.8    +14.8    +27.7
+AHB-Lite             south fab_clk   750 ps   +561.9    +678.0    +5.0     +45.6
+bus reset            south fab_clk   750 ps   +681.5              +17.1
+scan, chains 0 to 22 south core_clk  333.4 ps +86.8     +95.2     +16.2    +40.4
+scan, chain 23       south fab_clk   666.7 ps +776.6    +678.2    +27.8    +94.0
 ==================== ===== ========= ======== ========= ========= ======== =========
 
 The scan ports keep 40% of their clock's period in both modes (2,000 ps in
@@ -347,13 +348,12 @@ because its timer reads the reference register's clock the other way (see
 Views handed over): in release 1.3 ``rxd_ready`` had +93.3 ps of setup in
 top-signoff-14 against +69.5 ps in the hand-off's report.
 
-The worst setup path of the block is at its ports: ``rxd_data[28]`` (+40.1
-ps here and in top-signoff-18). The worst port hold path is at
-``post_data`` (+3.9 ps here); sign-off's worst hold, +1.3 ps in
-top-signoff-18, is inside the block, from the report merge's output buffer
-to the slot clear register. Flat timing across the levels met setup by
-+38.5 ps and hold by +1.3 ps in the ``func`` mode (``make own-checks`` and
-``make own-checks-eco`` in the release 1.5 run). In
+The worst setup path of the block is at its ports: ``rxd_data[19]`` (+38.5
+ps here and in top-signoff-20). The worst hold path is at its ports too:
+``rxd_data[4]`` (+3.9 ps here and in top-signoff-20). Flat timing across
+the levels met setup by +36.4 ps and hold by +3.7 ps in the ``func`` mode
+(``make own-checks`` and ``make own-checks-eco`` in the release 1.6
+run). In
 ``shift`` every functional port keeps more than 1.19 ns of setup slack at
 SS.
 
@@ -462,8 +462,13 @@ both revisions (flat timing of the release 1.5 build): the nearest input
 is bank 2's ``scan_in`` at -0.9 ps at FF against its -15 ps, and the
 nearest output bank 3's ``cpr_data``, required until -7.6 ps at FF against
 the 0 ps it is held. It takes 283 hold buffers, within release 1.1's bar
-of 329 for the top. No layout has shown a budget wrong, so every budget
-keeps its release 1.3 value.
+of 329 for the top. The release 1.6 top meets every budget in both
+revisions (flat timing of the release 1.6 build): the nearest input is
+the sequencer's ``scan_in`` at 26.6 ps at FF against its 10 ps, and the
+nearest output bank 3's ``ack_data``, required until -10.1 ps at FF
+against the 0 ps it is held. It takes 346 hold buffers, above that bar
+(the README lists it). No layout has shown a budget wrong, so every
+budget keeps its release 1.3 value.
 
 Scan
 ----
@@ -599,11 +604,11 @@ in its comment line, which names its folder.
 
 To pick a revision, take its whole folder, ``build/handoff/base`` for the
 base revision or ``build/handoff/eco`` for the second, and never files of
-both. Both folders were built on the release build of release 1.5, made by
-``make signoff`` at commit da536b9 (top-handoff-10). ``inputs.txt`` in each
-names the sign-off reports that it rests on: those of bank-signoff-21,
-cseq-signoff-16 and top-signoff-18 for the base revision, and of
-bank-eco-signoff-11, cseq-signoff-16 and top-eco-signoff-9 for the second. Both revisions carry the base partition
+both. Both folders were built on the release build of release 1.6, made by
+``make signoff`` at commit a928f79 (top-handoff-12). ``inputs.txt`` in each
+names the sign-off reports that it rests on: those of bank-signoff-23,
+cseq-signoff-18 and top-signoff-20 for the base revision, and of
+bank-eco-signoff-13, cseq-signoff-18 and top-eco-signoff-11 for the second. Both revisions carry the base partition
 abstracts, with which both tops were signed off.
 
 What rests on typical-only SRAM views

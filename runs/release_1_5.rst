@@ -132,7 +132,87 @@ revisions.
 Results
 -------
 
-The README's table sets release 1.4 against 1.5. The top's hold buffers
+Release 1.4 against 1.5, each from its release build (release 1.4 from
+commit 4578cb6, release 1.5 from da536b9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Release 1.4 against 1.5
+     - 1.4
+     - 1.5
+   * - one message of 256 packets, post in the same cycle as its first descriptor: descriptors, ACKs
+     - 1,186.1, 1,186.1 Mpps
+     - 1,195.4, 1,195.4 Mpps
+   * - the same, post one cycle ahead
+     - 1,190.7 Mpps (two cycles a post)
+     - 1,200.0 Mpps
+   * - the same, posts well ahead
+     - 1,198.3 Mpps
+     - 1,200.0 Mpps
+   * - core ready and valid outputs at a core reset
+     - fall at the pin's fall, untimed
+     - fall after the second ``core_clk`` edge, timed from a register
+   * - core reset synchronizers on ``core_clk``
+     - 2 (west and east), both clear at once
+     - 1, its second flop takes the first at an edge
+   * - setup slack: bank, sequencer, top
+     - +22.7, +42.7, +33.1 ps
+     - +22.7, +42.7, +40.1 ps
+   * - hold slack: bank, sequencer, top
+     - +6.0, +2.5, +1.6 ps
+     - +6.0, +2.5, +1.3 ps
+   * - second revision's bank: setup, hold
+     - +20.2, +6.0 ps
+     - +20.2, +6.0 ps
+   * - flat timing, ``func`` mode: setup at SS, hold at FF
+     - +32.8, +1.8 ps (second revision +25.3, +1.8)
+     - +38.5, +1.3 ps (second revision +25.3, +1.3)
+   * - flat timing, ``shift`` mode: setup at SS, hold at FF
+     - +1,136.6, +1.8 ps
+     - +1,643.1, +1.3 ps
+   * - release top, nearest partition input and output against their hold budgets (FF)
+     - bank ``cpr_ready`` 83.5 ps against 70; bank ``scan_out`` 16.1 ps against 40
+     - bank 2 ``scan_in`` -0.9 ps against -15; bank 3 ``cpr_data`` required until -7.6 ps against 0
+   * - flow's final report against sign-off, largest difference
+     - bank 2.4, sequencer 1.1, top 6.7, second bank 10.9 ps
+     - bank 2.4, sequencer 1.1, top 4.2, second bank 10.9 ps
+   * - top's port registers from the mean clock arrival
+     - 25.3 ps
+     - 18.9 ps
+   * - power at the workload: bank, sequencer, top's own cells, block
+     - 12.87, 8.16, 5.90, 65.53 mW
+     - 12.50, 8.16, 6.04, 64.20 mW
+   * - logic at idle: bank, sequencer, top, block (SRAMs left out)
+     - 0.334, 0.320, 1.547, 3.21 mW
+     - 0.334, 0.320, 1.541, 3.20 mW
+   * - block at idle
+     - 43.5 mW
+     - 43.5 mW
+   * - hold buffers: bank, sequencer, top
+     - 339, 229, 411 (top over the bar of 329)
+     - 339, 229, 283
+   * - top's hold buffers: ports, scan, other registers
+     - 166, 26, 219
+     - 133, 23, 127 (4 of them classed as SRAM inputs)
+   * - placed cells: bank, sequencer, top, block
+     - 8,770, 8,592, 15,433, 59,105
+     - 8,770, 8,592, 15,766, 59,438
+   * - spare cells at the top (share of placed cells)
+     - 457 (3.0%)
+     - 457 (2.9%)
+   * - static IR drop, worse rail: bank, sequencer, top
+     - 0.18%, 0.15%, 0.48%
+     - 0.17%, 0.15%, 0.46%
+   * - mutants caught, general draw: bank, sequencer, top
+     - 29, 30, 28 of 30 (control 20 of 20 each)
+     - 29, 30, 28 of 30 (control 20 of 20 each)
+   * - testbench runs in sign-off
+     - 12 (21 tests)
+     - 12 (22 tests)
+
+The top's hold buffers
 fell from 411 to 283 (ports 133, scan 23, other registers 123, SRAM inputs 4 in the count's classes), below
 release 1.1's bar of 329, with the same budget views. The nearest
 partition ports against their hold budgets in the release run are bank 2's

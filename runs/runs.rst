@@ -280,6 +280,26 @@ cseq-release-9       rsp_cseq 1.5 bars, PASS                       +42.7  0     
 top-release-9        rsp_top  1.5 bars, PASS                       +40.1  0        +1.3   n.r.     0     -     release_1_5
 bank-eco-release-9   rsp_bank 1.5 bars, second revision, PASS      +20.2  0        +6.0   -        0     -     release_1_5
 top-eco-release-9    rsp_top  1.5 bars, second revision, PASS      +40.1  0        +1.3   n.r.     0     -     release_1_5
+bank-signoff-22      rsp_bank 1.6, first: make signoff, PASS       +22.7  0        +6.0   1        0     -     release_1_6
+cseq-signoff-17      rsp_cseq 1.6, first: make signoff, PASS       +42.7  0        +2.5   2        0     -     release_1_6
+top-signoff-19       rsp_top  1.6, first: make signoff, PASS       +36.0  0        +1.5   n.r.     0     -     release_1_6
+bank-eco-signoff-12  rsp_bank 1.6, first: second revision, PASS    +20.2  0        +6.0   -        0     -     release_1_6
+top-eco-signoff-10   rsp_top  1.6, first: second revision, PASS    +36.0  0        +1.5   n.r.     0     -     release_1_6
+top-handoff-11       rsp_top  1.6: hand-off at 6e9e573, checked    n.r.   n.r.     n.r.   -        -     -     handoff_timing
+bank-release-10      rsp_bank 1.6 bars, first layout, PASS         +22.7  0        +6.0   1        0     -     release_1_6
+cseq-release-10      rsp_cseq 1.6 bars, first layout, stopped      n.r.   n.r.     n.r.   -        -     -     release_1_6
+top-route-24         rsp_top  GDS, units boxed in the timing pass  +38.5  0        +3.9   7        0     2,545 release_1_6
+bank-signoff-23      rsp_bank 1.6: make signoff, PASS              +22.7  0        +6.0   1        0     -     release_1_6
+cseq-signoff-18      rsp_cseq 1.6: make signoff, PASS              +42.7  0        +2.5   2        0     -     release_1_6
+top-signoff-20       rsp_top  1.6: make signoff, PASS              +38.5  0        +3.9   n.r.     0     -     release_1_6
+bank-eco-signoff-13  rsp_bank 1.6: second revision, PASS           +20.2  0        +6.0   -        0     -     release_1_6
+top-eco-signoff-11   rsp_top  1.6: second revision, PASS           +38.5  0        +3.9   n.r.     0     -     release_1_6
+top-handoff-12       rsp_top  1.6: hand-off at a928f79, checked    n.r.   n.r.     n.r.   -        -     -     handoff_timing
+bank-release-11      rsp_bank 1.6 bars, PASS                       +22.7  0        +6.0   1        0     -     release_1_6
+cseq-release-11      rsp_cseq 1.6 bars, PASS                       +42.7  0        +2.5   2        0     -     release_1_6
+top-release-11       rsp_top  1.6 bars, PASS                       +38.5  0        +3.9   n.r.     0     -     release_1_6
+bank-eco-release-11  rsp_bank 1.6 bars, second revision, PASS      +20.2  0        +6.0   -        0     -     release_1_6
+top-eco-release-11   rsp_top  1.6 bars, second revision, PASS      +38.5  0        +3.9   n.r.     0     -     release_1_6
 ==================== ======== ==================================== ====== ======== ====== ======== ===== ===== ==================
 
 The partitions' trial clock trees are compared in their own record, which

@@ -52,33 +52,33 @@ rsp_top,bench_ack_latency_cycles,8
 rsp_top,bench_ack_mpps,1200
 rsp_top,bench_cycles,44025
 rsp_top,bench_rx_mpps,1200
-rsp_top,cell_area_um2,2496.5
+rsp_top,cell_area_um2,2554.96
 rsp_top,core_area_um2,51473.3
 rsp_top,die_area_um2,51982
-rsp_top,excepted_endpoints,792
+rsp_top,excepted_endpoints,794
 rsp_top,exceptions,16
-rsp_top,hold_slack_ns,0.00127
+rsp_top,hold_slack_ns,0.003881
 rsp_top,max_delays_ns,5.8333
 rsp_top,period_ns,0.8333
-rsp_top,power_mw,64.195
-rsp_top,setup_slack_ns,0.040065
-rsp_top,synth_cells,10973
-rsp_top,timed_endpoints,16250
-rsp_top,wire_length_um,199912
+rsp_top,power_mw,64.347
+rsp_top,setup_slack_ns,0.03846
+rsp_top,synth_cells,10951
+rsp_top,timed_endpoints,16254
+rsp_top,wire_length_um,208697
 rsp_top_eco,bench_ack_latency_cycles,8
 rsp_top_eco,bench_ack_mpps,1200
 rsp_top_eco,bench_cycles,44025
 rsp_top_eco,bench_rx_mpps,1200
-rsp_top_eco,cell_area_um2,2496.5
+rsp_top_eco,cell_area_um2,2554.96
 rsp_top_eco,core_area_um2,51473.3
 rsp_top_eco,die_area_um2,51982
-rsp_top_eco,excepted_endpoints,792
+rsp_top_eco,excepted_endpoints,794
 rsp_top_eco,exceptions,16
-rsp_top_eco,hold_slack_ns,0.00127
+rsp_top_eco,hold_slack_ns,0.003881
 rsp_top_eco,max_delays_ns,5.8333
 rsp_top_eco,period_ns,0.8333
-rsp_top_eco,power_mw,64.2291
-rsp_top_eco,setup_slack_ns,0.040065
-rsp_top_eco,synth_cells,10973
-rsp_top_eco,timed_endpoints,16250
-rsp_top_eco,wire_length_um,199912
+rsp_top_eco,power_mw,64.3811
+rsp_top_eco,setup_slack_ns,0.03846
+rsp_top_eco,synth_cells,10951
+rsp_top_eco,timed_endpoints,16254
+rsp_top_eco,wire_length_um,208697

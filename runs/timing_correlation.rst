@@ -231,3 +231,32 @@ The top's largest difference is now under 5 ps; its split (the report's
 second table) gives 2.6 ps to extraction and 1.6 ps to the reference
 register's pick. The partitions' figures equal release 1.4's, since their
 layouts are the same.
+
+Release 1.6
+-----------
+
+``make signoff`` of release 1.6 (commit a928f79) runs the step again; only
+the top's layout changed. Worst slack in ps, functional mode:
+
+============ ========================= ========================= ============================
+Level        Setup SS: sign-off, flow  Hold FF: sign-off, flow   Largest difference, any mode
+                                                                 and corner, and its cause
+============ ========================= ========================= ============================
+bank         +22.7, +20.2              +6.0, +7.1                2.4 ps, extraction
+sequencer    +42.7, +41.6              +3.3, +2.5                1.1 ps, extraction
+top          +38.5, +30.7              +3.9, +4.5                7.8 ps at SS setup, mostly
+                                                                 extraction
+second bank  +20.2, +9.3               +6.0, +7.2                10.9 ps at SS setup,
+                                                                 extraction of the ECO's wires
+============ ========================= ========================= ============================
+
+The top's largest difference is over 5 ps again. The report's split gives
+5.7 ps of it to the flow's extraction and 2.1 ps to the rest (other), and
+the flow is the harsher. Endpoint by endpoint the flow reads the 20 worst
+endpoints 1.2 ps harsher on average (6.9 ps at most), and every endpoint
+that it reads more than 5 ps apart from sign-off has at least 44.2 ps of
+slack at sign-off (the largest, 45.1 ps, at the output ``scan_out[21]``).
+The first layout of the release (commit 6e9e573, before the
+top's placement kept its units boxed) read +36.0 ps at sign-off and
++32.8 ps in the flow (3.2 ps, 4.0 ps at most in ``shift``). The
+partitions' figures equal release 1.5's, since their layouts are the same.

@@ -21,7 +21,7 @@ what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.5 hands over two revisions. The base revision follows the
+Release 1.6 hands over two revisions. The base revision follows the
 current transport. In the second revision a descriptor whose PSN is at or
 beyond its message's expected count sets no bit, counts nothing, is ACKed
 with the out-of-range flag and a zero window, and marks its completion
@@ -33,85 +33,22 @@ removed or resized, and only M1 to M4 and V1 to V3 change (`make eco`,
 both revisions, because it is the same database, and the top's own
 database is the base one, which the second revision's frozen check holds.
 
-`make signoff` on a clean checkout of commit da536b9 rebuilt both
+`make signoff` on a clean checkout of commit a928f79 rebuilt both
 revisions to GDS and gave SIGNOFF PASS at every level of both
-(bank-signoff-21, cseq-signoff-16, top-signoff-18, bank-eco-signoff-11,
-top-eco-signoff-9), with the ECO proved equal to its patched RTL, the
+(bank-signoff-23, cseq-signoff-18, top-signoff-20, bank-eco-signoff-13,
+top-eco-signoff-11), with the ECO proved equal to its patched RTL, the
 project's own checks passing on both (34 of 34 target rows on each), the
 timing correlation written for every level and the hand-off built for
-both revisions (top-handoff-10). On that build `signoff run CONFIG
+both revisions (top-handoff-12). On that build `signoff run CONFIG
 --release`, each with its own output folder, gave SIGNOFF PASS at every
-level of both revisions (bank-release-9, cseq-release-9, top-release-9,
-bank-eco-release-9, top-eco-release-9). The
-figures below come from that run, the release 1.4 ones from the release
-build of commit 4578cb6, from which release 1.4 is rebuilt. Two earlier
-runs of the job are in the release 1.5 record. The first, at commit
-c127438, was stopped in the bank's sign-off, because its bench put a
-second test behind the last run, to which the second revision's sign-off
-appends its own. The second, at c5043af, failed the netlist simulations
-of all three levels from random and all-ones starts (bank-signoff-20,
-cseq-signoff-15, top-signoff-17, stopped there): the core reset now acts
-two edges after `core_rst_n` falls, and the bench and the design's
-assertions judged the random state of those edges.
+level of both revisions (bank-release-11, cseq-release-11,
+top-release-11, bank-eco-release-11, top-eco-release-11). The figures
+below come from that run.
 
-What changed since release 1.4, and why:
-
-* A post no longer costs the receive port three cycles (DR-41). With each
-  post in the same cycle as the first descriptor of its message, the
-  descriptor waited while the post passed the check stage, its bank's post
-  register and the op register, so messages of 256 packets ran at 1,186.1
-  Mpps, below the requirements' 1,190. A post whose check finds the check
-  stage empty is now checked at the head of the post input, and an
-  accepted post goes straight to its bank's op register when the bank is
-  free; a descriptor of its slot waits only the post's own op cycle. The
-  same messages now run at 1,195.4 Mpps, 1,200.0 with each post one cycle
-  ahead (1,190.7 before), on both revisions (`one_message`).
-* The core ready and valid outputs change only on timed `core_clk` paths
-  (DR-42). They were the AND of their register with a reset
-  synchronizer's output, which `core_rst_n` cleared at once, so they fell
-  anywhere in the neighbours' setup and hold window, on a path that no
-  timing check saw; and with `scan_mode` high, after a reset seen by one
-  edge, they opened at the release while their units were still in reset,
-  so a descriptor and a post were taken and dropped and an ACK and a
-  completion from before the reset came out again. The core reset
-  synchronizer now takes the pin's fall at an edge, and each output is
-  gated by the reset register of the unit behind it: the outputs fall just
-  after the second `core_clk` edge after `core_rst_n` falls (the first
-  with `scan_mode` high), and the pin reaches only the synchronizers'
-  first flops. The east synchronizer is gone (`core_reset_ports`).
-* The interface specification says when a post is checked and when a
-  rejected post returns its credit, that `core_rst_n` must stay low across
-  a `core_clk` edge with `scan_mode` high, when a CLEAR cut by a core reset
-  takes effect, when either clock may stop, how `scan_mode` high with
-  `scan_en` low behaves, that an access can take one more cycle where the
-  clocks' edges meet, and how an access that meets a core reset before its
-  request is sent ends.
-
-| release 1.4 against 1.5 | 1.4 | 1.5 |
-|---|---|---|
-| one message of 256 packets, post in the same cycle as its first descriptor: descriptors, ACKs | 1,186.1, 1,186.1 Mpps | 1,195.4, 1,195.4 Mpps |
-| the same, post one cycle ahead | 1,190.7 Mpps (two cycles a post) | 1,200.0 Mpps |
-| the same, posts well ahead | 1,198.3 Mpps | 1,200.0 Mpps |
-| core ready and valid outputs at a core reset | fall at the pin's fall, untimed | fall after the second `core_clk` edge, timed from a register |
-| core reset synchronizers on `core_clk` | 2 (west and east), both clear at once | 1, its second flop takes the first at an edge |
-| setup slack: bank, sequencer, top | +22.7, +42.7, +33.1 ps | +22.7, +42.7, +40.1 ps |
-| hold slack: bank, sequencer, top | +6.0, +2.5, +1.6 ps | +6.0, +2.5, +1.3 ps |
-| second revision's bank: setup, hold | +20.2, +6.0 ps | +20.2, +6.0 ps |
-| flat timing, `func` mode: setup at SS, hold at FF | +32.8, +1.8 ps (second revision +25.3, +1.8) | +38.5, +1.3 ps (second revision +25.3, +1.3) |
-| flat timing, `shift` mode: setup at SS, hold at FF | +1,136.6, +1.8 ps | +1,643.1, +1.3 ps |
-| release top, nearest partition input and output against their hold budgets (FF) | bank `cpr_ready` 83.5 ps against 70; bank `scan_out` 16.1 ps against 40 | bank 2 `scan_in` -0.9 ps against -15; bank 3 `cpr_data` required until -7.6 ps against 0 |
-| flow's final report against sign-off, largest difference | bank 2.4, sequencer 1.1, top 6.7, second bank 10.9 ps | bank 2.4, sequencer 1.1, top 4.2, second bank 10.9 ps |
-| top's port registers from the mean clock arrival | 25.3 ps | 18.9 ps |
-| power at the workload: bank, sequencer, top's own cells, block | 12.87, 8.16, 5.90, 65.53 mW | 12.50, 8.16, 6.04, 64.20 mW |
-| logic at idle: bank, sequencer, top, block (SRAMs left out) | 0.334, 0.320, 1.547, 3.21 mW | 0.334, 0.320, 1.541, 3.20 mW |
-| block at idle | 43.5 mW | 43.5 mW |
-| hold buffers: bank, sequencer, top | 339, 229, 411 (top over the bar of 329) | 339, 229, 283 |
-| top's hold buffers: ports, scan, other registers | 166, 26, 219 | 133, 23, 127 (4 of them classed as SRAM inputs) |
-| placed cells: bank, sequencer, top, block | 8,770, 8,592, 15,433, 59,105 | 8,770, 8,592, 15,766, 59,438 |
-| spare cells at the top (share of placed cells) | 457 (3.0%) | 457 (2.9%) |
-| static IR drop, worse rail: bank, sequencer, top | 0.18%, 0.15%, 0.48% | 0.17%, 0.15%, 0.46% |
-| mutants caught, general draw: bank, sequencer, top | 29, 30, 28 of 30 (control 20 of 20 each) | 29, 30, 28 of 30 (control 20 of 20 each) |
-| testbench runs in sign-off | 12 (21 tests) | 12 (22 tests) |
+Each release's record under `runs/` says what changed, why, which runs
+made it and how its figures compare with the release before (for this
+release, the release 1.6 record). Release 1.5 is rebuilt from commit da536b9 and
+release 1.4 from commit 4578cb6.
 
 * Closed: specification, interface, design review and the review of the
   ECO plan and of the clock gating; the two Murphi models; RTL at full
@@ -161,9 +98,16 @@ What changed since release 1.4, and why:
   which the hand-off reports use.
 * Open: sign-off's DRC runs on the windows that the command draws.
 * Open: hold slack is thin (+6.0 ps in the bank, +2.5 ps in the
-  sequencer, +1.3 ps at the top, +1.3 ps in flat timing), since the
+  sequencer, +3.9 ps at the top, +3.7 ps in flat timing), since the
   margins cover only the estimate's measured error; flat timing across the
   levels is the check that holds it in the block.
+* Open: the top holds 346 hold buffers, above release 1.1's bar of 329
+  for the top (283 in release 1.5). 186 of them stand in front of
+  registers that take input ports, 106 behind `rxd_data` and 56 behind
+  `post_data` (65 and 42 in release 1.5). The clock reaches the input
+  registers of both ports through 10 tree buffers, where it reached the
+  descriptors' through 9 in release 1.5; the tree's timing at those
+  registers was not traced further (the release 1.6 record).
 * Open: the second revision keeps four inputs of two tied-off base gates
   on their nets, because those nets reach above M4 and cutting them would
   leave an M4 pad below the minimum area under a held V4 cut; those gates
@@ -186,17 +130,15 @@ What changed since release 1.4, and why:
   has no mode condition on its scan input, so the segments' shift paths
   are held to the functional period.
 * RTL freeze: the base revision's RTL is frozen at commit 5afefff. It has
-  changed four times since: for a failing testbench run, for the
-  crossings check, for the clock gating of release 1.1 and, in release
-  1.5, the top's own logic for two failing testbench cases (the
-  specification, section RTL freeze). Releases 1.2 to 1.4 changed no RTL.
-  Release 1.5 opened the testbench for its two cases; the banks' and the
-  sequencer's RTL did not change.
+  changed five times since, each for a failing test or check or for the
+  clock gating of release 1.1 (the specification, section RTL freeze); the
+  latest, release 1.6's, touches only the core half of the register
+  block. The banks' and the sequencer's RTL last changed in release 1.1.
 
 ## Targets and results
 
 Figures name the run that made them (run records under `runs/`), all from
-the release run at commit da536b9 (release 1.5, the release 1.5 record).
+the release run at commit a928f79 (release 1.6, the release 1.6 record).
 SRAM paths rest on the kit's typical-only SRAM views, so every figure that
 includes them is an estimate. The second revision changes only the bank's
 metal; its sequencer is the base one. The target tables of both revisions
@@ -204,29 +146,29 @@ are `runs/targets.rst` and `runs/targets_eco.rst`.
 
 | target (requirements) | limit | base bank | sequencer | base top | second bank | second top |
 |---|---|---|---|---|---|---|
-| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +22.7 ps | +42.7 ps | +40.1 ps | +20.2 ps | +40.1 ps |
-| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +6.0 ps | +2.5 ps | +1.3 ps | +6.0 ps | +1.3 ps |
-| port registers from the mean clock arrival | 30 ps | 7.8 ps | 4.7 ps | 18.9 ps | 7.9 ps | 18.9 ps |
+| setup slack at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +22.7 ps | +42.7 ps | +38.5 ps | +20.2 ps | +38.5 ps |
+| hold slack, SS/TT/FF, 8 ps uncertainty | >= 0 | +6.0 ps | +2.5 ps | +3.9 ps | +6.0 ps | +3.9 ps |
+| port registers from the mean clock arrival | 30 ps | 7.8 ps | 4.7 ps | 8.7 ps | 7.9 ps | 8.7 ps |
 | static IR drop (0.5% partitions, 2.5% top) | as given | 0.17% | 0.15% | 0.46% | 0.17% | 0.46% |
 | SLVT share of cells | 28% | 0% | 0% | 0% | 0% | 0% |
 | starting utilization (spare flops beside) | 52% / 54% | 52.0% (2.7 um²) | 54.0% (2.7 um²) | | as base | |
 | die area | 4,720 / 7,380 / 53,000 um² | 4,651 um² | 7,332 um² | 51,982 um² | 4,651 um² | 51,982 um² |
 | top aspect ratio, channel width | 1.7:1, 12 um | | | 1.698:1, 11.88 um | | as base |
 | partition pins as in the pin tables | every pin | 258 | 140 | 4 banks, 1 sequencer | 258 | as base |
-| spare cells, share of placed cells | 2 to 4% | 322, 3.7% | 254, 3.0% | 457, 2.9% | 47 used, each kind half free | as base |
+| spare cells, share of placed cells | 2 to 4% | 322, 3.7% | 254, 3.0% | 457, 2.8% | 47 used, each kind half free | as base |
 | descriptors accepted, every packet on one message, each post in the same cycle as its first descriptor (one cycle and more ahead) | 1,190 Mpps | | | 1,195.4 (1,200.0) Mpps | | 1,195.4 (1,200.0) Mpps |
 | ACKs delivered, the same | 1,190 Mpps | | | 1,195.4 (1,200.0) Mpps | | 1,195.4 (1,200.0) Mpps |
 | descriptor to ACK without contention | 10 cycles | | | 8 cycles | | 8 cycles |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,770 | 8,592 | 15,766 own, 59,438 block | 8,770 | 59,438 block |
+| placed cells (estimate 20,000 / 19,000 / 14,000; block 113,000) | | 8,770 | 8,592 | 16,214 own, 59,886 block | 8,770 | 59,886 block |
 | cells added and moved by the ECO (removed and resized cells not counted) | 200 | | | | 0 added, 0 moved (0 removed, 0 resized) | |
 | longest `core_clk` scan chain | 700 flops | 623 | 454 | 672, load 3.36 us | 623 | 672 |
-| power at the workload | | 12.50 mW | 8.16 mW | 64.2 mW all levels | 12.51 mW | 64.2 mW all levels |
+| power at the workload | | 12.50 mW | 8.16 mW | 64.3 mW all levels | 12.51 mW | 64.4 mW all levels |
 
 The top's sign-off times the partitions through their Liberty views. Flat
 timing across the levels, on the same netlists and parasitics, met setup
-and hold in both modes at both corners on both revisions (+38.5 ps setup
-and +1.3 ps hold in the base, +25.3 ps and +1.3 ps in the second revision,
+and hold in both modes at both corners on both revisions (+36.4 ps setup
+and +3.7 ps hold in the base, +25.3 ps and +3.7 ps in the second revision,
 `make own-checks` and `make own-checks-eco` in the release run), and
 every partition input and output is within its hold budget in both
 modes, both corners and both revisions (the integration notes).
